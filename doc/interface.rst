@@ -1,0 +1,176 @@
+Westbury-FEQ interface
+======================
+
+This is what can be seen at the ports and registers of ``feq_top`` and of the
+hardened partition ``feq_part``. The behaviour behind them is in the
+Westbury-FEQ specification. Cycles are ``clk`` cycles unless stated.
+
+Top-level ports
+---------------
+
+=============== ===== ====== ============================================================
+port            dir   bits   function
+=============== ===== ====== ============================================================
+clk             in    1      main clock, 888.9 ps, enters at the southwest corner
+rst_n           in    1      asynchronous reset of the ``clk`` domain, active low
+in_valid        in    1      a beat is present
+in_sym          in    1      beat 0 of a symbol
+in_train        in    1      the beat belongs to a training symbol
+in_data         in    128    lane q in bits ``32q+31 .. 32q``: bin ``128q + k``
+out_valid       out   1      an output beat is present
+out_sym         out   1      beat 0 of an output symbol
+out_train       out   1      the output symbol is a training symbol
+out_data        out   128    lane i of beat j: bin ``4j + i``
+apb_clk         in    1      APB clock, 100 MHz, asynchronous to ``clk``
+apb_rst_n       in    1      asynchronous reset of the APB domain, active low
+apb_psel        in    1      APB select
+apb_penable     in    1      APB enable (access phase)
+apb_pwrite      in    1      APB write
+apb_paddr       in    12     byte address
+apb_pwdata      in    32     write data
+apb_prdata      out   32     read data, valid in the access phase
+apb_pready      out   1      always high: no wait states
+apb_pslverr     out   1      error response, valid in the access phase
+scan_en         in    1      scan shift enable; 0 in functional mode
+scan_in         in    21     chain inputs: ``[4q+3:4q]`` partition q, ``[19:16]`` top ``clk``, ``[20]`` top ``apb_clk``
+scan_out        out   21     chain outputs, same order
+=============== ===== ====== ============================================================
+
+A lane holds X I, X Q, Y I and Y Q, 8 bits each from bit 0 up, two's
+complement, on input and output alike. Input and output beats of a symbol are
+consecutive. ``in_train`` must be the same on all beats of a symbol; beat 0
+decides. ``in_data``, ``in_sym`` and ``in_train`` are ignored while
+``in_valid`` is low. ``out_data`` is zero while ``out_valid`` is low.
+
+Beat j of the output of a symbol whose beat 0 was at ``in_`` in cycle ``t0``
+is at ``out_`` in cycle ``t0 + 290 + j``.
+
+Partition ports
+---------------
+
+=================== ===== ====== ==============================================================
+port                dir   bits   function
+=================== ===== ====== ==============================================================
+clk                 in    1      main clock
+rst_n               in    1      synchronous reset from the top, active low
+part_id             in    2      quarter index q, tied at the top
+in_valid            in    1      beat present, same cycle in all four partitions
+in_sym              in    1      beat 0
+in_train            in    1      training flag
+in_data             in    32     the quarter's lane
+out_valid           out   1      rotated bin present
+out_sym             out   1      beat 0
+out_train           out   1      training flag
+out_data            out   32     the rotated bin, in the lane layout
+edge_lo_out_valid   out   1      burst of bins 0 to 3
+edge_lo_out_data    out   40     LS estimate ``{Y_im, Y_re, X_im, X_re}``, 10 bits each
+edge_hi_out_valid   out   1      burst of bins 124 to 127
+edge_hi_out_data    out   40     as ``edge_lo_out_data``
+edge_lo_in_valid    in    1      lower neighbour's bins 124 to 127
+edge_lo_in_data     in    40
+edge_hi_in_valid    in    1      upper neighbour's bins 0 to 3
+edge_hi_in_data     in    40
+cpe_corr_valid      out   1      one cycle per symbol, 8 cycles after its last beat was in the input register
+cpe_corr_x_re       out   21     X pilot correlation, real
+cpe_corr_x_im       out   21
+cpe_corr_y_re       out   21     Y pilot correlation
+cpe_corr_y_im       out   21
+cpe_phasor_valid    in    1      one cycle per symbol
+cpe_phasor_x_re     in    16     X phasor, 14 fraction bits
+cpe_phasor_x_im     in    16
+cpe_phasor_y_re     in    16
+cpe_phasor_y_im     in    16
+cfg_window          in    4      window W, static between pairs
+sts_coef_valid      out   1      the active bank holds coefficients
+sts_busy            out   1      an update is running
+sts_bank            out   1      the active bank
+sts_update_done     out   1      one cycle at each bank swap
+sts_drop            out   1      one cycle for each dropped training symbol
+scan_en             in    1      scan shift enable
+scan_in             in    4      chain inputs
+scan_out            out   4      chain outputs
+=================== ===== ====== ==============================================================
+
+Every partition port is registered inside the partition. The top registers
+every signal between partitions at both ends, so each crossing has a register
+on each side.
+
+Registers
+---------
+
+The APB interface is APB3 with no wait states. ``apb_paddr[1:0]`` must be
+zero. Reserved bits read as zero and ignore writes.
+
+======= ========= ====== ============ ==================================================
+offset  name      access reset        fields
+======= ========= ====== ============ ==================================================
+0x000   ID        RO     0x46455101   block identifier
+0x004   WINDOW    RW     0x00000005   ``[3:0]`` averaging window W; 0 acts as 1, 10 to 15 as 9
+0x008   STATUS    RO     see below    state of the ``clk`` side
+======= ========= ====== ============ ==================================================
+
+STATUS fields:
+
+======= ========== =================================================================
+bits    name       meaning
+======= ========== =================================================================
+0       COEF_VALID all four partitions equalize with computed coefficients
+1       BUSY       an update is running in some partition
+2       BANK       partition 0's active bank
+3       MISMATCH   the four partitions' COEF_VALID, BUSY or BANK differ
+15:8    UPDATES    bank swaps since ``rst_n``, modulo 256
+23:16   DROPPED    training symbols dropped since ``rst_n``, saturating at 255
+======= ========== =================================================================
+
+Responses:
+
+=============================================================== ==========================
+access                                                          response
+=============================================================== ==========================
+read or write of an address other than 0x000, 0x004, 0x008      PSLVERR, no effect, read 0
+write of ID or STATUS                                           PSLVERR, no effect
+read of STATUS with no status taken since the last reset of      PSLVERR, read 0
+either domain (this covers the ``clk`` side's reset)
+write of WINDOW while the ``clk`` side is in reset              OKAY; sent after the reset
+any other access                                                OKAY
+=============================================================== ==========================
+
+Where requests meet
+-------------------
+
+* Two WINDOW writes in quick succession: the register holds the last one, and
+  the ``clk`` side receives it. A transfer in progress is finished and the
+  new value is sent after it.
+* A WINDOW write and the start of an X symbol: the X symbol takes the value
+  that the ``clk`` side holds in the cycle of its beat 0. A write reaches the
+  ``clk`` side at most 8 ``apb_clk`` plus 8 ``clk`` cycles after its access
+  phase.
+* A STATUS read during a status transfer returns the old or the new value as
+  a whole, never a mix. A read shows the ``clk`` side as it was at most
+  8 ``apb_clk`` plus 8 ``clk`` cycles earlier.
+* A training symbol that starts in the cycle of a bank swap is accepted as an
+  X symbol.
+* The reorder buffer's writes and reads never meet on one macro, by the
+  placement of bins in the specification.
+
+Resets
+------
+
+============ =================================== ============================================
+reset        minimum length                      effect
+============ =================================== ============================================
+rst_n        4 ``apb_clk`` cycles (45 ``clk``)   ``clk`` side: data path, training control,
+                                                 bank flags, phasors, counters; both bridge
+                                                 halves
+apb_rst_n    4 ``apb_clk`` cycles (45 ``clk``)   APB registers to reset values, both bridge
+                                                 halves; the ``clk`` side's window returns
+                                                 to 5
+============ =================================== ============================================
+
+After ``rst_n`` rises, the ``clk`` side ignores input until it has received
+the window, and starts at the next ``in_sym``. Every symbol whose beat 0 is
+at ``in_`` at least 5 ``apb_clk`` plus 8 ``clk`` cycles after ``rst_n``
+rose is accepted. An earlier symbol is output whole or not at all. An APB
+access may start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises; a
+stream beat may be presented in the first ``clk`` cycle after ``rst_n``
+rises, under the rule above.

@@ -1,0 +1,449 @@
+Westbury-FEQ specification
+==========================
+
+Westbury-FEQ is the channel estimator and frequency-domain equalizer of one
+optical sub-band of a coherent receiver DSP. It takes the FFT's 512-bin OFDM
+symbols for both polarizations, estimates the 2x2 channel of every bin from a
+pair of training symbols, inverts it, equalizes every bin at line rate, removes
+each polarization's common phase and hands the bins to the demapper in natural
+order. The block runs at 1.125 GHz (888.9 ps) in ASAP7 and is built as four
+identical hardened partitions (``feq_part``, instances ``u_part0`` to
+``u_part3``) and a top (``feq_top``).
+
+This document gives the bit-exact behaviour. Ports and registers are tabled in
+the interface specification (doc/interface.rst), which also gives the outcome
+wherever two requests meet on one resource.
+
+Data flow
+---------
+
+The FFT delivers one beat per cycle while ``in_valid`` is high. A beat carries
+bin ``128q + k`` of quarter ``q`` in lane ``q`` (``in_data[32q+31:32q]``),
+``k = 0 .. 127``. A lane holds four signed 8-bit fields, from bit 0 up:
+X in-phase, X quadrature, Y in-phase, Y quadrature. A symbol is 128
+consecutive valid beats. ``in_sym`` marks beat 0, and ``in_train`` is high on
+every beat of a training symbol. Gaps (``in_valid`` low) come only between
+symbols. The block accepts one symbol every 128 cycles.
+
+Each partition owns one quarter. In data-flow order it contains:
+
+* ``feq_in``: port registers, beat counter, training-pair control and the
+  PRBS reference.
+* ``feq_ls``: least-squares estimate of one channel column for each bin of a
+  training symbol.
+* ``feq_avg``: running sum over a window of W bins and normalization. It
+  writes the averaged columns into two 128x64 SRAMs (column X, column Y).
+* ``feq_inv``: time-shared 2x2 zero-forcing inversion, ``INV_MULTS``
+  multipliers, which writes the next coefficient bank.
+* ``feq_coef``: two banks of coefficients, each two 128x64 SRAMs.
+* ``feq_eq``: 2x2 complex matrix times vector at line rate.
+* ``feq_pilot``: pilot correlation of each polarization.
+* ``feq_delay``: 256-entry circular buffer in two two-port 128x64 SRAMs.
+* ``feq_rot``: common-phase rotation, rounding and saturation to 8 bits.
+
+The top contains the input pipeline (``feq_top_in``), the edge-bin exchange
+(``feq_edge``), the common-phase unit (``feq_cpe``), the reorder buffer
+(``feq_reorder``, eight 128x64 SRAMs), the output registers
+(``feq_top_out``), the APB registers and the clock-domain bridge
+(``feq_apb``), and the reset synchronizers.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift,
+which rounds toward minus infinity. Saturation to N bits clips to
+``[-2^(N-1), 2^(N-1) - 1]``. A complex value is written ``(re, im)``.
+
+==================== ======== ===================================================
+quantity             bits     scale
+==================== ======== ===================================================
+input field          8        one LSB of the FFT output
+LS estimate          10       ``2 H`` in input LSBs for unit transmit amplitude
+window sum           14       sum of up to 9 LS estimates
+averaged column      16       6 fraction bits, ``128 H``
+coefficient          12       8 fraction bits (Q4.8), ``256 W``
+equalized bin        16       6 fraction bits of the output LSB
+pilot correlation    21       per partition and polarization
+correlation sum      23       sum of four partitions
+phasor               16       14 fraction bits, magnitude 16384
+output field         8        output LSB, 64 per unit transmit amplitude
+==================== ======== ===================================================
+
+Training reference
+------------------
+
+The training pattern is QPSK from a PRBS-11 with polynomial x^11 + x^9 + 1.
+The state ``S`` is 11 bits, ``S_0 = 11'h7FF``. Step n outputs bit
+``p_n = S_n[10]`` and moves to ``S_(n+1) = {S_n[9:0], S_n[10] ^ S_n[8]}``.
+Bin ``b`` (global, 0 to 511) uses bits ``p_2b`` and ``p_(2b+1)``: its
+reference is ``s_b = (sI, sQ)`` with ``sI = 1 - 2 p_2b`` and
+``sQ = 1 - 2 p_(2b+1)``. Quarter q starts from ``S_(256q)`` at its bin 0 and
+advances two steps a beat.
+
+Pilots are the bins with ``k mod 16 = 15`` of every symbol, eight per quarter.
+Their reference in both polarizations is the same ``s_b``.
+
+Training pairs
+--------------
+
+A pair is two consecutive symbols with ``in_train`` set: the X symbol
+(transmitted on X only) and then the Y symbol (on Y only). The training flag
+of a symbol is ``in_train`` of its beat 0. Gaps between the two are allowed.
+Each partition runs the same decision on every symbol start:
+
+1. If an update is running (see below), a training symbol is dropped and
+   counted. It writes nothing.
+2. Otherwise, with no X symbol held, a training symbol becomes the X symbol.
+   The window W is taken from ``cfg_window`` in the cycle of its beat 0.
+3. Otherwise (an X symbol held), a training symbol becomes the Y symbol and
+   the update starts after its last beat.
+4. A non-training symbol that follows a held X symbol discards it and counts
+   one dropped symbol. Nothing else happens.
+
+A lone training symbol is therefore dropped, three in a row give one update
+from the first two and a dropped third, and any training symbol that starts
+while an update runs is dropped. A window change takes effect at the next X
+symbol. ``cfg_window`` values 0 and 10 to 15 act as 1 and 9.
+
+Least-squares estimate
+----------------------
+
+For each bin of an accepted training symbol and each received polarization
+``r = (ri, rq)``::
+
+    ls = (ri*sI + rq*sQ, rq*sI - ri*sQ)
+
+Each part lies in ``[-256, 256]`` and is held in 10 bits, because a clipped
+bin (``-128 - 128j`` against ``s = -1 - j``) gives +256. The X symbol gives
+column X (``a`` from the X receiver, ``c`` from the Y receiver), the Y symbol
+gives column Y (``b`` and ``d``). In matrix form ``H = [[a, b], [c, d]]``,
+scaled by 2.
+
+Averaging across frequency
+--------------------------
+
+For global bin ``g`` the window covers bins ``g - floor(W/2)`` to
+``g + ceil(W/2) - 1``, cut to ``[0, 511]``. An even W has one bin more below
+than above. With ``n`` bins in the cut window and ``sum`` the 14-bit sum of
+their LS estimates (each of the four parts alone)::
+
+    avg = (sum * RECIP[n] + 32) >>> 6
+    RECIP = {1: 4096, 2: 2048, 3: 1365, 4: 1024, 5: 819, 6: 683, 7: 585, 8: 512, 9: 455}
+
+``RECIP[n] = floor(4096 / n + 1/2)``. The result fits 16 bits. A column word
+is ``{c_im, c_re, a_im, a_re}`` for column X and ``{d_im, d_re, b_im, b_re}``
+for column Y, 16 bits each from bit 0 up, at address k.
+
+Bins 0 to 3 of quarter q need the last four LS estimates of quarter q - 1, and
+bins 124 to 127 need the first four of quarter q + 1. Each partition sends
+both groups of four through the top after the symbol's last beat (see Edge
+exchange). Bins 4 to 123 are written as the symbol streams in. Bins 124 to 127
+and then bins 0 to 3 are written after the symbol, at fixed cycles. Quarter 0
+cuts the window at global bin 0 and quarter 3 at bin 511 by ``part_id``, not
+by the absence of edge data, and both keep the same write cycles. Each column
+keeps its own copy of its first eight LS estimates, because the Y symbol's
+first bins arrive before column X's bins 0 to 3 can be formed.
+
+Zero-forcing inversion
+----------------------
+
+For every bin the inversion reads ``a, b, c, d`` (16-bit parts) from the two
+column SRAMs and computes four coefficients ``W11, W12, W21, W22`` (12-bit
+parts) as follows. Every product is at most 18 by 18 bits signed.
+
+1. Determinant, 34 bits::
+
+       det_re = (a_re*d_re - a_im*d_im) - (b_re*c_re - b_im*c_im)
+       det_im = (a_re*d_im + a_im*d_re) - (b_re*c_im + b_im*c_re)
+
+   If both parts are zero, the bin is singular and all four coefficients are
+   zero.
+2. Normalization. ``mag = max(|det_re|, |det_im|)``, ``L`` its bit length
+   (``2^(L-1) <= mag < 2^L``) and ``sh = L - 15``, from -14 to 19.
+   ``dn = det >>> sh`` for ``sh >= 0`` and ``det << -sh`` otherwise, each part
+   alone, which gives 16-bit parts.
+3. ``q = dn_re^2 + dn_im^2``, from 2^28 to 2^31. ``g`` is the smallest value
+   in 0 to 3 with ``q << g >= 2^31``, and ``xq = (q << g) >> 16``, from 2^15
+   to 2^16 - 1.
+4. Reciprocal seed, with ``j = xq[14:9]``::
+
+       y0 = floor(2^23 / (2*(64 + j) + 1))
+
+5. One Newton step::
+
+       e  = (2^32 - xq*y0) >> 15
+       y1 = (y0 * e) >> 16
+
+6. Scaled inverse of the determinant, 17-bit parts::
+
+       iv_re = (dn_re * y1 + 2^15) >>> 16
+       iv_im = (-(dn_im * y1) + 2^15) >>> 16
+
+7. Coefficients, with ``S = sh - g + 10`` (from -7 to 29) and ``u * iv`` the
+   complex product (34-bit parts)::
+
+       W11 = sat12(rs( d * iv, S))
+       W12 = sat12(rs(-(b * iv), S))
+       W21 = sat12(rs(-(c * iv), S))
+       W22 = sat12(rs( a * iv, S))
+
+   where ``rs(v, S) = (v + 2^(S-1)) >>> S`` for ``S > 0`` and ``v << -S``
+   otherwise, each part alone. The negation applies to the full product, before
+   rounding.
+
+This gives ``W = 2^21 adj(H) / det(H)`` for the averaged columns, which is
+``256 * 64 * H^-1`` in transmit units: an output of 64 LSBs for a unit
+transmit amplitude. A coefficient bin word pair is ``{W12_im, W12_re, W11_im,
+W11_re}`` and ``{W22_im, W22_re, W21_im, W21_re}``, 12 bits each from bit 0
+up, in the low 48 bits of the bank's two SRAMs at address k.
+
+Schedule
+~~~~~~~~
+
+The result does not depend on ``INV_MULTS`` (M, 1 to 4); only the time does.
+Bins are processed in 16 groups of eight, bin order, and each group in six
+phases. A phase issues its multiplies for bins 0 to 7 of the group, M a cycle,
+and then waits six cycles for the results before the next phase starts:
+
+======= ===================== ================
+phase   products              per group
+======= ===================== ================
+1       determinant           64
+2       ``q``                 16
+3       ``xq * y0``           8
+4       ``y0 * e``            8
+5       ``iv``                16
+6       coefficients          128
+======= ===================== ================
+
+A group takes ``G(M) = ceil(64/M) + ceil(16/M) + 2 ceil(8/M) + ceil(16/M) +
+ceil(128/M) + 36`` cycles: 276, 156, 119 and 96 for M = 1 to 4. The update
+is ready ``U(M) = 40 + 16 G(M)`` cycles after the cycle in which the Y
+symbol's last beat was at ``in_``: 4456, 2536, 1944 and 1576 for M = 1 to 4.
+The planned M is 2.
+
+Coefficient banks
+-----------------
+
+There are two banks, each with a flag that says it holds coefficients. Both
+flags are cleared by reset, because SRAM contents are not. The update writes
+the bank that is not active. A symbol whose beat 0 is at ``in_`` in cycle
+``tY + U(M)`` or later, where ``tY`` is the cycle of the Y symbol's last beat
+at ``in_``, is the first symbol equalized with the new bank. The swap happens
+at that symbol's start, sets the new bank's flag and ends the update, so a
+training symbol that starts the swap is accepted. A symbol never mixes banks.
+
+While the active bank's flag is clear, the equalizer uses the identity
+(``W11 = W22 = (256, 0)``, the others zero). The four partitions see every
+beat in the same cycle and run the same schedule, so they swap at the same
+symbol.
+
+Equalization
+------------
+
+With input fields ``x_X`` and ``x_Y`` (8-bit parts)::
+
+    acc_X = W11 * x_X + W12 * x_Y
+    acc_Y = W21 * x_X + W22 * x_Y
+    eq    = sat16((acc + 2) >>> 2)          each part alone
+
+``acc`` parts are 22 bits. ``eq`` carries 6 fraction bits of the output LSB.
+
+Common phase
+------------
+
+Each partition correlates each polarization over its eight pilot bins::
+
+    corr = sum over pilots of (eq_re*sI + eq_im*sQ, eq_im*sI - eq_re*sQ)
+
+Each term needs 18 bits (one more than a product of 16-bit parts and +-1,
+for the same clipped case as the LS estimate) and the sum 21 bits. The top
+adds the four partitions' sums to ``C`` (23 bits) and computes, for each
+polarization alone, the unit phasor ``ph = conj(C) / |C|`` with 14 fraction
+bits:
+
+1. If ``C`` is zero, ``ph = (16384, 0)``.
+2. ``mag = max(|C_re|, |C_im|)``, ``L`` its bit length, ``sh = L - 15``;
+   ``cn = C >>> sh`` or ``C << -sh``, 16-bit parts.
+3. ``m = cn_re^2 + cn_im^2``. If ``m < 2^30``, ``mm = m << 2`` and ``k = 1``,
+   else ``mm = m`` and ``k = 0``. ``x = mm >> 16``, from 2^14 to 2^16 - 1.
+4. Seed, with ``i = x >> 10`` (16 to 63)::
+
+       y0 = isqrt(floor(2^37 / (2i + 1)))
+
+   where ``isqrt`` is the integer square root, rounded down.
+5. One Newton step::
+
+       t1 = (y0 * y0) >> 16
+       t2 = x * t1
+       es = (3 * 2^30 - t2) >>> 14
+       y1 = (y0 * es) >>> 17
+
+6. Phasor, with ``r = 17 - k``::
+
+       ph_re = sat16((cn_re * y1 + 2^(r-1)) >>> r)
+       ph_im = sat16(-((cn_im * y1 + 2^(r-1)) >>> r))
+
+The rotator computes, for each polarization with its own phasor::
+
+    out = sat8((eq * ph + 2^19) >>> 20)          complex product, each part alone
+
+A symbol is rotated with the phasor from its own pilots, training symbols
+included.
+
+Latency
+-------
+
+Cycles are counted from the cycle in which a beat is at ``in_`` (cycle 0).
+The partition input register holds it in cycle 3 (partition stage 0).
+
+=========================================================== =========
+step                                                        stage
+=========================================================== =========
+partition input register (coefficient read issued)          0
+equalized bin in the equalizer's output register            5
+pilot product register                                      6
+pilot accumulator                                           7
+``cpe_corr_*`` at the partition's output register           8
+top's correlation registers                                 9
+sum of four partitions                                      10, 11
+unit phasor register                                        20
+top's phasor output register (``cpe_phasor_*``)             21
+partition's phasor input register                           22
+rotator's next-phasor register                              23
+bin 0 of the symbol in the rotator input register           24
+=========================================================== =========
+
+The stages in the table are counted from the cycle in which the symbol's last
+beat (k = 127) is in the partition input register. Every bin reaches the
+rotator input register 151 cycles after it was in the partition input
+register, so bin 0 meets the new phasor 24 cycles after the last pilot
+entered. This is the common-phase path budget of the requirements, registered
+ports included. The rotator keeps the current and the next phasor and moves
+the next into the current with bin 0, because the next phasor arrives while
+the last bin of the previous symbol can still be in the rotator.
+
+A bin leaves the partition's output register 154 cycles after its input
+register. The top writes it into the reorder buffer one cycle later (cycle
+158 at ``in_`` time) and reads a symbol back from the cycle after its last
+write. Beat j of the output of a symbol whose beat 0 was at ``in_`` in cycle
+``t0`` is at ``out_`` in cycle ``t0 + 290 + j``. The output timing is the
+input timing delayed by 290 cycles, training symbols included.
+
+Output order
+------------
+
+Output beat j carries bin ``4j + i`` in lane i, the same field layout as the
+input. ``out_sym`` marks beat 0 and ``out_train`` is the symbol's training
+flag on every beat.
+
+The reorder buffer has two banks of four 128x64 SRAMs. Bank b takes the
+symbols of parity b, counted from reset. Bin ``128q + k`` goes to macro
+``(q + k) mod 4`` of the bank at address k, in the low 32 bits of the word,
+so the four writes of a beat and the four reads of an output beat each touch
+four different macros.
+
+Edge exchange
+-------------
+
+For every accepted training symbol, each partition drives two bursts of four
+cycles, in partition stages 131 to 134 counted from the symbol's beat 0 in
+its input register: ``edge_lo_out`` carries its LS estimates for bins 0 to 3
+and ``edge_hi_out`` those for bins 124 to 127, in bin order. A 40-bit edge
+word is ``{Y_im, Y_re, X_im, X_re}``, 10 bits each from bit 0 up, where X and Y
+name the receiving polarization. The top registers each burst twice and
+delivers partition q's ``edge_hi_out`` to partition q + 1's ``edge_lo_in`` and
+partition q's ``edge_lo_out`` to partition q - 1's ``edge_hi_in``, with the
+valid flag, two cycles after it left. The partition registers both inputs.
+``u_part0.edge_lo_in_valid`` and ``u_part3.edge_hi_in_valid`` are tied low.
+
+Settings and status
+-------------------
+
+The APB registers live in the ``apb_clk`` domain. The window reaches the
+``clk`` side as a held value with a request and acknowledge handshake (two
+flops at each end). It is sent after every write of WINDOW and again after
+either reset ends, so the ``clk`` side holds the APB side's value. Status
+returns in the same way, taken again after each transfer. Both halves of the
+bridge are reset while either reset is active.
+
+After ``rst_n`` the ``clk`` side ignores the input until it has captured the
+first window transfer, and it then starts at the next ``in_sym``. Ignored
+beats give no output. The interface specification gives the longest such
+interval. A status read while the ``clk`` side is in reset gets PSLVERR; a
+WINDOW write is accepted and held, and takes effect once the ``clk`` side
+leaves reset.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` are asynchronous, active low. Each is
+synchronized in its own domain by two flops and then acts synchronously,
+because the kit's scan flops have no asynchronous reset. The top registers
+the synchronized ``rst_n`` once more and sends that to each partition's
+``rst_n``; the top's own ``clk`` registers get their reset through the same
+number of stages, so every ``clk`` register leaves reset in the same cycle.
+A clock gate whose registers have a reset is open during reset.
+
+``rst_n`` alone clears the data path, the training control, both bank flags
+(the equalizer returns to the identity), the phasors (to ``(16384, 0)``), the
+reorder parity and the output. Symbols in flight are lost, and ``out_valid``
+stays low until the first symbol after reset has passed through. The APB
+registers keep their values. ``apb_rst_n`` alone sets the APB registers to
+their reset values and sends them to the ``clk`` side. The data path keeps
+running and a pair already started keeps its W.
+
+Each reset must be held low for at least four ``apb_clk`` cycles (40 ns,
+which is 45 ``clk`` cycles). That covers the two-flop synchronizer in each
+domain, the synchronizer into the other domain and one cycle to act. The
+first APB transfer may start in the first ``apb_clk`` cycle after
+``apb_rst_n`` rises. After ``rst_n`` rises, input is accepted from the
+interval given in the interface specification.
+
+Malformed input
+---------------
+
+The input must follow the framing above. A symbol with fewer or more than 128
+beats between two ``in_sym`` is outside the contract: the beat counter
+restarts at each ``in_sym``, and only that symbol's output and any pair that
+it belongs to are undefined. Later symbols are unaffected.
+
+Floorplan
+---------
+
+The die is 345 um by 184 um. From the south: a 6 um channel for the clock
+trunk, the lower row of partitions (82 um), a 12 um channel, the upper row
+(82 um) and a 2 um margin. Each partition is 143 um wide, and the central
+column between the west and east pairs is 59 um wide. West partitions stand
+R0 and east ones MY, so that every partition's pins face the column. The
+column holds the reorder SRAMs, the common-phase unit, the edge exchange and
+the APB unit. Inputs enter at the west channel's mouth and outputs leave at
+the east channel's mouth, because M7 is the only signal layer above a
+partition and runs north-south. A channel of 12 um carries 131 signals at
+M2 to M7 pitches with room for the port registers.
+
+The partition is sized for 53% utilization of cells, taps and macros over its
+core. Its six single-port SRAMs (16.72 um by 21.6 um, 361 um2 each) and two
+two-port ones (8.36 um by 33.6 um, 281 um2 each) take 2,729 um2 of the
+11,726 um2 core, 23%, which leaves 30% of the core, about 3,500 um2, for
+28,000 cells. The outline is reset from the first synthesis' cell area.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner. The trunk runs along the south channel
+to the foot of the column, up the column to the die's centre and branches in
+balance to the four partition clock pins (at the middle of each inner edge),
+the column's registers and SRAMs, and along the channels to the port
+registers. Insertion delay is at most 600 ps from the corner pin and skew at
+most 100 ps over every register and SRAM clock pin of both levels. The top's
+branches to the partitions are shorter by the partitions' own insertion
+delay, which their timing views state. ``apb_clk`` reaches only the APB unit.
+
+Power
+-----
+
+Supply enters through VDD and VSS bumps on a 50 um checkerboard, landing on
+16 um squares of M9. M9 and M8 carry power only. The static IR budget of 3% at
+1.25 times peak power is 2.4% at peak, shared as 0.6% inside a partition and
+1.8% from the bumps to the partition pins and the top's cells.

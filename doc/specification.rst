@@ -405,8 +405,10 @@ Malformed input
 
 The input must follow the framing above. A symbol with fewer or more than 128
 beats between two ``in_sym`` is outside the contract: the beat counter
-restarts at each ``in_sym``, and only that symbol's output and any pair that
-it belongs to are undefined. Later symbols are unaffected.
+restarts at each ``in_sym``, and only that symbol's output is undefined.
+An accepted training symbol that is cut short by the next ``in_sym`` is
+given up: an X symbol is released, and a Y symbol ends the update before it
+starts, with no dropped symbol counted. Later symbols are unaffected.
 
 Floorplan
 ---------

@@ -91,9 +91,7 @@ module feq_part #(
   logic       inv_done;
   logic       inv_bank;
 
-  feq_ctrl #(
-    .INV_MULTS (INV_MULTS)
-  ) u_ctrl (
+  feq_ctrl u_ctrl (
     .clk             (clk),
     .rst_n           (reset_n),
     .cfg_window      (cfg_window),
@@ -249,6 +247,7 @@ module feq_part #(
   );
 
   // DELAY LINE
+  logic        d150_sym;
   logic        d151_valid;
   logic        d151_sym;
   logic        d151_train;
@@ -262,6 +261,7 @@ module feq_part #(
     .s5_sym     (s5_sym),
     .s5_train   (s5_train),
     .s5_data    (s5_data),
+    .d150_sym   (d150_sym),
     .d151_valid (d151_valid),
     .d151_sym   (d151_sym),
     .d151_train (d151_train),
@@ -272,6 +272,7 @@ module feq_part #(
   feq_rot u_rot (
     .clk              (clk),
     .rst_n            (reset_n),
+    .d150_sym         (d150_sym),
     .d151_valid       (d151_valid),
     .d151_sym         (d151_sym),
     .d151_train       (d151_train),

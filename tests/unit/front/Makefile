@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/unit_front
 SEEDS ?= 1 2 3
 
 RTL := $(addprefix $(ROOT)/rtl/,feq_in.sv feq_ctrl.sv feq_ls.sv feq_avg_norm.sv feq_avg.sv feq_sram_sp.sv feq_clock_gate.sv)
-MODELS := ICGx2_ASAP7_75t_R.sv fakeram7_128x64.sv
+MODELS := $(addprefix $(ROOT)/sim/,ICGx2_ASAP7_75t_R.sv fakeram7_128x64.sv)
 BENCH := front_model.sv tb_front.sv
 
 .PHONY: all lint sim

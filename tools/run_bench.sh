@@ -1,0 +1,129 @@
+#!/usr/bin/env bash
+# Builds and runs the top-level testbench, or the model's self-test.
+#   tools/run_bench.sh verilator [RUN...]   every run of designs/feq_top.json, or those named
+#   tools/run_bench.sh poppy [RUN...]       the same in Poppy, four-state
+#   tools/run_bench.sh selftest             the reference model's self-test in both simulators
+# A run is named by its plusargs without the plus signs, for example test=workload,seed=1.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+simulator=${1:-verilator}
+shift || true
+build=build/tb
+threads=3
+period_ns=0.8889
+mkdir -p "$build/logs"
+
+# BENCH DESCRIPTION
+python3 - designs/feq_top.json "$build" <<'EOF'
+import glob, json, sys
+design = json.load(open(sys.argv[1]))
+build = sys.argv[2]
+bench = design["bench"]
+files = []
+for pattern in design["files"] + ["sim/*.sv"] + bench["files"]:
+    found = sorted(glob.glob(pattern))
+    if not found:
+        sys.exit(f"no file matches {pattern}")
+    files += [f for f in found if f not in files]
+open(f"{build}/files.f", "w").write("\n".join(files) + "\n")
+open(f"{build}/top", "w").write(bench["top"] + "\n")
+open(f"{build}/runs", "w").write("\n".join(bench["plusargs"]) + "\n")
+EOF
+top=$(cat "$build/top")
+mapfile -t runs < "$build/runs"
+
+run_name() {
+  echo "$1" | sed 's/^+//; s/ +/,/g'
+}
+
+selected() {
+  local name=$1
+  shift
+  [ $# -eq 0 ] && return 0
+  for wanted in "$@"; do
+    [ "$wanted" = "$name" ] && return 0
+  done
+  return 1
+}
+
+judge() {
+  local name=$1 log=$2 status=$3
+  # The simulator's own closing lines start with a dash
+  if [ "$status" -eq 0 ] && [ "$(grep -v '^\s*$\|^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+     && ! grep -q "BENCH FAIL" "$log"; then
+    echo "PASS $name"
+    return 0
+  fi
+  echo "FAIL $name (see $log)"
+  grep -m 12 "^ERROR\|BENCH FAIL\|%Error" "$log" | sed 's/^/    /' || true
+  return 1
+}
+
+failed=0
+case "$simulator" in
+  verilator)
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+      --top-module "$top" -Mdir "$build/verilator" -f "$build/files.f" --build-jobs "$threads" \
+      > "$build/logs/verilator_build.log" 2>&1 \
+      || { tail -n 30 "$build/logs/verilator_build.log"; exit 1; }
+    total_start=$(date +%s.%N)
+    seed=1
+    for plusargs in "${runs[@]}"; do
+      name=$(run_name "$plusargs")
+      seed=$((seed + 1))
+      selected "$name" "$@" || continue
+      log="$build/logs/verilator_${name//[^A-Za-z0-9=,_-]/_}.log"
+      start=$(date +%s.%N)
+      # Every register and memory starts random, as in the netlist runs
+      status=0
+      # shellcheck disable=SC2086
+      "$build/verilator/V$top" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$seed \
+        $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
+      printf '%6.2f s  ' "$(echo "$(date +%s.%N) - $start" | bc)"
+      judge "$name" "$log" "$status" || failed=1
+      grep "^FIGURE" "$log" | sed 's/^/    /' || true
+    done
+    printf 'total %.2f s of runs\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+    ;;
+  poppy)
+    seed=1
+    for plusargs in "${runs[@]}"; do
+      name=$(run_name "$plusargs")
+      seed=$((seed + 1))
+      selected "$name" "$@" || continue
+      log="$build/logs/poppy_${name//[^A-Za-z0-9=,_-]/_}.log"
+      status=0
+      # shellcheck disable=SC2086
+      poppy sim -f "$build/files.f" --top "$top" --seed "$seed" --threads "$threads" \
+        --cache "$build/poppy" $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
+      judge "$name" "$log" "$status" || failed=1
+    done
+    ;;
+  selftest)
+    selftest_files="model/feq_model_pkg.sv tb/feq_stim_pkg.sv tests/model_selftest.sv"
+    # shellcheck disable=SC2086
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module model_selftest \
+      -Mdir "$build/selftest" $selftest_files --build-jobs "$threads" \
+      > "$build/logs/selftest_build.log" 2>&1 \
+      || { tail -n 30 "$build/logs/selftest_build.log"; exit 1; }
+    "$build/selftest/Vmodel_selftest" +verilator+quiet > "$build/logs/selftest_verilator.log" 2>&1 || failed=1
+    # shellcheck disable=SC2086
+    poppy sim $selftest_files --top model_selftest --threads "$threads" \
+      > "$build/logs/selftest_poppy.log" 2>&1 || failed=1
+    for log in "$build/logs/selftest_verilator.log" "$build/logs/selftest_poppy.log"; do
+      if grep -q "^SELFTEST PASS" "$log" && ! grep -q "^FAIL" "$log"; then
+        echo "PASS $log"
+      else
+        echo "FAIL $log"
+        failed=1
+      fi
+    done
+    grep -v "^SELFTEST" "$build/logs/selftest_verilator.log" | sed 's/^/    /'
+    ;;
+  *)
+    echo "unknown simulator $simulator" >&2
+    exit 2
+    ;;
+esac
+exit $failed

@@ -1,0 +1,20 @@
+# TEAM TOOLS
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+SIM_TOOL    := poppy
+
+TOOL_THREADS := 8
+
+# SYNTHESIS
+# Called with the environment of the synthesis rule (SYNTH_TOP, SYNTH_OUT,
+# SYNTH_SDC, SYNTH_RTL, SYNTH_BLACKBOX).
+SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# LAYOUT
+# $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT_TOOL) -no_splash -threads $(TOOL_THREADS) -exit -log $(2) $(1)
+
+# EQUIVALENCE
+# $(call equivalence,NETLIST,STAGES,WORK)
+equivalence = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck.sh $(1) $(2) $(3)

@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# SYNTHESIS
+SYNTH := build/synth
+PART_SDC ?= constraints/feq_part_func.sdc
+TOP_SDC  ?= constraints/feq_top_func.sdc
+
+# Each stage reruns when the content of its inputs changes: a stamp holds the
+# hash of its inputs and is rewritten only when that hash moves.
+stamp = scripts/stamp.sh $(1) $(filter-out FORCE,$(2))
+
+$(SYNTH)/feq_part/inputs.hash: FORCE $(RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk
+	@$(call stamp,$@,$^)
+
+$(SYNTH)/feq_part/feq_part.v: $(SYNTH)/feq_part/inputs.hash
+	mkdir -p $(@D)
+	SYNTH_TOP=feq_part SYNTH_OUT=$(@D) SYNTH_SDC=$(PART_SDC) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOX= \
+	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
+
+$(SYNTH)/feq_top/inputs.hash: FORCE $(RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	@$(call stamp,$@,$^)
+
+$(SYNTH)/feq_top/feq_top.v: $(SYNTH)/feq_top/inputs.hash
+	mkdir -p $(@D)
+	SYNTH_TOP=feq_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOX=feq_part \
+	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
+
+synth-part: $(SYNTH)/feq_part/feq_part.v
+synth-top: $(SYNTH)/feq_top/feq_top.v
+
+# PARTITION LAYOUT
+PART := build/feq_part
+PART_NETLIST := $(SYNTH)/feq_part/feq_part.v
+PART_COMMON := flow/common/setup.tcl flow/feq_part/config.tcl $(PART_SDC)
+PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NETLIST=$(PART_NETLIST) \
+  FLOW_THREADS=$(TOOL_THREADS)
+
+# $(call part_stage,STAGE,SCRIPT,UPSTREAM)
+define part_stage
+$(PART)/$(1).hash: FORCE $(3) flow/feq_part/$(2).tcl $(PART_COMMON)
+	@$$(call stamp,$$@,$$^)
+
+$(PART)/$(1).odb: $(PART)/$(1).hash
+	mkdir -p $(PART)/logs
+	$(PART_ENV) $$(call layout,flow/feq_part/$(2).tcl,$(PART)/logs/$(1).log)
+endef
+
+$(eval $(call part_stage,1_floorplan,floorplan,$(PART_NETLIST)))
+$(eval $(call part_stage,2_macros,macros,$(PART)/1_floorplan.odb))
+$(eval $(call part_stage,3_pins,pins,$(PART)/2_macros.odb))
+$(eval $(call part_stage,4_taps,taps,$(PART)/3_pins.odb))
+$(eval $(call part_stage,5_pdn,pdn,$(PART)/4_taps.odb))
+$(eval $(call part_stage,6_scan_swap,scan_swap,$(PART)/5_pdn.odb))
+$(eval $(call part_stage,7_global_place,global_place,$(PART)/6_scan_swap.odb))
+$(eval $(call part_stage,8_scan_stitch,scan_stitch,$(PART)/7_global_place.odb))
+$(eval $(call part_stage,9_detail_place,detail_place,$(PART)/8_scan_stitch.odb))
+
+$(PART)/placed_report.hash: FORCE $(PART)/9_detail_place.odb flow/feq_part/placed_report.tcl $(PART_COMMON)
+	@$(call stamp,$@,$^)
+
+$(PART)/reports/placed_summary.rpt: $(PART)/placed_report.hash
+	$(PART_ENV) $(call layout,flow/feq_part/placed_report.tcl,$(PART)/logs/placed_report.log)
+
+$(PART)/8_scan_stitch.v: $(PART)/8_scan_stitch.odb
+
+$(PART)/placed_image.hash: FORCE $(PART)/9_detail_place.def flow/common/image.tcl
+	@$(call stamp,$@,$^)
+
+$(PART)/reports/placed.png: $(PART)/placed_image.hash
+	mkdir -p $(@D)
+	mkdir -p build/gui && chmod 700 build/gui
+	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PART)/9_detail_place.def FLOW_IMAGE=$@ \
+	  openroad -no_splash -exit flow/common/image.tcl 2>&1 | tee $(PART)/logs/placed_image.log
+
+floorplan-part: $(PART)/5_pdn.odb
+place-part: $(PART)/9_detail_place.odb $(PART)/reports/placed_summary.rpt $(PART)/reports/placed.png
+
+# CI FLOW
+# The partition through global placement and scan stitching, then the checks
+# that stop a landing: unconstrained endpoints, constraints that match
+# nothing, illegal macros and unconnected supply pins.
+ci-flow: $(PART)/8_scan_stitch.odb
+	$(PART_ENV) $(call layout,flow/feq_part/ci_checks.tcl,$(PART)/logs/ci_checks.log)
+
+# EQUIVALENCE
+equiv-part: $(PART)/8_scan_stitch.v $(SYNTH)/feq_part/feq_part.v
+	$(call equivalence,$(PART)/8_scan_stitch.v,$(SYNTH)/feq_part/stages,$(PART)/equiv)
+
+equiv-synth-part: $(SYNTH)/feq_part/feq_part.v
+	$(call equivalence,$(SYNTH)/feq_part/feq_part.v,$(SYNTH)/feq_part/stages,$(SYNTH)/feq_part/equiv)
+
+# NOT YET BUILT
+cts-part route-part floorplan-top place-top signoff handoff:
+	@echo "make $@: this step of the flow is not written yet" >&2
+	@exit 1
+
+clean-part:
+	rm -rf $(PART)
+
+clean-synth:
+	rm -rf $(SYNTH)
+
+FORCE:
+
+.PHONY: FORCE synth-part synth-top floorplan-part place-part ci-flow equiv-part equiv-synth-part \
+  cts-part route-part floorplan-top place-top signoff handoff clean-part clean-synth

@@ -1,0 +1,67 @@
+source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/config.tcl
+
+load_stage 4_taps
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 follow the rows. M5 and M6 straps repeat every ten row
+# pairs (5.4 um) in both directions, and the M6 straps are the partition's
+# supply pins, which the top reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 0.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM GRID
+# The SRAMs bring VDD and VSS as horizontal M4 bars every 0.384 um. Wide M5
+# straps every 1.35 um cross every bar, and the core's M6 straps take them.
+# At the core's own pitch the register files, whose two clock pins draw
+# 3 mW each, set the partition's worst drop. The grid's halo is narrower than
+# the rows' halo, so that core straps still reach the last rail beside a macro.
+define_pdn_grid -name sram -macro -voltage_domains CORE \
+  -cells {fakeram7_128x64 fakeregfile_128x64} -orient {R0 MY} \
+  -halo {0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.459 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# The grid's generator also makes pins where rails and M5 straps meet the die
+# edge, which lies on the core edge here. Only the M6 straps stay pins, so
+# the top feeds the partition from M7 alone.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach strap $straps {
+    odb::dbBox_create $bpin {*}$strap
+  }
+  $bpin setPlacementStatus FIRM
+}
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file [report_file grid_$net.rpt]
+}
+
+save_stage 5_pdn

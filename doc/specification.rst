@@ -410,25 +410,95 @@ An accepted training symbol that is cut short by the next ``in_sym`` is
 given up: an X symbol is released, and a Y symbol ends the update before it
 starts, with no dropped symbol counted. Later symbols are unaffected.
 
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers of its
+level, which the constraints take from the layout through the sign-off
+helper's ``at_mean_arrival``. Before the clock tree is built it is the ideal
+edge. The uncertainty (25 ps setup, 10 ps hold) and the 5% derates come on top
+of the budgets, and no hold budget takes credit for time outside the block
+(every ``-min`` is 0). Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks
+included, and every output drives 5 fF.
+
+Top-level ports:
+
+================================== ======== ================ ================ ======================
+ports                              clock    outside, func    outside, shift   left inside, func
+================================== ======== ================ ================ ======================
+``in_*``                           clk      400 ps           400 ps           463.9 ps
+``out_*``                          clk      355 ps           355 ps           508.9 ps
+``apb_psel`` to ``apb_pwdata``     apb_clk  5 ns             5 ns             4975 ps
+``apb_prdata`` to ``apb_pslverr``  apb_clk  5 ns             5 ns             4975 ps
+``scan_en``, ``scan_*[19:0]``      clk      88.9 ps          4 ns
+``scan_*[20]``                     apb_clk  1 ns             4 ns
+``rst_n``, ``apb_rst_n``           none     asynchronous: at most 888.9 ps (shift 10 ns) to the
+                                            synchronizers, no hold check
+================================== ======== ================ ================ ======================
+
+The scan ports carry nothing in functional mode. They keep a tenth of their
+clock's period outside, so that every path stays constrained without an
+exception. In shift mode the tester takes 4 ns each way.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, so each crossing is a wire
+from a register in one level to a register in the other. The long part of that
+wire lies in the top: the partitions' pins face the central column, and the
+top's registers for them stand in the column. The farthest such register is
+across the column (59 um) and halfway along a partition's inner edge (41 um),
+about 100 um of wire.
+
+At the slow corner a register-to-register hop of 100 um, with two
+``BUFx4_ASAP7_75t_R`` repeaters and the kit's wire values, takes 80 ps from
+clock to output, 135 ps of repeaters and wire and 12 ps of setup, 227 ps in
+all. The 5% late derate makes it 238 ps, and up to 50 ps of skew between the
+top's register and the partition's mean arrival (half the skew limit) makes
+288 ps. We give the top 400 ps of each crossing, 45% of the period, which
+leaves 112 ps for a less direct route. The partition keeps
+888.9 - 400 - 25 = 463.9 ps from its pin to its port register, which stands
+beside the pin, and the same from its output register to its pin.
+
+================================================= ================ ================
+ports                                             outside, func    outside, shift
+================================================= ================ ================
+``rst_n``, ``part_id``, ``cfg_window``            400 ps           400 ps
+``sts_*``                                         400 ps           400 ps
+``in_*``, ``out_*``                               400 ps           400 ps
+``edge_*_in_*``, ``edge_*_out_*``                 400 ps           400 ps
+``cpe_phasor_*``, ``cpe_corr_*``                  400 ps           400 ps
+``scan_en``, ``scan_in``, ``scan_out``            88.9 ps          5 ns
+================================================= ================ ================
+
+In shift mode the partition's scan ports get the tester's 4 ns and 1 ns for the
+top's wire from its scan pins at the south edge. The functional ports keep
+their functional budgets in shift mode, since the wires do not change with the
+clock.
+
 Floorplan
 ---------
 
-The die is 345 um by 184 um. From the south: a 6 um channel for the clock
-trunk, the lower row of partitions (82 um), a 12 um channel, the upper row
-(82 um) and a 2 um margin. Each partition is 143 um wide, and the central
-column between the west and east pairs is 59 um wide. West partitions stand
-R0 and east ones MY, so that every partition's pins face the column. The
-column holds the reorder SRAMs, the common-phase unit, the edge exchange and
-the APB unit. Inputs enter at the west channel's mouth and outputs leave at
-the east channel's mouth, because M7 is the only signal layer above a
-partition and runs north-south. A channel of 12 um carries 131 signals at
-M2 to M7 pitches with room for the port registers.
+The die is 391.77 um by 183.6 um. From the south: a 6.48 um channel for the
+clock trunk, the lower row of partitions (82.08 um), a 10.8 um channel, the
+upper row (82.08 um) and a 2.16 um margin. Each partition is 166.27 um wide,
+and the central column between the west and east pairs is 59.24 um wide.
+West partitions stand R0 and east ones MY, so that every partition's pins face
+the column. The column holds the reorder SRAMs, the common-phase unit, the edge
+exchange and the APB unit. Inputs enter at the west channel's mouth and outputs
+leave at the east channel's mouth, because M7 is the only signal layer above a
+partition and runs north-south. Partitions and SRAMs stand on a 2.16 um grid in
+y, so that their M4 pins meet the top's tracks; the channels are therefore
+10.8 um, the largest multiple within the 12 um limit, which still carries 131
+signals on M2 to M7 with room for the port registers.
 
 The partition is sized for 53% utilization of cells, taps and macros over its
 core. Its six single-port SRAMs (16.72 um by 21.6 um, 361 um2 each) and two
-two-port ones (8.36 um by 33.6 um, 281 um2 each) take 2,729 um2 of the
-11,726 um2 core, 23%, which leaves 30% of the core, about 3,500 um2, for
-28,000 cells. The outline is reset from the first synthesis' cell area.
+two-port ones (8.36 um by 33.6 um, 281 um2 each) take 2,729 um2. The first
+synthesis of the whole partition gave 31,246 cells in 4,452 um2, which with
+taps sets the core at 166.27 um by 82.08 um (152 row pairs). The outline was
+planned at 143 um for 28,000 cells; the final outline is set again at RTL
+freeze from the scan netlist.
 
 Clocking
 --------

@@ -1,0 +1,49 @@
+# OUTLINE
+# The partitions come from their own LEF. Every y that holds a partition or an
+# SRAM is a multiple of 2.16 um, so that rows (0.27 um) and the M4 tracks
+# (0.048 um) of their pins line up with the top's. The east partitions and the
+# SRAMs stand at a multiple of 0.432 um in x, common to the sites and the M5
+# tracks, so the column is at least the width given here.
+set y_grid         2.16
+set x_grid         0.432
+set south_channel  6.48
+set channel_max    12.0
+set north_margin   2.16
+set column_width   59.184
+
+# LAYERS
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set pin_layers_ew  {M4 M6}
+set pin_layers_ns  {M5 M7}
+
+# HALOS
+# Rows stop 1.08 um (two row pairs) from a partition or an SRAM, which leaves
+# room to reach their M4 pins.
+set macro_halo_x   1.08
+set macro_halo_y   1.08
+
+# REORDER SRAMS
+# Each bank is a 2 x 2 block: its west pair stands MY and its east pair R0, so
+# that all pins face a channel in the block's middle, where the reorder's
+# registers sit. The blocks keep a strip free along the east partitions' pins,
+# and the two macros of a pair stand apart, since the pins at a macro's top
+# edge come too near the obstruction of one abutting it.
+set sram_channel   8.64
+set east_strip     6.48
+set bank_gap       2.16
+set stack_gap      2.16
+
+# GRID
+# M7 straps of 0.544 um every 2.7 um for each net (40% of the layer) take the
+# partitions' M6 pins at every crossing. M8 and M9 carry 2 um straps, the
+# widest M8 allows, 1 um apart (67% of each layer).
+set m7_pitch       2.7
+set mesh_width     2.0
+set mesh_spacing   1.0
+
+# BUMPS
+# A checkerboard of VDD and VSS on a 50 um pitch, centred on the die, each
+# landing a 16 um square on M9.
+set bump_pitch     50.0
+set bump_size      16.0

@@ -146,8 +146,13 @@ Where requests meet
   ``clk`` side at most 8 ``apb_clk`` plus 8 ``clk`` cycles after its access
   phase.
 * A STATUS read during a status transfer returns the old or the new value as
-  a whole, never a mix. A read shows the ``clk`` side as it was at most
-  8 ``apb_clk`` plus 8 ``clk`` cycles earlier.
+  a whole, never a mix. A transfer completes every 6 ``apb_clk`` cycles, so a
+  read shows the ``clk`` side as it was at most 10 ``apb_clk`` cycles before
+  its access phase ended.
+* A STATUS read within 3 ``apb_clk`` cycles after ``rst_n`` falls can still
+  return the last status with OKAY, because the APB side learns of the reset
+  through a synchronizer. From then until the first status transfer after the
+  reset it returns PSLVERR.
 * A training symbol that starts in the cycle of a bank swap is accepted as an
   X symbol.
 * The reorder buffer's writes and reads never meet on one macro, by the

@@ -338,7 +338,8 @@ input. ``out_sym`` marks beat 0 and ``out_train`` is the symbol's training
 flag on every beat.
 
 The reorder buffer has two banks of four 128x64 SRAMs. Bank b takes the
-symbols of parity b, counted from reset. Bin ``128q + k`` goes to macro
+symbols of parity b, counted in complete symbols from reset, so that a
+malformed symbol never writes a bank that is being read. Bin ``128q + k`` goes to macro
 ``(q + k) mod 4`` of the bank at address k, in the low 32 bits of the word,
 so the four writes of a beat and the four reads of an output beat each touch
 four different macros.

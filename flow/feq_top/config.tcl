@@ -47,3 +47,11 @@ set mesh_spacing   1.0
 # landing a 16 um square on M9.
 set bump_pitch     50.0
 set bump_size      16.0
+
+# PLACEMENT
+# The stream's port registers stand in the first 12.96 um of the west and
+# east channels, at their mouths. The column's rows beside the SRAMs hold the
+# top's other cells at about 31%, so the placer's target only keeps each unit
+# together.
+set mouth_length      12.96
+set placement_density 0.60

@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 
 read_libraries
+read_liberty $::env(FLOW_PART_LIB)
 read_physical
 read_lef $::env(FLOW_PART_LEF)
 read_verilog $::env(FLOW_NETLIST)

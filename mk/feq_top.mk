@@ -1,0 +1,100 @@
+# TOP LAYOUT
+TOP := build/feq_top
+TOP_NETLIST := $(SYNTH)/feq_top/feq_top.v
+TOP_THREADS := 4
+
+# Top runs use a fixed thread count of their own; the partition keeps the
+# common one.
+$(TOP)/%: private TOOL_THREADS := $(TOP_THREADS)
+$(PART)/abstract/%: private TOOL_THREADS := $(TOP_THREADS)
+
+# PARTITION ABSTRACT
+# The top is placed against the placed partition until its routed views
+# exist: an abstract LEF and a slow-corner timing view with ideal clocks.
+PART_ABSTRACT := $(PART)/abstract
+PART_LEF := $(PART_ABSTRACT)/feq_part.lef
+PART_LIB := $(PART_ABSTRACT)/feq_part_ss.lib
+
+$(PART_ABSTRACT)/inputs.hash: FORCE $(PART)/9_detail_place.odb flow/feq_top/part_abstract.tcl flow/common/setup.tcl \
+    $(PART_SDC)
+	@$(call stamp,$@,$^)
+
+$(PART_LIB): $(PART_ABSTRACT)/inputs.hash
+	mkdir -p $(PART_ABSTRACT)
+	FLOW_DESIGN=feq_part FLOW_BUILD=$(PART_ABSTRACT) FLOW_SDC=$(PART_SDC) FLOW_THREADS=$(TOOL_THREADS) \
+	  FLOW_PART_DB=$(PART)/9_detail_place.odb \
+	  $(call layout,flow/feq_top/part_abstract.tcl,$(PART_ABSTRACT)/part_abstract.log)
+
+$(PART_LEF): $(PART_LIB)
+
+# STAGES
+TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB)
+TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB)
+
+# $(call top_stage,STAGE,SCRIPT,UPSTREAM)
+define top_stage
+$(TOP)/$(1).hash: FORCE $(3) flow/feq_top/$(2).tcl $(TOP_COMMON)
+	@$$(call stamp,$$@,$$^)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).hash
+	mkdir -p $(TOP)/logs
+	$$(TOP_ENV) $$(call layout,flow/feq_top/$(2).tcl,$(TOP)/logs/$(1).log)
+endef
+
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))
+$(eval $(call top_stage,2_macros,macros,$(TOP)/1_floorplan.odb))
+$(eval $(call top_stage,3_pins,pins,$(TOP)/2_macros.odb))
+$(eval $(call top_stage,4_taps,taps,$(TOP)/3_pins.odb))
+$(eval $(call top_stage,5_pdn,pdn,$(TOP)/4_taps.odb))
+$(eval $(call top_stage,6_scan_swap,scan_swap,$(TOP)/5_pdn.odb))
+$(eval $(call top_stage,7_global_place,global_place,$(TOP)/6_scan_swap.odb))
+$(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP)/7_global_place.odb))
+$(eval $(call top_stage,9_detail_place,detail_place,$(TOP)/8_scan_stitch.odb))
+
+$(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb
+
+# PLACED REPORTS
+$(TOP)/placed_report.hash: FORCE $(TOP)/9_detail_place.odb flow/feq_top/placed_report.tcl $(TOP_COMMON)
+	@$(call stamp,$@,$^)
+
+$(TOP)/reports/placed_summary.rpt: $(TOP)/placed_report.hash
+	$(TOP_ENV) $(call layout,flow/feq_top/placed_report.tcl,$(TOP)/logs/placed_report.log)
+
+$(TOP)/placed_check.hash: FORCE $(TOP)/9_detail_place.odb scripts/check_floorplan.tcl flow/feq_top/config.tcl
+	@$(call stamp,$@,$^)
+
+$(TOP)/reports/placed_check.rpt: $(TOP)/placed_check.hash
+	mkdir -p $(@D)
+	CHECK_LEVEL=feq_top CHECK_DB=$(TOP)/9_detail_place.odb FLOW_PART_LEF=$(PART_LEF) \
+	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/placed_check.log) \
+	  | grep -E '^(PASS|FAIL|NOTE|floorplan check)' | tee $@.tmp
+	mv $@.tmp $@
+
+$(TOP)/placed_image.hash: FORCE $(TOP)/9_detail_place.def $(PART_LEF) flow/feq_top/image.tcl
+	@$(call stamp,$@,$^)
+
+$(TOP)/reports/placed.png: $(TOP)/placed_image.hash
+	mkdir -p $(@D)
+	mkdir -p build/gui && chmod 700 build/gui
+	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/9_detail_place.def \
+	  FLOW_PART_LEF=$(PART_LEF) FLOW_IMAGE=$@ \
+	  openroad -no_splash -exit flow/feq_top/image.tcl 2>&1 | tee $(TOP)/logs/placed_image.log
+
+# TARGETS
+part-abstract: $(PART_LEF) $(PART_LIB)
+
+floorplan-top: $(TOP)/5_pdn.odb
+	@cat $(TOP)/reports/outline.rpt
+
+place-top: $(TOP)/9_detail_place.odb $(TOP)/reports/placed_summary.rpt $(TOP)/reports/placed_check.rpt \
+  $(TOP)/reports/placed.png
+	@cat $(TOP)/reports/placed_summary.rpt
+
+check-floorplan-top: $(TOP)/reports/placed_check.rpt
+	@cat $<
+
+clean-top:
+	rm -rf $(TOP)
+
+.PHONY: part-abstract floorplan-top place-top check-floorplan-top clean-top

@@ -66,6 +66,84 @@ $(eval $(call part_stage,7_global_place,global_place,$(PART)/6_scan_swap.odb))
 $(eval $(call part_stage,8_scan_stitch,scan_stitch,$(PART)/7_global_place.odb))
 $(eval $(call part_stage,9_detail_place,detail_place,$(PART)/8_scan_stitch.odb))
 
+$(eval $(call part_stage,10_cts,cts,$(PART)/9_detail_place.odb flow/common/reports.tcl))
+$(eval $(call part_stage,11_global_route,global_route,$(PART)/10_cts.odb flow/common/reports.tcl))
+$(eval $(call part_stage,12_detail_route,detail_route,$(PART)/11_global_route.odb flow/common/reports.tcl))
+$(eval $(call part_stage,13_fill,fill,$(PART)/12_detail_route.odb))
+
+$(PART)/13_fill.def $(PART)/13_fill.v: $(PART)/13_fill.odb
+
+# ROUTED REPORTS
+# Timing on extracted wires in each mode at SS and FF; the functional run
+# writes the SPEF that the shift run and the views read.
+$(PART)/final_report.hash: FORCE $(PART)/13_fill.odb flow/feq_part/final_report.tcl flow/common/reports.tcl \
+  $(PART_COMMON)
+	@$(call stamp,$@,$^)
+
+$(PART)/reports/final_summary.rpt: $(PART)/final_report.hash
+	$(PART_ENV) FLOW_MODE=func $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_func.log)
+
+$(PART)/13_fill.spef: $(PART)/reports/final_summary.rpt
+
+$(PART)/final_shift.hash: FORCE $(PART)/13_fill.spef flow/feq_part/final_report.tcl flow/common/reports.tcl \
+  constraints/feq_part_shift.sdc $(PART_COMMON)
+	@$(call stamp,$@,$^)
+
+$(PART)/reports/final_shift_timing.rpt: $(PART)/final_shift.hash
+	$(PART_ENV) FLOW_SDC=constraints/feq_part_shift.sdc FLOW_MODE=shift \
+	  $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_shift.log)
+
+$(PART)/routed_image.hash: FORCE $(PART)/13_fill.def flow/common/image.tcl
+	@$(call stamp,$@,$^)
+
+$(PART)/reports/routed.png: $(PART)/routed_image.hash
+	mkdir -p $(@D)
+	mkdir -p build/gui && chmod 700 build/gui
+	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PART)/13_fill.def FLOW_IMAGE=$@ \
+	  openroad -no_splash -exit flow/common/image.tcl 2>&1 | tee $(PART)/logs/routed_image.log
+
+# PARTITION GDS
+# The SRAMs have no layout in the kit, so their cells stay empty.
+PYTHON_EXE ?= python3
+
+$(PART)/gds.hash: FORCE $(PART)/13_fill.def flow/common/stream_gds.py
+	@$(call stamp,$@,$^)
+
+$(PART)/feq_part.gds: $(PART)/gds.hash
+	FLOW_HOME=$(FLOW_HOME) GDS_DEF=$(PART)/13_fill.def GDS_OUT=$@ GDS_TOP=feq_part GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
+	  $(PYTHON_EXE) flow/common/stream_gds.py 2>&1 | tee $(PART)/logs/gds.log
+
+# PARTITION VIEWS
+# An abstract for the top's floorplan, and a timing view for each corner, each
+# written in a session of its own from the functional constraints without the
+# input driver.
+PART_VIEWS := $(PART)/views
+PART_VIEW_SDC := $(PART_VIEWS)/feq_part_views.sdc
+VIEW_CORNERS := ss tt ff
+
+$(PART_VIEW_SDC): $(PART_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PART)/abstract.hash: FORCE $(PART)/13_fill.odb flow/feq_part/abstract.tcl $(PART_COMMON)
+	@$(call stamp,$@,$^)
+
+$(PART_VIEWS)/feq_part.lef: $(PART)/abstract.hash
+	$(PART_ENV) $(call layout,flow/feq_part/abstract.tcl,$(PART)/logs/abstract.log)
+
+# $(call part_view,CORNER)
+define part_view
+$(PART)/views_$(1).hash: FORCE $(PART)/13_fill.odb $(PART)/13_fill.spef $(PART_VIEW_SDC) flow/feq_part/views.tcl \
+  flow/common/reports.tcl $(PART_COMMON)
+	@$$(call stamp,$$@,$$^)
+
+$(PART_VIEWS)/feq_part_$(1).lib: $(PART)/views_$(1).hash
+	$(PART_ENV) FLOW_SDC=$(PART_VIEW_SDC) FLOW_CORNER=$(1) \
+	  $$(call layout,flow/feq_part/views.tcl,$(PART)/logs/views_$(1).log)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call part_view,$(corner))))
+
 $(PART)/placed_report.hash: FORCE $(PART)/9_detail_place.odb flow/feq_part/placed_report.tcl $(PART_COMMON)
 	@$(call stamp,$@,$^)
 
@@ -85,6 +163,11 @@ $(PART)/reports/placed.png: $(PART)/placed_image.hash
 
 floorplan-part: $(PART)/5_pdn.odb
 place-part: $(PART)/9_detail_place.odb $(PART)/reports/placed_summary.rpt $(PART)/reports/placed.png
+cts-part: $(PART)/10_cts.odb
+route-part: $(PART)/13_fill.odb $(PART)/reports/final_summary.rpt $(PART)/reports/final_shift_timing.rpt \
+  $(PART)/reports/routed.png
+gds-part: $(PART)/feq_part.gds
+views-part: $(PART_VIEWS)/feq_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/feq_part_$(corner).lib)
 
 # CI FLOW
 # The partition through global placement and scan stitching, then the checks
@@ -101,7 +184,7 @@ equiv-synth-part: $(SYNTH)/feq_part/feq_part.v
 	$(call equivalence,$(SYNTH)/feq_part/feq_part.v,$(SYNTH)/feq_part/stages,$(SYNTH)/feq_part/equiv)
 
 # NOT YET BUILT
-cts-part route-part floorplan-top place-top signoff handoff:
+signoff handoff:
 	@echo "make $@: this step of the flow is not written yet" >&2
 	@exit 1
 
@@ -114,4 +197,7 @@ clean-synth:
 FORCE:
 
 .PHONY: FORCE synth-part synth-top floorplan-part place-part ci-flow equiv-part equiv-synth-part \
-  cts-part route-part floorplan-top place-top signoff handoff clean-part clean-synth
+  cts-part route-part gds-part views-part floorplan-top place-top signoff handoff clean-part clean-synth
+
+include mk/feq_top.mk
+include mk/checks.mk

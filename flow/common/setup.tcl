@@ -21,6 +21,24 @@ proc read_libraries {} {
   read_liberty $::platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
+# Timing corners for repair and views, by the kit's names (ss, tt, ff). The
+# SRAMs have only their typical view, which is read at every corner. Where the
+# kit holds two dates of one library, the older one is read, as at SS.
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach vt $::vt_names {
+      foreach group {SEQ INVBUF SIMPLE AO OA} {
+        set files [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+        read_liberty -corner $corner [lindex $files 0]
+      }
+    }
+    read_liberty -corner $corner $::platform/lib/NLDM/fakeram7_128x64.lib
+    read_liberty -corner $corner $::platform/lib/NLDM/fakeregfile_128x64.lib
+  }
+}
+
 proc read_physical {} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
   foreach tag $::vt_tags {
@@ -41,8 +59,12 @@ proc set_layout_parasitics {} {
 }
 
 # STAGE CHECKPOINTS
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners {}}} {
+  if {$corners eq {}} {
+    read_libraries
+  } else {
+    read_corner_libraries $corners
+  }
   read_db $::build_dir/$stage.odb
   read_sdc $::sdc_file
   set_layout_dont_use

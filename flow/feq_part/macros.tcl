@@ -61,12 +61,18 @@ proc place_ram {name x y orientation} {
 lassign [macro_size [lindex $coef_rams 0]] ram_width ram_height
 lassign [macro_size [lindex $delay_rams 0]] rf_width rf_height
 
+# STACKED PAIRS
+# The upper SRAM of a stacked pair stands two M4 tracks above the lower one.
+# Abutted, its lowest M4 pin lies 0.048 um from the lower macro's M4
+# obstruction, where the wide-metal spacing rule asks 0.072 um.
+set stack_gap 0.096
+
 # OUTER HALF
 # The column SRAMs stand against the west edge, one above the other about the
 # middle, with their pins facing east to the averaging and inversion logic.
 set column_y [snap [expr {$core_height / 2 - $ram_height}] 2.16]
 place_ram [lindex $column_rams 0] 0 $column_y MY
-place_ram [lindex $column_rams 1] 0 [expr {$column_y + $ram_height}] MY
+place_ram [lindex $column_rams 1] 0 [expr {$column_y + $ram_height + $stack_gap}] MY
 
 # INNER HALF
 # The coefficient SRAMs stand in two columns against the south edge, each
@@ -79,9 +85,9 @@ set bank0_x [snap [expr {$core_width / 2}] 0.432]
 set bank1_x [snap [expr {$bank0_x + $ram_width + $channel_width}] 0.432]
 
 place_ram [lindex $coef_rams 0] $bank0_x 0 MY
-place_ram [lindex $coef_rams 1] $bank0_x $ram_height MY
+place_ram [lindex $coef_rams 1] $bank0_x [expr {$ram_height + $stack_gap}] MY
 place_ram [lindex $coef_rams 2] $bank1_x 0 R0
-place_ram [lindex $coef_rams 3] $bank1_x $ram_height R0
+place_ram [lindex $coef_rams 3] $bank1_x [expr {$ram_height + $stack_gap}] R0
 
 set delay_y [snap [expr {$core_height - $rf_height}] 2.16]
 place_ram [lindex $delay_rams 0] [expr {$bank0_x + $ram_width - $rf_width}] $delay_y MY

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Landing checks: function at both levels, the partition flow through global
+# placement with its equivalence proof, early constraint checks and the
+# floorplan check. Prints one line a check and a closing count.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${CI_THREADS:-8}
+OUT=build/ci
+mkdir -p $OUT
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  local log=$OUT/$name.log
+  local start=$SECONDS
+  if "$@" >$log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 $log | sed 's/^/    /'
+  fi
+}
+
+# signoff exits 0 on PASS, OPEN and PARTIAL; a verdict line is required.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" -j $THREADS >$log.out 2>&1
+  local code=$?
+  cat $log.out
+  [ $code -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' $log.out
+}
+
+# FUNCTION
+step lock signoff lock
+step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top
+step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench --out build/signoff/ci_function_part
+
+# PARTITION FLOW
+step flow_part make ci-flow
+step equiv_part make equiv-part
+step floorplan_part make check-floorplan-part
+
+# EARLY CONSTRAINT CHECKS
+step early_part signoff_step $OUT/early_part signoff/feq_part.toml --early build/feq_part/7_global_place.def --out build/signoff/ci_early_part
+step synth_top make synth-top
+step early_top signoff_step $OUT/early_top signoff/feq_top.toml --early build/synth/feq_top/feq_top.v --out build/signoff/ci_early_top
+
+echo "failed: ${names[*]:-none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,57 @@
+include = "signoff/feq_part.limits.toml"
+design = "designs/feq_part.json"
+
+[files]
+synth = "build/synth/feq_part/feq_part.v"
+def = "build/feq_part/13_fill.def"
+gds = "build/feq_part/feq_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/feq_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feq_part_shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0889]
+output_ns = [0.0, 0.0889]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL declares the ports with outputs tied low"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

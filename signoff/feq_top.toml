@@ -1,0 +1,81 @@
+include = "signoff/feq_top.limits.toml"
+design = "designs/feq_top.json"
+
+[files]
+synth = "build/synth/feq_top/feq_top.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/feq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feq_top_shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "scan_*[20]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0889]
+output_ns = [0.0, 0.0889]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "feq_part"
+lef = "build/feq_part/views/feq_part.lef"
+gds = "build/feq_part/feq_part.gds"
+lib = { slow = "build/feq_part/views/feq_part_ss.lib", typical = "build/feq_part/views/feq_part_tt.lib", fast = "build/feq_part/views/feq_part_ff.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL declares the ports with outputs tied low"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

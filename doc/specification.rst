@@ -324,9 +324,11 @@ the next into the current with bin 0, because the next phasor arrives while
 the last bin of the previous symbol can still be in the rotator.
 
 A bin leaves the partition's output register 154 cycles after its input
-register. The top writes it into the reorder buffer one cycle later (cycle
-158 at ``in_`` time) and reads a symbol back from the cycle after its last
-write. Beat j of the output of a symbol whose beat 0 was at ``in_`` in cycle
+register. The top registers it at the column in the next cycle, writes it
+into the reorder buffer in the cycle after (cycle 159 at ``in_`` time) and
+reads a symbol back from the cycle after its last write. The macros' read
+data passes the lane select straight into the column register of the output
+path, and the port register at the east edge follows. Beat j of the output of a symbol whose beat 0 was at ``in_`` in cycle
 ``t0`` is at ``out_`` in cycle ``t0 + 290 + j``. The output timing is the
 input timing delayed by 290 cycles, training symbols included.
 

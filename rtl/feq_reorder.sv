@@ -13,6 +13,30 @@ module feq_reorder (
   output logic [127:0] read_data
 );
 
+  // COLUMN REGISTERS
+  // The partitions' outputs are registered on the top's side before any logic, so that the wire
+  // from each partition's pin to the column is a whole cycle.
+  logic        in_valid;
+  logic        in_sym;
+  logic        in_train;
+  logic [31:0] in_data [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_sym <= 1'b0;
+      in_train <= 1'b0;
+    end else begin
+      in_valid <= part_valid;
+      in_sym <= part_sym;
+      in_train <= part_train;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= part_data;
+  end
+
   // WRITE CONTROL
   // A bank changes only after a symbol's last write, so a short symbol is overwritten by the next one
   // and never reaches a bank that is being read.
@@ -26,8 +50,8 @@ module feq_reorder (
   logic       next_write_bank;
 
   assign write_last = write_enable & (&write_index);
-  assign next_write_enable = part_valid & (part_sym | (write_enable & ~(&write_index)));
-  assign next_write_index = part_sym ? 7'd0 : write_index + 7'd1;
+  assign next_write_enable = in_valid & (in_sym | (write_enable & ~(&write_index)));
+  assign next_write_index = in_sym ? 7'd0 : write_index + 7'd1;
   assign next_write_bank = write_bank ^ write_last;
 
   always_ff @(posedge clk) begin
@@ -38,11 +62,11 @@ module feq_reorder (
       symbol_train <= 1'b0;
     end else begin
       write_enable <= next_write_enable;
-      if (part_valid) begin
+      if (in_valid) begin
         write_index <= next_write_index;
       end
-      if (part_valid & part_sym) begin
-        symbol_train <= part_train;
+      if (in_valid & in_sym) begin
+        symbol_train <= in_train;
       end
       write_bank <= next_write_bank;
     end
@@ -96,7 +120,7 @@ module feq_reorder (
     assign quarter = 2'(ram) - next_write_index[1:0];
 
     always_ff @(posedge clk) begin
-      ram_wdata[ram] <= part_data[quarter];
+      ram_wdata[ram] <= in_data[quarter];
     end
   end
 
@@ -150,7 +174,7 @@ module feq_reorder (
     end
   end
 
-  // READ DATA REGISTER
+  // READ FLAGS
   logic       data_valid;
   logic       data_sym;
   logic       data_train;
@@ -162,16 +186,10 @@ module feq_reorder (
       data_valid <= 1'b0;
       data_sym <= 1'b0;
       data_train <= 1'b0;
-      read_valid <= 1'b0;
-      read_sym <= 1'b0;
-      read_train <= 1'b0;
     end else begin
       data_valid <= read_active;
       data_sym <= read_active & (read_beat == 7'd0);
       data_train <= read_active & read_symbol_train;
-      read_valid <= data_valid;
-      read_sym <= data_sym;
-      read_train <= data_train;
     end
   end
 
@@ -189,9 +207,13 @@ module feq_reorder (
     assign ram = data_quarter + 2'(lane);
     assign word = ram_rdata[data_bank][ram];
 
-    always_ff @(posedge clk) begin
-      read_data[32 * lane +: 32] <= word[31:0];
-    end
+    assign read_data[32 * lane +: 32] = word[31:0];
   end
+
+  // The lane select goes straight from the macros' outputs into the column register of the output
+  // path, which leaves a cycle for the partitions' outputs to be registered on arrival.
+  assign read_valid = data_valid;
+  assign read_sym = data_sym;
+  assign read_train = data_train;
 
 endmodule

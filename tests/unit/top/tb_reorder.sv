@@ -50,9 +50,9 @@ module tb_reorder;
   );
 
   // The partition's output register holds beat 0 in cycle t0 + 157, the macros see the write of bin k
-  // in t0 + 158 + k and the read of beat j in t0 + 286 + j, and out_ has beat j in t0 + 290 + j.
-  localparam int WRITE_DELAY = 158 - 157;
-  localparam int READ_DELAY = 286 - 157;
+  // in t0 + 159 + k and the read of beat j in t0 + 287 + j, and out_ has beat j in t0 + 290 + j.
+  localparam int WRITE_DELAY = 159 - 157;
+  localparam int READ_DELAY = 287 - 157;
   localparam int OUT_DELAY = 290 - 157;
 
   longint cycle = 0;

@@ -266,9 +266,9 @@ module tb_top;
   // Expectations of a whole symbol whose beat 0 was at in_ in cycle t0.
   task automatic expect_symbol(input longint t0, input int symbol);
     for (int k = 0; k < 128; k++) begin
-      expected_write[t0 + 158 + k] = 128 * (complete_since_reset % 2) + k;
+      expected_write[t0 + 159 + k] = 128 * (complete_since_reset % 2) + k;
     end
-    expected_read[t0 + 286] = complete_since_reset % 2;
+    expected_read[t0 + 287] = complete_since_reset % 2;
     for (int j = 0; j < 128; j++) begin
       out_beat_t item;
       item.sym = j == 0;

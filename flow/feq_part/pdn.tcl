@@ -10,14 +10,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 follow the rows. M5 and M6 straps repeat every ten row
-# pairs (5.4 um) in both directions, and the M6 straps are the partition's
-# supply pins, which the top reaches from M7.
+# Rails on M1 and M2 follow the rows. M5 straps repeat every 2.7 um and M6
+# straps every ten row pairs (5.4 um), and the M6 straps are the partition's
+# supply pins, which the top reaches from M7. At 5.4 um on M5 the first signed
+# -off drop was 0.64% against the partition's 0.6%, worst in the middle rows
+# between two M6 straps; the M5 straps at half that pitch carry the rails'
+# current to M6 over half the distance.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 0.6
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

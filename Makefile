@@ -201,3 +201,5 @@ FORCE:
 
 include mk/feq_top.mk
 include mk/checks.mk
+include mk/own_sim.mk
+include mk/own_checks.mk

@@ -718,10 +718,14 @@ module feq_inv #(
   end else begin : g_direct
     // Bins never share a cycle here, so each field goes straight into the write
     // register. The next bin's first field lands in the cycle of the write itself.
+    // Each field has its own constant slice: one synthesis front end misread a
+    // slice whose start was a product of the field index.
     always_ff @(posedge clk) begin
       for (int l = 0; l < LANES; l++) begin
-        if (wb_join[l] && (wb_phase == PHASE_COEF)) begin
-          coef_wr_data[12 * wb_index[l][3:1] +: 12] <= wb_coef[l];
+        for (int f = 0; f < 8; f++) begin
+          if (wb_join[l] && (wb_phase == PHASE_COEF) && (wb_index[l][3:1] == 3'(f))) begin
+            coef_wr_data[12 * f +: 12] <= wb_coef[l];
+          end
         end
       end
     end

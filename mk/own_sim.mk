@@ -1,0 +1,84 @@
+# OWN SIMULATION CHECKS
+include tools/own_sim.mk
+
+OWN_SIM := build/own_sim
+OWN_MODELS := sim/ICGx2_ASAP7_75t_R.sv sim/fakeram7_128x64.sv sim/fakeregfile_128x64.sv
+
+# A file listed in OWN_RTL_REPLACE stands in for the RTL file of the same name.
+OWN_RTL_REPLACE ?=
+OWN_RTL = $(filter-out $(addprefix rtl/,$(notdir $(OWN_RTL_REPLACE))),$(RTL)) $(OWN_RTL_REPLACE)
+
+# $(call own_result,LOG,PASS_WORDS): the run's report lines, and success only
+# with exit 0 and the pass line.
+own_result = status=$$?; grep -v '^- \|warning:' $(1) | tail -n 60; \
+  [ $$status -eq 0 ] && grep -q '^$(2)' $(1) || { echo "FAIL, see $(1)" >&2; exit 1; }
+
+# SCAN SHIFT
+# The top is checked on its final netlist once it exists, and on the stitched
+# placement until then. Its partitions take the partition's final netlist.
+SCAN := $(OWN_SIM)/scan
+SCAN_PART_NETLIST ?= $(PART)/13_fill.v
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP)/13_fill.v),$(TOP)/13_fill.v,$(TOP)/8_scan_stitch.v)
+SCAN_SCRIPTS := tests/scan/trace_chains.py tests/scan/cell_models.py tests/scan/netlist_copy.py tests/scan/scan_tb.sv \
+  $(OWN_MODELS)
+SCAN_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(OWN_SIM_THREADS)
+
+$(SCAN)/part/inputs.hash: FORCE $(SCAN_PART_NETLIST) $(SCAN_SCRIPTS)
+	@$(call stamp,$@,$^)
+
+$(SCAN)/part/Vscan_part_tb: $(SCAN)/part/inputs.hash
+	python3 tests/scan/trace_chains.py --netlist $(SCAN_PART_NETLIST) --top feq_part \
+	  --report $(@D)/chains.rpt --include $(@D)/chains.svh
+	python3 tests/scan/netlist_copy.py $(SCAN_PART_NETLIST) $(@D)/feq_part.v
+	python3 tests/scan/cell_models.py --netlist $(@D)/feq_part.v --skip fakeram7_128x64 --skip fakeregfile_128x64 \
+	  --skip ICGx2_ASAP7_75t_R --out $(@D)/cells.v
+	$(SCAN_BUILD) --top-module scan_part_tb -Mdir $(@D)/obj -o ../Vscan_part_tb -I$(@D) tests/scan/scan_tb.sv \
+	  $(@D)/feq_part.v $(@D)/cells.v $(OWN_MODELS) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+$(SCAN)/top/inputs.hash: FORCE $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(SCAN_SCRIPTS)
+	@$(call stamp,$@,$^)
+
+$(SCAN)/top/Vscan_top_tb: $(SCAN)/top/inputs.hash
+	python3 tests/scan/trace_chains.py --netlist $(SCAN_TOP_NETLIST) --top feq_top \
+	  --block feq_part=$(SCAN_PART_NETLIST) --report $(@D)/chains.rpt --include $(@D)/chains.svh
+	python3 tests/scan/netlist_copy.py $(SCAN_TOP_NETLIST) $(@D)/feq_top.v
+	python3 tests/scan/netlist_copy.py $(SCAN_PART_NETLIST) $(@D)/feq_part.v
+	python3 tests/scan/cell_models.py --netlist $(@D)/feq_top.v --netlist $(@D)/feq_part.v --skip feq_part \
+	  --skip fakeram7_128x64 --skip fakeregfile_128x64 --skip ICGx2_ASAP7_75t_R --out $(@D)/cells.v
+	$(SCAN_BUILD) --top-module scan_top_tb -Mdir $(@D)/obj -o ../Vscan_top_tb -I$(@D) tests/scan/scan_tb.sv \
+	  $(@D)/feq_top.v $(@D)/feq_part.v $(@D)/cells.v $(OWN_MODELS) > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+check-scan-part: $(SCAN)/part/Vscan_part_tb
+	$< +verilator+quiet > $(SCAN)/part/shift.log 2>&1; $(call own_result,$(SCAN)/part/shift.log,SCAN PASS)
+
+check-scan-top: $(SCAN)/top/Vscan_top_tb
+	@echo "top netlist $(SCAN_TOP_NETLIST), partition netlist $(SCAN_PART_NETLIST)"
+	$< +verilator+quiet > $(SCAN)/top/shift.log 2>&1; $(call own_result,$(SCAN)/top/shift.log,SCAN PASS)
+
+check-scan: check-scan-part check-scan-top
+
+# FOUR-STATE CHECK AFTER RESET
+XPROP := $(OWN_SIM)/xprop
+
+$(XPROP)/files.f: FORCE
+	mkdir -p $(@D)
+	printf '%s\n' $(OWN_RTL) $(OWN_MODELS) tests/xprop/xprop_tb.sv > $@
+
+check-xprop-top: $(XPROP)/files.f
+	$(call simulate,$<,xprop_top_tb,$(XPROP)/top.log); $(call own_result,$(XPROP)/top.log,XPROP PASS)
+
+check-xprop-part: $(XPROP)/files.f
+	$(call simulate,$<,xprop_part_tb,$(XPROP)/part.log); $(call own_result,$(XPROP)/part.log,XPROP PASS)
+
+check-xprop: check-xprop-top check-xprop-part
+
+# COMMON-PHASE PATH
+CPE_PATH := $(OWN_SIM)/cpe_path
+
+check-cpe-path:
+	mkdir -p $(CPE_PATH)
+	printf '%s\n' $(OWN_RTL) $(OWN_MODELS) tests/cpe_path/cpe_path_tb.sv > $(CPE_PATH)/files.f
+	$(call simulate,$(CPE_PATH)/files.f,cpe_path_tb,$(CPE_PATH)/sim.log); $(call own_result,$(CPE_PATH)/sim.log,CPE PATH PASS)
+
+.PHONY: check-scan check-scan-part check-scan-top check-xprop check-xprop-top check-xprop-part check-cpe-path

@@ -53,7 +53,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=window +seed=2",
+      "+test=train +seed=3",
+      "+test=gaps +seed=4",
+      "+test=clip +seed=5",
+      "+test=reset +seed=6",
+      "+test=transfer +seed=7",
+      "+test=apb +seed=8"
     ],
     "instance": "dut.u_part0"
   },

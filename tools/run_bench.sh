@@ -1,21 +1,18 @@
 #!/usr/bin/env bash
-# Builds and runs the top-level testbench, or the model's self-test.
-#   tools/run_bench.sh verilator [RUN...]   every run of designs/feq_top.json, or those named
-#   tools/run_bench.sh poppy [RUN...]       the same in Poppy, four-state
-#   tools/run_bench.sh selftest             the reference model's self-test in both simulators
-# A run is named by its plusargs without the plus signs, for example test=workload,seed=1.
+# Usage: tools/run_bench.sh verilator|poppy [RUN...] or tools/run_bench.sh selftest
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 simulator=${1:-verilator}
 shift || true
+design=${BENCH_DESIGN:-designs/feq_top.json}
 build=build/tb
 threads=3
 period_ns=0.8889
 mkdir -p "$build/logs"
 
 # BENCH DESCRIPTION
-python3 - designs/feq_top.json "$build" <<'EOF'
+python3 - "$design" "$build" <<'EOF'
 import glob, json, sys
 design = json.load(open(sys.argv[1]))
 build = sys.argv[2]
@@ -33,6 +30,7 @@ EOF
 top=$(cat "$build/top")
 mapfile -t runs < "$build/runs"
 
+# A run is named by its plusargs, as signoff names it (test=workload,seed=1)
 run_name() {
   echo "$1" | sed 's/^+//; s/ +/,/g'
 }
@@ -75,7 +73,7 @@ case "$simulator" in
       selected "$name" "$@" || continue
       log="$build/logs/verilator_${name//[^A-Za-z0-9=,_-]/_}.log"
       start=$(date +%s.%N)
-      # Every register and memory starts random, as in the netlist runs
+      # Every register and memory starts random
       status=0
       # shellcheck disable=SC2086
       "$build/verilator/V$top" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$seed \

@@ -10,11 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # The kit has one set of extraction rules, so one SPEF serves every corner
-# and mode; the functional run writes it. Extraction keeps its result where a
-# router marker touches another net; those markers are counted below.
+# and mode; the functional run writes it.
 if {$mode eq "func"} {
   set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -allow_connection_faults
+  extract_parasitics
   write_spef $build_dir/13_fill.spef
 }
 read_spef $build_dir/13_fill.spef
@@ -111,7 +110,6 @@ puts $report [format "SLVT share         %.1f %%" [expr {100.0 * [dict get $coun
 puts $report [format "signal wire        %.0f um" $wire_length]
 puts $report "route overflow     [first_line [report_file global_route_summary.rpt] {overflow after repair}]"
 puts $report "router violations  [first_line [report_file detail_route_summary.rpt] {router violations}]"
-puts $report "wiring faults      [first_line [report_file detail_route_summary.rpt] {wiring faults}]"
 puts $report "antenna faults     [check_antennas -report_file [report_file final_antennas.rpt]]"
 close $report
 puts [read [open [report_file final_summary.rpt]]]

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/bench.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 

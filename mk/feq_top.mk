@@ -9,28 +9,45 @@ $(TOP)/%: private TOOL_THREADS := $(TOP_THREADS)
 $(PART)/abstract/%: private TOOL_THREADS := $(TOP_THREADS)
 
 # PARTITION ABSTRACT
-# The top is placed against the placed partition until its routed views
-# exist: an abstract LEF and a slow-corner timing view with ideal clocks.
+# The top was placed against the placed partition until its routed views
+# existed: an abstract LEF and a slow-corner timing view with ideal clocks.
 PART_ABSTRACT := $(PART)/abstract
-PART_LEF := $(PART_ABSTRACT)/feq_part.lef
-PART_LIB := $(PART_ABSTRACT)/feq_part_ss.lib
+PART_ABSTRACT_LEF := $(PART_ABSTRACT)/feq_part.lef
+PART_ABSTRACT_LIB := $(PART_ABSTRACT)/feq_part_ss.lib
 
 $(PART_ABSTRACT)/inputs.hash: FORCE $(PART)/9_detail_place.odb flow/feq_top/part_abstract.tcl flow/common/setup.tcl \
     $(PART_SDC)
 	@$(call stamp,$@,$^)
 
-$(PART_LIB): $(PART_ABSTRACT)/inputs.hash
+$(PART_ABSTRACT_LIB): $(PART_ABSTRACT)/inputs.hash
 	mkdir -p $(PART_ABSTRACT)
 	FLOW_DESIGN=feq_part FLOW_BUILD=$(PART_ABSTRACT) FLOW_SDC=$(PART_SDC) FLOW_THREADS=$(TOOL_THREADS) \
 	  FLOW_PART_DB=$(PART)/9_detail_place.odb \
 	  $(call layout,flow/feq_top/part_abstract.tcl,$(PART_ABSTRACT)/part_abstract.log)
 
-$(PART_LEF): $(PART_LIB)
+$(PART_ABSTRACT_LEF): $(PART_ABSTRACT_LIB)
+
+# PARTITION VIEWS
+# The top takes the routed partition's LEF and a timing view of each corner,
+# whose clock latency its tree balances against. With TOP_PART_VIEWS=placed
+# it goes back to the placed abstract, whose one view stands for both
+# corners and carries no clock latency.
+TOP_PART_VIEWS ?= routed
+ifeq ($(TOP_PART_VIEWS),routed)
+PART_LEF := $(PART_VIEWS)/feq_part.lef
+PART_LIB := $(PART_VIEWS)/feq_part_ss.lib
+PART_LIB_FF := $(PART_VIEWS)/feq_part_ff.lib
+else
+PART_LEF := $(PART_ABSTRACT_LEF)
+PART_LIB := $(PART_ABSTRACT_LIB)
+PART_LIB_FF := $(PART_ABSTRACT_LIB)
+endif
 
 # STAGES
-TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB)
+TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(PART_LIB_FF)
 TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB)
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF)
+TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
 
 # $(call top_stage,STAGE,SCRIPT,UPSTREAM)
 define top_stage
@@ -52,7 +69,13 @@ $(eval $(call top_stage,7_global_place,global_place,$(TOP)/6_scan_swap.odb))
 $(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP)/7_global_place.odb))
 $(eval $(call top_stage,9_detail_place,detail_place,$(TOP)/8_scan_stitch.odb))
 
+$(eval $(call top_stage,10_cts,cts,$(TOP)/9_detail_place.odb $(TOP_ROUTED)))
+$(eval $(call top_stage,11_global_route,global_route,$(TOP)/10_cts.odb $(TOP_ROUTED)))
+$(eval $(call top_stage,12_detail_route,detail_route,$(TOP)/11_global_route.odb $(TOP_ROUTED)))
+$(eval $(call top_stage,13_fill,fill,$(TOP)/12_detail_route.odb))
+
 $(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb
+$(TOP)/13_fill.def $(TOP)/13_fill.v: $(TOP)/13_fill.odb
 
 # PLACED REPORTS
 $(TOP)/placed_report.hash: FORCE $(TOP)/9_detail_place.odb flow/feq_top/placed_report.tcl $(TOP_COMMON)
@@ -81,8 +104,49 @@ $(TOP)/reports/placed.png: $(TOP)/placed_image.hash
 	  FLOW_PART_LEF=$(PART_LEF) FLOW_IMAGE=$@ \
 	  openroad -no_splash -exit flow/feq_top/image.tcl 2>&1 | tee $(TOP)/logs/placed_image.log
 
+# ROUTED REPORTS
+# Timing on extracted wires in each mode at SS and FF, with the clock groups
+# of both levels and the partition crossings. The functional run writes the
+# SPEF that the shift run reads.
+$(TOP)/final_report.hash: FORCE $(TOP)/13_fill.odb flow/feq_top/final_report.tcl $(TOP_ROUTED) $(TOP_COMMON)
+	@$(call stamp,$@,$^)
+
+$(TOP)/reports/final_summary.rpt: $(TOP)/final_report.hash
+	$(TOP_ENV) FLOW_MODE=func $(call layout,flow/feq_top/final_report.tcl,$(TOP)/logs/final_report_func.log)
+
+$(TOP)/13_fill.spef: $(TOP)/reports/final_summary.rpt
+
+$(TOP)/final_shift.hash: FORCE $(TOP)/13_fill.spef flow/feq_top/final_report.tcl $(TOP_ROUTED) \
+  constraints/feq_top_shift.sdc $(TOP_COMMON)
+	@$(call stamp,$@,$^)
+
+$(TOP)/reports/final_shift_timing.rpt: $(TOP)/final_shift.hash
+	$(TOP_ENV) FLOW_SDC=constraints/feq_top_shift.sdc FLOW_MODE=shift \
+	  $(call layout,flow/feq_top/final_report.tcl,$(TOP)/logs/final_report_shift.log)
+
+$(TOP)/routed_image.hash: FORCE $(TOP)/13_fill.def $(PART_LEF) flow/feq_top/routed_image.tcl
+	@$(call stamp,$@,$^)
+
+$(TOP)/reports/routed.png: $(TOP)/routed_image.hash
+	mkdir -p $(@D)
+	mkdir -p build/gui && chmod 700 build/gui
+	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/13_fill.def \
+	  FLOW_PART_LEF=$(PART_LEF) FLOW_IMAGE=$@ \
+	  openroad -no_splash -exit flow/feq_top/routed_image.tcl 2>&1 | tee $(TOP)/logs/routed_image.log
+
+# TOP GDS
+# The top's layout with the kit's cells and the routed partition's GDS in
+# place of its abstract. The SRAMs have no layout in the kit.
+$(TOP)/gds.hash: FORCE $(TOP)/13_fill.def $(PART)/feq_part.gds $(PART_LEF) flow/feq_top/merge_gds.py
+	@$(call stamp,$@,$^)
+
+$(TOP)/feq_top.gds: $(TOP)/gds.hash
+	FLOW_HOME=$(FLOW_HOME) GDS_DEF=$(TOP)/13_fill.def GDS_PART=$(PART)/feq_part.gds GDS_PART_LEF=$(PART_LEF) \
+	  GDS_OUT=$@ GDS_TOP=feq_top GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
+	  $(PYTHON_EXE) flow/feq_top/merge_gds.py 2>&1 | tee $(TOP)/logs/gds.log
+
 # TARGETS
-part-abstract: $(PART_LEF) $(PART_LIB)
+part-abstract: $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB)
 
 floorplan-top: $(TOP)/5_pdn.odb
 	@cat $(TOP)/reports/outline.rpt
@@ -94,7 +158,16 @@ place-top: $(TOP)/9_detail_place.odb $(TOP)/reports/placed_summary.rpt $(TOP)/re
 check-floorplan-top: $(TOP)/reports/placed_check.rpt
 	@cat $<
 
+cts-top: $(TOP)/10_cts.odb
+	@cat $(TOP)/reports/cts_groups.rpt $(TOP)/reports/cts_timing.rpt
+
+route-top: $(TOP)/13_fill.odb $(TOP)/reports/final_summary.rpt $(TOP)/reports/final_shift_timing.rpt \
+  $(TOP)/reports/routed.png
+	@cat $(TOP)/reports/final_summary.rpt $(TOP)/reports/final_func_timing.rpt $(TOP)/reports/final_shift_timing.rpt
+
+gds-top: $(TOP)/feq_top.gds
+
 clean-top:
 	rm -rf $(TOP)
 
-.PHONY: part-abstract floorplan-top place-top check-floorplan-top clean-top
+.PHONY: part-abstract floorplan-top place-top check-floorplan-top cts-top route-top gds-top clean-top

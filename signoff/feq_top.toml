@@ -3,6 +3,8 @@ design = "designs/feq_top.json"
 
 [files]
 synth = "build/synth/feq_top/feq_top.v"
+def = "build/feq_top/13_fill.def"
+gds = "build/feq_top/feq_top.gds"
 
 [[mode]]
 name = "func"

@@ -15,7 +15,9 @@ set column_width   59.184
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set pin_layers_ew  {M4 M6}
-set pin_layers_ns  {M5 M7}
+# South pins stay on M5. On M7 they lay under the grid's M7 straps, whose
+# cut-backs left the router no way in.
+set pin_layers_ns  {M5}
 
 # HALOS
 # Rows stop 1.08 um (two row pairs) from a partition or an SRAM, which leaves

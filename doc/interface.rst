@@ -131,6 +131,8 @@ read or write of an address other than 0x000, 0x004, 0x008      PSLVERR, no effe
 write of ID or STATUS                                           PSLVERR, no effect
 read of STATUS with no status taken since the last reset of      PSLVERR, read 0
 either domain (this covers the ``clk`` side's reset)
+any access whose setup phase is sampled while the APB registers PSLVERR, no effect, read 0
+are in reset (see Resets)
 write of WINDOW while the ``clk`` side is in reset              OKAY; sent after the reset
 any other access                                                OKAY
 =============================================================== ==========================
@@ -175,7 +177,15 @@ apb_rst_n    4 ``apb_clk`` cycles (45 ``clk``)   APB registers to reset values, 
 After ``rst_n`` rises, the ``clk`` side ignores input until it has received
 the window, and starts at the next ``in_sym``. Every symbol whose beat 0 is
 at ``in_`` at least 5 ``apb_clk`` plus 8 ``clk`` cycles after ``rst_n``
-rose is accepted. An earlier symbol is output whole or not at all. An APB
-access may start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises; a
-stream beat may be presented in the first ``clk`` cycle after ``rst_n``
-rises, under the rule above.
+rose is accepted. An earlier symbol is output whole or not at all. A stream
+beat may be presented in the first ``clk`` cycle after ``rst_n`` rises, under
+the rule above.
+
+The APB registers are in reset while ``apb_rst_n`` is low and until the
+second rising edge of ``apb_clk`` after it rises, since the reset passes a
+two-flop synchronizer. A transfer whose setup phase is sampled at one of
+those edges is answered with PSLVERR and has no effect. The first transfer
+that is carried out is one whose setup phase is sampled at the third rising
+edge after ``apb_rst_n`` rises, which is the first ``apb_clk`` cycle after
+the reset ends. After ``apb_rst_n`` the active bank is unchanged; after
+``rst_n`` the active bank is 0 and STATUS.BANK reads 0.

@@ -284,6 +284,9 @@ bits:
        ph_re = sat16((cn_re * y1 + 2^(r-1)) >>> r)
        ph_im = sat16(-((cn_im * y1 + 2^(r-1)) >>> r))
 
+The seed and the single Newton step leave the phasor's magnitude up to 6 LSB
+(0.04%) below 16384; its angle is exact to the rounding.
+
 The rotator computes, for each polarization with its own phasor::
 
     out = sat8((eq * ph + 2^19) >>> 20)          complex product, each part alone

@@ -171,7 +171,9 @@ module feq_apb (
   logic [3:0] window;
   logic       window_write;
 
-  assign window_write = access_write & address_window;
+  // A transfer answered with PSLVERR has no effect, so a write whose setup phase
+  // met the register reset is refused rather than lost.
+  assign window_write = access_write & address_window & ~apb_pslverr;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reg_rst_n) begin
@@ -259,7 +261,8 @@ module feq_apb (
 
   assign error = address_error
                | (apb_pwrite & (address_id | address_status))
-               | (~apb_pwrite & address_status & ~status_valid);
+               | (~apb_pwrite & address_status & ~status_valid)
+               | ~apb_reg_rst_n;
 
   always_ff @(posedge apb_clk) begin
     read_id <= setup & ~apb_pwrite & address_id;

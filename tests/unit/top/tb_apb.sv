@@ -283,6 +283,20 @@ module tb_apb;
     check(read_data == '0, "write gave read data");
   endtask
 
+  // The APB registers leave reset two apb_clk edges after apb_rst_n rises. A write whose setup
+  // phase is sampled at the second edge is refused; the next transfer is the first carried out.
+  task automatic first_access_after_apb_reset();
+    logic [31:0] read_data;
+    logic        slave_error;
+    logic [3:0]  held;
+    held = window_model;
+    @(posedge apb_clk);
+    transfer(1'b1, ADDR_WINDOW, {28'd0, ~held}, read_data, slave_error);
+    check(slave_error, "write in the register reset not answered PSLVERR");
+    check(read_data == '0, "refused write gave read data");
+    window_model = held;
+  endtask
+
   // A status read is checked against the model's history: OKAY with a value that was the clk side's
   // status at most 9 apb_clk cycles before the end of the access phase, or PSLVERR with zero data.
   task automatic read_status(input int expect_kind);   // 0 either, 1 OKAY, 2 PSLVERR
@@ -401,7 +415,7 @@ module tb_apb;
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
     powered = 1'b1;
-    @(posedge apb_clk);
+    first_access_after_apb_reset();
 
     // FIRST CYCLE AFTER BOTH RESETS
     read_expect(ADDR_ID, 32'h4645_5101, 1'b0);
@@ -504,7 +518,7 @@ module tb_apb;
           @(posedge apb_clk);
           read_expect(ADDR_WINDOW, {28'd0, window_model}, 1'b0);
         end else begin
-          @(posedge apb_clk);
+          first_access_after_apb_reset();
           read_expect(ADDR_WINDOW, 32'd5, 1'b0);
           check(window_model == 4'd5, "bench window model");
         end
@@ -519,7 +533,11 @@ module tb_apb;
           value = 4'($urandom);
           #($urandom_range(0, 5000) * 1ps);
           pulse_resets(clk_domain, apb_domain, RESET_LENGTH);
-          @(posedge apb_clk);
+          if (apb_domain) begin
+            first_access_after_apb_reset();
+          end else begin
+            @(posedge apb_clk);
+          end
           write_window({28'd0, value}, access_end);
           read_expect(ADDR_WINDOW, {28'd0, value}, 1'b0);
           expect_window_arrives(access_end, "write in the first cycle after reset");
@@ -545,7 +563,7 @@ module tb_apb;
           window_model = 4'd5;
         end
       join
-      @(posedge apb_clk);
+      first_access_after_apb_reset();
       read_expect(ADDR_ID, 32'h4645_5101, 1'b0);
       expect_window_arrives(last_reset_rise(), "after overlapping resets");
       wait_after_resets();

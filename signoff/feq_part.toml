@@ -52,6 +52,6 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row a run that reached a stage worth keeping. WNS and TNS are setup at
+SS, hold is at FF, both in functional mode, from the flow's own reports
+unless the row says sign-off. DRC is the router's marker count. Area is the
+standard-cell area without fill and taps.
+
+========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
+date       level     commit  stage reached    WNS (ps)  TNS     hold     overflow  DRC   area (um2)  record
+========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
+2026-12-25 feq_part  701b9ce detail place     +18.6     0       n/a      0         n/a   4,713.5     (first placement)
+2026-12-25 feq_top   6d9d5f3 detail place     +28.9     0       n/a      0         n/a   2,429.1     top-first-route
+2026-12-25 feq_part  5e2dfe5 routed, GDS      +33.6     0       +9.7     0         0     4,713.1     part-first-route
+2026-12-25 feq_part  5e2dfe5 sign-off         +39.6     0       +8.9     0         0     4,713.1     part-first-signoff
+2026-12-25 feq_part  f5b34c4 routed, GDS      +31.2     0       +12.8    0         0     4,726.8     part-first-signoff
+2026-12-25 feq_top   4ed65e7 routed, GDS      +79.0     0       +14.3    0         0     2,590.9     top-first-route
+========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
+
+Records:
+
+* ``2026-12-25-grid-ir-first-floorplan.rst``: grid-only IR of both levels on
+  the first floorplans, and the denser top grid that followed.
+* ``2026-12-25-inv-mults-trial.rst``: trial synthesis for INV_MULTS.
+* ``2026-12-25-part-first-route.rst``: the partition's first route and the
+  stacked-SRAM spacing fix.
+* ``2026-12-25-part-first-signoff.rst``: the partition's first whole
+  sign-off, the grid and the mutant-check fixes.
+* ``2026-12-25-top-first-route.rst``: the top's placement crossing and its
+  first route.

@@ -184,11 +184,6 @@ equiv-part: $(PART)/8_scan_stitch.v $(SYNTH)/feq_part/feq_part.v
 equiv-synth-part: $(SYNTH)/feq_part/feq_part.v
 	$(call equivalence,$(SYNTH)/feq_part/feq_part.v,$(SYNTH)/feq_part/stages,$(SYNTH)/feq_part/equiv)
 
-# NOT YET BUILT
-signoff handoff:
-	@echo "make $@: this step of the flow is not written yet" >&2
-	@exit 1
-
 clean-part:
 	rm -rf $(PART)
 
@@ -198,9 +193,10 @@ clean-synth:
 FORCE:
 
 .PHONY: FORCE synth-part synth-top floorplan-part place-part ci-flow equiv-part equiv-synth-part \
-  cts-part route-part gds-part views-part floorplan-top place-top signoff handoff clean-part clean-synth
+  cts-part route-part gds-part views-part clean-part clean-synth
 
 include mk/feq_top.mk
 include mk/checks.mk
 include mk/own_sim.mk
 include mk/own_checks.mk
+include mk/handoff.mk

@@ -1,10 +1,13 @@
 # OUTLINE
 # Core and die coincide. The height is a whole number of row pairs (0.54 um)
-# and the width a whole number of sites (0.054 um).
+# and the width a whole number of sites (0.054 um). The width gives 53% of
+# cells, taps and macros over the core in the routed partition at RTL freeze:
+# 7,528 um2 there (4,727 of cells with scan, tree and hold buffers, 73 of
+# taps, 2,729 of macros) needs 173.07 um at 82.08 um.
 set site_width   0.054
 set row_height   0.27
 set core_rows    304
-set core_sites   3079
+set core_sites   3205
 set core_width   [expr {$core_sites * $site_width}]
 set core_height  [expr {$core_rows * $row_height}]
 set target_utilization 0.53

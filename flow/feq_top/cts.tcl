@@ -95,9 +95,11 @@ set trunk_cell BUFx12f_ASAP7_75t_SL
 set clock_step 50.0
 set placed_cells {}
 set trunk_nets {}
+# A buffer and its output net must not share a name, which the netlist
+# readers of sign-off refuse; the net takes the suffix.
 proc clock_buffer {name master x y input} {
   set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$cell findITerm A] connect $input
   [$cell findITerm Y] connect $output
@@ -243,12 +245,11 @@ set pad_cell BUFx4_ASAP7_75t_SL
 set pad_step 14.0
 set balance_rounds 12
 
-# The west mouth's port registers are clocked 15 ps ahead of the rest. Their
-# inputs get no hold credit outside the block and their setup has over
-# 400 ps to spare, so the earlier clock saves hold buffers at the crowded
-# mouth. Port registers must stay within 44 ps of the mean arrival, and the
-# extracted wires of the west branch came out another 10 ps early.
-set clock_offsets {west -15.0}
+# Every group is balanced to the same target. An earlier run clocked the
+# west mouth's port registers 15 ps ahead to save hold buffers; on extracted
+# wires they came out 45.5 ps before the mean arrival, over sign-off's 44 ps
+# for registers on port paths.
+set clock_offsets {}
 
 set pad_count 0
 proc insert_pad {group} {
@@ -262,7 +263,7 @@ proc insert_pad {group} {
   unset_dont_touch [get_nets [$net getName]]
   $input disconnect
   set cell [odb::dbInst_create $::block [$::db findMaster $::pad_cell] $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $output
@@ -272,7 +273,7 @@ proc insert_pad {group} {
   lappend ::placed_cells $cell
   lappend ::trunk_nets $output
   dict set ::entry $group $name
-  foreach object [list [get_cells [list $name [$entry_cell getName]]] [get_nets [list $name [$net getName]]]] {
+  foreach object [list [get_cells [list $name [$entry_cell getName]]] [get_nets [list [$output getName] [$net getName]]]] {
     set_dont_touch $object
   }
 }
@@ -387,7 +388,9 @@ report_clock_groups [report_file cts_groups_built.rpt] $sinks
 # from estimated to extracted wires.
 set setup_margin 10
 set hold_margin 15
-repair_design
+# Slew gets a fifth in hand: on extracted wires the scan enable's last stage
+# into the common-phase unit came out at 365 ps against the flops' 320 ps.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

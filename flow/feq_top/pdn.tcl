@@ -56,12 +56,12 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # BUMP LANDINGS
-# The grid is fed only at the bumps. Each bump lands on a 16 um square of M9
-# of its net, which is the block's supply pin there. The square is widened to
-# take in a strap of its net that would stand closer than the wide-metal
-# spacing (1 um). The other net's M9 straps are cut back 1 um from it, and
-# their vias to M8 under it removed. The pins that pdngen left at the die's
-# edges are removed, so that no other feed is offered.
+# The grid is fed only at the bumps. Under each bump's 16 um pad the M9
+# straps of its net are the block's supply pins there. A solid 16 um square
+# would break M9's 2 um width limit, so the pad lands on the straps. The other
+# net's M9 straps are cut back 1 um from the pad, and their vias to M8 under it
+# removed. The pins that pdngen left at the die's edges are removed, so that
+# no other feed is offered.
 proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
@@ -76,23 +76,6 @@ proc m9_straps {net} {
     }
   }
   return $straps
-}
-
-proc widen {net box} {
-  lassign $box x1 y1 x2 y2
-  set clear [um 1.0]
-  foreach sbox [m9_straps $net] {
-    if {[$sbox yMax] <= $y1 || [$sbox yMin] >= $y2} {
-      continue
-    }
-    if {[$sbox xMax] < $x1 && [$sbox xMax] > $x1 - $clear} {
-      set x1 [$sbox xMin]
-    }
-    if {[$sbox xMin] > $x2 && [$sbox xMin] < $x2 + $clear} {
-      set x2 [$sbox xMax]
-    }
-  }
-  return [list $x1 $y1 $x2 $y2]
 }
 
 proc cut_around {net box} {
@@ -155,12 +138,9 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$first_x + $column * $bump_pitch}]
     set y [expr {$first_y + $row * $bump_pitch}]
     set box [list [um [expr {$x - $half}]] [um [expr {$y - $half}]] [um [expr {$x + $half}]] [um [expr {$y + $half}]]]
-    set box [widen $net $box]
     cut_around $other $box
 
     set supply [$block findNet $net]
-    set swire [lindex [$supply getSWires] 0]
-    odb::dbSBox_create $swire $m9 {*}$box STRIPE
     set bterm [$block findBTerm $net]
     if {$bterm eq "NULL"} {
       set bterm [odb::dbBTerm_create $supply $net]
@@ -168,7 +148,20 @@ for {set row 0} {$row < $rows} {incr row} {
       $bterm setIoType INOUT
     }
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $m9 {*}$box
+    set straps 0
+    foreach sbox [m9_straps $net] {
+      set left [expr {max([$sbox xMin], [lindex $box 0])}]
+      set right [expr {min([$sbox xMax], [lindex $box 2])}]
+      set bottom [expr {max([$sbox yMin], [lindex $box 1])}]
+      set top [expr {min([$sbox yMax], [lindex $box 3])}]
+      if {$left < $right && $bottom < $top} {
+        odb::dbBox_create $bpin $m9 $left $bottom $right $top
+        incr straps
+      }
+    }
+    if {$straps == 0} {
+      error "the bump at ($x, $y) has no M9 strap of $net under its pad"
+    }
     $bpin setPlacementStatus FIRM
     dict incr landings $net
   }

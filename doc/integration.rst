@@ -10,7 +10,7 @@ interface.
 Placement and pins
 ------------------
 
-* The block is a hard macro of 345 um by 184 um. Its outline, pins and
+* The block is a hard macro of 405.49 um by 183.6 um. Its outline, pins and
   blockages are in its LEF (``make handoff``).
 * ``clk`` enters at the southwest corner, where the receiver's clock spine
   ends beside the FFT. Place the block with that corner toward the spine.

@@ -485,10 +485,10 @@ clock.
 Floorplan
 ---------
 
-The die is 391.77 um by 183.6 um. From the south: a 6.48 um channel for the
+The die is 405.49 um by 183.6 um. From the south: a 6.48 um channel for the
 clock trunk, the lower row of partitions (82.08 um), a 10.8 um channel, the
-upper row (82.08 um) and a 2.16 um margin. Each partition is 166.27 um wide,
-and the central column between the west and east pairs is 59.24 um wide.
+upper row (82.08 um) and a 2.16 um margin. Each partition is 173.07 um wide,
+and the central column between the west and east pairs is 59.35 um wide.
 West partitions stand R0 and east ones MY, so that every partition's pins face
 the column. The column holds the reorder SRAMs, the common-phase unit, the edge
 exchange and the APB unit. Inputs enter at the west channel's mouth and outputs
@@ -501,10 +501,12 @@ signals on M2 to M7 with room for the port registers.
 The partition is sized for 53% utilization of cells, taps and macros over its
 core. Its six single-port SRAMs (16.72 um by 21.6 um, 361 um2 each) and two
 two-port ones (8.36 um by 33.6 um, 281 um2 each) take 2,729 um2. The first
-synthesis of the whole partition gave 31,246 cells in 4,452 um2, which with
-taps sets the core at 166.27 um by 82.08 um (152 row pairs). The outline was
-planned at 143 um for 28,000 cells; the final outline is set again at RTL
-freeze from the scan netlist.
+synthesis of the whole partition gave 31,246 cells in 4,452 um2, which set
+the first core at 166.27 um by 82.08 um. Scan flops, the clock tree and hold
+buffers then raised the routed partition to 55.2%. At RTL freeze the routed
+partition holds 4,727 um2 of cells, 73 um2 of taps and the macros, 7,528 um2
+in all, which at 53% needs 14,204 um2: the core is 173.07 um (3,205 sites)
+by 82.08 um (152 row pairs), and the die 405.49 um by 183.6 um.
 
 Clocking
 --------

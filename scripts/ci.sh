@@ -1,7 +1,9 @@
 #!/bin/bash
-# Landing checks: function at both levels, the partition flow through global
-# placement with its equivalence proof, early constraint checks and the
-# floorplan check. Prints one line a check and a closing count.
+# Landing checks: function at both levels (the top's mutants are drawn over
+# every module, so the partition's own draw is left to make signoff), the
+# partition flow through global placement with its equivalence proof, early
+# constraint checks and the floorplan check. Prints one line a check and a
+# closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,8 +42,8 @@ signoff_step() {
 
 # FUNCTION
 step lock signoff lock
-step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top
-step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench --out build/signoff/ci_function_part
+step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
+step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench,coverage --out build/signoff/ci_function_part
 
 # PARTITION FLOW
 step flow_part make ci-flow

@@ -1,0 +1,17 @@
+name,figure,value
+feq_part,bench_cycles_per_symbol,128
+feq_part,bench_peak_end_ns,7357
+feq_part,bench_peak_start_ns,5370
+feq_part,bench_update_cycles,2561
+feq_part,cell_area_um2,4731.04
+feq_part,core_area_um2,14205.6
+feq_part,die_area_um2,14205.6
+feq_part,excepted_endpoints,0
+feq_part,exceptions,2
+feq_part,hold_slack_ns,0.013305
+feq_part,period_ns,0.8889
+feq_part,power_mw,35.0988
+feq_part,setup_slack_ns,0.036628
+feq_part,synth_cells,28294
+feq_part,timed_endpoints,20950
+feq_part,wire_length_um,198914

@@ -81,3 +81,44 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 workload = "test=workload,seed=1"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync_rst.meta", "u_reset.u_sync_rst_in_apb.meta"]
+reason = "rst_n is asynchronous; it is synchronized in clk and, for the bridge, in apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_reset.u_sync_apb_rst.meta", "u_reset.u_sync_apb_rst_in_clk.meta"]
+reason = "apb_rst_n is asynchronous; it is synchronized in apb_clk and, for the bridge, in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.set_ack", "u_apb.set_req", "u_apb.status_ack", "u_apb.status_req"]
+reason = "request and acknowledge levels of the four-phase settings and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.set_data"]
+to = ["u_apb.cfg_window"]
+reason = "the window is held while its request is up and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.status_hold"]
+to = ["u_apb.status_value"]
+reason = "the status word is held while its request is up and captured on the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata"]
+reason = "reserved register bits read as zero, as the interface specification says; some bits of the read data are zero in every register"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "reserved register bits ignore writes; only WINDOW[3:0] is writable"

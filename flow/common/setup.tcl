@@ -6,6 +6,9 @@ set platform  $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
 set stage_start [clock milliseconds]
 
+# The layout tool's own commands stand behind procedures in the tool folder.
+source [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]
+
 # KIT VIEWS
 # Slow corner only. LVT is read first as the main threshold.
 set vt_names {LVT RVT SLVT}

@@ -154,7 +154,7 @@ close $report
 # needs the case ports included.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_case_ports
 
 save_stage 8_scan_stitch
 # Taps carry no logic and have no timing view, so the netlist leaves them out.

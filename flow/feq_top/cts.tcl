@@ -388,9 +388,10 @@ report_clock_groups [report_file cts_groups_built.rpt] $sinks
 # from estimated to extracted wires.
 set setup_margin 10
 set hold_margin 15
-# Slew gets a fifth in hand: on extracted wires the scan enable's last stage
-# into the common-phase unit came out at 365 ps against the flops' 320 ps.
-repair_design -slew_margin 20 -cap_margin 10
+# Slew gets a fifth in hand, and the scan enable's tree is repaired with the
+# rest: on extracted wires its last stages into the common-phase unit and the
+# edge exchange came out at 365 ps and 376 ps against the flops' 320 ps.
+repair_case_ports -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -244,7 +244,7 @@ close $report
 # buffer tree needs the case ports included.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_case_ports
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -181,11 +181,13 @@ rose is accepted. An earlier symbol is output whole or not at all. A stream
 beat may be presented in the first ``clk`` cycle after ``rst_n`` rises, under
 the rule above.
 
-The APB registers are in reset while ``apb_rst_n`` is low and until the
-second rising edge of ``apb_clk`` after it rises, since the reset passes a
-two-flop synchronizer. A transfer whose setup phase is sampled at one of
-those edges is answered with PSLVERR and has no effect. The first transfer
-that is carried out is one whose setup phase is sampled at the third rising
-edge after ``apb_rst_n`` rises, which is the first ``apb_clk`` cycle after
-the reset ends. After ``apb_rst_n`` the active bank is unchanged; after
+The APB registers see ``apb_rst_n`` through a two-flop synchronizer, both
+when it falls and when it rises. A transfer whose setup phase is sampled at
+the first or second rising edge of ``apb_clk`` after ``apb_rst_n`` falls is
+answered OKAY, and the reset then clears its effect with every register. A
+transfer whose setup phase is sampled from the third edge after the fall up
+to the second edge after the rise is answered with PSLVERR, has no effect
+and reads zero. The first transfer carried out after the reset is one whose
+setup phase is sampled at the third rising edge after ``apb_rst_n`` rises,
+which is the first ``apb_clk`` cycle after the reset ends. After ``apb_rst_n`` the active bank is unchanged; after
 ``rst_n`` the active bank is 0 and STATUS.BANK reads 0.

@@ -264,10 +264,11 @@ module feq_apb (
                | (~apb_pwrite & address_status & ~status_valid)
                | ~apb_reg_rst_n;
 
+  // A read refused during the register reset returns zero, as every PSLVERR does.
   always_ff @(posedge apb_clk) begin
-    read_id <= setup & ~apb_pwrite & address_id;
-    read_window <= setup & ~apb_pwrite & address_window;
-    read_status <= setup & ~apb_pwrite & address_status & status_valid;
+    read_id <= setup & ~apb_pwrite & address_id & apb_reg_rst_n;
+    read_window <= setup & ~apb_pwrite & address_window & apb_reg_rst_n;
+    read_status <= setup & ~apb_pwrite & address_status & status_valid & apb_reg_rst_n;
     apb_pslverr <= setup & error;
   end
 

@@ -3,8 +3,9 @@ Runs
 
 One row a run that reached a stage worth keeping. WNS and TNS are setup at
 SS, hold is at FF, both in functional mode, from the flow's own reports
-unless the row says sign-off. DRC is the router's marker count. Area is the
-standard-cell area without fill and taps.
+unless the row says sign-off. DRC is the router's marker count on routed
+rows and the DRC deck's markers in its sampled windows on sign-off rows.
+Area is the standard-cell area without fill and taps.
 
 ========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
 date       level     commit  stage reached    WNS (ps)  TNS     hold     overflow  DRC   area (um2)  record
@@ -15,6 +16,11 @@ date       level     commit  stage reached    WNS (ps)  TNS     hold     overflo
 2026-12-25 feq_part  5e2dfe5 sign-off         +39.6     0       +8.9     0         0     4,713.1     part-first-signoff
 2026-12-25 feq_part  f5b34c4 routed, GDS      +31.2     0       +12.8    0         0     4,726.8     part-first-signoff
 2026-12-25 feq_top   4ed65e7 routed, GDS      +79.0     0       +14.3    0         0     2,590.9     top-first-route
+2026-12-25 feq_top   4ed65e7 sign-off         +81.0     0       +13.3    0         2,038 3,037.7     top-first-signoff
+2026-12-25 feq_part  803d466 routed, GDS      +29.8     0       +13.5    0         0     4,731.0     top-second-signoff
+2026-12-25 feq_part  803d466 sign-off (PASS)  +36.6     0       +13.3    0         0     4,731.0     top-second-signoff
+2026-12-25 feq_top   2d64534 routed, GDS      +90.0     0       +13.3    0         0     3,099.7     top-second-signoff
+2026-12-25 feq_top   2d64534 sign-off         +98.8     0       +12.0    0         1,857 3,099.7     top-second-signoff
 ========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records:
@@ -28,3 +34,7 @@ Records:
   sign-off, the grid and the mutant-check fixes.
 * ``2026-12-25-top-first-route.rst``: the top's placement crossing and its
   first route.
+* ``2026-12-25-top-first-signoff.rst``: the top's first whole sign-off and
+  its fixes.
+* ``2026-12-25-top-second-signoff.rst``: the partition's passing run and the
+  top's second whole sign-off.

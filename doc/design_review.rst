@@ -26,7 +26,8 @@ top-level testbench (``+test=NAME``) unless stated.
      - Keep the kit's view and gate every SRAM clock pin with its access
        enable in the wrappers. Peak SRAM power is then about 76 mW.
      - Sign-off power on the workload's peak window, with the per-instance
-       table of every SRAM, at both levels (pending until layout).
+       table of every SRAM (the partition's in the run record of its first
+       sign-off: 17.2 mW for its eight macros).
    * - R2
      - 220 to 370 mW on 0.063 mm2 is 3.5 to 6 W/mm2. Scaled from a sparse
        mesh the drop from the bumps would be 2 to 4%, against the top's
@@ -53,7 +54,7 @@ top-level testbench (``+test=NAME``) unless stated.
        +256, which wraps in 9 bits. The pilot correlator has the same case.
      - serious
      - 10-bit LS estimates and an 18-bit pilot term.
-     - ``clipped``: full-scale training bins at all four QPSK values and
+     - ``clip``: full-scale training bins at all four QPSK values and
        clipped pilots.
    * - R5
      - With the registers on the ``clk`` side an APB write during ``rst_n``
@@ -64,7 +65,8 @@ top-level testbench (``+test=NAME``) unless stated.
        handshake, resent after either reset; both bridge halves reset by
        either reset; PSLVERR for status during ``clk`` reset; equal reset
        depth for the top's and the partitions' ``clk`` registers.
-     - ``reset`` runs: each reset alone and both together in mid-traffic, at
+     - ``reset``, ``transfer`` and ``apb``: each reset alone and both
+       together in mid-traffic, at
        the minimum length, swept over a transfer, from a random start, with
        an access in the first cycle after each reset.
    * - R6
@@ -80,7 +82,7 @@ top-level testbench (``+test=NAME``) unless stated.
      - minor
      - Tail and head bins are written after the symbol at fixed cycles, with
        a first-bins buffer per column.
-     - ``windows``: back-to-back training pairs at W = 9 and W = 8.
+     - ``window``: back-to-back training pairs at W = 9 and W = 8.
    * - R8
      - Pairs at symbols 0 and 40 allow a swap 4,865 cycles after the Y
        symbol's last beat, one over the goal of 4,864.
@@ -103,7 +105,7 @@ top-level testbench (``+test=NAME``) unless stated.
      - After ``rst_n`` the top ignores the input until the ``clk`` side has
        received the window, and then starts at the next ``in_sym``. The
        interface specification gives the longest interval.
-     - ``reset`` runs: a pair sent as early as the interface allows after
+     - ``reset``: a pair sent as early as the interface allows after
        ``rst_n`` with W = 9 programmed is averaged with W = 9.
    * - S2
      - Activity averaged over the whole sustained run counts the inversion at

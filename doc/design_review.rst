@@ -3,7 +3,7 @@ Design review
 
 The architecture was reviewed against the requirements before any design
 work, by reviewers who had only those two texts and worked concrete cases
-through them. A second reading of the plan added the last two rows. Each row
+through them. A second reading of the architecture added the last two rows. Each row
 gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Test names are runs of the
 top-level testbench (``+test=NAME``) unless stated.
@@ -20,8 +20,8 @@ top-level testbench (``+test=NAME``) unless stated.
    * - R1
      - The kit's SRAM Liberty charges 1.345 pJ on both clock edges with no
        condition on access, so each clock pin toggling every cycle costs
-       3.0 mW, and 48 ungated pins would draw 145 mW, twice the planned
-       figure.
+       3.0 mW, and 48 ungated pins would draw 145 mW, twice the first
+       estimate.
      - serious
      - Keep the kit's view and gate every SRAM clock pin with its access
        enable in the wrappers. Peak SRAM power is then about 76 mW.

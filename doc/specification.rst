@@ -220,7 +220,8 @@ A group takes ``G(M) = ceil(64/M) + ceil(16/M) + 2 ceil(8/M) + ceil(16/M) +
 ceil(128/M) + 36`` cycles: 276, 156, 119 and 96 for M = 1 to 4. The update
 is ready ``U(M) = 40 + 16 G(M)`` cycles after the cycle in which the Y
 symbol's last beat was at ``in_``: 4456, 2536, 1944 and 1576 for M = 1 to 4.
-The planned M is 2.
+M is 2, chosen by trial synthesis (run record "Trial synthesis: choice of
+INV_MULTS").
 
 Coefficient banks
 -----------------
@@ -421,7 +422,7 @@ Port budgets
 
 Every port delay counts from the mean clock arrival at the registers of its
 level, which the constraints take from the layout through the sign-off
-helper's ``at_mean_arrival``. Before the clock tree is built it is the ideal
+procedure ``at_mean_arrival``. Before the clock tree is built it is the ideal
 edge. The uncertainty (25 ps setup, 10 ps hold) and the 5% derates come on top
 of the budgets, and no hold budget takes credit for time outside the block
 (every ``-min`` is 0). Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks

@@ -23,18 +23,16 @@ date       level     commit  stage reached    WNS (ps)  TNS     hold     overflo
 2026-12-25 feq_top   2d64534 sign-off         +98.8     0       +12.0    0         1,857 3,099.7     top-second-signoff
 ========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
-Records:
+Records, one file each in this folder, by title:
 
-* ``2026-12-25-grid-ir-first-floorplan.rst``: grid-only IR of both levels on
-  the first floorplans, and the denser top grid that followed.
-* ``2026-12-25-inv-mults-trial.rst``: trial synthesis for INV_MULTS.
-* ``2026-12-25-part-first-route.rst``: the partition's first route and the
-  stacked-SRAM spacing fix.
-* ``2026-12-25-part-first-signoff.rst``: the partition's first whole
-  sign-off, the grid and the mutant-check fixes.
-* ``2026-12-25-top-first-route.rst``: the top's placement crossing and its
-  first route.
-* ``2026-12-25-top-first-signoff.rst``: the top's first whole sign-off and
-  its fixes.
-* ``2026-12-25-top-second-signoff.rst``: the partition's passing run and the
-  top's second whole sign-off.
+* part-first-route: "Partition: first routed database", the stacked-SRAM
+  spacing fix.
+* part-first-signoff: "Partition: first whole sign-off", the grid and
+  mutant-check fixes.
+* top-first-route: "Top: first placement and first route", the crossing at
+  the column and the south pins.
+* top-first-signoff: "Top: first whole sign-off" and its fixes.
+* top-second-signoff: "Top: second whole sign-off, and the partition's
+  passing run".
+* Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
+  choice of INV_MULTS".

@@ -119,6 +119,11 @@ names = ["apb_prdata"]
 reason = "reserved register bits read as zero, as the interface specification says; some bits of the read data are zero in every register"
 
 [[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the APB port has no wait states, so PREADY is tied high, as the interface specification says"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_pwdata"]
 reason = "reserved register bits ignore writes; only WINDOW[3:0] is writable"

@@ -21,6 +21,9 @@ date       level     commit  stage reached    WNS (ps)  TNS     hold     overflo
 2026-12-25 feq_part  803d466 sign-off (PASS)  +36.6     0       +13.3    0         0     4,731.0     top-second-signoff
 2026-12-25 feq_top   2d64534 routed, GDS      +90.0     0       +13.3    0         0     3,099.7     top-second-signoff
 2026-12-25 feq_top   2d64534 sign-off         +98.8     0       +12.0    0         1,857 3,099.7     top-second-signoff
+2026-12-25 feq_part  d5acefb sign-off (PASS)  +36.6     0       +13.3    0         0     4,731.0     final-signoff
+2026-12-25 feq_top   d5acefb routed, GDS      +43.3     0       +14.1    0         0     2,596.0     final-signoff
+2026-12-25 feq_top   5c3c06a sign-off (OPEN)  +48.4     0       +13.7    0         2,059 2,596.0     final-signoff
 ========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -34,5 +37,7 @@ Records, one file each in this folder, by title:
 * top-first-signoff: "Top: first whole sign-off" and its fixes.
 * top-second-signoff: "Top: second whole sign-off, and the partition's
   passing run".
+* final-signoff: "Final sign-off of both levels at RTL freeze", with the
+  verdict lines of both runs.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

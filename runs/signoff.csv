@@ -19,16 +19,16 @@ feq_top,bench_cycles_per_symbol,128
 feq_top,bench_peak_end_ns,7357
 feq_top,bench_peak_start_ns,5370
 feq_top,bench_update_cycles,2561
-feq_top,cell_area_um2,3099.71
+feq_top,cell_area_um2,2596.01
 feq_top,core_area_um2,74447.2
 feq_top,die_area_um2,74447.2
 feq_top,excepted_endpoints,128
 feq_top,exceptions,14
-feq_top,hold_slack_ns,0.011977
+feq_top,hold_slack_ns,0.01368
 feq_top,max_delays_ns,10.8889
 feq_top,period_ns,0.8889
-feq_top,power_mw,173.676
-feq_top,setup_slack_ns,0.098804
-feq_top,synth_cells,13981
+feq_top,power_mw,172.456
+feq_top,setup_slack_ns,0.048438
+feq_top,synth_cells,13977
 feq_top,timed_endpoints,15088
-feq_top,wire_length_um,213635
+feq_top,wire_length_um,210275

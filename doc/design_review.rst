@@ -1,12 +1,12 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before any design
-work, by reviewers who had only those two texts and worked concrete cases
-through them. A second reading of the architecture added the last two rows. Each row
-gives the failing case, its severity, the fix that the specification now
-carries, and the test or run that covers it. Test names are runs of the
-top-level testbench (``+test=NAME``) unless stated.
+The architecture was checked against the requirements before any design
+work, from those two texts alone, by working concrete cases through them. A
+second reading of the architecture added the last two rows. Each row gives
+the failing case, its severity, the fix that the specification now carries,
+and the test or run that covers it. Test names are runs of the top-level
+testbench (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1

@@ -40,6 +40,63 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# SRAM BAR LANDINGS
+# The generated M4-M5 via over an SRAM draws one M4 landing as tall as the
+# 96 nm bar, an even multiple of M4's 24 nm width, which M4.W.3 forbids
+# wherever the bar itself is not drawn (a GDS without the SRAMs' layout).
+# Each such via is replaced by one with the same cuts in the same places, and
+# an M4 landing of each cut's own 24 nm height that encloses it by 11 nm at
+# both ends, inside the bar.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set landing_vias {}
+set replaced 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [$via getBottomLayer] ne [$tech findLayer M4]} {
+        continue
+      }
+      set cuts {}
+      set upper {}
+      set landing_height 0
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        switch $layer {
+          M4 { set landing_height [$box getDY] }
+          V4 { lappend cuts $rect }
+          M5 { set upper $rect }
+        }
+      }
+      if {$landing_height == 0 || $landing_height % 48 != 0} {
+        continue
+      }
+      set name "[$via getName]_split"
+      if {![dict exists $landing_vias $name]} {
+        set landing [odb::dbVia_create $block $name]
+        foreach cut $cuts {
+          lassign $cut x0 y0 x1 y1
+          odb::dbBox_create $landing [$tech findLayer M4] [expr {$x0 - 11}] $y0 [expr {$x1 + 11}] $y1
+          odb::dbBox_create $landing [$tech findLayer V4] $x0 $y0 $x1 $y1
+        }
+        odb::dbBox_create $landing [$tech findLayer M5] {*}$upper
+        dict set landing_vias $name $landing
+      }
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire [dict get $landing_vias $name] $x $y $shape
+      incr replaced
+    }
+  }
+}
+puts "sram landings: $replaced M4-M5 vias replaced by [dict keys $landing_vias]"
+
 # The grid's generator also makes pins where rails and M5 straps meet the die
 # edge, which lies on the core edge here. Only the M6 straps stay pins, so
 # the top feeds the partition from M7 alone.

@@ -70,23 +70,24 @@ $(eval $(call part_stage,9_detail_place,detail_place,$(PART)/8_scan_stitch.odb))
 $(eval $(call part_stage,10_cts,cts,$(PART)/9_detail_place.odb flow/common/reports.tcl))
 $(eval $(call part_stage,11_global_route,global_route,$(PART)/10_cts.odb flow/common/reports.tcl))
 $(eval $(call part_stage,12_detail_route,detail_route,$(PART)/11_global_route.odb flow/common/reports.tcl))
-$(eval $(call part_stage,13_fill,fill,$(PART)/12_detail_route.odb))
+$(eval $(call part_stage,13_eco,eco,$(PART)/12_detail_route.odb flow/common/reports.tcl flow/common/eco.tcl))
+$(eval $(call part_stage,14_fill,fill,$(PART)/13_eco.odb))
 
-$(PART)/13_fill.def $(PART)/13_fill.v: $(PART)/13_fill.odb
+$(PART)/14_fill.def $(PART)/14_fill.v: $(PART)/14_fill.odb
 
 # ROUTED REPORTS
 # Timing on extracted wires in each mode at SS and FF; the functional run
 # writes the SPEF that the shift run and the views read.
-$(PART)/final_report.hash: FORCE $(PART)/13_fill.odb flow/feq_part/final_report.tcl flow/common/reports.tcl \
+$(PART)/final_report.hash: FORCE $(PART)/14_fill.odb flow/feq_part/final_report.tcl flow/common/reports.tcl \
   $(PART_COMMON)
 	@$(call stamp,$@,$^)
 
 $(PART)/reports/final_summary.rpt: $(PART)/final_report.hash
 	$(PART_ENV) FLOW_MODE=func $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_func.log)
 
-$(PART)/13_fill.spef: $(PART)/reports/final_summary.rpt
+$(PART)/14_fill.spef: $(PART)/reports/final_summary.rpt
 
-$(PART)/final_shift.hash: FORCE $(PART)/13_fill.spef flow/feq_part/final_report.tcl flow/common/reports.tcl \
+$(PART)/final_shift.hash: FORCE $(PART)/14_fill.spef flow/feq_part/final_report.tcl flow/common/reports.tcl \
   constraints/feq_part_shift.sdc $(PART_COMMON)
 	@$(call stamp,$@,$^)
 
@@ -94,24 +95,24 @@ $(PART)/reports/final_shift_timing.rpt: $(PART)/final_shift.hash
 	$(PART_ENV) FLOW_SDC=constraints/feq_part_shift.sdc FLOW_MODE=shift \
 	  $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_shift.log)
 
-$(PART)/routed_image.hash: FORCE $(PART)/13_fill.def flow/common/image.tcl
+$(PART)/routed_image.hash: FORCE $(PART)/14_fill.def flow/common/image.tcl
 	@$(call stamp,$@,$^)
 
 $(PART)/reports/routed.png: $(PART)/routed_image.hash
 	mkdir -p $(@D)
 	mkdir -p build/gui && chmod 700 build/gui
-	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PART)/13_fill.def FLOW_IMAGE=$@ \
+	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PART)/14_fill.def FLOW_IMAGE=$@ \
 	  openroad -no_splash -exit flow/common/image.tcl 2>&1 | tee $(PART)/logs/routed_image.log
 
 # PARTITION GDS
 # The SRAMs have no layout in the kit, so their cells stay empty.
 PYTHON_EXE ?= python3
 
-$(PART)/gds.hash: FORCE $(PART)/13_fill.def flow/common/stream_gds.py
+$(PART)/gds.hash: FORCE $(PART)/14_fill.def flow/common/stream_gds.py
 	@$(call stamp,$@,$^)
 
 $(PART)/feq_part.gds: $(PART)/gds.hash
-	FLOW_HOME=$(FLOW_HOME) GDS_DEF=$(PART)/13_fill.def GDS_OUT=$@ GDS_TOP=feq_part GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
+	FLOW_HOME=$(FLOW_HOME) GDS_DEF=$(PART)/14_fill.def GDS_OUT=$@ GDS_TOP=feq_part GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
 	  $(PYTHON_EXE) flow/common/stream_gds.py 2>&1 | tee $(PART)/logs/gds.log
 
 # PARTITION VIEWS
@@ -126,7 +127,7 @@ $(PART_VIEW_SDC): $(PART_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PART)/abstract.hash: FORCE $(PART)/13_fill.odb flow/feq_part/abstract.tcl $(PART_COMMON)
+$(PART)/abstract.hash: FORCE $(PART)/14_fill.odb flow/feq_part/abstract.tcl $(PART_COMMON)
 	@$(call stamp,$@,$^)
 
 $(PART_VIEWS)/feq_part.lef: $(PART)/abstract.hash
@@ -134,7 +135,7 @@ $(PART_VIEWS)/feq_part.lef: $(PART)/abstract.hash
 
 # $(call part_view,CORNER)
 define part_view
-$(PART)/views_$(1).hash: FORCE $(PART)/13_fill.odb $(PART)/13_fill.spef $(PART_VIEW_SDC) flow/feq_part/views.tcl \
+$(PART)/views_$(1).hash: FORCE $(PART)/14_fill.odb $(PART)/14_fill.spef $(PART_VIEW_SDC) flow/feq_part/views.tcl \
   flow/common/reports.tcl $(PART_COMMON)
 	@$$(call stamp,$$@,$$^)
 
@@ -165,7 +166,7 @@ $(PART)/reports/placed.png: $(PART)/placed_image.hash
 floorplan-part: $(PART)/5_pdn.odb
 place-part: $(PART)/9_detail_place.odb $(PART)/reports/placed_summary.rpt $(PART)/reports/placed.png
 cts-part: $(PART)/10_cts.odb
-route-part: $(PART)/13_fill.odb $(PART)/reports/final_summary.rpt $(PART)/reports/final_shift_timing.rpt \
+route-part: $(PART)/14_fill.odb $(PART)/reports/final_summary.rpt $(PART)/reports/final_shift_timing.rpt \
   $(PART)/reports/routed.png
 gds-part: $(PART)/feq_part.gds
 views-part: $(PART_VIEWS)/feq_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/feq_part_$(corner).lib)

@@ -72,10 +72,11 @@ $(eval $(call top_stage,9_detail_place,detail_place,$(TOP)/8_scan_stitch.odb))
 $(eval $(call top_stage,10_cts,cts,$(TOP)/9_detail_place.odb $(TOP_ROUTED)))
 $(eval $(call top_stage,11_global_route,global_route,$(TOP)/10_cts.odb $(TOP_ROUTED)))
 $(eval $(call top_stage,12_detail_route,detail_route,$(TOP)/11_global_route.odb $(TOP_ROUTED)))
-$(eval $(call top_stage,13_fill,fill,$(TOP)/12_detail_route.odb))
+$(eval $(call top_stage,13_eco,eco,$(TOP)/12_detail_route.odb $(TOP_ROUTED) flow/common/eco.tcl))
+$(eval $(call top_stage,14_fill,fill,$(TOP)/13_eco.odb))
 
 $(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb
-$(TOP)/13_fill.def $(TOP)/13_fill.v: $(TOP)/13_fill.odb
+$(TOP)/14_fill.def $(TOP)/14_fill.v: $(TOP)/14_fill.odb
 
 # PLACED REPORTS
 $(TOP)/placed_report.hash: FORCE $(TOP)/9_detail_place.odb flow/feq_top/placed_report.tcl $(TOP_COMMON)
@@ -108,15 +109,15 @@ $(TOP)/reports/placed.png: $(TOP)/placed_image.hash
 # Timing on extracted wires in each mode at SS and FF, with the clock groups
 # of both levels and the partition crossings. The functional run writes the
 # SPEF that the shift run reads.
-$(TOP)/final_report.hash: FORCE $(TOP)/13_fill.odb flow/feq_top/final_report.tcl $(TOP_ROUTED) $(TOP_COMMON)
+$(TOP)/final_report.hash: FORCE $(TOP)/14_fill.odb flow/feq_top/final_report.tcl $(TOP_ROUTED) $(TOP_COMMON)
 	@$(call stamp,$@,$^)
 
 $(TOP)/reports/final_summary.rpt: $(TOP)/final_report.hash
 	$(TOP_ENV) FLOW_MODE=func $(call layout,flow/feq_top/final_report.tcl,$(TOP)/logs/final_report_func.log)
 
-$(TOP)/13_fill.spef: $(TOP)/reports/final_summary.rpt
+$(TOP)/14_fill.spef: $(TOP)/reports/final_summary.rpt
 
-$(TOP)/final_shift.hash: FORCE $(TOP)/13_fill.spef flow/feq_top/final_report.tcl $(TOP_ROUTED) \
+$(TOP)/final_shift.hash: FORCE $(TOP)/14_fill.spef flow/feq_top/final_report.tcl $(TOP_ROUTED) \
   constraints/feq_top_shift.sdc $(TOP_COMMON)
 	@$(call stamp,$@,$^)
 
@@ -124,24 +125,24 @@ $(TOP)/reports/final_shift_timing.rpt: $(TOP)/final_shift.hash
 	$(TOP_ENV) FLOW_SDC=constraints/feq_top_shift.sdc FLOW_MODE=shift \
 	  $(call layout,flow/feq_top/final_report.tcl,$(TOP)/logs/final_report_shift.log)
 
-$(TOP)/routed_image.hash: FORCE $(TOP)/13_fill.def $(PART_LEF) flow/feq_top/routed_image.tcl
+$(TOP)/routed_image.hash: FORCE $(TOP)/14_fill.def $(PART_LEF) flow/feq_top/routed_image.tcl
 	@$(call stamp,$@,$^)
 
 $(TOP)/reports/routed.png: $(TOP)/routed_image.hash
 	mkdir -p $(@D)
 	mkdir -p build/gui && chmod 700 build/gui
-	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/13_fill.def \
+	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/14_fill.def \
 	  FLOW_PART_LEF=$(PART_LEF) FLOW_IMAGE=$@ \
 	  openroad -no_splash -exit flow/feq_top/routed_image.tcl 2>&1 | tee $(TOP)/logs/routed_image.log
 
 # TOP GDS
 # The top's layout with the kit's cells and the routed partition's GDS in
 # place of its abstract. The SRAMs have no layout in the kit.
-$(TOP)/gds.hash: FORCE $(TOP)/13_fill.def $(PART)/feq_part.gds $(PART_LEF) flow/feq_top/merge_gds.py
+$(TOP)/gds.hash: FORCE $(TOP)/14_fill.def $(PART)/feq_part.gds $(PART_LEF) flow/feq_top/merge_gds.py
 	@$(call stamp,$@,$^)
 
 $(TOP)/feq_top.gds: $(TOP)/gds.hash
-	FLOW_HOME=$(FLOW_HOME) GDS_DEF=$(TOP)/13_fill.def GDS_PART=$(PART)/feq_part.gds GDS_PART_LEF=$(PART_LEF) \
+	FLOW_HOME=$(FLOW_HOME) GDS_DEF=$(TOP)/14_fill.def GDS_PART=$(PART)/feq_part.gds GDS_PART_LEF=$(PART_LEF) \
 	  GDS_OUT=$@ GDS_TOP=feq_top GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
 	  $(PYTHON_EXE) flow/feq_top/merge_gds.py 2>&1 | tee $(TOP)/logs/gds.log
 
@@ -161,7 +162,7 @@ check-floorplan-top: $(TOP)/reports/placed_check.rpt
 cts-top: $(TOP)/10_cts.odb
 	@cat $(TOP)/reports/cts_groups.rpt $(TOP)/reports/cts_timing.rpt
 
-route-top: $(TOP)/13_fill.odb $(TOP)/reports/final_summary.rpt $(TOP)/reports/final_shift_timing.rpt \
+route-top: $(TOP)/14_fill.odb $(TOP)/reports/final_summary.rpt $(TOP)/reports/final_shift_timing.rpt \
   $(TOP)/reports/routed.png
 	@cat $(TOP)/reports/final_summary.rpt $(TOP)/reports/final_func_timing.rpt $(TOP)/reports/final_shift_timing.rpt
 

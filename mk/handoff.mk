@@ -7,7 +7,7 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP)/abstract.hash: FORCE $(TOP)/13_fill.odb flow/feq_top/abstract.tcl $(TOP_COMMON)
+$(TOP)/abstract.hash: FORCE $(TOP)/14_fill.odb flow/feq_top/abstract.tcl $(TOP_COMMON)
 	@$(call stamp,$@,$^)
 
 $(TOP_VIEWS)/feq_top.lef: $(TOP)/abstract.hash
@@ -15,7 +15,7 @@ $(TOP_VIEWS)/feq_top.lef: $(TOP)/abstract.hash
 
 # $(call top_view,CORNER)
 define top_view
-$(TOP)/views_$(1).hash: FORCE $(TOP)/13_fill.odb $(TOP)/13_fill.spef $(TOP_VIEW_SDC) $(PART_VIEWS)/feq_part_$(1).lib \
+$(TOP)/views_$(1).hash: FORCE $(TOP)/14_fill.odb $(TOP)/14_fill.spef $(TOP_VIEW_SDC) $(PART_VIEWS)/feq_part_$(1).lib \
   flow/feq_top/views.tcl $(TOP_COMMON)
 	@$$(call stamp,$$@,$$^)
 
@@ -36,9 +36,9 @@ HANDOFF := build/handoff
 handoff: route-part gds-part views-part route-top gds-top views-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/feq_part $(HANDOFF)/feq_top $(HANDOFF)/reports/feq_part $(HANDOFF)/reports/feq_top
-	cp $(PART)/13_fill.odb $(PART)/13_fill.def $(PART)/13_fill.v $(PART)/13_fill.spef $(PART)/feq_part.gds \
+	cp $(PART)/14_fill.odb $(PART)/14_fill.def $(PART)/14_fill.v $(PART)/14_fill.spef $(PART)/feq_part.gds \
 	  $(PART_VIEWS)/feq_part.lef $(PART_VIEWS)/feq_part_*.lib constraints/feq_part_*.sdc $(HANDOFF)/feq_part/
-	cp $(TOP)/13_fill.odb $(TOP)/13_fill.def $(TOP)/13_fill.v $(TOP)/13_fill.spef $(TOP)/feq_top.gds \
+	cp $(TOP)/14_fill.odb $(TOP)/14_fill.def $(TOP)/14_fill.v $(TOP)/14_fill.spef $(TOP)/feq_top.gds \
 	  $(TOP_VIEWS)/feq_top.lef $(TOP_VIEWS)/feq_top_*.lib constraints/feq_top_*.sdc $(HANDOFF)/feq_top/
 	cp $(PART)/reports/final_*_timing.rpt $(PART)/reports/final_*_paths.rpt $(HANDOFF)/reports/feq_part/
 	cp $(TOP)/reports/final_*_timing.rpt $(TOP)/reports/final_*_paths.rpt $(HANDOFF)/reports/feq_top/

@@ -17,8 +17,8 @@ own_result = status=$$?; grep -v '^- \|warning:' $(1) | tail -n 60; \
 # The top is checked on its final netlist once it exists, and on the stitched
 # placement until then. Its partitions take the partition's final netlist.
 SCAN := $(OWN_SIM)/scan
-SCAN_PART_NETLIST ?= $(PART)/13_fill.v
-SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP)/13_fill.v),$(TOP)/13_fill.v,$(TOP)/8_scan_stitch.v)
+SCAN_PART_NETLIST ?= $(PART)/14_fill.v
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP)/14_fill.v),$(TOP)/14_fill.v,$(TOP)/8_scan_stitch.v)
 SCAN_SCRIPTS := tests/scan/trace_chains.py tests/scan/cell_models.py tests/scan/netlist_copy.py tests/scan/scan_tb.sv \
   $(OWN_MODELS)
 SCAN_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(OWN_SIM_THREADS)

@@ -3,7 +3,7 @@ design = "designs/feq_top.json"
 
 [files]
 synth = "build/synth/feq_top/feq_top.v"
-def = "build/feq_top/13_fill.def"
+def = "build/feq_top/14_fill.def"
 gds = "build/feq_top/feq_top.gds"
 
 [[mode]]

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 
-load_stage 13_fill
+load_stage 14_fill
 
 # ABSTRACT
 # Every layer that the partition uses, M1 to M6, is blocked over the whole

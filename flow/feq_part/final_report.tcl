@@ -3,7 +3,7 @@ source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../common/reports.tcl
 
 set ::clock_tree_built 1
-load_stage 13_fill {ss ff}
+load_stage 14_fill {ss ff}
 set mode $::env(FLOW_MODE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,9 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 if {$mode eq "func"} {
   set_extraction_rules_file $platform/rcx_patterns.rules
   extract_parasitics
-  write_spef $build_dir/13_fill.spef
+  write_spef $build_dir/14_fill.spef
 }
-read_spef $build_dir/13_fill.spef
+read_spef $build_dir/14_fill.spef
 
 # The port budgets follow the mean clock arrival on the extracted wires.
 read_sdc $sdc_file
@@ -110,6 +110,7 @@ puts $report [format "SLVT share         %.1f %%" [expr {100.0 * [dict get $coun
 puts $report [format "signal wire        %.0f um" $wire_length]
 puts $report "route overflow     [first_line [report_file global_route_summary.rpt] {overflow after repair}]"
 puts $report "router violations  [first_line [report_file detail_route_summary.rpt] {router violations}]"
+puts $report "post-route ECO     [first_line [report_file eco.rpt] result]"
 puts $report "antenna faults     [check_antennas -report_file [report_file final_antennas.rpt]]"
 close $report
 puts [read [open [report_file final_summary.rpt]]]

@@ -7,8 +7,8 @@ source [file dirname [info script]]/../common/reports.tcl
 # the input driver, which the model would otherwise count into every arc.
 set corner $::env(FLOW_CORNER)
 set ::clock_tree_built 1
-load_stage 13_fill [list $corner]
-read_spef $build_dir/13_fill.spef
+load_stage 14_fill [list $corner]
+read_spef $build_dir/14_fill.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 

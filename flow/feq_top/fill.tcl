@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 
-load_stage 12_detail_route
+load_stage 13_eco
 read_liberty $::env(FLOW_PART_LIB)
 
 # FILLER CELLS
@@ -20,8 +20,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [report_file final_grid_$net.rpt]
 }
 
-save_stage 13_fill
+save_stage 14_fill
 
 # NETLIST
 # Taps and fillers carry no logic and have no timing view.
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build_dir/13_fill.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build_dir/14_fill.v

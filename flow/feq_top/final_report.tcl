@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/levels.tcl
 
 set ::clock_tree_built 1
-load_stage 13_fill {ss ff}
+load_stage 14_fill {ss ff}
 read_partition_views
 set mode $::env(FLOW_MODE)
 set block [ord::get_db_block]
@@ -17,9 +17,9 @@ set dbu [$block getDbUnitsPerMicron]
 if {$mode eq "func"} {
   set_extraction_rules_file $platform/rcx_patterns.rules
   extract_parasitics
-  write_spef $build_dir/13_fill.spef
+  write_spef $build_dir/14_fill.spef
 }
-read_spef $build_dir/13_fill.spef
+read_spef $build_dir/14_fill.spef
 
 # The port budgets follow the mean clock arrival on the extracted wires.
 read_sdc $sdc_file
@@ -108,6 +108,7 @@ puts $report [format "SLVT share         %.1f %%" [expr {100.0 * [dict get $coun
 puts $report [format "signal wire        %.0f um" $wire_length]
 puts $report "route overflow     [first_line [report_file global_route_summary.rpt] {overflow after repair}]"
 puts $report "router violations  [first_line [report_file detail_route_summary.rpt] {router violations}]"
+puts $report "post-route ECO     [first_line [report_file eco.rpt] result]"
 puts $report "antenna faults     [check_antennas -report_file [report_file final_antennas.rpt]]"
 puts $report [format "design rule faults %d slew, %d load, %d fanout" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]

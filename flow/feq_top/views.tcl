@@ -9,8 +9,8 @@ set corner $::env(FLOW_CORNER)
 set ::clock_tree_built 1
 read_corner_libraries [list $corner]
 read_liberty -corner $corner $::env(FLOW_PART_VIEW)
-read_db $build_dir/13_fill.odb
-read_spef $build_dir/13_fill.spef
+read_db $build_dir/14_fill.odb
+read_spef $build_dir/14_fill.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 

@@ -172,3 +172,23 @@ clean-top:
 	rm -rf $(TOP)
 
 .PHONY: part-abstract floorplan-top place-top check-floorplan-top cts-top route-top gds-top clean-top
+
+# REPEATABILITY
+# A second build of the top from the same inputs, in a folder of its own, must
+# give the same netlist and the same layout as the first. REPEAT_THREADS and
+# REPEAT_ARGS change the second build's thread count or settings, to see what
+# the result depends on.
+REPEAT_TOP := build/repeat/feq_top
+REPEAT_THREADS ?= $(TOP_THREADS)
+REPEAT_ARGS ?=
+
+repeat-top: $(TOP)/14_fill.odb $(TOP)/14_fill.v
+	rm -rf $(REPEAT_TOP)
+	mkdir -p $(REPEAT_TOP)
+	$(MAKE) --no-print-directory TOP=$(REPEAT_TOP) TOP_THREADS=$(REPEAT_THREADS) $(REPEAT_ARGS) $(REPEAT_TOP)/14_fill.odb \
+	  > $(REPEAT_TOP)/make.log 2>&1 || { tail -n 20 $(REPEAT_TOP)/make.log; exit 1; }
+	cmp $(TOP)/14_fill.v $(REPEAT_TOP)/14_fill.v
+	cmp <(grep -v '^#' $(TOP)/14_fill.def) <(grep -v '^#' $(REPEAT_TOP)/14_fill.def)
+	@echo "repeat-top: netlist and DEF of the second build equal the first's"
+
+.PHONY: repeat-top

@@ -9,6 +9,9 @@ OUT=build/signoff_all
 mkdir -p $OUT
 failed=()
 
+# SIGNOFF_ARGS reaches both sign-off runs (--record, say).
+SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
+
 run() {
   local name=$1
   shift
@@ -22,8 +25,9 @@ run() {
   grep -E '^SIGNOFF ' $OUT/$name.log | sed 's/^/   /'
 }
 
-run signoff_part signoff run signoff/feq_part.toml -j $THREADS
-run signoff_top signoff run signoff/feq_top.toml -j $THREADS
+# The command exits 0 on OPEN as well; only its PASS verdict passes here.
+run signoff_part bash -c "signoff run signoff/feq_part.toml -j $THREADS $SIGNOFF_ARGS | tee /dev/stderr | grep -q '^SIGNOFF PASS'"
+run signoff_top bash -c "signoff run signoff/feq_top.toml -j $THREADS $SIGNOFF_ARGS | tee /dev/stderr | grep -q '^SIGNOFF PASS'"
 run own_checks make -k own-checks
 run scan make check-scan
 run xprop make check-xprop

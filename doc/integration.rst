@@ -1,66 +1,258 @@
 Integration notes
 =================
 
-Westbury-FEQ is one sub-band's equalizer. The DSP carries eight of them, one
-per optical sub-band, each fed by its own FFT and feeding its own demapper.
-These notes are for the chip integrator. The behaviour is in the
-Westbury-FEQ specification and the ports and registers in the Westbury-FEQ
-interface.
+Westbury-FEQ equalizes one optical sub-band. The chip places eight copies of
+``feq_top`` as a hard macro, each between its own FFT and its own demapper.
+The macro is 405.486 um by 183.6 um and holds four copies of the hardened
+partition ``feq_part``. The behaviour is in the Westbury-FEQ specification,
+the ports and registers in the Westbury-FEQ interface specification.
 
-Placement and pins
-------------------
+``make handoff`` builds the hand-off folder (``build/handoff``) from the
+routed databases of both levels. Its README lists every file with its
+content, its corner and what made it. Measured figures are collected in the
+last section, each with the run that gave it.
 
-* The block is a hard macro of 405.49 um by 183.6 um. Its outline, pins and
-  blockages are in its LEF (``make handoff``).
-* ``clk`` enters at the southwest corner, where the receiver's clock spine
-  ends beside the FFT. Place the block with that corner toward the spine.
-* ``in_*`` pins sit on the west edge at the mouth of the west channel, facing
-  the FFT. ``out_*`` pins sit on the east edge at the mouth of the east
-  channel, facing the demapper.
-* ``apb_*`` and ``scan_*`` pins are on the south edge.
-* Signals inside the block use M1 to M7. M8 and M9 over the block are the
-  block's own power mesh and must not be crossed by chip signals.
-
-Power
+Views
 -----
 
-* VDD and VSS enter only through bumps on a 50 um checkerboard centred on the
-  block, each landing on a 16 um square of M9. The chip's bump map must keep
-  that pattern over the block.
-* The block's static IR budget is 3% of the supply at 1.25 times its peak
-  power. The drop from the bumps into the chip's package and board is not
-  part of it.
+Both levels are handed over, so that the chip can time the block from its
+views or flat from its netlists.
 
-Clocks and resets
------------------
+===================== ============================== =================================
+view                  files                          content
+===================== ============================== =================================
+database, DEF         ``feq_top.odb``, ``.def``      final layout
+GDS                   ``feq_top.gds``                the partitions' GDS merged in
+LEF abstract          ``feq_top.lef``                outline, pins, obstructions
+gate netlist          ``feq_top.v``                  with scan, tree and hold buffers
+parasitics            ``feq_top_{ss,tt,ff}.spef``    one file a corner
+timing view           ``feq_top_{ss,tt,ff}.lib``     SS 0.63 V 100 C, TT 0.70 V 25 C
+                                                     and FF 0.77 V 0 C
+constraints           ``feq_top_{func,shift}.sdc``   both modes
+===================== ============================== =================================
 
-* ``clk`` is 1.125 GHz. The block's insertion delay from the corner pin is at
-  most 600 ps and its skew at most 100 ps, so that the FFT's launch and the
-  demapper's capture see the block's port registers near the pin's clock.
-  The Liberty view states the insertion delay.
-* ``apb_clk`` is 100 MHz from chip management and is asynchronous to
-  ``clk``.
-* ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and may be
-  asserted in any order. Each must be held low for at least four ``apb_clk``
-  cycles. Software must not expect ``clk``-side status until the first status
-  transfer after ``rst_n`` has completed (STATUS reads answer PSLVERR until
-  then).
+The partition has the same set under ``feq_part``. Notes on these views:
+
+* The SRAMs have only a typical Liberty view, which stands in at every
+  corner. Every SRAM arc at SS and FF, and every figure that rests on one, is
+  an estimate. The constraints derate the SRAMs by 10% instead of 5%.
+* The kit's SRAMs have no layout, so their cells in the GDS are empty.
+* The kit has one set of extraction rules, so the three SPEF files carry the
+  same values.
+* Each timing view was written in a session of its own corner, from the
+  functional constraints without the input driver. Its setup and hold
+  figures already hold the block's 5% derates; its clock-to-output figures
+  do not. The chip's timing must therefore derate the macro's cell delays
+  by 5% early and late, as the block's constraints do. With that derate,
+  every view agrees with its routed database within 2 ps at every port and
+  corner (see Measured figures). The check is ``make check-views``, and its
+  report is in the hand-off.
+* The arcs that the views give on ``rst_n`` and ``apb_rst_n`` are no budgets.
+  Both resets are asynchronous and need only reach the block within one
+  ``clk`` period (10 ns in shift mode).
+* The constraints read the sign-off procedure ``at_mean_arrival``, which puts
+  each port delay against the register nearest the mean clock arrival. A
+  timer without it must replace the ``-reference_pin`` of those delays.
+
+Pins
+----
+
+The block obstructs every layer from M1 to M9 over its whole outline, so
+chip wiring passes around it. M8 and M9 inside it carry only its own supply
+mesh.
+
+======== ====================================== ======= =====================
+edge     ports                                  layer   position (um)
+======== ====================================== ======= =====================
+west     ``clk``                                M4      y = 3.23
+west     ``in_valid``, ``in_sym``,              M4, M6  y = 89.1 to 98.8
+         ``in_train``, ``in_data``
+east     ``out_valid``, ``out_sym``,            M4, M6  y = 89.1 to 98.8
+         ``out_train``, ``out_data``
+south    ``rst_n``, ``apb_clk``, ``apb_rst_n``  M5      x = 173.8 to 211.9
+         and the APB ports
+south    ``scan_en``, ``scan_in``,              M5      x = 212.4 to 231.7
+         ``scan_out``
+======== ====================================== ======= =====================
+
+The data ports face each other at the mouths of the block's middle channel,
+so that the FFT sits to the west and the demapper to the east.
 
 Port timing
 -----------
 
-======================== ======================= =================================
-interface                budget                  note
-======================== ======================= =================================
-``in_*`` from the FFT    400 ps input delay      against the mean clock arrival
-``out_*`` to demapper    355 ps output delay     against the mean clock arrival
-``apb_*``                5 ns each way           on ``apb_clk``
-======================== ======================= =================================
+Every port delay counts from the mean clock arrival at the block's
+registers. Uncertainty (25 ps setup, 10 ps hold) and the 5% derates come on
+top of the budgets, and no hold budget takes time outside the block.
 
-Test
+================================== ======== ================ ================
+ports                              clock    outside, func    outside, shift
+================================== ======== ================ ================
+``in_*`` from the FFT              clk      400 ps           400 ps
+``out_*`` to the demapper          clk      355 ps           355 ps
+``apb_psel`` to ``apb_pwdata``     apb_clk  5 ns             5 ns
+``apb_prdata`` to ``apb_pslverr``  apb_clk  5 ns             5 ns
+``scan_en``, ``scan_*[19:0]``      clk      88.9 ps          4 ns
+``scan_*[20]``                     apb_clk  1 ns             4 ns
+``rst_n``, ``apb_rst_n``           none     888.9 ps         10 ns
+================================== ======== ================ ================
+
+The resets are asynchronous: their figure is the longest wire to the
+synchronizers, and they have no hold check.
+
+The stream ports are registered at the channel mouths, next to their pins.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` in the block's own
+constraints and every output drives 5 fF. The timing views state what these
+budgets leave as setup, hold and clock-to-output figures against the ``clk``
+pin, with the block's insertion delay included (see Measured figures).
+
+Clock
+-----
+
+``clk`` enters at the southwest corner, where the receiver's clock spine ends
+beside the FFT. The block's tree runs from there along the south channel and
+up the central column to all four partitions and the top's own registers.
+Its insertion delay and skew over every register and SRAM clock pin of both
+levels are in Measured figures.
+
+The chip's spine must deliver the FFT's launch clock and the demapper's
+capture clock at the block's mean clock arrival, because the port budgets
+count from it. At SS that is the middle of the latency range, about 355 ps
+after the edge at the ``clk`` pin. The views' clock tree tables give this
+latency for the chip's own balancing.
+
+``apb_clk`` (100 MHz, from chip management) is asynchronous to ``clk`` and
+reaches only the APB unit in the column. In scan shift both clocks run at
+100 MHz.
+
+Power
+-----
+
+VDD and VSS enter only through bumps over the block. The bumps stand on a
+50 um grid of 8 columns and 4 rows, the first at (27.743, 16.8) um from the
+block's lower left corner. A bump is VDD where its row and column numbers add
+to an even number and VSS elsewhere, which gives 16 of each. Each lands as a
+16 um pad on the M9 straps of its net, which are the block's supply pins
+there. The chip's bump map must keep this pattern over each copy of the
+block, and the chip's grid must carry the peak current in Measured figures
+through these bumps.
+
+The block's static IR budget is 3% of the supply at 1.25 times its peak
+power, shared as 0.6% inside a partition and the rest from the bumps to the
+partitions' pins and the top's cells. The drop from the bumps into the
+package is not part of it. The peak power comes from the bench's sustained
+workload in the window in which data flows at line rate and every
+inversion unit runs an update. It rests on the SRAMs' typical views and is
+an estimate.
+
+The maps show the drop at 1.25 times peak, from none (blue) to the level's
+share of the limit (red). The top alone runs to 2.25% (15.75 mV), both
+levels together to the whole 3% (21 mV).
+
+.. image:: images/ir_feq_top_VDD_x1.25.png
+   :alt: VDD drop of the top alone at 1.25 times peak
+
+.. image:: images/ir_feq_top_VSS_x1.25.png
+   :alt: VSS drop of the top alone at 1.25 times peak
+
+.. image:: images/ir_both_VDD_x1.25.png
+   :alt: VDD drop of both levels together at 1.25 times peak
+
+.. image:: images/ir_both_VSS_x1.25.png
+   :alt: VSS drop of both levels together at 1.25 times peak
+
+Resets and APB
+--------------
+
+* ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and may be
+  asserted in any order. Each must be held low for at least four ``apb_clk``
+  cycles (40 ns, 45 ``clk`` cycles).
+* After ``rst_n`` rises, the block ignores its input until the window has
+  arrived from the APB side. A symbol whose beat 0 reaches ``in_`` at least
+  5 ``apb_clk`` plus 8 ``clk`` cycles (57.1 ns) after ``rst_n`` rose is
+  accepted, so the FFT must send the first training pair after that
+  interval. An earlier symbol is output whole or not at all (interface
+  specification, Resets; design review, S1).
+* The APB interface is APB3 with no wait states. A transfer whose setup
+  phase is sampled from the third rising edge of ``apb_clk`` after
+  ``apb_rst_n`` falls up to the second edge after it rises gets PSLVERR and
+  has no effect. The first transfer carried out is one sampled at the third
+  edge after the rise.
+* A STATUS read gets PSLVERR from 3 ``apb_clk`` cycles after either reset
+  starts until the first status transfer after it has completed.
+
+Scan
 ----
 
-* Modes are functional (``scan_en`` low) and scan shift (``scan_en`` high,
-  10 ns on both clocks). Every flip-flop is a scan flip-flop.
-* The chains are listed in ``scan_in`` and ``scan_out`` order in the interface
-  specification. Each chain holds one clock domain.
+Every flip-flop is a scan flip-flop. ``scan_en`` high selects shift in both
+clock domains, and the chains are listed in ``scan_in`` and ``scan_out``
+order in the interface specification.
+
+========= ======================== ============ ========= =========
+chains    where                    clock        length    polarity
+========= ======================== ============ ========= =========
+0 to 15   partition q: 4q to 4q+3  clk          1,215     inverted
+16, 19    top                      clk          848       true
+17, 18    top                      clk          717       inverted
+20        top                      apb_clk      44        true
+========= ======================== ============ ========= =========
+
+The kit's scan flip-flop has only an inverted output, so a chain through an
+odd number of them returns the complement of what was shifted in. Shift runs
+at 100 MHz on both clocks. Lengths and polarity are those that the shift
+simulation of every chain traced and measured (``make check-scan-top``,
+2026-12-25).
+
+Known limits
+------------
+
+* The block is not signed off. The partition gives SIGNOFF PASS and the top
+  SIGNOFF OPEN, with DRC open on one item of the pending list: the deck
+  finds M4.W.3 markers on via landings over the register files that are
+  nested in the partition's GDS, because the sign-off command gives them no
+  LEF-pin stand-in at the top. The partition's own run passes DRC on the
+  same GDS.
+* DRC ran on sampled windows only: 36 of 162 in the partition and 156 of
+  779 at the top.
+* The SRAM views are typical only, and every SRAM timing figure at SS and FF
+  and every power and IR figure is an estimate.
+* Activity for power comes from a simulation without cell delays, so glitch
+  power is left out.
+
+Measured figures
+----------------
+
+The final run is "Final sign-off of both levels at RTL freeze" in the run
+records. ``make handoff`` (2026-12-25) ran on the same layouts.
+
+========================================== ========================== =====================================
+figure                                     value                      run
+========================================== ========================== =====================================
+setup slack, flat over both levels, SS     +29.8 ps                   final run; ``make handoff``
+hold slack, flat over both levels, FF      +13.5 ps                   final run; ``make handoff``
+setup / hold slack, top, sign-off          +48.4 / +13.7 ps           final run
+setup / hold slack, partition, sign-off    +36.6 / +13.3 ps           final run
+clock latency range, SS                    339.8 to 370.1 ps          ``make handoff`` (check-clock)
+clock latency range, TT                    265.6 to 280.7 ps          ``make handoff`` (check-clock)
+clock latency range, FF                    222.5 to 237.7 ps          ``make handoff`` (check-clock)
+late insertion delay, SS (limit 600 ps)    395.6 ps                   final run; ``make handoff``
+skew, SS / TT / FF (limit 100 ps)          30.3 / 15.1 / 15.2 ps      final run; ``make handoff``
+view clock tree latency at 20 ps slew, SS  328 to 372 ps (rise)       ``make handoff`` (``feq_top_ss.lib``)
+``in_*`` setup / hold at the clk pin, SS   at most +26.6 / +208.9 ps  ``make handoff`` (view check)
+``in_*`` setup / hold at the clk pin, FF   at most -45.5 / +169.6 ps  ``make handoff`` (view check)
+``out_*`` clock to output, SS              430.4 to 551.6 ps          ``make handoff`` (view check)
+``out_*`` clock to output, FF              268.7 to 329.4 ps          ``make handoff`` (view check)
+views against routed timing, worst         0.86 ps (limit 2 ps)       ``make handoff`` (view check)
+power in the peak window, die (estimate)   172.5 mW                   final run
+power in the peak window, one partition    35.1 mW                    final run
+peak window of the workload                5,370 to 7,357 ns          final run
+supply current at peak, 0.70 V (estimate)  246 mA, 15.4 mA a bump     from the power above
+supply current at 1.25 x peak (estimate)   308 mA, 19.3 mA a bump     from the power above
+static IR, both levels, 1.25 x peak        1.58% VDD, 1.40% VSS       final run; ``make handoff``
+static IR, both levels, peak               1.27% VDD, 1.12% VSS       ``make handoff`` (check-ir)
+========================================== ========================== =====================================
+
+The port figures are the views' own, timed with an ideal input slew and a
+5 fF load, derated 5%, without uncertainty. A setup figure is how long
+before the ``clk`` edge at the pin the input must be stable (negative: after
+it), a hold figure how long after the edge it must stay.

@@ -108,7 +108,8 @@ check-ir:
 	rm -rf $(IR) $(CHECKS)/ir.rpt
 	mkdir -p $(IR)
 	$(ir_runs)
-	$(PYTHON_EXE) scripts/check_ir.py --root $(IR) --items $(IR)/levels.items --power "$(IR_POWER)" $(IR_JUDGE)
+	$(PYTHON_EXE) scripts/check_ir.py --root $(IR) --items $(IR)/levels.items --power "$(IR_POWER)" $(IR_JUDGE) \
+	  --top-def $(TOP_FINAL).def --part-def $(PART_FINAL).def
 	tclsh scripts/check_summary.tcl "IR drop" $(CHECKS)/ir.rpt $(IR)/levels.items
 
 own-checks: $(OWN_CHECKS)

@@ -22,6 +22,8 @@ parser.add_argument("--limit-pct", type=float, default=3.0)
 parser.add_argument("--part-share-pct", type=float, default=0.6)
 parser.add_argument("--top-share-pct", type=float, default=1.8)
 parser.add_argument("--blocks", default="u_part0,u_part1,u_part2,u_part3")
+parser.add_argument("--top-def", help="the top's DEF, which places the partitions, for the maps of both levels")
+parser.add_argument("--part-def", help="the partition's DEF, for its outline")
 arguments = parser.parse_args()
 root = Path(arguments.root)
 blocks = arguments.blocks.split(",")
@@ -159,6 +161,68 @@ for level, share in (("feq_part", arguments.part_share_pct), ("feq_top", argumen
                          f"({names[at_pins]})")
             text += f"; share {share * factor:g} %; map {picture} from 0 to {1e3 * scale:.2f} mV"
             item("NOTE", text)
+
+# BOTH LEVELS
+# Each partition copy shows its own drop plus the top's drop at its pins, in
+# the place and orientation that the top's DEF gives it; the top's cells show
+# the top's drop. Red is the whole limit at 1.25 times peak.
+def read_def_header(path, blocks_master=None):
+    """Units, die size in um and, with a master name, {instance: (x, y, orientation)} in um."""
+    units, die, placed = None, None, {}
+    with open(path) as text:
+        for line in text:
+            fields = line.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(fields[3])
+            elif fields[:1] == ["DIEAREA"]:
+                die = (float(fields[6]) - float(fields[2]), float(fields[7]) - float(fields[3]))
+            elif blocks_master and len(fields) >= 10 and fields[0] == "-" and fields[2] == blocks_master:
+                placed[fields[1]] = (float(fields[6]), float(fields[7]), fields[9])
+            elif fields[:2] == ["END", "COMPONENTS"]:
+                break
+    if units is None or die is None:
+        sys.exit(f"{path}: no units or die area")
+    return units, (die[0] / units, die[1] / units), {name: (x / units, y / units, turn) for name, (x, y, turn) in placed.items()}
+
+
+def place(points, origin, size, orientation):
+    x, y = points[:, 0], points[:, 1]
+    width, height = size
+    turned = {"N": (x, y), "FN": (width - x, y), "S": (width - x, height - y), "FS": (x, height - y)}
+    if orientation not in turned:
+        sys.exit(f"partition orientation {orientation} is not drawn")
+    return numpy.column_stack(turned[orientation]) + numpy.array(origin)
+
+
+if bool(arguments.top_def) != bool(arguments.part_def):
+    sys.exit("--top-def and --part-def go together")
+if arguments.top_def:
+    _, part_size, _ = read_def_header(arguments.part_def)
+    _, _, copies = read_def_header(arguments.top_def, "feq_part")
+    if sorted(copies) != sorted(blocks):
+        sys.exit(f"{arguments.top_def} places {', '.join(sorted(copies)) or 'no partition'}, not {', '.join(blocks)}")
+    scale = supply * arguments.limit_pct / 100.0
+    for load in LOADS:
+        for rail in RAILS:
+            top_names, top_points, top_drops = read_voltages(root / "feq_top" / load / f"{rail}.voltage.csv")
+            part_names, part_points, part_drops = read_voltages(root / "feq_part" / load / f"{rail}.voltage.csv")
+            at_pins = dict(zip(top_names, top_drops))
+            names = [name for name in top_names if name not in blocks]
+            own = numpy.array([name not in blocks for name in top_names])
+            points, drops = [top_points[own]], [top_drops[own]]
+            for block in blocks:
+                x, y, orientation = copies[block]
+                names += [f"{block}/{name}" for name in part_names]
+                points.append(place(part_points, (x, y), part_size, orientation))
+                drops.append(part_drops + at_pins[block])
+            points, drops = numpy.concatenate(points), numpy.concatenate(drops)
+            macros = {name for name in names if name.endswith(".u_ram")}
+            picture = maps / f"both_{rail}_{load}.png"
+            draw_map(picture, names, points, drops, scale, PIXELS_PER_UM["feq_top"], macros)
+            at = int(numpy.argmax(drops))
+            item("NOTE", f"drop both levels {rail} {LABELS[load]}: worst {1e3 * drops[at]:.2f} mV, "
+                         f"{percent(drops[at]):.3f} % at {names[at]} ({points[at][0]:.1f}, {points[at][1]:.1f}); "
+                         f"map {picture} from 0 to {1e3 * scale:.2f} mV")
 
 # LIMIT
 # The drops of both levels add: a partition's worst cell sees its own drop on

@@ -1,0 +1,176 @@
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+import textwrap
+import tomllib
+from datetime import date
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--root", required=True, help="the hand-off folder")
+parser.add_argument("--part-final", required=True, help="the partition's final database, without suffix")
+parser.add_argument("--top-final", required=True, help="the top's final database, without suffix")
+parser.add_argument("--power", nargs=2, required=True, metavar=("PARTITION", "TOP"), help="sign-off's power tables")
+parser.add_argument("--power-config", required=True, help="the sign-off configuration whose [power] names the workload")
+arguments = parser.parse_args()
+root = Path(arguments.root)
+
+LEVELS = {"feq_part": "partition", "feq_top": "top, with the four partitions as instances"}
+CORNERS = {"ss": "SS, 0.63 V, 100 C", "tt": "TT", "ff": "FF"}
+
+# FILES
+# Each row: pattern under the hand-off folder, content, corner, what made it.
+# {level} stands for feq_part and feq_top, {corner} for ss, tt and ff, {mode}
+# for func and shift.
+ROWS = [
+    ("{level}/{level}.odb", "routed and filled database of the {what}", "all", "layout flow, last stage ({final})"),
+    ("{level}/{level}.def", "the same layout as DEF", "all", "layout flow, last stage ({final})"),
+    ("{level}/feq_part.gds", "layout of the partition; the SRAM cells are empty (no layout in the kit)", "all",
+     "GDS stream of the DEF (``make gds-part``)"),
+    ("{level}/feq_top.gds", "layout of the top with the partition's GDS merged in; the SRAM cells are empty", "all",
+     "GDS merge (``make gds-top``)"),
+    ("{level}/{level}.lef", "abstract: outline, pins, obstructions on every layer the {what} uses", "all",
+     "layout tool's abstract writer (``make views-part``, ``make views-top``)"),
+    ("{level}/{level}.v", "gate netlist of the routed {what}, scan chains, tree and hold buffers included", "all",
+     "layout flow, last stage ({final})"),
+    ("{level}/{level}_{corner}.spef", "parasitics of every signal net, extracted from the routed layout", "{corner}",
+     "scripts/corner_spef.tcl (``make handoff``); the kit has one set of extraction rules, so the three corners "
+     "carry the same values"),
+    ("{level}/{level}_{corner}.lib", "timing view, written from the functional constraints without the input "
+     "driver; SRAM arcs rest on their typical-only views (estimate)", "{corner}",
+     "flow/{level}/views.tcl (``make views-part``, ``make views-top``), one session a corner"),
+    ("{level}/{level}_{mode}.sdc", "constraints of the {mode} mode (copy of the source); they source the sign-off "
+     "procedure at_mean_arrival, so a reader without it must replace the port delays' -reference_pin", "all",
+     "source file, not generated"),
+    ("reports/timing/{level}_{mode}_summary.rpt", "setup and hold WNS and TNS of the {what}, {mode} mode", "ss, ff",
+     "layout flow's final report ({final})"),
+    ("reports/timing/{level}_{mode}_setup_ss_paths.rpt", "worst setup paths of each path group, {mode} mode",
+     "ss", "layout flow's final report ({final})"),
+    ("reports/timing/{level}_{mode}_hold_ff_paths.rpt", "worst hold paths of each path group, {mode} mode",
+     "ff", "layout flow's final report ({final})"),
+    ("reports/timing/flat_summary.rpt", "flat timing over both levels, both modes: WNS and TNS against each "
+     "level's own", "ss, ff", "scripts/check_flat_timing.tcl (``make check-flat-timing``)"),
+    ("reports/timing/flat_{mode}_setup_ss_paths.rpt", "worst setup paths over both levels, flat, {mode} mode",
+     "ss", "scripts/check_flat_timing.tcl (``make check-flat-timing``)"),
+    ("reports/timing/flat_{mode}_hold_ff_paths.rpt", "worst hold paths over both levels, flat, {mode} mode",
+     "ff", "scripts/check_flat_timing.tcl (``make check-flat-timing``)"),
+    ("reports/clock.rpt", "insertion delay from the clk pin, skew and clock-pin slew over every register and SRAM "
+     "of both levels", "ss, tt, ff", "scripts/check_clock.tcl (``make check-clock``)"),
+    ("reports/views/views.rpt", "each timing view against the routed database at its corner: setup and hold at "
+     "inputs, clock to output", "ss, tt, ff", "scripts/view_timing.tcl and scripts/check_views.py (``make handoff``)"),
+    ("reports/views/{level}_{corner}.tsv", "the same, port by port", "{corner}",
+     "scripts/check_views.py (``make handoff``)"),
+    ("reports/ir/ir.rpt", "static IR drop of each level and of both together, at peak and 1.25 x peak, with the "
+     "power that each run drew", "tt", "scripts/ir_table.tcl and scripts/check_ir.py (``make check-ir``)"),
+    ("reports/ir/maps/{level}_{rail}_{load}.png", "{rail} drop map of the {what} alone at {load_text}", "tt",
+     "scripts/check_ir.py (``make check-ir``)"),
+    ("reports/ir/maps/both_{rail}_{load}.png", "{rail} drop map of both levels together at {load_text}: each "
+     "partition copy's own drop plus the top's drop at its pins", "tt", "scripts/check_ir.py (``make check-ir``)"),
+    ("reports/ir/voltage/{level}_{rail}_{load}.csv", "{rail} voltage at every instance pin of the {what} at "
+     "{load_text} (instance, terminal, layer, x and y in um, volts)", "tt", "scripts/ir_table.tcl (``make check-ir``)"),
+]
+
+LOADS = {"x1.00": "peak", "x1.25": "1.25 x peak"}
+
+
+def expand():
+    """Every file that the rows name, with its row filled in."""
+    expected = {}
+    for pattern, content, corner, maker in ROWS:
+        for level, what in LEVELS.items():
+            final = arguments.part_final if level == "feq_part" else arguments.top_final
+            for corner_name in CORNERS:
+                for mode in ("func", "shift"):
+                    for rail in ("VDD", "VSS"):
+                        for load, load_text in LOADS.items():
+                            values = dict(level=level, what=what, corner=corner_name, mode=mode, rail=rail,
+                                          load=load, load_text=load_text, final=final)
+                            name = pattern.format(**values)
+                            if name.endswith(".gds") and Path(name).stem != level:
+                                continue
+                            expected[name] = (content.format(**values), corner.format(**values),
+                                              maker.format(**values))
+    return expected
+
+
+expected = expand()
+found = sorted(str(path.relative_to(root)) for path in root.rglob("*") if path.is_file() and path.name != "README.rst")
+unknown = [name for name in found if name not in expected]
+missing = [name for name in expected if name not in found]
+if unknown or missing:
+    for name in unknown:
+        print(f"handoff: {name} is not described", file=sys.stderr)
+    for name in missing:
+        print(f"handoff: {name} is missing", file=sys.stderr)
+    sys.exit(1)
+
+
+# FIGURES FOR THE NOTES
+def first_match(path, pattern, default="not found"):
+    text = Path(path).read_text() if Path(path).exists() else ""
+    match = re.search(pattern, text, re.MULTILINE)
+    return match.group(1) if match else default
+
+
+def activity_window(table):
+    log = Path(table).parent.parent / "activity" / "run.log"
+    start = first_match(log, r"^FIGURE peak_start_ns (\d+)")
+    end = first_match(log, r"^FIGURE peak_end_ns (\d+)")
+    return f"{start} to {end} ns ({log})"
+
+
+power = tomllib.loads(Path(arguments.power_config).read_text()).get("power", {})
+if "workload" not in power:
+    sys.exit(f"{arguments.power_config} names no workload under [power]")
+commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
+def verdict(name):
+    """The closing count of a check's report, such as '8 passed, 0 failed'."""
+    return (root / name).read_text().splitlines()[-1].split(": ", 1)[-1]
+
+
+views = verdict("reports/views/views.rpt")
+flat = verdict("reports/timing/flat_summary.rpt")
+ir_lines = Path(root / "reports/ir/ir.rpt").read_text().splitlines()
+loads = [line[len("NOTE load "):] for line in ir_lines if line.startswith("NOTE load ")]
+ir_verdict = verdict("reports/ir/ir.rpt")
+
+lines = [
+    "Westbury-FEQ hand-off",
+    "=====================",
+    "",
+    f"Generated by ``make handoff`` (scripts/handoff_readme.py) on {date.today().isoformat()}, from the checkout at "
+    f"{commit or 'an unknown commit'}. Every file below was copied or written by that target; the table names what "
+    "made each one. The partition's final database is "
+    f"``{arguments.part_final}`` and the top's ``{arguments.top_final}``.",
+    "",
+    "Figures that rest on the SRAMs' typical-only views are estimates: every SRAM arc at SS and FF, and every "
+    "power and IR figure. The constraints derate the SRAMs by 10% instead of 5% for that reason.",
+    "",
+    "Checks run on these files:",
+    "",
+    f"* Timing views against the routed databases: {views}.",
+    f"* Flat timing over both levels: {flat}.",
+    f"* Static IR: {ir_verdict}.",
+    "",
+    "The IR runs draw sign-off's power of the bench run ``" + power["workload"] + "`` in its peak window, "
+    f"{activity_window(arguments.power[0])} for the partition and {activity_window(arguments.power[1])} for the top. "
+    f"Tables: ``{arguments.power[0]}`` and ``{arguments.power[1]}``. The top's load is the die's, with each "
+    "partition copy drawing the partition's table. Loads:",
+    "",
+]
+lines += [f"* {load}" for load in loads]
+lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - file", "     - content", "     - corner",
+          "     - made by"]
+for name in found:
+    content, corner, maker = expected[name]
+    lines += [f"   * - ``{name}``", f"     - {content}", f"     - {corner}", f"     - {maker}"]
+wrapped = []
+for line in lines:
+    if line.startswith(("* ", "   ")) or len(line) <= 100:
+        wrapped.append(line)
+    else:
+        wrapped += textwrap.wrap(line, 100, break_on_hyphens=False)
+(root / "README.rst").write_text("\n".join(wrapped) + "\n")
+print(f"handoff: {len(found)} files described in {root / 'README.rst'}")

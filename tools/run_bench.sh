@@ -9,26 +9,39 @@ design=${BENCH_DESIGN:-designs/feq_top.json}
 build=build/tb
 threads=3
 period_ns=0.8889
+rm -rf "$build/extra"
 mkdir -p "$build/logs"
 
 # BENCH DESCRIPTION
+# The design's bench, then each extra bench of the sign-off configurations over the RTL of
+# its own design, in a folder of its own under extra/
 python3 - "$design" "$build" <<'EOF'
-import glob, json, sys
-design = json.load(open(sys.argv[1]))
-build = sys.argv[2]
-bench = design["bench"]
-files = []
-for pattern in design["files"] + ["sim/*.sv"] + bench["files"]:
-    found = sorted(glob.glob(pattern))
-    if not found:
-        sys.exit(f"no file matches {pattern}")
-    files += [f for f in found if f not in files]
-open(f"{build}/files.f", "w").write("\n".join(files) + "\n")
-open(f"{build}/top", "w").write(bench["top"] + "\n")
-open(f"{build}/runs", "w").write("\n".join(bench["plusargs"]) + "\n")
+import glob, json, os, sys, tomllib
+
+def describe(folder, design_file, bench):
+    design = json.load(open(design_file))
+    files = []
+    for pattern in design["files"] + ["sim/*.sv"] + bench["files"]:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            sys.exit(f"no file matches {pattern}")
+        files += [f for f in found if f not in files]
+    os.makedirs(folder, exist_ok=True)
+    open(f"{folder}/files.f", "w").write("\n".join(files) + "\n")
+    open(f"{folder}/top", "w").write(bench["top"] + "\n")
+    open(f"{folder}/runs", "w").write("\n".join(bench["plusargs"]) + "\n")
+
+design_file, build = sys.argv[1:]
+describe(build, design_file, json.load(open(design_file))["bench"])
+for config in sorted(glob.glob("signoff/*.toml")):
+    table = tomllib.load(open(config, "rb"))
+    for number, bench in enumerate(table.get("extra_bench", [])):
+        describe(f"{build}/extra/{bench['top']}{number}", table["design"], bench)
 EOF
-top=$(cat "$build/top")
-mapfile -t runs < "$build/runs"
+benches=("$build")
+for folder in "$build"/extra/*; do
+  [ -d "$folder" ] && benches+=("$folder")
+done
 
 # A run is named by its plusargs, as signoff names it (test=workload,seed=1)
 run_name() {
@@ -61,41 +74,56 @@ judge() {
 failed=0
 case "$simulator" in
   verilator)
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-      --top-module "$top" -Mdir "$build/verilator" -f "$build/files.f" --build-jobs "$threads" \
-      > "$build/logs/verilator_build.log" 2>&1 \
-      || { tail -n 30 "$build/logs/verilator_build.log"; exit 1; }
-    total_start=$(date +%s.%N)
+    total=0
     seed=1
-    for plusargs in "${runs[@]}"; do
-      name=$(run_name "$plusargs")
-      seed=$((seed + 1))
-      selected "$name" "$@" || continue
-      log="$build/logs/verilator_${name//[^A-Za-z0-9=,_-]/_}.log"
-      start=$(date +%s.%N)
-      # Every register and memory starts random
-      status=0
-      # shellcheck disable=SC2086
-      "$build/verilator/V$top" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$seed \
-        $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
-      printf '%6.2f s  ' "$(echo "$(date +%s.%N) - $start" | bc)"
-      judge "$name" "$log" "$status" || failed=1
-      grep "^FIGURE" "$log" | sed 's/^/    /' || true
+    for folder in "${benches[@]}"; do
+      top=$(cat "$folder/top")
+      mapfile -t runs < "$folder/runs"
+      # Extra benches name their runs after their top, as signoff does
+      prefix=""
+      [ "$folder" = "$build" ] || prefix="$top."
+      verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+        --top-module "$top" -Mdir "$folder/verilator" -f "$folder/files.f" --build-jobs "$threads" \
+        > "$build/logs/verilator_build_$top.log" 2>&1 \
+        || { tail -n 30 "$build/logs/verilator_build_$top.log"; exit 1; }
+      for plusargs in "${runs[@]}"; do
+        name=$prefix$(run_name "$plusargs")
+        seed=$((seed + 1))
+        selected "$name" "$@" || continue
+        log="$build/logs/verilator_${name//[^A-Za-z0-9=,_-]/_}.log"
+        start=$(date +%s.%N)
+        # Every register and memory starts random
+        status=0
+        # shellcheck disable=SC2086
+        "$folder/verilator/V$top" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$seed \
+          $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
+        took=$(echo "$(date +%s.%N) - $start" | bc)
+        total=$(echo "$total + $took" | bc)
+        printf '%6.2f s  ' "$took"
+        judge "$name" "$log" "$status" || failed=1
+        grep "^FIGURE" "$log" | sed 's/^/    /' || true
+      done
     done
-    printf 'total %.2f s of runs\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+    printf 'total %.2f s of runs\n' "$total"
     ;;
   poppy)
     seed=1
-    for plusargs in "${runs[@]}"; do
-      name=$(run_name "$plusargs")
-      seed=$((seed + 1))
-      selected "$name" "$@" || continue
-      log="$build/logs/poppy_${name//[^A-Za-z0-9=,_-]/_}.log"
-      status=0
-      # shellcheck disable=SC2086
-      poppy sim -f "$build/files.f" --top "$top" --seed "$seed" --threads "$threads" \
-        --cache "$build/poppy" $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
-      judge "$name" "$log" "$status" || failed=1
+    for folder in "${benches[@]}"; do
+      top=$(cat "$folder/top")
+      mapfile -t runs < "$folder/runs"
+      prefix=""
+      [ "$folder" = "$build" ] || prefix="$top."
+      for plusargs in "${runs[@]}"; do
+        name=$prefix$(run_name "$plusargs")
+        seed=$((seed + 1))
+        selected "$name" "$@" || continue
+        log="$build/logs/poppy_${name//[^A-Za-z0-9=,_-]/_}.log"
+        status=0
+        # shellcheck disable=SC2086
+        poppy sim -f "$folder/files.f" --top "$top" --seed "$seed" --threads "$threads" \
+          --cache "$folder/poppy" $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
+        judge "$name" "$log" "$status" || failed=1
+      done
     done
     ;;
   selftest)

@@ -40,7 +40,9 @@ A lane holds X I, X Q, Y I and Y Q, 8 bits each from bit 0 up, two's
 complement, on input and output alike. Input and output beats of a symbol are
 consecutive. ``in_train`` must be the same on all beats of a symbol; beat 0
 decides. ``in_data``, ``in_sym`` and ``in_train`` are ignored while
-``in_valid`` is low. ``out_data`` is zero while ``out_valid`` is low.
+``in_valid`` is low. While ``out_valid`` is low, ``out_sym`` and
+``out_train`` are low and ``out_data`` is zero. This holds from the first
+reset on, also around malformed symbols and later resets.
 
 Beat j of the output of a symbol whose beat 0 was at ``in_`` in cycle ``t0``
 is at ``out_`` in cycle ``t0 + 290 + j``.
@@ -94,6 +96,13 @@ scan_out            out   4      chain outputs
 Every partition port is registered inside the partition. The top registers
 every signal between partitions at both ends, so each crossing has a register
 on each side.
+
+As at the top, ``out_sym`` and ``out_train`` are low while ``out_valid`` is
+low. Apart from the output of a malformed symbol, which is undefined,
+``edge_lo_out_valid`` and ``edge_hi_out_valid`` are high only in the two
+bursts that the specification places after each accepted training symbol, and
+``cpe_corr_valid`` only in the cycle that the table gives for each symbol. A
+reset, or input with ``in_valid`` low, raises none of these flags.
 
 Registers
 ---------

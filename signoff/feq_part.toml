@@ -3,7 +3,7 @@ design = "designs/feq_part.json"
 
 [files]
 synth = "build/synth/feq_part/feq_part.v"
-def = "build/feq_part/14_fill.def"
+def = "build/feq_part/13_fill.def"
 gds = "build/feq_part/feq_part.gds"
 
 [[mode]]
@@ -55,3 +55,11 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 workload = "test=workload,seed=1"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# PARTITION PORTS
+# The top reads the partition's flags only under out_valid and its edge words only under
+# their valid flags, so its bench cannot see these rules broken at a partition's pins.
+[[extra_bench]]
+top = "feq_part_tb"
+files = ["model/feq_model_pkg.sv", "tb/feq_stim_pkg.sv", "tb/feq_part_tb.sv"]
+plusargs = ["+test=frame +seed=1", "+test=frame +seed=2"]

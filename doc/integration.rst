@@ -9,8 +9,12 @@ the ports and registers in the Westbury-FEQ interface specification.
 
 ``make handoff`` builds the hand-off folder (``build/handoff``) from the
 routed databases of both levels. Its README lists every file with its
-content, its corner and what made it. Measured figures are collected in the
-last section, each with the run that gave it.
+content, its corner and what made it. The top's files are in ``feq_top``,
+the partition's in ``feq_part``, and the reports in ``reports``: timing in
+``reports/timing``, the view check in ``reports/views``, the clock in
+``reports/clock.rpt``, the scan chains in ``reports/scan`` and the IR drop
+with its maps at peak and at 1.25 times peak in ``reports/ir``. Measured
+figures are collected in the last section, each with the run that gave it.
 
 Views
 -----
@@ -50,16 +54,34 @@ The partition has the same set under ``feq_part``. Notes on these views:
 * The arcs that the views give on ``rst_n`` and ``apb_rst_n`` are no budgets.
   Both resets are asynchronous and need only reach the block within one
   ``clk`` period (10 ns in shift mode).
-* The constraints read the sign-off procedure ``at_mean_arrival``, which puts
-  each port delay against the register nearest the mean clock arrival. A
-  timer without it must replace the ``-reference_pin`` of those delays.
+* The constraints source the sign-off procedure ``at_mean_arrival`` from the
+  sign-off installation (``/opt/signoff/sdc.tcl``), which is not part of the
+  hand-off. It returns ``-clock`` with ``-reference_pin`` set to the clock pin
+  of the register nearest the mean clock arrival, so every port delay counts
+  from that register's clock. A timer without it must drop the ``source``
+  line, give the delays against ``-clock`` alone, and add the mean clock
+  latency at the corner (see Clock) to both the maximum and the minimum.
+* The views hold ``scan_en`` at 0, as the functional constraints do, so they
+  carry no arc on it. Shift mode is timed flat with the shift constraints.
+  Ports that reach no register (``apb_pwdata[31:4]``) or are driven by a
+  constant (``apb_pready`` and the ``apb_prdata`` bits that read zero in
+  every register) have no arcs either.
+* Flat timing reads ``feq_part.v`` with ``feq_top.v``, the top's SPEF, and
+  the partition's SPEF once for each of ``u_part0`` to ``u_part3``, as
+  ``make check-flat-timing`` does. It also needs the kit's LEF and typical
+  Liberty of ``fakeram7_128x64`` (eight in the top, six in each partition)
+  and ``fakeregfile_128x64`` (two in each partition), which are not in the
+  hand-off.
 
 Pins
 ----
 
 The block obstructs every layer from M1 to M9 over its whole outline, so
-chip wiring passes around it. M8 and M9 inside it carry only its own supply
-mesh.
+chip wiring passes around it. The LEF's obstructions are widened by the
+layers' spacing and reach 23 nm beyond the north and south edges, over the
+pins too, as the partition's LEF does inside the block, whose router reached
+every partition pin through them. M8 and M9 inside the block carry only its
+own supply mesh.
 
 ======== ====================================== ======= =====================
 edge     ports                                  layer   position (um)
@@ -113,7 +135,9 @@ Clock
 beside the FFT. The block's tree runs from there along the south channel and
 up the central column to all four partitions and the top's own registers.
 Its insertion delay and skew over every register and SRAM clock pin of both
-levels are in Measured figures.
+levels are in Measured figures. The latency of a clock pin is taken midway
+between its early and late arrival, so that the derates do not count as
+skew. The insertion delay is the latest late arrival over all pins.
 
 The chip's spine must deliver the FFT's launch clock and the demapper's
 capture clock at the block's mean clock arrival, because the port budgets
@@ -129,17 +153,20 @@ Power
 -----
 
 VDD and VSS enter only through bumps over the block. The bumps stand on a
-50 um grid of 8 columns and 4 rows, the first at (27.743, 16.8) um from the
-block's lower left corner. A bump is VDD where its row and column numbers add
-to an even number and VSS elsewhere, which gives 16 of each. Each lands as a
-16 um pad on the M9 straps of its net, which are the block's supply pins
-there. The chip's bump map must keep this pattern over each copy of the
-block, and the chip's grid must carry the peak current in Measured figures
-through these bumps.
+50 um grid of 8 columns and 4 rows, the first centred at (27.743, 16.8) um
+from the block's lower left corner. Counting rows from the south edge and
+columns from the west edge, both from 0, a bump is VDD where its row and
+column numbers add to an even number and VSS elsewhere, so the lower left
+bump is VDD and each net has 16. Each lands as a 16 um pad on the M9 straps
+of its net. In the LEF every bump is one port of its net, made of the three
+2 um strap pieces under the pad. The chip's bump map must keep this pattern
+over each copy of the block, and the chip's grid must carry the current at
+1.25 times peak in Measured figures through these bumps, since the block's
+IR budget is set at that load.
 
 The block's static IR budget is 3% of the supply at 1.25 times its peak
-power, shared as 0.6% inside a partition and the rest from the bumps to the
-partitions' pins and the top's cells. The drop from the bumps into the
+power. It is shared as 0.75% inside a partition and 2.25% from the bumps to
+the partitions' pins and the top's cells (0.6% and 1.8% at peak). The drop from the bumps into the
 package is not part of it. The peak power comes from the bench's sustained
 workload in the window in which data flows at line rate and every
 inversion unit runs an update. It rests on the SRAMs' typical views and is
@@ -201,7 +228,9 @@ The kit's scan flip-flop has only an inverted output, so a chain through an
 odd number of them returns the complement of what was shifted in. Shift runs
 at 100 MHz on both clocks. Lengths and polarity are those that the shift
 simulation of every chain traced and measured (``make check-scan-top``,
-2026-12-25).
+2026-12-25). The flip-flops of each chain, in order from ``scan_in`` to
+``scan_out``, are listed in ``reports/scan`` of the hand-off, as the scan
+stitching wrote them.
 
 Known limits
 ------------

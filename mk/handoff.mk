@@ -141,6 +141,7 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
   $(CHECKS)/flat_timing.rpt:reports/timing/flat_summary.rpt \
   $(foreach mode,$(HANDOFF_MODES),$(CHECKS)/flat_timing/$(mode)_ss_setup_paths.rpt:reports/timing/flat_$(mode)_setup_ss_paths.rpt \
     $(CHECKS)/flat_timing/$(mode)_ff_hold_paths.rpt:reports/timing/flat_$(mode)_hold_ff_paths.rpt) \
+  $(PART)/reports/scan_chains.rpt:reports/scan/feq_part_chains.rpt $(TOP)/reports/scan_chains.rpt:reports/scan/feq_top_chains.rpt \
   $(CHECKS)/clock.rpt:reports/clock.rpt $(HANDOFF_WORK)/views.rpt:reports/views/views.rpt \
   $(CHECKS)/ir.rpt:reports/ir/ir.rpt \
   $(foreach load,x1.00 x1.25,$(foreach rail,VDD VSS,$(IR)/maps/both_$(rail)_$(load).png:reports/ir/maps/both_$(rail)_$(load).png))

@@ -17,7 +17,8 @@ parser.add_argument("--power-config", required=True, help="the sign-off configur
 arguments = parser.parse_args()
 root = Path(arguments.root)
 
-LEVELS = {"feq_part": "partition", "feq_top": "top, with the four partitions as instances"}
+LEVELS = {"feq_part": "partition", "feq_top": "top"}
+VIEW_TARGETS = {"feq_part": "make views-part", "feq_top": "make views-top"}
 CORNERS = {"ss": "SS, 0.63 V, 100 C", "tt": "TT", "ff": "FF"}
 
 # FILES
@@ -25,14 +26,15 @@ CORNERS = {"ss": "SS, 0.63 V, 100 C", "tt": "TT", "ff": "FF"}
 # {level} stands for feq_part and feq_top, {corner} for ss, tt and ff, {mode}
 # for func and shift.
 ROWS = [
-    ("{level}/{level}.odb", "routed and filled database of the {what}", "all", "layout flow, last stage ({final})"),
+    ("{level}/{level}.odb", "routed and filled database of the {what} (the top holds the four partitions as "
+     "instances)", "all", "layout flow, last stage ({final})"),
     ("{level}/{level}.def", "the same layout as DEF", "all", "layout flow, last stage ({final})"),
     ("{level}/feq_part.gds", "layout of the partition; the SRAM cells are empty (no layout in the kit)", "all",
      "GDS stream of the DEF (``make gds-part``)"),
     ("{level}/feq_top.gds", "layout of the top with the partition's GDS merged in; the SRAM cells are empty", "all",
      "GDS merge (``make gds-top``)"),
-    ("{level}/{level}.lef", "abstract: outline, pins, obstructions on every layer the {what} uses", "all",
-     "layout tool's abstract writer (``make views-part``, ``make views-top``)"),
+    ("{level}/{level}.lef", "abstract of the {what}: outline, pins, and obstructions on every layer it uses",
+     "all", "layout tool's abstract writer (``{views_target}``)"),
     ("{level}/{level}.v", "gate netlist of the routed {what}, scan chains, tree and hold buffers included", "all",
      "layout flow, last stage ({final})"),
     ("{level}/{level}_{corner}.spef", "parasitics of every signal net, extracted from the routed layout", "{corner}",
@@ -40,7 +42,7 @@ ROWS = [
      "carry the same values"),
     ("{level}/{level}_{corner}.lib", "timing view, written from the functional constraints without the input "
      "driver; SRAM arcs rest on their typical-only views (estimate)", "{corner}",
-     "flow/{level}/views.tcl (``make views-part``, ``make views-top``), one session a corner"),
+     "flow/{level}/views.tcl (``{views_target}``), one session a corner"),
     ("{level}/{level}_{mode}.sdc", "constraints of the {mode} mode (copy of the source); they source the sign-off "
      "procedure at_mean_arrival, so a reader without it must replace the port delays' -reference_pin", "all",
      "source file, not generated"),
@@ -60,8 +62,10 @@ ROWS = [
      "of both levels", "ss, tt, ff", "scripts/check_clock.tcl (``make check-clock``)"),
     ("reports/views/views.rpt", "each timing view against the routed database at its corner: setup and hold at "
      "inputs, clock to output", "ss, tt, ff", "scripts/view_timing.tcl and scripts/check_views.py (``make handoff``)"),
-    ("reports/views/{level}_{corner}.tsv", "the same, port by port", "{corner}",
+    ("reports/views/{level}_{corner}.tsv", "the view check of the {what} at this corner, port by port", "{corner}",
      "scripts/check_views.py (``make handoff``)"),
+    ("reports/scan/{level}_chains.rpt", "scan chains of the {what}: clock, length and every flip-flop in order "
+     "from scan_in to scan_out", "all", "layout flow's scan stitching (flow/{level}/scan_stitch.tcl)"),
     ("reports/ir/ir.rpt", "static IR drop of each level and of both together, at peak and 1.25 x peak, with the "
      "power that each run drew", "tt", "scripts/ir_table.tcl and scripts/check_ir.py (``make check-ir``)"),
     ("reports/ir/maps/{level}_{rail}_{load}.png", "{rail} drop map of the {what} alone at {load_text}", "tt",
@@ -86,7 +90,8 @@ def expand():
                     for rail in ("VDD", "VSS"):
                         for load, load_text in LOADS.items():
                             values = dict(level=level, what=what, corner=corner_name, mode=mode, rail=rail,
-                                          load=load, load_text=load_text, final=final)
+                                          load=load, load_text=load_text, final=final,
+                                          views_target=VIEW_TARGETS[level])
                             name = pattern.format(**values)
                             if name.endswith(".gds") and Path(name).stem != level:
                                 continue

@@ -3,7 +3,7 @@ design = "designs/feq_part.json"
 
 [files]
 synth = "build/synth/feq_part/feq_part.v"
-def = "build/feq_part/13_fill.def"
+def = "build/feq_part/14_fill.def"
 gds = "build/feq_part/feq_part.gds"
 
 [[mode]]

@@ -141,7 +141,7 @@ skew. The insertion delay is the latest late arrival over all pins.
 
 The chip's spine must deliver the FFT's launch clock and the demapper's
 capture clock at the block's mean clock arrival, because the port budgets
-count from it. At SS that is the middle of the latency range, about 355 ps
+count from it. At SS that is the middle of the latency range, about 353 ps
 after the edge at the ``clk`` pin. The views' clock tree tables give this
 latency for the chip's own balancing.
 
@@ -235,50 +235,49 @@ stitching wrote them.
 Known limits
 ------------
 
-* The block is not signed off. The partition gives SIGNOFF PASS and the top
-  SIGNOFF OPEN, with DRC open on one item of the pending list: the deck
-  finds M4.W.3 markers on via landings over the register files that are
-  nested in the partition's GDS, because the sign-off command gives them no
-  LEF-pin stand-in at the top. The partition's own run passes DRC on the
-  same GDS.
-* DRC ran on sampled windows only: 36 of 162 in the partition and 156 of
-  779 at the top.
+* DRC runs on sampled windows: each draw checks 36 of the partition's 162
+  windows and 156 of the top's 779. Three draws at each level were clean
+  (run record "DRC beyond the default draw"); the rest of the die was not
+  checked.
 * The SRAM views are typical only, and every SRAM timing figure at SS and FF
   and every power and IR figure is an estimate.
 * Activity for power comes from a simulation without cell delays, so glitch
   power is left out.
+* The timing views were checked against the routed databases in functional
+  mode only.
 
 Measured figures
 ----------------
 
-The final run is "Final sign-off of both levels at RTL freeze" in the run
-records. ``make handoff`` (2026-12-25) ran on the same layouts.
+The figures come from release 1.0: the layout built from commit 9cf50ec in
+a clean checkout, its ``make signoff`` and release runs (run record
+"Release 1.0"), and ``make handoff`` on the same layout.
 
 ========================================== ========================== =====================================
 figure                                     value                      run
 ========================================== ========================== =====================================
-setup slack, flat over both levels, SS     +29.8 ps                   final run; ``make handoff``
-hold slack, flat over both levels, FF      +13.5 ps                   final run; ``make handoff``
-setup / hold slack, top, sign-off          +48.4 / +13.7 ps           final run
-setup / hold slack, partition, sign-off    +36.6 / +13.3 ps           final run
-clock latency range, SS                    339.8 to 370.1 ps          ``make handoff`` (check-clock)
-clock latency range, TT                    265.6 to 280.7 ps          ``make handoff`` (check-clock)
-clock latency range, FF                    222.5 to 237.7 ps          ``make handoff`` (check-clock)
-late insertion delay, SS (limit 600 ps)    395.6 ps                   final run; ``make handoff``
-skew, SS / TT / FF (limit 100 ps)          30.3 / 15.1 / 15.2 ps      final run; ``make handoff``
-view clock tree latency at 20 ps slew, SS  328 to 372 ps (rise)       ``make handoff`` (``feq_top_ss.lib``)
-``in_*`` setup / hold at the clk pin, SS   at most +26.6 / +208.9 ps  ``make handoff`` (view check)
-``in_*`` setup / hold at the clk pin, FF   at most -45.5 / +169.6 ps  ``make handoff`` (view check)
-``out_*`` clock to output, SS              430.4 to 551.6 ps          ``make handoff`` (view check)
-``out_*`` clock to output, FF              268.7 to 329.4 ps          ``make handoff`` (view check)
+setup slack, flat over both levels, SS     +32.9 ps                   release 1.0, check-flat-timing
+hold slack, flat over both levels, FF      +11.2 ps                   release 1.0, check-flat-timing
+setup / hold slack, top, sign-off          +81.0 / +12.8 ps           release 1.0
+setup / hold slack, partition, sign-off    +38.3 / +11.2 ps           release 1.0
+clock latency range, SS                    340.3 to 364.9 ps          release 1.0, check-clock
+clock latency range, TT                    266.3 to 277.0 ps          release 1.0, check-clock
+clock latency range, FF                    220.4 to 234.5 ps          release 1.0, check-clock
+late insertion delay, SS (limit 600 ps)    390.2 ps                   release 1.0, check-clock
+skew, SS / TT / FF (limit 100 ps)          24.6 / 10.7 / 14.2 ps      release 1.0, check-clock
+view clock tree latency at 20 ps slew, SS  329 to 367 ps (rise)       ``make handoff`` (``feq_top_ss.lib``)
+``in_*`` setup / hold at the clk pin, SS   at most -24.9 / +199.0 ps  ``make handoff`` (view check)
+``in_*`` setup / hold at the clk pin, FF   at most -74.9 / +162.3 ps  ``make handoff`` (view check)
+``out_*`` clock to output, SS              427.8 to 533.2 ps          ``make handoff`` (view check)
+``out_*`` clock to output, FF              267.0 to 321.3 ps          ``make handoff`` (view check)
 views against routed timing, worst         0.86 ps (limit 2 ps)       ``make handoff`` (view check)
-power in the peak window, die (estimate)   172.5 mW                   final run
-power in the peak window, one partition    35.1 mW                    final run
-peak window of the workload                5,370 to 7,357 ns          final run
-supply current at peak, 0.70 V (estimate)  246 mA, 15.4 mA a bump     from the power above
+power in the peak window, die (estimate)   172.7 mW                   release 1.0
+power in the peak window, one partition    35.2 mW                    release 1.0
+peak window of the workload                5,370 to 7,357 ns          release 1.0
+supply current at peak, 0.70 V (estimate)  247 mA, 15.4 mA a bump     from the power above
 supply current at 1.25 x peak (estimate)   308 mA, 19.3 mA a bump     from the power above
-static IR, both levels, 1.25 x peak        1.58% VDD, 1.40% VSS       final run; ``make handoff``
-static IR, both levels, peak               1.27% VDD, 1.12% VSS       ``make handoff`` (check-ir)
+static IR, both levels, 1.25 x peak        1.27% VDD, 1.34% VSS       release 1.0, check-ir
+static IR, both levels, peak               1.02% VDD, 1.07% VSS       release 1.0, check-ir
 ========================================== ========================== =====================================
 
 The port figures are the views' own, timed with an ideal input slew and a

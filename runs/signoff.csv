@@ -3,32 +3,32 @@ feq_part,bench_cycles_per_symbol,128
 feq_part,bench_peak_end_ns,7357
 feq_part,bench_peak_start_ns,5370
 feq_part,bench_update_cycles,2561
-feq_part,cell_area_um2,4731.04
+feq_part,cell_area_um2,4730.96
 feq_part,core_area_um2,14205.6
 feq_part,die_area_um2,14205.6
 feq_part,excepted_endpoints,0
 feq_part,exceptions,2
-feq_part,hold_slack_ns,0.013305
+feq_part,hold_slack_ns,0.011235
 feq_part,period_ns,0.8889
-feq_part,power_mw,35.0988
-feq_part,setup_slack_ns,0.036628
+feq_part,power_mw,35.162
+feq_part,setup_slack_ns,0.038335
 feq_part,synth_cells,28294
 feq_part,timed_endpoints,20950
-feq_part,wire_length_um,198914
+feq_part,wire_length_um,199858
 feq_top,bench_cycles_per_symbol,128
 feq_top,bench_peak_end_ns,7357
 feq_top,bench_peak_start_ns,5370
 feq_top,bench_update_cycles,2561
-feq_top,cell_area_um2,2596.01
+feq_top,cell_area_um2,2604.1
 feq_top,core_area_um2,74447.2
 feq_top,die_area_um2,74447.2
 feq_top,excepted_endpoints,128
 feq_top,exceptions,14
-feq_top,hold_slack_ns,0.01368
+feq_top,hold_slack_ns,0.012781
 feq_top,max_delays_ns,10.8889
 feq_top,period_ns,0.8889
-feq_top,power_mw,172.456
-feq_top,setup_slack_ns,0.048438
+feq_top,power_mw,172.682
+feq_top,setup_slack_ns,0.081024
 feq_top,synth_cells,13977
 feq_top,timed_endpoints,15088
-feq_top,wire_length_um,210275
+feq_top,wire_length_um,210416

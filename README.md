@@ -10,22 +10,23 @@ built in ASAP7 at 1.125 GHz as four identical hardened partitions
 
 ![Routed top level: four partitions beside the central column](doc/images/feq_top_routed.png)
 
-The picture is the routed top of the final run (layout of commit d5acefb,
-`make doc-images`); the partition's is `doc/images/feq_part_routed.png`.
+The picture is the routed top of release 1.0 (`make doc-images`); the
+partition's is `doc/images/feq_part_routed.png`.
 
-**Status: not signed off.** The partition gives SIGNOFF PASS. The top gives
-SIGNOFF OPEN: every check passes but DRC, which is open on one item that the
-sign-off command cannot judge at the top (`signoff/pending`). Both levels
-are routed with no router marker, meet setup and hold at SS and FF in both
-modes, and pass the project's own checks.
+**Status: release 1.0, signed off at both levels.** From a clean checkout of
+commit 9cf50ec, `make signoff` gave SIGNOFF PASS for `feq_part` and for
+`feq_top` with every own check passing, and the release runs
+(`signoff run ... --release`) gave SIGNOFF PASS at both levels (29 and 30
+checks passed). The record is "Release 1.0" in `runs/`; the release notes
+are `doc/release-1.0.rst`.
 
 ## Targets
 
-Figures come from the final run, "Final sign-off of both levels at RTL
-freeze" in `runs/`, on the layout built from commit d5acefb (the top's
-sign-off configuration of commit 5c3c06a), unless a row names another run.
-Sign-off figures are the `signoff` command's; own checks are the project's
-scripts (`make own-checks`, `check-scan`, `check-xprop`, `check-cpe-path`).
+Figures come from the release run on the layout built from commit 9cf50ec
+in a clean checkout ("Release 1.0" in `runs/`), unless a row names another
+run. Sign-off figures are the `signoff` command's; own checks are the
+project's scripts (`make own-checks`, `check-scan`, `check-xprop`,
+`check-cpe-path`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,38 +35,41 @@ scripts (`make own-checks`, `check-scan`, `check-xprop`, `check-cpe-path`).
 | partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | "Trial synthesis: choice of INV_MULTS", fab06b7 |
 | top's own cells at synthesis | about 15,000 | 13,977 | sign-off |
 | cells of all levels | about 127,000 | 127,110 | sign-off |
-| partition setup / hold | 0 or more | +36.6 / +13.3 ps | sign-off |
-| top setup / hold | 0 or more | +48.4 / +13.7 ps | sign-off |
-| flat setup at SS / hold at FF, both modes | 0 or more | +29.8 / +13.5 ps | own check |
-| insertion delay from the corner pin | at most 600 ps | 395.6 ps at SS | own check |
-| skew over both levels | at most 100 ps | 30.3 ps at SS, 15.1 ps at TT | own check |
-| clock-pin slew at typical | 60 ps (sign-off) | 37.3 ps | own check |
-| SLVT share | at most 28% | 14.7% | own check |
+| partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | sign-off |
+| die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | sign-off |
+| partition setup / hold | 0 or more | +38.3 / +11.2 ps | sign-off |
+| top setup / hold | 0 or more | +81.0 / +12.8 ps | sign-off |
+| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +11.2 ps | own check |
+| insertion delay from the corner pin | at most 600 ps | 390.2 ps at SS | own check |
+| skew over both levels | at most 100 ps | 24.6 ps at SS, 10.7 ps at TT | own check |
+| clock-pin slew at typical | 60 ps (sign-off) | 38.5 ps | own check |
+| SLVT share | at most 28% | 16.5% | own check |
 | partition utilization | 53% | 53.0% | sign-off |
 | top channel width | at most 12 um | 10.8 um | own check |
-| static IR, partition, at peak | at most 0.6% | 0.303% | sign-off |
-| static IR, top, at peak | at most 1.8% | 0.935% | sign-off |
-| static IR, both levels, 1.25 x peak | at most 3% | 1.58% VDD, 1.40% VSS | own check |
-| power in the peak window | (estimate 220 to 370 mW) | 172.5 mW | sign-off |
+| static IR, partition, at peak | at most 0.6% | 0.281% | sign-off |
+| static IR, top, at peak | at most 1.8% | 0.853% | sign-off |
+| static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | own check |
+| power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | sign-off |
 | common-phase path | at most 24 cycles | 24 | own check |
 | line / branch coverage | 90% | 100% / 100% | sign-off |
-| mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off |
+| mutants caught, top draw | 85%, 70% | 28 of 30, 18 of 20 | sign-off |
+| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 (30 of 30 with the partition bench) | sign-off |
 | router markers, both levels | 0 | 0 / 0 | flow |
-| DRC, top | no marker | 2,059 M4.W.3 markers, open | sign-off, `signoff/pending` |
+| DRC, both levels | no marker | 0 in the default draw and in two more | sign-off, "DRC beyond the default draw" |
+| scan shift, every chain | passes | 21 chains | own check |
 
 Every power and IR figure rests on the SRAMs' typical-only views and is an
 estimate.
 
 ## Open
 
-* DRC at the top: the register files are black boxes inside the partition's
-  GDS, and the command gives them no LEF-pin stand-in there, so the via
-  landings on their M4 supply bars show as M4.W.3 markers. The partition's
-  own run passes DRC on the same GDS. Listed in `signoff/pending` as a fault
-  of the command; the partition's DRC is the stand-in check.
-* The top's repair buffers vary between runs (3,000 to 9,000) with setup
-  repair across the partitions; the last run has 3,160 and the count stays
-  under the 30,000 limit.
+* DRC runs on sampled windows: each draw checks 36 of the partition's 162
+  windows and 156 of the top's 779. Three draws at each level pass; the rest
+  of the die is unchecked.
+* Power and IR rest on the SRAMs' typical-only views (estimates), and
+  activity on a simulation without cell delays.
+* Four mutants of the top's draw survive. None changes a port of `feq_top`;
+  `tb/README.rst` gives the argument for each.
 
 ## RTL freeze
 
@@ -88,10 +92,11 @@ Other targets:
 |---|---|
 | `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner |
 | `make route-top gds-top views-top` | routed top, the merged GDS and the top's views |
-| `make signoff` | both levels from their sources, the sign-off command at each level and the own checks |
+| `make signoff` | both levels from their sources, the sign-off command at each level and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make repeat-top` | a second top build in its own folder, compared with the first |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, timing reports and IR maps |
 | `make own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` | the project's own checks |
-| `make bench` | the top-level testbench, every run |
+| `make bench` | the top-level testbench and the partition bench, every run |
 
 Required tools: the `signoff` command (the project's sign-off, configured in
 `signoff/`), OpenROAD, KLayout, Verilator, Yosys, ImageMagick, GNU make and
@@ -104,12 +109,12 @@ named in `tools/README.rst`, which also says which tool runs each step.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `model/`, `tb/` | reference model and top-level testbench |
+| `model/`, `tb/` | reference model, top-level and partition testbenches, bench notes |
 | `tests/` | unit benches and the benches of the own checks |
 | `sim/` | simulation models of the SRAM macros and the clock gate |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, one per stage |
-| `signoff/`, `designs/` | sign-off configurations, pending list and design descriptions |
+| `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `scripts/`, `mk/` | own checks and make rules |
 | `runs/` | table of runs, run records and recorded sign-off figures |
 | `tools/` | the team tools' make include, synthesis script, hooks and notes |

@@ -116,7 +116,25 @@ offset  name      access reset        fields
 0x000   ID        RO     0x46455101   block identifier
 0x004   WINDOW    RW     0x00000005   ``[3:0]`` averaging window W; 0 acts as 1, 10 to 15 as 9
 0x008   STATUS    RO     see below    state of the ``clk`` side
+0x00C   CONTROL   RW     0x00000000   ``[0]`` CPE_BYPASS, ``[1]`` CPE_HOLD
 ======= ========= ====== ============ ==================================================
+
+CONTROL exists from release 1.1 (ECO 1). In release 1.0 the offset 0x00C is
+unmapped and answered like any other unmapped address.
+
+CONTROL fields:
+
+======= ========== =================================================================
+bits    name       meaning
+======= ========== =================================================================
+0       CPE_BYPASS the top sends the phasor (16384, 0) to both polarizations, so the
+                   rotators apply no rotation
+1       CPE_HOLD   the top keeps sending the last phasor that it sent
+31:2    reserved   read as zero, writes ignored
+======= ========== =================================================================
+
+BYPASS wins over HOLD. A read of CONTROL returns the APB side's register, not
+the ``clk`` side's copy.
 
 STATUS fields:
 
@@ -136,13 +154,13 @@ Responses:
 =============================================================== ==========================
 access                                                          response
 =============================================================== ==========================
-read or write of an address other than 0x000, 0x004, 0x008      PSLVERR, no effect, read 0
+read or write of an address other than 0x000 to 0x00C          PSLVERR, no effect, read 0
 write of ID or STATUS                                           PSLVERR, no effect
 read of STATUS with no status taken since the last reset of      PSLVERR, read 0
 either domain (this covers the ``clk`` side's reset)
 any access whose setup phase is sampled while the APB registers PSLVERR, no effect, read 0
 are in reset (see Resets)
-write of WINDOW while the ``clk`` side is in reset              OKAY; sent after the reset
+write of WINDOW or CONTROL while the ``clk`` side is in reset   OKAY; sent after the reset
 any other access                                                OKAY
 =============================================================== ==========================
 
@@ -152,6 +170,17 @@ Where requests meet
 * Two WINDOW writes in quick succession: the register holds the last one, and
   the ``clk`` side receives it. A transfer in progress is finished and the
   new value is sent after it.
+* WINDOW and CONTROL travel in one settings word, and a write of either
+  sends the whole word. Writes of both in quick succession reach the ``clk``
+  side in order, and the last word carries the last value of each.
+* A CONTROL write and a symbol: the symbol's output is rotated with the
+  phasor that the CONTROL value held on the ``clk`` side selects in the cycle
+  in which that symbol's unit phasor is in the stage 20 register. For a symbol
+  whose beat 0 was at ``in_`` in cycle ``t0`` that is cycle ``t0 + 150``, and
+  its output starts at ``out_`` in cycle ``t0 + 290``. A write whose access
+  phase ends at least 8 ``apb_clk`` plus 8 ``clk`` cycles before that cycle
+  applies to the symbol, and one whose word arrives after it applies from the
+  next symbol on.
 * A WINDOW write and the start of an X symbol: the X symbol takes the value
   that the ``clk`` side holds in the cycle of its beat 0. A write reaches the
   ``clk`` side at most 8 ``apb_clk`` plus 8 ``clk`` cycles after its access
@@ -177,10 +206,10 @@ reset        minimum length                      effect
 ============ =================================== ============================================
 rst_n        4 ``apb_clk`` cycles (45 ``clk``)   ``clk`` side: data path, training control,
                                                  bank flags, phasors, counters; both bridge
-                                                 halves
+                                                 halves; the phasor sent becomes (16384, 0)
 apb_rst_n    4 ``apb_clk`` cycles (45 ``clk``)   APB registers to reset values, both bridge
                                                  halves; the ``clk`` side's window returns
-                                                 to 5
+                                                 to 5 and its CONTROL copy to 0
 ============ =================================== ============================================
 
 After ``rst_n`` rises, the ``clk`` side ignores input until it has received
@@ -200,3 +229,26 @@ and reads zero. The first transfer carried out after the reset is one whose
 setup phase is sampled at the third rising edge after ``apb_rst_n`` rises,
 which is the first ``apb_clk`` cycle after the reset ends. After ``apb_rst_n`` the active bank is unchanged; after
 ``rst_n`` the active bank is 0 and STATUS.BANK reads 0.
+
+Common-phase control
+--------------------
+
+The top's phasor output register loads once a symbol, in the cycle in which
+that symbol's unit phasor is in the stage 20 register. It then takes the
+symbol's own phasor when CONTROL is 0, (16384, 0) under CPE_BYPASS, and its
+own value under CPE_HOLD alone. The correlation sums and the unit phasor run
+on under either bit, so clearing HOLD or BYPASS takes effect with the next
+symbol's own phasor.
+
+* Training symbols are rotated like any other symbol, so a training pair's
+  outputs follow CONTROL. The channel estimate is taken before the rotator
+  and does not depend on CONTROL.
+* Clearing BYPASS while HOLD is set holds (16384, 0), the last phasor sent.
+* ``rst_n`` sets the phasor register to (16384, 0) and the ``clk`` side's
+  CONTROL copy to 0. The APB side keeps CONTROL and sends it again after the
+  reset, before the first symbol is accepted. Under HOLD the phasor then stays
+  (16384, 0) until HOLD is cleared.
+* ``apb_rst_n`` clears CONTROL, and the ``clk`` side's copy as soon as the
+  reset reaches that side through its synchronizer, at the same time as the
+  window returns to 5. Later symbols get their own phasor. The phasor register
+  keeps its value through ``apb_rst_n``.

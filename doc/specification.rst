@@ -288,6 +288,26 @@ bits:
 The seed and the single Newton step leave the phasor's magnitude up to 6 LSB
 (0.04%) below 16384; its angle is exact to the rounding.
 
+The top's phasor output register (stage 21) loads once a symbol, in the
+cycle in which the symbol's unit phasor is in the stage 20 register, and holds
+its value in every other cycle. In release 1.0 it was clocked through the data
+clock gate, which is open from stage 8 to stage 20, and loaded in every cycle
+of that window. From release 1.1 the value loaded is chosen by the ``clk``
+side's copy of CONTROL in that cycle:
+
+============ ========== ================================================
+CPE_BYPASS   CPE_HOLD   phasor loaded, each polarization
+============ ========== ================================================
+0            0          the symbol's unit phasor
+0            1          the register's own value
+1            any        (16384, 0)
+============ ========== ================================================
+
+``rst_n`` sets the register to (16384, 0). The correlation sums and the
+unit phasor are computed under every setting, so the next symbol after HOLD
+or BYPASS is cleared gets its own phasor. The common-phase path stays at 24
+cycles.
+
 The rotator computes, for each polarization with its own phasor::
 
     out = sat8((eq * ph + 2^19) >>> 20)          complex product, each part alone
@@ -370,7 +390,13 @@ Settings and status
 The APB registers live in the ``apb_clk`` domain. The window reaches the
 ``clk`` side as a held value with a request and acknowledge handshake (two
 flops at each end). It is sent after every write of WINDOW and again after
-either reset ends, so the ``clk`` side holds the APB side's value. Status
+either reset ends, so the ``clk`` side holds the APB side's value.
+
+From release 1.1 the held value is a settings word of 6 bits, ``{CPE_HOLD,
+CPE_BYPASS, WINDOW[3:0]}``, and a write of WINDOW or CONTROL sends the whole
+word. The ``clk`` side keeps ``cfg_window`` and its copy of CONTROL
+(``cfg_control``), both captured on the synchronized request and reset with
+the ``clk`` half of the bridge to 5 and 0. Status
 returns in the same way, taken again after each transfer. Both halves of the
 bridge are reset while either reset is active.
 

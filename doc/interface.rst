@@ -120,7 +120,8 @@ offset  name      access reset        fields
 ======= ========= ====== ============ ==================================================
 
 CONTROL exists from release 1.1 (ECO 1). In release 1.0 the offset 0x00C is
-unmapped and answered like any other unmapped address.
+unmapped and answered like any other unmapped address, which is how software
+tells the two apart. ID is the same in both.
 
 CONTROL fields:
 
@@ -154,7 +155,8 @@ Responses:
 =============================================================== ==========================
 access                                                          response
 =============================================================== ==========================
-read or write of an address other than 0x000 to 0x00C          PSLVERR, no effect, read 0
+read or write of an address other than 0x000, 0x004, 0x008,    PSLVERR, no effect, read 0
+0x00C
 write of ID or STATUS                                           PSLVERR, no effect
 read of STATUS with no status taken since the last reset of      PSLVERR, read 0
 either domain (this covers the ``clk`` side's reset)
@@ -177,10 +179,13 @@ Where requests meet
   phasor that the CONTROL value held on the ``clk`` side selects in the cycle
   in which that symbol's unit phasor is in the stage 20 register. For a symbol
   whose beat 0 was at ``in_`` in cycle ``t0`` that is cycle ``t0 + 150``, and
-  its output starts at ``out_`` in cycle ``t0 + 290``. A write whose access
-  phase ends at least 8 ``apb_clk`` plus 8 ``clk`` cycles before that cycle
-  applies to the symbol, and one whose word arrives after it applies from the
-  next symbol on.
+  its output starts at ``out_`` in cycle ``t0 + 290``. A write reaches the
+  ``clk`` side more than 1 ``apb_clk`` plus 2 ``clk`` cycles and at most 8
+  ``apb_clk`` plus 8 ``clk`` cycles after its access phase ends. A write whose
+  access phase ends at least that upper bound before cycle ``t0 + 150``
+  applies to the symbol, one that ends after cycle ``t0 + 150`` applies from
+  the next symbol on, and one in between applies to one of the two. Both bits
+  always apply together.
 * A WINDOW write and the start of an X symbol: the X symbol takes the value
   that the ``clk`` side holds in the cycle of its beat 0. A write reaches the
   ``clk`` side at most 8 ``apb_clk`` plus 8 ``clk`` cycles after its access
@@ -243,7 +248,17 @@ symbol's own phasor.
 * Training symbols are rotated like any other symbol, so a training pair's
   outputs follow CONTROL. The channel estimate is taken before the rotator
   and does not depend on CONTROL.
-* Clearing BYPASS while HOLD is set holds (16384, 0), the last phasor sent.
+* HOLD keeps the last phasor sent, whatever symbol it came from. After a
+  symbol loaded under BYPASS that is (16384, 0), so clearing BYPASS while HOLD
+  stays set holds (16384, 0). If BYPASS is set and cleared again between two
+  loads, the register keeps the phasor that it had.
+* A training symbol carries pilots on one polarization only, so its phasor
+  for the other one has no meaning, and neither has a malformed symbol's. HOLD
+  set after such a symbol's load and before the next data symbol's holds that
+  phasor until HOLD is cleared. Software sets HOLD while data symbols flow and
+  not in the cycles after a training pair.
+* ``cpe_phasor_valid`` pulses once a symbol under every setting, and a held
+  phasor is kept across a bank swap.
 * ``rst_n`` sets the phasor register to (16384, 0) and the ``clk`` side's
   CONTROL copy to 0. The APB side keeps CONTROL and sends it again after the
   reset, before the first symbol is accepted. Under HOLD the phasor then stays

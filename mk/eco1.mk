@@ -23,3 +23,100 @@ $(ECO1_SOURCES)/applied: $(ECO1_SOURCES)/inputs.hash
 eco1-sources: $(ECO1_SOURCES)/applied
 
 .PHONY: eco1-sources
+
+# SYNTHESIS OF THE PATCHED TOP
+ECO1_SYNTH := $(SYNTH)/feq_top_eco1
+
+$(ECO1_RTL): $(ECO1_SOURCES)/applied ;
+
+$(ECO1_SYNTH)/inputs.hash: FORCE $(ECO1_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	@$(call stamp,$@,$^)
+
+$(ECO1_SYNTH)/feq_top.v: $(ECO1_SYNTH)/inputs.hash
+	mkdir -p $(@D)
+	SYNTH_TOP=feq_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL="$(ECO1_RTL)" SYNTH_BLACKBOX=feq_part \
+	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
+
+synth-eco1: $(ECO1_SYNTH)/feq_top.v
+
+# CHANGED COMPARE POINTS
+# The released synthesis against the new one, register by register: every
+# register's next state and every output port whose function differs, and the
+# registers that are new. Their fan-in cones in the new synthesis are what the
+# layout puts into the released database.
+RELEASED_TOP := build/feq_top
+ECO1 := build/feq_top_eco1
+ECO1_LEFS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PART_LEF)
+
+$(ECO1)/compare/inputs.hash: FORCE $(SYNTH)/feq_top/feq_top.v $(ECO1_SYNTH)/feq_top.v $(PART_LIB) tools/eqcheck_netlists.sh
+	@$(call stamp,$@,$^)
+
+$(ECO1)/compare/report.json: $(ECO1)/compare/inputs.hash
+	$(call compare_netlists,$(ECO1_SYNTH)/feq_top.v,$(SYNTH)/feq_top/feq_top.v,$(@D),$(PART_LIB))
+
+$(ECO1)/cones.hash: FORCE $(ECO1)/compare/report.json $(ECO1_SYNTH)/feq_top.v scripts/eco_cones.py $(PART_LEF)
+	@$(call stamp,$@,$^)
+
+$(ECO1)/cones.tcl: $(ECO1)/cones.hash
+	python3 scripts/eco_cones.py --netlist $(ECO1_SYNTH)/feq_top.v --report $(ECO1)/compare/report.json \
+	  $(addprefix --lef ,$(ECO1_LEFS)) --out $@ --summary $(ECO1)/cones.rpt
+
+# LAYOUT
+# The cones go into the released database with every released cell locked,
+# and only the nets whose pins change are routed again. The post-route ECO and
+# fill stages are the release's own scripts, run in this folder.
+ECO1_ENV = $(TOP_ENV) FLOW_BUILD=$(ECO1) ECO_START_DB=$(RELEASED_TOP)/14_fill.odb ECO_CONES=$(ECO1)/cones.tcl
+
+$(ECO1)/%: private TOOL_THREADS := $(TOP_THREADS)
+
+$(ECO1)/12_detail_route.hash: FORCE $(RELEASED_TOP)/14_fill.odb $(ECO1)/cones.tcl flow/feq_top/eco1_cones.tcl $(TOP_COMMON)
+	@$(call stamp,$@,$^)
+
+$(ECO1)/12_detail_route.odb: $(ECO1)/12_detail_route.hash
+	mkdir -p $(ECO1)/logs
+	$(ECO1_ENV) $(call layout,flow/feq_top/eco1_cones.tcl,$(ECO1)/logs/12_detail_route.log)
+
+$(ECO1)/13_eco.hash: FORCE $(ECO1)/12_detail_route.odb flow/feq_top/eco.tcl $(TOP_ROUTED) flow/common/eco.tcl $(TOP_COMMON)
+	@$(call stamp,$@,$^)
+
+$(ECO1)/13_eco.odb: $(ECO1)/13_eco.hash
+	$(ECO1_ENV) $(call layout,flow/feq_top/eco.tcl,$(ECO1)/logs/13_eco.log)
+
+$(ECO1)/14_fill.hash: FORCE $(ECO1)/13_eco.odb flow/feq_top/fill.tcl $(TOP_COMMON)
+	@$(call stamp,$@,$^)
+
+$(ECO1)/14_fill.odb: $(ECO1)/14_fill.hash
+	$(ECO1_ENV) $(call layout,flow/feq_top/fill.tcl,$(ECO1)/logs/14_fill.log)
+
+$(ECO1)/14_fill.def $(ECO1)/14_fill.v: $(ECO1)/14_fill.odb
+
+# REPORTS, GDS AND VIEWS
+# The release's rules, run on this folder as the top's. The final database
+# is taken as it stands, so nothing above it is built again there.
+ECO1_MAKE = $(MAKE) --no-print-directory TOP=$(ECO1) -o $(ECO1)/14_fill.odb
+
+route-eco1: $(ECO1)/14_fill.odb
+	$(ECO1_MAKE) $(ECO1)/reports/final_summary.rpt $(ECO1)/reports/final_shift_timing.rpt $(ECO1)/reports/routed.png
+	@cat $(ECO1)/reports/eco1_changes.rpt | head -n 1
+	@cat $(ECO1)/reports/final_summary.rpt
+
+gds-eco1: $(ECO1)/14_fill.odb
+	$(ECO1_MAKE) $(ECO1)/feq_top.gds
+
+views-eco1: $(ECO1)/14_fill.odb
+	$(ECO1_MAKE) views-top
+
+eco1: route-eco1 gds-eco1 views-eco1
+
+.PHONY: synth-eco1 route-eco1 gds-eco1 views-eco1 eco1
+
+# FROZEN LIST
+# The except list of the ECO's [frozen] table must name exactly the cells
+# that the change reports remove and the flops that they add.
+eco1-frozen-list: $(ECO1)/14_fill.odb
+	python3 scripts/eco_frozen_list.py --config signoff/feq_top_eco1.toml \
+	  --report $(ECO1)/reports/eco1_changes.rpt --report $(ECO1)/reports/eco.rpt
+
+.PHONY: eco1-frozen-list

@@ -177,7 +177,7 @@ doc-images-ir:
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command at each level
 # and the project's own checks. The summary names every failure.
-signoff: route-part gds-part views-part route-top gds-top
+signoff: route-part gds-part views-part route-top gds-top eco1
 	scripts/signoff_all.sh
 
 .PHONY: views-top check-views handoff handoff-excerpts doc-images-ir signoff

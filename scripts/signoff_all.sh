@@ -1,6 +1,7 @@
 #!/bin/bash
-# Sign-off of both levels and the project's own checks, each step run even
-# when an earlier one fails. Exits non-zero on any failure.
+# Sign-off of the partition, the released top and the ECO 1 top, and the
+# project's own checks of both tops, each step run even when an earlier one
+# fails. Exits non-zero on any failure.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,7 +10,7 @@ OUT=build/signoff_all
 mkdir -p $OUT
 failed=()
 
-# SIGNOFF_ARGS reaches both sign-off runs (--record, say).
+# SIGNOFF_ARGS reaches every sign-off run (--record, say).
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
 run() {
@@ -26,12 +27,30 @@ run() {
 }
 
 # The command exits 0 on OPEN as well; only its PASS verdict passes here.
-run signoff_part bash -c "signoff run signoff/feq_part.toml -j $THREADS $SIGNOFF_ARGS | tee /dev/stderr | grep -q '^SIGNOFF PASS'"
-run signoff_top bash -c "signoff run signoff/feq_top.toml -j $THREADS $SIGNOFF_ARGS | tee /dev/stderr | grep -q '^SIGNOFF PASS'"
+signoff_pass() {
+  bash -c "signoff run $1 -j $THREADS $SIGNOFF_ARGS | tee /dev/stderr | grep -q '^SIGNOFF PASS'"
+}
+
+# RELEASE 1.0
+run signoff_part signoff_pass signoff/feq_part.toml
+run signoff_top signoff_pass signoff/feq_top.toml
 run own_checks make -k own-checks
 run scan make check-scan
 run xprop make check-xprop
 run cpe_path make check-cpe-path
+
+# ECO 1
+# The ECO top's own checks read its database and the patched RTL, each into
+# folders of their own. The partition is the released one.
+ECO1_VARS=(TOP=build/feq_top_eco1 CHECKS=build/checks_eco1 OWN_SIM=build/own_sim_eco1
+  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco1/power/instances.tsv
+  "OWN_RTL_REPLACE=$(ls build/eco1/src/rtl/*.sv | tr '\n' ' ')")
+run eco1_frozen_list make eco1-frozen-list
+run signoff_eco1 signoff_pass signoff/feq_top_eco1.toml
+run own_checks_eco1 make -k own-checks "${ECO1_VARS[@]}"
+run scan_eco1 make check-scan-top "${ECO1_VARS[@]}"
+run xprop_eco1 make check-xprop-top "${ECO1_VARS[@]}"
+run cpe_path_eco1 make check-cpe-path "${ECO1_VARS[@]}"
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"

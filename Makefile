@@ -116,14 +116,20 @@ $(PART)/feq_part.gds: $(PART)/gds.hash
 	  $(PYTHON_EXE) flow/common/stream_gds.py 2>&1 | tee $(PART)/logs/gds.log
 
 # PARTITION VIEWS
-# An abstract for the top's floorplan, and a timing view for each corner, each
-# written in a session of its own from the functional constraints without the
-# input driver.
+# An abstract for the top's floorplan, and a timing view for each corner and
+# mode, each written in a session of its own from the mode's constraints
+# without the input driver. The top's flow reads the functional views.
 PART_VIEWS := $(PART)/views
 PART_VIEW_SDC := $(PART_VIEWS)/feq_part_views.sdc
+PART_SHIFT_VIEW_SDC := $(PART_VIEWS)/feq_part_shift_views.sdc
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 
 $(PART_VIEW_SDC): $(PART_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PART_SHIFT_VIEW_SDC): constraints/feq_part_shift.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -133,18 +139,23 @@ $(PART)/abstract.hash: FORCE $(PART)/14_fill.odb flow/feq_part/abstract.tcl $(PA
 $(PART_VIEWS)/feq_part.lef: $(PART)/abstract.hash
 	$(PART_ENV) $(call layout,flow/feq_part/abstract.tcl,$(PART)/logs/abstract.log)
 
-# $(call part_view,CORNER)
+# A view's name is its corner in functional mode, and mode and corner in the
+# others: feq_part_ss, feq_part_shift_ss.
+view_name = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+
+# $(call part_view,MODE,CORNER,SDC)
 define part_view
-$(PART)/views_$(1).hash: FORCE $(PART)/14_fill.odb $(PART)/14_fill.spef $(PART_VIEW_SDC) flow/feq_part/views.tcl \
+$(PART)/views_$(call view_name,$(1),$(2)).hash: FORCE $(PART)/14_fill.odb $(PART)/14_fill.spef $(3) flow/feq_part/views.tcl \
   flow/common/reports.tcl $(PART_COMMON)
 	@$$(call stamp,$$@,$$^)
 
-$(PART_VIEWS)/feq_part_$(1).lib: $(PART)/views_$(1).hash
-	$(PART_ENV) FLOW_SDC=$(PART_VIEW_SDC) FLOW_CORNER=$(1) \
-	  $$(call layout,flow/feq_part/views.tcl,$(PART)/logs/views_$(1).log)
+$(PART_VIEWS)/feq_part_$(call view_name,$(1),$(2)).lib: $(PART)/views_$(call view_name,$(1),$(2)).hash
+	$(PART_ENV) FLOW_SDC=$(3) FLOW_CORNER=$(2) FLOW_VIEW_MODE=$(1) \
+	  $$(call layout,flow/feq_part/views.tcl,$(PART)/logs/views_$(call view_name,$(1),$(2)).log)
 endef
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call part_view,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call part_view,func,$(corner),$(PART_VIEW_SDC))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call part_view,shift,$(corner),$(PART_SHIFT_VIEW_SDC))))
 
 $(PART)/placed_report.hash: FORCE $(PART)/9_detail_place.odb flow/feq_part/placed_report.tcl $(PART_COMMON)
 	@$(call stamp,$@,$^)
@@ -169,7 +180,8 @@ cts-part: $(PART)/10_cts.odb
 route-part: $(PART)/14_fill.odb $(PART)/reports/final_summary.rpt $(PART)/reports/final_shift_timing.rpt \
   $(PART)/reports/routed.png
 gds-part: $(PART)/feq_part.gds
-views-part: $(PART_VIEWS)/feq_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/feq_part_$(corner).lib)
+views-part: $(PART_VIEWS)/feq_part.lef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/feq_part_$(call view_name,$(mode),$(corner)).lib))
 
 # CI FLOW
 # The partition through global placement and scan stitching, then the checks

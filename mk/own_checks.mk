@@ -1,8 +1,9 @@
 # OWN CHECKS
 # The targets that sign-off does not measure, each judged on the routed
-# databases of both levels. Every check reruns when called and reads its
-# inputs as they stand; it builds none of them, and fails on one that is
-# missing. Each writes a short report under build/checks.
+# databases of both levels (PART_FINAL and TOP_FINAL in mk/handoff.mk, the
+# top being the one that the hand-off takes). Every check reruns when called
+# and reads its inputs as they stand; it builds none of them, and fails on
+# one that is missing. Each writes a short report under build/checks.
 CHECKS := build/checks
 CHECK_THREADS := 4
 OWN_CHECKS := check-flat-timing check-clock check-vt check-layout check-ir
@@ -16,9 +17,9 @@ check_session = $(call layout,$(1),$(2)) > /dev/null || { tail -n 20 $(2); exit 
 # FLAT TIMING AND CLOCK
 # Both levels' routed netlists, the partition's parasitics under each of its
 # four instances, and the top's constraints, one session a mode and corner.
-FLAT_ENV := FLAT_PART_NETLIST=$(PART)/14_fill.v FLAT_PART_SPEF=$(PART)/14_fill.spef \
-  FLAT_TOP_NETLIST=$(TOP)/14_fill.v FLAT_TOP_SPEF=$(TOP)/14_fill.spef \
-  FLAT_PART_REPORTS=$(PART)/reports FLAT_TOP_REPORTS=$(TOP)/reports
+FLAT_ENV = FLAT_PART_NETLIST=$(PART_FINAL).v FLAT_PART_SPEF=$(PART_FINAL).spef \
+  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+  FLAT_PART_REPORTS=$(PART)/reports FLAT_TOP_REPORTS=$(TOP_REPORTS)
 FLAT_TIMING_RUNS := func_ss func_ff shift_ss shift_ff
 CLOCK_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
@@ -46,16 +47,16 @@ check-clock:
 check-vt:
 	rm -rf $(CHECKS)/vt $(CHECKS)/vt.rpt
 	mkdir -p $(CHECKS)/vt
-	tclsh scripts/check_vt.tcl $(PART)/14_fill.def $(TOP)/14_fill.def $(CHECKS)/vt/levels.items
+	tclsh scripts/check_vt.tcl $(PART_FINAL).def $(TOP_FINAL).def $(CHECKS)/vt/levels.items
 	tclsh scripts/check_summary.tcl "SLVT share" $(CHECKS)/vt.rpt $(CHECKS)/vt/levels.items
 
 # UTILIZATION AND LAYERS
 check-layout:
 	rm -rf $(CHECKS)/layout $(CHECKS)/layout.rpt
 	mkdir -p $(CHECKS)/layout
-	CHECK_LEVEL=feq_part CHECK_DB=$(PART)/14_fill.odb CHECK_ITEMS=$(CHECKS)/layout/feq_part.items \
+	CHECK_LEVEL=feq_part CHECK_DB=$(PART_FINAL).odb CHECK_ITEMS=$(CHECKS)/layout/feq_part.items \
 	  $(call check_session,scripts/check_layout.tcl,$(CHECKS)/layout/feq_part.log)
-	CHECK_LEVEL=feq_top CHECK_DB=$(TOP)/14_fill.odb CHECK_ITEMS=$(CHECKS)/layout/feq_top.items \
+	CHECK_LEVEL=feq_top CHECK_DB=$(TOP_FINAL).odb CHECK_ITEMS=$(CHECKS)/layout/feq_top.items \
 	  $(call check_session,scripts/check_layout.tcl,$(CHECKS)/layout/feq_top.log)
 	tclsh scripts/check_summary.tcl "layout" $(CHECKS)/layout.rpt \
 	  $(CHECKS)/layout/feq_part.items $(CHECKS)/layout/feq_top.items
@@ -79,10 +80,10 @@ ir_run = IR_LEVEL=$(1) IR_DB=$(2) IR_TABLE=$(3) IR_SCALE=$(4) IR_BLOCK_TABLE=$(S
   IR_OUT=$(IR)/$(1)/x$(4) $(call check_session,scripts/ir_table.tcl,$(IR)/$(1)_x$(4).log)
 
 define ir_runs
-$(call ir_run,feq_top,$(TOP)/14_fill.odb,$(SIGNOFF_TOP_POWER),1.00)
-$(call ir_run,feq_top,$(TOP)/14_fill.odb,$(SIGNOFF_TOP_POWER),1.25)
-$(call ir_run,feq_part,$(PART)/14_fill.odb,$(SIGNOFF_PART_POWER),1.00)
-$(call ir_run,feq_part,$(PART)/14_fill.odb,$(SIGNOFF_PART_POWER),1.25)
+$(call ir_run,feq_top,$(TOP_FINAL).odb,$(SIGNOFF_TOP_POWER),1.00)
+$(call ir_run,feq_top,$(TOP_FINAL).odb,$(SIGNOFF_TOP_POWER),1.25)
+$(call ir_run,feq_part,$(PART_FINAL).odb,$(SIGNOFF_PART_POWER),1.00)
+$(call ir_run,feq_part,$(PART_FINAL).odb,$(SIGNOFF_PART_POWER),1.25)
 endef
 else
 IR_POWER := ESTIMATE by area from $(IR_PEAK_MW) mW at peak for the die (the grid-only method), no sign-off power table yet
@@ -97,10 +98,10 @@ ir_estimate = IR_LEVEL=$(1) IR_DB=$(2) IR_OUT=$(IR)/$(1)/x$(3) IR_LIMIT_PCT=100 
 ir_share = $$(awk '$$1 == "u_part0" { print $$2 }' $(IR)/feq_top/x$(1)/grid_ir.rpt | grep . || echo missing)
 
 define ir_runs
-$(call ir_estimate,feq_top,$(TOP)/14_fill.odb,1.00,IR_PEAK_MW=$(IR_PEAK_MW))
-$(call ir_estimate,feq_top,$(TOP)/14_fill.odb,1.25,IR_PEAK_MW=$$(awk "BEGIN { print $(IR_PEAK_MW) * 1.25 }"))
-$(call ir_estimate,feq_part,$(PART)/14_fill.odb,1.00,IR_POWER_MW=$(call ir_share,1.00))
-$(call ir_estimate,feq_part,$(PART)/14_fill.odb,1.25,IR_POWER_MW=$(call ir_share,1.25))
+$(call ir_estimate,feq_top,$(TOP_FINAL).odb,1.00,IR_PEAK_MW=$(IR_PEAK_MW))
+$(call ir_estimate,feq_top,$(TOP_FINAL).odb,1.25,IR_PEAK_MW=$$(awk "BEGIN { print $(IR_PEAK_MW) * 1.25 }"))
+$(call ir_estimate,feq_part,$(PART_FINAL).odb,1.00,IR_POWER_MW=$(call ir_share,1.00))
+$(call ir_estimate,feq_part,$(PART_FINAL).odb,1.25,IR_POWER_MW=$(call ir_share,1.25))
 endef
 endif
 

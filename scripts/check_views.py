@@ -12,6 +12,7 @@ LABELS = {
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
+parser.add_argument("--mode", required=True)
 parser.add_argument("--corner", required=True)
 parser.add_argument("--view-lib", required=True, help="the view under check, for the report")
 parser.add_argument("--view", required=True, help="port figures of the view alone")
@@ -48,7 +49,7 @@ def read_figures(path):
 
 view = read_figures(arguments.view)
 routed = read_figures(arguments.routed)
-name = f"views {arguments.level} {arguments.corner}"
+name = f"views {arguments.level} {arguments.mode} {arguments.corner}"
 items = []
 rows = []
 
@@ -100,7 +101,8 @@ for kind in KINDS:
                  f"largest difference {difference:+.2f} ps at {port} ({clock}), view "
                  f"{view[worst[1]][0]:.2f} ps, routed {routed[worst[1]][0]:.2f} ps")
 
-header = (f"# {arguments.view_lib} against the routed database at {arguments.corner}, by scripts/check_views.py\n"
+header = (f"# {arguments.view_lib} against the routed database in {arguments.mode} mode at {arguments.corner}, "
+          "by scripts/check_views.py\n"
           "port\tclock\tkind\tview_ps\trouted_ps\tview_minus_routed_ps\tnote")
 Path(arguments.table).write_text(header + "\n" + "\n".join(rows) + "\n")
 Path(arguments.items).write_text("\n".join(items) + "\n")

@@ -34,8 +34,9 @@ ROWS = [
      "GDS stream of the DEF (``make gds-part``)"),
     ("{level}/feq_top.gds", "layout of the top with the partition's GDS merged in; the SRAM cells are empty", "all",
      "GDS merge (``make gds-top``)"),
-    ("{level}/{level}.lef", "abstract of the {what}: outline, pins, and obstructions on every layer it uses",
-     "all", "layout tool's abstract writer (``{views_target}``)"),
+    ("{level}/{level}.lef", "abstract of the {what}: outline, pins, and obstructions on every layer it uses, "
+     "every shape clipped to the outline (SIZE)", "all", "layout tool's abstract writer (``{views_target}``), "
+     "clipped by scripts/clip_lef.py (``make handoff``)"),
     ("{level}/{level}.v", "gate netlist of the routed {what}, scan chains, tree and hold buffers included", "all",
      "layout flow, last stage ({final})"),
     ("{level}/{level}_{corner}.spef", "parasitics of every signal net, extracted from the routed layout", "{corner}",
@@ -44,9 +45,13 @@ ROWS = [
     ("{level}/{level}_{corner}.lib", "timing view, written from the functional constraints without the input "
      "driver; SRAM arcs rest on their typical-only views (estimate)", "{corner}",
      "flow/{level}/views.tcl (``{views_target}``), one session a corner"),
-    ("{level}/{level}_{mode}.sdc", "constraints of the {mode} mode (copy of the source); they source the sign-off "
-     "procedure at_mean_arrival, so a reader without it must replace the port delays' -reference_pin", "all",
-     "source file, not generated"),
+    ("{level}/{level}_shift_{corner}.lib", "timing view of scan shift, written from the shift constraints without "
+     "the input driver; scan_en is held at 1, so it has no arc", "{corner}",
+     "flow/{level}/views.tcl (``{views_target}``), one session a corner"),
+    ("{level}/{level}_{mode}.sdc", "constraints of the {mode} mode with propagated clocks; every port delay counts "
+     "from the clock pin of the register nearest the mean clock arrival of the routed layout, named in the file, "
+     "so it reads without any other file", "all",
+     "scripts/handoff_sdc.tcl from constraints/{level}_{mode}.sdc (``make handoff``)"),
     ("reports/timing/{level}_{mode}_summary.rpt", "setup and hold WNS and TNS of the {what}, {mode} mode", "ss, ff",
      "layout flow's final report ({final})"),
     ("reports/timing/{level}_{mode}_setup_ss_paths.rpt", "worst setup paths of each path group, {mode} mode",
@@ -61,10 +66,20 @@ ROWS = [
      "ff", "scripts/check_flat_timing.tcl (``make check-flat-timing``)"),
     ("reports/clock.rpt", "insertion delay from the clk pin, skew and clock-pin slew over every register and SRAM "
      "of both levels", "ss, tt, ff", "scripts/check_clock.tcl (``make check-clock``)"),
-    ("reports/views/views.rpt", "each timing view against the routed database at its corner: setup and hold at "
-     "inputs, clock to output", "ss, tt, ff", "scripts/view_timing.tcl and scripts/check_views.py (``make handoff``)"),
+    ("reports/views/views.rpt", "each timing view against the routed database in its mode and at its corner: "
+     "setup and hold at inputs, clock to output", "ss, tt, ff", "scripts/view_timing.tcl and scripts/check_views.py (``make handoff``)"),
     ("reports/views/{level}_{corner}.tsv", "the view check of the {what} at this corner, port by port", "{corner}",
      "scripts/check_views.py (``make handoff``)"),
+    ("reports/views/{level}_shift_{corner}.tsv", "the check of the {what}'s shift view at this corner, port by port",
+     "{corner}", "scripts/check_views.py (``make handoff``)"),
+    ("reports/lef.rpt", "check that every shape of both LEF abstracts lies inside its SIZE", "all",
+     "scripts/check_lef.py (``make handoff``)"),
+    ("reports/sdc/sdc.rpt", "slack from the hand-off files alone (netlist, SPEF, constraints, the partition's view) "
+     "against the flow's: worst setup at SS, worst hold at FF and every port's, both modes", "ss, ff",
+     "scripts/handoff_timing.tcl and scripts/check_handoff_sdc.py (``make handoff``)"),
+    ("reports/sdc/{level}_{mode}.tsv", "worst setup and hold slack of every port of the {what}, {mode} mode, in the "
+     "flow's routed session and from the hand-off files", "ss, ff",
+     "scripts/handoff_timing.tcl and scripts/check_handoff_sdc.py (``make handoff``)"),
     ("reports/scan/{level}_chains.rpt", "scan chains of the {what}: clock, length and every flip-flop in order "
      "from scan_in to scan_out", "all", "layout flow's scan stitching (flow/{level}/scan_stitch.tcl)"),
     ("reports/ir/ir.rpt", "static IR drop of each level and of both together, at peak and 1.25 x peak, with the "
@@ -137,6 +152,8 @@ def verdict(name):
 
 
 views = verdict("reports/views/views.rpt")
+lef = verdict("reports/lef.rpt")
+constraints = verdict("reports/sdc/sdc.rpt")
 flat = verdict("reports/timing/flat_summary.rpt")
 ir_lines = Path(root / "reports/ir/ir.rpt").read_text().splitlines()
 loads = [line[len("NOTE load "):] for line in ir_lines if line.startswith("NOTE load ")]
@@ -156,7 +173,9 @@ lines = [
     "",
     "Checks run on these files:",
     "",
-    f"* Timing views against the routed databases: {views}.",
+    f"* Timing views of both modes against the routed databases: {views}.",
+    f"* Hand-off constraints, slack from the hand-off files against the flow's: {constraints}.",
+    f"* LEF shapes inside the outline: {lef}.",
     f"* Flat timing over both levels: {flat}.",
     f"* Static IR: {ir_verdict}.",
     "",

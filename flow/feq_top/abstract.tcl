@@ -2,7 +2,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 
 read_libraries
-read_db $build_dir/14_fill.odb
+read_db $build_dir/$::env(FLOW_STAGE).odb
 
 # ABSTRACT
 # The block is blocked on every layer that it uses, M1 to M9, so the chip

@@ -9,12 +9,23 @@ the ports and registers in the Westbury-FEQ interface specification.
 
 ``make handoff`` builds the hand-off folder (``build/handoff``) from the
 routed databases of both levels. Its README lists every file with its
-content, its corner and what made it. The top's files are in ``feq_top``,
-the partition's in ``feq_part``, and the reports in ``reports``: timing in
-``reports/timing``, the view check in ``reports/views``, the clock in
-``reports/clock.rpt``, the scan chains in ``reports/scan`` and the IR drop
-with its maps at peak and at 1.25 times peak in ``reports/ir``. Measured
-figures are collected in the last section, each with the run that gave it.
+content, its corner and what made it, and names the commit of the checkout
+that made it. The top's files are in ``feq_top``, the partition's in
+``feq_part``, and the reports in ``reports``: timing in ``reports/timing``,
+the view check in ``reports/views``, the check of the hand-off constraints
+in ``reports/sdc``, the LEF outline check in ``reports/lef.rpt``, the clock
+in ``reports/clock.rpt``, the scan chains in ``reports/scan`` and the IR
+drop with its maps at peak and at 1.25 times peak in ``reports/ir``.
+Measured figures are collected in the last section, each with the run that
+gave it.
+
+The top is taken from ``build/feq_top`` and its stage ``14_fill`` by
+default. ``make handoff HANDOFF_TOP_BUILD=FOLDER HANDOFF_TOP_STAGE=STAGE``
+takes it from another build, such as an ECO's, which must hold that stage's
+database, DEF, netlist and SPEF, ``feq_top.gds``, and in ``reports`` the
+final timing reports of both modes and the scan chains under the released
+top's names. The top's views are then written into that folder's
+``views``, and the own checks read the same top.
 
 Views
 -----
@@ -22,18 +33,20 @@ Views
 Both levels are handed over, so that the chip can time the block from its
 views or flat from its netlists.
 
-===================== ============================== =================================
-view                  files                          content
-===================== ============================== =================================
-database, DEF         ``feq_top.odb``, ``.def``      final layout
-GDS                   ``feq_top.gds``                the partitions' GDS merged in
-LEF abstract          ``feq_top.lef``                outline, pins, obstructions
-gate netlist          ``feq_top.v``                  with scan, tree and hold buffers
-parasitics            ``feq_top_{ss,tt,ff}.spef``    one file a corner
-timing view           ``feq_top_{ss,tt,ff}.lib``     SS 0.63 V 100 C, TT 0.70 V 25 C
-                                                     and FF 0.77 V 0 C
-constraints           ``feq_top_{func,shift}.sdc``   both modes
-===================== ============================== =================================
+===================== ================================= =================================
+view                  files                             content
+===================== ================================= =================================
+database, DEF         ``feq_top.odb``, ``.def``         final layout
+GDS                   ``feq_top.gds``                   the partitions' GDS merged in
+LEF abstract          ``feq_top.lef``                   outline, pins, obstructions,
+                                                        clipped to the outline
+gate netlist          ``feq_top.v``                     with scan, tree and hold buffers
+parasitics            ``feq_top_{ss,tt,ff}.spef``       one file a corner
+timing view           ``feq_top_{ss,tt,ff}.lib``        functional; SS 0.63 V 100 C,
+                                                        TT 0.70 V 25 C and FF 0.77 V 0 C
+shift timing view     ``feq_top_shift_{ss,tt,ff}.lib``  scan shift, the same corners
+constraints           ``feq_top_{func,shift}.sdc``      both modes, port delays resolved
+===================== ================================= =================================
 
 The partition has the same set under ``feq_part``. Notes on these views:
 
@@ -44,28 +57,53 @@ The partition has the same set under ``feq_part``. Notes on these views:
 * The kit has one set of extraction rules, so the three SPEF files carry the
   same values.
 * Each timing view was written in a session of its own corner, from the
-  functional constraints without the input driver. Its setup and hold
-  figures already hold the block's 5% derates; its clock-to-output figures
-  do not. The chip's timing must therefore derate the macro's cell delays
-  by 5% early and late, as the block's constraints do. With that derate,
-  every view agrees with its routed database within 2 ps at every port and
-  corner (see Measured figures). The check is ``make check-views``, and its
-  report is in the hand-off.
+  constraints of its mode without the input driver: the functional views
+  from the functional constraints, the shift views from the shift
+  constraints. Its setup and hold figures already hold the block's 5%
+  derates; its clock-to-output figures do not. The chip's timing must
+  therefore derate the macro's cell delays by 5% early and late, as the
+  block's constraints do. With that derate, every view agrees with its
+  routed database within 2 ps at every port, corner and mode (see Measured
+  figures). The check is ``make check-views``, and its report is in the
+  hand-off.
+* The view check times the view alone and the routed database with that
+  corner's SPEF, both under the view's constraints without port budgets and
+  uncertainty, with a 5 fF load and an ideal input slew. For each port and
+  clock it compares the worst path's setup and hold figure at an input and
+  the late and early clock to output at an output. It does not compare pin
+  capacitances, transition limits, the clock tree latency tables or the
+  minimum period, figures at other loads and input slews, or an arc that
+  both sides lack (``scan_en``, and the ports below that have none). The
+  asynchronous resets are listed and not judged.
 * The arcs that the views give on ``rst_n`` and ``apb_rst_n`` are no budgets.
   Both resets are asynchronous and need only reach the block within one
   ``clk`` period (10 ns in shift mode).
-* The constraints source the sign-off procedure ``at_mean_arrival`` from the
-  sign-off installation (``/opt/signoff/sdc.tcl``), which is not part of the
-  hand-off. It returns ``-clock`` with ``-reference_pin`` set to the clock pin
-  of the register nearest the mean clock arrival, so every port delay counts
-  from that register's clock. A timer without it must drop the ``source``
-  line, give the delays against ``-clock`` alone, and add the mean clock
-  latency at the corner (see Clock) to both the maximum and the minimum.
-* The views hold ``scan_en`` at 0, as the functional constraints do, so they
-  carry no arc on it. Shift mode is timed flat with the shift constraints.
-  Ports that reach no register (``apb_pwdata[31:4]``) or are driven by a
-  constant (``apb_pready`` and the ``apb_prdata`` bits that read zero in
-  every register) have no arcs either.
+* The hand-off constraints read without any other file. The block's own
+  constraints take every port delay's clock from the sign-off procedure
+  ``at_mean_arrival``, which is not handed over. It returns the clock with
+  ``-reference_pin`` set to the clock pin of the register nearest the mean
+  clock arrival at SS and FF, so every port delay counts from that
+  register's clock. ``make handoff`` reads the constraints on the routed
+  layout as the flow's final report does, and writes them again with that
+  pin named and the clocks propagated. A session that reads only hand-off
+  files (the netlist, the SPEF of each corner, the constraints, the kit's
+  Liberty and SRAM views, and at the top the partition's functional views)
+  gives the flow's worst setup slack at SS, worst hold slack at FF and every
+  port's worst slack in both modes within 0.1 ps. That comparison runs in
+  every ``make handoff`` and fails it otherwise (``reports/sdc``).
+* The layout tool's ``write_sdc`` was not used for the hand-off constraints:
+  it names the slow library in ``set_driving_cell``, which a session of
+  another corner lacks, and drops the comments that give the reasons for
+  the exceptions.
+* The functional views hold ``scan_en`` at 0 and the shift views hold it
+  at 1, as the constraints of each mode do, so neither carries an arc on
+  it, and the switching of ``scan_en`` between shift and capture must be
+  timed flat. The two sets differ by less than 1 ps (the minimum period and
+  one falling clock-tree latency table), because the timer keeps the scan
+  flip-flops' data and scan checks in both modes. Ports that reach no
+  register (``apb_pwdata[31:4]``) or are driven by a constant
+  (``apb_pready`` and the ``apb_prdata`` bits that read zero in every
+  register) have no arcs either.
 * Flat timing reads ``feq_part.v`` with ``feq_top.v``, the top's SPEF, and
   the partition's SPEF once for each of ``u_part0`` to ``u_part3``, as
   ``make check-flat-timing`` does. It also needs the kit's LEF and typical
@@ -77,11 +115,13 @@ Pins
 ----
 
 The block obstructs every layer from M1 to M9 over its whole outline, so
-chip wiring passes around it. The LEF's obstructions are widened by the
-layers' spacing and reach 23 nm beyond the north and south edges, over the
-pins too, as the partition's LEF does inside the block, whose router reached
-every partition pin through them. M8 and M9 inside the block carry only its
-own supply mesh.
+chip wiring passes around it. The abstract writer widens the obstructions by
+the layers' spacing, 23 nm beyond the north and south edges. The hand-off
+LEF of each level is clipped to its outline (``SIZE``), and ``make handoff``
+fails on any shape outside it. The partition's LEF that the top's own flow
+reads is left as written, 23 nm over the edges, so that the released top
+rebuilds unchanged; the top's router reached every partition pin through
+it. M8 and M9 inside the block carry only its own supply mesh.
 
 ======== ====================================== ======= =====================
 edge     ports                                  layer   position (um)
@@ -243,8 +283,8 @@ Known limits
   and every power and IR figure is an estimate.
 * Activity for power comes from a simulation without cell delays, so glitch
   power is left out.
-* The timing views were checked against the routed databases in functional
-  mode only.
+* No view carries an arc on ``scan_en``, and the view check cannot see an
+  arc that both sides lack (see Views).
 
 Measured figures
 ----------------
@@ -271,6 +311,8 @@ view clock tree latency at 20 ps slew, SS  329 to 367 ps (rise)       ``make han
 ``out_*`` clock to output, SS              427.8 to 533.2 ps          ``make handoff`` (view check)
 ``out_*`` clock to output, FF              267.0 to 321.3 ps          ``make handoff`` (view check)
 views against routed timing, worst         0.86 ps (limit 2 ps)       ``make handoff`` (view check)
+shift views against routed timing, worst   0.86 ps (limit 2 ps)       ``make handoff`` (view check)
+hand-off constraints, slack against flow   0.000 ps at every port     ``make handoff`` (``reports/sdc``)
 power in the peak window, die (estimate)   172.7 mW                   release 1.0
 power in the peak window, one partition    35.2 mW                    release 1.0
 peak window of the workload                5,370 to 7,357 ns          release 1.0

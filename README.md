@@ -90,11 +90,11 @@ Other targets:
 
 | target | what it builds |
 |---|---|
-| `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner |
-| `make route-top gds-top views-top` | routed top, the merged GDS and the top's views |
+| `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner and mode |
+| `make route-top gds-top views-top` | routed top, the merged GDS and the top's views of both modes |
 | `make signoff` | both levels from their sources, the sign-off command at each level and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make repeat-top` | a second top build in its own folder, compared with the first |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, timing reports and IR maps |
+| `make handoff` | GDS, LEF clipped to the outline, Liberty of both modes, netlist, SPEF and self-contained SDC of both levels, timing reports and IR maps (`HANDOFF_TOP_BUILD` takes the top from another build) |
 | `make own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` | the project's own checks |
 | `make bench` | the top-level testbench and the partition bench, every run |
 

@@ -201,3 +201,4 @@ include mk/checks.mk
 include mk/own_sim.mk
 include mk/own_checks.mk
 include mk/handoff.mk
+include mk/faults.mk

@@ -127,3 +127,69 @@ reason = "the APB port has no wait states, so PREADY is tied high, as the interf
 what = "unread_input"
 names = ["apb_pwdata"]
 reason = "reserved register bits ignore writes; only WINDOW[3:0] is writable"
+
+# FAULTS
+# One bad input for each of the project's own checks, each run on the
+# narrowest target that still reads it. The clock check's slew line is only a
+# note, since sign-off judges the clock pin slew, so it has no fault here.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/faults/scan_enable_lost.py"
+command = "make -o build/feq_part/14_fill.v check-scan-part"
+says = "SCAN FAIL 1 of 4 chains"
+needs = ["build/feq_part/14_fill.v"]
+
+[[fault]]
+name = "coef_valid_without_reset"
+patch = "tests/faults/coef_valid_without_reset.patch"
+command = "make check-xprop-part"
+says = "sts_coef_valid is unknown"
+
+[[fault]]
+name = "phasor_valid_late"
+patch = "tests/faults/phasor_valid_late.patch"
+command = "make check-cpe-path"
+says = "over the budget of 24"
+
+[[fault]]
+name = "spef_cap_unit"
+build = "python3 tests/faults/spef_cap_unit.py"
+command = "make check-flat-timing FLAT_TIMING_RUNS=func_ss"
+says = "FAIL setup func ss"
+needs = ["build/feq_part/14_fill.v", "build/feq_part/14_fill.spef", "build/feq_top/14_fill.v", "build/feq_top/14_fill.spef"]
+
+[[fault]]
+name = "spine_buffer_weak"
+build = "python3 tests/faults/spine_buffer_weak.py"
+command = "make check-clock CLOCK_RUNS=func_ss"
+says = "FAIL skew func ss"
+needs = ["build/feq_part/14_fill.v", "build/feq_part/14_fill.spef", "build/feq_top/14_fill.v", "build/feq_top/14_fill.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py"
+command = "make check-vt"
+says = "FAIL slvt both levels"
+needs = ["build/feq_part/14_fill.def", "build/feq_top/14_fill.def"]
+
+[[fault]]
+name = "partition_moved"
+build = "make fault-partition_moved"
+command = "make check-layout"
+says = "FAIL channels feq_top"
+needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb"]
+
+[[fault]]
+name = "wire_on_m7"
+build = "make fault-wire_on_m7"
+command = "make check-layout"
+says = "FAIL signal feq_part"
+needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb"]
+
+[[fault]]
+name = "power_in_milliwatts"
+build = "python3 tests/faults/power_in_milliwatts.py"
+command = "make check-ir"
+says = "FAIL ir VDD partition cells at 1.25 x peak"
+needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb", "build/feq_part/14_fill.def",
+  "build/feq_top/14_fill.def", "build/signoff/feq_part/power/instances.tsv", "build/signoff/feq_top/power/instances.tsv"]

@@ -19,42 +19,34 @@ own_result = status=$$?; grep -v '^- \|warning:' $(1) | tail -n 60; \
 SCAN := $(OWN_SIM)/scan
 SCAN_PART_NETLIST ?= $(PART)/14_fill.v
 SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP)/14_fill.v),$(TOP)/14_fill.v,$(TOP)/8_scan_stitch.v)
-SCAN_SCRIPTS := tests/scan/trace_chains.py tests/scan/cell_models.py tests/scan/netlist_copy.py tests/scan/scan_tb.sv \
-  $(OWN_MODELS)
-SCAN_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(OWN_SIM_THREADS)
+SCAN_SCRIPTS := tests/scan/trace_chains.py tests/scan/cell_models.py tests/scan/scan_tb.sv $(OWN_MODELS)
 
 $(SCAN)/part/inputs.hash: FORCE $(SCAN_PART_NETLIST) $(SCAN_SCRIPTS)
 	@$(call stamp,$@,$^)
 
-$(SCAN)/part/Vscan_part_tb: $(SCAN)/part/inputs.hash
+$(SCAN)/part/files.f: $(SCAN)/part/inputs.hash
 	python3 tests/scan/trace_chains.py --netlist $(SCAN_PART_NETLIST) --top feq_part \
 	  --report $(@D)/chains.rpt --include $(@D)/chains.svh
-	python3 tests/scan/netlist_copy.py $(SCAN_PART_NETLIST) $(@D)/feq_part.v
-	python3 tests/scan/cell_models.py --netlist $(@D)/feq_part.v --skip fakeram7_128x64 --skip fakeregfile_128x64 \
+	python3 tests/scan/cell_models.py --netlist $(SCAN_PART_NETLIST) --skip fakeram7_128x64 --skip fakeregfile_128x64 \
 	  --skip ICGx2_ASAP7_75t_R --out $(@D)/cells.v
-	$(SCAN_BUILD) --top-module scan_part_tb -Mdir $(@D)/obj -o ../Vscan_part_tb -I$(@D) tests/scan/scan_tb.sv \
-	  $(@D)/feq_part.v $(@D)/cells.v $(OWN_MODELS) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+	printf '%s\n' -I$(@D) tests/scan/scan_tb.sv $(SCAN_PART_NETLIST) $(@D)/cells.v $(OWN_MODELS) > $@
 
 $(SCAN)/top/inputs.hash: FORCE $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(SCAN_SCRIPTS)
 	@$(call stamp,$@,$^)
 
-$(SCAN)/top/Vscan_top_tb: $(SCAN)/top/inputs.hash
+$(SCAN)/top/files.f: $(SCAN)/top/inputs.hash
 	python3 tests/scan/trace_chains.py --netlist $(SCAN_TOP_NETLIST) --top feq_top \
 	  --block feq_part=$(SCAN_PART_NETLIST) --report $(@D)/chains.rpt --include $(@D)/chains.svh
-	python3 tests/scan/netlist_copy.py $(SCAN_TOP_NETLIST) $(@D)/feq_top.v
-	python3 tests/scan/netlist_copy.py $(SCAN_PART_NETLIST) $(@D)/feq_part.v
-	python3 tests/scan/cell_models.py --netlist $(@D)/feq_top.v --netlist $(@D)/feq_part.v --skip feq_part \
+	python3 tests/scan/cell_models.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PART_NETLIST) --skip feq_part \
 	  --skip fakeram7_128x64 --skip fakeregfile_128x64 --skip ICGx2_ASAP7_75t_R --out $(@D)/cells.v
-	$(SCAN_BUILD) --top-module scan_top_tb -Mdir $(@D)/obj -o ../Vscan_top_tb -I$(@D) tests/scan/scan_tb.sv \
-	  $(@D)/feq_top.v $(@D)/feq_part.v $(@D)/cells.v $(OWN_MODELS) > $(@D)/build.log 2>&1 \
-	  || { tail -n 30 $(@D)/build.log; exit 1; }
+	printf '%s\n' -I$(@D) tests/scan/scan_tb.sv $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(@D)/cells.v $(OWN_MODELS) > $@
 
-check-scan-part: $(SCAN)/part/Vscan_part_tb
-	$< +verilator+quiet > $(SCAN)/part/shift.log 2>&1; $(call own_result,$(SCAN)/part/shift.log,SCAN PASS)
+check-scan-part: $(SCAN)/part/files.f
+	$(call simulate,$<,scan_part_tb,$(SCAN)/part/shift.log); $(call own_result,$(SCAN)/part/shift.log,SCAN PASS)
 
-check-scan-top: $(SCAN)/top/Vscan_top_tb
+check-scan-top: $(SCAN)/top/files.f
 	@echo "top netlist $(SCAN_TOP_NETLIST), partition netlist $(SCAN_PART_NETLIST)"
-	$< +verilator+quiet > $(SCAN)/top/shift.log 2>&1; $(call own_result,$(SCAN)/top/shift.log,SCAN PASS)
+	$(call simulate,$<,scan_top_tb,$(SCAN)/top/shift.log); $(call own_result,$(SCAN)/top/shift.log,SCAN PASS)
 
 check-scan: check-scan-part check-scan-top
 

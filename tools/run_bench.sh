@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Usage: tools/run_bench.sh verilator|poppy [RUN...] or tools/run_bench.sh selftest
+# Usage: tools/run_bench.sh two-state|poppy|verilator [RUN...] or tools/run_bench.sh selftest
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-simulator=${1:-verilator}
+simulator=${1:-two-state}
 shift || true
 design=${BENCH_DESIGN:-designs/feq_top.json}
 build=build/tb
@@ -29,6 +29,7 @@ def describe(folder, design_file, bench):
     os.makedirs(folder, exist_ok=True)
     open(f"{folder}/files.f", "w").write("\n".join(files) + "\n")
     open(f"{folder}/top", "w").write(bench["top"] + "\n")
+    open(f"{folder}/dut", "w").write(design["top"] + "\n")
     open(f"{folder}/runs", "w").write("\n".join(bench["plusargs"]) + "\n")
 
 design_file, build = sys.argv[1:]
@@ -106,25 +107,38 @@ case "$simulator" in
     done
     printf 'total %.2f s of runs\n' "$total"
     ;;
-  poppy)
+  poppy|two-state)
+    total=0
     seed=1
     for folder in "${benches[@]}"; do
       top=$(cat "$folder/top")
       mapfile -t runs < "$folder/runs"
       prefix=""
       [ "$folder" = "$build" ] || prefix="$top."
+      dut=$(cat "$folder/dut")
       for plusargs in "${runs[@]}"; do
         name=$prefix$(run_name "$plusargs")
         seed=$((seed + 1))
         selected "$name" "$@" || continue
-        log="$build/logs/poppy_${name//[^A-Za-z0-9=,_-]/_}.log"
+        log="$build/logs/${simulator}_${name//[^A-Za-z0-9=,_-]/_}.log"
+        # Two-state runs start the design from random values, drawn from the run's seed
+        options=()
+        if [ "$simulator" = two-state ]; then
+          options=(--two-state=random:$seed --two-state-module "$dut")
+        fi
+        start=$(date +%s.%N)
         status=0
         # shellcheck disable=SC2086
-        poppy sim -f "$folder/files.f" --top "$top" --seed "$seed" --threads "$threads" \
-          --cache "$folder/poppy" $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
+        poppy sim -f "$folder/files.f" --top "$top" --seed "$seed" --threads "$threads" --cache "$folder/poppy" \
+          "${options[@]}" $plusargs +period_ns=$period_ns > "$log" 2>&1 || status=$?
+        took=$(echo "$(date +%s.%N) - $start" | bc)
+        total=$(echo "$total + $took" | bc)
+        printf '%6.2f s  ' "$took"
         judge "$name" "$log" "$status" || failed=1
+        grep "^FIGURE" "$log" | sed 's/^/    /' || true
       done
     done
+    printf 'total %.2f s of runs\n' "$total"
     ;;
   selftest)
     selftest_files="model/feq_model_pkg.sv tb/feq_stim_pkg.sv tests/model_selftest.sv"

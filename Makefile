@@ -213,4 +213,5 @@ include mk/checks.mk
 include mk/own_sim.mk
 include mk/own_checks.mk
 include mk/handoff.mk
+include mk/faults.mk
 include mk/eco1.mk

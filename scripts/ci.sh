@@ -1,9 +1,9 @@
 #!/bin/bash
-# Landing checks: function at both levels (the top's mutants are drawn over
-# every module, so the partition's own draw is left to make signoff), the
-# partition flow through global placement with its equivalence proof, early
-# constraint checks and the floorplan check. Prints one line a check and a
-# closing count.
+# Landing checks: function at both levels and on the ECO 1 copy of the top
+# (the top's mutants are drawn over every module, so the partition's own draw
+# is left to make signoff), the partition flow through global placement with
+# its equivalence proof, early constraint checks and the floorplan check.
+# Prints one line a check and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,6 +43,8 @@ signoff_step() {
 # FUNCTION
 step lock signoff lock
 step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
+step eco1_sources make eco1-sources
+step function_eco1 signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco1
 step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench,coverage --out build/signoff/ci_function_part
 
 # PARTITION FLOW

@@ -247,6 +247,16 @@ Resets and APB
   edge after the rise.
 * A STATUS read gets PSLVERR from 3 ``apb_clk`` cycles after either reset
   starts until the first status transfer after it has completed.
+* From release 1.1, CONTROL at 0x00C holds CPE_BYPASS (bit 0) and CPE_HOLD
+  (bit 1), reset 0. BYPASS sends the phasor (16384, 0), so the output is the
+  equalized constellation without the common-phase correction. HOLD keeps
+  the last phasor sent, to freeze the correction while the link is probed. A
+  write applies to the symbol whose phasor is loaded at least 8 ``apb_clk``
+  plus 8 ``clk`` cycles after its access phase, that is to every symbol
+  whose output starts at ``out_`` 140 ``clk`` cycles after that. HOLD should
+  be set while data symbols flow, since a training symbol's phasor has no
+  meaning for the polarization it does not carry. Release 1.0 answers 0x00C
+  with PSLVERR, which is how software tells the releases apart.
 
 Scan
 ----

@@ -64,6 +64,10 @@ $(ECO1)/cones.tcl: $(ECO1)/cones.hash
 	  $(addprefix --lef ,$(ECO1_LEFS)) --out $@ --summary $(ECO1)/cones.rpt
 
 # LAYOUT
+# Left out of the sub-make below, where this folder is the top's and the
+# release's stage rules name the same files.
+ifneq ($(TOP),$(ECO1))
+
 # The cones go into the released database with every released cell locked,
 # and only the nets whose pins change are routed again. The post-route ECO and
 # fill stages are the release's own scripts, run in this folder.
@@ -91,6 +95,8 @@ $(ECO1)/14_fill.odb: $(ECO1)/14_fill.hash
 	$(ECO1_ENV) $(call layout,flow/feq_top/fill.tcl,$(ECO1)/logs/14_fill.log)
 
 $(ECO1)/14_fill.def $(ECO1)/14_fill.v: $(ECO1)/14_fill.odb
+
+endif
 
 # REPORTS, GDS AND VIEWS
 # The release's rules, run on this folder as the top's. The final database

@@ -127,3 +127,118 @@ reason = "the APB port has no wait states, so PREADY is tied high, as the interf
 what = "unread_input"
 names = ["apb_pwdata"]
 reason = "reserved register bits ignore writes; only WINDOW[3:0] and CONTROL[1:0] are writable"
+
+# CHANGE SIZE
+# From the change as synthesized: 250 cone cells and 7 flops added, the 72
+# released cells of the old cones removed, 469 nets with a new or moved pin,
+# whose routing the router's repair of neighbours about doubles. The bounds
+# leave room for the post-route ECO stage's buffers and sizing, and no
+# released cell may move. The run record "ECO 1" derives them.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1250
+
+# FROZEN
+[frozen]
+start = "build/feq_top/14_fill.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Written by scripts/eco_frozen_list.py --write from the ECO's change
+# reports; make eco1-frozen-list fails when the two differ.
+except = [
+  "_16331_",
+  "_16334_",
+  "_17184_",
+  "_18293_",
+  "_18294_",
+  "_18295_",
+  "_18296_",
+  "_18297_",
+  "_18298_",
+  "_18299_",
+  "_18300_",
+  "_18301_",
+  "_18302_",
+  "_18303_",
+  "_18304_",
+  "_18305_",
+  "_18306_",
+  "_18307_",
+  "_18308_",
+  "_18349_",
+  "_18350_",
+  "_18351_",
+  "_18352_",
+  "_18353_",
+  "_18354_",
+  "_18355_",
+  "_18356_",
+  "_18357_",
+  "_18358_",
+  "_18359_",
+  "_18360_",
+  "_18361_",
+  "_18362_",
+  "_18363_",
+  "_18364_",
+  "_18508_",
+  "_18509_",
+  "_18510_",
+  "_18511_",
+  "_18512_",
+  "_18513_",
+  "_18514_",
+  "_18515_",
+  "_18516_",
+  "_18517_",
+  "_18518_",
+  "_18519_",
+  "_18520_",
+  "_18521_",
+  "_18522_",
+  "_18523_",
+  "_18524_",
+  "_18525_",
+  "_18526_",
+  "_18527_",
+  "_18528_",
+  "_18529_",
+  "_18530_",
+  "_18531_",
+  "_18532_",
+  "_18533_",
+  "_18534_",
+  "_18535_",
+  "_18536_",
+  "_18537_",
+  "_18538_",
+  "_18539_",
+  "_26975_",
+  "_26976_",
+  "_26977_",
+  "_27013_",
+  "hold17030",
+  "u_apb.cfg_control[0]$_DFFE_PP_",
+  "u_apb.cfg_control[1]$_DFFE_PP_",
+  "u_apb.control[0]$_DFFE_PP_",
+  "u_apb.control[1]$_DFFE_PP_",
+  "u_apb.read_control$_SDFF_PP0_",
+  "u_apb.set_data[4]$_DFFE_PP_",
+  "u_apb.set_data[5]$_DFFE_PP_",
+]
+reason = "each removed cell is released logic of a compare point whose function the change alters, and each added flop is a new register of CONTROL, its read term, the settings word or its clk side copy"

@@ -296,6 +296,64 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose -report_file_name [report_file eco1_placement_faults.rpt]
 
+# CHAIN ORDER
+# The top's own chains, 16 to 20, traced from each scan input through the
+# scan flops' SI pins, written in the form of the release's stitch report.
+# Hold repair may have put buffers between a flop and the next one's SI.
+proc next_flop {net} {
+  set nets [list $net]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [iterm_net $inst Y]
+      }
+    }
+  }
+  return ""
+}
+
+set channel [open [report_file scan_chains.rpt] w]
+set chain_lists {}
+foreach index {16 17 18 19 20} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set length 0.0
+  set previous ""
+  while {[set inst [next_flop $net]] ne ""} {
+    lappend flops [$inst getName]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$previous ne ""} {
+      set length [expr {$length + (abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])) \
+        / double([$block getDbUnitsPerMicron])}]
+    }
+    set previous [list $x $y]
+    set net [iterm_net $inst QN]
+  }
+  set clock [expr {$index == 20 ? "apb_clk" : "clk"}]
+  puts $channel [format "chain %d  %-7s %5d flops  %8.1f um  first %s  last %s" $index $clock [llength $flops] \
+    $length [lindex $flops 0] [lindex $flops end]]
+  lappend chain_lists $index $flops
+}
+puts $channel "chains 0 to 15 pass through the partitions"
+foreach {index flops} $chain_lists {
+  puts $channel "chain $index"
+  foreach name $flops {
+    puts $channel "  $name"
+  }
+}
+close $channel
+
 # CHANGE REPORT
 set channel [open [report_file eco1_changes.rpt] w]
 puts $channel "added flops [llength $added_flops], added cells [llength $added_cells],\

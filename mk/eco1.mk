@@ -126,3 +126,11 @@ eco1-frozen-list: $(ECO1)/14_fill.odb
 	  --report $(ECO1)/reports/eco1_changes.rpt --report $(ECO1)/reports/eco.rpt
 
 .PHONY: eco1-frozen-list
+
+# HAND-OFF OF RELEASE 1.1
+# The release's hand-off with the ECO top in place of the released one.
+handoff-eco1: eco1
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP_BUILD=$(ECO1) CHECKS=build/checks_eco1 \
+	  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco1/power/instances.tsv
+
+.PHONY: handoff-eco1

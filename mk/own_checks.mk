@@ -75,6 +75,15 @@ ifeq ($(words $(wildcard $(SIGNOFF_PART_POWER) $(SIGNOFF_TOP_POWER))),2)
 IR_POWER := sign-off's workload tables $(SIGNOFF_PART_POWER) and $(SIGNOFF_TOP_POWER)
 IR_JUDGE :=
 
+# The tables read are kept beside the check, where a later sign-off run's
+# faults check finds them: each run of the command empties its own folder.
+IR_TABLES := $(CHECKS)/ir_power
+define ir_keep
+mkdir -p $(IR_TABLES)
+[ $(SIGNOFF_PART_POWER) -ef $(IR_TABLES)/feq_part.tsv ] || cp $(SIGNOFF_PART_POWER) $(IR_TABLES)/feq_part.tsv
+[ $(SIGNOFF_TOP_POWER) -ef $(IR_TABLES)/feq_top.tsv ] || cp $(SIGNOFF_TOP_POWER) $(IR_TABLES)/feq_top.tsv
+endef
+
 # $(call ir_run,LEVEL,DATABASE,TABLE,SCALE)
 ir_run = IR_LEVEL=$(1) IR_DB=$(2) IR_TABLE=$(3) IR_SCALE=$(4) IR_BLOCK_TABLE=$(SIGNOFF_PART_POWER) \
   IR_OUT=$(IR)/$(1)/x$(4) $(call check_session,scripts/ir_table.tcl,$(IR)/$(1)_x$(4).log)
@@ -88,6 +97,7 @@ endef
 else
 IR_POWER := ESTIMATE by area from $(IR_PEAK_MW) mW at peak for the die (the grid-only method), no sign-off power table yet
 IR_JUDGE := --estimate
+ir_keep :=
 
 # The partition draws the share of the top's run at the same load. The
 # grid-only script's own limit is set out of reach, so that every map is
@@ -108,6 +118,7 @@ endif
 check-ir:
 	rm -rf $(IR) $(CHECKS)/ir.rpt
 	mkdir -p $(IR)
+	$(ir_keep)
 	$(ir_runs)
 	$(PYTHON_EXE) scripts/check_ir.py --root $(IR) --items $(IR)/levels.items --power "$(IR_POWER)" $(IR_JUDGE) \
 	  --top-def $(TOP_FINAL).def --part-def $(PART_FINAL).def

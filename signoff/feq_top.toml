@@ -130,7 +130,9 @@ reason = "reserved register bits ignore writes; only WINDOW[3:0] is writable"
 
 # FAULTS
 # One bad input for each of the project's own checks, each run on the
-# narrowest target that still reads it. The clock check's slew line is only a
+# narrowest target that still reads it. The IR check's fault is in the ECO
+# top's configuration: the check reads this run's own power table, which a
+# faults check of this run cannot yet have. The clock check's slew line is only a
 # note, since sign-off judges the clock pin slew, so it has no fault here.
 [[fault]]
 name = "scan_enable_lost"
@@ -185,11 +187,3 @@ build = "make fault-wire_on_m7"
 command = "make check-layout"
 says = "FAIL signal feq_part"
 needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb"]
-
-[[fault]]
-name = "power_in_milliwatts"
-build = "python3 tests/faults/power_in_milliwatts.py"
-command = "make check-ir"
-says = "FAIL ir VDD partition cells at 1.25 x peak"
-needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb", "build/feq_part/14_fill.def",
-  "build/feq_top/14_fill.def", "build/signoff/feq_part/power/instances.tsv", "build/signoff/feq_top/power/instances.tsv"]

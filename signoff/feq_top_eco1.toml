@@ -128,6 +128,75 @@ what = "unread_input"
 names = ["apb_pwdata"]
 reason = "reserved register bits ignore writes; only WINDOW[3:0] and CONTROL[1:0] are writable"
 
+# FAULTS
+# One bad input for each of the project's own checks, each run on the
+# narrowest target that still reads it. The checks are the same scripts for
+# both tops, and the faults damage the released databases and the tables
+# that the release's IR check kept, which make signoff has built by the time
+# this configuration runs. The clock check's slew line is only a
+# note, since sign-off judges the clock pin slew, so it has no fault here.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/faults/scan_enable_lost.py"
+command = "make -o build/feq_part/14_fill.v check-scan-part"
+says = "SCAN FAIL 1 of 4 chains"
+needs = ["build/feq_part/14_fill.v"]
+
+[[fault]]
+name = "coef_valid_without_reset"
+patch = "tests/faults/coef_valid_without_reset.patch"
+command = "make check-xprop-part"
+says = "sts_coef_valid is unknown"
+
+[[fault]]
+name = "phasor_valid_late"
+patch = "tests/faults/phasor_valid_late.patch"
+command = "make check-cpe-path"
+says = "over the budget of 24"
+
+[[fault]]
+name = "spef_cap_unit"
+build = "python3 tests/faults/spef_cap_unit.py"
+command = "make check-flat-timing FLAT_TIMING_RUNS=func_ss"
+says = "FAIL setup func ss"
+needs = ["build/feq_part/14_fill.v", "build/feq_part/14_fill.spef", "build/feq_top/14_fill.v", "build/feq_top/14_fill.spef"]
+
+[[fault]]
+name = "spine_buffer_weak"
+build = "python3 tests/faults/spine_buffer_weak.py"
+command = "make check-clock CLOCK_RUNS=func_ss"
+says = "FAIL skew func ss"
+needs = ["build/feq_part/14_fill.v", "build/feq_part/14_fill.spef", "build/feq_top/14_fill.v", "build/feq_top/14_fill.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py"
+command = "make check-vt"
+says = "FAIL slvt both levels"
+needs = ["build/feq_part/14_fill.def", "build/feq_top/14_fill.def"]
+
+[[fault]]
+name = "partition_moved"
+build = "make fault-partition_moved"
+command = "make check-layout"
+says = "FAIL channels feq_top"
+needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb"]
+
+[[fault]]
+name = "wire_on_m7"
+build = "make fault-wire_on_m7"
+command = "make check-layout"
+says = "FAIL signal feq_part"
+needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb"]
+
+[[fault]]
+name = "power_in_milliwatts"
+build = "python3 tests/faults/power_in_milliwatts.py"
+command = "make check-ir SIGNOFF_PART_POWER=build/checks/ir_power/feq_part.tsv SIGNOFF_TOP_POWER=build/checks/ir_power/feq_top.tsv"
+says = "FAIL ir VDD partition cells at 1.25 x peak"
+needs = ["build/feq_part/14_fill.odb", "build/feq_top/14_fill.odb", "build/feq_part/14_fill.def",
+  "build/feq_top/14_fill.def", "build/checks/ir_power/feq_part.tsv", "build/checks/ir_power/feq_top.tsv"]
+
 # CHANGE SIZE
 # From the change as synthesized: 250 cone cells and 7 flops added, the 72
 # released cells of the old cones removed, 469 nets with a new or moved pin,

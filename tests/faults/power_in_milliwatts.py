@@ -2,7 +2,7 @@
 # under its header of watts, so every instance draws a thousand times its power.
 from pathlib import Path
 
-table = Path("build/signoff/feq_part/power/instances.tsv")
+table = Path("build/checks/ir_power/feq_part.tsv")
 lines = table.read_text().splitlines()
 if lines[0].split("\t")[2:] != ["internal_w", "switching_w", "leakage_w", "total_w"]:
     raise SystemExit(f"{table}: unexpected header {lines[0]}")

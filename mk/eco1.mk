@@ -134,3 +134,9 @@ handoff-eco1: eco1
 	  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco1/power/instances.tsv
 
 .PHONY: handoff-eco1
+
+# PICTURE
+doc-images-eco1: route-eco1
+	convert $(ECO1)/reports/routed.png -resize 900x doc/images/feq_top_eco1_routed.png
+
+.PHONY: doc-images-eco1

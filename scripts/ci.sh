@@ -43,9 +43,24 @@ signoff_step() {
 # FUNCTION
 step lock signoff lock
 step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
-step eco1_sources make eco1-sources
-step function_eco1 signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco1
 step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench,coverage --out build/signoff/ci_function_part
+
+# ECO 1 FUNCTION
+# The patched copy's bench, coverage and mutants run beside the partition
+# flow, in a process of its own, and are judged after the early checks.
+ECO1_THREADS=${CI_ECO1_THREADS:-6}
+(
+  make eco1-sources && THREADS=$ECO1_THREADS signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco1
+) > $OUT/function_eco1.run.log 2>&1 &
+eco1_pid=$!
+
+finish_eco1() {
+  wait $eco1_pid
+  local code=$?
+  cat $OUT/function_eco1.run.log
+  return $code
+}
 
 # PARTITION FLOW
 step flow_part make ci-flow
@@ -56,6 +71,8 @@ step floorplan_part make check-floorplan-part
 step early_part signoff_step $OUT/early_part signoff/feq_part.toml --early build/feq_part/7_global_place.def --out build/signoff/ci_early_part
 step synth_top make synth-top
 step early_top signoff_step $OUT/early_top signoff/feq_top.toml --early build/synth/feq_top/feq_top.v --out build/signoff/ci_early_top
+
+step function_eco1 finish_eco1
 
 echo "failed: ${names[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -72,7 +72,10 @@
       "+test=clip +seed=5",
       "+test=reset +seed=6",
       "+test=transfer +seed=7",
-      "+test=apb +seed=8"
+      "+test=apb +seed=8",
+      "+test=control +seed=9",
+      "+test=control_sweep +seed=10",
+      "+test=control_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

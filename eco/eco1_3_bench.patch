@@ -811,7 +811,7 @@
    endtask
  
    // A status read is checked against the model's history: OKAY with a value that was the clk side's
-@@ -319,39 +346,54 @@
+@@ -319,39 +346,62 @@
      end
    endtask
  
@@ -859,6 +859,14 @@
 -      check(found, $sformatf("clk side took window %0d, never written", cfg_window));
 +      check(found, $sformatf("clk side took window %0d and CONTROL %0d, not written in time", cfg_window,
 +                             cfg_control));
++    end
++  end
++
++  // Either reset clears the clk side's copy within its minimum length
++  always @(posedge rst_n or posedge apb_rst_n) begin
++    if (powered) begin
++      check(cfg_window == 4'd5 && cfg_control == 2'd0,
++            $sformatf("clk side holds window %0d and CONTROL %0d as a reset ends", cfg_window, cfg_control));
      end
    end
  
@@ -884,7 +892,7 @@
        worst_write = $realtime - from;
      end
    endtask
-@@ -371,6 +413,7 @@
+@@ -371,6 +421,7 @@
      apb_rst_n = 1'b1;
      if (apb_domain) begin
        window_model = 4'd5;
@@ -892,7 +900,7 @@
      end
    endtask
  
-@@ -420,19 +463,33 @@
+@@ -420,19 +471,33 @@
      // FIRST CYCLE AFTER BOTH RESETS
      read_expect(ADDR_ID, 32'h4645_5101, 1'b0);
      read_expect(ADDR_WINDOW, 32'd5, 1'b0);
@@ -930,7 +938,7 @@
      repeat (10) @(posedge apb_clk);
      read_status(1);
  
-@@ -445,9 +502,10 @@
+@@ -445,9 +510,10 @@
      end
      read_expect(ADDR_ID, 32'h4645_5101, 1'b0);
      read_expect(ADDR_WINDOW, 32'd15, 1'b0);
@@ -943,7 +951,7 @@
      // Each write against a random phase of the clocks.
      repeat (200) begin
        logic [3:0] value;
-@@ -458,17 +516,29 @@
+@@ -458,17 +524,29 @@
        repeat ($urandom_range(0, 3)) @(posedge apb_clk);
        #($urandom_range(0, 900) * 1ps);
        write_window({28'd0, value}, access_end);
@@ -976,7 +984,7 @@
      end
  
      // STATUS
-@@ -484,7 +554,8 @@
+@@ -484,7 +562,8 @@
  
      // RESETS ACROSS A TRANSFER
      // Each reset alone and both together at the minimum length, started in every clk cycle of a
@@ -986,7 +994,7 @@
      for (int kind = 0; kind < 3; kind++) begin
        for (int offset = 0; offset < 110; offset++) begin
          logic [3:0]  value;
-@@ -493,11 +564,19 @@
+@@ -493,11 +572,19 @@
          logic [31:0] updates_before;
          clk_domain = kind != 1;
          apb_domain = kind != 0;
@@ -1009,7 +1017,7 @@
          repeat (offset) @(posedge clk);
          #($urandom_range(0, 800) * 1ps);
          fork
-@@ -507,8 +586,7 @@
+@@ -507,8 +594,7 @@
              // STATUS read is refused once the reset has reached the APB side.
              if (!apb_domain) begin
                #2ns;
@@ -1019,7 +1027,7 @@
                #(rst_fall + 3 * APB_PERIOD + 1ns - $realtime);
                read_status(2);
              end
-@@ -517,12 +595,14 @@
+@@ -517,12 +603,14 @@
          if (!apb_domain) begin
            @(posedge apb_clk);
            read_expect(ADDR_WINDOW, {28'd0, window_model}, 1'b0);
@@ -1036,7 +1044,7 @@
          wait_after_resets();
          read_status(1);
          if (clk_domain) begin
-@@ -538,9 +618,10 @@
+@@ -538,9 +626,10 @@
            end else begin
              @(posedge apb_clk);
            end
@@ -1050,7 +1058,7 @@
          end
        end
      end
-@@ -561,11 +642,12 @@
+@@ -561,11 +650,12 @@
            #RESET_LENGTH;
            apb_rst_n = 1'b1;
            window_model = 4'd5;
@@ -1064,7 +1072,7 @@
        wait_after_resets();
        read_status(1);
      end
-@@ -585,7 +667,7 @@
+@@ -585,7 +675,7 @@
  
      $display("tb_apb: oldest STATUS %0.1f ns before the end of the access phase (%0.2f apb_clk), %0d reads",
               worst_age, worst_age / APB_PERIOD, status_reads);
@@ -1073,7 +1081,7 @@
      $display("tb_apb: window_ready at most %0.1f ns after rst_n rose (%0.2f apb_clk, %0.1f clk cycles)",
               worst_ready, worst_ready / APB_PERIOD, worst_ready / CLK_PERIOD);
      $display("tb_apb: %0d passed, %0d failed", checks, errors);
-@@ -595,7 +677,8 @@
+@@ -595,7 +685,8 @@
      $finish;
    end
  

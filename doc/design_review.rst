@@ -117,3 +117,136 @@ testbench (``+test=NAME``) unless stated.
        that window.
      - ``workload`` (``FIGURE peak_start_ns`` and ``peak_end_ns``) with the
        power window set in both sign-off configurations.
+
+ECO 1: common-phase control
+---------------------------
+
+The change after release 1.0 (CONTROL at 0x00C, the stage 21 load rule and
+the layout of the change as a functional ECO) was checked in the same way
+before its patch was written. E1 to E5 come from the first reading of the
+change, E6 to E12 from a second one that had the requirements, the
+specification with CONTROL and the change, and worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The stage 21 register sits behind the data clock gate, open from
+       stage 8 to stage 20, so it reloads at every edge of that window and
+       holds the previous symbol's phasor until stage 19. A select at stage
+       20 alone makes HOLD keep P(N-1), so symbol N+1 gets P(N) and HOLD only
+       delays the correction by a symbol. After ``rst_n`` the early loads
+       also replace (16384, 0), and clearing BYPASS under HOLD sends P(N).
+     - serious
+     - The register loads only in the cycle of a symbol's valid phasor at
+       stage 20, with the select in front.
+     - ``control``: HOLD over symbols of distinct phase and BYPASS cleared
+       under HOLD. ``control_reset``: HOLD from ``rst_n``.
+   * - E2
+     - ``apb_prdata`` is a combinational OR of read terms with no register
+       before the port. Patching only the fan-in cones of changed registers
+       leaves the released read gates, so a read of CONTROL = 0x2 returns 0
+       with OKAY.
+     - serious
+     - Replace every compare point whose function changes, output ports
+       included, as listed by an equivalence run of the released netlist
+       against the new synthesis.
+     - Sign-off ``equiv`` and ``rtl`` of ``feq_top_eco1``, and the CONTROL
+       reads of ``apb`` and ``control_reset``, which sign-off's gate
+       simulation also runs on the ECO netlist.
+   * - E3
+     - The top bench's APB run and the APB unit bench write 0x3 to 0x00C and
+       expect PSLVERR. On the patched RTL the write sets BYPASS and HOLD, so
+       the check fails and later symbols stop matching the model. A
+       configuration that reused the released design file would compare the
+       ECO netlist with the released RTL.
+     - serious
+     - The patches change the RTL, the reference model and both benches, and
+       ``feq_top_eco1`` has a design file that names the patched copy.
+     - The whole bench on the patched copy under ``feq_top_eco1`` (the
+       released runs unchanged apart from 0x00C), and the APB unit bench.
+   * - E4
+     - An ECO that only places and routes the new cones adds seven plain
+       flops (CONTROL, its read term, the settings word's two new bits and
+       the ``clk`` side copy). The chain tracer fails on them and the tester
+       cannot set the phasor select.
+     - serious
+     - The ECO script swaps the new flops to scan flops and stitches them
+       into a chain of their own clock domain.
+     - Scan shift simulation and chain trace on the ECO netlist.
+   * - E5
+     - ``placement`` of the frozen check fails on each removed cell and
+       ``clock_tree`` on each added flop; ``netlist``, ``logic`` and
+       ``base_layers`` cannot pass for a functional change. The released
+       crossing names only the window as the settings word's destination, so
+       the new ``clk`` side copy is an unlisted crossing.
+     - minor
+     - Keep ports, pins, pin order, outline, placement and clock tree, with
+       an except entry for each removed cell and added flop, and add the
+       CONTROL copy to the crossing's destinations.
+     - ``frozen`` and ``crossings`` of ``feq_top_eco1``; ``make
+       eco1-frozen-list`` holds the except list to the ECO's change reports.
+   * - E6
+     - Synthesis names a flop after its register and its kind, and adding an
+       enable and a reset to stage 21 changes the kind. Matched by instance
+       name, the 64 stage 21 flops would be removed and added again, which
+       breaks the chains 16 to 19 and changes 64 sinks of the data clock.
+     - serious
+     - Registers are matched by their own name. The released flops stay in
+       place and only their D pins move to the new logic.
+     - The equivalence run lists 68 differing points and 7 new registers and
+       no released register without a partner; ``frozen`` lists only the 7
+       new flops as clock tree changes.
+   * - E7
+     - A training symbol carries pilots on one polarization only, so its
+       phasor for the other one has no meaning. HOLD that takes effect after
+       a training symbol's load and before the next data symbol's freezes
+       that phasor until it is cleared.
+     - serious
+     - The interface specification states the hazard and that software sets
+       HOLD while data symbols flow.
+     - ``control``: HOLD landing after the load of a training symbol that
+       the update drops holds that symbol's phasor for the data after it.
+   * - E8
+     - The model and the benches as planned test only the released runs with
+       0x00C mapped, so nothing shows BYPASS, HOLD or either reset in
+       mid-traffic under HOLD.
+     - serious
+     - The model keeps the ``clk`` side CONTROL and the phasor last sent, and
+       the bench gains runs for each case.
+     - The new runs of the top bench, with mutants and coverage of the
+       patched copy under ``feq_top_eco1``.
+   * - E9
+     - "An address other than 0x000 to 0x00C" takes in the unaligned
+       addresses 0x001 to 0x00B, which stay unmapped.
+     - minor
+     - The responses list the four addresses.
+     - The unaligned-address checks of the APB run and the APB unit bench.
+   * - E10
+     - When a write applies was given only by when its word arrives, which
+       the ports do not show.
+     - minor
+     - Both bounds of the word's arrival are stated at the ports, and a write
+       between them applies whole to one of the two symbols.
+     - ``control_sweep``: a CONTROL write swept across one symbol's load, the
+       bench accepting either symbol only between the two bounds.
+   * - E11
+     - Writes of 3 and then 2 between two loads leave the previous phasor
+       held, not (16384, 0).
+     - minor
+     - The rule is stated per load: HOLD keeps the last phasor sent.
+     - ``control``: BYPASS set and cleared under HOLD between two loads keeps
+       the phasor held before.
+   * - E12
+     - The new crossing destination and the write-data reason belong to the
+       ECO's configuration, since the released one must stay as it is.
+     - minor
+     - Only ``feq_top_eco1`` names ``u_apb.cfg_control`` and CONTROL's
+       writable bits.
+     - Sign-off of ``feq_top`` and ``feq_top_eco1``.

@@ -140,3 +140,25 @@ doc-images-eco1: route-eco1
 	convert $(ECO1)/reports/routed.png -resize 900x doc/images/feq_top_eco1_routed.png
 
 .PHONY: doc-images-eco1
+
+# OWN CHECKS OF THE ECO TOP
+# The release's own checks, on this folder as the top's and on the patched
+# RTL, each into folders of their own. The final database is taken as it
+# stands: the release's stage rules, which name the same files there, must
+# not build a top of their own into this folder.
+ECO1_OWN = $(ECO1_MAKE) CHECKS=build/checks_eco1 OWN_SIM=build/own_sim_eco1 \
+  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco1/power/instances.tsv OWN_RTL_REPLACE="$(ECO1_RTL)"
+
+own-checks-eco1:
+	$(ECO1_OWN) -k own-checks
+
+check-scan-eco1: $(ECO1)/14_fill.odb
+	$(ECO1_OWN) check-scan-top
+
+check-xprop-eco1: $(ECO1_SOURCES)/applied
+	$(ECO1_OWN) check-xprop-top
+
+check-cpe-path-eco1: $(ECO1_SOURCES)/applied
+	$(ECO1_OWN) check-cpe-path
+
+.PHONY: own-checks-eco1 check-scan-eco1 check-xprop-eco1 check-cpe-path-eco1

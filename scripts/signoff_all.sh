@@ -40,17 +40,14 @@ run xprop make check-xprop
 run cpe_path make check-cpe-path
 
 # ECO 1
-# The ECO top's own checks read its database and the patched RTL, each into
-# folders of their own. The partition is the released one.
-ECO1_VARS=(TOP=build/feq_top_eco1 CHECKS=build/checks_eco1 OWN_SIM=build/own_sim_eco1
-  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco1/power/instances.tsv
-  "OWN_RTL_REPLACE=$(ls build/eco1/src/rtl/*.sv | tr '\n' ' ')")
+# The ECO top's own checks read its database and the patched RTL. The
+# partition is the released one.
 run eco1_frozen_list make eco1-frozen-list
 run signoff_eco1 signoff_pass signoff/feq_top_eco1.toml
-run own_checks_eco1 make -k own-checks "${ECO1_VARS[@]}"
-run scan_eco1 make check-scan-top "${ECO1_VARS[@]}"
-run xprop_eco1 make check-xprop-top "${ECO1_VARS[@]}"
-run cpe_path_eco1 make check-cpe-path "${ECO1_VARS[@]}"
+run own_checks_eco1 make own-checks-eco1
+run scan_eco1 make check-scan-eco1
+run xprop_eco1 make check-xprop-eco1
+run cpe_path_eco1 make check-cpe-path-eco1
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"

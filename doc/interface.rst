@@ -155,7 +155,7 @@ Responses:
 =============================================================== ==========================
 access                                                          response
 =============================================================== ==========================
-read or write of an address other than 0x000, 0x004, 0x008,    PSLVERR, no effect, read 0
+read or write of an address other than 0x000, 0x004, 0x008 and  PSLVERR, no effect, read 0
 0x00C
 write of ID or STATUS                                           PSLVERR, no effect
 read of STATUS with no status taken since the last reset of      PSLVERR, read 0

@@ -465,11 +465,12 @@ ports                              clock    outside, func    outside, shift   le
 ``apb_prdata`` to ``apb_pslverr``  apb_clk  5 ns             5 ns             4975 ps
 ``scan_en``, ``scan_*[19:0]``      clk      88.9 ps          4 ns
 ``scan_*[20]``                     apb_clk  1 ns             4 ns
-``rst_n``, ``apb_rst_n``           none     asynchronous: at most 888.9 ps (shift 10 ns) to the
-                                            synchronizers, no hold check
+``rst_n``, ``apb_rst_n``           none     888.9 ps         10 ns            asynchronous
 ================================== ======== ================ ================ ======================
 
-The scan ports carry nothing in functional mode. They keep a tenth of their
+The resets are asynchronous: their figure is the longest delay from the port
+to the synchronizers, with no hold check. The scan ports carry nothing in
+functional mode. They keep a tenth of their
 clock's period outside, so that every path stays constrained without an
 exception. In shift mode the tester takes 4 ns each way.
 

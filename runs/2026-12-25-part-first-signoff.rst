@@ -52,18 +52,18 @@ partition (commit f5b34c4), in the workload's window from 5,370 to 7,357 ns
 (data at line rate, the inversion running). Every figure rests on the
 typical-only SRAM views and is an estimate.
 
-================================ ================== ========= ===========================
-instance                         macro              power     access in the window
-================================ ================== ========= ===========================
-``u_avg.u_col_x.u_ram``          fakeram7_128x64    1.99 mW   read by the inversion
-``u_avg.u_col_y.u_ram``          fakeram7_128x64    1.99 mW   read by the inversion
-``u_coef.g_ram[0].u_sram.u_ram`` fakeram7_128x64    0.28 mW   next bank, written per bin
-``u_coef.g_ram[1].u_sram.u_ram`` fakeram7_128x64    0.28 mW   next bank, written per bin
-``u_coef.g_ram[2].u_sram.u_ram`` fakeram7_128x64    3.16 mW   active bank, read every beat
-``u_coef.g_ram[3].u_sram.u_ram`` fakeram7_128x64    3.16 mW   active bank, read every beat
-``u_delay.g_ram[0].u_sram.u_ram`` fakeregfile_128x64 3.16 mW  one port of two each cycle
-``u_delay.g_ram[1].u_sram.u_ram`` fakeregfile_128x64 3.17 mW  one port of two each cycle
-================================ ================== ========= ===========================
+================================= ================== ========= ===========================
+instance                          macro              power     access in the window
+================================= ================== ========= ===========================
+``u_avg.u_col_x.u_ram``           fakeram7_128x64    1.99 mW   read by the inversion
+``u_avg.u_col_y.u_ram``           fakeram7_128x64    1.99 mW   read by the inversion
+``u_coef.g_ram[0].u_sram.u_ram``  fakeram7_128x64    0.28 mW   next bank, written per bin
+``u_coef.g_ram[1].u_sram.u_ram``  fakeram7_128x64    0.28 mW   next bank, written per bin
+``u_coef.g_ram[2].u_sram.u_ram``  fakeram7_128x64    3.16 mW   active bank, read every beat
+``u_coef.g_ram[3].u_sram.u_ram``  fakeram7_128x64    3.16 mW   active bank, read every beat
+``u_delay.g_ram[0].u_sram.u_ram`` fakeregfile_128x64 3.16 mW   one port of two each cycle
+``u_delay.g_ram[1].u_sram.u_ram`` fakeregfile_128x64 3.17 mW   one port of two each cycle
+================================= ================== ========= ===========================
 
 The eight macros draw 17.2 mW of the partition's 35.0 mW. Gated clocks keep
 the idle macros at their leakage (0.13 mW each) plus what their accesses

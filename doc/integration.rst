@@ -19,8 +19,9 @@ drop with its maps at peak and at 1.25 times peak in ``reports/ir``.
 Measured figures are collected in the last section, each with the run that
 gave it.
 
-The top is taken from ``build/feq_top`` and its stage ``14_fill`` by
-default. ``make handoff HANDOFF_TOP_BUILD=FOLDER HANDOFF_TOP_STAGE=STAGE``
+Release 1.1 is handed over by ``make handoff-eco1``, which takes the top
+from the ECO build ``build/feq_top_eco1``. The top is taken from
+``build/feq_top`` and its stage ``14_fill`` by default. ``make handoff HANDOFF_TOP_BUILD=FOLDER HANDOFF_TOP_STAGE=STAGE``
 takes it from another build, such as an ECO's, which must hold that stage's
 database, DEF, netlist and SPEF, ``feq_top.gds``, and in ``reports`` the
 final timing reports of both modes and the scan chains under the released
@@ -299,37 +300,39 @@ Known limits
 Measured figures
 ----------------
 
-The figures come from release 1.0: the layout built from commit 9cf50ec in
+The figures come from release 1.1: the layouts built from commit 293607f in
 a clean checkout, its ``make signoff`` and release runs (run record
-"Release 1.0"), and ``make handoff`` on the same layout.
+"Release 1.1"), and ``make handoff-eco1`` on the same layouts, with the ECO
+top. A row marked 1.0 comes from release 1.0's hand-off and was not read
+again; the ECO moved no cell on those paths.
 
 ========================================== ========================== =====================================
 figure                                     value                      run
 ========================================== ========================== =====================================
-setup slack, flat over both levels, SS     +32.9 ps                   release 1.0, check-flat-timing
-hold slack, flat over both levels, FF      +11.2 ps                   release 1.0, check-flat-timing
-setup / hold slack, top, sign-off          +81.0 / +12.8 ps           release 1.0
-setup / hold slack, partition, sign-off    +38.3 / +11.2 ps           release 1.0
-clock latency range, SS                    340.3 to 364.9 ps          release 1.0, check-clock
-clock latency range, TT                    266.3 to 277.0 ps          release 1.0, check-clock
-clock latency range, FF                    220.4 to 234.5 ps          release 1.0, check-clock
-late insertion delay, SS (limit 600 ps)    390.2 ps                   release 1.0, check-clock
-skew, SS / TT / FF (limit 100 ps)          24.6 / 10.7 / 14.2 ps      release 1.0, check-clock
-view clock tree latency at 20 ps slew, SS  329 to 367 ps (rise)       ``make handoff`` (``feq_top_ss.lib``)
-``in_*`` setup / hold at the clk pin, SS   at most -24.9 / +199.0 ps  ``make handoff`` (view check)
-``in_*`` setup / hold at the clk pin, FF   at most -74.9 / +162.3 ps  ``make handoff`` (view check)
-``out_*`` clock to output, SS              427.8 to 533.2 ps          ``make handoff`` (view check)
-``out_*`` clock to output, FF              267.0 to 321.3 ps          ``make handoff`` (view check)
-views against routed timing, worst         0.86 ps (limit 2 ps)       ``make handoff`` (view check)
-shift views against routed timing, worst   0.86 ps (limit 2 ps)       ``make handoff`` (view check)
-hand-off constraints, slack against flow   0.000 ps at every port     ``make handoff`` (``reports/sdc``)
-power in the peak window, die (estimate)   172.7 mW                   release 1.0
-power in the peak window, one partition    35.2 mW                    release 1.0
-peak window of the workload                5,370 to 7,357 ns          release 1.0
+setup slack, flat over both levels, SS     +32.9 ps                   release 1.1, check-flat-timing
+hold slack, flat over both levels, FF      +6.7 ps                    release 1.1, check-flat-timing
+setup / hold slack, top, sign-off          +80.9 / +6.3 ps            release 1.1
+setup / hold slack, partition, sign-off    +38.3 / +11.2 ps           release 1.1
+clock latency range, SS                    340.6 to 365.9 ps          release 1.1, check-clock
+clock latency range, TT                    266.5 to 277.6 ps          release 1.1, check-clock
+clock latency range, FF                    220.7 to 235.0 ps          release 1.1, check-clock
+late insertion delay, SS (limit 600 ps)    391.3 ps                   release 1.1, check-clock
+skew, SS / TT / FF (limit 100 ps)          25.4 / 11.0 / 14.2 ps      release 1.1, check-clock
+view clock tree latency at 20 ps slew, SS  329 to 367 ps (rise)       1.0, ``make handoff`` (``feq_top_ss.lib``)
+``in_*`` setup / hold at the clk pin, SS   at most -25.3 / +199.3 ps  ``make handoff-eco1`` (view check)
+``in_*`` setup / hold at the clk pin, FF   at most -75.1 / +162.5 ps  ``make handoff-eco1`` (view check)
+``out_*`` clock to output, SS              428.1 to 533.5 ps          ``make handoff-eco1`` (view check)
+``out_*`` clock to output, FF              267.2 to 321.5 ps          ``make handoff-eco1`` (view check)
+views against routed timing, worst         0.86 ps (limit 2 ps)       ``make handoff-eco1`` (view check)
+shift views against routed timing, worst   0.86 ps (limit 2 ps)       ``make handoff-eco1`` (view check)
+hand-off constraints, slack against flow   0.000 ps at every port     ``make handoff-eco1`` (``reports/sdc``)
+power in the peak window, die (estimate)   172.7 mW                   release 1.1
+power in the peak window, one partition    35.2 mW                    release 1.1
+peak window of the workload                5,370 to 7,357 ns          release 1.1
 supply current at peak, 0.70 V (estimate)  247 mA, 15.4 mA a bump     from the power above
 supply current at 1.25 x peak (estimate)   308 mA, 19.3 mA a bump     from the power above
-static IR, both levels, 1.25 x peak        1.27% VDD, 1.34% VSS       release 1.0, check-ir
-static IR, both levels, peak               1.02% VDD, 1.07% VSS       release 1.0, check-ir
+static IR, both levels, 1.25 x peak        1.27% VDD, 1.34% VSS       release 1.1, check-ir
+static IR, both levels, peak               1.02% VDD, 1.07% VSS       release 1.1, check-ir
 ========================================== ========================== =====================================
 
 The port figures are the views' own, timed with an ideal input slew and a

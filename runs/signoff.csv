@@ -32,3 +32,20 @@ feq_top,setup_slack_ns,0.081024
 feq_top,synth_cells,13977
 feq_top,timed_endpoints,15088
 feq_top,wire_length_um,210416
+feq_top_eco1,bench_cycles_per_symbol,128
+feq_top_eco1,bench_peak_end_ns,7357
+feq_top_eco1,bench_peak_start_ns,5370
+feq_top_eco1,bench_update_cycles,2561
+feq_top_eco1,cell_area_um2,2620.93
+feq_top_eco1,core_area_um2,74447.2
+feq_top_eco1,die_area_um2,74447.2
+feq_top_eco1,excepted_endpoints,136
+feq_top_eco1,exceptions,14
+feq_top_eco1,hold_slack_ns,0.006301
+feq_top_eco1,max_delays_ns,10.8889
+feq_top_eco1,period_ns,0.8889
+feq_top_eco1,power_mw,172.709
+feq_top_eco1,setup_slack_ns,0.080944
+feq_top_eco1,synth_cells,14114
+feq_top_eco1,timed_endpoints,15116
+feq_top_eco1,wire_length_um,214301

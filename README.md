@@ -8,68 +8,86 @@ polarization's common phase and delivers the bins in natural order. It is
 built in ASAP7 at 1.125 GHz as four identical hardened partitions
 (`feq_part`) around a top (`feq_top`), 127,110 cells and 40 SRAM macros.
 
-![Routed top level: four partitions beside the central column](doc/images/feq_top_routed.png)
+![Routed top level: four partitions beside the central column](doc/images/feq_top_eco1_routed.png)
 
-The picture is the routed top of release 1.0 (`make doc-images`); the
-partition's is `doc/images/feq_part_routed.png`.
+The picture is the routed top of release 1.1 (`make doc-images-eco1`); the
+release 1.0 top is `doc/images/feq_top_routed.png` and the partition's
+`doc/images/feq_part_routed.png`.
 
-**Status: release 1.0, signed off at both levels.** From a clean checkout of
-commit 9cf50ec, `make signoff` gave SIGNOFF PASS for `feq_part` and for
-`feq_top` with every own check passing, and the release runs
-(`signoff run ... --release`) gave SIGNOFF PASS at both levels (29 and 30
-checks passed). The record is "Release 1.0" in `runs/`; the release notes
-are `doc/release-1.0.rst`.
+**Status: release 1.1, signed off.** Release 1.1 adds the CONTROL register
+(common-phase bypass and hold, interface specification, Registers) to the
+released top as a functional ECO on its database (ECO 1, `eco/README.rst`);
+the partitions are release 1.0's. From a clean checkout of commit 293607f,
+`make signoff` rebuilt release 1.0, built the ECO from it and gave SIGNOFF
+PASS for `feq_part`, `feq_top` (release 1.0) and `feq_top_eco1` (release
+1.1), with every own check of both tops passing. The release runs
+(`signoff run ... --release`) on `feq_part` and `feq_top_eco1` gave
+SIGNOFF PASS. The records are "ECO 1" and "Release 1.1" in `runs/`; the
+release notes are `doc/release-1.1.rst` and `doc/release-1.0.rst`.
 
 ## Targets
 
-Figures come from the release run on the layout built from commit 9cf50ec
-in a clean checkout ("Release 1.0" in `runs/`), unless a row names another
-run. Sign-off figures are the `signoff` command's; own checks are the
-project's scripts (`make own-checks`, `check-scan`, `check-xprop`,
-`check-cpe-path`).
+Figures come from the run of commit 293607f in a clean checkout ("Release
+1.1" in `runs/`): the top's are those of the ECO top, `feq_top_eco1`, and
+the partition's are unchanged from release 1.0. A row that names another
+run says so. Sign-off figures are the `signoff` command's; own checks are
+the project's scripts (`make own-checks`, `check-scan`, `check-xprop`,
+`check-cpe-path`, run on the ECO top by `make signoff`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 128 cycles a symbol | 128 | sign-off, bench workload |
 | channel update | at most 4,865 cycles | 2,561 | sign-off, bench workload |
 | partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | "Trial synthesis: choice of INV_MULTS", fab06b7 |
-| top's own cells at synthesis | about 15,000 | 13,977 | sign-off |
-| cells of all levels | about 127,000 | 127,110 | sign-off |
+| top's own cells at synthesis | about 15,000 | 14,114 (13,977 in 1.0) | sign-off |
+| cells of all levels | about 127,000 | 127,247 (127,110 in 1.0) | sign-off |
 | partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | sign-off |
 | die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | sign-off |
 | partition setup / hold | 0 or more | +38.3 / +11.2 ps | sign-off |
-| top setup / hold | 0 or more | +81.0 / +12.8 ps | sign-off |
-| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +11.2 ps | own check |
-| insertion delay from the corner pin | at most 600 ps | 390.2 ps at SS | own check |
-| skew over both levels | at most 100 ps | 24.6 ps at SS, 10.7 ps at TT | own check |
-| clock-pin slew at typical | 60 ps (sign-off) | 38.5 ps | own check |
+| top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | sign-off |
+| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | own check |
+| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | own check |
+| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | own check |
+| clock-pin slew at typical | 60 ps | 38.5 ps | sign-off (clocks); the own clock check prints it as a note |
 | SLVT share | at most 28% | 16.5% | own check |
 | partition utilization | 53% | 53.0% | sign-off |
 | top channel width | at most 12 um | 10.8 um | own check |
-| static IR, partition, at peak | at most 0.6% | 0.281% | sign-off |
-| static IR, top, at peak | at most 1.8% | 0.853% | sign-off |
+| static IR, partition, at peak | at most 0.6% | 0.281% | sign-off, release 1.0 |
+| static IR, top, at peak | at most 1.8% | 0.859% | sign-off |
 | static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | own check |
 | power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | sign-off |
 | common-phase path | at most 24 cycles | 24 | own check |
 | line / branch coverage | 90% | 100% / 100% | sign-off |
-| mutants caught, top draw | 85%, 70% | 28 of 30, 18 of 20 | sign-off |
+| mutants caught, top draw | 85%, 70% | 28 of 30, 17 of 20 (1.0: 28 of 30, 18 of 20) | sign-off |
 | mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 (30 of 30 with the partition bench) | sign-off |
 | router markers, both levels | 0 | 0 / 0 | flow |
-| DRC, both levels | no marker | 0 in the default draw and in two more | sign-off, "DRC beyond the default draw" |
+| DRC, both levels | no marker | 0 in the default draw (1.0: in two more draws too) | sign-off, "DRC beyond the default draw" |
 | scan shift, every chain | passes | 21 chains | own check |
+| ECO cells added / removed / moved | at most 400 / 100 / 0 | 257 / 72 / 0 | sign-off (frozen), "ECO 1" |
+| ECO nets routed again | at most 1,250 | 832 | sign-off (frozen), "ECO 1" |
 
 Every power and IR figure rests on the SRAMs' typical-only views and is an
-estimate.
+estimate. Each own check is seen to fail on one bad input in every whole
+run of `feq_top_eco1` (its `[[fault]]` entries; eight of them also run with
+`feq_top`).
 
 ## Open
 
 * DRC runs on sampled windows: each draw checks 36 of the partition's 162
-  windows and 156 of the top's 779. Three draws at each level pass; the rest
-  of the die is unchecked.
+  windows and 156 of the top's 779. The default draw passes at every level;
+  the rest of the die is unchecked.
 * Power and IR rest on the SRAMs' typical-only views (estimates), and
   activity on a simulation without cell delays.
-* Four mutants of the top's draw survive. None changes a port of `feq_top`;
-  `tb/README.rst` gives the argument for each.
+* Four mutants of the release 1.0 top's draw survive; none changes a port of
+  `feq_top`, and `tb/README.rst` gives the argument for each. In the ECO
+  copy's draw one survivor is in the changed logic (`set_pending` set on
+  every cycle), which resends the settings word within its specified bounds
+  and shows at no port ("ECO 1").
+* The timing views of both modes have no arc on `scan_en`; the switch
+  between shift and capture can be timed only flat.
+* HOLD set just after a training pair holds a phasor without meaning; the
+  interface specification states the hazard, and the hardware does not
+  prevent it.
 
 ## RTL freeze
 
@@ -84,7 +102,8 @@ The landing test, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the partition flow through global placement with its equivalence
+checks on the top, on the ECO 1 copy of the top and (without mutants) on
+the partition, the partition flow through global placement with its equivalence
 proof, the floorplan check and the early constraint checks of both levels.
 Other targets:
 
@@ -92,7 +111,10 @@ Other targets:
 |---|---|
 | `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner and mode |
 | `make route-top gds-top views-top` | routed top, the merged GDS and the top's views of both modes |
-| `make signoff` | both levels from their sources, the sign-off command at each level and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | release 1.0 from its sources and ECO 1 on it, the sign-off command on `feq_part`, `feq_top` and `feq_top_eco1`, and the own checks of both tops (`SIGNOFF_ARGS=--record` records the figures) |
+| `make eco1` | ECO 1: the patched copy (`eco1-sources`), its synthesis, the changed compare points, the ECO on the released top database, its reports, GDS and views in `build/feq_top_eco1` |
+| `make handoff-eco1` | the hand-off of release 1.1, with the ECO top |
+| `make eco1-frozen-list` | the ECO configuration's frozen except list against the ECO's change reports |
 | `make repeat-top` | a second top build in its own folder, compared with the first |
 | `make handoff` | GDS, LEF clipped to the outline, Liberty of both modes, netlist, SPEF and self-contained SDC of both levels, timing reports and IR maps (`HANDOFF_TOP_BUILD` takes the top from another build) |
 | `make own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` | the project's own checks |
@@ -115,6 +137,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, one per stage |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
+| `eco/` | the patches of ECO 1 to the RTL, the model and the benches |
 | `scripts/`, `mk/` | own checks and make rules |
 | `runs/` | table of runs, run records and recorded sign-off figures |
 | `tools/` | the team tools' make include, synthesis script, hooks and notes |

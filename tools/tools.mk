@@ -20,4 +20,5 @@ layout = $(LAYOUT_TOOL) -no_splash -threads $(TOOL_THREADS) -exit -log $(2) $(1)
 equivalence = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck.sh $(1) $(2) $(3)
 
 # $(call compare_netlists,GOLDEN,CANDIDATE,WORK,BLOCK_LIBS)
+COMPARE_NETLISTS_SCRIPT := tools/eqcheck_netlists.sh
 compare_netlists = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck_netlists.sh $(1) $(2) $(3) $(4)

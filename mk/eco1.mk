@@ -50,7 +50,7 @@ ECO1 := build/feq_top_eco1
 ECO1_LEFS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PART_LEF)
 
-$(ECO1)/compare/inputs.hash: FORCE $(SYNTH)/feq_top/feq_top.v $(ECO1_SYNTH)/feq_top.v $(PART_LIB) tools/eqcheck_netlists.sh
+$(ECO1)/compare/inputs.hash: FORCE $(SYNTH)/feq_top/feq_top.v $(ECO1_SYNTH)/feq_top.v $(PART_LIB) $(COMPARE_NETLISTS_SCRIPT)
 	@$(call stamp,$@,$^)
 
 $(ECO1)/compare/report.json: $(ECO1)/compare/inputs.hash

@@ -7,7 +7,10 @@ signoff/feq_part.toml --release`` and ``signoff run
 signoff/feq_top_eco1.toml --release``, then ``make handoff-eco1``. The
 layouts it built (partition, release 1.0 top and ECO top, netlist and DEF
 of each) are byte for byte those of the working build, and the partition's
-and the release 1.0 top's are those of the release 1.0 build.
+and the release 1.0 top's are those of the release 1.0 build. The commits
+after 293607f change documents, records and one variable of the tools'
+make include; synthesis run again with that include gave the same three
+netlists byte for byte, so no later stage changes.
 
 ``make signoff`` took 52.0 minutes at 8 threads, and printed::
 

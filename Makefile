@@ -14,26 +14,36 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH := build/synth
 PART_SDC ?= constraints/feq_part_func.sdc
 TOP_SDC  ?= constraints/feq_top_func.sdc
+PART_SHIFT_SDC ?= constraints/feq_part_shift.sdc
+TOP_SHIFT_SDC  ?= constraints/feq_top_shift.sdc
+
+# The sources of each level, and a file of flow settings that replaces the
+# defaults in each level's config.tcl. A speed grade sets them (mk/grade1200.mk);
+# the release leaves them as they are here.
+PART_RTL ?= $(RTL)
+TOP_RTL ?= $(RTL)
+PART_SETTINGS ?=
+TOP_SETTINGS ?=
 
 # Each stage reruns when the content of its inputs changes: a stamp holds the
 # hash of its inputs and is rewritten only when that hash moves.
 stamp = scripts/stamp.sh $(1) $(filter-out FORCE,$(2))
 
-$(SYNTH)/feq_part/inputs.hash: FORCE $(RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH)/feq_part/inputs.hash: FORCE $(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk
 	@$(call stamp,$@,$^)
 
 $(SYNTH)/feq_part/feq_part.v: $(SYNTH)/feq_part/inputs.hash
 	mkdir -p $(@D)
-	SYNTH_TOP=feq_part SYNTH_OUT=$(@D) SYNTH_SDC=$(PART_SDC) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOX= \
+	SYNTH_TOP=feq_part SYNTH_OUT=$(@D) SYNTH_SDC=$(PART_SDC) SYNTH_RTL="$(PART_RTL)" SYNTH_BLACKBOX= \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
 
-$(SYNTH)/feq_top/inputs.hash: FORCE $(RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH)/feq_top/inputs.hash: FORCE $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
 	@$(call stamp,$@,$^)
 
 $(SYNTH)/feq_top/feq_top.v: $(SYNTH)/feq_top/inputs.hash
 	mkdir -p $(@D)
-	SYNTH_TOP=feq_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOX=feq_part \
+	SYNTH_TOP=feq_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=feq_part \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
 
@@ -43,9 +53,9 @@ synth-top: $(SYNTH)/feq_top/feq_top.v
 # PARTITION LAYOUT
 PART := build/feq_part
 PART_NETLIST := $(SYNTH)/feq_part/feq_part.v
-PART_COMMON := flow/common/setup.tcl flow/feq_part/config.tcl $(PART_SDC)
+PART_COMMON := flow/common/setup.tcl flow/feq_part/config.tcl $(PART_SDC) $(PART_SETTINGS)
 PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NETLIST=$(PART_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS)
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_SETTINGS=$(PART_SETTINGS)
 
 # $(call part_stage,STAGE,SCRIPT,UPSTREAM)
 define part_stage
@@ -88,11 +98,11 @@ $(PART)/reports/final_summary.rpt: $(PART)/final_report.hash
 $(PART)/14_fill.spef: $(PART)/reports/final_summary.rpt
 
 $(PART)/final_shift.hash: FORCE $(PART)/14_fill.spef flow/feq_part/final_report.tcl flow/common/reports.tcl \
-  constraints/feq_part_shift.sdc $(PART_COMMON)
+  $(PART_SHIFT_SDC) $(PART_COMMON)
 	@$(call stamp,$@,$^)
 
 $(PART)/reports/final_shift_timing.rpt: $(PART)/final_shift.hash
-	$(PART_ENV) FLOW_SDC=constraints/feq_part_shift.sdc FLOW_MODE=shift \
+	$(PART_ENV) FLOW_SDC=$(PART_SHIFT_SDC) FLOW_MODE=shift \
 	  $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_shift.log)
 
 $(PART)/routed_image.hash: FORCE $(PART)/14_fill.def flow/common/image.tcl
@@ -129,7 +139,7 @@ $(PART_VIEW_SDC): $(PART_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PART_SHIFT_VIEW_SDC): constraints/feq_part_shift.sdc
+$(PART_SHIFT_VIEW_SDC): $(PART_SHIFT_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -215,3 +225,4 @@ include mk/own_checks.mk
 include mk/handoff.mk
 include mk/faults.mk
 include mk/eco1.mk
+include mk/grade1200.mk

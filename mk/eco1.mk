@@ -11,14 +11,19 @@ ECO1_RTL = $(addprefix $(ECO1_SOURCES)/,$(RTL))
 $(ECO1_SOURCES)/inputs.hash: FORCE $(ECO1_PATCHES) $(ECO1_COPIED)
 	@$(call stamp,$@,$^)
 
+# $(call apply_patches,FOLDER,PATCHES): a fresh copy with the patches applied
+define apply_patches
+rm -rf $(1)/rtl $(1)/model $(1)/tb $(1)/sim $(1)/tests
+mkdir -p $(1)
+cp --parents $(ECO1_COPIED) $(1)/
+for patch in $(2); do \
+  patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+done
+printf "%s\n" $(2) > $(1)/applied
+endef
+
 $(ECO1_SOURCES)/applied: $(ECO1_SOURCES)/inputs.hash
-	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/model $(ECO1_SOURCES)/tb $(ECO1_SOURCES)/sim $(ECO1_SOURCES)/tests
-	mkdir -p $(ECO1_SOURCES)
-	cp --parents $(ECO1_COPIED) $(ECO1_SOURCES)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCES) < $$patch || exit 1; \
-	done
-	printf "%s\n" $(ECO1_PATCHES) > $@
+	$(call apply_patches,$(ECO1_SOURCES),$(ECO1_PATCHES))
 
 eco1-sources: $(ECO1_SOURCES)/applied
 

@@ -44,8 +44,9 @@ PART_LIB_FF := $(PART_ABSTRACT_LIB)
 endif
 
 # STAGES
-TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(PART_LIB_FF)
-TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
+TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(PART_LIB_FF) \
+  $(TOP_SETTINGS)
+TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SETTINGS=$(TOP_SETTINGS) \
   FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF)
 TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
 
@@ -118,11 +119,11 @@ $(TOP)/reports/final_summary.rpt: $(TOP)/final_report.hash
 $(TOP)/14_fill.spef: $(TOP)/reports/final_summary.rpt
 
 $(TOP)/final_shift.hash: FORCE $(TOP)/14_fill.spef flow/feq_top/final_report.tcl $(TOP_ROUTED) \
-  constraints/feq_top_shift.sdc $(TOP_COMMON)
+  $(TOP_SHIFT_SDC) $(TOP_COMMON)
 	@$(call stamp,$@,$^)
 
 $(TOP)/reports/final_shift_timing.rpt: $(TOP)/final_shift.hash
-	$(TOP_ENV) FLOW_SDC=constraints/feq_top_shift.sdc FLOW_MODE=shift \
+	$(TOP_ENV) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_MODE=shift \
 	  $(call layout,flow/feq_top/final_report.tcl,$(TOP)/logs/final_report_shift.log)
 
 $(TOP)/routed_image.hash: FORCE $(TOP)/14_fill.def $(PART_LEF) flow/feq_top/routed_image.tcl

@@ -31,7 +31,7 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_SHIFT_VIEW_SDC): constraints/feq_top_shift.sdc
+$(TOP_SHIFT_VIEW_SDC): $(TOP_SHIFT_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 

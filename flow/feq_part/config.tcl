@@ -21,3 +21,9 @@ set pin_layer     M4
 # Halos are whole rows in y, and about a site multiple in x.
 set macro_halo_x 1.08
 set macro_halo_y 1.08
+
+# SETTINGS OF A SPEED GRADE
+# A grade names a file of its own settings, which replace the defaults above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

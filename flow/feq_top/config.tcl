@@ -57,3 +57,9 @@ set bump_size      16.0
 # together.
 set mouth_length      12.96
 set placement_density 0.60
+
+# SETTINGS OF A SPEED GRADE
+# A grade names a file of its own settings, which replace the defaults above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -17,13 +17,9 @@ TOP_SDC  ?= constraints/feq_top_func.sdc
 PART_SHIFT_SDC ?= constraints/feq_part_shift.sdc
 TOP_SHIFT_SDC  ?= constraints/feq_top_shift.sdc
 
-# The sources of each level, and a file of flow settings that replaces the
-# defaults in each level's config.tcl. A speed grade sets them (mk/grade1200.mk);
-# the release leaves them as they are here.
+# The sources of each level. A speed grade sets them (mk/grade1200.mk).
 PART_RTL ?= $(RTL)
 TOP_RTL ?= $(RTL)
-PART_SETTINGS ?=
-TOP_SETTINGS ?=
 
 # Each stage reruns when the content of its inputs changes: a stamp holds the
 # hash of its inputs and is rewritten only when that hash moves.
@@ -53,9 +49,9 @@ synth-top: $(SYNTH)/feq_top/feq_top.v
 # PARTITION LAYOUT
 PART := build/feq_part
 PART_NETLIST := $(SYNTH)/feq_part/feq_part.v
-PART_COMMON := flow/common/setup.tcl flow/feq_part/config.tcl $(PART_SDC) $(PART_SETTINGS)
+PART_COMMON := flow/common/setup.tcl flow/feq_part/config.tcl $(PART_SDC)
 PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NETLIST=$(PART_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS) FLOW_SETTINGS=$(PART_SETTINGS)
+  FLOW_THREADS=$(TOOL_THREADS)
 
 # $(call part_stage,STAGE,SCRIPT,UPSTREAM)
 define part_stage

@@ -44,9 +44,8 @@ PART_LIB_FF := $(PART_ABSTRACT_LIB)
 endif
 
 # STAGES
-TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(PART_LIB_FF) \
-  $(TOP_SETTINGS)
-TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SETTINGS=$(TOP_SETTINGS) \
+TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(PART_LIB_FF)
+TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
   FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF)
 TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
 

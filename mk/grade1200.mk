@@ -1,8 +1,8 @@
 # SPEED GRADE 1,200 MHZ (RELEASE 1.2)
 # The release 1.1 function with clk at 833.3 ps, on the release's outline,
 # partition placement, pins and pin order. The grade is the release's make
-# rules run again with the variables below: its own sources, constraints,
-# flow settings and folders. The release's defaults stay as they are, so
+# rules run again with the variables below: its own sources, constraints and
+# folders. The release's flow settings close it as they stand. The release's defaults stay as they are, so
 # release 1.0 and ECO 1 build as before.
 
 # SOURCES
@@ -32,7 +32,6 @@ G1200_VARS = SYNTH=build/synth_1200 PART=$(G1200_PART) TOP=$(G1200_TOP) \
   PART_SDC=constraints/feq_part_1200_func.sdc PART_SHIFT_SDC=constraints/feq_part_1200_shift.sdc \
   TOP_SDC=constraints/feq_top_1200_func.sdc TOP_SHIFT_SDC=constraints/feq_top_1200_shift.sdc \
   TOP_RTL="$(G1200_RTL)" \
-  PART_SETTINGS=flow/feq_part/settings_1200.tcl TOP_SETTINGS=flow/feq_top/settings_1200.tcl \
   CHECKS=$(G1200_CHECKS) OWN_SIM=build/own_sim_1200 OWN_RTL_REPLACE="$(G1200_RTL)" \
   SIGNOFF_PART_POWER=build/signoff/feq_part_1200/power/instances.tsv \
   SIGNOFF_TOP_POWER=build/signoff/feq_top_1200/power/instances.tsv

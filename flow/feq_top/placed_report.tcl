@@ -63,10 +63,12 @@ foreach line [split $sdc_log \n] {
 }
 
 # PARTITION CROSSINGS
-# The top keeps 400 ps of each crossing: the arrival at a partition's input
+# The top keeps 45% of each crossing: the arrival at a partition's input
 # pin, and from a partition's output pin the wire and the setup of the top's
 # register.
-set crossing_limit [expr {888.9 - 25.0}]
+set clk_period [get_property [get_clocks clk] period]
+set top_share [format %.0f [expr {0.45 * $clk_period}]]
+set crossing_limit [expr {$clk_period - 25.0}]
 set worst_in {0.0 none}
 set worst_out {0.0 none}
 foreach pin [get_pins -of_objects [get_cells u_part*]] {
@@ -198,7 +200,7 @@ puts $report [format "column use       %.1f %% with SRAMs and taps, %.1f %% of t
 puts $report [format "SLVT share       %.1f %%" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 puts $report [format "setup WNS (SS)   %.1f ps" $wns]
 puts $report [format "setup TNS (SS)   %.1f ps" $tns]
-puts $report [format "crossings        top share at most %.1f ps in (%s), %.1f ps out (%s), of 400 ps" \
+puts $report [format "crossings        top share at most %.1f ps in (%s), %.1f ps out (%s), of $top_share ps" \
   {*}$worst_in {*}$worst_out]
 puts $report "unconstrained    $unconstrained endpoints, $setup_warnings other warnings of check_setup"
 puts $report "constraints      $sdc_warnings warnings while reading"

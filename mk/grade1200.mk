@@ -60,3 +60,13 @@ grade1200: $(G1200_SOURCES)/applied
 	$(G1200_MAKE) route-part gds-part views-part route-top gds-top views-top
 
 .PHONY: synth-1200 place-part-1200 route-part-1200 views-part-1200 place-top-1200 route-top-1200 grade1200
+
+# PLACED REPORTS AND PICTURES
+place-1200: $(G1200_SOURCES)/applied
+	$(G1200_MAKE) place-part place-top
+
+doc-images-1200: grade1200
+	convert $(G1200_PART)/reports/routed.png -resize 900x doc/images/feq_part_1200_routed.png
+	convert $(G1200_TOP)/reports/routed.png -resize 900x doc/images/feq_top_1200_routed.png
+
+.PHONY: place-1200 doc-images-1200

@@ -6,9 +6,12 @@ optical sub-band of a coherent receiver DSP. It takes the FFT's 512-bin OFDM
 symbols for both polarizations, estimates the 2x2 channel of every bin from a
 pair of training symbols, inverts it, equalizes every bin at line rate, removes
 each polarization's common phase and hands the bins to the demapper in natural
-order. The block runs at 1.125 GHz (888.9 ps) in ASAP7 and is built as four
-identical hardened partitions (``feq_part``, instances ``u_part0`` to
-``u_part3``) and a top (``feq_top``).
+order. It is built in ASAP7 as four identical hardened partitions
+(``feq_part``, instances ``u_part0`` to ``u_part3``) and a top
+(``feq_top``), in two speed grades: 1.125 GHz (888.9 ps, release 1.1) and
+1.2 GHz (833.3 ps, release 1.2). The grades have the same function, cycle
+counts, outline and pins, and the section Speed grade 1,200 MHz gives
+what differs.
 
 This document gives the bit-exact behaviour. Ports and registers are tabled in
 the interface specification (doc/interface.rst), which also gives the outcome
@@ -427,8 +430,9 @@ their reset values and sends them to the ``clk`` side. The data path keeps
 running and a pair already started keeps its W.
 
 Each reset must be held low for at least four ``apb_clk`` cycles (40 ns,
-which is 45 ``clk`` cycles). That covers the two-flop synchronizer in each
-domain, the synchronizer into the other domain and one cycle to act. The
+which is 45 ``clk`` cycles at 888.9 ps and 49 at 833.3 ps). That covers the
+two-flop synchronizer in each domain, the synchronizer into the other domain
+and one cycle to act. The
 first APB transfer may start in the first ``apb_clk`` cycle after
 ``apb_rst_n`` rises. After ``rst_n`` rises, input is accepted from the
 interval given in the interface specification.
@@ -454,19 +458,22 @@ of the budgets, and no hold budget takes credit for time outside the block
 (every ``-min`` is 0). Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks
 included, and every output drives 5 fF.
 
-Top-level ports:
+Top-level ports, with a column for each grade where the figure follows the
+period. In shift mode both clocks run at 10 ns in either grade.
 
-================================== ======== ================ ================ ======================
-ports                              clock    outside, func    outside, shift   left inside, func
-================================== ======== ================ ================ ======================
-``in_*``                           clk      400 ps           400 ps           463.9 ps
-``out_*``                          clk      355 ps           355 ps           508.9 ps
-``apb_psel`` to ``apb_pwdata``     apb_clk  5 ns             5 ns             4975 ps
-``apb_prdata`` to ``apb_pslverr``  apb_clk  5 ns             5 ns             4975 ps
-``scan_en``, ``scan_*[19:0]``      clk      88.9 ps          4 ns
-``scan_*[20]``                     apb_clk  1 ns             4 ns
-``rst_n``, ``apb_rst_n``           none     888.9 ps         10 ns            asynchronous
-================================== ======== ================ ================ ======================
+================================== ======== ============ ============ ========== =============== ===============
+ports                              clock    outside,     outside,     outside,   left inside,    left inside,
+                                            func,        func,        shift      func,           func,
+                                            1.125 GHz    1.2 GHz                 1.125 GHz       1.2 GHz
+================================== ======== ============ ============ ========== =============== ===============
+``in_*``                           clk      400 ps       400 ps       400 ps     463.9 ps        408.3 ps
+``out_*``                          clk      355 ps       355 ps       355 ps     508.9 ps        453.3 ps
+``apb_psel`` to ``apb_pwdata``     apb_clk  5 ns         5 ns         5 ns       4975 ps         4975 ps
+``apb_prdata`` to ``apb_pslverr``  apb_clk  5 ns         5 ns         5 ns       4975 ps         4975 ps
+``scan_en``, ``scan_*[19:0]``      clk      88.9 ps      83.3 ps      4 ns
+``scan_*[20]``                     apb_clk  1 ns         1 ns         4 ns
+``rst_n``, ``apb_rst_n``           none     888.9 ps     833.3 ps     10 ns      asynchronous    asynchronous
+================================== ======== ============ ============ ========== =============== ===============
 
 The resets are asynchronous: their figure is the longest delay from the port
 to the synchronizers, with no hold check. The scan ports carry nothing in
@@ -492,18 +499,22 @@ top's register and the partition's mean arrival (half the skew limit) makes
 288 ps. We give the top 400 ps of each crossing, 45% of the period, which
 leaves 112 ps for a less direct route. The partition keeps
 888.9 - 400 - 25 = 463.9 ps from its pin to its port register, which stands
-beside the pin, and the same from its output register to its pin.
+beside the pin, and the same from its output register to its pin. At
+833.3 ps the same rule gives the top 375 ps, which leaves 87 ps, and the
+partition 433.3 ps.
 
-================================================= ================ ================
-ports                                             outside, func    outside, shift
-================================================= ================ ================
-``rst_n``, ``part_id``, ``cfg_window``            400 ps           400 ps
-``sts_*``                                         400 ps           400 ps
-``in_*``, ``out_*``                               400 ps           400 ps
-``edge_*_in_*``, ``edge_*_out_*``                 400 ps           400 ps
-``cpe_phasor_*``, ``cpe_corr_*``                  400 ps           400 ps
-``scan_en``, ``scan_in``, ``scan_out``            88.9 ps          5 ns
-================================================= ================ ================
+====================================== ============ ============ ============ ============
+ports                                  outside,     outside,     outside,     outside,
+                                       func,        func,        shift,       shift,
+                                       1.125 GHz    1.2 GHz      1.125 GHz    1.2 GHz
+====================================== ============ ============ ============ ============
+``rst_n``, ``part_id``, ``cfg_window`` 400 ps       375 ps       400 ps       375 ps
+``sts_*``                              400 ps       375 ps       400 ps       375 ps
+``in_*``, ``out_*``                    400 ps       375 ps       400 ps       375 ps
+``edge_*_in_*``, ``edge_*_out_*``      400 ps       375 ps       400 ps       375 ps
+``cpe_phasor_*``, ``cpe_corr_*``       400 ps       375 ps       400 ps       375 ps
+``scan_en``, ``scan_in``, ``scan_out`` 88.9 ps      83.3 ps      5 ns         5 ns
+====================================== ============ ============ ============ ============
 
 In shift mode the partition's scan ports get the tester's 4 ns and 1 ns for the
 top's wire from its scan pins at the south edge. The functional ports keep

@@ -566,3 +566,203 @@ Supply enters through VDD and VSS bumps on a 50 um checkerboard, landing on
 16 um squares of M9. M9 and M8 carry power only. The static IR budget of 3% at
 1.25 times peak power is 2.4% at peak, shared as 0.6% inside a partition and
 1.8% from the bumps to the partition pins and the top's cells.
+
+Speed grade 1,200 MHz
+---------------------
+
+The DSP's faster product runs each sub-band at 1.2 GHz, so release 1.2
+builds the block a second time with ``clk`` at 833.3 ps. The function is
+that of release 1.1, CONTROL included, and every cycle count in this
+specification holds for both grades: one symbol every 128 cycles, 24 cycles
+on the common-phase path and 290 cycles from ``in_`` to ``out_``. Outline,
+partition placement, pins and pin order are the release's at both levels,
+so a chip floorplan takes either grade.
+
+* The sign-off names are ``feq_part_1200`` and ``feq_top_1200``. The modules
+  stay ``feq_part`` and ``feq_top``, and the clocks, the modes and the port
+  prefixes are the release's.
+* ``clk`` is 833.3 ps in functional mode. ``apb_clk`` stays at 10 ns, and
+  both clocks run at 10 ns in shift mode.
+* Uncertainty (25 ps setup, 10 ps hold), the 5% derates, the SRAMs' 10% and
+  the corners are unchanged.
+* The partition is built from the released RTL, which ECO 1 does not touch,
+  and the top from the ECO 1 copy, both synthesized for 833.3 ps. The grade
+  has constraint files of its own, and its flow settings are variables whose
+  defaults are the release's, so release 1.0 and ECO 1 build as before.
+
+Budgets at 833.3 ps
+~~~~~~~~~~~~~~~~~~~
+
+The FFT's and the demapper's port timing does not shrink with our period, so
+``in_`` keeps 400 ps and ``out_`` 355 ps outside. Every other budget that
+follows the period is derived again by the release's rule:
+
+=============================================== ============================ ============================
+budget                                          1.125 GHz                    1.2 GHz
+=============================================== ============================ ============================
+``in_*`` to the first register                  888.9 - 400 - 25 = 463.9 ps  833.3 - 400 - 25 = 408.3 ps
+last register to ``out_*``                      888.9 - 355 - 25 = 508.9 ps  833.3 - 355 - 25 = 453.3 ps
+top's share of a partition crossing (45%)       0.45 x 888.9 = 400 ps        0.45 x 833.3 = 375 ps
+top's share over the 288 ps hop                 400 - 288 = 112 ps           375 - 288 = 87 ps
+partition pin to its port register              888.9 - 400 - 25 = 463.9 ps  833.3 - 375 - 25 = 433.3 ps
+scan ports in functional mode (a tenth)         88.9 ps                      83.3 ps
+reset wire to the synchronizers (one period)    888.9 ps                     833.3 ps
+settings and status crossing (one period)       888.9 ps                     833.3 ps
+=============================================== ============================ ============================
+
+The stream budgets are less the register's setup and the skew. Both stream
+ports stay single register-to-port hops, as in the release. The partition
+crossing keeps its 288 ps hop at the slow corner with 87 ps to spare.
+
+Figures that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A count of cycles is the same in both grades, and its time follows the
+period. A bound that is set in ns or in ``apb_clk`` cycles comes to a
+different number of ``clk`` cycles in each grade. We convert it at the
+period of the constraints and round a minimum length or an upper bound up to
+whole cycles.
+
+=========================================== ==================== ========================== ==========================
+figure                                      rule                 888.9 ps                   833.3 ps
+=========================================== ==================== ========================== ==========================
+symbol interval                             128 cycles           113.8 ns                   106.7 ns
+throughput                                  one symbol in 128    1.125 GHz / 128 =          1.2 GHz / 128 =
+                                            cycles               8.79 M symbols/s           9.375 M symbols/s
+                                                                 (4.50 G bins/s)            (4.80 G bins/s)
+``in_`` to ``out_``                         290 cycles           257.8 ns                   241.7 ns
+common-phase path                           24 cycles            21.3 ns                    20.0 ns
+update ready at M = 2, ``U(2)``             2,536 cycles         2.254 us                   2.113 us
+update goal                                 4,865 cycles         4.324 us                   4.054 us
+training pairs 40 symbols apart             5,120 cycles         4.551 us                   4.267 us
+reset minimum                               4 ``apb_clk``        40 / 0.8889 = 44.999,      40 / 0.8333 = 48.002,
+                                            cycles (40 ns)       so 45 cycles               so 49 cycles
+input accepted after ``rst_n`` rises        5 ``apb_clk`` plus   50 / 0.8889 + 8 = 64.249,  50 / 0.8333 + 8 = 68.002,
+                                            8 ``clk`` cycles     so 65 cycles (57.1 ns)     so 69 cycles (56.7 ns)
+settings word arrives, earliest             more than 1          10 / 0.8889 + 2 = 13.25    10 / 0.8333 + 2 = 14.0005
+                                            ``apb_clk`` plus 2
+                                            ``clk`` cycles
+settings word arrives, latest               8 ``apb_clk`` plus   80 / 0.8889 + 8 = 97.999,  80 / 0.8333 + 8 = 104.004,
+                                            8 ``clk`` cycles     so 98 cycles               so 105 cycles
+STATUS shows a change of the ``clk`` side   10 ``apb_clk`` plus  100 / 0.8889 = 112.499,    100 / 0.8333 = 120.005,
+                                            12 ``clk`` cycles    so 113 + 12 = 125 cycles   so 121 + 12 = 133 cycles
+=========================================== ==================== ========================== ==========================
+
+The settings word's arrival at the ``clk`` side is counted from the end of
+the access phase of a WINDOW or CONTROL write. Its latest arrival is the
+bound that decides which symbol a CONTROL write applies to (interface
+specification, Where requests meet). The STATUS figure is the age at which the testbench judges a STATUS
+read: 10 ``apb_clk`` cycles for the transfer and 12 ``clk`` cycles for the
+input stages and status registers.
+
+Note that 833.3 ps is 0.03 ps shorter than a period of exactly 1.2 GHz, so
+10 ns is 12.0005 cycles rather than 12. Each bound that is a whole number of
+``apb_clk`` cycles therefore rounds up one cycle further than at exactly
+1.2 GHz, where the counts come out at 48, 68, 104 and 132. The constraints,
+the sign-off limits and the testbench all run the grade at 833.3 ps, so the
+table gives the counts at that period. At 888.9 ps the same rule gives the
+release's counts, because 888.9 ps is longer than a period of exactly
+1.125 GHz.
+
+SRAM access within the cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path out of a macro ends at the first register, and every path into
+one starts at a register, so the macros' access and setup are budgeted and
+not closed by moving logic. The kit's Liberty views of ``fakeram7_128x64``
+and ``fakeregfile_128x64`` give the same figures for both macros and for
+both ports of the two-port one:
+
+=================================== ============================== ==========================
+figure                              Liberty (typical view)         in the constraints
+=================================== ============================== ==========================
+clock to read data                  218 ps at every slew and load  239.8 ps (10% late derate)
+setup of address, data and enables  50 ps                          50 ps
+hold of address, data and enables   50 ps                          50 ps
+read data transition                9 ps at 5 fF, 227 ps at 500 fF
+minimum clock period                157 ps
+=================================== ============================== ==========================
+
+The constraints derate the macros' delays and not their checks, so setup and
+hold keep 50 ps. What is left of the cycle after 25 ps of uncertainty:
+
+====================================== ============================== ==============================
+path                                   888.9 ps                       833.3 ps
+====================================== ============================== ==============================
+macro read data to the first register  888.9 - 25 - 239.8 = 624.1 ps  833.3 - 25 - 239.8 = 568.5 ps
+register to a macro input              888.9 - 25 - 50 = 813.9 ps     833.3 - 25 - 50 = 758.3 ps
+====================================== ============================== ==============================
+
+The first is what the wire, the reorder's lane select and the register's
+setup may take, and the second what the register's clock to output and the
+wire may take. Both are further reduced by the skew between the macro's
+clock pin and the register's, at most 100 ps. The access takes less than a
+third of the grade's cycle. Hold at the macro inputs does not depend on the period. The
+macros have only a typical view, which stands in at every corner, so every
+SRAM figure at SS and FF is an estimate.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grade runs the same cycles with the same activity, so the dynamic energy
+of a cycle is unchanged and dynamic power rises with the frequency. Leakage
+does not. In release 1.1 the peak window drew 172.7 mW over the die, of
+which the per-instance table of sign-off power gives 5.4 mW of leakage
+(1.1 mW in the top's own cells and 1.1 mW in each partition)::
+
+    dynamic at 1.125 GHz     172.7 - 5.4            = 167.3 mW
+    dynamic at 1.2 GHz       167.3 x 1.2 / 1.125    = 178.5 mW
+    peak at 1.2 GHz          178.5 + 5.4            = 183.9 mW, about 184 mW
+
+Static drop is proportional to the current at a fixed supply, so the
+release's drops scale by 183.9 / 172.7 = 1.065:
+
+=========================================== ================ ================ ========
+static IR drop                              release 1.1      1.2 GHz          limit
+                                            (measured)       (estimate)
+=========================================== ================ ================ ========
+both levels, 1.25 x peak, VDD               1.27%            1.35%            3%
+both levels, 1.25 x peak, VSS               1.34%            1.43%            3%
+partition at peak                           0.281%           0.30%            0.6%
+top at peak                                 0.859%           0.91%            1.8%
+=========================================== ================ ================ ========
+
+Every figure rests on the SRAMs' typical view and is an estimate. The
+grade's own peak comes from its own workload run at 833.3 ps, and the IR
+check at 1.25 times that peak must stay within 3% per rail, shared between
+the levels as in the release.
+
+Closing the partition at 833.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst slow-corner paths of the release 1.1 layouts, timed at 833.3 ps,
+are:
+
+=========== ============ ================================================================
+level       setup slack  path
+=========== ============ ================================================================
+partition   -22.7 ps     rotator multiplier, ``phasor_current`` to ``s152_re_low``
+top         +18.4 ps     common-phase squaring, ``s13`` to ``s14``
+flat        -22.7 ps     the partition's path above
+=========== ============ ================================================================
+
+Every path loses 55.6 ps against 888.9 ps. The partition must find about
+25 ps, 22.7 ps to reach zero and a small margin, and most of it lies in the
+rotator's and the equalizer's products. We plan to take it from the layout,
+in this order:
+
+* SLVT cells on the critical stages. The release uses 16.5% over both
+  levels, and the ceiling is 28%.
+* Useful skew where a stage has slack on one side, by launching it earlier
+  or capturing it later.
+* The rotator's multipliers placed against their phasor and data registers,
+  and the equalizer's against theirs.
+* Clock gates placed at their flops.
+
+Logic moves between register stages only where a report shows a stage that
+no layout closes. Such a move changes no latency at any port and keeps the
+common-phase path at 24 cycles, because the testbench and the model are held
+as released, and the port cycles that the partition bench checks stay as
+they are. It is a patch applied after ECO 1's to a copy of the sources, and
+the grade's partition is then built from that copy with a design file of its
+own.

@@ -3,7 +3,11 @@ Westbury-FEQ interface
 
 This is what can be seen at the ports and registers of ``feq_top`` and of the
 hardened partition ``feq_part``. The behaviour behind them is in the
-Westbury-FEQ specification. Cycles are ``clk`` cycles unless stated.
+Westbury-FEQ specification. Cycles are ``clk`` cycles unless stated. Both
+speed grades, 1.125 GHz (release 1.1) and 1.2 GHz (release 1.2), behave
+alike when counted in cycles of their own clocks. A bound given in
+``apb_clk`` cycles comes to a different number of ``clk`` cycles in each
+grade, and those counts are given for both.
 
 Top-level ports
 ---------------
@@ -11,7 +15,8 @@ Top-level ports
 =============== ===== ====== ============================================================
 port            dir   bits   function
 =============== ===== ====== ============================================================
-clk             in    1      main clock, 888.9 ps, enters at the southwest corner
+clk             in    1      main clock, 888.9 ps (1.125 GHz) or 833.3 ps (1.2 GHz),
+                             enters at the southwest corner
 rst_n           in    1      asynchronous reset of the ``clk`` domain, active low
 in_valid        in    1      a beat is present
 in_sym          in    1      beat 0 of a symbol
@@ -185,7 +190,8 @@ Where requests meet
   access phase ends at least that upper bound before cycle ``t0 + 150``
   applies to the symbol, one that ends after cycle ``t0 + 150`` applies from
   the next symbol on, and one in between applies to one of the two. Both bits
-  always apply together.
+  always apply together. In ``clk`` cycles the bounds are more than 13.25 and
+  at most 98 at 888.9 ps, and more than 14.0 and at most 105 at 833.3 ps.
 * A WINDOW write and the start of an X symbol: the X symbol takes the value
   that the ``clk`` side holds in the cycle of its beat 0. A write reaches the
   ``clk`` side at most 8 ``apb_clk`` plus 8 ``clk`` cycles after its access
@@ -209,10 +215,10 @@ Resets
 ============ =================================== ============================================
 reset        minimum length                      effect
 ============ =================================== ============================================
-rst_n        4 ``apb_clk`` cycles (45 ``clk``)   ``clk`` side: data path, training control,
-                                                 bank flags, phasors, counters; both bridge
-                                                 halves; the phasor sent becomes (16384, 0)
-apb_rst_n    4 ``apb_clk`` cycles (45 ``clk``)   APB registers to reset values, both bridge
+rst_n        4 ``apb_clk`` cycles, which is 45   ``clk`` side: data path, training control,
+             ``clk`` cycles at 888.9 ps and 49   bank flags, phasors, counters; both bridge
+             at 833.3 ps                         halves; the phasor sent becomes (16384, 0)
+apb_rst_n    4 ``apb_clk`` cycles, as above      APB registers to reset values, both bridge
                                                  halves; the ``clk`` side's window returns
                                                  to 5 and its CONTROL copy to 0
 ============ =================================== ============================================
@@ -220,7 +226,8 @@ apb_rst_n    4 ``apb_clk`` cycles (45 ``clk``)   APB registers to reset values, 
 After ``rst_n`` rises, the ``clk`` side ignores input until it has received
 the window, and starts at the next ``in_sym``. Every symbol whose beat 0 is
 at ``in_`` at least 5 ``apb_clk`` plus 8 ``clk`` cycles after ``rst_n``
-rose is accepted. An earlier symbol is output whole or not at all. A stream
+rose is accepted, which is 65 ``clk`` cycles at 888.9 ps and 69 at
+833.3 ps. An earlier symbol is output whole or not at all. A stream
 beat may be presented in the first ``clk`` cycle after ``rst_n`` rises, under
 the rule above.
 

@@ -5,7 +5,9 @@ Westbury-FEQ equalizes one optical sub-band. The chip places eight copies of
 ``feq_top`` as a hard macro, each between its own FFT and its own demapper.
 The macro is 405.486 um by 183.6 um and holds four copies of the hardened
 partition ``feq_part``. The behaviour is in the Westbury-FEQ specification,
-the ports and registers in the Westbury-FEQ interface specification.
+the ports and registers in the Westbury-FEQ interface specification. The
+block comes in two speed grades, release 1.1 at 1.125 GHz and release 1.2 at
+1.2 GHz, which fit the same place in the chip (Speed grade 1,200 MHz).
 
 ``make handoff`` builds the hand-off folder (``build/handoff``) from the
 routed databases of both levels. Its README lists every file with its
@@ -78,7 +80,7 @@ The partition has the same set under ``feq_part``. Notes on these views:
   asynchronous resets are listed and not judged.
 * The arcs that the views give on ``rst_n`` and ``apb_rst_n`` are no budgets.
   Both resets are asynchronous and need only reach the block within one
-  ``clk`` period (10 ns in shift mode).
+  ``clk`` period (888.9 ps or 833.3 ps by grade, 10 ns in shift mode).
 * The hand-off constraints read without any other file. The block's own
   constraints take every port delay's clock from the sign-off procedure
   ``at_mean_arrival``, which is not handed over. It returns the clock with
@@ -148,17 +150,18 @@ Every port delay counts from the mean clock arrival at the block's
 registers. Uncertainty (25 ps setup, 10 ps hold) and the 5% derates come on
 top of the budgets, and no hold budget takes time outside the block.
 
-================================== ======== ================ ================
-ports                              clock    outside, func    outside, shift
-================================== ======== ================ ================
-``in_*`` from the FFT              clk      400 ps           400 ps
-``out_*`` to the demapper          clk      355 ps           355 ps
-``apb_psel`` to ``apb_pwdata``     apb_clk  5 ns             5 ns
-``apb_prdata`` to ``apb_pslverr``  apb_clk  5 ns             5 ns
-``scan_en``, ``scan_*[19:0]``      clk      88.9 ps          4 ns
-``scan_*[20]``                     apb_clk  1 ns             4 ns
-``rst_n``, ``apb_rst_n``           none     888.9 ps         10 ns
-================================== ======== ================ ================
+================================== ======== ================ ================ ================
+ports                              clock    outside, func,   outside, func,   outside, shift
+                                            1.125 GHz        1.2 GHz
+================================== ======== ================ ================ ================
+``in_*`` from the FFT              clk      400 ps           400 ps           400 ps
+``out_*`` to the demapper          clk      355 ps           355 ps           355 ps
+``apb_psel`` to ``apb_pwdata``     apb_clk  5 ns             5 ns             5 ns
+``apb_prdata`` to ``apb_pslverr``  apb_clk  5 ns             5 ns             5 ns
+``scan_en``, ``scan_*[19:0]``      clk      88.9 ps          83.3 ps          4 ns
+``scan_*[20]``                     apb_clk  1 ns             1 ns             4 ns
+``rst_n``, ``apb_rst_n``           none     888.9 ps         833.3 ps         10 ns
+================================== ======== ================ ================ ================
 
 The resets are asynchronous: their figure is the longest wire to the
 synchronizers, and they have no hold check.
@@ -234,10 +237,12 @@ Resets and APB
 
 * ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and may be
   asserted in any order. Each must be held low for at least four ``apb_clk``
-  cycles (40 ns, 45 ``clk`` cycles).
+  cycles (40 ns), which is 45 ``clk`` cycles at 888.9 ps and 49 at
+  833.3 ps.
 * After ``rst_n`` rises, the block ignores its input until the window has
   arrived from the APB side. A symbol whose beat 0 reaches ``in_`` at least
-  5 ``apb_clk`` plus 8 ``clk`` cycles (57.1 ns) after ``rst_n`` rose is
+  5 ``apb_clk`` plus 8 ``clk`` cycles (57.1 ns or 65 ``clk`` cycles at
+  888.9 ps, 56.7 ns or 69 ``clk`` cycles at 833.3 ps) after ``rst_n`` rose is
   accepted, so the FFT must send the first training pair after that
   interval. An earlier symbol is output whole or not at all (interface
   specification, Resets; design review, S1).
@@ -253,7 +258,8 @@ Resets and APB
   equalized constellation without the common-phase correction. HOLD keeps
   the last phasor sent, to freeze the correction while the link is probed. A
   write applies to the symbol whose phasor is loaded at least 8 ``apb_clk``
-  plus 8 ``clk`` cycles after its access phase, that is to every symbol
+  plus 8 ``clk`` cycles after its access phase (98 ``clk`` cycles at
+  888.9 ps, 105 at 833.3 ps), that is to every symbol
   whose output starts at ``out_`` 140 ``clk`` cycles after that. HOLD should
   be set while data symbols flow, since a training symbol's phasor has no
   meaning for the polarization it does not carry. Release 1.0 answers 0x00C
@@ -283,6 +289,83 @@ simulation of every chain traced and measured (``make check-scan-top``,
 ``scan_out``, are listed in ``reports/scan`` of the hand-off, as the scan
 stitching wrote them.
 
+Speed grade 1,200 MHz
+---------------------
+
+Release 1.2 is the block of release 1.1, CONTROL included, with ``clk`` at
+833.3 ps (1.2 GHz) for the DSP's faster product. It takes the same place in
+the chip floorplan: outline, pins, pin order and partition placement are the
+release's at both levels, and the bumps keep their pattern. Everything else
+in these notes holds for both grades, apart from what follows.
+
+Every latency is the same number of ``clk`` cycles, so its time shrinks
+with the period:
+
+=============================================== ================== ============ ============
+interval                                        cycles             888.9 ps     833.3 ps
+=============================================== ================== ============ ============
+``in_`` to ``out_``, every symbol               290                257.8 ns     241.7 ns
+one symbol                                      128                113.8 ns     106.7 ns
+common-phase path                               24                 21.3 ns      20.0 ns
+update ready after the Y symbol's last beat     2,536              2.254 us     2.113 us
+input accepted after ``rst_n`` rises            5 ``apb_clk``      57.1 ns      56.7 ns
+                                                plus 8 ``clk``
+CONTROL write to its latest arrival             8 ``apb_clk``      87.1 ns      86.7 ns
+                                                plus 8 ``clk``
+=============================================== ================== ============ ============
+
+``apb_clk`` stays at 100 MHz, and shift runs at 100 MHz on both clocks in
+either grade.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-1200`` builds the grade's hand-off from its own layouts, with
+the same set of files and checks as ``make handoff-eco1`` builds for release
+1.1. The modules keep their names, so the files do too (``feq_top.lef``,
+``feq_top_ss.lib`` and so on), and the chip must take every view of a level
+from one grade. The two grades' views name the same cells and cannot be read
+into one session.
+
+=================== =========================================== ===========================================
+view                1.125 GHz (release 1.1)                     1.2 GHz (release 1.2)
+=================== =========================================== ===========================================
+LEF abstract        405.486 um by 183.6 um, pins on the edges   the same size, pins, pin order and layers,
+                    and layers as in Pins                       held by the grade's frozen check
+timing views        timed with ``clk`` at 888.9 ps              timed with ``clk`` at 833.3 ps, with the
+                                                                grade's own setup, hold, clock to output
+                                                                and clock tree tables
+constraints         ``clk`` 888.9 ps, ``scan_*[19:0]`` 88.9 ps, ``clk`` 833.3 ps, ``scan_*[19:0]`` 83.3 ps,
+                    resets and crossings 888.9 ps               resets and crossings 833.3 ps
+netlist, SPEF, GDS  the release's layouts                       the grade's own layouts
+=================== =========================================== ===========================================
+
+In both grades the stream ports keep 400 ps and 355 ps outside and the APB
+ports 5 ns, and the shift views are timed with both clocks at 10 ns.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's figures are not measured yet. Until its own workload run at
+833.3 ps and its sign-off give them, we estimate them from the release 1.1
+figures in Measured figures. Dynamic power rises by 1.2 / 1.125, and the
+5.4 mW of leakage in the per-instance table of the release's sign-off power
+stays:
+
+=========================================== ====================== ======================
+figure                                      release 1.1 (measured) 1.2 GHz (estimate)
+=========================================== ====================== ======================
+power in the peak window, die               172.7 mW               183.9 mW
+supply current at peak, 0.70 V              247 mA, 15.4 mA a bump 263 mA, 16.4 mA a bump
+supply current at 1.25 x peak               308 mA, 19.3 mA a bump 328 mA, 20.5 mA a bump
+static IR, both levels, 1.25 x peak         1.27% VDD, 1.34% VSS   1.35% VDD, 1.43% VSS
+=========================================== ====================== ======================
+
+The IR estimate scales the release's drop with the power (183.9 / 172.7 =
+1.065). All these figures also rest on the SRAMs' typical views. The chip's
+grid for the faster product must carry the grade's current at 1.25 times
+peak through the same bumps.
+
 Known limits
 ------------
 
@@ -300,7 +383,10 @@ Known limits
 Measured figures
 ----------------
 
-The figures come from release 1.1: the layouts built from commit 293607f in
+The figures are those of release 1.1, at 1.125 GHz. The 1,200 MHz grade's
+estimates are in Speed grade 1,200 MHz, and its measured figures are not in
+these notes yet. The figures come from release 1.1: the layouts built from
+commit 293607f in
 a clean checkout, its ``make signoff`` and release runs (run record
 "Release 1.1"), and ``make handoff-eco1`` on the same layouts, with the ECO
 top. A row marked 1.0 comes from release 1.0's hand-off and was not read

@@ -20,11 +20,12 @@ testbench (``+test=NAME``) unless stated.
    * - R1
      - The kit's SRAM Liberty charges 1.345 pJ on both clock edges with no
        condition on access, so each clock pin toggling every cycle costs
-       3.0 mW, and 48 ungated pins would draw 145 mW, twice the first
-       estimate.
+       3.0 mW at 1.125 GHz, and 48 ungated pins would draw 145 mW, twice the
+       first estimate. At 1.2 GHz these are 3.2 mW and 155 mW.
      - serious
      - Keep the kit's view and gate every SRAM clock pin with its access
-       enable in the wrappers. Peak SRAM power is then about 76 mW.
+       enable in the wrappers. Peak SRAM power is then about 76 mW, and
+       81 mW at 1.2 GHz.
      - Sign-off power on the workload's peak window, with the per-instance
        table of every SRAM (the partition's in the run record of its first
        sign-off: 17.2 mW for its eight macros).
@@ -99,7 +100,8 @@ testbench (``+test=NAME``) unless stated.
      - Floorplan check in CI (channel widths, pin sides, macro orientation).
    * - S1
      - After ``rst_n`` alone the window returns from the APB side some 25 to
-       35 cycles later. A training pair that starts earlier would be averaged
+       35 cycles later at 888.9 ps (22 to 31 ns, which is 27 to 37 cycles at
+       833.3 ps). A training pair that starts earlier would be averaged
        with the reset value and the result would depend on the clocks' phase.
      - serious
      - After ``rst_n`` the top ignores the input until the ``clk`` side has
@@ -250,3 +252,93 @@ specification with CONTROL and the change, and worked cases through them.
      - Only ``feq_top_eco1`` names ``u_apb.cfg_control`` and CONTROL's
        writable bits.
      - Sign-off of ``feq_top`` and ``feq_top_eco1``.
+
+Speed grade 1,200 MHz
+---------------------
+
+The second speed grade (``clk`` at 833.3 ps, release 1.2) was checked in the
+same way before its constraints and patches were written. The reading had
+the requirements, the architecture with the grade, the grade's limits beside
+the release's, and the released project with its run records, benches and
+make rules, and it worked the budgets through at 833.3 ps. The plan's own
+figures held: on the release 1.1 layouts at 833.3 ps the partition reads
+-22.7 ps, the top +18.4 ps and flat timing -22.7 ps, the stream ports keep
+about +80 ps (``in_``) and +273 ps (``out_``), the SRAM access fits in the
+cycle, and IR at 1.25 times a peak of about 184 mW comes to about 1.43%
+(VSS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The flat timing session reads the top's functional constraints by file
+       name, the hand-off picks each level's constraints by module name,
+       which the grade keeps, and the IR check at 1.25 times peak reads the
+       release's power tables unless told otherwise. On the release 1.1
+       layouts, which miss setup by 22.7 ps at 833.3 ps, the flat check would
+       pass with +32.9 ps, and the IR check would scale 172.7 mW instead of
+       about 184 mW.
+     - serious
+     - Every own check and hand-off step takes its constraints and power
+       tables from variables whose defaults are the release's, and the
+       grade's targets set them. The configuration of ``feq_top_1200`` has a
+       fault that runs the grade's flat check on the release 1.1 layouts,
+       which must report a setup failure.
+     - That fault, in every whole run of ``feq_top_1200``, and ``make
+       handoff-1200``, which compares the slack that the grade's hand-off
+       constraints give with the slack of the grade's flow.
+   * - G2
+     - The top bench judges a STATUS read once 125 ``clk`` cycles have passed
+       since a change, which is 10 ``apb_clk`` plus 12 ``clk`` cycles at
+       888.9 ps. At 833.3 ps the same bound is 133 cycles, so a read between
+       the two may legally return the old value, and the run fails depending
+       on the seed and the clocks' phase. The ECO 1 bench sweeps a CONTROL
+       write up to 102 cycles before the stage 20 load, which at 833.3 ps
+       lies inside the window in which either symbol may take the write (up
+       to 105 cycles), so the grade would never check which symbol a write
+       applies to.
+     - serious
+     - A bench patch applied after ECO 1's (``grade/g1200_1_bench.patch``)
+       derives the STATUS lag and the end of the sweep from the bench's
+       ``clk`` period. At 888.9 ps it gives the release's values, and it
+       changes nothing else.
+     - The release's runs with the patch applied, which must pass unchanged,
+       and the bench of ``feq_top_1200``, which runs every run at
+       ``+period_ns=0.8333``, its STATUS checks and ``control_sweep``
+       included.
+   * - G3
+     - The only stage that fails at 833.3 ps is in the partition, which is
+       built from the released RTL, while the fallback for a stage that no
+       layout closes is a patch to a copy. A retimed partition would then be
+       compared with unretimed RTL.
+     - minor
+     - If the fallback is used, the grade's partition is built from the
+       patched copy with a design file of its own, and the port cycles that
+       the partition bench checks are held.
+     - The equivalence and ``rtl`` checks of ``feq_part_1200`` against its
+       own design file, and the partition bench. The fallback is not used:
+       no grade patch touches the partition, so its design file names the
+       released RTL and its equivalence check runs against that unchanged
+       RTL.
+   * - G4
+     - The documents give the reset minimum as four ``apb_clk`` cycles,
+       40 ns or 45 ``clk`` cycles. At 833.3 ps, 45 ``clk`` cycles last
+       37.5 ns, less than the 40 ns that the bench tests. The acceptance of
+       input after ``rst_n``, the scan port budget (88.9 ps), the reset wire
+       bound and the arrival bounds of a CONTROL write in ``clk`` cycles are
+       given at 888.9 ps only.
+     - minor
+     - Every document gives each such figure for both grades, converted at
+       the period of the constraints and rounded up. The reset minimum is
+       45 ``clk`` cycles at 888.9 ps and 49 at 833.3 ps, where 40 ns is
+       48.002 cycles (48 only at exactly 1.2 GHz). The specification's
+       section on the grade tables them with their arithmetic.
+     - The runs ``reset``, ``transfer``, ``apb`` and ``control_reset`` of the
+       grade's bench, which hold each reset for the 40 ns minimum, alone
+       and together and in each cycle of a transfer.

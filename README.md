@@ -6,7 +6,7 @@ DSP. It estimates the 2x2 channel of each of 512 bins from a pair of
 training symbols, inverts it, equalizes every bin at line rate, removes each
 polarization's common phase and delivers the bins in natural order. It is
 built in ASAP7 at 1.125 GHz as four identical hardened partitions
-(`feq_part`) around a top (`feq_top`), 127,110 cells and 40 SRAM macros.
+(`feq_part`) around a top (`feq_top`), 127,247 cells and 40 SRAM macros.
 
 ![Routed top level: four partitions beside the central column](doc/images/feq_top_eco1_routed.png)
 
@@ -24,6 +24,13 @@ PASS for `feq_part`, `feq_top` (release 1.0) and `feq_top_eco1` (release
 (`signoff run ... --release`) on `feq_part` and `feq_top_eco1` gave
 SIGNOFF PASS. The records are "ECO 1" and "Release 1.1" in `runs/`; the
 release notes are `doc/release-1.1.rst` and `doc/release-1.0.rst`.
+
+**Speed grade 1,200 MHz (release 1.2): in progress, not signed off.** It
+keeps the function, outline, pins and pin order of release 1.1 with `clk` at
+833.3 ps, and its sign-off names are `feq_part_1200` and `feq_top_1200`. Its
+budgets, the figures that follow the period and its power estimate (about
+184 mW at peak) are in the specification, Speed grade 1,200 MHz. The figures
+below are release 1.1's.
 
 ## Targets
 

@@ -587,8 +587,8 @@ so a chip floorplan takes either grade.
   the corners are unchanged.
 * The partition is built from the released RTL, which ECO 1 does not touch,
   and the top from the ECO 1 copy, both synthesized for 833.3 ps. The grade
-  has constraint files of its own, and its flow settings are variables whose
-  defaults are the release's, so release 1.0 and ECO 1 build as before.
+  has constraint files and build folders of its own and runs the release's
+  flow scripts and settings, so release 1.0 and ECO 1 build as before.
 
 Budgets at 833.3 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -735,18 +735,11 @@ the levels as in the release.
 Closing the partition at 833.3 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst slow-corner paths of the release 1.1 layouts, timed at 833.3 ps,
-are:
-
-=========== ============ ================================================================
-level       setup slack  path
-=========== ============ ================================================================
-partition   -22.7 ps     rotator multiplier, ``phasor_current`` to ``s152_re_low``
-top         +18.4 ps     common-phase squaring, ``s13`` to ``s14``
-flat        -22.7 ps     the partition's path above
-=========== ============ ================================================================
-
-Every path loses 55.6 ps against 888.9 ps. The partition must find about
+Timed flat at 833.3 ps, the release 1.1 layouts miss setup by 22.7 ps at
+SS on the rotator multiplier (``phasor_current`` to ``s152_re_low``) inside
+a partition. Every path loses 55.6 ps against 888.9 ps, so the top's own
+worst path of +74.0 ps in the release (the common-phase squaring, ``s13``
+to ``s14``) would keep +18.4 ps. The partition must find about
 25 ps, 22.7 ps to reach zero and a small margin, and most of it lies in the
 rotator's and the equalizer's products. We plan to take it from the layout,
 in this order:
@@ -766,3 +759,19 @@ as released, and the port cycles that the partition bench checks stay as
 they are. It is a patch applied after ECO 1's to a copy of the sources, and
 the grade's partition is then built from that copy with a design file of its
 own.
+
+Closure
+~~~~~~~
+
+None of these steps and no logic move were needed. Synthesis given the
+shorter period maps the products' critical stages to faster cells (18.8% of
+the partition's synthesized cells are SLVT, against 16.0% at 888.9 ps), and
+the release's own repair at the clock tree and global route closes the rest.
+At the partition's slow corner the worst slack goes from -22.5 ps after
+placement (ideal clocks, no repair) to +17.5 ps after the clock tree,
++24.4 ps after global route and +30.9 ps on the routed database. The top
+closes at +67.3 ps, the flat check of both levels at +30.9 ps (setup, SS)
+and +11.0 ps (hold, FF), and SLVT cells are 22.3% of both levels' cells
+against the ceiling of 28%. The run record "Grade 1,200 MHz closure" has the
+stages and paths, and the sign-off figures are in the release notes of
+release 1.2.

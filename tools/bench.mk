@@ -1,6 +1,6 @@
 # TESTBENCH
 # Every run of the bench entry in designs/feq_top.json, from random start states.
-.PHONY: bench bench-poppy bench-verilator model-selftest
+.PHONY: bench bench-poppy bench-verilator bench-eco1 bench-1200 model-selftest
 
 bench:
 	tools/run_bench.sh two-state
@@ -14,3 +14,15 @@ bench-verilator:
 
 model-selftest:
 	tools/run_bench.sh selftest
+
+# The ECO 1 copy and the 1,200 MHz grade, each on its patched copy of the sources
+# and at its own design's clk period, in folders of their own
+BENCH_SIMULATOR ?= two-state
+
+bench-eco1:
+	$(MAKE) --no-print-directory eco1-sources
+	BENCH_DESIGN=designs/feq_top_eco1.json BENCH_BUILD=build/tb_eco1 tools/run_bench.sh $(BENCH_SIMULATOR)
+
+bench-1200:
+	$(MAKE) --no-print-directory grade1200-sources
+	BENCH_DESIGN=designs/feq_top_1200.json BENCH_BUILD=build/tb_1200 tools/run_bench.sh $(BENCH_SIMULATOR)

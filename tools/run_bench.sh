@@ -6,9 +6,10 @@ cd "$(dirname "$0")/.."
 simulator=${1:-two-state}
 shift || true
 design=${BENCH_DESIGN:-designs/feq_top.json}
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 threads=3
-period_ns=0.8889
+# Every run, extra benches included, gets the design's clk period, as signoff adds it
+period_ns=${BENCH_PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")}
 rm -rf "$build/extra"
 mkdir -p "$build/logs"
 

@@ -175,6 +175,16 @@ Where requests meet
 * WINDOW and CONTROL travel in one settings word, and a write of either
   sends the whole word. Writes of both in quick succession reach the ``clk``
   side in order, and the last word carries the last value of each.
+* The settings word is sent after a write of WINDOW or CONTROL and after
+  either reset ends, and at no other time. A transfer of the word starts at
+  an ``apb_clk`` edge, delivers the word at most 3 ``clk`` cycles later, and
+  leaves the bridge free at most 5 ``apb_clk`` plus 6 ``clk`` cycles after it
+  started. A write starts its transfer at the first ``apb_clk`` edge after
+  its access phase ends, or, while a transfer runs or waits, at most 1
+  ``apb_clk`` cycle after the bridge is free again. The transfer after a
+  reset starts at most 3 ``apb_clk`` cycles after the reset ends. So a write
+  that finds the bridge free reaches the ``clk`` side at most 1 ``apb_clk``
+  plus 3 ``clk`` cycles after its access phase ends.
 * A CONTROL write and a symbol: the symbol's output is rotated with the
   phasor that the CONTROL value held on the ``clk`` side selects in the cycle
   in which that symbol's unit phasor is in the stage 20 register. For a symbol

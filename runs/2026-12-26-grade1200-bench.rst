@@ -95,6 +95,10 @@ minutes, and ``--only bench``)::
     PASS  bench        15 of 15 items passed, 44 s
 
 The ``set_pending`` mutant is caught by ``test=control_sweep,seed=10``.
+The mutant run was made before one comment line was added to the bench
+patch. The sign-off bench run, the two-state runs of both copies, the
+comparison with and without the grade's patch and the hand-made mutant
+copies were run again after it, with the same results.
 
 ================================ ====================== ======================
 figure                           release 1.1            this run

@@ -296,12 +296,12 @@ cycle, and IR at 1.25 times a peak of about 184 mW comes to about 1.43%
    * - G2
      - The top bench judges a STATUS read once 125 ``clk`` cycles have passed
        since a change, which is 10 ``apb_clk`` plus 12 ``clk`` cycles at
-       888.9 ps. At 833.3 ps the same bound is 133 cycles, so a read between
+       888.9 ps. At 833.3 ps the same bound is 132 cycles, so a read between
        the two may legally return the old value, and the run fails depending
        on the seed and the clocks' phase. The ECO 1 bench sweeps a CONTROL
        write up to 102 cycles before the stage 20 load, which at 833.3 ps
        lies inside the window in which either symbol may take the write (up
-       to 105 cycles), so the grade would never check which symbol a write
+       to 104 cycles), so the grade would never check which symbol a write
        applies to.
      - serious
      - A bench patch applied after ECO 1's (``grade/g1200_1_bench.patch``)
@@ -336,8 +336,9 @@ cycle, and IR at 1.25 times a peak of about 184 mW comes to about 1.43%
      - minor
      - Every document gives each such figure for both grades, converted at
        the period of the constraints and rounded up. The reset minimum is
-       45 ``clk`` cycles at 888.9 ps and 49 at 833.3 ps, where 40 ns is
-       48.002 cycles (48 only at exactly 1.2 GHz). The specification's
+       45 ``clk`` cycles at 888.9 ps and 48 at 833.3 ps, where 40 ns is
+       48.002 cycles and the excess from giving the period to 0.1 ps is
+       dropped. The specification's
        section on the grade tables them with their arithmetic.
      - The runs ``reset``, ``transfer``, ``apb`` and ``control_reset`` of the
        grade's bench, which hold each reset for the 40 ns minimum, alone

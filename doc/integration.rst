@@ -237,12 +237,12 @@ Resets and APB
 
 * ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and may be
   asserted in any order. Each must be held low for at least four ``apb_clk``
-  cycles (40 ns), which is 45 ``clk`` cycles at 888.9 ps and 49 at
+  cycles (40 ns), which is 45 ``clk`` cycles at 888.9 ps and 48 at
   833.3 ps.
 * After ``rst_n`` rises, the block ignores its input until the window has
   arrived from the APB side. A symbol whose beat 0 reaches ``in_`` at least
   5 ``apb_clk`` plus 8 ``clk`` cycles (57.1 ns or 65 ``clk`` cycles at
-  888.9 ps, 56.7 ns or 69 ``clk`` cycles at 833.3 ps) after ``rst_n`` rose is
+  888.9 ps, 56.7 ns or 68 ``clk`` cycles at 833.3 ps) after ``rst_n`` rose is
   accepted, so the FFT must send the first training pair after that
   interval. An earlier symbol is output whole or not at all (interface
   specification, Resets; design review, S1).
@@ -259,7 +259,7 @@ Resets and APB
   the last phasor sent, to freeze the correction while the link is probed. A
   write applies to the symbol whose phasor is loaded at least 8 ``apb_clk``
   plus 8 ``clk`` cycles after its access phase (98 ``clk`` cycles at
-  888.9 ps, 105 at 833.3 ps), that is to every symbol
+  888.9 ps, 104 at 833.3 ps), that is to every symbol
   whose output starts at ``out_`` 140 ``clk`` cycles after that. HOLD should
   be set while data symbols flow, since a training symbol's phasor has no
   meaning for the polarization it does not carry. Release 1.0 answers 0x00C

@@ -201,7 +201,7 @@ Where requests meet
   applies to the symbol, one that ends after cycle ``t0 + 150`` applies from
   the next symbol on, and one in between applies to one of the two. Both bits
   always apply together. In ``clk`` cycles the bounds are more than 13.25 and
-  at most 98 at 888.9 ps, and more than 14.0 and at most 105 at 833.3 ps.
+  at most 98 at 888.9 ps, and more than 14.0 and at most 104 at 833.3 ps.
 * A WINDOW write and the start of an X symbol: the X symbol takes the value
   that the ``clk`` side holds in the cycle of its beat 0. A write reaches the
   ``clk`` side at most 8 ``apb_clk`` plus 8 ``clk`` cycles after its access
@@ -226,7 +226,7 @@ Resets
 reset        minimum length                      effect
 ============ =================================== ============================================
 rst_n        4 ``apb_clk`` cycles, which is 45   ``clk`` side: data path, training control,
-             ``clk`` cycles at 888.9 ps and 49   bank flags, phasors, counters; both bridge
+             ``clk`` cycles at 888.9 ps and 48   bank flags, phasors, counters; both bridge
              at 833.3 ps                         halves; the phasor sent becomes (16384, 0)
 apb_rst_n    4 ``apb_clk`` cycles, as above      APB registers to reset values, both bridge
                                                  halves; the ``clk`` side's window returns
@@ -236,7 +236,7 @@ apb_rst_n    4 ``apb_clk`` cycles, as above      APB registers to reset values, 
 After ``rst_n`` rises, the ``clk`` side ignores input until it has received
 the window, and starts at the next ``in_sym``. Every symbol whose beat 0 is
 at ``in_`` at least 5 ``apb_clk`` plus 8 ``clk`` cycles after ``rst_n``
-rose is accepted, which is 65 ``clk`` cycles at 888.9 ps and 69 at
+rose is accepted, which is 65 ``clk`` cycles at 888.9 ps and 68 at
 833.3 ps. An earlier symbol is output whole or not at all. A stream
 beat may be presented in the first ``clk`` cycle after ``rst_n`` rises, under
 the rule above.

@@ -430,7 +430,7 @@ their reset values and sends them to the ``clk`` side. The data path keeps
 running and a pair already started keeps its W.
 
 Each reset must be held low for at least four ``apb_clk`` cycles (40 ns,
-which is 45 ``clk`` cycles at 888.9 ps and 49 at 833.3 ps). That covers the
+which is 45 ``clk`` cycles at 888.9 ps and 48 at 833.3 ps). That covers the
 two-flop synchronizer in each domain, the synchronizer into the other domain
 and one cycle to act. The
 first APB transfer may start in the first ``apb_clk`` cycle after
@@ -621,7 +621,7 @@ A count of cycles is the same in both grades, and its time follows the
 period. A bound that is set in ns or in ``apb_clk`` cycles comes to a
 different number of ``clk`` cycles in each grade. We convert it at the
 period of the constraints and round a minimum length or an upper bound up to
-whole cycles.
+whole cycles, after dropping an excess under 0.01 cycle.
 
 =========================================== ==================== ========================== ==========================
 figure                                      rule                 888.9 ps                   833.3 ps
@@ -636,16 +636,16 @@ update ready at M = 2, ``U(2)``             2,536 cycles         2.254 us       
 update goal                                 4,865 cycles         4.324 us                   4.054 us
 training pairs 40 symbols apart             5,120 cycles         4.551 us                   4.267 us
 reset minimum                               4 ``apb_clk``        40 / 0.8889 = 44.999,      40 / 0.8333 = 48.002,
-                                            cycles (40 ns)       so 45 cycles               so 49 cycles
+                                            cycles (40 ns)       so 45 cycles               so 48 cycles
 input accepted after ``rst_n`` rises        5 ``apb_clk`` plus   50 / 0.8889 + 8 = 64.249,  50 / 0.8333 + 8 = 68.002,
-                                            8 ``clk`` cycles     so 65 cycles (57.1 ns)     so 69 cycles (56.7 ns)
+                                            8 ``clk`` cycles     so 65 cycles (57.1 ns)     so 68 cycles (56.7 ns)
 settings word arrives, earliest             more than 1          10 / 0.8889 + 2 = 13.25    10 / 0.8333 + 2 = 14.0005
                                             ``apb_clk`` plus 2
                                             ``clk`` cycles
 settings word arrives, latest               8 ``apb_clk`` plus   80 / 0.8889 + 8 = 97.999,  80 / 0.8333 + 8 = 104.004,
-                                            8 ``clk`` cycles     so 98 cycles               so 105 cycles
+                                            8 ``clk`` cycles     so 98 cycles               so 104 cycles
 STATUS shows a change of the ``clk`` side   10 ``apb_clk`` plus  100 / 0.8889 = 112.499,    100 / 0.8333 = 120.005,
-                                            12 ``clk`` cycles    so 113 + 12 = 125 cycles   so 121 + 12 = 133 cycles
+                                            12 ``clk`` cycles    so 113 + 12 = 125 cycles   so 120 + 12 = 132 cycles
 =========================================== ==================== ========================== ==========================
 
 The settings word's arrival at the ``clk`` side is counted from the end of
@@ -655,14 +655,12 @@ specification, Where requests meet). The STATUS figure is the age at which the t
 read: 10 ``apb_clk`` cycles for the transfer and 12 ``clk`` cycles for the
 input stages and status registers.
 
-Note that 833.3 ps is 0.03 ps shorter than a period of exactly 1.2 GHz, so
-10 ns is 12.0005 cycles rather than 12. Each bound that is a whole number of
-``apb_clk`` cycles therefore rounds up one cycle further than at exactly
-1.2 GHz, where the counts come out at 48, 68, 104 and 132. The constraints,
-the sign-off limits and the testbench all run the grade at 833.3 ps, so the
-table gives the counts at that period. At 888.9 ps the same rule gives the
-release's counts, because 888.9 ps is longer than a period of exactly
-1.125 GHz.
+The period is given to 0.1 ps, so 833.3 ps is 0.03 ps shorter than a
+period of exactly 1.2 GHz, and 10 ns comes to 12.0005 cycles. The excess of
+a few thousandths of a cycle is dropped before rounding up, so the counts at
+833.3 ps are those of 1.2 GHz. The testbench derives its STATUS lag and its
+sweep of a CONTROL write from its own clk period by the same rule, and gets
+the release's counts at 888.9 ps.
 
 SRAM access within the cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,3 @@
-# Speed grade 1,200 MHz, functional mode: clk at 833.3 ps. The partition's port budgets are derived
-# from the period by the release's rule: the top takes 45% of each crossing.
-
 # CLOCK
 create_clock -name clk -period 833.3 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

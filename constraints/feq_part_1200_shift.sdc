@@ -1,6 +1,3 @@
-# Speed grade 1,200 MHz, shift mode: both clocks at 10 ns as in the release. The functional ports
-# keep the grade's functional budget.
-
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

@@ -1,6 +1,3 @@
-# Speed grade 1,200 MHz, functional mode: clk at 833.3 ps. The port budgets of in_ and out_ stay in
-# picoseconds; the scan ports' tenth of the period, the reset wire bound and the crossing bound follow it.
-
 # CLOCKS
 create_clock -name clk -period 833.3 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]

@@ -1,5 +1,3 @@
-# Speed grade 1,200 MHz, shift mode: both clocks at 10 ns, so every figure is the release's.
-
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]

@@ -16,10 +16,12 @@ check_session = $(call layout,$(1),$(2)) > /dev/null || { tail -n 20 $(2); exit 
 
 # FLAT TIMING AND CLOCK
 # Both levels' routed netlists, the partition's parasitics under each of its
-# four instances, and the top's constraints, one session a mode and corner.
+# four instances, and the top's constraints of the mode (TOP_SDC and
+# TOP_SHIFT_SDC), one session a mode and corner.
 FLAT_ENV = FLAT_PART_NETLIST=$(PART_FINAL).v FLAT_PART_SPEF=$(PART_FINAL).spef \
   FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
-  FLAT_PART_REPORTS=$(PART)/reports FLAT_TOP_REPORTS=$(TOP_REPORTS)
+  FLAT_PART_REPORTS=$(PART)/reports FLAT_TOP_REPORTS=$(TOP_REPORTS) \
+  FLAT_FUNC_SDC=$(TOP_SDC) FLAT_SHIFT_SDC=$(TOP_SHIFT_SDC)
 FLAT_TIMING_RUNS := func_ss func_ff shift_ss shift_ff
 CLOCK_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 

@@ -8,6 +8,10 @@ OWN_MODELS := sim/ICGx2_ASAP7_75t_R.sv sim/fakeram7_128x64.sv sim/fakeregfile_12
 OWN_RTL_REPLACE ?=
 OWN_RTL = $(filter-out $(addprefix rtl/,$(notdir $(OWN_RTL_REPLACE))),$(RTL)) $(OWN_RTL_REPLACE)
 
+# The benches below run clk at the period of the top's functional constraints,
+# in ns. They stop when it is missing.
+OWN_SIM_PERIOD = +period_ns=$(shell awk '$$1 == "create_clock" && $$3 == "clk" { print $$5 / 1000 }' $(TOP_SDC))
+
 # $(call own_result,LOG,PASS_WORDS): the run's report lines, and success only
 # with exit 0 and the pass line.
 own_result = status=$$?; grep -v '^- \|warning:' $(1) | tail -n 60; \
@@ -55,7 +59,7 @@ XPROP := $(OWN_SIM)/xprop
 
 $(XPROP)/files.f: FORCE
 	mkdir -p $(@D)
-	printf '%s\n' $(OWN_RTL) $(OWN_MODELS) tests/xprop/xprop_tb.sv > $@
+	printf '%s\n' $(OWN_RTL) $(OWN_MODELS) tests/xprop/xprop_tb.sv $(OWN_SIM_PERIOD) > $@
 
 check-xprop-top: $(XPROP)/files.f
 	$(call simulate,$<,xprop_top_tb,$(XPROP)/top.log); $(call own_result,$(XPROP)/top.log,XPROP PASS)
@@ -70,7 +74,7 @@ CPE_PATH := $(OWN_SIM)/cpe_path
 
 check-cpe-path:
 	mkdir -p $(CPE_PATH)
-	printf '%s\n' $(OWN_RTL) $(OWN_MODELS) tests/cpe_path/cpe_path_tb.sv > $(CPE_PATH)/files.f
+	printf '%s\n' $(OWN_RTL) $(OWN_MODELS) tests/cpe_path/cpe_path_tb.sv $(OWN_SIM_PERIOD) > $(CPE_PATH)/files.f
 	$(call simulate,$(CPE_PATH)/files.f,cpe_path_tb,$(CPE_PATH)/sim.log); $(call own_result,$(CPE_PATH)/sim.log,CPE PATH PASS)
 
 .PHONY: check-scan check-scan-part check-scan-top check-xprop check-xprop-top check-xprop-part check-cpe-path

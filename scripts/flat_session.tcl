@@ -7,7 +7,7 @@ set part_netlist $::env(FLAT_PART_NETLIST)
 set part_spef    $::env(FLAT_PART_SPEF)
 set top_netlist  $::env(FLAT_TOP_NETLIST)
 set top_spef     $::env(FLAT_TOP_SPEF)
-set sdc_file     [file join [file dirname [info script]] .. constraints feq_top_$mode.sdc]
+set sdc_file     $::env(FLAT_[string toupper $mode]_SDC)
 set part_instances {u_part0 u_part1 u_part2 u_part3}
 
 foreach input [list $part_netlist $part_spef $top_netlist $top_spef $sdc_file] {

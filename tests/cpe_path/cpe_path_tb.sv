@@ -3,7 +3,6 @@
 
 module cpe_path_tb;
 
-  localparam real CLK_PERIOD = 0.8889;
   localparam real APB_PERIOD = 10.0;
   localparam int  BUDGET = 24;              // cycles, registered ports included
   localparam int  SYMBOLS = 6;
@@ -34,7 +33,16 @@ module cpe_path_tb;
   logic         apb_pslverr;
   logic [20:0]  scan_out;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // The clk period of the grade under test, from +period_ns
+  real          period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0) begin
+      $fatal(1, "no clk period: run with +period_ns=NS");
+    end
+    forever #(period / 2) clk = ~clk;
+  end
+
   always #(APB_PERIOD / 2) apb_clk = ~apb_clk;
 
   feq_top dut (

@@ -4,12 +4,19 @@
 // CHECK OF ONE OUTPUT
 package xprop_pkg;
 
-  localparam real CLK_PERIOD = 0.8889;
   localparam real APB_PERIOD = 10.0;
-  localparam int  RESET_CLK_CYCLES = 45;     // the shortest rst_n, four apb_clk cycles
-  localparam real RESET_NS = 40.0;
+  localparam real RESET_NS = 40.0;          // the shortest rst_n, four apb_clk cycles
 
   int errors = 0;
+
+  // The clk period of the grade under test, from +period_ns
+  function automatic real clk_period();
+    real period = 0.0;
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0) begin
+      $fatal(1, "no clk period: run with +period_ns=NS");
+    end
+    return period;
+  endfunction
 
   function automatic void check(string name, logic [63:0] value, int width, realtime now);
     if ($isunknown(value)) begin
@@ -52,8 +59,9 @@ module xprop_top_tb;
   logic         apb_pslverr;
   logic [20:0]  scan_out;
   bit           checking = 1'b0;
+  real          period = clk_period();
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(period / 2) clk = ~clk;
 
   // apb_clk runs off the clk grid and rises four times within the reset.
   initial begin
@@ -251,8 +259,10 @@ module xprop_part_tb;
   logic               sts_drop;
   logic [3:0]         scan_out;
   bit                 checking = 1'b0;
+  real                period = clk_period();
+  int                 reset_cycles = $rtoi(RESET_NS / period + 0.5);
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(period / 2) clk = ~clk;
 
   // The neighbours' edge bins are left out, so the edge inputs stay idle and
   // unknown; the windows take the fixed write cycles anyway.
@@ -362,7 +372,7 @@ module xprop_part_tb;
 
   initial begin
     // The partition's reset is synchronous and comes from the top's register.
-    repeat (RESET_CLK_CYCLES) @(posedge clk);
+    repeat (reset_cycles) @(posedge clk);
     #0.2;
     rst_n = 1'b1;
     checking = 1'b1;
@@ -379,7 +389,7 @@ module xprop_part_tb;
     repeat (400) @(posedge clk);
 
     if (errors == 0) begin
-      $display("XPROP PASS feq_part, control outputs known for %0.1f ns after reset", $realtime - RESET_CLK_CYCLES * CLK_PERIOD);
+      $display("XPROP PASS feq_part, control outputs known for %0.1f ns after reset", $realtime - reset_cycles * period);
     end else begin
       $error("XPROP FAIL feq_part, %0d errors", errors);
     end

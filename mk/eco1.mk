@@ -136,7 +136,7 @@ eco1-frozen-list: $(ECO1)/14_fill.odb
 # The release's hand-off with the ECO top in place of the released one.
 handoff-eco1: eco1
 	$(MAKE) --no-print-directory handoff HANDOFF_TOP_BUILD=$(ECO1) CHECKS=build/checks_eco1 \
-	  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco1/power/instances.tsv
+	  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco1/power/instances.tsv SIGNOFF_TOP_CONFIG=signoff/feq_top_eco1.toml
 
 .PHONY: handoff-eco1
 

@@ -156,9 +156,14 @@ SDC_ENV_feq_part = $(PART_ENV)
 SDC_ENV_feq_top = $(TOP_ENV) SDC_PART_LIB_SS=$(PART_VIEWS)/feq_part_ss.lib SDC_PART_LIB_FF=$(PART_VIEWS)/feq_part_ff.lib
 SDC_INPUTS_feq_top = $(PART_VIEWS)/feq_part_ss.lib $(PART_VIEWS)/feq_part_ff.lib
 
+SDC_SOURCE_feq_part_func = $(PART_SDC)
+SDC_SOURCE_feq_part_shift = $(PART_SHIFT_SDC)
+SDC_SOURCE_feq_top_func = $(TOP_SDC)
+SDC_SOURCE_feq_top_shift = $(TOP_SHIFT_SDC)
+
 # $(call handoff_sdc,LEVEL,MODE)
 define handoff_sdc
-$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc $(FINAL_$(1)).odb $(FINAL_$(1)).spef $(SDC_INPUTS_$(1)) \
+$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(SDC_SOURCE_$(1)_$(2)) $(FINAL_$(1)).odb $(FINAL_$(1)).spef $(SDC_INPUTS_$(1)) \
   scripts/handoff_sdc.tcl scripts/slack_table.tcl
 	mkdir -p $$(@D)
 	$$(SDC_ENV_$(1)) SDC_LEVEL=$(1) SDC_SOURCE=$$< SDC_DB=$(FINAL_$(1)).odb SDC_SPEF=$(FINAL_$(1)).spef \
@@ -213,11 +218,14 @@ check-handoff:
 # top counts every copy with the partition's run. A table older than the
 # layout is not rerun here: the IR check then fails on instances that the
 # database no longer holds.
+SIGNOFF_PART_CONFIG ?= signoff/feq_part.toml
+SIGNOFF_TOP_CONFIG ?= signoff/feq_top.toml
+
 $(SIGNOFF_PART_POWER): | $(PART_FINAL).def $(GDS_feq_part)
-	signoff run signoff/feq_part.toml --only power -j $(CHECK_THREADS) --out $(patsubst %/power/instances.tsv,%,$@)
+	signoff run $(SIGNOFF_PART_CONFIG) --only power -j $(CHECK_THREADS) --out $(patsubst %/power/instances.tsv,%,$@)
 
 $(SIGNOFF_TOP_POWER): | $(SIGNOFF_PART_POWER) $(TOP_FINAL).def $(GDS_feq_top) $(PART_VIEWS)/feq_part.lef
-	signoff run signoff/feq_top.toml --only power -j $(CHECK_THREADS) --out $(patsubst %/power/instances.tsv,%,$@)
+	signoff run $(SIGNOFF_TOP_CONFIG) --only power -j $(CHECK_THREADS) --out $(patsubst %/power/instances.tsv,%,$@)
 
 # FILES
 # SOURCE:DESTINATION pairs, the destination under the hand-off folder.
@@ -267,7 +275,8 @@ handoff: route-part gds-part views-part $(HANDOFF_TOP_TARGETS) views-top \
 	$(MAKE) --no-print-directory check-handoff
 	$(call copy_pairs,$(HANDOFF_CHECK_FILES))
 	$(PYTHON_EXE) scripts/handoff_readme.py --root $(HANDOFF) --part-final $(PART_FINAL) --top-final $(TOP_FINAL) \
-	  --power $(SIGNOFF_PART_POWER) $(SIGNOFF_TOP_POWER) --power-config signoff/feq_top.toml
+	  --power $(SIGNOFF_PART_POWER) $(SIGNOFF_TOP_POWER) --power-config $(SIGNOFF_TOP_CONFIG) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),--sdc $(level)_$(mode)=$(SDC_SOURCE_$(level)_$(mode))))
 	du -ah $(HANDOFF) | sort -k2
 
 # RECORDS FROM THE HAND-OFF
@@ -285,9 +294,10 @@ doc-images-ir:
 	done
 
 # WHOLE SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command at each level
-# and the project's own checks. The summary names every failure.
-signoff: route-part gds-part views-part route-top gds-top eco1
+# Every level from its sources to GDS, ECO 1 and the 1,200 MHz grade included,
+# then the sign-off command at each level and the project's own checks. The
+# summary names every failure.
+signoff: route-part gds-part views-part route-top gds-top eco1 grade1200
 	scripts/signoff_all.sh
 
 .PHONY: views-top check-views check-handoff handoff handoff-excerpts doc-images-ir signoff

@@ -15,8 +15,11 @@ parser.add_argument("--part-final", required=True, help="the partition's final d
 parser.add_argument("--top-final", required=True, help="the top's final database, without suffix")
 parser.add_argument("--power", nargs=2, required=True, metavar=("PARTITION", "TOP"), help="sign-off's power tables")
 parser.add_argument("--power-config", required=True, help="the sign-off configuration whose [power] names the workload")
+parser.add_argument("--sdc", action="append", required=True, metavar="LEVEL_MODE=FILE",
+                    help="the constraints that each hand-off SDC was written from")
 arguments = parser.parse_args()
 root = Path(arguments.root)
+sources = dict(pair.split("=", 1) for pair in arguments.sdc)
 
 LEVELS = {"feq_part": "partition", "feq_top": "top"}
 VIEW_TARGETS = {"feq_part": "make views-part", "feq_top": "make views-top"}
@@ -51,7 +54,7 @@ ROWS = [
     ("{level}/{level}_{mode}.sdc", "constraints of the {mode} mode with propagated clocks; every port delay counts "
      "from the clock pin of the register nearest the mean clock arrival of the routed layout, named in the file, "
      "so it reads without any other file", "all",
-     "scripts/handoff_sdc.tcl from constraints/{level}_{mode}.sdc (``make handoff``)"),
+     "scripts/handoff_sdc.tcl from {sdc} (``make handoff``)"),
     ("reports/timing/{level}_{mode}_summary.rpt", "setup and hold WNS and TNS of the {what}, {mode} mode", "ss, ff",
      "layout flow's final report ({final})"),
     ("reports/timing/{level}_{mode}_setup_ss_paths.rpt", "worst setup paths of each path group, {mode} mode",
@@ -107,7 +110,7 @@ def expand():
                         for load, load_text in LOADS.items():
                             values = dict(level=level, what=what, corner=corner_name, mode=mode, rail=rail,
                                           load=load, load_text=load_text, final=final,
-                                          views_target=VIEW_TARGETS[level])
+                                          views_target=VIEW_TARGETS[level], sdc=sources[f"{level}_{mode}"])
                             name = pattern.format(**values)
                             if name.endswith(".gds") and Path(name).stem != level:
                                 continue

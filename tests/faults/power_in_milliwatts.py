@@ -1,8 +1,9 @@
 # deliberate test bug: the partition's workload power table holds milliwatts
 # under its header of watts, so every instance draws a thousand times its power.
+import sys
 from pathlib import Path
 
-table = Path("build/checks/ir_power/feq_part.tsv")
+table = Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/ir_power/feq_part.tsv")
 lines = table.read_text().splitlines()
 if lines[0].split("\t")[2:] != ["internal_w", "switching_w", "leakage_w", "total_w"]:
     raise SystemExit(f"{table}: unexpected header {lines[0]}")

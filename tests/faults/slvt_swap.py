@@ -1,9 +1,10 @@
 # deliberate test bug: every RVT cell of the partition's routed DEF is swapped
 # to its SLVT twin, as by an ECO that ignored leakage.
 import re
+import sys
 from pathlib import Path
 
-definition = Path("build/feq_part/14_fill.def")
+definition = Path(sys.argv[1] if len(sys.argv) > 1 else "build/feq_part/14_fill.def")
 text = definition.read_text()
 start = text.index("\nCOMPONENTS ")
 end = text.index("\nEND COMPONENTS", start)

@@ -1,6 +1,9 @@
 # deliberate test bug: a segment of the partition's out_valid net is routed on
 # M7, above the partition's layers, in its final database.
 set database build/feq_part/14_fill.odb
+if {[info exists ::env(FAULT_DB)] && $::env(FAULT_DB) ne ""} {
+  set database $::env(FAULT_DB)
+}
 read_db $database
 set block [ord::get_db_block]
 set net [$block findNet out_valid]

@@ -226,3 +226,4 @@ include mk/handoff.mk
 include mk/faults.mk
 include mk/eco1.mk
 include mk/grade1200.mk
+include mk/grade1200_checks.mk

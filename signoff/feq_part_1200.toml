@@ -54,7 +54,7 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 
 # POWER
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=0.8333"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 

@@ -3,8 +3,13 @@
 # constraints, power tables and copy of the RTL, into its own folders. The
 # final databases of both levels are taken as they stand: the release's stage
 # rules name the same files there and must not build a level of their own.
+# Other power tables are named by G1200_PART_POWER and G1200_TOP_POWER, since
+# the sub-make's own settings win over SIGNOFF_PART_POWER given to this make.
+G1200_PART_POWER ?= build/signoff/feq_part_1200/power/instances.tsv
+G1200_TOP_POWER ?= build/signoff/feq_top_1200/power/instances.tsv
 G1200_CHECK_VARS = $(G1200_VARS) SIGNOFF_PART_CONFIG=signoff/feq_part_1200.toml \
-  SIGNOFF_TOP_CONFIG=signoff/feq_top_1200.toml
+  SIGNOFF_TOP_CONFIG=signoff/feq_top_1200.toml SIGNOFF_PART_POWER=$(G1200_PART_POWER) \
+  SIGNOFF_TOP_POWER=$(G1200_TOP_POWER)
 G1200_OWN = $(MAKE) --no-print-directory $(G1200_CHECK_VARS) SCAN_TOP_NETLIST=$(G1200_TOP)/14_fill.v \
   -o $(G1200_PART)/14_fill.odb -o $(G1200_TOP)/14_fill.odb
 

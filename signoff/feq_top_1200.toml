@@ -194,7 +194,7 @@ needs = ["build/feq_part_1200/14_fill.odb", "build/feq_top_1200/14_fill.odb"]
 [[fault]]
 name = "power_in_milliwatts"
 build = "python3 tests/faults/power_in_milliwatts.py build/checks_1200/ir_power/feq_part.tsv"
-command = "make check-ir-1200 SIGNOFF_PART_POWER=build/checks_1200/ir_power/feq_part.tsv SIGNOFF_TOP_POWER=build/checks_1200/ir_power/feq_top.tsv"
+command = "make check-ir-1200 G1200_PART_POWER=build/checks_1200/ir_power/feq_part.tsv G1200_TOP_POWER=build/checks_1200/ir_power/feq_top.tsv"
 says = "FAIL ir VDD partition cells at 1.25 x peak"
 needs = ["build/feq_part_1200/14_fill.odb", "build/feq_top_1200/14_fill.odb", "build/feq_part_1200/14_fill.def",
   "build/feq_top_1200/14_fill.def", "build/checks_1200/ir_power/feq_part.tsv", "build/checks_1200/ir_power/feq_top.tsv"]

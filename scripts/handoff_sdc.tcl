@@ -31,13 +31,19 @@ set_propagated_clock [all_clocks]
 # RESOLVED CONSTRAINTS
 # The source line of the sign-off procedures goes, and each call of
 # at_mean_arrival is replaced by the clock and reference pin that it returns
-# in this session. The clocks are propagated, as the netlist holds the tree.
+# in this session. The clocks are propagated, as the netlist holds the tree:
+# the command goes at the end of the clocks' paragraph, since before the
+# clocks exist it would propagate none of them.
 set channel [open $source]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
 set kept {}
+set clocks 0
 set propagated 0
 foreach line $lines {
+  if {[regexp {^\s*create_(generated_)?clock\s} $line]} {
+    set clocks 1
+  }
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
     continue
   }
@@ -53,11 +59,14 @@ foreach line $lines {
   if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $line]} {
     error "cannot resolve: $line"
   }
-  if {!$propagated && [string trim $line] eq ""} {
+  if {$clocks && !$propagated && [string trim $line] eq ""} {
     lappend kept "set_propagated_clock \[all_clocks\]"
     set propagated 1
   }
   lappend kept $line
+}
+if {!$propagated} {
+  error "$source has no blank line after its clocks, where set_propagated_clock would go"
 }
 set channel [open $out w]
 puts $channel [join $kept \n]

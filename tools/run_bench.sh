@@ -37,7 +37,7 @@ describe(build, design_file, json.load(open(design_file))["bench"])
 for config in sorted(glob.glob("signoff/*.toml")):
     table = tomllib.load(open(config, "rb"))
     for number, bench in enumerate(table.get("extra_bench", [])):
-        describe(f"{build}/extra/{bench['top']}{number}", table["design"], bench)
+        describe(f"{build}/extra/{os.path.basename(config)[:-5]}_{bench['top']}{number}", table["design"], bench)
 EOF
 benches=("$build")
 for folder in "$build"/extra/*; do

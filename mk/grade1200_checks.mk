@@ -61,9 +61,9 @@ signoff-1200: grade1200
 
 # LANDING CHECKS OF THE GRADE
 # The grade's partition through global placement and scan stitching, with the
-# checks of the release's CI flow, and its top synthesized, for the early
-# constraint checks.
+# checks and the equivalence proof of the release's CI flow, and its top
+# synthesized, for the early constraint checks.
 ci-flow-1200: $(G1200_SOURCES)/applied
-	$(G1200_MAKE) ci-flow synth-top
+	$(G1200_MAKE) ci-flow equiv-part synth-top
 
 .PHONY: ci-flow-1200

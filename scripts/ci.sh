@@ -2,8 +2,9 @@
 # Landing checks: function at both levels and on the ECO 1 copy of the top
 # (the top's mutants are drawn over every module, so the partition's own draw
 # is left to make signoff), the partition flow through global placement with
-# its equivalence proof, early constraint checks and the floorplan check.
-# Prints one line a check and a closing count.
+# its equivalence proof, early constraint checks of both levels in the
+# release and in the 1,200 MHz grade, and the floorplan check. Prints one line
+# a check and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -71,6 +72,13 @@ step floorplan_part make check-floorplan-part
 step early_part signoff_step $OUT/early_part signoff/feq_part.toml --early build/feq_part/7_global_place.def --out build/signoff/ci_early_part
 step synth_top make synth-top
 step early_top signoff_step $OUT/early_top signoff/feq_top.toml --early build/synth/feq_top/feq_top.v --out build/signoff/ci_early_top
+
+# SPEED GRADE 1,200 MHZ
+step flow_1200 make ci-flow-1200
+step early_part_1200 signoff_step $OUT/early_part_1200 signoff/feq_part_1200.toml \
+  --early build/feq_part_1200/7_global_place.def --out build/signoff/ci_early_part_1200
+step early_top_1200 signoff_step $OUT/early_top_1200 signoff/feq_top_1200.toml \
+  --early build/synth_1200/feq_top/feq_top.v --out build/signoff/ci_early_top_1200
 
 step function_eco1 finish_eco1
 

@@ -15,6 +15,22 @@ feq_part,setup_slack_ns,0.038335
 feq_part,synth_cells,28294
 feq_part,timed_endpoints,20950
 feq_part,wire_length_um,199858
+feq_part_1200,bench_cycles_per_symbol,128
+feq_part_1200,bench_peak_end_ns,6902
+feq_part_1200,bench_peak_start_ns,5039
+feq_part_1200,bench_update_cycles,2561
+feq_part_1200,cell_area_um2,4764.09
+feq_part_1200,core_area_um2,14205.6
+feq_part_1200,die_area_um2,14205.6
+feq_part_1200,excepted_endpoints,0
+feq_part_1200,exceptions,2
+feq_part_1200,hold_slack_ns,0.010126
+feq_part_1200,period_ns,0.8333
+feq_part_1200,power_mw,37.5372
+feq_part_1200,setup_slack_ns,0.037575
+feq_part_1200,synth_cells,28563
+feq_part_1200,timed_endpoints,20950
+feq_part_1200,wire_length_um,199450
 feq_top,bench_cycles_per_symbol,128
 feq_top,bench_peak_end_ns,7357
 feq_top,bench_peak_start_ns,5370
@@ -32,6 +48,23 @@ feq_top,setup_slack_ns,0.081024
 feq_top,synth_cells,13977
 feq_top,timed_endpoints,15088
 feq_top,wire_length_um,210416
+feq_top_1200,bench_cycles_per_symbol,128
+feq_top_1200,bench_peak_end_ns,6902
+feq_top_1200,bench_peak_start_ns,5039
+feq_top_1200,bench_update_cycles,2561
+feq_top_1200,cell_area_um2,2748.13
+feq_top_1200,core_area_um2,74447.2
+feq_top_1200,die_area_um2,74447.2
+feq_top_1200,excepted_endpoints,136
+feq_top_1200,exceptions,14
+feq_top_1200,hold_slack_ns,0.013622
+feq_top_1200,max_delays_ns,10.8333
+feq_top_1200,period_ns,0.8333
+feq_top_1200,power_mw,184.644
+feq_top_1200,setup_slack_ns,0.072933
+feq_top_1200,synth_cells,14483
+feq_top_1200,timed_endpoints,15116
+feq_top_1200,wire_length_um,215240
 feq_top_eco1,bench_cycles_per_symbol,128
 feq_top_eco1,bench_peak_end_ns,7357
 feq_top_eco1,bench_peak_start_ns,5370

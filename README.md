@@ -121,6 +121,11 @@ Other targets:
 | `make signoff` | release 1.0 from its sources and ECO 1 on it, the sign-off command on `feq_part`, `feq_top` and `feq_top_eco1`, and the own checks of both tops (`SIGNOFF_ARGS=--record` records the figures) |
 | `make eco1` | ECO 1: the patched copy (`eco1-sources`), its synthesis, the changed compare points, the ECO on the released top database, its reports, GDS and views in `build/feq_top_eco1` |
 | `make handoff-eco1` | the hand-off of release 1.1, with the ECO top |
+| `make grade1200` | the 1,200 MHz grade: its copy of the sources (`grade1200-sources`), synthesis at 833.3 ps and both levels routed, with GDS and views, in `build/feq_part_1200` and `build/feq_top_1200` |
+| `make signoff-1200` | the grade built and signed off alone (`feq_part_1200`, `feq_top_1200`) with its top's own checks |
+| `make handoff-1200` | the hand-off of release 1.2, in `build/handoff_1200` |
+| `make own-checks-1200`, `check-scan-1200`, `check-xprop-1200`, `check-cpe-path-1200` | the own checks on the grade's databases and constraints |
+| `make bench-eco1`, `bench-1200` | the benches of the ECO 1 copy and of the grade's copy, at their periods |
 | `make eco1-frozen-list` | the ECO configuration's frozen except list against the ECO's change reports |
 | `make repeat-top` | a second top build in its own folder, compared with the first |
 | `make handoff` | GDS, LEF clipped to the outline, Liberty of both modes, netlist, SPEF and self-contained SDC of both levels, timing reports and IR maps (`HANDOFF_TOP_BUILD` takes the top from another build) |
@@ -145,6 +150,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `flow/` | layout scripts by level, one per stage |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `eco/` | the patches of ECO 1 to the RTL, the model and the benches |
+| `grade/` | the 1,200 MHz grade's patch to the bench, applied after ECO 1's |
 | `scripts/`, `mk/` | own checks and make rules |
 | `runs/` | table of runs, run records and recorded sign-off figures |
 | `tools/` | the team tools' make include, synthesis script, hooks and notes |

@@ -86,10 +86,11 @@ run of `feq_top_eco1` (its `[[fault]]` entries; eight of them also run with
 * Power and IR rest on the SRAMs' typical-only views (estimates), and
   activity on a simulation without cell delays.
 * Four mutants of the release 1.0 top's draw survive; none changes a port of
-  `feq_top`, and `tb/README.rst` gives the argument for each. In the ECO
-  copy's draw one survivor is in the changed logic (`set_pending` set on
-  every cycle), which resends the settings word within its specified bounds
-  and shows at no port ("ECO 1").
+  `feq_top`, and `tb/README.rst` gives the argument for each. The ECO
+  copy's survivor in the changed logic (`set_pending` set on every cycle) is
+  now caught by the settings handshake check of the ECO 1 bench (run record
+  "Speed grade 1,200 MHz: bench"); an extra send that ends before the next
+  write still changes no port.
 * The timing views of both modes have no arc on `scan_en`; the switch
   between shift and capture can be timed only flat.
 * HOLD set just after a training pair holds a phasor without meaning; the

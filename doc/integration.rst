@@ -346,25 +346,31 @@ ports 5 ns, and the shift views are timed with both clocks at 10 ns.
 Power of the grade
 ~~~~~~~~~~~~~~~~~~
 
-The grade's figures are not measured yet. Until its own workload run at
-833.3 ps and its sign-off give them, we estimate them from the release 1.1
-figures in Measured figures. Dynamic power rises by 1.2 / 1.125, and the
-5.4 mW of leakage in the per-instance table of the release's sign-off power
-stays:
+The grade's own workload, run at 833.3 ps, puts its peak window from 5,039
+to 6,902 ns. Sign-off's power over that window and the own IR check at 1.25
+times it read, beside release 1.1 (release 1.2 run of its clean checkout):
 
 =========================================== ====================== ======================
-figure                                      release 1.1 (measured) 1.2 GHz (estimate)
+figure                                      release 1.1            release 1.2
 =========================================== ====================== ======================
-power in the peak window, die               172.7 mW               183.9 mW
-supply current at peak, 0.70 V              247 mA, 15.4 mA a bump 263 mA, 16.4 mA a bump
-supply current at 1.25 x peak               308 mA, 19.3 mA a bump 328 mA, 20.5 mA a bump
-static IR, both levels, 1.25 x peak         1.27% VDD, 1.34% VSS   1.35% VDD, 1.43% VSS
+power in the peak window, die (estimate)    172.7 mW               184.6 mW
+one partition (estimate)                    35.2 mW                37.5 mW
+top's own cells and SRAMs (estimate)        32.1 mW                34.5 mW
+leakage, die (estimate)                     5.4 mW                 5.5 mW
+supply current at peak, 0.70 V (estimate)   247 mA, 15.4 mA a bump 264 mA, 16.5 mA a bump
+supply current at 1.25 x peak (estimate)    308 mA, 19.3 mA a bump 330 mA, 20.6 mA a bump
+static IR, both levels, 1.25 x peak         1.27% VDD, 1.34% VSS   1.54% VDD, 1.39% VSS
+static IR, top, at peak (sign-off)          0.859%                 0.987%
 =========================================== ====================== ======================
 
-The IR estimate scales the release's drop with the power (183.9 / 172.7 =
-1.065). All these figures also rest on the SRAMs' typical views. The chip's
-grid for the faster product must carry the grade's current at 1.25 times
-peak through the same bumps.
+Dynamic power rose by the ratio of the clocks, as estimated before the run
+(183.9 mW). The VDD drop rose more than the power: the grade's top is a
+layout of its own, whose column clock root is a larger buffer
+(``BUFx12f_ASAP7_75t_SL`` driving eight branches, against ``BUFx8`` and
+four in release 1.1), and the worst VDD point sits at that buffer. All these
+figures rest on the SRAMs' typical views. The chip's grid for the faster
+product must carry the grade's current at 1.25 times peak through the same
+bumps.
 
 Known limits
 ------------
@@ -383,9 +389,8 @@ Known limits
 Measured figures
 ----------------
 
-The figures are those of release 1.1, at 1.125 GHz. The 1,200 MHz grade's
-estimates are in Speed grade 1,200 MHz, and its measured figures are not in
-these notes yet. The figures come from release 1.1: the layouts built from
+The first table holds release 1.1, at 1.125 GHz, and the second release 1.2,
+at 1.2 GHz. The release 1.1 figures come from the layouts built from
 commit 293607f in
 a clean checkout, its ``make signoff`` and release runs (run record
 "Release 1.1"), and ``make handoff-eco1`` on the same layouts, with the ECO
@@ -419,6 +424,36 @@ supply current at peak, 0.70 V (estimate)  247 mA, 15.4 mA a bump     from the p
 supply current at 1.25 x peak (estimate)   308 mA, 19.3 mA a bump     from the power above
 static IR, both levels, 1.25 x peak        1.27% VDD, 1.34% VSS       release 1.1, check-ir
 static IR, both levels, peak               1.02% VDD, 1.07% VSS       release 1.1, check-ir
+========================================== ========================== =====================================
+
+The release 1.2 figures come from the layouts built from commit 3b70ca7 in
+a clean checkout, its ``make signoff`` and release runs (run record
+"Release 1.2") and ``make handoff-1200`` on the same layouts.
+
+========================================== ========================== =====================================
+figure, release 1.2                        value                      run
+========================================== ========================== =====================================
+setup slack, flat over both levels, SS     +30.9 ps                   check-flat-timing-1200
+hold slack, flat over both levels, FF      +11.0 ps                   check-flat-timing-1200
+setup / hold slack, top, sign-off          +72.9 / +13.6 ps           release run of ``feq_top_1200``
+setup / hold slack, partition, sign-off    +37.6 / +10.1 ps           release run of ``feq_part_1200``
+clock latency range, SS                    337.5 to 357.8 ps          check-clock-1200
+clock latency range, TT                    263.0 to 275.0 ps          check-clock-1200
+clock latency range, FF                    217.2 to 233.5 ps          check-clock-1200
+late insertion delay, SS (limit 600 ps)    383.8 ps                   check-clock-1200
+skew, SS / TT / FF (limit 100 ps)          20.3 / 12.0 / 16.3 ps      check-clock-1200
+``in_*`` setup / hold at the clk pin, SS   at most -53.2 / +198.1 ps  ``make handoff-1200`` (view check)
+``in_*`` setup / hold at the clk pin, FF   at most -86.5 / +160.9 ps  ``make handoff-1200`` (view check)
+``out_*`` clock to output, SS              421.9 to 528.6 ps          ``make handoff-1200`` (view check)
+``out_*`` clock to output, FF              264.7 to 320.1 ps          ``make handoff-1200`` (view check)
+views against routed timing, worst         0.79 ps (limit 2 ps)       ``make handoff-1200`` (view check)
+hand-off constraints, slack against flow   within 0.1 ps at every     ``make handoff-1200`` (``reports/sdc``)
+                                           port
+power in the peak window, die (estimate)   184.6 mW                   release run of ``feq_top_1200``
+power in the peak window, one partition    37.5 mW                    release run of ``feq_part_1200``
+peak window of the workload                5,039 to 6,902 ns          the grade's bench at 833.3 ps
+static IR, both levels, 1.25 x peak        1.54% VDD, 1.39% VSS       check-ir-1200
+static IR, both levels, peak               1.23% VDD, 1.11% VSS       check-ir-1200
 ========================================== ========================== =====================================
 
 The port figures are the views' own, timed with an ideal input slew and a

@@ -35,6 +35,8 @@ date       level     commit  stage reached    WNS (ps)  TNS     hold     overflo
 2026-12-26 part_1200 747a8a6 placed           -22.5     -107.3  n/a      0         n/a   4,626.7     grade1200-closure
 2026-12-26 part_1200 747a8a6 routed, GDS      +30.9     0       +11.0    2         0     4,764.1     grade1200-closure
 2026-12-26 top_1200  747a8a6 routed, GDS      +67.3     0       +13.6    0         0     2,748.1     grade1200-closure
+2026-12-26 part_1200 3b70ca7 release (PASS)   +37.6     0       +10.1    2         0     4,764.1     release-1.2
+2026-12-26 top_1200  3b70ca7 release (PASS)   +72.9     0       +13.6    0         0     2,748.1     release-1.2
 ========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -67,7 +69,9 @@ Records, one file each in this folder, by title:
   configurations and the release runs.
 * grade1200-bench: "Speed grade 1,200 MHz: bench", the grade's bench patch
   and the settings handshake check that catches the last ECO 1 survivor.
-* Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
-  choice of INV_MULTS".
 * grade1200-closure: "Grade 1,200 MHz closure", the grade's synthesis and
   flow at 833.3 ps by stage, and the release builds unchanged.
+* release-1.2: "Release 1.2", the clean-checkout sign-off of all five
+  configurations, the grade's release runs and hand-off.
+* Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
+  choice of INV_MULTS".

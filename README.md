@@ -5,78 +5,90 @@ frequency-domain equalizer of one optical sub-band of a coherent receiver
 DSP. It estimates the 2x2 channel of each of 512 bins from a pair of
 training symbols, inverts it, equalizes every bin at line rate, removes each
 polarization's common phase and delivers the bins in natural order. It is
-built in ASAP7 at 1.125 GHz as four identical hardened partitions
-(`feq_part`) around a top (`feq_top`), 127,247 cells and 40 SRAM macros.
+built in ASAP7 as four identical hardened partitions (`feq_part`) around a
+top (`feq_top`), about 127,000 cells and 40 SRAM macros, in two speed
+grades: 1.125 GHz (release 1.1) and 1.2 GHz (release 1.2).
 
 ![Routed top level: four partitions beside the central column](doc/images/feq_top_eco1_routed.png)
 
 The picture is the routed top of release 1.1 (`make doc-images-eco1`); the
 release 1.0 top is `doc/images/feq_top_routed.png` and the partition's
-`doc/images/feq_part_routed.png`.
+`doc/images/feq_part_routed.png`. The 1,200 MHz grade's routed levels are
+`doc/images/feq_top_1200_routed.png` and `doc/images/feq_part_1200_routed.png`
+(`make doc-images-1200`).
 
-**Status: release 1.1, signed off.** Release 1.1 adds the CONTROL register
-(common-phase bypass and hold, interface specification, Registers) to the
-released top as a functional ECO on its database (ECO 1, `eco/README.rst`);
-the partitions are release 1.0's. From a clean checkout of commit 293607f,
-`make signoff` rebuilt release 1.0, built the ECO from it and gave SIGNOFF
-PASS for `feq_part`, `feq_top` (release 1.0) and `feq_top_eco1` (release
-1.1), with every own check of both tops passing. The release runs
-(`signoff run ... --release`) on `feq_part` and `feq_top_eco1` gave
-SIGNOFF PASS. The records are "ECO 1" and "Release 1.1" in `runs/`; the
-release notes are `doc/release-1.1.rst` and `doc/release-1.0.rst`.
+**Status: releases 1.1 (1.125 GHz) and 1.2 (1.2 GHz), both signed off.**
+From a clean checkout of commit 3b70ca7, `make signoff` rebuilt release 1.0,
+built ECO 1 and the 1,200 MHz grade, and gave SIGNOFF PASS for all five
+configurations: `feq_part` and `feq_top` (release 1.0), `feq_top_eco1`
+(release 1.1), `feq_part_1200` and `feq_top_1200` (release 1.2), with every
+own check of the three tops passing. The release runs (`signoff run ...
+--release`) on `feq_part_1200` and `feq_top_1200` gave SIGNOFF PASS, as they
+had on `feq_part` and `feq_top_eco1` for release 1.1 (commit 293607f).
 
-**Speed grade 1,200 MHz (release 1.2): in progress, not signed off.** It
-keeps the function, outline, pins and pin order of release 1.1 with `clk` at
-833.3 ps, and its sign-off names are `feq_part_1200` and `feq_top_1200`. Its
-budgets, the figures that follow the period and its power estimate (about
-184 mW at peak) are in the specification, Speed grade 1,200 MHz. The figures
-below are release 1.1's.
+* Release 1.1 adds the CONTROL register (common-phase bypass and hold,
+  interface specification, Registers) to the released top as a functional
+  ECO on its database (ECO 1, `eco/README.rst`); the partitions are release
+  1.0's. Records "ECO 1" and "Release 1.1" in `runs/`, release notes
+  `doc/release-1.1.rst`.
+* Release 1.2 is the release 1.1 function with `clk` at 833.3 ps, on the
+  same outline, partition placement, pins and pin order, built from its own
+  constraints and its own copy of the sources (specification, Speed grade
+  1,200 MHz). Records "Grade 1,200 MHz closure" and "Release 1.2" in
+  `runs/`, release notes `doc/release-1.2.rst`.
 
 ## Targets
 
-Figures come from the run of commit 293607f in a clean checkout ("Release
-1.1" in `runs/`): the top's are those of the ECO top, `feq_top_eco1`, and
-the partition's are unchanged from release 1.0. A row that names another
-run says so. Sign-off figures are the `signoff` command's; own checks are
-the project's scripts (`make own-checks`, `check-scan`, `check-xprop`,
-`check-cpe-path`, run on the ECO top by `make signoff`).
+Release 1.1 figures come from the run of commit 293607f in a clean checkout
+("Release 1.1" in `runs/`), the top's being those of the ECO top
+`feq_top_eco1`, and the partition's unchanged from release 1.0. Release 1.2
+figures come from the run of commit 3b70ca7 in a clean checkout ("Release
+1.2"), the sign-off slack and IR from its release runs. Limits are the
+same for both grades apart from the clock. Sign-off figures are the
+`signoff` command's; own checks are the project's scripts (`make
+own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` and their
+`-eco1` and `-1200` forms, run by `make signoff`).
 
-| target | limit | measured | source |
-|---|---|---|---|
-| throughput | 128 cycles a symbol | 128 | sign-off, bench workload |
-| channel update | at most 4,865 cycles | 2,561 | sign-off, bench workload |
-| partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | "Trial synthesis: choice of INV_MULTS", fab06b7 |
-| top's own cells at synthesis | about 15,000 | 14,114 (13,977 in 1.0) | sign-off |
-| cells of all levels | about 127,000 | 127,247 (127,110 in 1.0) | sign-off |
-| partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | sign-off |
-| die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | sign-off |
-| partition setup / hold | 0 or more | +38.3 / +11.2 ps | sign-off |
-| top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | sign-off |
-| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | own check |
-| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | own check |
-| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | own check |
-| clock-pin slew at typical | 60 ps | 38.5 ps | sign-off (clocks); the own clock check prints it as a note |
-| SLVT share | at most 28% | 16.5% | own check |
-| partition utilization | 53% | 53.0% | sign-off |
-| top channel width | at most 12 um | 10.8 um | own check |
-| static IR, partition, at peak | at most 0.6% | 0.281% | sign-off, release 1.0 |
-| static IR, top, at peak | at most 1.8% | 0.859% | sign-off |
-| static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | own check |
-| power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | sign-off |
-| common-phase path | at most 24 cycles | 24 | own check |
-| line / branch coverage | 90% | 100% / 100% | sign-off |
-| mutants caught, top draw | 85%, 70% | 28 of 30, 17 of 20 (1.0: 28 of 30, 18 of 20) | sign-off |
-| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 (30 of 30 with the partition bench) | sign-off |
-| router markers, both levels | 0 | 0 / 0 | flow |
-| DRC, both levels | no marker | 0 in the default draw (1.0: in two more draws too) | sign-off, "DRC beyond the default draw" |
-| scan shift, every chain | passes | 21 chains | own check |
-| ECO cells added / removed / moved | at most 400 / 100 / 0 | 257 / 72 / 0 | sign-off (frozen), "ECO 1" |
-| ECO nets routed again | at most 1,250 | 832 | sign-off (frozen), "ECO 1" |
+| target | limit | release 1.1 (1.125 GHz) | release 1.2 (1.2 GHz) | source |
+|---|---|---|---|---|
+| clk period | 888.9 ps / 833.3 ps | 888.9 ps | 833.3 ps | constraints |
+| throughput | 128 cycles a symbol | 128 | 128 | sign-off, bench workload |
+| channel update | at most 4,865 cycles | 2,561 | 2,561 | sign-off, bench workload |
+| partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | 28,563 | "Trial synthesis: choice of INV_MULTS", fab06b7; sign-off |
+| top's own cells at synthesis | about 15,000 | 14,114 (13,977 in 1.0) | 14,483 | sign-off |
+| cells of all levels | about 127,000 | 127,247 (127,110 in 1.0) | 128,692 | sign-off |
+| partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | the same | sign-off |
+| die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | the same | sign-off |
+| pins, pin order, outline against release 1.1 | unchanged | n/a | 0 changes at both levels | sign-off (frozen) |
+| partition setup / hold | 0 or more | +38.3 / +11.2 ps | +37.6 / +10.1 ps | sign-off |
+| top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | +72.9 / +13.6 ps | sign-off |
+| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | +30.9 / +11.0 ps | own check |
+| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | 383.8 ps at SS | own check |
+| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | 20.3 ps at SS, 12.0 ps at TT | own check |
+| clock-pin slew at typical | 60 ps | 38.5 ps | 30.7 ps (partition), 28.8 ps (top) | sign-off (clocks); the own clock check prints it as a note |
+| SLVT share | at most 28% | 16.5% | 22.3% | own check |
+| partition utilization | 53% | 53.0% | 53.3% | sign-off |
+| top channel width | at most 12 um | 10.8 um | 10.8 um | own check |
+| static IR, partition, at peak | at most 0.6% | 0.281% | 0.224% | sign-off |
+| static IR, top, at peak | at most 1.8% | 0.859% | 0.987% | sign-off |
+| static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | 1.54% VDD, 1.39% VSS | own check |
+| power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | 184.6 mW | sign-off |
+| common-phase path | at most 24 cycles | 24 | 24 | own check |
+| line / branch coverage | 90% | 100% / 100% | 100% / 100% | sign-off |
+| mutants caught, top draw | 85%, 70% | 28 of 30, 18 of 20 in the 1.2 run (17 of 20 at release 1.1) | 28 of 30, 18 of 20 | sign-off |
+| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| router markers, both levels | 0 | 0 / 0 | 0 / 0 | flow |
+| DRC, both levels | no marker | 0 in the default draw (1.0: in two more draws too) | 0 in the default draw | sign-off, "DRC beyond the default draw" |
+| scan shift, every chain | passes | 21 chains | 21 chains | own check |
+| ECO cells added / removed / moved | at most 400 / 100 / 0 | 257 / 72 / 0 | n/a | sign-off (frozen), "ECO 1" |
+| ECO nets routed again | at most 1,250 | 832 | n/a | sign-off (frozen), "ECO 1" |
 
 Every power and IR figure rests on the SRAMs' typical-only views and is an
 estimate. Each own check is seen to fail on one bad input in every whole
-run of `feq_top_eco1` (its `[[fault]]` entries; eight of them also run with
-`feq_top`).
+run of `feq_top_eco1` and of `feq_top_1200` (their `[[fault]]` entries;
+eight of them also run with `feq_top`). The grade's configuration has one
+more, which runs its flat check on the release 1.1 layouts and must report
+the setup miss at 833.3 ps (-22.7 ps).
 
 ## Open
 
@@ -112,14 +124,15 @@ The landing test, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks on the top, on the ECO 1 copy of the top and (without mutants) on
 the partition, the partition flow through global placement with its equivalence
-proof, the floorplan check and the early constraint checks of both levels.
+proof, the floorplan check and the early constraint checks of both levels,
+and the same flow, proof and early checks for the 1,200 MHz grade.
 Other targets:
 
 | target | what it builds |
 |---|---|
 | `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner and mode |
 | `make route-top gds-top views-top` | routed top, the merged GDS and the top's views of both modes |
-| `make signoff` | release 1.0 from its sources and ECO 1 on it, the sign-off command on `feq_part`, `feq_top` and `feq_top_eco1`, and the own checks of both tops (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | release 1.0 from its sources, ECO 1 on it and the 1,200 MHz grade, the sign-off command on `feq_part`, `feq_top`, `feq_top_eco1`, `feq_part_1200` and `feq_top_1200`, and the own checks of the three tops (`SIGNOFF_ARGS=--record` records the figures) |
 | `make eco1` | ECO 1: the patched copy (`eco1-sources`), its synthesis, the changed compare points, the ECO on the released top database, its reports, GDS and views in `build/feq_top_eco1` |
 | `make handoff-eco1` | the hand-off of release 1.1, with the ECO top |
 | `make grade1200` | the 1,200 MHz grade: its copy of the sources (`grade1200-sources`), synthesis at 833.3 ps and both levels routed, with GDS and views, in `build/feq_part_1200` and `build/feq_top_1200` |

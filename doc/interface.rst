@@ -118,7 +118,7 @@ zero. Reserved bits read as zero and ignore writes.
 ======= ========= ====== ============ ==================================================
 offset  name      access reset        fields
 ======= ========= ====== ============ ==================================================
-0x000   ID        RO     0x46455101   block identifier
+0x000   ID        RO     0x46455102   block identifier; 0x46455101 in releases 1.0 to 1.2
 0x004   WINDOW    RW     0x00000005   ``[3:0]`` averaging window W; 0 acts as 1, 10 to 15 as 9
 0x008   STATUS    RO     see below    state of the ``clk`` side
 0x00C   CONTROL   RW     0x00000000   ``[0]`` CPE_BYPASS, ``[1]`` CPE_HOLD
@@ -126,7 +126,9 @@ offset  name      access reset        fields
 
 CONTROL exists from release 1.1 (ECO 1). In release 1.0 the offset 0x00C is
 unmapped and answered like any other unmapped address, which is how software
-tells the two apart. ID is the same in both.
+tells the two apart. ID is the same in both. From release 1.3 (ECO 2) ID
+reads 0x46455102, so that software can tell a top with the phasor meaning
+rule below from one without it.
 
 CONTROL fields:
 
@@ -269,11 +271,12 @@ symbol's own phasor.
   symbol loaded under BYPASS that is (16384, 0), so clearing BYPASS while HOLD
   stays set holds (16384, 0). If BYPASS is set and cleared again between two
   loads, the register keeps the phasor that it had.
-* A training symbol carries pilots on one polarization only, so its phasor
-  for the other one has no meaning, and neither has a malformed symbol's. HOLD
-  set after such a symbol's load and before the next data symbol's holds that
-  phasor until HOLD is cleared. Software sets HOLD while data symbols flow and
-  not in the cycles after a training pair.
+* Releases 1.1 and 1.2: a training symbol carries pilots on one polarization
+  only, so its phasor for the other one has no meaning, and neither has a
+  malformed symbol's. HOLD set after such a symbol's load and before the next
+  data symbol's holds that phasor until HOLD is cleared. Software sets HOLD
+  while data symbols flow and not in the cycles after a training pair.
+  Release 1.3 removes this hazard: see "Phasor meaning (release 1.3)" below.
 * ``cpe_phasor_valid`` pulses once a symbol under every setting, and a held
   phasor is kept across a bank swap.
 * ``rst_n`` sets the phasor register to (16384, 0) and the ``clk`` side's
@@ -284,3 +287,73 @@ symbol's own phasor.
   reset reaches that side through its synchronizer, at the same time as the
   window returns to 5. Later symbols get their own phasor. The phasor register
   keeps its value through ``apb_rst_n``.
+
+Phasor meaning (release 1.3)
+----------------------------
+
+From release 1.3 (ECO 2) HOLD keeps only a phasor with meaning. Everything
+else in "Common-phase control" stands, and so do the correlation sums, the
+24-cycle common-phase path and every other behaviour of release 1.2.
+
+Loads. The phasor register loads in the cycle in which a symbol's unit phasor
+is in the stage 20 register: cycle ``t + 23``, where ``t`` is the cycle in
+which the symbol's 128th beat (beat ``k = 127``) is at ``in_``. For a symbol
+whose beats are consecutive that is ``t0 + 150``. A symbol cut short by the
+next ``in_sym`` before its 128th beat makes no load: the register and its
+mark stay as they were. A symbol with more than 128 beats loads 23 cycles
+after its 128th beat and again 23 cycles after its 256th, 384th and so on.
+
+Class of a load. A load is of a well-formed data symbol unless either holds:
+
+* the symbol is a training symbol (``in_train`` on its beat 0);
+* the symbol is long: a beat without ``in_sym`` follows its 128th beat (its
+  129th beat) at ``in_`` no later than cycle ``t + 20``. Every later load of
+  a long symbol is of that symbol, so it is not well-formed either.
+
+A long symbol whose 129th beat comes later than ``t + 20`` (which takes a gap
+inside a symbol, already outside the contract) counts as well-formed at its
+first load.
+
+Meaning mark. The register carries a mark: the phasor has meaning. ``rst_n``
+sets the mark, with the register at (16384, 0). At each load, with the
+CONTROL copy that the ``clk`` side holds in the load cycle:
+
+============ ========== ====== =================== =============================== =========
+CPE_BYPASS   CPE_HOLD   mark   class of the load   register after the load          mark after
+============ ========== ====== =================== =============================== =========
+1            any        any    any                 (16384, 0)                      set
+0            0          any    well-formed data    the symbol's own phasor         set
+0            0          any    training or long    the symbol's own phasor         clear
+0            1          set    any                 its own value                   set
+0            1          clear  well-formed data    the symbol's own phasor         set
+0            1          clear  training or long    its own value                   clear
+============ ========== ====== =================== =============================== =========
+
+The mark changes at the end of the load cycle, with the register, and at no
+other time apart from ``rst_n``. So under CPE_HOLD alone the register keeps a
+phasor only if it has meaning (loaded from a well-formed data symbol, under
+CPE_BYPASS or by ``rst_n``). While it holds a training or long symbol's
+phasor, the next well-formed data symbol's own phasor is loaded and then held.
+
+HOLD writes around a load. A CONTROL value applies to a load if the ``clk``
+side holds it in the load cycle, with the bounds of "Where requests meet".
+For a training pair X, Y between data symbols D0 before and D1 after it,
+with HOLD reaching the ``clk`` side in cycle ``h`` and staying set:
+
+=================================== ========================================
+``h``                               phasor held from D1's load on
+=================================== ========================================
+up to X's load cycle                D0's (X and Y find the mark set)
+after X's load, up to Y's           D1's (Y finds the mark clear; D1 loads)
+after Y's load, up to D1's          D1's (D1 finds the mark clear; loads)
+after D1's load                     D1's (loaded before HOLD came)
+=================================== ========================================
+
+Around a long symbol L between D0 and D1 the table is the same with L's
+loads in place of X's and Y's. A symbol cut short between D0 and D1 makes no
+load, so the phasor held is D0's for ``h`` up to D1's load cycle and D1's
+after it. After ``rst_n`` the register holds (16384, 0) with the mark set,
+so HOLD set then holds (16384, 0) until it is cleared, as in release 1.2.
+A held phasor is kept across a bank swap, and ``apb_rst_n`` leaves both the
+register and the mark as they are.
+

@@ -223,3 +223,4 @@ include mk/faults.mk
 include mk/eco1.mk
 include mk/grade1200.mk
 include mk/grade1200_checks.mk
+include mk/eco2.mk

@@ -1,6 +1,6 @@
 # TESTBENCH
 # Every run of the bench entry in designs/feq_top.json, from random start states.
-.PHONY: bench bench-poppy bench-verilator bench-eco1 bench-1200 model-selftest
+.PHONY: bench bench-poppy bench-verilator bench-eco1 bench-1200 bench-eco2 unit-eco2 model-selftest
 
 bench:
 	tools/run_bench.sh two-state
@@ -15,7 +15,7 @@ bench-verilator:
 model-selftest:
 	tools/run_bench.sh selftest
 
-# The ECO 1 copy and the 1,200 MHz grade, each on its patched copy of the sources
+# The ECO 1 copy, the 1,200 MHz grade and ECO 2, each on its patched copy of the sources
 # and at its own design's clk period, in folders of their own
 BENCH_SIMULATOR ?= two-state
 
@@ -26,3 +26,12 @@ bench-eco1:
 bench-1200:
 	$(MAKE) --no-print-directory grade1200-sources
 	BENCH_DESIGN=designs/feq_top_1200.json BENCH_BUILD=build/tb_1200 tools/run_bench.sh $(BENCH_SIMULATOR)
+
+bench-eco2:
+	$(MAKE) --no-print-directory eco2-sources
+	BENCH_DESIGN=designs/feq_top_eco2.json BENCH_BUILD=build/tb_eco2 tools/run_bench.sh $(BENCH_SIMULATOR)
+
+# The top's unit benches on the ECO 2 copy, which builds them under its own build folder
+unit-eco2:
+	$(MAKE) --no-print-directory eco2-sources
+	build/eco2/src/tests/unit/top/run.sh $(UNIT_BENCHES)

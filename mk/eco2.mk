@@ -16,3 +16,37 @@ $(ECO2_RTL): $(ECO2_SOURCES)/applied ;
 eco2-sources: $(ECO2_SOURCES)/applied
 
 .PHONY: eco2-sources
+
+# SYNTHESIS OF THE ECO 2 TOP
+# The reference of the metal-only change, at the grade's period. The layout is
+# not built from it.
+ECO2_SYNTH := build/synth_eco2/feq_top
+ECO2_SDC := constraints/feq_top_1200_func.sdc
+
+$(ECO2_SYNTH)/inputs.hash: FORCE $(ECO2_RTL) $(ECO2_SDC) tools/synth.tcl tools/tools.mk
+	@$(call stamp,$@,$^)
+
+$(ECO2_SYNTH)/feq_top.v: $(ECO2_SYNTH)/inputs.hash
+	mkdir -p $(@D)
+	SYNTH_TOP=feq_top SYNTH_OUT=$(@D) SYNTH_SDC=$(ECO2_SDC) SYNTH_RTL="$(ECO2_RTL)" SYNTH_BLACKBOX=feq_part \
+	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
+
+synth-eco2: $(ECO2_SYNTH)/feq_top.v
+
+.PHONY: synth-eco2
+
+# COUNT OF THE CHANGE
+# The registers that ECO 2 adds, by type, and the gates that serve only them,
+# against the grade's synthesis: the spare grid near the change must hold
+# twice as many.
+ECO2_COUNT := $(ECO2_SYNTH)/eco2_count.rpt
+
+$(ECO2_COUNT): $(ECO2_SYNTH)/feq_top.v build/synth_1200/feq_top/feq_top.v scripts/eco_count.py
+	python3 scripts/eco_count.py --netlist $(ECO2_SYNTH)/feq_top.v --registers $(ECO2_SYNTH)/registers.tsv \
+	  --base-registers build/synth_1200/feq_top/registers.tsv | tee $@.tmp
+	mv $@.tmp $@
+
+eco2-count: $(ECO2_COUNT)
+
+.PHONY: eco2-count

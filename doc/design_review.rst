@@ -343,3 +343,73 @@ cycle, and IR at 1.25 times a peak of about 184 mW comes to about 1.43%
      - The runs ``reset``, ``transfer``, ``apb`` and ``control_reset`` of the
        grade's bench, which hold each reset for the 40 ns minimum, alone
        and together and in each cycle of a transfer.
+
+Spare cells and ECO 2
+---------------------
+
+Release 1.3 (spare cells in the 1,200 MHz grade, and ECO 2 as a metal-only
+change of the top) was checked the same way before any script was written.
+The reading had the requirements, the architecture with its release 1.3
+plan, the released specification, interface and integration notes, and the
+layout tool's notes on ECOs, scan and frozen checks. It worked the fix, the
+spare grid and the frozen check through, and found nothing to show in IR,
+timing at 833.3 ps, the layer restrictions, the spares' scan role or the
+frozen table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The meaning logic changes the next state of all 64 phasor flops, so an
+       equivalence run names all 64, and gate names differ between the
+       netlists, so rebuilding each changed cone rebuilds every per-bit
+       select. ECO 1 did that on the same flops (250 cells added, 832 nets
+       rerouted). A spare group holds 10 gates, the new netlist's cells
+       (AO22, NAND3) have no spare twin, and each bit's D, input and Q nets
+       change, at least 192 nets before the shared logic.
+     - serious
+     - The patch is designed by hand at the nets that the 64 bits share (the
+       stage 21 hold and load term, the meaning logic, the two ID read
+       terms), keeps every released per-bit cell, is written as a netlist of
+       spare types, is placed on spares by a script, and is proved equal to
+       the ECO 2 synthesis before routing.
+     - That proof; the equivalence and frozen checks of ``feq_top_eco2``
+       and its goals on nets rerouted (at most 200) and cells added,
+       removed, moved and resized (none).
+   * - S2
+     - The top has rows along the 10.8 um middle channel (173 um from each
+       mouth to the column) and the 6.5 um south channel. A site midway
+       along the west channel is 70 to 95 um from any group at a mouth or in
+       the column, so the distance rule fails as planned. Covering the
+       channels takes about 24 more groups, 61 to 76 um2 with the column's,
+       2.2% to 2.8% of the top's 2,748 um2 of cells, over a 2% cap.
+     - serious
+     - At the top the distance rule and the inventory cover the column and
+       the register rows at the channel mouths only. The channels hold
+       repeaters and clock buffers and get no groups. The area bound is
+       0.5% to 3%, measured on the built layout.
+     - The spare inventory of ``feq_top_spares`` and its fault (a base with
+       one group removed).
+   * - S3
+     - At a symbol's load (about 150 cycles after its beat 0) the top holds
+       no class for it. The correlation ports carry none, the next symbol can
+       start 128 cycles after beat 0, and the reorder sees the flags some
+       cycles after the load. Carrying the class to the load, with a beat
+       count for malformed symbols, takes about 10 flops and 20 to 30 gates,
+       a third of the column's spare flops at one flop a group.
+     - minor
+     - The ECO 2 RTL is written and synthesized before the spares base, its
+       flops and gates are counted by type, and the groups within 30 um of
+       the logic that it changes must hold twice that count, or the grid is
+       made denser there. The RTL takes the cheaper of carrying the class to
+       the load and marking the meaning when the reorder sees the class, and
+       the specification states the cycle of the mark.
+     - The count in the specification against the spare inventory of
+       ``feq_top_spares``, and the HOLD sweeps of the ECO 2 benches around
+       training, long and cut symbols' loads.

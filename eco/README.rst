@@ -22,8 +22,8 @@ patch                    content
                          benches ``tb_apb`` and ``tb_cpe``
 ======================== ==========================================================
 
-The RTL patch and the model and bench patches were written by different
-engineers, the benches from the interface specification. The patched copy
+The model and bench patches were written from the interface specification,
+not from the RTL patch. The patched copy
 is what ``designs/feq_top_eco1.json`` names, so the sign-off configuration
 ``signoff/feq_top_eco1.toml`` tests it, and what the top is synthesized from
 again (``make synth-eco1``).

@@ -301,18 +301,21 @@ which the symbol's 128th beat (beat ``k = 127``) is at ``in_``. For a symbol
 whose beats are consecutive that is ``t0 + 150``. A symbol cut short by the
 next ``in_sym`` before its 128th beat makes no load: the register and its
 mark stay as they were. A symbol with more than 128 beats loads 23 cycles
-after its 128th beat and again 23 cycles after its 256th, 384th and so on.
+after its 128th beat and again 23 cycles after its 256th, 384th and so on,
+each time with the phasor of the pilots in the 128 beats before. Symbols
+that the ``clk`` side does not accept (before the start after ``rst_n``)
+reach no partition and make no load.
 
 Class of a load. A load is of a well-formed data symbol unless either holds:
 
 * the symbol is a training symbol (``in_train`` on its beat 0);
-* the symbol is long: a beat without ``in_sym`` follows its 128th beat (its
-  129th beat) at ``in_`` no later than cycle ``t + 20``. Every later load of
-  a long symbol is of that symbol, so it is not well-formed either.
+* the symbol is long, and its 129th beat (a beat without ``in_sym`` after
+  the 128th) is at ``in_`` no later than cycle ``t + 20``;
+* the load is a long symbol's second or later one.
 
 A long symbol whose 129th beat comes later than ``t + 20`` (which takes a gap
 inside a symbol, already outside the contract) counts as well-formed at its
-first load.
+first load, and its later loads are not.
 
 Meaning mark. The register carries a mark: the phasor has meaning. ``rst_n``
 sets the mark, with the register at (16384, 0). At each load, with the

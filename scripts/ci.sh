@@ -1,10 +1,10 @@
 #!/bin/bash
-# Landing checks: function at both levels and on the ECO 1 copy of the top
-# (the top's mutants are drawn over every module, so the partition's own draw
-# is left to make signoff), the partition flow through global placement with
-# its equivalence proof, early constraint checks of both levels in the
-# release and in the 1,200 MHz grade, and the floorplan check. Prints one line
-# a check and a closing count.
+# Landing checks: function at both levels and on the ECO 1 and ECO 2 copies
+# of the top (the top's mutants are drawn over every module, so the
+# partition's own draw is left to make signoff), the partition flow through
+# global placement with its equivalence proof, early constraint checks of
+# both levels in the release, the 1,200 MHz grade and its spares base, and
+# the floorplan check. Prints one line a check and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -46,20 +46,30 @@ step lock signoff lock
 step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
 step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench,coverage --out build/signoff/ci_function_part
 
-# ECO 1 FUNCTION
-# The patched copy's bench, coverage and mutants run beside the partition
-# flow, in a process of its own, and are judged after the early checks.
-ECO1_THREADS=${CI_ECO1_THREADS:-6}
+# ECO FUNCTION
+# The patched copies' benches, coverage and mutants run beside the partition
+# flow, one after the other in a process of their own, and are judged after
+# the early checks.
+ECO_THREADS=${CI_ECO_THREADS:-6}
 (
-  make eco1-sources && THREADS=$ECO1_THREADS signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml \
+  make eco1-sources && THREADS=$ECO_THREADS signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco1
 ) > $OUT/function_eco1.run.log 2>&1 &
 eco1_pid=$!
 
-finish_eco1() {
-  wait $eco1_pid
+(
+  while kill -0 $eco1_pid 2>/dev/null; do sleep 5; done
+  make eco2-sources && THREADS=$ECO_THREADS signoff_step $OUT/function_eco2 signoff/feq_top_eco2.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_function_eco2
+) > $OUT/function_eco2.run.log 2>&1 &
+eco2_pid=$!
+
+finish() {
+  local pid=$1
+  local log=$2
+  wait $pid
   local code=$?
-  cat $OUT/function_eco1.run.log
+  cat $log
   return $code
 }
 
@@ -80,7 +90,15 @@ step early_part_1200 signoff_step $OUT/early_part_1200 signoff/feq_part_1200.tom
 step early_top_1200 signoff_step $OUT/early_top_1200 signoff/feq_top_1200.toml \
   --early build/synth_1200/feq_top/feq_top.v --out build/signoff/ci_early_top_1200
 
-step function_eco1 finish_eco1
+# SPARES (RELEASE 1.3)
+step flow_spares make ci-flow-spares
+step early_part_spares signoff_step $OUT/early_part_spares signoff/feq_part_spares.toml \
+  --early build/feq_part_spares/8_scan_stitch.def --out build/signoff/ci_early_part_spares
+step early_top_spares signoff_step $OUT/early_top_spares signoff/feq_top_spares.toml \
+  --early build/synth_1200/feq_top/feq_top.v --out build/signoff/ci_early_top_spares
+
+step function_eco1 finish $eco1_pid $OUT/function_eco1.run.log
+step function_eco2 finish $eco2_pid $OUT/function_eco2.run.log
 
 echo "failed: ${names[*]:-none}"
 echo "$passed passed, $failed failed"

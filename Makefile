@@ -23,7 +23,10 @@ TOP_RTL ?= $(RTL)
 
 # Each stage reruns when the content of its inputs changes: a stamp holds the
 # hash of its inputs and is rewritten only when that hash moves.
-stamp = scripts/stamp.sh $(1) $(filter-out FORCE,$(2))
+# With spares on, the setting joins the stamps of both levels' layout, and
+# not those of the synthesis that the grade shares.
+spare_stamp = $(if $(filter-out none,$(SPARES)),$(if $(filter $(PART)/% $(TOP)/%,$(1)),STAMP_SETTINGS=spares=$(SPARES) ))
+stamp = $(call spare_stamp,$(1))scripts/stamp.sh $(1) $(filter-out FORCE,$(2))
 
 $(SYNTH)/feq_part/inputs.hash: FORCE $(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk
 	@$(call stamp,$@,$^)
@@ -46,12 +49,17 @@ $(SYNTH)/feq_top/feq_top.v: $(SYNTH)/feq_top/inputs.hash
 synth-part: $(SYNTH)/feq_part/feq_part.v
 synth-top: $(SYNTH)/feq_top/feq_top.v
 
+# SPARE CELLS
+# Spare groups go into both levels with SPARES=groups (mk/spares.mk). The
+# releases build with none.
+SPARES ?= none
+
 # PARTITION LAYOUT
 PART := build/feq_part
 PART_NETLIST := $(SYNTH)/feq_part/feq_part.v
-PART_COMMON := flow/common/setup.tcl flow/feq_part/config.tcl $(PART_SDC)
+PART_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_part/config.tcl $(PART_SDC)
 PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NETLIST=$(PART_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS)
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=$(SPARES)
 
 # $(call part_stage,STAGE,SCRIPT,UPSTREAM)
 define part_stage
@@ -70,7 +78,7 @@ $(eval $(call part_stage,4_taps,taps,$(PART)/3_pins.odb))
 $(eval $(call part_stage,5_pdn,pdn,$(PART)/4_taps.odb))
 $(eval $(call part_stage,6_scan_swap,scan_swap,$(PART)/5_pdn.odb))
 $(eval $(call part_stage,7_global_place,global_place,$(PART)/6_scan_swap.odb))
-$(eval $(call part_stage,8_scan_stitch,scan_stitch,$(PART)/7_global_place.odb))
+$(eval $(call part_stage,8_scan_stitch,scan_stitch,$(PART)/7_global_place.odb flow/common/spare_groups.tcl))
 $(eval $(call part_stage,9_detail_place,detail_place,$(PART)/8_scan_stitch.odb))
 
 $(eval $(call part_stage,10_cts,cts,$(PART)/9_detail_place.odb flow/common/reports.tcl))

@@ -44,9 +44,11 @@ PART_LIB_FF := $(PART_ABSTRACT_LIB)
 endif
 
 # STAGES
-TOP_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(PART_LIB_FF)
+TOP_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) \
+  $(PART_LIB_FF)
 TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF)
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF) \
+  FLOW_SPARES=$(SPARES)
 TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
 
 # $(call top_stage,STAGE,SCRIPT,UPSTREAM)
@@ -66,7 +68,7 @@ $(eval $(call top_stage,4_taps,taps,$(TOP)/3_pins.odb))
 $(eval $(call top_stage,5_pdn,pdn,$(TOP)/4_taps.odb))
 $(eval $(call top_stage,6_scan_swap,scan_swap,$(TOP)/5_pdn.odb))
 $(eval $(call top_stage,7_global_place,global_place,$(TOP)/6_scan_swap.odb))
-$(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP)/7_global_place.odb))
+$(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP)/7_global_place.odb flow/common/spare_groups.tcl))
 $(eval $(call top_stage,9_detail_place,detail_place,$(TOP)/8_scan_stitch.odb))
 
 $(eval $(call top_stage,10_cts,cts,$(TOP)/9_detail_place.odb $(TOP_ROUTED)))

@@ -8,6 +8,7 @@ set stage_start [clock milliseconds]
 
 # The layout tool's own commands stand behind procedures in the tool folder.
 source [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # KIT VIEWS
 # Slow corner only. LVT is read first as the main threshold.
@@ -75,6 +76,9 @@ proc load_stage {stage {corners {}}} {
 }
 
 proc save_stage {stage} {
+  if {[spares_enabled] && [scan $stage %d] >= $::spare_first_stage} {
+    check_spares
+  }
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
   record_runtime $stage

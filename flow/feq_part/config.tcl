@@ -22,6 +22,23 @@ set pin_layer     M4
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 
+# SPARE CELLS
+# Used only in a build with spares. Groups stand on a grid of spare_pitch um
+# over the core, so no site lies farther than spare_reach from one. The
+# groups are placed to the design reach, which leaves room for legalization.
+set spare_pitch        18.0
+set spare_dense_factor 2
+set spare_reach        15.0
+set spare_design_reach 13.5
+set spare_area_band    {0.5 3.0}
+set spare_units        {}
+set spare_apb_logic    {}
+set spare_apb_groups   0
+set spare_eco_cells    {}
+set spare_dense_reach  0.0
+set spare_eco_reach    30.0
+set spare_eco_need     {}
+
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -3,6 +3,11 @@ source [file dirname [info script]]/config.tcl
 
 load_stage 7_global_place
 
+# SPARE CELLS
+if {[spares_enabled]} {
+  source [file dirname [info script]]/../common/spare_groups.tcl
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

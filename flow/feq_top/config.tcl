@@ -58,6 +58,31 @@ set bump_size      16.0
 set mouth_length      12.96
 set placement_density 0.60
 
+# SPARE CELLS
+# Used only in a build with spares. Groups stand on a grid of spare_pitch um
+# over the column and the mouths, so no site there lies farther than
+# spare_reach from one, with extra groups about the APB, the common-phase
+# unit and the reorder control. The groups are placed to the design reach,
+# which leaves room for legalization. The groups nearest the APB logic hold
+# an apb_clk flop.
+set spare_pitch        20.0
+set spare_reach        15.0
+set spare_design_reach 13.5
+set spare_area_band    {0.5 3.0}
+set spare_units        {u_apb.* 1 u_cpe.* 1 u_reorder.* 1}
+set spare_apb_logic    {u_apb.*}
+set spare_apb_groups   2
+
+# The next metal fix changes the stage 21 phasor register, the column's
+# input stage and the APB read data. Within spare_dense_reach of those cells
+# the grid is spare_dense_factor times finer, and within spare_eco_reach the
+# groups must hold spare_eco_need cells of each kind named.
+set spare_eco_cells    {u_cpe.phasor_[xy]_* u_top_in.part_valid* u_top_in.part_sym* u_top_in.part_train* u_apb.read_*}
+set spare_dense_factor 2
+set spare_dense_reach  10.0
+set spare_eco_reach    30.0
+set spare_eco_need     {flop 24 xor2 24}
+
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -231,4 +231,5 @@ include mk/faults.mk
 include mk/eco1.mk
 include mk/grade1200.mk
 include mk/grade1200_checks.mk
+include mk/spares.mk
 include mk/eco2.mk

@@ -7,6 +7,9 @@
 CHECKS := build/checks
 CHECK_THREADS := 4
 OWN_CHECKS := check-flat-timing check-clock check-vt check-layout check-ir
+ifneq ($(SPARES),none)
+OWN_CHECKS += check-inventory
+endif
 
 $(OWN_CHECKS): private TOOL_THREADS := $(CHECK_THREADS)
 
@@ -126,6 +129,20 @@ check-ir:
 	  --top-def $(TOP_FINAL).def --part-def $(PART_FINAL).def
 	tclsh scripts/check_summary.tcl "IR drop" $(CHECKS)/ir.rpt $(IR)/levels.items
 
+# SPARE INVENTORY
+# Count, mix, reach and area of the spare groups of both levels, and which
+# are used, against the record that the flow wrote when it made them.
+check-inventory: private TOOL_THREADS := $(CHECK_THREADS)
+check-inventory:
+	rm -rf $(CHECKS)/inventory $(CHECKS)/inventory.rpt
+	mkdir -p $(CHECKS)/inventory
+	CHECK_LEVEL=feq_part CHECK_DB=$(PART_FINAL).odb CHECK_ITEMS=$(CHECKS)/inventory/feq_part.items \
+	  $(call check_session,scripts/spare_inventory.tcl,$(CHECKS)/inventory/feq_part.log)
+	CHECK_LEVEL=feq_top CHECK_DB=$(TOP_FINAL).odb CHECK_ITEMS=$(CHECKS)/inventory/feq_top.items \
+	  $(call check_session,scripts/spare_inventory.tcl,$(CHECKS)/inventory/feq_top.log)
+	tclsh scripts/check_summary.tcl "spare inventory" $(CHECKS)/inventory.rpt \
+	  $(CHECKS)/inventory/feq_part.items $(CHECKS)/inventory/feq_top.items
+
 own-checks: $(OWN_CHECKS)
 
-.PHONY: $(OWN_CHECKS) own-checks
+.PHONY: $(OWN_CHECKS) check-inventory own-checks

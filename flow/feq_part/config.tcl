@@ -38,6 +38,7 @@ set spare_eco_cells    {}
 set spare_dense_reach  0.0
 set spare_eco_reach    30.0
 set spare_eco_need     {}
+set spare_slew_margin  20
 
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.

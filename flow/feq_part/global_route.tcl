@@ -68,6 +68,16 @@ report_stage_timing global_route_before_repair
 set setup_margin 15
 set hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
+if {[spares_enabled]} {
+  # The spare flops' SE pins load the scan enable's tree, whose last stages
+  # then reached 326 ps at SS on sign-off's extraction against the 320 ps
+  # limit. Under case analysis the tree carries no slew, so the repair runs
+  # once more without it, and the constraints are read again.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $spare_slew_margin -cap_margin 10
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -255,7 +255,7 @@ if {!$sites} {
   error "the covered region of $level holds no site"
 }
 item [expr {[llength $points] && $farthest <= $spare_reach ? "PASS" : "FAIL"}] [format \
-  "reach %s: every one of %d sites within %.2f um of a group's middle, farthest at %s (limit %.1f um)" \
+  "reach %s: the farthest of %d sites lies %.2f um from a group's middle, at %s (limit %.1f um)" \
   $level $sites $farthest $farthest_at $spare_reach]
 
 # AREA AND UTILIZATION

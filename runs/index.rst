@@ -7,37 +7,41 @@ unless the row says sign-off. DRC is the router's marker count on routed
 rows and the DRC deck's markers in its sampled windows on sign-off rows.
 Area is the standard-cell area without fill and taps.
 
-========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
-date       level     commit  stage reached    WNS (ps)  TNS     hold     overflow  DRC   area (um2)  record
-========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
-2026-12-25 feq_part  701b9ce detail place     +18.6     0       n/a      0         n/a   4,713.5     (first placement)
-2026-12-25 feq_top   6d9d5f3 detail place     +28.9     0       n/a      0         n/a   2,429.1     top-first-route
-2026-12-25 feq_part  5e2dfe5 routed, GDS      +33.6     0       +9.7     0         0     4,713.1     part-first-route
-2026-12-25 feq_part  5e2dfe5 sign-off         +39.6     0       +8.9     0         0     4,713.1     part-first-signoff
-2026-12-25 feq_part  f5b34c4 routed, GDS      +31.2     0       +12.8    0         0     4,726.8     part-first-signoff
-2026-12-25 feq_top   4ed65e7 routed, GDS      +79.0     0       +14.3    0         0     2,590.9     top-first-route
-2026-12-25 feq_top   4ed65e7 sign-off         +81.0     0       +13.3    0         2,038 3,037.7     top-first-signoff
-2026-12-25 feq_part  803d466 routed, GDS      +29.8     0       +13.5    0         0     4,731.0     top-second-signoff
-2026-12-25 feq_part  803d466 sign-off (PASS)  +36.6     0       +13.3    0         0     4,731.0     top-second-signoff
-2026-12-25 feq_top   2d64534 routed, GDS      +90.0     0       +13.3    0         0     3,099.7     top-second-signoff
-2026-12-25 feq_top   2d64534 sign-off         +98.8     0       +12.0    0         1,857 3,099.7     top-second-signoff
-2026-12-25 feq_part  d5acefb sign-off (PASS)  +36.6     0       +13.3    0         0     4,731.0     final-signoff
-2026-12-25 feq_top   d5acefb routed, GDS      +43.3     0       +14.1    0         0     2,596.0     final-signoff
-2026-12-25 feq_top   5c3c06a sign-off (OPEN)  +48.4     0       +13.7    0         2,059 2,596.0     final-signoff
-2026-12-25 feq_part  fca66e5 routed, GDS      +32.9     0       +11.2    0         0     4,731.0     m4-landings
-2026-12-25 feq_part  0e430e6 sign-off (PASS)  +38.3     0       +11.2    0         0     4,731.0     m4-landings
-2026-12-25 feq_top   0e430e6 routed, GDS      +74.1     0       +13.1    0         0     2,604.1     top-repeatability
-2026-12-25 feq_top   0e430e6 sign-off, drc    n/a       n/a     n/a      n/a       0     2,604.1     m4-landings
-2026-12-25 feq_part  9cf50ec release (PASS)   +38.3     0       +11.2    0         0     4,731.0     release-1.0
-2026-12-25 feq_top   9cf50ec release (PASS)   +81.0     0       +12.8    0         0     2,604.1     release-1.0
-2026-12-26 feq_top   293607f ECO 1 routed     +74.0     0       +6.7     69        0     2,620.9     eco1
-2026-12-26 feq_top   293607f ECO 1 sign-off   +80.9     0       +6.3     n/a       0     2,620.9     release-1.1
-2026-12-26 part_1200 747a8a6 placed           -22.5     -107.3  n/a      0         n/a   4,626.7     grade1200-closure
-2026-12-26 part_1200 747a8a6 routed, GDS      +30.9     0       +11.0    2         0     4,764.1     grade1200-closure
-2026-12-26 top_1200  747a8a6 routed, GDS      +67.3     0       +13.6    0         0     2,748.1     grade1200-closure
-2026-12-26 part_1200 3b70ca7 release (PASS)   +37.6     0       +10.1    2         0     4,764.1     release-1.2
-2026-12-26 top_1200  3b70ca7 release (PASS)   +72.9     0       +13.6    0         0     2,748.1     release-1.2
-========== ========= ======= ================ ========= ======= ======== ========= ===== =========== =======================
+========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
+date       level       commit  stage reached    WNS (ps)  TNS     hold     overflow  DRC   area (um2)  record
+========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
+2026-12-25 feq_part    701b9ce detail place     +18.6     0       n/a      0         n/a   4,713.5     (first placement)
+2026-12-25 feq_top     6d9d5f3 detail place     +28.9     0       n/a      0         n/a   2,429.1     top-first-route
+2026-12-25 feq_part    5e2dfe5 routed, GDS      +33.6     0       +9.7     0         0     4,713.1     part-first-route
+2026-12-25 feq_part    5e2dfe5 sign-off         +39.6     0       +8.9     0         0     4,713.1     part-first-signoff
+2026-12-25 feq_part    f5b34c4 routed, GDS      +31.2     0       +12.8    0         0     4,726.8     part-first-signoff
+2026-12-25 feq_top     4ed65e7 routed, GDS      +79.0     0       +14.3    0         0     2,590.9     top-first-route
+2026-12-25 feq_top     4ed65e7 sign-off         +81.0     0       +13.3    0         2,038 3,037.7     top-first-signoff
+2026-12-25 feq_part    803d466 routed, GDS      +29.8     0       +13.5    0         0     4,731.0     top-second-signoff
+2026-12-25 feq_part    803d466 sign-off (PASS)  +36.6     0       +13.3    0         0     4,731.0     top-second-signoff
+2026-12-25 feq_top     2d64534 routed, GDS      +90.0     0       +13.3    0         0     3,099.7     top-second-signoff
+2026-12-25 feq_top     2d64534 sign-off         +98.8     0       +12.0    0         1,857 3,099.7     top-second-signoff
+2026-12-25 feq_part    d5acefb sign-off (PASS)  +36.6     0       +13.3    0         0     4,731.0     final-signoff
+2026-12-25 feq_top     d5acefb routed, GDS      +43.3     0       +14.1    0         0     2,596.0     final-signoff
+2026-12-25 feq_top     5c3c06a sign-off (OPEN)  +48.4     0       +13.7    0         2,059 2,596.0     final-signoff
+2026-12-25 feq_part    fca66e5 routed, GDS      +32.9     0       +11.2    0         0     4,731.0     m4-landings
+2026-12-25 feq_part    0e430e6 sign-off (PASS)  +38.3     0       +11.2    0         0     4,731.0     m4-landings
+2026-12-25 feq_top     0e430e6 routed, GDS      +74.1     0       +13.1    0         0     2,604.1     top-repeatability
+2026-12-25 feq_top     0e430e6 sign-off, drc    n/a       n/a     n/a      n/a       0     2,604.1     m4-landings
+2026-12-25 feq_part    9cf50ec release (PASS)   +38.3     0       +11.2    0         0     4,731.0     release-1.0
+2026-12-25 feq_top     9cf50ec release (PASS)   +81.0     0       +12.8    0         0     2,604.1     release-1.0
+2026-12-26 feq_top     293607f ECO 1 routed     +74.0     0       +6.7     69        0     2,620.9     eco1
+2026-12-26 feq_top     293607f ECO 1 sign-off   +80.9     0       +6.3     n/a       0     2,620.9     release-1.1
+2026-12-26 part_1200   747a8a6 placed           -22.5     -107.3  n/a      0         n/a   4,626.7     grade1200-closure
+2026-12-26 part_1200   747a8a6 routed, GDS      +30.9     0       +11.0    2         0     4,764.1     grade1200-closure
+2026-12-26 top_1200    747a8a6 routed, GDS      +67.3     0       +13.6    0         0     2,748.1     grade1200-closure
+2026-12-26 part_1200   3b70ca7 release (PASS)   +37.6     0       +10.1    2         0     4,764.1     release-1.2
+2026-12-26 top_1200    3b70ca7 release (PASS)   +72.9     0       +13.6    0         0     2,748.1     release-1.2
+2026-12-26 part_spares 2142d7d routed, GDS      +30.0     0       +12.3    2         0     4,823.2     spares-base
+2026-12-26 top_spares  2142d7d routed, GDS      +73.0     0       +14.1    0         0     2,840.2     spares-base
+2026-12-26 part_spares 2142d7d sign-off, part   +36.5     0       +11.2    n/a       n/a   4,823.2     spares-base
+2026-12-26 top_spares  2142d7d sign-off, part   +78.4     0       +13.1    n/a       n/a   2,840.2     spares-base
+========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
 
@@ -73,5 +77,8 @@ Records, one file each in this folder, by title:
   flow at 833.3 ps by stage, and the release builds unchanged.
 * release-1.2: "Release 1.2", the clean-checkout sign-off of all five
   configurations, the grade's release runs and hand-off.
+* spares-base: "Spare cells: the base of release 1.3", the spare groups of
+  both levels, the scan enable's slew fix in the partition, timing by stage
+  against the grade and the checks seen to fail.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -65,3 +65,9 @@ power-top-spares:
 
 .PHONY: own-checks-spares check-scan-spares check-xprop-spares check-cpe-path-spares $(SPARES_ONE_CHECKS) \
   check-xprop-part-spares check-xprop-top-spares power-top-spares
+
+# SIGN-OFF OF THE SPARES BASE
+signoff-spares: spares
+	scripts/signoff_all.sh spares
+
+.PHONY: signoff-spares

@@ -2,8 +2,8 @@
 # Sign-off of the partition, the released top, the ECO 1 top and both levels
 # of the 1,200 MHz grade, and the project's own checks of the three tops, each
 # step run even when an earlier one fails. Arguments name the parts to run
-# (release, eco1, grade1200), all of them by default. Exits non-zero on any
-# failure.
+# (release, eco1, grade1200, spares); the first three by default. Exits
+# non-zero on any failure.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,7 +11,7 @@ parts=("$@")
 [ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200)
 for part in "${parts[@]}"; do
   case $part in
-    release|eco1|grade1200) ;;
+    release|eco1|grade1200|spares) ;;
     *) echo "unknown part $part" >&2; exit 2 ;;
   esac
 done
@@ -81,6 +81,20 @@ if wanted grade1200; then
   run scan_1200 make check-scan-1200
   run xprop_1200 make check-xprop-1200
   run cpe_path_1200 make check-cpe-path-1200
+fi
+
+# SPARES BASE OF RELEASE 1.3
+# The grade's steps on the base with spare cells, whose own checks include
+# the spare inventory.
+if wanted spares; then
+  run signoff_part_spares signoff_pass signoff/feq_part_spares.toml
+  run power_top_spares make power-top-spares
+  run ir_spares make check-ir-spares
+  run signoff_top_spares signoff_pass signoff/feq_top_spares.toml
+  run own_checks_spares make own-checks-spares
+  run scan_spares make check-scan-spares
+  run xprop_spares make check-xprop-spares
+  run cpe_path_spares make check-cpe-path-spares
 fi
 
 if [ ${#failed[@]} -gt 0 ]; then

@@ -77,13 +77,15 @@ The first routed partition failed sign-off's electrical check:
     0.3218 ns (at most 0.32)
 
 The scan enable is under case analysis in both modes, so the flow's repairs
-after the scan stitch see no slew on its tree. With the case analysis lifted
-the grade's worst SE pin reads 312.7 ps at SS, and the 45 spare SE pins took
-the spares base over the limit. A slew margin on the stitch's repair did not
+after the scan stitch see no slew on its tree. Timed on the flow's own
+extraction with the case analysis lifted, the grade's worst SE pin reads
+312.7 ps at SS, so the 45 spare SE pins were enough to take the spares base
+over the limit. A slew margin on the stitch's repair did not
 help (326 ps), because the routed wires, not the tree's shape, add the
 slew. The partition's global route stage now repairs once more with the
-case analysis lifted, in builds with spares only: the worst SE pin came to
-243.1 ps, and the releases' repair is unchanged.
+case analysis lifted, in builds with spares only. The worst slew of the
+routed partition, timed the same way, came to 243.1 ps (an SE pin), sign-off's
+electrical check passed, and the releases' repair is unchanged.
 
 Timing by stage
 ---------------

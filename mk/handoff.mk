@@ -294,10 +294,11 @@ doc-images-ir:
 	done
 
 # WHOLE SIGN-OFF
-# Every level from its sources to GDS, ECO 1 and the 1,200 MHz grade included,
-# then the sign-off command at each level and the project's own checks. The
-# summary names every failure.
-signoff: route-part gds-part views-part route-top gds-top eco1 grade1200
+# Every level from its sources to GDS, ECO 1, the 1,200 MHz grade, its spares
+# base and ECO 2 included, then the sign-off command at each level and the
+# project's own checks. The summary names every failure. Chains of levels
+# that share nothing run side by side, SIGNOFF_CHAINS at a time.
+signoff: route-part gds-part views-part route-top gds-top eco1 grade1200 spares eco2
 	scripts/signoff_all.sh
 
 .PHONY: views-top check-views check-handoff handoff handoff-excerpts doc-images-ir signoff

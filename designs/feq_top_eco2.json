@@ -76,10 +76,7 @@
       "+test=control +seed=9 +period_ns=0.8333",
       "+test=control_sweep +seed=10 +period_ns=0.8333",
       "+test=control_reset +seed=11 +period_ns=0.8333",
-      "+test=hold_train +seed=12 +period_ns=0.8333",
-      "+test=hold_long +seed=13 +period_ns=0.8333",
-      "+test=hold_cut +seed=14 +period_ns=0.8333",
-      "+test=hold_reset +seed=15 +period_ns=0.8333"
+      "+test=hold +seed=12 +period_ns=0.8333"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,22 @@ feq_part_1200,setup_slack_ns,0.037575
 feq_part_1200,synth_cells,28563
 feq_part_1200,timed_endpoints,20950
 feq_part_1200,wire_length_um,199450
+feq_part_spares,bench_cycles_per_symbol,128
+feq_part_spares,bench_peak_end_ns,6902
+feq_part_spares,bench_peak_start_ns,5039
+feq_part_spares,bench_update_cycles,2561
+feq_part_spares,cell_area_um2,4823.21
+feq_part_spares,core_area_um2,14205.6
+feq_part_spares,die_area_um2,14205.6
+feq_part_spares,excepted_endpoints,0
+feq_part_spares,exceptions,2
+feq_part_spares,hold_slack_ns,0.011183
+feq_part_spares,period_ns,0.8333
+feq_part_spares,power_mw,37.7856
+feq_part_spares,setup_slack_ns,0.036476
+feq_part_spares,synth_cells,28563
+feq_part_spares,timed_endpoints,21040
+feq_part_spares,wire_length_um,201817
 feq_top,bench_cycles_per_symbol,128
 feq_top,bench_peak_end_ns,7357
 feq_top,bench_peak_start_ns,5370

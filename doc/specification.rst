@@ -773,3 +773,152 @@ and +11.0 ps (hold, FF), and SLVT cells are 22.3% of both levels' cells
 against the ceiling of 28%. The run record "Grade 1,200 MHz closure" has the
 stages and paths, and the sign-off figures are in the release notes of
 release 1.2.
+
+Spare cells and ECO 2 (release 1.3)
+-----------------------------------
+
+Before the 1,200 MHz grade goes to a mask set, both of its levels get spare
+cells, so that later fixes can be made in metal alone. The first such fix is
+ECO 2, which removes the hazard that releases 1.1 and 1.2 only specify: HOLD
+set after a training or malformed symbol's load held a phasor without
+meaning. Release 1.3 is the grade with spares (``feq_part_spares``,
+``feq_top_spares``) and ECO 2 made on the spares top's routed database
+(``feq_top_eco2``). Sources, constraints, clocks, modes, port prefixes and
+limits are the grade's, and so are every target and cycle count. Spares are a
+flow setting whose default is none, so releases 1.0 to 1.2 build as before.
+
+Phasor meaning
+~~~~~~~~~~~~~~
+
+The rule is in the interface specification (Phasor meaning). The top must
+know, at each load of the stage 21 register, whether the symbol behind it is
+a well-formed data symbol. The partitions' correlation ports carry no class,
+a load comes 23 cycles after the symbol's 128th beat at ``in_``, and the next
+symbol may start before it. Two ways were weighed:
+
+* Carry the class to the load. A 7-bit beat count at the column stage
+  follows the partitions' own, so the top sees each 128th beat, 21 cycles
+  before the load it causes. The class is taken there (training from beat
+  0's flag) and set bad when a 129th beat follows before the load. That is
+  10 flops: the count, the class of the current symbol, the class of the
+  load under way and the mark.
+* Mark the meaning when the reorder sees the class. The reorder sees a
+  symbol's beat 0 eight cycles after its load, and its 129th beat about 285
+  cycles after beat 0, later than the next symbol's load (278 cycles for
+  symbols back to back). A long symbol would then be held once before its
+  mark is cleared, which breaks the rule, and a flag is still needed to tell
+  whether the register took that symbol's phasor.
+
+The first is the cheaper that meets the rule, so ECO 2 carries the class.
+The logic sits in ``feq_cpe`` and reads the column stage that feeds the
+partitions (``u_top_in.part_valid``, ``part_sym``, ``part_train``):
+
+=================== ===== ====================================================
+register            bits  content
+=================== ===== ====================================================
+``beat_count``      7     index of the last beat at the column stage, as the
+                          partitions count it (cleared by ``in_sym``)
+``symbol_bad``      1     the current symbol is a training one or has had a
+                          129th beat
+``load_bad``        1     class of the load under way: taken at the 128th
+                          beat, set by a 129th before the load
+``phasor_meaning``  1     the stage 21 register's mark, set by ``rst_n``
+=================== ===== ====================================================
+
+HOLD as the stage 21 register sees it becomes
+``CPE_HOLD & (phasor_meaning | load_bad)``, and at each load the mark takes
+``CPE_BYPASS | (hold ? phasor_meaning : ~load_bad)``. Loads are at least 128
+cycles apart and the class is taken 21 cycles before each, so one
+``load_bad`` serves every load. Every other register and all 64 phasor bits'
+per-bit logic stay as they are.
+
+The count
+~~~~~~~~~
+
+The ECO 2 copy synthesized at 833.3 ps adds 10 flops (``DFFHQNx1``) and 43
+gates that serve only them (14 INV, 8 AO32, 5 OA211, 3 AO21, 3 NAND2, 2 AND2,
+2 AND3 and one each of AND4, AND5, AO33, OAI22, OR3 and XOR2), and one NAND2
+that joins the new hold into the stage 21 load term (``make eco2-count``).
+The metal-only patch maps the same logic onto spare types by hand:
+
+=========== ===== ============== ==========================================
+type        patch needed near    use
+                  the change
+=========== ===== ============== ==========================================
+scan flop   10    20             ``beat_count``, ``symbol_bad``,
+                                 ``load_bad``, ``phasor_meaning``
+INV         14    28             polarities and the meaning's reset
+NAND2       11    22             the count's step and carry, the beat
+                                 decodes, the mark, ID bit 1
+NOR2        11    22             products of count bits, resets
+OAI22       7     14             the count's next state
+AOI22       6     12             the class, mark and hold terms
+XOR2        5     10             the count's sums
+BUF         2     4              the two nets that reach all six upper
+                                 count bits
+=========== ===== ============== ==========================================
+
+The groups within 30 um of the cells that ECO 2 changes must hold twice the
+patch's count of each type, so a second fix of the same size can follow.
+
+Spare cells
+~~~~~~~~~~~
+
+A group holds two each of NAND2, NOR2 and INV, one each of BUF, AOI22, OAI22
+and XOR2, one scan flop, and a TIELO and a TIEHI: 13 cells and 1.43 um2. The
+flow takes the threshold and drive that most of the level's logic cells have
+(RVT at x1 at both levels, 50% and 55% RVT, 73% and 75% x1); the kit has no
+BUFx1, so the buffer is BUFx2, and the flop is the scan flop that the scan
+swap uses (``SDFHx1``).
+
+* Every gate input is tied through the group's own tie cell by a short wire
+  (NAND2 and AOI22 inputs high, the rest low), so a fix cuts and adds short
+  wires only. Gates and ties are ``dont_touch``, so repair and buffering
+  leave them in place.
+* A spare flop is clocked from the tree's free branch, not through a clock
+  gate, with D tied low, SE on ``scan_en``, and SI and SO in the level's
+  chains of its clock, so it is shifted, balanced and timed like any other
+  flop. The two groups nearest the APB logic hold an ``apb_clk`` flop and
+  join the ``apb_clk`` chain. Flops are left free for the tree builder. The
+  kit's scan flops have no asynchronous reset, so a used spare flop gets its
+  synchronous reset from spare gates, as every register of the design does.
+* Groups are placed on a grid after global placement and before the scan
+  stitch, legalized and fixed. Every stage from the stitch on stops when a
+  spare has been removed or resized.
+* Partition: a grid of 17.31 um by 16.42 um over the whole core outside the
+  macros and their halos, 45 groups, 64.3 um2 or 1.33% of the standard-cell
+  area; utilization rises from 53.2% to 53.7%.
+* Top: a grid of 19.78 um by 18.36 um over the column and the register rows
+  at each channel mouth, half steps within 10 um of the cells that ECO 2
+  changes, extra groups about the APB, common-phase and reorder control, and
+  groups that close the gaps: 48 groups, 68.6 um2 or 2.41% of the top's
+  standard cells. The long channels hold only repeaters and clock buffers,
+  so they get no groups, and a fix there uses the nearest mouth or column
+  group.
+* Distance: every standard-cell site of the covered region (the whole core
+  of the partition, the column and the mouths' register rows at the top)
+  lies within 15 um of a group. Spare area is 0.5% to 3% of the level's
+  standard-cell area, measured on the built layout.
+
+The spare inventory (``scripts/spare_inventory.tcl``) runs in the own checks
+of every level with spares. It reads the final database and checks the
+count and mix of every group, the flops' clock, scan enable and chain, the
+largest distance from a site of the covered region to the nearest group,
+the spare area, utilization with and without spares, the used and free
+spares, and the count near the ECO 2 logic against the table above.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+ECO 2 is made on ``feq_top_spares``' routed database. The ECO 2 synthesis is
+the reference, not the patch: its changed compare points include all 64
+phasor flops, and rebuilding their cones would take hundreds of cells. The
+patch is made by hand at the nets that the 64 bits share. The stage 21 load
+term takes the new hold in place of CPE_HOLD (one input pin is cut), the
+meaning logic is built on spares, and the ID read terms of bits 0 and 1 are
+changed. Every released per-bit cell is kept. A script places the patch's
+cells on free spares found by query, nearest first, and connects them; the
+equivalence checker proves the patched netlist equal to the ECO 2 synthesis
+before routing. Only the changed nets are routed, every other net held as
+it is, so no cell is added, removed, moved or resized, fill stays, and M7 to
+M9 with V6 to V9 do not change.

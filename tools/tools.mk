@@ -22,3 +22,7 @@ equivalence = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck.sh $(1) $(2) $(3)
 # $(call compare_netlists,GOLDEN,CANDIDATE,WORK,BLOCK_LIBS)
 COMPARE_NETLISTS_SCRIPT := tools/eqcheck_netlists.sh
 compare_netlists = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck_netlists.sh $(1) $(2) $(3) $(4)
+
+# $(call prove_netlist,GOLDEN,CANDIDATE,WORK,SPARE_FLOPS,BLOCK_LIBS)
+PROVE_NETLIST_SCRIPT := tools/eqcheck_proof.sh
+prove_netlist = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck_proof.sh $(1) $(2) $(3) "$(4)" $(5)

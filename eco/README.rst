@@ -33,3 +33,47 @@ The layout is a script on the released top database, not a new build:
 puts their cones into the released database (``flow/feq_top/eco1_cones.tcl``)
 and then runs the release's post-route ECO and fill stages in
 ``build/feq_top_eco1``. The run record "ECO 1" in ``runs/`` has the figures.
+
+ECO 2: phasor meaning, metal only
+=================================
+
+Release 1.3 makes the ECO 2 RTL change on the spares top without adding,
+removing or moving a cell. ``eco2_1_rtl.patch`` is the RTL, applied after
+ECO 1's and the grade's patches, and its synthesis (``make synth-eco2``) is
+the reference that the layout is proved against. It is not built into the
+layout. The layout change is ``eco2_4_layout.txt``, a netlist of 10 scan
+flops and 51 gates of the spare groups' types, designed by hand at the nets
+that the 64 phasor bits share:
+
+========== ===== =====================================================
+type       count used for
+========== ===== =====================================================
+scan flop  10    ``beat_count[6:0]``, ``symbol_bad``, ``load_bad``,
+                 ``phasor_meaning``
+INV        16    polarities (the spare flops have only QN)
+NOR2       12    carry chain, resets, last two beats
+OAI22      7     next beat count, one per bit
+NAND2      6     carry, meaning, ID read bit 1
+AOI22      5     selects of the three registers, the new hold
+XOR2       5     count bits 2 to 6
+========== ===== =====================================================
+
+Every released per-bit cell stays. The stage 21 load term ``_18724_`` takes
+the new hold on its pin B2 in place of ``u_apb.cfg_control[1]``, ID bit 0
+loses the ``read_id`` term (``_16749_`` pin C joins pin B's net) and bit 1
+gains it through a NAND2 that drives the net of ``_16752_``.
+
+Each line of the file is one of:
+
+* ``net NAME DRIVER PIN``: an existing net, named by the register (without
+  the suffix of its kind) or cell that drives it, so that it survives repair
+  buffering;
+* ``flop REGISTER D=NET QN=NET``: a spare flop that holds the register;
+* ``FUNCTION LABEL PIN=NET ...``: a spare gate (``INV``, ``BUF``, ``NAND2``,
+  ``NOR2``, ``AOI22``, ``OAI22``, ``XOR2``) with the kit's pin names;
+* ``cut CELL PIN NET``: an existing pin moved to a patch net, or left open
+  with ``-``.
+
+``make eco2-proof-grade`` and ``make eco2-proof-base`` put the patch as new
+cells into the routed netlist of the grade's top and of the spares base and
+prove it equal to the ECO 2 synthesis before any layout.

@@ -50,3 +50,35 @@ $(ECO2_COUNT): $(ECO2_SYNTH)/feq_top.v build/synth_1200/feq_top/feq_top.v script
 eco2-count: $(ECO2_COUNT)
 
 .PHONY: eco2-count
+
+# THE PATCH
+# A hand-written netlist of spare cell types at the nets that the 64 phasor
+# bits share, the meaning logic behind them and the two ID read terms, with
+# the pins that it cuts.
+ECO2 := build/feq_top_eco2
+ECO2_PATCH := eco/eco2_4_layout.txt
+ECO2_BASE := build/feq_top_spares
+ECO2_PART := build/feq_part_spares
+
+eco2-proof%: private TOOL_THREADS := $(TOP_THREADS)
+
+# PROOF BEFORE LAYOUT
+# The patch as new cells on a base's routed netlist, proved against the ECO 2
+# synthesis: on the grade's top, and on the spares base, whose free spare
+# flops the proof takes out.
+# $(call eco2_patch_proof,NAME,NETLIST,PARTITION_LIB)
+define eco2_patch_proof
+$(ECO2)/proof_$(1)/patched.v: $(2) $(ECO2_PATCH) scripts/eco_patch.py
+	mkdir -p $$(@D)
+	python3 scripts/eco_patch.py --patch $(ECO2_PATCH) --netlist $(2) --out $$@.tmp \
+	  --report $$(@D)/patch.rpt --flops $$(@D)/spare_flops.txt
+	mv $$@.tmp $$@
+
+eco2-proof-$(1): $(ECO2)/proof_$(1)/patched.v $(ECO2_SYNTH)/feq_top.v $(3)
+	$$(call prove_netlist,$(ECO2_SYNTH)/feq_top.v,$$<,$(ECO2)/proof_$(1)/equiv,$(ECO2)/proof_$(1)/spare_flops.txt,$(3))
+
+.PHONY: eco2-proof-$(1)
+endef
+
+$(eval $(call eco2_patch_proof,grade,build/feq_top_1200/14_fill.v,build/feq_part_1200/views/feq_part_ss.lib))
+$(eval $(call eco2_patch_proof,base,$(ECO2_BASE)/14_fill.v,$(ECO2_PART)/views/feq_part_ss.lib))

@@ -42,7 +42,7 @@ removing or moving a cell. ``eco2_1_rtl.patch`` is the RTL, applied after
 ECO 1's and the grade's patches, and its synthesis (``make synth-eco2``) is
 the reference that the layout is proved against. It is not built into the
 layout. The layout change is ``eco2_4_layout.txt``, a netlist of 10 scan
-flops and 51 gates of the spare groups' types, designed by hand at the nets
+flops and 56 gates of the spare groups' types, designed by hand at the nets
 that the 64 phasor bits share:
 
 ========== ===== =====================================================
@@ -50,13 +50,20 @@ type       count used for
 ========== ===== =====================================================
 scan flop  10    ``beat_count[6:0]``, ``symbol_bad``, ``load_bad``,
                  ``phasor_meaning``
-INV        16    polarities (the spare flops have only QN)
-NOR2       12    carry chain, resets, last two beats
+INV        14    polarities (the spare flops have only QN)
+NAND2      11    carry, last two beats, meaning, ID read bit 1
+NOR2       11    products of the count bits, resets
 OAI22      7     next beat count, one per bit
-NAND2      6     carry, meaning, ID read bit 1
-AOI22      5     selects of the three registers, the new hold
+AOI22      6     selects of the three registers, the new hold
 XOR2       5     count bits 2 to 6
+BUF        2     the two nets into the six upper count bits
 ========== ===== =====================================================
+
+The carries and the decode of the last two beats are products of the count
+bits taken in pairs, so that no path from a register to a register passes
+more than six gates. A first version with a ripple carry, 16 gates deep,
+missed setup at SS by 536 ps on the spares base, where the groups stand
+about 10 um apart.
 
 Every released per-bit cell stays. The stage 21 load term ``_18724_`` takes
 the new hold on its pin B2 in place of ``u_apb.cfg_control[1]``, ID bit 0

@@ -24,43 +24,52 @@ flop u_cpe.load_bad         D=load_bad_next    QN=load_bad_n
 flop u_cpe.phasor_meaning   D=meaning_next     QN=meaning_n
 
 # BEAT COUNT
-# Bit 0 counts every beat after beat 0. The upper bits take their carry from
-# bit 0 through change and step0_n, so that their own chain of ones starts at
-# bit 1 and gives the last two beats as well.
+# Bit 0 counts every beat after beat 0. The upper bits count only where bit 0
+# carries (change, carry0_n), so their carries are products of bits 1 and up,
+# taken in pairs to keep the paths short, and the same products give the last
+# two beats. change and carry0_n reach the six groups of the upper bits' OAI22
+# cells, which an x1 gate drives over the slew limit, so spare buffers drive
+# them.
 INV   count_valid      A=beat_valid_n  Y=beat_valid
-NAND2 count_step       A=beat_valid    B=beat_sym_n   Y=step_n
+INV   count_sym        A=beat_sym_n    Y=beat_sym
 INV   count_bit0       A=count0_n      Y=count0
-OAI22 count_next0      A1=beat_valid   A2=count0_n    B1=step_n      B2=count0      Y=count0_next
-NOR2  count_carry0     A=step_n        B=count0_n     Y=step0
-INV   count_carry0_n   A=step0         Y=step0_n
-AOI22 count_change     A1=beat_valid_n A2=beat_valid_n B1=beat_sym_n B2=count0_n    Y=change
 INV   count_bit1       A=count1_n      Y=count1
-OAI22 count_next1      A1=change       A2=count1_n    B1=step0_n     B2=count1      Y=count1_next
-NOR2  count_ones2      A=count1_n      B=count2_n     Y=ones2
+NAND2 count_step       A=beat_valid    B=beat_sym_n   Y=step_n
+NOR2  count_step_true  A=beat_valid_n  B=beat_sym     Y=step
+AOI22 count_change     A1=beat_valid_n A2=beat_valid_n B1=beat_sym_n B2=count0_n    Y=change_source
+BUF   count_change_drive A=change_source Y=change
+NAND2 count_carry0     A=step          B=count0       Y=carry0_source
+BUF   count_carry0_drive A=carry0_source Y=carry0_n
+NOR2  count_ones12     A=count1_n      B=count2_n     Y=ones12
+NOR2  count_ones34     A=count3_n      B=count4_n     Y=ones34
+NOR2  count_ones56     A=count5_n      B=count6_n     Y=ones56
+INV   count_ones12_n   A=ones12        Y=ones12_n
+INV   count_ones34_n   A=ones34        Y=ones34_n
+INV   count_ones56_n   A=ones56        Y=ones56_n
+NAND2 count_ones14     A=ones12        B=ones34       Y=ones14_n
+NOR2  count_ones13     A=ones12_n      B=count3_n     Y=ones13
+NOR2  count_ones14_true A=ones12_n     B=ones34_n     Y=ones14
+NOR2  count_ones15     A=ones14_n      B=count5_n     Y=ones15
 XOR2  count_toggle2    A=count2_n      B=count1       Y=toggle2_n
-OAI22 count_next2      A1=change       A2=count2_n    B1=step0_n     B2=toggle2_n   Y=count2_next
-INV   count_ones2_n    A=ones2         Y=ones2_n
-NOR2  count_ones3      A=ones2_n       B=count3_n     Y=ones3
-XOR2  count_toggle3    A=count3_n      B=ones2        Y=toggle3_n
-OAI22 count_next3      A1=change       A2=count3_n    B1=step0_n     B2=toggle3_n   Y=count3_next
-INV   count_ones3_n    A=ones3         Y=ones3_n
-NOR2  count_ones4      A=ones3_n       B=count4_n     Y=ones4
-XOR2  count_toggle4    A=count4_n      B=ones3        Y=toggle4_n
-OAI22 count_next4      A1=change       A2=count4_n    B1=step0_n     B2=toggle4_n   Y=count4_next
-INV   count_ones4_n    A=ones4         Y=ones4_n
-NOR2  count_ones5      A=ones4_n       B=count5_n     Y=ones5
-XOR2  count_toggle5    A=count5_n      B=ones4        Y=toggle5_n
-OAI22 count_next5      A1=change       A2=count5_n    B1=step0_n     B2=toggle5_n   Y=count5_next
-INV   count_ones5_n    A=ones5         Y=ones5_n
-NOR2  count_ones6      A=ones5_n       B=count6_n     Y=ones6
-XOR2  count_toggle6    A=count6_n      B=ones5        Y=toggle6_n
-OAI22 count_next6      A1=change       A2=count6_n    B1=step0_n     B2=toggle6_n   Y=count6_next
+XOR2  count_toggle3    A=count3_n      B=ones12       Y=toggle3_n
+XOR2  count_toggle4    A=count4_n      B=ones13       Y=toggle4_n
+XOR2  count_toggle5    A=count5_n      B=ones14       Y=toggle5_n
+XOR2  count_toggle6    A=count6_n      B=ones15       Y=toggle6_n
+OAI22 count_next0      A1=beat_valid   A2=count0_n    B1=step_n      B2=count0      Y=count0_next
+OAI22 count_next1      A1=change       A2=count1_n    B1=carry0_n    B2=count1      Y=count1_next
+OAI22 count_next2      A1=change       A2=count2_n    B1=carry0_n    B2=toggle2_n   Y=count2_next
+OAI22 count_next3      A1=change       A2=count3_n    B1=carry0_n    B2=toggle3_n   Y=count3_next
+OAI22 count_next4      A1=change       A2=count4_n    B1=carry0_n    B2=toggle4_n   Y=count4_next
+OAI22 count_next5      A1=change       A2=count5_n    B1=carry0_n    B2=toggle5_n   Y=count5_next
+OAI22 count_next6      A1=change       A2=count6_n    B1=carry0_n    B2=toggle6_n   Y=count6_next
 
 # LAST TWO BEATS
-INV   last_ones_n      A=ones6         Y=ones6_n
-NOR2  last_beats       A=step_n        B=ones6_n      Y=last
-INV   last_beats_n     A=last          Y=last_n
-NOR2  over_beat        A=last_n        B=count0_n     Y=over
+# Both polarities come straight from the products, so that neither waits for
+# an inverter.
+NOR2  last_ones        A=ones14_n      B=ones56_n     Y=ones16
+NAND2 last_beats_n     A=step          B=ones16       Y=last_n
+NAND2 last_step56      A=step          B=ones56       Y=step56_n
+NOR2  last_beats       A=step56_n      B=ones14_n     Y=last
 
 # CLASS OF THE NEXT LOAD
 INV   load_bad_true    A=load_bad_n    Y=load_bad
@@ -70,8 +79,9 @@ NOR2  load_reset       A=reset         B=load_select_n Y=load_bad_next
 NOR2  symbol_start     A=beat_valid_n  B=beat_sym_n   Y=start
 INV   symbol_start_n   A=start         Y=start_n
 AOI22 symbol_select    A1=start        A2=beat_train_n B1=start_n    B2=symbol_bad_n Y=symbol_select
-NOR2  symbol_over      A=symbol_select B=over         Y=symbol_keep_n
-NOR2  symbol_reset     A=reset         B=symbol_keep_n Y=symbol_bad_next
+INV   symbol_select_n  A=symbol_select Y=symbol_select_n
+NAND2 symbol_over      A=last          B=count0       Y=over_n
+AOI22 symbol_reset     A1=reset        A2=reset       B1=symbol_select_n B2=over_n Y=symbol_bad_next
 
 # PHASOR MEANING
 INV   meaning_true     A=meaning_n     Y=meaning

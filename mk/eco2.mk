@@ -57,8 +57,8 @@ eco2-count: $(ECO2_COUNT)
 # the pins that it cuts.
 ECO2 := build/feq_top_eco2
 ECO2_PATCH := eco/eco2_4_layout.txt
-ECO2_BASE := build/feq_top_spares
-ECO2_PART := build/feq_part_spares
+ECO2_BASE := $(SPARES_TOP)
+ECO2_PART := $(SPARES_PART)
 
 eco2-proof%: private TOOL_THREADS := $(TOP_THREADS)
 
@@ -94,9 +94,9 @@ ECO2_PART_LEF := $(ECO2_PART)/views/feq_part.lef
 ECO2_PART_LIB := $(ECO2_PART)/views/feq_part_ss.lib
 ECO2_PART_LIB_FF := $(ECO2_PART)/views/feq_part_ff.lib
 ECO2_SPARES ?= spare_*
-ECO2_COMMON := flow/common/setup.tcl flow/feq_top/config.tcl $(ECO2_SDC) $(ECO2_PART_LEF) $(ECO2_PART_LIB) \
-  $(ECO2_PART_LIB_FF)
-ECO2_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(ECO2) FLOW_SDC=$(ECO2_SDC) FLOW_THREADS=$(TOOL_THREADS) \
+ECO2_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_top/config.tcl $(ECO2_SDC) $(ECO2_PART_LEF) \
+  $(ECO2_PART_LIB) $(ECO2_PART_LIB_FF)
+ECO2_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(ECO2) FLOW_SDC=$(ECO2_SDC) FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=groups \
   FLOW_PART_LEF=$(ECO2_PART_LEF) FLOW_PART_LIB=$(ECO2_PART_LIB) FLOW_PART_LIB_FF=$(ECO2_PART_LIB_FF) \
   ECO2_START_DB=$(ECO2_BASE)/14_fill.odb ECO2_PATCH=$(ECO2_PATCH) ECO2_SPARES='$(ECO2_SPARES)'
 
@@ -104,19 +104,28 @@ ifneq ($(TOP),$(ECO2))
 
 $(ECO2)/%: private TOOL_THREADS := $(TOP_THREADS)
 
-$(ECO2)/12_eco2_patch.hash: FORCE $(ECO2_BASE)/14_fill.odb $(ECO2_PATCH) flow/feq_top/eco2_spares.tcl \
-  flow/feq_top/levels.tcl $(ECO2_COMMON)
+$(ECO2)/12_eco2_patch.hash: FORCE $(ECO2_BASE)/14_fill.odb $(ECO2_BASE)/spares.tsv $(ECO2_PATCH) \
+  flow/feq_top/eco2_spares.tcl flow/feq_top/levels.tcl $(ECO2_COMMON)
 	@$(call stamp,$@,$^)
 
+# The base's spare record comes along, so that the stage checks of this
+# folder find every spare in place and at its size.
 $(ECO2)/12_eco2_patch.odb: $(ECO2)/12_eco2_patch.hash
 	mkdir -p $(ECO2)/logs
+	cp $(ECO2_BASE)/spares.tsv $(ECO2)/spares.tsv
 	$(ECO2_ENV) $(call layout,flow/feq_top/eco2_spares.tcl,$(ECO2)/logs/12_eco2_patch.log)
 
 $(ECO2)/12_eco2_patch.def $(ECO2)/12_eco2_patch.v $(ECO2)/12_eco2_patch.nets $(ECO2)/12_eco2_patch.flops: \
   $(ECO2)/12_eco2_patch.odb
 
-$(ECO2)/12_eco2_route.hash: FORCE $(ECO2)/12_eco2_patch.def $(ECO2)/12_eco2_patch.nets flow/feq_top/eco2_route.tcl \
-  $(ECO2_COMMON)
+# Nothing is routed before the patched netlist is proved.
+$(ECO2)/proof_patch/proved: $(ECO2)/12_eco2_patch.v $(ECO2)/12_eco2_patch.flops $(ECO2_SYNTH)/feq_top.v
+	rm -f $@
+	$(call prove_netlist,$(ECO2_SYNTH)/feq_top.v,$<,$(@D),$(ECO2)/12_eco2_patch.flops,$(ECO2_PART_LIB))
+	touch $@
+
+$(ECO2)/12_eco2_route.hash: FORCE $(ECO2)/12_eco2_patch.def $(ECO2)/12_eco2_patch.nets $(ECO2)/proof_patch/proved \
+  flow/feq_top/eco2_route.tcl $(ECO2_COMMON)
 	@$(call stamp,$@,$^)
 
 $(ECO2)/12_eco2_route.def: $(ECO2)/12_eco2_route.hash
@@ -144,11 +153,11 @@ endif
 # taken as they stand, so nothing above them is built again there.
 ECO2_PART_VIEWS := $(ECO2_PART_LEF) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO2_PART)/views/feq_part_$(call view_name,$(mode),$(corner)).lib))
-ECO2_VARS = SYNTH=build/synth_1200 PART=$(ECO2_PART) TOP=$(ECO2) \
+ECO2_VARS = SPARES=groups SYNTH=build/synth_1200 PART=$(ECO2_PART) TOP=$(ECO2) \
   PART_SDC=constraints/feq_part_1200_func.sdc PART_SHIFT_SDC=constraints/feq_part_1200_shift.sdc \
   TOP_SDC=$(ECO2_SDC) TOP_SHIFT_SDC=$(ECO2_SHIFT_SDC) TOP_RTL="$(ECO2_RTL)" \
   CHECKS=build/checks_eco2 OWN_SIM=build/own_sim_eco2 OWN_RTL_REPLACE="$(ECO2_RTL)" \
-  SIGNOFF_PART_POWER=build/signoff/feq_part_spares/power/instances.tsv \
+  SIGNOFF_PART_POWER=$(SPARES_PART_POWER) \
   SIGNOFF_TOP_POWER=build/signoff/feq_top_eco2/power/instances.tsv
 ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_VARS) -o $(ECO2)/14_fill.odb -o $(ECO2_PART)/feq_part.gds \
   $(addprefix -o ,$(ECO2_PART_VIEWS))
@@ -170,8 +179,7 @@ views-eco2: $(ECO2)/14_fill.odb
 # PROOFS OF THE LAYOUT
 # The patched netlist before routing and the final one, each against the
 # ECO 2 synthesis, with the used spare flops named after their registers.
-eco2-proof-patch: $(ECO2)/12_eco2_patch.v $(ECO2)/12_eco2_patch.flops $(ECO2_SYNTH)/feq_top.v
-	$(call prove_netlist,$(ECO2_SYNTH)/feq_top.v,$<,$(ECO2)/proof_patch,$(ECO2)/12_eco2_patch.flops,$(ECO2_PART_LIB))
+eco2-proof-patch: $(ECO2)/proof_patch/proved
 
 eco2-proof: $(ECO2)/14_fill.v $(ECO2)/12_eco2_patch.flops $(ECO2_SYNTH)/feq_top.v
 	$(call prove_netlist,$(ECO2_SYNTH)/feq_top.v,$<,$(ECO2)/proof_final,$(ECO2)/12_eco2_patch.flops,$(ECO2_PART_LIB))

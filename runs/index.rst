@@ -41,6 +41,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_spares  2142d7d routed, GDS      +73.0     0       +14.1    0         0     2,840.2     spares-base
 2026-12-26 part_spares 2142d7d sign-off, part   +36.5     0       +11.2    n/a       n/a   4,823.2     spares-base
 2026-12-26 top_spares  2142d7d sign-off, part   +78.4     0       +13.1    n/a       n/a   2,840.2     spares-base
+2026-12-26 top_eco2    ddc2353 ECO 2 routed     +73.6     0       +14.1    0         0     2,840.2     eco2-layout
+2026-12-26 top_eco2    ddc2353 sign-off, part   +77.4     0       +13.2    n/a       n/a   2,840.2     eco2-layout
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -80,5 +82,8 @@ Records, one file each in this folder, by title:
 * spares-base: "Spare cells: the base of release 1.3", the spare groups of
   both levels, the scan enable's slew fix in the partition, timing by stage
   against the grade and the checks seen to fail.
+* eco2-layout: "ECO 2: the metal-only fix on the spares base", the patch
+  on spares, the ripple version's setup miss, the proofs, frozen figures and
+  changed layers.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -84,3 +84,18 @@ Each line of the file is one of:
 ``make eco2-proof-grade`` and ``make eco2-proof-base`` put the patch as new
 cells into the routed netlist of the grade's top and of the spares base and
 prove it equal to the ECO 2 synthesis before any layout.
+
+``make eco2`` builds the layout in ``build/feq_top_eco2`` from the spares
+base, which it reads and never writes. ``flow/feq_top/eco2_spares.tcl`` maps
+each patch cell onto a free spare of its type (inputs on tie cells, flops on
+``clk``), nearest first and then shortened by moves and swaps, and wires it.
+The patched netlist is proved before anything is routed. The changed nets
+are then routed on M2 to M6 in a session of their own from the patched DEF,
+in which every other net is held as special wires
+(``flow/feq_top/eco2_route.tcl``), and their wiring is spliced back into
+the patched DEF (``scripts/def_splice.py``). The release's rules then write
+the final reports, GDS and views, and the final netlist is proved again.
+``reports/eco2_spares.rpt`` lists the spares used by instance and function,
+``reports/eco2_nets.rpt`` the changed nets and cut pins, and
+``reports/eco2_layers.rpt`` the GDS layers that changed. The run record
+"ECO 2: the metal-only fix on the spares base" has the figures.

@@ -62,6 +62,22 @@ ECO2_PART := $(SPARES_PART)
 
 eco2-proof%: private TOOL_THREADS := $(TOP_THREADS)
 
+# SPARES BASE
+# Built by its own rules where it is missing. The guards keep these rules out
+# of the sub-makes in which the base or its partition is the level itself.
+ECO2_PART_VIEWS := $(ECO2_PART)/views/feq_part.lef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO2_PART)/views/feq_part_$(call view_name,$(mode),$(corner)).lib))
+
+ifneq ($(TOP),$(ECO2_BASE))
+$(ECO2_BASE)/14_fill.odb $(ECO2_BASE)/14_fill.v $(ECO2_BASE)/spares.tsv $(ECO2_BASE)/feq_top.gds:
+	$(MAKE) --no-print-directory spares
+endif
+
+ifneq ($(PART),$(ECO2_PART))
+$(ECO2_PART_VIEWS) $(ECO2_PART)/feq_part.gds:
+	$(MAKE) --no-print-directory spares
+endif
+
 # PROOF BEFORE LAYOUT
 # The patch as new cells on a base's routed netlist, proved against the ECO 2
 # synthesis: on the grade's top, and on the spares base, whose free spare
@@ -151,8 +167,6 @@ endif
 # The release's rules, run on this folder as the top's, with the spares
 # partition's views and GDS. The final database and the spares partition are
 # taken as they stand, so nothing above them is built again there.
-ECO2_PART_VIEWS := $(ECO2_PART_LEF) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO2_PART)/views/feq_part_$(call view_name,$(mode),$(corner)).lib))
 ECO2_VARS = SPARES=groups SYNTH=build/synth_1200 PART=$(ECO2_PART) TOP=$(ECO2) \
   PART_SDC=constraints/feq_part_1200_func.sdc PART_SHIFT_SDC=constraints/feq_part_1200_shift.sdc \
   TOP_SDC=$(ECO2_SDC) TOP_SHIFT_SDC=$(ECO2_SHIFT_SDC) TOP_RTL="$(ECO2_RTL)" \

@@ -30,8 +30,11 @@ foreach line [split [read $channel] \n] {
   }
   set kind [lindex $words 0]
   set pins [dict create]
-  foreach word [lrange $words 2 end] {
-    if {[regexp {^(\w+)=(\S+)$} $word -> pin net]} {
+  if {$kind ni {net cut}} {
+    foreach word [lrange $words 2 end] {
+      if {![regexp {^(\w+)=(\S+)$} $word -> pin net] || [dict exists $pins $pin]} {
+        error "$::env(ECO2_PATCH):$number: not a pin and its net: $word"
+      }
       dict set pins $pin $net
     }
   }

@@ -200,6 +200,14 @@ eco2-proof: $(ECO2)/14_fill.v $(ECO2)/12_eco2_patch.flops $(ECO2_SYNTH)/feq_top.
 
 .PHONY: eco2-proof-patch eco2-proof
 
+# SCAN SHIFT
+# The release's shift simulation through every chain of the ECO top, the
+# used spare flops among them, with the spares partition as it stands.
+check-scan-eco2: $(ECO2)/14_fill.odb
+	$(ECO2_MAKE) -o $(ECO2_PART)/14_fill.v SCAN_TOP_NETLIST=$(ECO2)/14_fill.v check-scan-top
+
+.PHONY: check-scan-eco2
+
 # LAYERS THAT CHANGED
 # The base's and the ECO's GDS compared layer by layer. A metal-only change
 # shows on metal and via layers alone, and on none from V6 up.

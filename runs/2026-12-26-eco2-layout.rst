@@ -113,12 +113,15 @@ changed, the M1 part being the landing of the new V1 vias on cell pins
 (0.11 um2 of XOR). V6 to V9, M7 to M9 and every base layer are unchanged,
 and the only placements that differ are vias.
 
+The scan shift simulation through every chain of the ECO top
+(``make check-scan-eco2``), with the 10 used spare flops in their chains,
+gave ``SCAN PASS 21 chains, 2710 cycles of shift``.
+
 Not run
 -------
 
 The whole sign-off of ``feq_top_eco2`` (bench, crossings, DRC, LVS, power,
-IR, goals) and the own checks on the ECO top, the scan shift through the
-chains with the used spare flops among them included, were not run. The
-configuration has no faults of its own yet. The figures above are from a
+IR, goals) and the own checks on the ECO top other than the scan shift were
+not run. The configuration has no faults of its own yet. The figures above are from a
 copy of the spares base built at 10:02; a rebuilt base needs ``make eco2``
 again, which maps the patch anew.

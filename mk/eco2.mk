@@ -60,7 +60,7 @@ ECO2_PATCH := eco/eco2_4_layout.txt
 ECO2_BASE := $(SPARES_TOP)
 ECO2_PART := $(SPARES_PART)
 
-eco2-proof%: private TOOL_THREADS := $(TOP_THREADS)
+eco2-proof eco2-proof%: private TOOL_THREADS := $(TOP_THREADS)
 
 # SPARES BASE
 # Built by its own rules where it is missing. The guards keep these rules out

@@ -78,7 +78,7 @@ Proofs
 ------
 
 Every proof is the equivalence tool against ``build/synth_eco2/feq_top/feq_top.v``
-with registers paired by name (``tools/eqcheck_proof.sh``):
+with registers paired by name (the proof macro of ``tools/tools.mk``):
 
 ========================================================== ================
 netlist                                                    verdict

@@ -41,8 +41,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_spares  2142d7d routed, GDS      +73.0     0       +14.1    0         0     2,840.2     spares-base
 2026-12-26 part_spares 2142d7d sign-off, part   +36.5     0       +11.2    n/a       n/a   4,823.2     spares-base
 2026-12-26 top_spares  2142d7d sign-off, part   +78.4     0       +13.1    n/a       n/a   2,840.2     spares-base
-2026-12-26 top_eco2    ddc2353 ECO 2 routed     +73.6     0       +14.1    0         0     2,840.2     eco2-layout
-2026-12-26 top_eco2    ddc2353 sign-off, part   +77.4     0       +13.2    n/a       n/a   2,840.2     eco2-layout
+2026-12-26 top_eco2    d2cbcbf ECO 2 routed     +73.6     0       +14.1    0         0     2,840.2     eco2-layout
+2026-12-26 top_eco2    d2cbcbf sign-off, part   +77.4     0       +13.2    n/a       n/a   2,840.2     eco2-layout
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:

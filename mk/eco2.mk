@@ -167,12 +167,13 @@ endif
 # The release's rules, run on this folder as the top's, with the spares
 # partition's views and GDS. The final database and the spares partition are
 # taken as they stand, so nothing above them is built again there.
+ECO2_TOP_POWER ?= build/signoff/feq_top_eco2/power/instances.tsv
 ECO2_VARS = SPARES=groups SYNTH=build/synth_1200 PART=$(ECO2_PART) TOP=$(ECO2) \
   PART_SDC=constraints/feq_part_1200_func.sdc PART_SHIFT_SDC=constraints/feq_part_1200_shift.sdc \
   TOP_SDC=$(ECO2_SDC) TOP_SHIFT_SDC=$(ECO2_SHIFT_SDC) TOP_RTL="$(ECO2_RTL)" \
   CHECKS=build/checks_eco2 OWN_SIM=build/own_sim_eco2 OWN_RTL_REPLACE="$(ECO2_RTL)" \
   SIGNOFF_PART_POWER=$(SPARES_PART_POWER) \
-  SIGNOFF_TOP_POWER=build/signoff/feq_top_eco2/power/instances.tsv
+  SIGNOFF_TOP_POWER=$(ECO2_TOP_POWER)
 ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_VARS) -o $(ECO2)/14_fill.odb -o $(ECO2_PART)/feq_part.gds \
   $(addprefix -o ,$(ECO2_PART_VIEWS))
 

@@ -15,3 +15,33 @@ signoff-1300: spares eco2
 	scripts/signoff_all.sh release13
 
 .PHONY: signoff-1300
+
+# OWN CHECKS OF THE ECO 2 TOP
+# The grade's own checks and the spare inventory (used and free after the
+# fix) on the ECO's database with the spares partition, both taken as they
+# stand.
+ECO2_OWN = $(ECO2_MAKE) SIGNOFF_PART_CONFIG=signoff/feq_part_spares.toml SIGNOFF_TOP_CONFIG=signoff/feq_top_eco2.toml \
+  SCAN_TOP_NETLIST=$(ECO2)/14_fill.v -o $(ECO2_PART)/14_fill.odb
+
+own-checks-eco2:
+	$(ECO2_OWN) -k own-checks
+
+check-xprop-eco2: $(ECO2_SOURCES)/applied
+	$(ECO2_OWN) check-xprop
+
+check-cpe-path-eco2: $(ECO2_SOURCES)/applied
+	$(ECO2_OWN) check-cpe-path
+
+# One check alone, as the faults of the ECO top run them
+ECO2_ONE_CHECKS := $(addsuffix -eco2,$(sort $(OWN_CHECKS) check-inventory))
+
+$(ECO2_ONE_CHECKS): %-eco2:
+	$(ECO2_OWN) $*
+
+check-xprop-top-eco2: $(ECO2_SOURCES)/applied
+	$(ECO2_OWN) check-xprop-top
+
+power-top-eco2:
+	signoff run signoff/feq_top_eco2.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_top_eco2
+
+.PHONY: own-checks-eco2 check-xprop-eco2 check-cpe-path-eco2 $(ECO2_ONE_CHECKS) check-xprop-top-eco2 power-top-eco2

@@ -154,6 +154,80 @@ max = 0
 figure = "nets_rerouted"
 max = 200
 
+# FAULTS
+# Each own check of the ECO top seen to fail on one damaged input.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/faults/scan_enable_lost.py build/feq_part_spares/14_fill.v"
+command = "make check-scan-part-spares"
+says = "SCAN FAIL 1 of 4 chains"
+needs = ["build/feq_part_spares/14_fill.v"]
+
+[[fault]]
+name = "coef_valid_without_reset"
+patch = "tests/faults/coef_valid_without_reset.patch"
+command = "make check-xprop-part-spares"
+says = "sts_coef_valid is unknown"
+
+[[fault]]
+name = "phasor_valid_late"
+patch = "tests/faults/phasor_valid_late.patch"
+command = "make check-cpe-path-eco2"
+says = "over the budget of 24"
+
+[[fault]]
+name = "spef_cap_unit"
+build = "python3 tests/faults/spef_cap_unit.py build/feq_part_spares/14_fill.spef"
+command = "make check-flat-timing-eco2 FLAT_TIMING_RUNS=func_ss"
+says = "FAIL setup func ss"
+needs = ["build/feq_part_spares/14_fill.v", "build/feq_part_spares/14_fill.spef", "build/feq_top_eco2/14_fill.v",
+  "build/feq_top_eco2/14_fill.spef"]
+
+[[fault]]
+name = "spine_buffer_weak"
+build = "python3 tests/faults/spine_buffer_weak.py build/feq_top_eco2/14_fill.v"
+command = "make check-clock-eco2 CLOCK_RUNS=func_ss"
+says = "FAIL skew func ss"
+needs = ["build/feq_part_spares/14_fill.v", "build/feq_part_spares/14_fill.spef", "build/feq_top_eco2/14_fill.v",
+  "build/feq_top_eco2/14_fill.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/feq_part_spares/14_fill.def"
+command = "make check-vt-eco2"
+says = "FAIL slvt both levels"
+needs = ["build/feq_part_spares/14_fill.def", "build/feq_top_eco2/14_fill.def"]
+
+[[fault]]
+name = "partition_moved"
+build = "make fault-partition_moved FAULT_DB=build/feq_top_eco2/14_fill.odb"
+command = "make check-layout-eco2"
+says = "FAIL channels feq_top"
+needs = ["build/feq_part_spares/14_fill.odb", "build/feq_top_eco2/14_fill.odb"]
+
+[[fault]]
+name = "wire_on_m7"
+build = "make fault-wire_on_m7 FAULT_DB=build/feq_part_spares/14_fill.odb"
+command = "make check-layout-eco2"
+says = "FAIL signal feq_part"
+needs = ["build/feq_part_spares/14_fill.odb", "build/feq_top_eco2/14_fill.odb"]
+
+[[fault]]
+name = "power_in_milliwatts"
+build = "python3 tests/faults/power_in_milliwatts.py build/checks_eco2/ir_power/feq_part.tsv"
+command = "make check-ir-eco2 SPARES_PART_POWER=build/checks_eco2/ir_power/feq_part.tsv ECO2_TOP_POWER=build/checks_eco2/ir_power/feq_top.tsv"
+says = "FAIL ir VDD partition cells at 1.25 x peak"
+needs = ["build/feq_part_spares/14_fill.odb", "build/feq_top_eco2/14_fill.odb", "build/feq_part_spares/14_fill.def",
+  "build/feq_top_eco2/14_fill.def", "build/checks_eco2/ir_power/feq_part.tsv", "build/checks_eco2/ir_power/feq_top.tsv"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "make fault-spare_group_removed FAULT_DB=build/feq_top_eco2/14_fill.odb"
+command = "make check-inventory-eco2"
+says = "FAIL cells feq_top"
+needs = ["build/feq_part_spares/14_fill.odb", "build/feq_top_eco2/14_fill.odb", "build/feq_part_spares/spares.tsv",
+  "build/feq_top_eco2/spares.tsv"]
+
 # FROZEN
 # Every cell, fill included, stays where the spares base has it, and the
 # masks from V6 up stay as they are, so the change lies on M1 to M6 and the

@@ -264,7 +264,12 @@ done
 
 # The own checks build none of their inputs, so they run once the layouts,
 # views and power tables are in place.
-handoff: route-part gds-part views-part $(HANDOFF_TOP_TARGETS) views-top \
+# A release may add reports of its own: HANDOFF_EXTRA_FILES are SOURCE:DESTINATION
+# pairs, which the README describes when HANDOFF_README_ARGS names them.
+HANDOFF_EXTRA_FILES ?=
+HANDOFF_README_ARGS ?=
+
+handoff: route-part gds-part views-part $(HANDOFF_TOP_TARGETS) views-top $(foreach pair,$(HANDOFF_EXTRA_FILES),$(firstword $(subst :, ,$(pair)))) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/spef/$(level)_$(corner).spef)) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/lef/$(level).lef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(level)_$(mode).sdc)) \
@@ -273,8 +278,9 @@ handoff: route-part gds-part views-part $(HANDOFF_TOP_TARGETS) views-top \
 	rm -rf $(HANDOFF)
 	$(call copy_pairs,$(HANDOFF_FILES))
 	$(MAKE) --no-print-directory check-handoff
-	$(call copy_pairs,$(HANDOFF_CHECK_FILES))
+	$(call copy_pairs,$(HANDOFF_CHECK_FILES) $(HANDOFF_EXTRA_FILES))
 	$(PYTHON_EXE) scripts/handoff_readme.py --root $(HANDOFF) --part-final $(PART_FINAL) --top-final $(TOP_FINAL) \
+	  $(HANDOFF_README_ARGS) \
 	  --power $(SIGNOFF_PART_POWER) $(SIGNOFF_TOP_POWER) --power-config $(SIGNOFF_TOP_CONFIG) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),--sdc $(level)_$(mode)=$(SDC_SOURCE_$(level)_$(mode))))
 	du -ah $(HANDOFF) | sort -k2

@@ -45,3 +45,24 @@ power-top-eco2:
 	signoff run signoff/feq_top_eco2.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_top_eco2
 
 .PHONY: own-checks-eco2 check-xprop-eco2 check-cpe-path-eco2 $(ECO2_ONE_CHECKS) check-xprop-top-eco2 power-top-eco2
+
+# HAND-OFF OF RELEASE 1.3
+# The grade's hand-off with the spares partition and the ECO 2 top, and the
+# ECO's own reports: changed layers, used spares, the change list, the route
+# checks and the inventory after the fix.
+HANDOFF_1300 := build/handoff_1300
+ECO2_HANDOFF_FILES := $(ECO2)/reports/eco2_layers.rpt:reports/eco2/layers.rpt \
+  $(ECO2)/reports/eco2_spares.rpt:reports/eco2/spares_used.rpt \
+  $(ECO2)/reports/eco2_nets.rpt:reports/eco2/changes.rpt \
+  $(ECO2)/reports/eco2_checks.rpt:reports/eco2/route_checks.rpt \
+  build/checks_eco2/inventory.rpt:reports/spares/inventory.rpt
+
+handoff-1300: spares eco2
+	$(MAKE) --no-print-directory check-inventory-eco2
+	$(MAKE) --no-print-directory $(SPARES_CHECK_VARS) TOP_RTL="$(ECO2_RTL)" OWN_RTL_REPLACE="$(ECO2_RTL)" \
+	  HANDOFF_TOP_BUILD=$(ECO2) CHECKS=build/checks_eco2 SIGNOFF_TOP_CONFIG=signoff/feq_top_eco2.toml \
+	  SIGNOFF_TOP_POWER=$(ECO2_TOP_POWER) HANDOFF=$(HANDOFF_1300) HANDOFF_WORK=build/handoff_work_1300 \
+	  HANDOFF_EXTRA_FILES="$(ECO2_HANDOFF_FILES)" HANDOFF_README_ARGS=--eco2 \
+	  -o $(SPARES_PART)/14_fill.odb -o $(SPARES_TOP)/14_fill.odb -o $(ECO2)/14_fill.odb handoff
+
+.PHONY: handoff-1300

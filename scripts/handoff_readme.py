@@ -15,6 +15,7 @@ parser.add_argument("--part-final", required=True, help="the partition's final d
 parser.add_argument("--top-final", required=True, help="the top's final database, without suffix")
 parser.add_argument("--power", nargs=2, required=True, metavar=("PARTITION", "TOP"), help="sign-off's power tables")
 parser.add_argument("--power-config", required=True, help="the sign-off configuration whose [power] names the workload")
+parser.add_argument("--eco2", action="store_true", help="describe the reports of release 1.3's metal-only ECO")
 parser.add_argument("--sdc", action="append", required=True, metavar="LEVEL_MODE=FILE",
                     help="the constraints that each hand-off SDC was written from")
 arguments = parser.parse_args()
@@ -97,6 +98,21 @@ ROWS = [
 
 LOADS = {"x1.00": "peak", "x1.25": "1.25 x peak"}
 
+# Release 1.3: the metal-only ECO on the spares base
+ECO2_ROWS = [
+    ("reports/eco2/layers.rpt", "GDS layers that ECO 2 changed, layer by layer against the spares base: polygons, "
+     "area and the area of their XOR", "all", "scripts/gds_layers.py (``make eco2-layers``)"),
+    ("reports/eco2/spares_used.rpt", "spare cells that ECO 2 uses, by instance, master, function and patch cell, "
+     "with their places", "all", "flow/feq_top/eco2_spares.tcl (``make eco2``)"),
+    ("reports/eco2/changes.rpt", "ECO 2's change list: the pins that it cuts and every net that it routes again",
+     "all", "flow/feq_top/eco2_spares.tcl (``make eco2``)"),
+    ("reports/eco2/route_checks.rpt", "wiring and router rule check of the ECO's routed database", "all",
+     "flow/feq_top/eco2_finish.tcl (``make eco2``)"),
+    ("reports/spares/inventory.rpt", "spare inventory of both levels after ECO 2: count, mix, reach from every site, "
+     "area, utilization with and without spares, used and free spares", "all",
+     "scripts/spare_inventory.tcl (``make check-inventory-eco2``)"),
+]
+
 
 def expand():
     """Every file that the rows name, with its row filled in."""
@@ -120,6 +136,9 @@ def expand():
 
 
 expected = expand()
+if arguments.eco2:
+    for pattern, content, corner, maker in ECO2_ROWS:
+        expected[pattern] = (content, corner, maker)
 found = sorted(str(path.relative_to(root)) for path in root.rglob("*") if path.is_file() and path.name != "README.rst")
 unknown = [name for name in found if name not in expected]
 missing = [name for name in expected if name not in found]

@@ -77,12 +77,12 @@ set spare_apb_groups   2
 # input stage and the APB read data. Within spare_dense_reach of those cells
 # the grid is spare_dense_factor times finer, and within spare_eco_reach the
 # groups must hold spare_eco_need cells of each kind named: twice what the
-# hand-made ECO 2 patch uses (10 flops, 51 gates).
+# hand-made ECO 2 patch uses (10 flops, 56 gates).
 set spare_eco_cells    {u_cpe.phasor_[xy]_* u_top_in.part_valid* u_top_in.part_sym* u_top_in.part_train* u_apb.read_*}
 set spare_dense_factor 2
 set spare_dense_reach  10.0
 set spare_eco_reach    30.0
-set spare_eco_need     {flop 20 nand2 12 nor2 24 inv 32 aoi22 10 oai22 14 xor2 10}
+set spare_eco_need     {flop 20 nand2 22 nor2 22 inv 28 buf 4 aoi22 12 oai22 14 xor2 10}
 
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.

@@ -98,3 +98,20 @@ feq_top_eco1,setup_slack_ns,0.080944
 feq_top_eco1,synth_cells,14114
 feq_top_eco1,timed_endpoints,15116
 feq_top_eco1,wire_length_um,214301
+feq_top_spares,bench_cycles_per_symbol,128
+feq_top_spares,bench_peak_end_ns,6902
+feq_top_spares,bench_peak_start_ns,5039
+feq_top_spares,bench_update_cycles,2561
+feq_top_spares,cell_area_um2,2840.2
+feq_top_spares,core_area_um2,74447.2
+feq_top_spares,die_area_um2,74447.2
+feq_top_spares,excepted_endpoints,136
+feq_top_spares,exceptions,14
+feq_top_spares,hold_slack_ns,0.013072
+feq_top_spares,max_delays_ns,10.8333
+feq_top_spares,period_ns,0.8333
+feq_top_spares,power_mw,185.741
+feq_top_spares,setup_slack_ns,0.078411
+feq_top_spares,synth_cells,14483
+feq_top_spares,timed_endpoints,15212
+feq_top_spares,wire_length_um,216307

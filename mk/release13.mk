@@ -66,3 +66,20 @@ handoff-1300: spares eco2
 	  -o $(SPARES_PART)/14_fill.odb -o $(SPARES_TOP)/14_fill.odb -o $(ECO2)/14_fill.odb handoff
 
 .PHONY: handoff-1300
+
+# PICTURES
+# The routed spares partition and ECO 2 top, and the spare map of the ECO
+# top: every spare cell, the ones that ECO 2 uses marked.
+ASAP7_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+$(ECO2)/reports/spare_map.png: $(ECO2)/14_fill.def $(ECO2)/reports/eco2_spares.rpt $(ECO2_PART_LEF) scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(ECO2)/14_fill.def $(addprefix --lef ,$(ASAP7_LEFS) $(ECO2_PART_LEF)) \
+	  --used $(ECO2)/reports/eco2_spares.rpt --out $@
+
+doc-images-1300: spares eco2 $(ECO2)/reports/spare_map.png
+	convert $(SPARES_PART)/reports/routed.png -resize 900x doc/images/feq_part_spares_routed.png
+	convert $(ECO2)/reports/routed.png -resize 900x doc/images/feq_top_eco2_routed.png
+	convert $(ECO2)/reports/spare_map.png -resize 1200x doc/images/feq_top_eco2_spare_map.png
+
+.PHONY: doc-images-1300

@@ -73,5 +73,8 @@ Records, one file each in this folder, by title:
   flow at 833.3 ps by stage, and the release builds unchanged.
 * release-1.2: "Release 1.2", the clean-checkout sign-off of all five
   configurations, the grade's release runs and hand-off.
+* eco2-bench: "ECO 2: model and bench", the phasor meaning cases failing on
+  the release 1.2 copy and passing on the ECO 2 copy, the HOLD sweeps in one
+  run, and sign-off's function checks on the ECO 2 design file.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -85,5 +85,8 @@ Records, one file each in this folder, by title:
 * eco2-layout: "ECO 2: the metal-only fix on the spares base", the patch
   on spares, the ripple version's setup miss, the proofs, frozen figures and
   changed layers.
+* eco2-bench: "ECO 2: model and bench", the phasor meaning cases failing on
+  the release 1.2 copy and passing on the ECO 2 copy, the HOLD sweeps in one
+  run, and sign-off's function checks on the ECO 2 design file.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

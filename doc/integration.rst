@@ -372,6 +372,39 @@ figures rest on the SRAMs' typical views. The chip's grid for the faster
 product must carry the grade's current at 1.25 times peak through the same
 bumps.
 
+Release 1.3: spare cells and ECO 2
+----------------------------------
+
+Release 1.3 is the 1,200 MHz grade with spare cells at both levels and ECO 2
+made on the top in metal alone. The chip sees the grade of release 1.2 with
+three differences:
+
+* ID reads 0x46455102, so software can tell the fixed top.
+* CPE_HOLD keeps only a phasor with meaning. HOLD set after a training or
+  long symbol's load no longer holds that symbol's phasor: the next
+  well-formed data symbol's own phasor is loaded and then held (interface
+  specification, Phasor meaning). Software may set HOLD at any time.
+* Both levels carry spare groups (45 in the partition, 48 in the top's
+  column and channel mouths), so that a later fix can be made in metal
+  alone. ECO 2 used 66 of the top's 624 spare cells.
+
+Outline, pins, pin order, partition placement, bumps and every port budget
+are those of release 1.2, which the frozen checks of both levels hold. The
+partition is the grade's function with spares, and the top's timing views
+are written again from the ECO's layout, so the chip takes every view of a
+level from release 1.3 and none from 1.2. The timing figures move by a few
+picoseconds (Measured figures). ECO 2 changed metal 1 to metal 6 and vias 1
+to 5 of the top only. The cell layers, metal 7 to 9 and vias 6 to 9 are
+those of the spares base, so a mask set of the base needs new masks for
+those eleven layers alone.
+
+``make handoff-1300`` builds the release's hand-off, with the grade's files
+and checks and the ECO's own reports: the changed layers
+(``reports/eco2/layers.rpt``), the used spares by instance and function
+(``reports/eco2/spares_used.rpt``), the change list
+(``reports/eco2/changes.rpt``), the route checks and the spare inventory of
+both levels after the fix (``reports/spares/inventory.rpt``).
+
 Known limits
 ------------
 

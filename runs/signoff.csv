@@ -98,6 +98,23 @@ feq_top_eco1,setup_slack_ns,0.080944
 feq_top_eco1,synth_cells,14114
 feq_top_eco1,timed_endpoints,15116
 feq_top_eco1,wire_length_um,214301
+feq_top_eco2,bench_cycles_per_symbol,128
+feq_top_eco2,bench_peak_end_ns,6902
+feq_top_eco2,bench_peak_start_ns,5039
+feq_top_eco2,bench_update_cycles,2561
+feq_top_eco2,cell_area_um2,2840.2
+feq_top_eco2,core_area_um2,74447.2
+feq_top_eco2,die_area_um2,74447.2
+feq_top_eco2,excepted_endpoints,136
+feq_top_eco2,exceptions,14
+feq_top_eco2,hold_slack_ns,0.013159
+feq_top_eco2,max_delays_ns,10.8333
+feq_top_eco2,period_ns,0.8333
+feq_top_eco2,power_mw,185.779
+feq_top_eco2,setup_slack_ns,0.077419
+feq_top_eco2,synth_cells,14559
+feq_top_eco2,timed_endpoints,15232
+feq_top_eco2,wire_length_um,217091
 feq_top_spares,bench_cycles_per_symbol,128
 feq_top_spares,bench_peak_end_ns,6902
 feq_top_spares,bench_peak_start_ns,5039

@@ -108,6 +108,12 @@ chain_release13() {
   run cpe_path_eco2 make check-cpe-path-eco2
 }
 
+# A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13.
+chain_threads() {
+  local name=SIGNOFF_THREADS_${1^^}
+  echo "${!name:-$THREADS}"
+}
+
 chains=()
 { wanted release || wanted eco1; } && chains+=(release)
 wanted grade1200 && chains+=(grade1200)
@@ -118,7 +124,7 @@ running=0
 for chain in "${chains[@]}"; do
   : >$OUT/summary.$chain
   if [ "$CHAINS" -gt 1 ]; then
-    chain_$chain &
+    THREADS=$(chain_threads $chain) chain_$chain &
     running=$((running + 1))
     if [ $running -ge "$CHAINS" ]; then
       wait -n

@@ -7,7 +7,7 @@ training symbols, inverts it, equalizes every bin at line rate, removes each
 polarization's common phase and delivers the bins in natural order. It is
 built in ASAP7 as four identical hardened partitions (`feq_part`) around a
 top (`feq_top`), about 127,000 cells and 40 SRAM macros, in two speed
-grades: 1.125 GHz (release 1.1) and 1.2 GHz (release 1.2).
+grades: 1.125 GHz (release 1.1) and 1.2 GHz (releases 1.2 and 1.3).
 
 ![Routed top level: four partitions beside the central column](doc/images/feq_top_eco1_routed.png)
 
@@ -15,7 +15,11 @@ The picture is the routed top of release 1.1 (`make doc-images-eco1`); the
 release 1.0 top is `doc/images/feq_top_routed.png` and the partition's
 `doc/images/feq_part_routed.png`. The 1,200 MHz grade's routed levels are
 `doc/images/feq_top_1200_routed.png` and `doc/images/feq_part_1200_routed.png`
-(`make doc-images-1200`).
+(`make doc-images-1200`), and release 1.3's are
+`doc/images/feq_part_spares_routed.png` and `doc/images/feq_top_eco2_routed.png`,
+with the spare map of its top below (`make doc-images-1300`).
+
+![Spare map of the release 1.3 top: spare cells in blue, those that ECO 2 uses in red](doc/images/feq_top_eco2_spare_map.png)
 
 **Status: releases 1.1 (1.125 GHz) and 1.2 (1.2 GHz), both signed off.**
 From a clean checkout of commit 3b70ca7, `make signoff` rebuilt release 1.0,

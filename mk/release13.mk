@@ -57,7 +57,13 @@ ECO2_HANDOFF_FILES := $(ECO2)/reports/eco2_layers.rpt:reports/eco2/layers.rpt \
   $(ECO2)/reports/eco2_checks.rpt:reports/eco2/route_checks.rpt \
   build/checks_eco2/inventory.rpt:reports/spares/inventory.rpt
 
-handoff-1300: spares eco2
+# ECO 2 keeps every chain as the base stitched it (the used spare flops stay
+# where they are), so the base's chain report is the ECO top's. The scan
+# shift check on the ECO's netlist runs those chains.
+$(ECO2)/reports/scan_chains.rpt: $(SPARES_TOP)/reports/scan_chains.rpt $(ECO2)/14_fill.odb
+	cp $< $@
+
+handoff-1300: spares eco2 $(ECO2)/reports/scan_chains.rpt
 	$(MAKE) --no-print-directory check-inventory-eco2
 	$(MAKE) --no-print-directory $(SPARES_CHECK_VARS) TOP_RTL="$(ECO2_RTL)" OWN_RTL_REPLACE="$(ECO2_RTL)" \
 	  HANDOFF_TOP_BUILD=$(ECO2) CHECKS=build/checks_eco2 SIGNOFF_TOP_CONFIG=signoff/feq_top_eco2.toml \

@@ -53,39 +53,44 @@ same for both grades apart from the clock. Sign-off figures are the
 own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` and their
 `-eco1` and `-1200` forms, run by `make signoff`).
 
-| target | limit | release 1.1 (1.125 GHz) | release 1.2 (1.2 GHz) | source |
-|---|---|---|---|---|
-| clk period | 888.9 ps / 833.3 ps | 888.9 ps | 833.3 ps | constraints |
-| throughput | 128 cycles a symbol | 128 | 128 | sign-off, bench workload |
-| channel update | at most 4,865 cycles | 2,561 | 2,561 | sign-off, bench workload |
-| partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | 28,563 | "Trial synthesis: choice of INV_MULTS", fab06b7; sign-off |
-| top's own cells at synthesis | about 15,000 | 14,114 (13,977 in 1.0) | 14,483 | sign-off |
-| cells of all levels | about 127,000 | 127,247 (127,110 in 1.0) | 128,692 | sign-off |
-| partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | the same | sign-off |
-| die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | the same | sign-off |
-| pins, pin order, outline against release 1.1 | unchanged | n/a | 0 changes at both levels | sign-off (frozen) |
-| partition setup / hold | 0 or more | +38.3 / +11.2 ps | +37.6 / +10.1 ps | sign-off |
-| top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | +72.9 / +13.6 ps | sign-off |
-| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | +30.9 / +11.0 ps | own check |
-| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | 383.8 ps at SS | own check |
-| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | 20.3 ps at SS, 12.0 ps at TT | own check |
-| clock-pin slew at typical | 60 ps | 38.5 ps | 30.7 ps (partition), 28.8 ps (top) | sign-off (clocks); the own clock check prints it as a note |
-| SLVT share | at most 28% | 16.5% | 22.3% | own check |
-| partition utilization | 53% | 53.0% | 53.3% | sign-off |
-| top channel width | at most 12 um | 10.8 um | 10.8 um | own check |
-| static IR, partition, at peak | at most 0.6% | 0.281% | 0.224% | sign-off |
-| static IR, top, at peak | at most 1.8% | 0.859% | 0.987% | sign-off |
-| static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | 1.54% VDD, 1.39% VSS | own check |
-| power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | 184.6 mW | sign-off |
-| common-phase path | at most 24 cycles | 24 | 24 | own check |
-| line / branch coverage | 90% | 100% / 100% | 100% / 100% | sign-off |
-| mutants caught, top draw | 85%, 70% | 28 of 30, 18 of 20 in the 1.2 run (17 of 20 at release 1.1) | 28 of 30, 18 of 20 | sign-off |
-| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| router markers, both levels | 0 | 0 / 0 | 0 / 0 | flow |
-| DRC, both levels | no marker | 0 in the default draw (1.0: in two more draws too) | 0 in the default draw | sign-off, "DRC beyond the default draw" |
-| scan shift, every chain | passes | 21 chains | 21 chains | own check |
-| ECO cells added / removed / moved | at most 400 / 100 / 0 | 257 / 72 / 0 | n/a | sign-off (frozen), "ECO 1" |
-| ECO nets routed again | at most 1,250 | 832 | n/a | sign-off (frozen), "ECO 1" |
+| target | limit | release 1.1 (1.125 GHz) | release 1.2 (1.2 GHz) | release 1.3 (1.2 GHz, spares, ECO 2) | source |
+|---|---|---|---|---|---|
+| clk period | 888.9 ps / 833.3 ps | 888.9 ps | 833.3 ps | 833.3 ps | constraints |
+| throughput | 128 cycles a symbol | 128 | 128 | 128 | sign-off, bench workload |
+| channel update | at most 4,865 cycles | 2,561 | 2,561 | 2,561 | sign-off, bench workload |
+| partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | 28,563 | 28,563 (the grade's) | "Trial synthesis: choice of INV_MULTS", fab06b7; sign-off |
+| top's own cells at synthesis | about 15,000 | 14,114 (13,977 in 1.0) | 14,483 | 14,483 base, 14,559 ECO 2 reference | sign-off |
+| cells of all levels | about 127,000 | 127,247 (127,110 in 1.0) | 128,692 | 128,768 (sign-off's count; spares not in it) | sign-off |
+| partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | the same | the same | sign-off |
+| die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | the same | the same | sign-off |
+| pins, pin order, outline against release 1.1 | unchanged | n/a | 0 changes at both levels | 0 changes at both levels | sign-off (frozen) |
+| partition setup / hold | 0 or more | +38.3 / +11.2 ps | +37.6 / +10.1 ps | +36.5 / +11.2 ps | sign-off |
+| top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | +72.9 / +13.6 ps | +77.4 / +13.2 ps (base +78.4 / +13.1) | sign-off |
+| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | +30.9 / +11.0 ps | +30.0 / +12.3 ps | own check |
+| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | 383.8 ps at SS | 399.7 ps at SS | own check |
+| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | 20.3 ps at SS, 12.0 ps at TT | 32.7 ps at SS, 16.2 ps at TT | own check |
+| clock-pin slew at typical | 60 ps | 38.5 ps | 30.7 ps (partition), 28.8 ps (top) | 26.2 ps (partition), 27.6 ps (top) | sign-off (clocks); the own clock check prints it as a note |
+| SLVT share | at most 28% | 16.5% | 22.3% | 19.5% | own check |
+| partition utilization | 53% | 53.0% | 53.3% | 53.7% with spares, 53.2% without | sign-off |
+| top channel width | at most 12 um | 10.8 um | 10.8 um | 10.8 um | own check |
+| static IR, partition, at peak | at most 0.6% | 0.281% | 0.224% | 0.295% | sign-off |
+| static IR, top, at peak | at most 1.8% | 0.859% | 0.987% | 0.876% | sign-off |
+| static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | 1.54% VDD, 1.39% VSS | 1.43% VDD, 1.43% VSS | own check |
+| power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | 184.6 mW | 185.8 mW | sign-off |
+| common-phase path | at most 24 cycles | 24 | 24 | 24 | own check |
+| line / branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off |
+| mutants caught, top draw | 85%, 70% | 28 of 30, 18 of 20 in the 1.2 run (17 of 20 at release 1.1) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off |
+| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| router markers, both levels | 0 | 0 / 0 | 0 / 0 | 0 / 0 | flow |
+| DRC, both levels | no marker | 0 in the default draw (1.0: in two more draws too) | 0 in the default draw | 0 in the default draw | sign-off, "DRC beyond the default draw" |
+| scan shift, every chain | passes | 21 chains | 21 chains | 21 chains, spare flops in them | own check |
+| ECO cells added / removed / moved | at most 400 / 100 / 0 | 257 / 72 / 0 | n/a | 0 / 0 / 0, 0 resized (limits 0) | sign-off (frozen), "ECO 1" |
+| ECO nets routed again | at most 1,250 | 832 | n/a | 94 (at most 200) | sign-off (frozen), "ECO 1" |
+| spare area, partition / top | 0.5% to 3% of standard cells | n/a | n/a | 1.33% (45 groups) / 2.41% (48 groups) | own check (inventory) |
+| farthest site from a spare group | at most 15 um | n/a | n/a | 12.16 um / 13.54 um | own check (inventory) |
+| spares near the ECO 2 logic | twice the patch by type | n/a | n/a | 29 groups within 30 um (20 flops and 28 INV needed) | own check (inventory) |
+| ECO 2 patch on spares | spare types only | n/a | n/a | 10 flops, 56 gates; 66 of 624 spares used | flow, "ECO 2 layout" |
+| layers changed by ECO 2 | M1 to M6, V1 to V5 at most | n/a | n/a | M1 to M6, V1 to V5 | sign-off (frozen), layer comparison |
 
 Every power and IR figure rests on the SRAMs' typical-only views and is an
 estimate. Each own check is seen to fail on one bad input in every whole

@@ -41,7 +41,13 @@ Release 1.3 makes the ECO 2 RTL change on the spares top without adding,
 removing or moving a cell. ``eco2_1_rtl.patch`` is the RTL, applied after
 ECO 1's and the grade's patches, and its synthesis (``make synth-eco2``) is
 the reference that the layout is proved against. It is not built into the
-layout. The layout change is ``eco2_4_layout.txt``, a netlist of 10 scan
+layout. ``eco2_2_model.patch`` gives the reference model the meaning mark
+and the class of a load, and ``eco2_3_bench.patch`` the top bench (ID
+0x46455102, the class and mark of every load, the run ``hold``) and the
+unit benches ``tb_cpe`` and ``tb_apb``; both were written from the
+interface specification (Phasor meaning). ``make eco2-sources`` applies all
+three to a copy under ``build/eco2/src``, which ``designs/feq_top_eco2.json``
+names. The layout change is ``eco2_4_layout.txt``, a netlist of 10 scan
 flops and 56 gates of the spare groups' types, designed by hand at the nets
 that the 64 phasor bits share:
 

@@ -21,14 +21,17 @@ with the spare map of its top below (`make doc-images-1300`).
 
 ![Spare map of the release 1.3 top: spare cells in blue, those that ECO 2 uses in red](doc/images/feq_top_eco2_spare_map.png)
 
-**Status: releases 1.1 (1.125 GHz) and 1.2 (1.2 GHz), both signed off.**
-From a clean checkout of commit 3b70ca7, `make signoff` rebuilt release 1.0,
-built ECO 1 and the 1,200 MHz grade, and gave SIGNOFF PASS for all five
+**Status: releases 1.1 (1.125 GHz), 1.2 and 1.3 (1.2 GHz) signed off.**
+From a clean checkout of commit 75eed35, `make signoff` rebuilt releases 1.0
+to 1.2, built the spares base and ECO 2, and gave SIGNOFF PASS for all eight
 configurations: `feq_part` and `feq_top` (release 1.0), `feq_top_eco1`
-(release 1.1), `feq_part_1200` and `feq_top_1200` (release 1.2), with every
-own check of the three tops passing. The release runs (`signoff run ...
---release`) on `feq_part_1200` and `feq_top_1200` gave SIGNOFF PASS, as they
-had on `feq_part` and `feq_top_eco1` for release 1.1 (commit 293607f).
+(release 1.1), `feq_part_1200` and `feq_top_1200` (release 1.2),
+`feq_part_spares`, `feq_top_spares` and `feq_top_eco2` (release 1.3), with
+every own check of the five tops passing. The release runs (`signoff run
+... --release`) on `feq_part_spares` and `feq_top_eco2` gave SIGNOFF PASS,
+as they had on `feq_part_1200` and `feq_top_1200` for release 1.2 (commit
+3b70ca7) and on `feq_part` and `feq_top_eco1` for release 1.1 (commit
+293607f). @RELEASE_NOTE@
 
 * Release 1.1 adds the CONTROL register (common-phase bypass and hold,
   interface specification, Registers) to the released top as a functional
@@ -40,6 +43,15 @@ had on `feq_part` and `feq_top_eco1` for release 1.1 (commit 293607f).
   constraints and its own copy of the sources (specification, Speed grade
   1,200 MHz). Records "Grade 1,200 MHz closure" and "Release 1.2" in
   `runs/`, release notes `doc/release-1.2.rst`.
+* Release 1.3 is the 1,200 MHz grade with spare cells at both levels and
+  ECO 2 made on the top in metal alone: CPE_HOLD keeps only a phasor with
+  meaning, and ID reads 0x46455102 (interface specification, Phasor
+  meaning; specification, Spare cells and ECO 2). The partition is the
+  grade's with 45 spare groups, the top the spares top with the fix on 66
+  of its 624 spare cells and 94 nets routed again, M7 to M9 and V6 to V9
+  unchanged. Records "Spare cells: the base of release 1.3", "ECO 2: model
+  and bench", "ECO 2: the metal-only fix on the spares base" and "Release
+  1.3" in `runs/`, release notes `doc/release-1.3.rst`.
 
 ## Targets
 
@@ -47,11 +59,14 @@ Release 1.1 figures come from the run of commit 293607f in a clean checkout
 ("Release 1.1" in `runs/`), the top's being those of the ECO top
 `feq_top_eco1`, and the partition's unchanged from release 1.0. Release 1.2
 figures come from the run of commit 3b70ca7 in a clean checkout ("Release
-1.2"), the sign-off slack and IR from its release runs. Limits are the
-same for both grades apart from the clock. Sign-off figures are the
+1.2"), the sign-off slack and IR from its release runs. Release 1.3
+figures come from the run of commit 75eed35 in a clean checkout ("Release
+1.3"), the top's being those of the ECO top `feq_top_eco2` unless the base
+`feq_top_spares` is named, and the sign-off slack and IR from its release
+runs. Limits are the same for both grades apart from the clock. Sign-off figures are the
 `signoff` command's; own checks are the project's scripts (`make
 own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` and their
-`-eco1` and `-1200` forms, run by `make signoff`).
+`-eco1`, `-1200`, `-spares` and `-eco2` forms, run by `make signoff`).
 
 | target | limit | release 1.1 (1.125 GHz) | release 1.2 (1.2 GHz) | release 1.3 (1.2 GHz, spares, ECO 2) | source |
 |---|---|---|---|---|---|
@@ -114,9 +129,21 @@ the setup miss at 833.3 ps (-22.7 ps).
   write still changes no port.
 * The timing views of both modes have no arc on `scan_en`; the switch
   between shift and capture can be timed only flat.
-* HOLD set just after a training pair holds a phasor without meaning; the
-  interface specification states the hazard, and the hardware does not
-  prevent it.
+* Releases 1.1 and 1.2: HOLD set just after a training pair holds a phasor
+  without meaning; the interface specification states the hazard for them.
+  Release 1.3 (ECO 2) removes it.
+* Release 1.3: the top bench's `hold` run sweeps every cycle within 8
+  cycles of each load and every 16th cycle between loads, so that the 12
+  runs stay within the bench's time; the unit bench `tb_cpe` covers every
+  cycle around each load, and `+sweep_stride=1` gives the top bench every
+  cycle (passed outside sign-off). Sign-off's mutant draw placed no mutant
+  in the logic that ECO 2 adds; a second draw (`--seed 2`) placed one
+  there and caught it, and its four survivors lie in release logic.
+* Release 1.3: a long symbol whose 129th beat comes more than 20 cycles
+  after its 128th counts as well-formed at its first load (interface
+  specification, Phasor meaning). Whether beats past the 128th count for
+  the training control, a bank swap or the reorder's parity is not
+  specified; the benches keep long symbols away from training.
 
 ## RTL freeze
 
@@ -134,20 +161,30 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks on the top, on the ECO 1 copy of the top and (without mutants) on
 the partition, the partition flow through global placement with its equivalence
 proof, the floorplan check and the early constraint checks of both levels,
-and the same flow, proof and early checks for the 1,200 MHz grade.
+and the same flow, proof and early checks for the 1,200 MHz grade. For
+release 1.3 it adds the lock, design, bench and mutant checks on the ECO 2
+copy, the spares partition's flow through the scan stitch (which places
+its groups) and the early checks of both spares levels.
 Other targets:
 
 | target | what it builds |
 |---|---|
 | `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner and mode |
 | `make route-top gds-top views-top` | routed top, the merged GDS and the top's views of both modes |
-| `make signoff` | release 1.0 from its sources, ECO 1 on it and the 1,200 MHz grade, the sign-off command on `feq_part`, `feq_top`, `feq_top_eco1`, `feq_part_1200` and `feq_top_1200`, and the own checks of the three tops (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | release 1.0 from its sources, ECO 1 on it, the 1,200 MHz grade, its spares base and ECO 2, the sign-off command on all eight configurations, and the own checks of the five tops; `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=3` runs the release, grade and release 1.3 chains side by side (threads per chain by `SIGNOFF_THREADS` and `SIGNOFF_THREADS_<CHAIN>`) |
 | `make eco1` | ECO 1: the patched copy (`eco1-sources`), its synthesis, the changed compare points, the ECO on the released top database, its reports, GDS and views in `build/feq_top_eco1` |
 | `make handoff-eco1` | the hand-off of release 1.1, with the ECO top |
 | `make grade1200` | the 1,200 MHz grade: its copy of the sources (`grade1200-sources`), synthesis at 833.3 ps and both levels routed, with GDS and views, in `build/feq_part_1200` and `build/feq_top_1200` |
 | `make signoff-1200` | the grade built and signed off alone (`feq_part_1200`, `feq_top_1200`) with its top's own checks |
 | `make handoff-1200` | the hand-off of release 1.2, in `build/handoff_1200` |
 | `make own-checks-1200`, `check-scan-1200`, `check-xprop-1200`, `check-cpe-path-1200` | the own checks on the grade's databases and constraints |
+| `make spares` | the grade with spare groups (`SPARES=groups`) at both levels, routed with GDS and views, in `build/feq_part_spares` and `build/feq_top_spares` |
+| `make eco2` | ECO 2: the patched copy (`eco2-sources`), its synthesis (`synth-eco2`, `eco2-count`), the patch on the spares top's free spares, its proof before routing, the held-net route, reports, GDS, views, the final proof and the layer comparison in `build/feq_top_eco2` |
+| `make signoff-1300` | release 1.3 built and signed off alone (`feq_part_spares`, `feq_top_spares`, `feq_top_eco2`) with both tops' own checks |
+| `make handoff-1300` | the hand-off of release 1.3, in `build/handoff_1300`, with the ECO's layer comparison, used spares, change list and the spare inventory |
+| `make own-checks-spares`, `own-checks-eco2`, `check-scan-eco2`, `check-inventory-eco2`, ... | the own checks and the spare inventory on the spares base and on the ECO top |
+| `make bench-eco2`, `unit-eco2` | the ECO 2 copy's top and partition benches, and the top's unit benches on it |
+| `make doc-images-1300` | the routed pictures of release 1.3 and the spare map of its top |
 | `make bench-eco1`, `bench-1200` | the benches of the ECO 1 copy and of the grade's copy, at their periods |
 | `make eco1-frozen-list` | the ECO configuration's frozen except list against the ECO's change reports |
 | `make repeat-top` | a second top build in its own folder, compared with the first |
@@ -172,7 +209,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, one per stage |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `eco/` | the patches of ECO 1 to the RTL, the model and the benches |
+| `eco/` | the patches of ECO 1 and ECO 2 to the RTL, the model and the benches, and ECO 2's hand-made layout patch |
 | `grade/` | the 1,200 MHz grade's patch to the bench, applied after ECO 1's |
 | `scripts/`, `mk/` | own checks and make rules |
 | `runs/` | table of runs, run records and recorded sign-off figures |

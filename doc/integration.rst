@@ -489,6 +489,34 @@ static IR, both levels, 1.25 x peak        1.54% VDD, 1.39% VSS       check-ir-1
 static IR, both levels, peak               1.23% VDD, 1.11% VSS       check-ir-1200
 ========================================== ========================== =====================================
 
+The release 1.3 figures come from the layouts built from commit 75eed35 in
+a clean checkout, its ``make signoff`` and release runs (run record
+"Release 1.3") and ``make handoff-1300`` on the same layouts, with the
+spares partition and the ECO 2 top.
+
+========================================== ========================== =====================================
+figure, release 1.3                        value                      run
+========================================== ========================== =====================================
+setup slack, flat over both levels, SS     +30.0 ps                   check-flat-timing of the ECO top
+hold slack, flat over both levels, FF      +12.3 ps                   check-flat-timing of the ECO top
+setup / hold slack, top, sign-off          +77.4 / +13.2 ps           ``feq_top_eco2``
+setup / hold slack, partition, sign-off    +36.5 / +11.2 ps           ``feq_part_spares``
+clock latency range, SS                    341.6 to 374.4 ps          check-clock of the ECO top
+late insertion delay, SS (limit 600 ps)    400.1 ps                   check-clock of the ECO top
+skew, SS / TT / FF (limit 100 ps)          32.8 / 16.6 / 16.3 ps      check-clock of the ECO top
+``in_*`` setup at the clk pin, SS / TT     -48.9 / -74.7 ps at        ``make handoff-1300`` (view check)
+                                           ``in_valid``
+views against routed timing, worst         1.22 ps (limit 2 ps)       ``make handoff-1300`` (view check)
+hand-off constraints, slack against flow   within 0.1 ps at every     ``make handoff-1300`` (``reports/sdc``)
+                                           port
+power in the peak window, die (estimate)   185.8 mW                   ``feq_top_eco2``
+power in the peak window, one partition    37.8 mW                    ``feq_part_spares``
+static IR, both levels, 1.25 x peak        1.43% VDD, 1.43% VSS       check-ir of the ECO top
+static IR, both levels, peak               1.14% VDD, 1.14% VSS       check-ir of the ECO top
+spare cells used and free, top             66 used, 558 free          spare inventory of the ECO top
+spare cells free, partition                585 of 585                 spare inventory
+========================================== ========================== =====================================
+
 The port figures are the views' own, timed with an ideal input slew and a
 5 fF load, derated 5%, without uncertainty. A setup figure is how long
 before the ``clk`` edge at the pin the input must be stable (negative: after

@@ -82,8 +82,8 @@ own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` and their
 | partition setup / hold | 0 or more | +38.3 / +11.2 ps | +37.6 / +10.1 ps | +36.5 / +11.2 ps | sign-off |
 | top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | +72.9 / +13.6 ps | +77.4 / +13.2 ps (base +78.4 / +13.1) | sign-off |
 | flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | +30.9 / +11.0 ps | +30.0 / +12.3 ps | own check |
-| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | 383.8 ps at SS | 399.7 ps at SS | own check |
-| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | 20.3 ps at SS, 12.0 ps at TT | 32.7 ps at SS, 16.2 ps at TT | own check |
+| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | 383.8 ps at SS | 400.1 ps at SS (base 399.7) | own check |
+| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | 20.3 ps at SS, 12.0 ps at TT | 32.8 ps at SS, 16.6 ps at TT | own check |
 | clock-pin slew at typical | 60 ps | 38.5 ps | 30.7 ps (partition), 28.8 ps (top) | 26.2 ps (partition), 27.6 ps (top) | sign-off (clocks); the own clock check prints it as a note |
 | SLVT share | at most 28% | 16.5% | 22.3% | 19.5% | own check |
 | partition utilization | 53% | 53.0% | 53.3% | 53.7% with spares, 53.2% without | sign-off |

@@ -46,8 +46,18 @@ farthest site from a group      12.16 um                 13.54 um
 The top's dense grid (half steps) lies within 10 um of the cells that ECO 2
 changes (``u_cpe.phasor_[xy]_*``, ``u_top_in.part_valid``, ``part_sym``,
 ``part_train`` and ``u_apb.read_*``, 71 cells). Within 30 um of them stand
-29 groups: 29 flops and 29 XOR2 against the 24 of each that the top's
-configuration asks for until the ECO 2 count is known.
+29 groups. The count check then took twice the final ECO 2 patch, type by
+type, and passed on the same base::
+
+    PASS changed logic feq_top: 29 groups within 30 um of 71 changed cells hold 58 nand2, 58 nor2,
+    58 inv, 29 buf, 29 aoi22, 29 oai22, 29 xor2, 29 flop, 29 tielo, 29 tiehi (needed 20 flop,
+    22 nand2, 22 nor2, 28 inv, 4 buf, 12 aoi22, 14 oai22, 10 xor2)
+
+The binding types are the flops (20 of 29) and the inverters (28 of 58).
+Before the patch was final the check asked for 24 flops and 24 XOR2, and
+the first ripple-carry patch (51 gates) would have needed 20 flops, 12
+NAND2, 24 NOR2, 32 INV, 10 AOI22, 14 OAI22 and 10 XOR2, which the grid also
+held.
 
 Chains
 ------

@@ -9,12 +9,34 @@ the fix placed on 66 of its 624 spare cells and only the changed nets routed
 again. Outline, pins, pin order, partition placement, clocks, modes, port
 budgets and limits are those of release 1.2. Releases 1.0, 1.1 and 1.2 stay
 as they are, and ``make signoff`` still rebuilds them. The layouts and every
-figure below come from commit @LAYOUT@, built from a clean checkout.
+figure below come from commit 75eed35, built from a clean checkout.
 
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CHAINS=3`` rebuilt releases
+1.0 to 1.2, built the spares base and ECO 2, ran the sign-off command on all
+eight configurations and every own check on the five tops, the release,
+grade and release 1.3 chains side by side (92.9 min after 6.3 min of
+builds)::
+
+    SIGNOFF PASS feq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS feq_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS feq_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS feq_part_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS feq_top_1200: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS feq_part_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS feq_top_spares: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS feq_top_eco2: 31 passed; not applicable: antenna, rebuilt, record
+
+The release runs, the partition and then the ECO top::
+
+    SIGNOFF PASS feq_part_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS feq_top_eco2: 32 passed; not applicable: antenna, rebuilt
+
+The run record is "Release 1.3" in ``runs/``. "Spare cells: the base of
+release 1.3", "ECO 2: model and bench" and "ECO 2: the metal-only fix on the
+spares base" have the work behind it.
 
 What changed
 ------------
@@ -53,12 +75,62 @@ What changed
 Figures
 -------
 
-@FIGURES@
+====================================== ================== ==================
+figure                                 feq_part_spares    feq_top_eco2
+====================================== ================== ==================
+setup slack, worst mode and corner     +36.5 ps           +77.4 ps
+hold slack                             +11.2 ps           +13.2 ps
+static IR drop at peak                 0.295%             0.876%
+power in the peak window (estimate)    37.8 mW            185.8 mW (die)
+cells                                  32,764 placed      19,736 placed
+spare groups, share of cell area       45, 1.33%          48, 2.41%
+farthest site from a group             12.16 um           13.54 um
+spare cells used / free                0 / 585            66 / 558
+cells added, removed, moved, resized   n/a                0, 0, 0, 0
+nets routed again (at most 200)        n/a                94
+layers changed against the base        n/a                M1 to M6, V1 to V5
+line and branch coverage               100% / 100%        100% / 100%
+mutants caught                         29 of 30, 20 of 20 28 of 30, 18 of 20
+DRC markers (default draw)             0                  0
+====================================== ================== ==================
+
+Over both levels the own checks of the ECO top read: flat setup +30.0 ps at
+SS and hold +12.3 ps at FF (both modes), insertion delay 400.1 ps and skew
+32.8 ps at SS, SLVT 19.5% (19.4% in the partition, 20.3% in the top,
+ceiling 28%), static IR at 1.25 times its own peak 1.43% on each rail
+against 3%, utilization 53.7% with spares and 53.2% without against 53%,
+scan shift through all 21 chains with the used spare flops in them, no
+control output unknown after reset, and a common-phase path of 24 cycles.
+Each own check was seen to fail on one bad input in the same run (faults,
+10 of 10), the spare inventory's on a base with one group removed. The
+frozen checks held ports, pins, pin order and outline of both spares
+levels against the released partition and the ECO 1 top, and the ECO top's
+ports, pins, pin order, outline, base layers, M7 to M9 and V6 to V9
+against the spares top (12 of 12 items).
 
 Views and hand-off
 ------------------
 
-@HANDOFF@
+``make handoff-1300`` writes the release's hand-off in ``build/handoff_1300``
+with the files and checks of release 1.2's (2.4 min, 98 files with the
+README): for each level the database, DEF, GDS (the top's merged with the
+partition's), LEF clipped to the outline, netlist, SPEF at SS, TT and FF,
+Liberty views of both modes at SS, TT and FF, and self-contained
+constraints of both modes, the partition from ``feq_part_spares`` and the
+top from ``feq_top_eco2``. The reports hold timing of both modes per level
+and flat, the view and constraint comparisons, IR maps per rail at peak and
+1.25 times peak, scan chain order and the clock figures, and the ECO's own:
+the changed layers (``reports/eco2/layers.rpt``), the used spares by
+instance and function (``reports/eco2/spares_used.rpt``), the change list
+(``reports/eco2/changes.rpt``), the route checks
+(``reports/eco2/route_checks.rpt``) and the spare inventory of both levels
+after the fix (``reports/spares/inventory.rpt``). Its checks: views against
+the routed timing 48 of 48 (worst difference 1.22 ps, limit 2 ps), hand-off
+constraints against the flow's slack 20 of 20, LEF inside the outline 2 of
+2, flat timing 8 of 8, clock 12 of 12, IR 4 of 4, inventory 11 of 11.
+
+The chip takes every view of both levels from release 1.3; the integration
+notes say what it sees (Release 1.3: spare cells and ECO 2).
 
 Open items and what was not run
 -------------------------------

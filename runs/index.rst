@@ -43,6 +43,9 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_spares  2142d7d sign-off, part   +78.4     0       +13.1    n/a       n/a   2,840.2     spares-base
 2026-12-26 top_eco2    d2cbcbf ECO 2 routed     +73.6     0       +14.1    0         0     2,840.2     eco2-layout
 2026-12-26 top_eco2    d2cbcbf sign-off, part   +77.4     0       +13.2    n/a       n/a   2,840.2     eco2-layout
+2026-12-26 part_spares 75eed35 release (PASS)   +36.5     0       +11.2    2         0     4,823.2     release-1.3
+2026-12-26 top_spares  75eed35 sign-off (PASS)  +78.4     0       +13.1    0         0     2,840.2     release-1.3
+2026-12-26 top_eco2    75eed35 release (PASS)   +77.4     0       +13.2    0         0     2,840.2     release-1.3
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -79,6 +82,9 @@ Records, one file each in this folder, by title:
   flow at 833.3 ps by stage, and the release builds unchanged.
 * release-1.2: "Release 1.2", the clean-checkout sign-off of all five
   configurations, the grade's release runs and hand-off.
+* release-1.3: "Release 1.3", the clean-checkout sign-off of all eight
+  configurations, the release runs of the spares partition and the ECO 2
+  top, and the hand-off.
 * spares-base: "Spare cells: the base of release 1.3", the spare groups of
   both levels, the scan enable's slew fix in the partition, timing by stage
   against the grade and the checks seen to fail.

@@ -31,7 +31,7 @@ every own check of the five tops passing. The release runs (`signoff run
 ... --release`) on `feq_part_spares` and `feq_top_eco2` gave SIGNOFF PASS,
 as they had on `feq_part_1200` and `feq_top_1200` for release 1.2 (commit
 3b70ca7) and on `feq_part` and `feq_top_eco1` for release 1.1 (commit
-293607f). @RELEASE_NOTE@
+293607f).
 
 * Release 1.1 adds the CONTROL register (common-phase bypass and hold,
   interface specification, Registers) to the released top as a functional

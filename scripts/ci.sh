@@ -8,7 +8,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${CI_THREADS:-8}
+THREADS=${CI_THREADS:-7}
 OUT=build/ci
 mkdir -p $OUT
 passed=0
@@ -41,28 +41,29 @@ signoff_step() {
   [ $code -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' $log.out
 }
 
-# FUNCTION
-step lock signoff lock
-step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
-step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench,coverage --out build/signoff/ci_function_part
-
 # ECO FUNCTION
-# The patched copies' benches, coverage and mutants run beside the partition
-# flow, one after the other in a process of their own, and are judged after
-# the early checks.
-ECO_THREADS=${CI_ECO_THREADS:-6}
+# The patched copies' benches, coverage and mutants run beside everything
+# else, each in a process of its own, and are judged at the end. Both copies
+# are made first in one make call, so that neither run reads a copy that is
+# still being written.
+ECO_THREADS=${CI_ECO_THREADS:-4}
+step eco_sources make eco1-sources eco2-sources
 (
-  make eco1-sources && THREADS=$ECO_THREADS signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml \
+  THREADS=$ECO_THREADS signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco1
 ) > $OUT/function_eco1.run.log 2>&1 &
 eco1_pid=$!
 
 (
-  while kill -0 $eco1_pid 2>/dev/null; do sleep 5; done
-  make eco2-sources && THREADS=$ECO_THREADS signoff_step $OUT/function_eco2 signoff/feq_top_eco2.toml \
+  THREADS=$ECO_THREADS signoff_step $OUT/function_eco2 signoff/feq_top_eco2.toml \
     --only lock,design,bench,mutants --out build/signoff/ci_function_eco2
 ) > $OUT/function_eco2.run.log 2>&1 &
 eco2_pid=$!
+
+# FUNCTION
+step lock signoff lock
+step function_top signoff_step $OUT/function_top signoff/feq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
+step function_part signoff_step $OUT/function_part signoff/feq_part.toml --only lock,design,bench,coverage --out build/signoff/ci_function_part
 
 finish() {
   local pid=$1

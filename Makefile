@@ -234,3 +234,4 @@ include mk/grade1200_checks.mk
 include mk/spares.mk
 include mk/eco2.mk
 include mk/release13.mk
+include mk/lp.mk

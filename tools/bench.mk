@@ -1,6 +1,6 @@
 # TESTBENCH
 # Every run of the bench entry in designs/feq_top.json, from random start states.
-.PHONY: bench bench-poppy bench-verilator bench-eco1 bench-1200 bench-eco2 unit-eco2 model-selftest
+.PHONY: bench bench-poppy bench-verilator bench-eco1 bench-1200 bench-eco2 unit-eco2 bench-lp model-selftest
 
 bench:
 	tools/run_bench.sh two-state
@@ -30,6 +30,10 @@ bench-1200:
 bench-eco2:
 	$(MAKE) --no-print-directory eco2-sources
 	BENCH_DESIGN=designs/feq_top_eco2.json BENCH_BUILD=build/tb_eco2 tools/run_bench.sh $(BENCH_SIMULATOR)
+
+bench-lp:
+	$(MAKE) --no-print-directory lp-sources
+	BENCH_DESIGN=designs/feq_top_lp.json BENCH_BUILD=build/tb_lp tools/run_bench.sh $(BENCH_SIMULATOR)
 
 # The top's unit benches on the ECO 2 copy, which builds them under its own build folder
 unit-eco2:

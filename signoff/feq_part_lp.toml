@@ -1,0 +1,74 @@
+include = "signoff/feq_part_lp.limits.toml"
+design = "designs/feq_part_lp.json"
+
+[files]
+synth = "build/synth_lp/feq_part/feq_part.v"
+def = "build/feq_part_lp/14_fill.def"
+gds = "build/feq_part_lp/feq_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/feq_part_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feq_part_lp_shift.sdc"]
+
+# PORT BUDGETS
+# The release's rule at 833.3 ps: scan ports keep a tenth of the period
+# outside, and the top takes 45% of every other crossing.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0833]
+output_ns = [0.0, 0.0833]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL declares the ports with outputs tied low"
+
+# POWER
+[power]
+workload = "test=workload,seed=1,period_ns=0.8333"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# PARTITION PORTS
+# The top reads the partition's flags only under out_valid and its edge words only under
+# their valid flags, so its bench cannot see these rules broken at a partition's pins.
+[[extra_bench]]
+top = "feq_part_tb"
+files = ["model/feq_model_pkg.sv", "tb/feq_stim_pkg.sv", "tb/feq_part_tb.sv"]
+plusargs = ["+test=frame +seed=1 +period_ns=0.8333", "+test=frame +seed=2 +period_ns=0.8333"]
+
+# FROZEN
+# The power copy goes into the chip floorplan of release 1.3, so it keeps the
+# outline and pins of the spares partition.
+[frozen]
+start = "build/feq_part_spares/14_fill.def"
+keep = ["ports", "pins", "pin_order", "outline"]

@@ -1,0 +1,215 @@
+include = "signoff/feq_top_lp.limits.toml"
+design = "designs/feq_top_lp.json"
+
+[files]
+synth = "build/synth_lp/feq_top/feq_top.v"
+def = "build/feq_top_lp/14_fill.def"
+gds = "build/feq_top_lp/feq_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/feq_top_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feq_top_lp_shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "scan_*[20]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0833]
+output_ns = [0.0, 0.0833]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "feq_part"
+lef = "build/feq_part_lp/views/feq_part.lef"
+gds = "build/feq_part_lp/feq_part.gds"
+lib = { slow = "build/feq_part_lp/views/feq_part_ss.lib", typical = "build/feq_part_lp/views/feq_part_tt.lib", fast = "build/feq_part_lp/views/feq_part_ff.lib" }
+report = "build/signoff/feq_part_lp/report.json"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL declares the ports with outputs tied low"
+
+# POWER
+[power]
+workload = "test=workload,seed=1,period_ns=0.8333"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync_rst.meta", "u_reset.u_sync_rst_in_apb.meta"]
+reason = "rst_n is asynchronous; it is synchronized in clk and, for the bridge, in apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_reset.u_sync_apb_rst.meta", "u_reset.u_sync_apb_rst_in_clk.meta"]
+reason = "apb_rst_n is asynchronous; it is synchronized in apb_clk and, for the bridge, in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.set_ack", "u_apb.set_req", "u_apb.status_ack", "u_apb.status_req"]
+reason = "request and acknowledge levels of the four-phase settings and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.set_data"]
+to = ["u_apb.cfg_window", "u_apb.cfg_control"]
+reason = "the settings word (window and CONTROL) is held while its request is up and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.status_hold"]
+to = ["u_apb.status_value"]
+reason = "the status word is held while its request is up and captured on the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata"]
+reason = "reserved register bits read as zero, as the interface specification says; some bits of the read data are zero in every register"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the APB port has no wait states, so PREADY is tied high, as the interface specification says"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "reserved register bits ignore writes; only WINDOW[3:0] and CONTROL[1:0] are writable"
+
+# FAULTS
+# One bad input for each of the project's own checks, run by the targets of
+# the power copy on its databases, the tables that its IR check kept and its
+# copy of the RTL, and one for the spare inventory. The flat check's
+# reading of the grade's period is shown by the grade's own configuration,
+# whose constraints these are.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/faults/scan_enable_lost.py build/feq_part_lp/14_fill.v"
+command = "make check-scan-part-lp"
+says = "SCAN FAIL 1 of 4 chains"
+needs = ["build/feq_part_lp/14_fill.v"]
+
+[[fault]]
+name = "coef_valid_without_reset"
+patch = "tests/faults/coef_valid_without_reset.patch"
+command = "make check-xprop-part-lp"
+says = "sts_coef_valid is unknown"
+
+[[fault]]
+name = "phasor_valid_late"
+patch = "tests/faults/phasor_valid_late.patch"
+command = "make check-cpe-path-lp"
+says = "over the budget of 24"
+
+[[fault]]
+name = "spef_cap_unit"
+build = "python3 tests/faults/spef_cap_unit.py build/feq_part_lp/14_fill.spef"
+command = "make check-flat-timing-lp FLAT_TIMING_RUNS=func_ss"
+says = "FAIL setup func ss"
+needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_lp/14_fill.spef", "build/feq_top_lp/14_fill.v",
+  "build/feq_top_lp/14_fill.spef"]
+
+[[fault]]
+name = "spine_buffer_weak"
+build = "python3 tests/faults/spine_buffer_weak.py build/feq_top_lp/14_fill.v"
+command = "make check-clock-lp CLOCK_RUNS=func_ss"
+says = "FAIL skew func ss"
+needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_lp/14_fill.spef", "build/feq_top_lp/14_fill.v",
+  "build/feq_top_lp/14_fill.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/feq_part_lp/14_fill.def"
+command = "make check-vt-lp"
+says = "FAIL slvt both levels"
+needs = ["build/feq_part_lp/14_fill.def", "build/feq_top_lp/14_fill.def"]
+
+[[fault]]
+name = "partition_moved"
+build = "make fault-partition_moved FAULT_DB=build/feq_top_lp/14_fill.odb"
+command = "make check-layout-lp"
+says = "FAIL channels feq_top"
+needs = ["build/feq_part_lp/14_fill.odb", "build/feq_top_lp/14_fill.odb"]
+
+[[fault]]
+name = "wire_on_m7"
+build = "make fault-wire_on_m7 FAULT_DB=build/feq_part_lp/14_fill.odb"
+command = "make check-layout-lp"
+says = "FAIL signal feq_part"
+needs = ["build/feq_part_lp/14_fill.odb", "build/feq_top_lp/14_fill.odb"]
+
+[[fault]]
+name = "power_in_milliwatts"
+build = "python3 tests/faults/power_in_milliwatts.py build/checks_lp/ir_power/feq_part.tsv"
+command = "make check-ir-lp LP_PART_POWER=build/checks_lp/ir_power/feq_part.tsv LP_TOP_POWER=build/checks_lp/ir_power/feq_top.tsv"
+says = "FAIL ir VDD partition cells at 1.25 x peak"
+needs = ["build/feq_part_lp/14_fill.odb", "build/feq_top_lp/14_fill.odb", "build/feq_part_lp/14_fill.def",
+  "build/feq_top_lp/14_fill.def", "build/checks_lp/ir_power/feq_part.tsv", "build/checks_lp/ir_power/feq_top.tsv"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "make fault-spare_group_removed FAULT_DB=build/feq_top_lp/14_fill.odb"
+command = "make check-inventory-lp"
+says = "FAIL cells feq_top"
+needs = ["build/feq_part_lp/14_fill.odb", "build/feq_top_lp/14_fill.odb", "build/feq_part_lp/spares.tsv",
+  "build/feq_top_lp/spares.tsv"]
+
+# FROZEN
+# The power copy goes into the chip floorplan of release 1.3, so it keeps the
+# outline, ports and pins of the ECO 2 top.
+[frozen]
+start = "build/feq_top_eco2/14_fill.def"
+keep = ["ports", "pins", "pin_order", "outline"]

@@ -235,3 +235,4 @@ include mk/spares.mk
 include mk/eco2.mk
 include mk/release13.mk
 include mk/lp.mk
+include mk/lp_power.mk

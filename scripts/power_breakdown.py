@@ -15,7 +15,7 @@ SRAM = re.compile(r"^fake(ram|regfile)\w*$")
 LOAD_ENABLE = re.compile(r"\$_S?DFFC?E_")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out", "rdata_out"}
 CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
-SCAN_PINS = {"SE", "SI"}
+SCAN_PINS = {"SE", "SI", "scan_en", "scan_in"}
 
 COLUMNS = ("register", "combinational", "macro", "clock gate", "clock tree")
 TAIL = ("top level", "spare cells", "scan", "clock tree", "unattributed")
@@ -121,7 +121,8 @@ def trace_clock(cells, driver, macros):
 # registers, macros and clock gates keep a hierarchical name. A logic cell
 # takes the unit of the registers that it feeds, else the one unit that both
 # feeds and is fed by it, else the unit that feeds it. Scan pins and the
-# partitions' pins at the top are not followed.
+# partitions' pins at the top are not followed. Cells that reach only scan
+# pins and scan outputs form a line of their own.
 def attribute(cells, driver, loads, blocks):
     endpoint = {c.name: c.unit for c in cells.values()
                 if c.group in ("register", "macro", "clock gate") and c.unit}
@@ -134,7 +135,7 @@ def attribute(cells, driver, loads, blocks):
         units = set()
         only_scan = bool(cell.outputs())
         for net in cell.outputs():
-            only_scan &= bool(loads.get(net))
+            only_scan &= bool(loads.get(net)) or net.startswith("scan_out")
             for load, pin in loads.get(net, []):
                 only_scan &= pin in SCAN_PINS or load.name in scan
                 if pin in SCAN_PINS or load.kind in blocks:

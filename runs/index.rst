@@ -94,5 +94,8 @@ Records, one file each in this folder, by title:
 * eco2-bench: "ECO 2: model and bench", the phasor meaning cases failing on
   the release 1.2 copy and passing on the ECO 2 copy, the HOLD sweeps in one
   run, and sign-off's function checks on the ECO 2 design file.
+* power-breakdown: "Power breakdown of release 1.3", the peak-window power
+  of both levels by group, unit and macro against sign-off's figures, and
+  the savings expected for release 1.4 line by line.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -26,3 +26,7 @@ compare_netlists = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck_netlists.sh $(1) 
 # $(call prove_netlist,GOLDEN,CANDIDATE,WORK,SPARE_FLOPS,BLOCK_LIBS)
 PROVE_NETLIST_SCRIPT := tools/eqcheck_proof.sh
 prove_netlist = EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck_proof.sh $(1) $(2) $(3) "$(4)" $(5)
+
+# $(call prove_gates,NETLIST,STAGES,WORK,CLOCKS,TOP,REFERENCE_RTL)
+PROVE_GATES_SCRIPT := tools/eqcheck_gates.sh
+prove_gates = EQUIV_TOP=$(5) EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck_gates.sh $(1) $(2) $(3) "$(4)" $(6)

@@ -236,3 +236,4 @@ include mk/eco2.mk
 include mk/release13.mk
 include mk/lp.mk
 include mk/lp_power.mk
+include mk/lp_gating.mk

@@ -405,6 +405,18 @@ and checks and the ECO's own reports: the changed layers
 (``reports/eco2/changes.rpt``), the route checks and the spare inventory of
 both levels after the fix (``reports/spares/inventory.rpt``).
 
+Release 1.4: clock gates
+------------------------
+
+Release 1.4 clocks most register banks of both levels through clock gates
+(the specification, Power recovery, Clock gating). Each gate's test enable
+is ``scan_en``, so every gate is open while ``scan_en`` is high and shift
+clocks every flop, on ``apb_clk`` as well as on ``clk``. Gates whose flops
+have a reset are open while that reset is asserted, so the reset lengths of
+release 1.3 still clear every register. The gates sit inside both levels,
+so the block keeps its clock pins, and its insertion delay and skew are held
+to the limits of release 1.3.
+
 Known limits
 ------------
 

@@ -922,3 +922,126 @@ equivalence checker proves the patched netlist equal to the ECO 2 synthesis
 before routing. Only the changed nets are routed, every other net held as
 it is, so no cell is added, removed, moved or resized, fill stays, and M7 to
 M9 with V6 to V9 do not change.
+
+Power recovery (release 1.4)
+----------------------------
+
+Release 1.4 is the function and register map of release 1.3 at 833.3 ps,
+built as ``feq_part_lp`` and ``feq_top_lp`` from a copy of the ECO 2 sources
+to which the patches in ``lp/`` are applied in name order
+(``make lp-sources``). Releases 1.0 to 1.3 build from their own sources as
+before.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank of eight or more flops that loads under an enable in
+release 1.3 is clocked through a gate of its own, the project's wrapper
+``feq_clock_gate`` (``lp/lp_2_gating.patch``). The gate's enable is the
+condition under which the bank loads in release 1.3, so every register holds
+the value of release 1.3 in every cycle and no reader can see the change.
+Banks that load under one enable share a gate. Where the bank's fields load
+under several conditions (a bin's store in ``feq_inv``), the gate is open on
+any of them and the fields keep their own selects behind it. No unit is
+gated as a whole on a symbol flag, and the SRAM wrappers and the data gates
+of ``feq_cpe`` and ``feq_edge`` stay as they are.
+
+=========== ================================================ ========================================== ====== =====
+unit        bank                                             enable (load condition of release 1.3)     flops  gates
+=========== ================================================ ========================================== ====== =====
+feq_in      ``s0_k``, ``s0_ref``, ``prbs_next``              ``in_valid``                               20     1
+feq_ls      ``ls_col_y``, ``ls_k``, ``ls_data``              ``s0_valid & train_valid``                 48     1
+feq_avg     ``line``                                         ``line_shift``                             520    1
+feq_avg     ``head_x``, ``head_y``                           ``head_x_shift``, ``head_y_shift``         640    2
+feq_avg     ``lower_port``, ``upper_port``                   ``edge_lo_in_valid``, ``edge_hi_in_valid`` 80     2
+feq_avg     ``lower``                                        ``lower_load | head_shift``                160    1
+feq_avg     ``upper``                                        ``upper_load``                             120    1
+feq_avg     ``edge_lo_out_data``, ``edge_hi_out_data``       ``burst_step``                             80     1
+feq_avg     sum stage and the parts' ``group_sum``           ``slot_valid``                             165    1
+feq_avg     total stage and the parts' ``window_sum``        ``sum_valid``                              77     1
+feq_avg     product stage and the parts' products            ``total_valid``                            132    1
+feq_avg     ``wr_addr`` and the parts' ``average``           ``product_valid``                          71     1
+feq_inv     sequencer (``run`` to ``wait_count``)            ``start | run``, or reset                  18     1
+feq_inv     one bin's store (``store_re`` to ``store_seed``) a write of any field of the bin            71     8
+feq_inv     one field of ``coef_wr_data``                    a write of that field                      12     8
+feq_inv     ``pair_hold``                                    a first pair sum of a determinant          34     1
+feq_inv     ``u_norm.det_re``                                ``in_valid & ~in_imag``                    34     1
+feq_pilot   ``s7_sum``                                       ``s6_first | s6_pilot``                    84     1
+feq_pilot   ``cpe_corr_*``                                   ``s7_last``                                84     1
+feq_rot     ``phasor_next``                                  ``phasor_in_valid``, or reset              64     1
+feq_rot     ``phasor_current``                               ``d150_sym``, or reset                     64     1
+feq_delay   ``head_time``, ``head_train``                    ``pop | push & ~head_valid``               9      1
+feq_delay   ``tail_time``, ``tail_train``                    ``push``                                   9      1
+feq_apb     ``updates``                                      ``update_done``, or reset                  8      1
+feq_apb     ``dropped``                                      ``drop`` below 255, or reset               8      1
+feq_apb     ``status_hold``                                  ``clk_bridge_rst_n & status_start``        20     1
+feq_apb     ``status_value`` (``apb_clk``)                   ``apb_bridge_rst_n``, request, no ack      20     1
+=========== ================================================ ========================================== ====== =====
+
+A partition gets 39 gates and the top 4. The flops behind a gate, counted
+on the synthesized netlists by ``make gating-report-lp``, are these:
+
+=========== ===== ===== ====== ====================================
+unit        flops gated share  left without a gate
+=========== ===== ===== ====== ====================================
+u_avg       2,139 2,045 95.6%  edge steps, slot and lag registers
+u_inv       1,273 750   58.9%  the plan, issue, multiplier and sum
+                               pipelines, which load every cycle
+u_eq        410   0     0%     every stage loads every cycle
+u_rot       438   128   29.2%  port, product and output registers
+u_pilot     248   168   67.7%  the pilot terms ``s6_term``
+u_delay     125   18    14.4%  counters and output registers
+u_coef      98    0     0%     loads every cycle
+u_in        55    20    36.4%  port registers
+u_ls        49    48    98.0%  ``ls_valid``
+u_ctrl      24    0     0%     no bank of eight
+partition   4,860 3,177 65.4%
+u_cpe       1,745 1,722 98.7%  release 1.3's data gate
+u_edge      492   480   97.6%  release 1.3's data gate
+u_apb       108   56    51.9%  no bank of eight
+u_reorder   311   0     0%     loads every cycle at line rate
+u_top_in    263   0     0%     loads every cycle at line rate
+u_top_out   262   0     0%     loads every cycle at line rate
+u_reset     10    0     0%     synchronizers
+top         3,191 2,258 70.8%
+=========== ===== ===== ====== ====================================
+
+Three banks that could load less often were kept on their release 1.3
+enables, because their value would then differ from release 1.3 in cycles
+that nothing reads, and the proof below would need more than the gates as
+enables: the pilot terms ``s6_term`` (72 flops, read only on a pilot), the
+phasor port register ``phasor_in`` (64 flops, read only under
+``phasor_in_valid``) and the reorder write data (128 flops). ``feq_cpe``'s
+stage 21 register keeps its load enable inside the unit's data gate, which
+is open for 13 cycles a symbol.
+
+Reset and scan. Registers reset synchronously, so a gate whose flops have a
+reset has ``~rst_n`` in its enable and is open for the whole reset. Every
+gate has its test enable on ``scan_en``, so shift clocks every flop in both
+clock domains. ``u_apb``'s ``status_value`` gate runs on ``apb_clk``, so
+``scan_en`` reaches an ``apb_clk`` gate as well as flops. In functional mode
+``scan_en`` is 0 and each gate follows its enable. The common-phase path
+keeps its 24 cycles (``make check-cpe-path`` on the copy).
+
+Proof. ``make lp-proof`` proves each level's synthesized netlist of the power
+copy equal to the RTL of the reference copy, which has every patch of
+``lp/`` but the gating's, with every clock gate taken as the load enable of
+the flops that it clocks. ``scan_en`` is held at 0 and the registers pair by
+behaviour from any power-up state. The top's proof lists both clocks, so it
+does not check the crossings, which sign-off's crossing check covers. The
+column read patch changes the column macros' pins, so this proof does not
+cover it. Its own unit bench does. ``make lp-proof-fault`` synthesizes the
+copy with the gate of ``phasor_next`` closed in reset
+(``tests/faults/gate_closed_in_reset.patch``) and passes only when the proof
+finds the difference. The locked benches pass with that fault, because the
+first phasor always arrives before the rotator reads ``phasor_next``.
+
+Gating report. ``make gating-report-lp`` writes each unit's share of gated
+flops and each gate's fanout in ``build/lp_gating``, from
+``build/synth_lp`` or a routed netlist (``GATING_PART_NETLIST``,
+``GATING_TOP_NETLIST``). It fails on a gate that clocks no macro and fewer
+than eight flops, a gate whose test enable does not come from ``scan_en``, a
+gate behind another gate, and an instance written twice.
+``make gating-report-fault`` runs it on a netlist with the delay line's
+head gate cut to seven flops and one flop written twice, and passes only when
+it fails.

@@ -25,7 +25,9 @@ TOP_RTL ?= $(RTL)
 # hash of its inputs and is rewritten only when that hash moves.
 # With spares on, the setting joins the stamps of both levels' layout, and
 # not those of the synthesis that the grade shares.
-spare_stamp = $(if $(filter-out none,$(SPARES)),$(if $(filter $(PART)/% $(TOP)/%,$(1)),STAMP_SETTINGS=spares=$(SPARES) ))
+# Power recovery (RECOVER=power) joins them in the same way.
+flow_settings = $(strip $(if $(filter-out none,$(SPARES)),spares=$(SPARES)) $(if $(filter-out none,$(RECOVER)),recover=$(RECOVER)))
+spare_stamp = $(if $(flow_settings),$(if $(filter $(PART)/% $(TOP)/%,$(1)),STAMP_SETTINGS="$(flow_settings)" ))
 stamp = $(call spare_stamp,$(1))scripts/stamp.sh $(1) $(filter-out FORCE,$(2))
 
 $(SYNTH)/feq_part/inputs.hash: FORCE $(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk
@@ -54,12 +56,17 @@ synth-top: $(SYNTH)/feq_top/feq_top.v
 # releases build with none.
 SPARES ?= none
 
+# POWER RECOVERY
+# Release 1.4 gives setup slack above a target to power after routing
+# (RECOVER=power, mk/lp.mk). The releases build with none.
+RECOVER ?= none
+
 # PARTITION LAYOUT
 PART := build/feq_part
 PART_NETLIST := $(SYNTH)/feq_part/feq_part.v
 PART_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_part/config.tcl $(PART_SDC)
 PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NETLIST=$(PART_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=$(SPARES)
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=$(SPARES) FLOW_RECOVER=$(RECOVER)
 
 # $(call part_stage,STAGE,SCRIPT,UPSTREAM)
 define part_stage
@@ -84,7 +91,8 @@ $(eval $(call part_stage,9_detail_place,detail_place,$(PART)/8_scan_stitch.odb))
 $(eval $(call part_stage,10_cts,cts,$(PART)/9_detail_place.odb flow/common/reports.tcl))
 $(eval $(call part_stage,11_global_route,global_route,$(PART)/10_cts.odb flow/common/reports.tcl))
 $(eval $(call part_stage,12_detail_route,detail_route,$(PART)/11_global_route.odb flow/common/reports.tcl))
-$(eval $(call part_stage,13_eco,eco,$(PART)/12_detail_route.odb flow/common/reports.tcl flow/common/eco.tcl))
+$(eval $(call part_stage,13_eco,eco,$(PART)/12_detail_route.odb flow/common/reports.tcl flow/common/eco.tcl \
+  flow/common/recover.tcl))
 $(eval $(call part_stage,14_fill,fill,$(PART)/13_eco.odb))
 
 $(PART)/14_fill.def $(PART)/14_fill.v: $(PART)/14_fill.odb

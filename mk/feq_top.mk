@@ -48,7 +48,7 @@ TOP_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_top/config.t
   $(PART_LIB_FF)
 TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
   FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF) \
-  FLOW_SPARES=$(SPARES)
+  FLOW_SPARES=$(SPARES) FLOW_RECOVER=$(RECOVER)
 TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
 
 # $(call top_stage,STAGE,SCRIPT,UPSTREAM)
@@ -74,7 +74,8 @@ $(eval $(call top_stage,9_detail_place,detail_place,$(TOP)/8_scan_stitch.odb))
 $(eval $(call top_stage,10_cts,cts,$(TOP)/9_detail_place.odb $(TOP_ROUTED)))
 $(eval $(call top_stage,11_global_route,global_route,$(TOP)/10_cts.odb $(TOP_ROUTED)))
 $(eval $(call top_stage,12_detail_route,detail_route,$(TOP)/11_global_route.odb $(TOP_ROUTED)))
-$(eval $(call top_stage,13_eco,eco,$(TOP)/12_detail_route.odb $(TOP_ROUTED) flow/common/eco.tcl))
+$(eval $(call top_stage,13_eco,eco,$(TOP)/12_detail_route.odb $(TOP_ROUTED) flow/common/eco.tcl \
+  flow/common/recover.tcl))
 $(eval $(call top_stage,14_fill,fill,$(TOP)/13_eco.odb))
 
 $(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb

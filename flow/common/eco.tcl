@@ -52,9 +52,6 @@ proc eco_format {figures} {
 }
 
 # REPAIR
-# Cells that the repair neither adds nor resizes are locked while the
-# detailed placer makes room, so that only the changed cells move, and the
-# wires of every net on a changed cell are taken out for the router.
 proc eco_repair {} {
   set block [ord::get_db_block]
   set before [eco_masters]
@@ -73,10 +70,22 @@ proc eco_repair {} {
     repair_design
   }
 
+  return [eco_reroute $before]
+}
+
+# Cells that the repair neither adds nor resizes are locked while the
+# detailed placer makes room, so that only the changed cells move, and the
+# wires of every net on a changed cell are taken out for the router. With
+# keep_vt_swaps, a cell that only took another threshold voltage counts as
+# unchanged, since the kit draws it alike.
+proc eco_reroute {before {keep_vt_swaps 0}} {
+  set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name] || ([dict get $before $name] ne $master
+        && !($keep_vt_swaps && [eco_vt_swap [dict get $before $name] $master]))} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -124,6 +133,12 @@ proc eco_repair {} {
     }
   }
   return [dict create added $added resized $resized removed $removed nets [dict size $nets]]
+}
+
+proc eco_vt_swap {from to} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $from {} from_base
+  regsub {_ASAP7_75t_(SL|L|R)$} $to {} to_base
+  return [expr {$from_base eq $to_base}]
 }
 
 # STAGE

@@ -40,6 +40,13 @@ set spare_eco_reach    30.0
 set spare_eco_need     {}
 set spare_slew_margin  20
 
+# POWER RECOVERY
+# Used only in a build with FLOW_RECOVER=power. The routed setup slack at SS
+# is given down to the target, which leaves about 3 ps for the router and the
+# sign-off's extraction above the release's 20 ps goal.
+set recover_setup_target 24
+set recover_size_fanout  2
+
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../common/eco.tcl
+source [file dirname [info script]]/../common/recover.tcl
 source [file dirname [info script]]/levels.tcl
 
 set ::clock_tree_built 1
@@ -11,6 +12,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+if {[recover_enabled]} {
+  recover_stage
+}
 eco_stage
 
 save_stage 13_eco

@@ -1,0 +1,174 @@
+# POWER RECOVERY
+# Run on the routed database before the post-route repair, in builds with
+# FLOW_RECOVER=power. Cells off the clock network whose setup slack stays at
+# or above recover_setup_target take a slower threshold voltage first, and a
+# smaller size of the same threshold voltage after that. Every change is
+# timed at once, on its own paths and its drivers' paths, and taken back if
+# a slack falls under the target. Spares, clock gates, flops and ties keep
+# their cells.
+
+proc recover_enabled {} {
+  return [expr {[info exists ::env(FLOW_RECOVER)] && $::env(FLOW_RECOVER) eq "power"}]
+}
+
+proc recover_candidates {sizing} {
+  set skip {^(ICG|TAP|FILL|DECAP|TIE)}
+  if {$sizing} {
+    set skip {^(ICG|TAP|FILL|DECAP|TIE|DFF|SDF|DHL|DLL|ASYNC)}
+  }
+  set candidates {}
+  foreach inst [get_cells *] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    if {[$db_inst isDoNotTouch] || [regexp $skip $master]} {
+      continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base tag]} {
+      continue
+    }
+    set on_clock 0
+    foreach iterm [$db_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {!$on_clock} {
+      lappend candidates [list [recover_slack $inst output] $inst $base $tag]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $candidates]
+}
+
+# Worst setup slack at the cell's output pins, or at the output pins that
+# drive its inputs.
+proc recover_slack {inst side} {
+  if {$side eq "output"} {
+    set pins [get_pins -quiet -of_objects $inst -filter "direction == output"]
+  } else {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    }
+  }
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc recover_try {inst cell original target} {
+  replace_cell $inst $cell
+  if {[recover_slack $inst output] >= $target && [recover_slack $inst input] >= $target} {
+    return 1
+  }
+  replace_cell $inst $original
+  return 0
+}
+
+# THRESHOLD VOLTAGE
+# The kit draws a cell alike at every threshold voltage, so these swaps keep
+# the wires as they are.
+proc recover_vt {target} {
+  set swaps [dict create]
+  foreach candidate [recover_candidates 0] {
+    lassign $candidate slack inst base tag
+    if {$slack < $target} {
+      break
+    }
+    if {$tag eq "R"} {
+      continue
+    }
+    set original [lindex [get_lib_cells */${base}_ASAP7_75t_$tag] 0]
+    foreach slower [expr {$tag eq "SL" ? {R L} : {R}}] {
+      set cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$slower] 0]
+      if {$cell ne "" && [recover_try $inst $cell $original $target]} {
+        dict incr swaps "$tag -> $slower"
+        break
+      }
+    }
+  }
+  return $swaps
+}
+
+# SIZE
+# Smaller cells of the same function and threshold voltage, smallest first,
+# leaving out the sizes that the layout does not use.
+proc recover_smaller {inst} {
+  set current [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+  if {![regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(SL|L|R)$} [get_property $current name] -> prefix tag]} {
+    return {}
+  }
+  set area [get_property $current area]
+  set options [dict create]
+  foreach cell [get_lib_cells -quiet */${prefix}x*_ASAP7_75t_$tag] {
+    set name [get_property $cell name]
+    if {[string match *x1p* $name] || [string match *xp* $name] || ![sta::equiv_cells $current $cell]} {
+      continue
+    }
+    if {[get_property $cell area] < $area} {
+      dict set options $name [list [get_property $cell area] $cell]
+    }
+  }
+  return [lmap option [lsort -real -index 0 [dict values $options]] {lindex $option 1}]
+}
+
+# A smaller driver is kept only where its net has a few short loads, since
+# longer nets broke slew limits in a first trial.
+proc recover_size {target max_fanout} {
+  set resized 0
+  foreach candidate [recover_candidates 1] {
+    lassign $candidate slack inst
+    if {$slack < $target} {
+      break
+    }
+    set loads 0
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      incr loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
+    }
+    if {$loads > $max_fanout} {
+      continue
+    }
+    set original [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+    foreach cell [recover_smaller $inst] {
+      if {[recover_try $inst $cell $original $target]} {
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
+}
+
+# STAGE
+proc recover_stage {} {
+  eco_extract
+  set before [eco_figures]
+  set masters [eco_masters]
+  set file [report_file recover.rpt]
+  set channel [open $file w]
+  puts $channel "target  setup slack $::recover_setup_target ps at SS"
+  puts $channel "before  [eco_format $before]"
+
+  global_route -start_incremental
+  set swaps [recover_vt $::recover_setup_target]
+  set resized [recover_size $::recover_setup_target $::recover_size_fanout]
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design
+  }
+  set changes [eco_reroute $masters 1]
+
+  eco_extract
+  puts $channel "after   [eco_format [eco_figures]]"
+  dict for {swap count} $swaps {
+    puts $channel "vt      $swap $count"
+  }
+  puts $channel [format "size    %d smaller, %d nets routed again, %d cells added by the limit repair" \
+    $resized [dict get $changes nets] [llength [dict get $changes added]]]
+  close $channel
+  puts [read [open $file]]
+}

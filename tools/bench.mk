@@ -39,3 +39,8 @@ bench-lp:
 unit-eco2:
 	$(MAKE) --no-print-directory eco2-sources
 	build/eco2/src/tests/unit/top/run.sh $(UNIT_BENCHES)
+
+# UNIT BENCHES
+# $(call unit_bench,FOLDER,TOP,RUNS): every run in poppy's four states, then in Verilator
+UNIT_THREADS := 2
+unit_bench = UNIT_THREADS=$(UNIT_THREADS) tools/run_unit.sh $(1) $(2) $(3)

@@ -16,3 +16,44 @@ $(LP_RTL): $(LP_SOURCES)/applied ;
 lp-sources: $(LP_SOURCES)/applied
 
 .PHONY: lp-sources
+
+# COLUMN READ BENCH
+# Release 1.3's partition, its modules renamed, beside a candidate copy in one
+# simulation (tests/unit/lp). The candidate is the power copy, or release 1.3
+# with the bench's own filter or with the filter fault.
+UNIT_LP := build/unit_lp
+UNIT_LP_BENCH := $(ECO2_SOURCES)/model/feq_model_pkg.sv $(ECO2_SOURCES)/tb/feq_stim_pkg.sv tests/unit/lp/tb_colread.sv
+UNIT_LP_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  designs/feq_part_lp.json)
+UNIT_LP_RUNS = "+test=updates +seed=1 +part=1 +period_ns=$(UNIT_LP_PERIOD)" \
+  "+test=updates +seed=4 +part=3 +period_ns=$(UNIT_LP_PERIOD)" \
+  "+test=reset_sweep +seed=2 +part=1 +period_ns=$(UNIT_LP_PERIOD)" \
+  "+test=early_pair +seed=3 +part=2 +period_ns=$(UNIT_LP_PERIOD)"
+
+# $(call unit_lp_sources,NAME,CANDIDATE,CANDIDATE_DESIGN[,PATCH])
+unit_lp_sources = python3 tests/unit/lp/prepare.py --reference $(ECO2_SOURCES) \
+  --reference-design designs/feq_part_spares.json --candidate $(2) --candidate-design $(3) \
+  $(if $(4),--patch $(4)) --bench $(UNIT_LP_BENCH) --out $(UNIT_LP)/$(1)
+
+unit-lp: $(ECO2_SOURCES)/applied $(LP_SOURCES)/applied
+	$(call unit_lp_sources,power,$(LP_SOURCES),designs/feq_part_lp.json)
+	$(call unit_bench,$(UNIT_LP)/power,tb_colread,$(UNIT_LP_RUNS))
+
+unit-lp-filter: $(ECO2_SOURCES)/applied
+	$(call unit_lp_sources,filter,$(ECO2_SOURCES),designs/feq_part_spares.json,tests/cases/colread_filter.patch)
+	$(call unit_bench,$(UNIT_LP)/filter,tb_colread,$(UNIT_LP_RUNS))
+
+# The target passes only when the bench fails the fault, and the reset sweep
+# in every simulator with a column word at u_inv.
+UNIT_LP_FAULT := $(UNIT_LP)/ignores_writes
+
+unit-lp-fault: $(ECO2_SOURCES)/applied
+	$(call unit_lp_sources,ignores_writes,$(ECO2_SOURCES),designs/feq_part_spares.json,tests/faults/colread_ignores_writes.patch)
+	status=0; $(call unit_bench,$(UNIT_LP_FAULT),tb_colread,$(UNIT_LP_RUNS)) || status=$$?; \
+	  [ $$status -eq 1 ] || { echo "FAIL the bench gave $$status on the fault, 1 expected" >&2; exit 1; }; \
+	  for log in $(UNIT_LP_FAULT)/logs/*test=reset_sweep*.log; do \
+	    grep -q "column . word at u_inv" $$log || { echo "FAIL no column word error in $$log" >&2; exit 1; }; \
+	  done; \
+	  echo "PASS the bench fails the fault"
+
+.PHONY: unit-lp unit-lp-filter unit-lp-fault

@@ -91,3 +91,40 @@ unit-lp-fault: $(ECO2_SOURCES)/applied
 	  echo "PASS the bench fails the fault"
 
 .PHONY: unit-lp unit-lp-filter unit-lp-fault
+
+# OWN CHECKS
+# Release 1.3's own checks and the spare inventory on both levels of the
+# power copy, taken as they stand.
+LP_CHECK_VARS = $(LP_LEVEL_VARS) SIGNOFF_PART_CONFIG=signoff/feq_part_lp.toml SIGNOFF_TOP_CONFIG=signoff/feq_top_lp.toml
+LP_OWN = $(MAKE) --no-print-directory $(LP_CHECK_VARS) SCAN_TOP_NETLIST=$(LP_TOP)/14_fill.v \
+  -o $(LP_PART)/14_fill.odb -o $(LP_TOP)/14_fill.odb
+
+own-checks-lp: $(LP_SOURCES)/applied
+	$(LP_OWN) -k own-checks
+
+check-scan-lp:
+	$(LP_OWN) check-scan
+
+check-xprop-lp: $(LP_SOURCES)/applied
+	$(LP_OWN) check-xprop
+
+check-cpe-path-lp: $(LP_SOURCES)/applied
+	$(LP_OWN) check-cpe-path
+
+# One check alone, as the faults of the power top run them
+LP_ONE_CHECKS := $(addsuffix -lp,$(sort $(OWN_CHECKS) check-inventory) check-scan-part check-scan-top)
+
+$(LP_ONE_CHECKS): %-lp:
+	$(LP_OWN) $*
+
+check-xprop-part-lp check-xprop-top-lp: %-lp: $(LP_SOURCES)/applied
+	$(LP_OWN) $*
+
+power-part-lp:
+	signoff run signoff/feq_part_lp.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_part_lp
+
+power-top-lp:
+	signoff run signoff/feq_top_lp.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_top_lp
+
+.PHONY: own-checks-lp check-scan-lp check-xprop-lp check-cpe-path-lp $(LP_ONE_CHECKS) check-xprop-part-lp \
+  check-xprop-top-lp power-part-lp power-top-lp

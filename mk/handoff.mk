@@ -304,7 +304,7 @@ doc-images-ir:
 # base and ECO 2 included, then the sign-off command at each level and the
 # project's own checks. The summary names every failure. Chains of levels
 # that share nothing run side by side, SIGNOFF_CHAINS at a time.
-signoff: route-part gds-part views-part route-top gds-top eco1 grade1200 spares eco2
+signoff: route-part gds-part views-part route-top gds-top eco1 grade1200 spares eco2 lp
 	scripts/signoff_all.sh
 
 .PHONY: views-top check-views check-handoff handoff handoff-excerpts doc-images-ir signoff

@@ -128,3 +128,9 @@ power-top-lp:
 
 .PHONY: own-checks-lp check-scan-lp check-xprop-lp check-cpe-path-lp $(LP_ONE_CHECKS) check-xprop-part-lp \
   check-xprop-top-lp power-part-lp power-top-lp
+
+# SIGN-OFF OF RELEASE 1.4
+signoff-1400: lp
+	scripts/signoff_all.sh release14
+
+.PHONY: signoff-1400

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Sign-off of every configuration and the project's own checks of every top,
 # each step run even when an earlier one fails. Arguments name the chains to
-# run (release, eco1, grade1200, release13), all of them by default. Chains
+# run (release, eco1, grade1200, release13, release14), all of them by default. Chains
 # that share no level run side by side when SIGNOFF_CHAINS is above 1, each
 # with SIGNOFF_THREADS threads; ECO 1 follows the release's partition, so it
 # runs in the release's chain. Exits non-zero on any failure.
@@ -9,10 +9,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 parts=("$@")
-[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13)
+[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13 release14)
 for part in "${parts[@]}"; do
   case $part in
-    release|eco1|grade1200|release13) ;;
+    release|eco1|grade1200|release13|release14) ;;
     *) echo "unknown part $part" >&2; exit 2 ;;
   esac
 done
@@ -108,7 +108,23 @@ chain_release13() {
   run cpe_path_eco2 make check-cpe-path-eco2
 }
 
-# A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13.
+# RELEASE 1.4: POWER RECOVERY
+# As release 1.3's spares base, with the power copy's own checks: the column
+# read bench, the proof of the gates and the gating report.
+chain_release14() {
+  run signoff_part_lp signoff_pass signoff/feq_part_lp.toml
+  run power_top_lp make power-top-lp
+  run ir_lp make check-ir-lp
+  run signoff_top_lp signoff_pass signoff/feq_top_lp.toml
+  run own_checks_lp make own-checks-lp
+  run scan_lp make check-scan-lp
+  run xprop_lp make check-xprop-lp
+  run cpe_path_lp make check-cpe-path-lp
+  run unit_lp make unit-lp
+}
+
+# A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13,
+# _RELEASE14.
 chain_threads() {
   local name=SIGNOFF_THREADS_${1^^}
   echo "${!name:-$THREADS}"
@@ -118,6 +134,7 @@ chains=()
 { wanted release || wanted eco1; } && chains+=(release)
 wanted grade1200 && chains+=(grade1200)
 wanted release13 && chains+=(release13)
+wanted release14 && chains+=(release14)
 
 rm -f $OUT/summary.* $OUT/failed.*
 running=0

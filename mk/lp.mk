@@ -134,3 +134,11 @@ signoff-1400: lp
 	scripts/signoff_all.sh release14
 
 .PHONY: signoff-1400
+
+# LANDING CHECKS
+# The power partition through global placement and scan stitching with the
+# release's CI checks, and its top synthesized, for the early checks.
+ci-flow-lp: $(LP_SOURCES)/applied
+	$(LP_MAKE) ci-flow synth-top
+
+.PHONY: ci-flow-lp

@@ -1,14 +1,14 @@
 #!/bin/bash
-# Landing checks: function at both levels and on the ECO 1 and ECO 2 copies
-# of the top (the top's mutants are drawn over every module, so the
+# Landing checks: function at both levels and on the ECO 1, ECO 2 and power
+# copies of the top (the top's mutants are drawn over every module, so the
 # partition's own draw is left to make signoff), the partition flow through
 # global placement with its equivalence proof, early constraint checks of
-# both levels in the release, the 1,200 MHz grade and its spares base, and
-# the floorplan check. Prints one line a check and a closing count.
+# both levels in the release, the 1,200 MHz grade, its spares base and the
+# power copy, and the floorplan check. Prints one line a check and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${CI_THREADS:-7}
+THREADS=${CI_THREADS:-6}
 OUT=build/ci
 mkdir -p $OUT
 passed=0
@@ -46,8 +46,8 @@ signoff_step() {
 # else, each in a process of its own, and are judged at the end. Both copies
 # are made first in one make call, so that neither run reads a copy that is
 # still being written.
-ECO_THREADS=${CI_ECO_THREADS:-4}
-step eco_sources make eco1-sources eco2-sources
+ECO_THREADS=${CI_ECO_THREADS:-3}
+step eco_sources make eco1-sources eco2-sources lp-sources
 (
   THREADS=$ECO_THREADS signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco1
@@ -59,6 +59,12 @@ eco1_pid=$!
     --only lock,design,bench,mutants --out build/signoff/ci_function_eco2
 ) > $OUT/function_eco2.run.log 2>&1 &
 eco2_pid=$!
+
+(
+  THREADS=$ECO_THREADS signoff_step $OUT/function_lp signoff/feq_top_lp.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_function_lp
+) > $OUT/function_lp.run.log 2>&1 &
+lp_pid=$!
 
 # FUNCTION
 step lock signoff lock
@@ -98,8 +104,16 @@ step early_part_spares signoff_step $OUT/early_part_spares signoff/feq_part_spar
 step early_top_spares signoff_step $OUT/early_top_spares signoff/feq_top_spares.toml \
   --early build/synth_1200/feq_top/feq_top.v --out build/signoff/ci_early_top_spares
 
+# POWER COPY (RELEASE 1.4)
+step flow_lp make ci-flow-lp
+step early_part_lp signoff_step $OUT/early_part_lp signoff/feq_part_lp.toml \
+  --early build/feq_part_lp/8_scan_stitch.def --out build/signoff/ci_early_part_lp
+step early_top_lp signoff_step $OUT/early_top_lp signoff/feq_top_lp.toml \
+  --early build/synth_lp/feq_top/feq_top.v --out build/signoff/ci_early_top_lp
+
 step function_eco1 finish $eco1_pid $OUT/function_eco1.run.log
 step function_eco2 finish $eco2_pid $OUT/function_eco2.run.log
+step function_lp finish $lp_pid $OUT/function_lp.run.log
 
 echo "failed: ${names[*]:-none}"
 echo "$passed passed, $failed failed"

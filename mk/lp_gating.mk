@@ -18,10 +18,12 @@ $(LP_REF_RTL): $(LP_REF_SOURCES)/applied ;
 
 lp-ref-sources: $(LP_REF_SOURCES)/applied
 
-# Both levels' synthesis of the power copy, as sign-off reads it
-LP_SYNTH ?= build/synth_lp
+# Both levels' synthesis of the power copy, as sign-off reads it, made by the
+# power copy's own rules
+LP_SYNTH := build/synth_lp
 LP_PART_SDC := constraints/feq_part_1200_func.sdc
 LP_GATING_THREADS ?= 3
+LP_SYNTH_MAKE = $(LP_MAKE) TOOL_THREADS=$(TOOL_THREADS)
 
 # PROOF
 # Each level's netlist against the reference copy's RTL, every clock gate
@@ -30,11 +32,13 @@ LP_PROOF := build/lp_proof
 
 lp-proof lp-proof-%: private TOOL_THREADS := $(LP_GATING_THREADS)
 
-lp-proof-part: $(LP_SYNTH)/feq_part/feq_part.v $(LP_REF_SOURCES)/applied
-	$(call prove_gates,$<,$(LP_SYNTH)/feq_part/stages,$(LP_PROOF)/feq_part,clk,feq_part,$(LP_REF_RTL))
+lp-proof-part: $(LP_SOURCES)/applied $(LP_REF_SOURCES)/applied
+	$(LP_SYNTH_MAKE) synth-part
+	$(call prove_gates,$(LP_SYNTH)/feq_part/feq_part.v,$(LP_SYNTH)/feq_part/stages,$(LP_PROOF)/feq_part,clk,feq_part,$(LP_REF_RTL))
 
-lp-proof-top: $(LP_SYNTH)/feq_top/feq_top.v $(LP_REF_SOURCES)/applied
-	$(call prove_gates,$<,$(LP_SYNTH)/feq_top/stages,$(LP_PROOF)/feq_top,clk apb_clk,feq_top,$(LP_REF_RTL))
+lp-proof-top: $(LP_SOURCES)/applied $(LP_REF_SOURCES)/applied
+	$(LP_SYNTH_MAKE) synth-top
+	$(call prove_gates,$(LP_SYNTH)/feq_top/feq_top.v,$(LP_SYNTH)/feq_top/stages,$(LP_PROOF)/feq_top,clk apb_clk,feq_top,$(LP_REF_RTL))
 
 lp-proof: lp-proof-part lp-proof-top
 
@@ -50,6 +54,7 @@ $(LP_FAULT)/src/applied: $(LP_SOURCES)/applied $(LP_FAULT_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(@D) < $(LP_FAULT_PATCH)
 	touch $@
 
+$(LP_FAULT)/synth/feq_part.v: private TOOL_THREADS := $(LP_GATING_THREADS)
 $(LP_FAULT)/synth/feq_part.v: $(LP_FAULT)/src/applied
 	mkdir -p $(@D)
 	SYNTH_TOP=feq_part SYNTH_OUT=$(@D) SYNTH_SDC=$(LP_PART_SDC) SYNTH_RTL="$(addprefix $(LP_FAULT)/src/,$(RTL))" \
@@ -68,16 +73,20 @@ GATING := build/lp_gating
 GATING_PART_NETLIST ?= $(LP_SYNTH)/feq_part/feq_part.v
 GATING_TOP_NETLIST ?= $(LP_SYNTH)/feq_top/feq_top.v
 
-gating-report-lp: $(GATING_PART_NETLIST) $(GATING_TOP_NETLIST)
+gating-report-lp gating-report-fault: private TOOL_THREADS := $(LP_GATING_THREADS)
+
+gating-report-lp: $(LP_SOURCES)/applied
+	$(LP_SYNTH_MAKE) synth-part synth-top
 	mkdir -p $(GATING)
 	python3 scripts/gating_report.py --netlist $(GATING_PART_NETLIST) --top feq_part --out $(GATING)/feq_part.rpt
 	python3 scripts/gating_report.py --netlist $(GATING_TOP_NETLIST) --top feq_top --out $(GATING)/feq_top.rpt
 
 # The partition's netlist with the delay line's head gate cut to seven flops
 # and one flop written twice. The target passes only when the report fails.
-gating-report-fault: $(GATING_PART_NETLIST)
+gating-report-fault: $(LP_SOURCES)/applied
+	$(LP_SYNTH_MAKE) synth-part
 	mkdir -p $(GATING)/fault
-	python3 tests/faults/gate_fanout_short.py --netlist $< --gate u_delay.u_head_gate.u_icg \
+	python3 tests/faults/gate_fanout_short.py --netlist $(GATING_PART_NETLIST) --gate u_delay.u_head_gate.u_icg \
 	  --out $(GATING)/fault/feq_part.v
 	! python3 scripts/gating_report.py --netlist $(GATING)/fault/feq_part.v --top feq_part \
 	  --out $(GATING)/fault/feq_part.rpt

@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # MODE
-# Shift mode: scan_en is held high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode with scan_en free. It is timed as an input into every SE pin and clock gate, so the views
+# carry its setup and hold arcs for the switch between shift and capture. The D paths are timed at the
+# shift period as well, which only repeats the functional checks with more time.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -52,7 +53,8 @@ set_output_delay {*}$clk_arrival -max $top_share [get_ports {cpe_corr_*}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {cpe_corr_*}]
 
 # scan
-# The tester takes 4 ns each way and the top's wire from its scan pins 1 ns more.
+# The tester takes 4 ns each way and the top's wire from its scan pins 1 ns more. scan_en has the same
+# budget. Its hold counts from 0, as every port's does.
 set scan_share 5000
 set_input_delay {*}$clk_arrival -max $scan_share [get_ports {scan_en scan_in*}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_en scan_in*}]

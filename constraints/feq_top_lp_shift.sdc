@@ -5,8 +5,9 @@ set_clock_uncertainty -setup 25 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk apb_clk}]
 
 # MODE
-# Shift mode: scan_en is held high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode with scan_en free. It is timed as an input of both clocks into every SE pin and clock gate
+# of the top and into the partitions' scan_en pins, so the views carry its arcs for the switch between
+# shift and capture.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -61,6 +62,12 @@ set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$apb_arrival -max $scan_share [get_ports {scan_out[20]}]
 set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[20]}]
 
+# scan enable into the apb_clk flops
+# scan_en also reaches chain 20 and the apb_clk spare flops, so it has the tester's budget on apb_clk
+# too. Its clk delay into these flops is a crossing and keeps only the bound below.
+set_input_delay {*}$apb_arrival -max $scan_share -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
+
 # ASYNCHRONOUS RESETS
 # rst_n and apb_rst_n are asynchronous and reach only two-flop synchronizers. Their wire is bounded
 # by one period and carries no hold check.
@@ -69,7 +76,8 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # CLOCK CROSSINGS
 # The two clocks stay asynchronous while shifting, and no chain crosses between them. The functional
-# crossings keep a bound of one period and no hold check.
+# crossings and scan_en's delay of one clock into the other clock's flops keep a bound of one period
+# and no hold check. scan_en's own delay on each clock times those flops in full.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -17,6 +17,12 @@ TOP_SDC  ?= constraints/feq_top_func.sdc
 PART_SHIFT_SDC ?= constraints/feq_part_shift.sdc
 TOP_SHIFT_SDC  ?= constraints/feq_top_shift.sdc
 
+# scan_en in the shift constraints: held at 1 up to release 1.3, timed as an input from release 1.4.
+# Timed, it is repaired for hold in shift by the layout stages and judged by the flat and view
+# checks.
+SCAN_EN_SHIFT ?= held
+scan_en_timed = $(filter timed,$(SCAN_EN_SHIFT))
+
 # The sources of each level. A speed grade sets them (mk/grade1200.mk).
 PART_RTL ?= $(RTL)
 TOP_RTL ?= $(RTL)
@@ -59,7 +65,10 @@ PART := build/feq_part
 PART_NETLIST := $(SYNTH)/feq_part/feq_part.v
 PART_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_part/config.tcl $(PART_SDC)
 PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NETLIST=$(PART_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=$(SPARES)
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=$(SPARES) $(if $(scan_en_timed),FLOW_SHIFT_SDC=$(PART_SHIFT_SDC))
+
+# The stages that repair hold, and with scan_en timed the shift constraints that they then read.
+PART_HOLD := flow/common/shift_hold.tcl $(if $(scan_en_timed),$(PART_SHIFT_SDC))
 
 # $(call part_stage,STAGE,SCRIPT,UPSTREAM)
 define part_stage
@@ -81,10 +90,11 @@ $(eval $(call part_stage,7_global_place,global_place,$(PART)/6_scan_swap.odb))
 $(eval $(call part_stage,8_scan_stitch,scan_stitch,$(PART)/7_global_place.odb flow/common/spare_groups.tcl))
 $(eval $(call part_stage,9_detail_place,detail_place,$(PART)/8_scan_stitch.odb))
 
-$(eval $(call part_stage,10_cts,cts,$(PART)/9_detail_place.odb flow/common/reports.tcl))
-$(eval $(call part_stage,11_global_route,global_route,$(PART)/10_cts.odb flow/common/reports.tcl))
+$(eval $(call part_stage,10_cts,cts,$(PART)/9_detail_place.odb flow/common/reports.tcl $(PART_HOLD)))
+$(eval $(call part_stage,11_global_route,global_route,$(PART)/10_cts.odb flow/common/reports.tcl $(PART_HOLD)))
 $(eval $(call part_stage,12_detail_route,detail_route,$(PART)/11_global_route.odb flow/common/reports.tcl))
-$(eval $(call part_stage,13_eco,eco,$(PART)/12_detail_route.odb flow/common/reports.tcl flow/common/eco.tcl))
+$(eval $(call part_stage,13_eco,eco,$(PART)/12_detail_route.odb flow/common/reports.tcl flow/common/eco.tcl \
+  $(PART_HOLD)))
 $(eval $(call part_stage,14_fill,fill,$(PART)/13_eco.odb))
 
 $(PART)/14_fill.def $(PART)/14_fill.v: $(PART)/14_fill.odb

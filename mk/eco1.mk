@@ -87,7 +87,8 @@ $(ECO1)/12_detail_route.odb: $(ECO1)/12_detail_route.hash
 	mkdir -p $(ECO1)/logs
 	$(ECO1_ENV) $(call layout,flow/feq_top/eco1_cones.tcl,$(ECO1)/logs/12_detail_route.log)
 
-$(ECO1)/13_eco.hash: FORCE $(ECO1)/12_detail_route.odb flow/feq_top/eco.tcl $(TOP_ROUTED) flow/common/eco.tcl $(TOP_COMMON)
+$(ECO1)/13_eco.hash: FORCE $(ECO1)/12_detail_route.odb flow/feq_top/eco.tcl $(TOP_ROUTED) flow/common/eco.tcl \
+  flow/common/shift_hold.tcl $(TOP_COMMON)
 	@$(call stamp,$@,$^)
 
 $(ECO1)/13_eco.odb: $(ECO1)/13_eco.hash

@@ -48,8 +48,9 @@ TOP_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_top/config.t
   $(PART_LIB_FF)
 TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
   FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF) \
-  FLOW_SPARES=$(SPARES)
+  FLOW_SPARES=$(SPARES) $(if $(scan_en_timed),FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC))
 TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
+TOP_HOLD := flow/common/shift_hold.tcl $(if $(scan_en_timed),$(TOP_SHIFT_SDC))
 
 # $(call top_stage,STAGE,SCRIPT,UPSTREAM)
 define top_stage
@@ -71,10 +72,10 @@ $(eval $(call top_stage,7_global_place,global_place,$(TOP)/6_scan_swap.odb))
 $(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP)/7_global_place.odb flow/common/spare_groups.tcl))
 $(eval $(call top_stage,9_detail_place,detail_place,$(TOP)/8_scan_stitch.odb))
 
-$(eval $(call top_stage,10_cts,cts,$(TOP)/9_detail_place.odb $(TOP_ROUTED)))
-$(eval $(call top_stage,11_global_route,global_route,$(TOP)/10_cts.odb $(TOP_ROUTED)))
+$(eval $(call top_stage,10_cts,cts,$(TOP)/9_detail_place.odb $(TOP_ROUTED) $(TOP_HOLD)))
+$(eval $(call top_stage,11_global_route,global_route,$(TOP)/10_cts.odb $(TOP_ROUTED) $(TOP_HOLD)))
 $(eval $(call top_stage,12_detail_route,detail_route,$(TOP)/11_global_route.odb $(TOP_ROUTED)))
-$(eval $(call top_stage,13_eco,eco,$(TOP)/12_detail_route.odb $(TOP_ROUTED) flow/common/eco.tcl))
+$(eval $(call top_stage,13_eco,eco,$(TOP)/12_detail_route.odb $(TOP_ROUTED) flow/common/eco.tcl $(TOP_HOLD)))
 $(eval $(call top_stage,14_fill,fill,$(TOP)/13_eco.odb))
 
 $(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb

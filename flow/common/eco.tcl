@@ -8,6 +8,8 @@
 set eco_setup_margin 2
 set eco_hold_margin 2
 
+source [file join [file dirname [info script]] shift_hold.tcl]
+
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 # It is read back, since the timer takes the extracted values from a SPEF.
 proc eco_extract {} {
@@ -19,8 +21,9 @@ proc eco_extract {} {
   set_propagated_clock [all_clocks]
 }
 
+# With hold repaired in shift too, its worst hold slack at SS and FF is one more figure.
 proc eco_figures {} {
-  return [dict create \
+  set figures [dict create \
     setup [worst_slack -max -scene ss] \
     setup_tns [total_negative_slack -max -scene ss] \
     hold [worst_slack -min -scene ff] \
@@ -28,12 +31,17 @@ proc eco_figures {} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
+  if {[shift_hold_enabled]} {
+    dict set figures shift_hold [shift_hold_slack]
+  }
+  return $figures
 }
 
 proc eco_violated {figures} {
   return [expr {[dict get $figures setup] < 0 || [dict get $figures hold] < 0 \
     || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 \
-    || [dict get $figures fanout] > 0}]
+    || [dict get $figures fanout] > 0 \
+    || ([dict exists $figures shift_hold] && [dict get $figures shift_hold] < 0)}]
 }
 
 proc eco_masters {} {
@@ -45,10 +53,14 @@ proc eco_masters {} {
 }
 
 proc eco_format {figures} {
-  return [format "setup WNS %.1f ps TNS %.1f ps (SS), hold WNS %.1f ps TNS %.1f ps (FF), %d slew, %d capacitance, %d fanout" \
+  set text [format "setup WNS %.1f ps TNS %.1f ps (SS), hold WNS %.1f ps TNS %.1f ps (FF), %d slew, %d capacitance, %d fanout" \
     [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures hold] \
     [dict get $figures hold_tns] [dict get $figures slew] [dict get $figures capacitance] \
     [dict get $figures fanout]]
+  if {[dict exists $figures shift_hold]} {
+    append text [format ", shift hold WNS %.1f ps (SS and FF)" [dict get $figures shift_hold]]
+  }
+  return $text
 }
 
 # REPAIR
@@ -67,6 +79,9 @@ proc eco_repair {} {
   }
   if {[worst_slack -min -scene ff] < 0} {
     repair_timing -hold -hold_margin $::eco_hold_margin
+  }
+  if {[shift_hold_enabled] && [shift_hold_slack] < 0} {
+    repair_shift_hold eco $::eco_hold_margin
   }
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
       + [sta::max_fanout_violation_count] > 0} {

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../common/reports.tcl
+source [file dirname [info script]]/../common/shift_hold.tcl
 
 load_stage 9_detail_place {ss ff}
 set block [ord::get_db_block]
@@ -108,6 +109,7 @@ set hold_margin 15
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold cts $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts_placement_faults.rpt]
 

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../common/reports.tcl
+source [file dirname [info script]]/../common/shift_hold.tcl
 
 set ::clock_tree_built 1
 load_stage 10_cts {ss ff}
@@ -80,6 +81,7 @@ if {[spares_enabled]} {
 }
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold global_route $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file route_placement_faults.rpt]
 tee -variable final_route \

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../common/reports.tcl
+source [file dirname [info script]]/../common/shift_hold.tcl
 source [file dirname [info script]]/levels.tcl
 
 set ::clock_tree_built 1
@@ -53,6 +54,7 @@ set setup_margin 10
 set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold global_route $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file route_placement_faults.rpt]
 tee -variable final_route \

@@ -20,11 +20,12 @@ check_session = $(call layout,$(1),$(2)) > /dev/null || { tail -n 20 $(2); exit 
 # FLAT TIMING AND CLOCK
 # Both levels' routed netlists, the partition's parasitics under each of its
 # four instances, and the top's constraints of the mode (TOP_SDC and
-# TOP_SHIFT_SDC), one session a mode and corner.
+# TOP_SHIFT_SDC), one session a mode and corner. With scan_en timed, the
+# shift runs also judge its paths into the partitions and the top.
 FLAT_ENV = FLAT_PART_NETLIST=$(PART_FINAL).v FLAT_PART_SPEF=$(PART_FINAL).spef \
   FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
   FLAT_PART_REPORTS=$(PART)/reports FLAT_TOP_REPORTS=$(TOP_REPORTS) \
-  FLAT_FUNC_SDC=$(TOP_SDC) FLAT_SHIFT_SDC=$(TOP_SHIFT_SDC)
+  FLAT_FUNC_SDC=$(TOP_SDC) FLAT_SHIFT_SDC=$(TOP_SHIFT_SDC) FLAT_SCAN_EN=$(SCAN_EN_SHIFT)
 FLAT_TIMING_RUNS := func_ss func_ff shift_ss shift_ff
 CLOCK_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 

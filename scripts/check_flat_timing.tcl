@@ -46,6 +46,51 @@ foreach check {setup hold} {
     [dict get $levels top $check] $difference]
 }
 
+# SCAN ENABLE IN SHIFT
+# Where the shift constraints time scan_en (FLAT_SCAN_EN=timed), its worst setup and hold slack into
+# the partitions and into the top's own flops are items of their own. Constraints that hold scan_en
+# leave no such path, and that fails too.
+proc scan_enable_worst {side} {
+  set worst [dict create partitions {} top {}]
+  set count [dict create partitions 0 top 0]
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side -sort_by_slack \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set part [expr {[regexp {^u_part\d/} $end] ? "partitions" : "top"}]
+    set slack [get_property $path slack]
+    dict incr count $part
+    if {[dict get $worst $part] eq {} || $slack < [lindex [dict get $worst $part] 0]} {
+      dict set worst $part [list $slack $end]
+    }
+  }
+  return [list $worst $count]
+}
+
+if {$mode eq "shift" && [info exists ::env(FLAT_SCAN_EN)] && $::env(FLAT_SCAN_EN) eq "timed"} {
+  foreach {check side} {setup max hold min} {
+    lassign [scan_enable_worst $side] worst count
+    set texts {}
+    set verdict PASS
+    foreach part {partitions top} {
+      if {[dict get $worst $part] eq {}} {
+        set verdict FAIL
+        lappend texts "no path into the $part"
+        continue
+      }
+      lassign [dict get $worst $part] slack end
+      if {$slack < 0} {
+        set verdict FAIL
+      }
+      lappend texts [format "%.1f ps into the %s at %s (%d ends)" $slack $part $end [dict get $count $part]]
+    }
+    item $verdict "scan_en $check $mode $corner: [join $texts {, }]"
+  }
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 3 -digits 1 \
+    > $out_dir/${mode}_${corner}_scan_en_setup_paths.rpt
+  report_checks -from [get_ports scan_en] -path_delay min -group_path_count 3 -digits 1 \
+    > $out_dir/${mode}_${corner}_scan_en_hold_paths.rpt
+}
+
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
   > $out_dir/${mode}_${corner}_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \

@@ -109,6 +109,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call corner_spef,$(level))))
 VIEW_TOLERANCE_PS := 2
 VIEW_ASYNCHRONOUS_feq_part :=
 VIEW_ASYNCHRONOUS_feq_top := rst_n,apb_rst_n
+# With scan_en timed in shift, both levels' shift views must carry its setup and hold arcs.
+view_timed = $(if $(and $(scan_en_timed),$(filter shift,$(1))),scan_en)
 VIEW_ENV_feq_part = $(PART_ENV) FLOW_THREADS=$(TOOL_THREADS)
 VIEW_ENV_feq_top = $(TOP_ENV)
 view_file = $(1)_$(call view_name,$(2),$(3))
@@ -129,7 +131,8 @@ $(HANDOFF_WORK)/views/$(call view_file,$(1),$(2),$(3)).items: $(VIEWS_$(1))/$(ca
 	  VIEW_TABLE=$$(basename $$@)_routed.tsv $$(call check_session,scripts/view_timing.tcl,$$(basename $$@)_routed.log)
 	$(PYTHON_EXE) scripts/check_views.py --level $(1) --mode $(2) --corner $(3) --view-lib $$< \
 	  --view $$(basename $$@)_view.tsv --routed $$(basename $$@)_routed.tsv --table $$(basename $$@).tsv \
-	  --tolerance-ps $(VIEW_TOLERANCE_PS) --asynchronous "$(VIEW_ASYNCHRONOUS_$(1))" --items $$@.tmp
+	  --tolerance-ps $(VIEW_TOLERANCE_PS) --asynchronous "$(VIEW_ASYNCHRONOUS_$(1))" \
+	  --timed "$$(call view_timed,$(2))" --items $$@.tmp
 	mv $$@.tmp $$@
 endef
 

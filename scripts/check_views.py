@@ -21,8 +21,10 @@ parser.add_argument("--items", required=True)
 parser.add_argument("--table", required=True, help="every port's figures and their difference")
 parser.add_argument("--tolerance-ps", type=float, default=2.0)
 parser.add_argument("--asynchronous", default="", help="ports whose arcs are noted and not judged, with commas")
+parser.add_argument("--timed", default="", help="inputs that must carry setup and hold arcs on both sides, with commas")
 arguments = parser.parse_args()
 asynchronous = {port for port in arguments.asynchronous.split(",") if port}
+timed = [port for port in arguments.timed.split(",") if port]
 
 
 def read_figures(path):
@@ -100,6 +102,31 @@ for kind in KINDS:
     items.append(f"{verdict} {name} {LABELS[kind]}: {compared} ports, {over} over {arguments.tolerance_ps:g} ps; "
                  f"largest difference {difference:+.2f} ps at {port} ({clock}), view "
                  f"{view[worst[1]][0]:.2f} ps, routed {routed[worst[1]][0]:.2f} ps")
+
+# Inputs that this mode times, such as scan_en in shift, must show a setup and a hold arc in the view
+# and on the routed database. Where neither side has them, the comparison above has nothing to judge.
+for port in timed:
+    for kind in ("setup", "hold"):
+        found = {}
+        for side, figures in (("view", view), ("routed", routed)):
+            found[side] = {key[1]: value[0] for key, value in figures.items() if key[0] == port and key[2] == kind}
+        missing = [side for side in ("view", "routed") if not found[side]]
+        if missing:
+            items.append(f"FAIL {name} {port} {kind}: no arc from the {' or the '.join(missing)} side")
+            continue
+        clocks = sorted(set(found["view"]) | set(found["routed"]))
+        worst = 0.0
+        texts = []
+        for clock in clocks:
+            if clock not in found["view"] or clock not in found["routed"]:
+                worst = float("inf")
+                texts.append(f"{clock} on one side only")
+                continue
+            difference = found["view"][clock] - found["routed"][clock]
+            worst = max(worst, abs(difference))
+            texts.append(f"{clock} view {found['view'][clock]:.1f} ps, routed {found['routed'][clock]:.1f} ps")
+        verdict = "PASS" if worst <= arguments.tolerance_ps else "FAIL"
+        items.append(f"{verdict} {name} {port} {kind}: {'; '.join(texts)}")
 
 header = (f"# {arguments.view_lib} against the routed database in {arguments.mode} mode at {arguments.corner}, "
           "by scripts/check_views.py\n"

@@ -113,6 +113,12 @@ from = ["u_apb.status_hold"]
 to = ["u_apb.status_value"]
 reason = "the status word is held while its request is up and captured on the synchronized request"
 
+# scan_en has no entry. The crossings check holds it at 0 in every mode, through
+# the [[inserted]] table above, so its wires into the apb_clk flops (chain 20 and the
+# apb_clk spare flops) are no crossing there, and an entry that names it fails
+# as matching nothing. The shift constraints time those flops against scan_en's
+# own apb_clk delay instead.
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
@@ -161,6 +167,23 @@ command = "make check-flat-timing-lp FLAT_TIMING_RUNS=func_ss"
 says = "FAIL setup func ss"
 needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_lp/14_fill.spef", "build/feq_top_lp/14_fill.v",
   "build/feq_top_lp/14_fill.spef"]
+
+[[fault]]
+name = "scan_en_held"
+patch = "tests/faults/scan_en_held.patch"
+command = "make check-flat-timing-lp FLAT_TIMING_RUNS=shift_ss"
+says = "FAIL scan_en setup shift ss: no path into the partitions"
+needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_lp/14_fill.spef", "build/feq_top_lp/14_fill.v",
+  "build/feq_top_lp/14_fill.spef"]
+
+[[fault]]
+name = "view_scan_en_held"
+build = "python3 tests/faults/view_scan_en_held.py build/feq_part_lp/views/feq_part_shift_views.sdc"
+command = "make check-views-lp"
+says = "FAIL views feq_part shift ss scan_en setup: no arc from the view or the routed side"
+needs = ["build/feq_part_lp/14_fill.odb", "build/feq_part_lp/14_fill.spef", "build/feq_part_lp/views/feq_part.lef",
+  "build/feq_part_lp/views/feq_part_shift_views.sdc", "build/feq_top_lp/14_fill.odb", "build/feq_top_lp/14_fill.spef",
+  "build/feq_top_lp/views/feq_top.lef"]
 
 [[fault]]
 name = "spine_buffer_weak"

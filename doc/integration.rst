@@ -289,6 +289,38 @@ simulation of every chain traced and measured (``make check-scan-top``,
 ``scan_out``, are listed in ``reports/scan`` of the hand-off, as the scan
 stitching wrote them.
 
+Switching between shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 both levels time ``scan_en`` as an input in shift, so that
+the chip can time the switch between shift and capture through the views.
+
+* The shift views carry setup and hold arcs on ``scan_en`` against ``clk``,
+  and the top's also against ``apb_clk``, because ``scan_en`` reaches chain
+  20 and the top's two ``apb_clk`` spare flops too. The functional views
+  hold it at 0 and carry no arc on it.
+* The top's shift constraints give ``scan_en`` an input delay on each
+  clock, from 0 to 4 ns after that clock's mean arrival at the registers,
+  the budget of the scan inputs. The partition's allow 5 ns, which is the
+  tester's 4 ns and 1 ns of the top's wire. The delay of ``scan_en`` on
+  one clock into the other clock's flops is bounded like the functional
+  crossings, with no hold check.
+* The tester runs both clocks at 100 MHz in shift. It must change
+  ``scan_en`` no earlier than the rising edge of each clock and no later
+  than 4 ns after it, both counted at the block's registers. The views
+  give the matching setup and hold figures against the clock pins, with the
+  insertion delay included.
+* The layout flow repairs hold in shift as well, since in release 1.3's
+  layouts ``scan_en`` missed hold into a spare flop beside its pin. The
+  flat check times the partitions' ``scan_en`` arcs in shift at SS and FF.
+
+The constraints of both levels, the hold repair in shift and the flat and
+view checks of ``scan_en`` are in place, and were tried on layouts built
+from release 1.3's netlists (run record "Scan enable timed in shift").
+Release 1.4's own layouts and hand-off are not built yet. Until they pass,
+the views handed over carry no arc on ``scan_en``, and the switch must be
+timed flat, as the note under Views says.
+
 Speed grade 1,200 MHz
 ---------------------
 
@@ -417,7 +449,9 @@ Known limits
 * Activity for power comes from a simulation without cell delays, so glitch
   power is left out.
 * No view carries an arc on ``scan_en``, and the view check cannot see an
-  arc that both sides lack (see Views).
+  arc that both sides lack (see Views). Release 1.4's shift views will carry
+  them, and its view check requires them (see Switching between shift and
+  capture).
 
 Measured figures
 ----------------

@@ -46,6 +46,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 part_spares 75eed35 release (PASS)   +36.5     0       +11.2    2         0     4,823.2     release-1.3
 2026-12-26 top_spares  75eed35 sign-off (PASS)  +78.4     0       +13.1    0         0     2,840.2     release-1.3
 2026-12-26 top_eco2    75eed35 release (PASS)   +77.4     0       +13.2    0         0     2,840.2     release-1.3
+2026-12-26 part_try    f6fb3f9 routed, views    +34.5     0       +11.6    1         0     4,829.7     scan-enable-shift
+2026-12-26 top_try     f6fb3f9 routed, views    +28.6     0       +14.7    0         0     2,758.6     scan-enable-shift
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -94,5 +96,8 @@ Records, one file each in this folder, by title:
 * eco2-bench: "ECO 2: model and bench", the phasor meaning cases failing on
   the release 1.2 copy and passing on the ECO 2 copy, the HOLD sweeps in one
   run, and sign-off's function checks on the ECO 2 design file.
+* scan-enable-shift: "Scan enable timed in shift", release 1.3's layouts
+  under release 1.4's shift constraints, hold repair in shift, trial
+  layouts with it and the faults of the flat and view checks.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -283,7 +283,7 @@ handoff: route-part gds-part views-part $(HANDOFF_TOP_TARGETS) views-top $(forea
 	$(MAKE) --no-print-directory check-handoff
 	$(call copy_pairs,$(HANDOFF_CHECK_FILES) $(HANDOFF_EXTRA_FILES))
 	$(PYTHON_EXE) scripts/handoff_readme.py --root $(HANDOFF) --part-final $(PART_FINAL) --top-final $(TOP_FINAL) \
-	  $(HANDOFF_README_ARGS) \
+	  $(HANDOFF_README_ARGS) --scan-en $(SCAN_EN_SHIFT) \
 	  --power $(SIGNOFF_PART_POWER) $(SIGNOFF_TOP_POWER) --power-config $(SIGNOFF_TOP_CONFIG) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),--sdc $(level)_$(mode)=$(SDC_SOURCE_$(level)_$(mode))))
 	du -ah $(HANDOFF) | sort -k2

@@ -16,6 +16,8 @@ parser.add_argument("--top-final", required=True, help="the top's final database
 parser.add_argument("--power", nargs=2, required=True, metavar=("PARTITION", "TOP"), help="sign-off's power tables")
 parser.add_argument("--power-config", required=True, help="the sign-off configuration whose [power] names the workload")
 parser.add_argument("--eco2", action="store_true", help="describe the reports of release 1.3's metal-only ECO")
+parser.add_argument("--scan-en", choices=("held", "timed"), default="held",
+                    help="how the shift constraints treat scan_en")
 parser.add_argument("--sdc", action="append", required=True, metavar="LEVEL_MODE=FILE",
                     help="the constraints that each hand-off SDC was written from")
 arguments = parser.parse_args()
@@ -25,6 +27,10 @@ sources = dict(pair.split("=", 1) for pair in arguments.sdc)
 LEVELS = {"feq_part": "partition", "feq_top": "top"}
 VIEW_TARGETS = {"feq_part": "make views-part", "feq_top": "make views-top"}
 CORNERS = {"ss": "SS, 0.63 V, 100 C", "tt": "TT", "ff": "FF"}
+SHIFT_SCAN_EN = {
+    "held": "scan_en is held at 1, so it has no arc",
+    "timed": "scan_en is timed as an input, so it has setup and hold arcs",
+}
 
 # FILES
 # Each row: pattern under the hand-off folder, content, corner, what made it.
@@ -50,7 +56,7 @@ ROWS = [
      "driver; SRAM arcs rest on their typical-only views (estimate)", "{corner}",
      "flow/{level}/views.tcl (``{views_target}``), one session a corner"),
     ("{level}/{level}_shift_{corner}.lib", "timing view of scan shift, written from the shift constraints without "
-     "the input driver; scan_en is held at 1, so it has no arc", "{corner}",
+     "the input driver; " + SHIFT_SCAN_EN[arguments.scan_en], "{corner}",
      "flow/{level}/views.tcl (``{views_target}``), one session a corner"),
     ("{level}/{level}_{mode}.sdc", "constraints of the {mode} mode with propagated clocks; every port delay counts "
      "from the clock pin of the register nearest the mean clock arrival of the routed layout, named in the file, "

@@ -1,11 +1,13 @@
 # POWER RECOVERY
 # Run on the routed database before the post-route repair, in builds with
 # FLOW_RECOVER=power. Cells off the clock network whose setup slack stays at
-# or above recover_setup_target take a slower threshold voltage first, and a
-# smaller size of the same threshold voltage after that. Every change is
-# timed at once, on its own paths and its drivers' paths, and taken back if
-# a slack falls under the target. Spares, clock gates, flops and ties keep
-# their cells.
+# or above recover_setup_target take a slower threshold voltage first. Cells
+# whose slack stays at or above recover_size_target then take a smaller size
+# of the same threshold voltage, which moves their pins, so their nets are
+# routed again. Every change is timed at once, on its own paths and its
+# drivers' paths, and taken back if a slack falls under its target or a hold
+# slack under recover_hold_floor. Spares, clock gates, flops and ties keep
+# their cells, and port and hold buffers their sizes.
 
 proc recover_enabled {} {
   return [expr {[info exists ::env(FLOW_RECOVER)] && $::env(FLOW_RECOVER) eq "power"}]
@@ -42,7 +44,7 @@ proc recover_candidates {sizing} {
 
 # Worst setup slack at the cell's output pins, or at the output pins that
 # drive its inputs.
-proc recover_slack {inst side} {
+proc recover_slack {inst side {property slack_max}} {
   if {$side eq "output"} {
     set pins [get_pins -quiet -of_objects $inst -filter "direction == output"]
   } else {
@@ -53,7 +55,7 @@ proc recover_slack {inst side} {
   }
   set worst 1e9
   foreach pin $pins {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -62,8 +64,12 @@ proc recover_slack {inst side} {
 }
 
 proc recover_try {inst cell original target} {
+  set hold_floor [expr {min($::recover_hold_floor, [recover_slack $inst input slack_min],
+    [recover_slack $inst output slack_min])}]
   replace_cell $inst $cell
-  if {[recover_slack $inst output] >= $target && [recover_slack $inst input] >= $target} {
+  if {[recover_slack $inst output] >= $target && [recover_slack $inst input] >= $target
+      && [recover_slack $inst input slack_min] >= $hold_floor
+      && [recover_slack $inst output slack_min] >= $hold_floor} {
     return 1
   }
   replace_cell $inst $original
@@ -126,6 +132,9 @@ proc recover_size {target max_fanout} {
     if {$slack < $target} {
       break
     }
+    if {[regexp {^(input|output|hold)[0-9]+$} [get_full_name $inst]]} {
+      continue
+    }
     set loads 0
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
       incr loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
@@ -151,12 +160,15 @@ proc recover_stage {} {
   set masters [eco_masters]
   set file [report_file recover.rpt]
   set channel [open $file w]
-  puts $channel "target  setup slack $::recover_setup_target ps at SS"
+  puts $channel [format "target  setup slack %s ps at SS for Vt, %s ps for size, hold slack %s ps at FF" \
+    $::recover_setup_target $::recover_size_target $::recover_hold_floor]
   puts $channel "before  [eco_format $before]"
 
-  global_route -start_incremental
+  # The swaps come before the incremental route starts, since the router
+  # would take every net on a swapped cell for a changed one and route it again.
   set swaps [recover_vt $::recover_setup_target]
-  set resized [recover_size $::recover_setup_target $::recover_size_fanout]
+  global_route -start_incremental
+  set resized [recover_size $::recover_size_target $::recover_size_fanout]
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design
   }

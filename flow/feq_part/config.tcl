@@ -41,11 +41,16 @@ set spare_eco_need     {}
 set spare_slew_margin  20
 
 # POWER RECOVERY
-# Used only in a build with FLOW_RECOVER=power. The routed setup slack at SS
-# is given down to the target, which leaves about 3 ps for the router and the
-# sign-off's extraction above the release's 20 ps goal.
+# Used only in a build with FLOW_RECOVER=power. Threshold voltage swaps keep
+# the wires, so their target leaves only the 4 ps that the flat check may read
+# below the flow above the release's 20 ps goal. Resized cells are routed
+# again, which took 3.5 ps more from the partition in a first trial, so they
+# keep a wider margin. Hold is held where the post-route repair would
+# otherwise pad it again.
 set recover_setup_target 24
+set recover_size_target  32
 set recover_size_fanout  2
+set recover_hold_floor   5
 
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.

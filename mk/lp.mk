@@ -19,13 +19,14 @@ lp-sources: $(LP_SOURCES)/applied
 
 # VARIABLES OF THE POWER COPY
 # The grade's constraints in the functional mode, shift constraints of its
-# own, spare groups as in release 1.3 and power recovery after routing.
+# own with scan_en timed and hold repaired in shift, spare groups as in
+# release 1.3 and power recovery after routing.
 LP_PART := build/feq_part_lp
 LP_TOP := build/feq_top_lp
 LP_CHECKS := build/checks_lp
 LP_PART_POWER ?= build/signoff/feq_part_lp/power/instances.tsv
 LP_TOP_POWER ?= build/signoff/feq_top_lp/power/instances.tsv
-LP_LEVEL_VARS = SPARES=groups RECOVER=power SYNTH=build/synth_lp PART=$(LP_PART) TOP=$(LP_TOP) \
+LP_LEVEL_VARS = SPARES=groups RECOVER=power SCAN_EN_SHIFT=timed SYNTH=build/synth_lp PART=$(LP_PART) TOP=$(LP_TOP) \
   PART_SDC=constraints/feq_part_1200_func.sdc PART_SHIFT_SDC=constraints/feq_part_lp_shift.sdc \
   TOP_SDC=constraints/feq_top_1200_func.sdc TOP_SHIFT_SDC=constraints/feq_top_lp_shift.sdc \
   PART_RTL="$(LP_RTL)" TOP_RTL="$(LP_RTL)" \
@@ -120,6 +121,10 @@ $(LP_ONE_CHECKS): %-lp:
 check-xprop-part-lp check-xprop-top-lp: %-lp: $(LP_SOURCES)/applied
 	$(LP_OWN) $*
 
+# The hand-off's view check, which with scan_en timed compares its shift arcs too
+check-views-lp: $(LP_SOURCES)/applied
+	$(LP_OWN) HANDOFF_WORK=build/handoff_work_lp check-views
+
 power-part-lp:
 	signoff run signoff/feq_part_lp.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_part_lp
 
@@ -127,7 +132,7 @@ power-top-lp:
 	signoff run signoff/feq_top_lp.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_top_lp
 
 .PHONY: own-checks-lp check-scan-lp check-xprop-lp check-cpe-path-lp $(LP_ONE_CHECKS) check-xprop-part-lp \
-  check-xprop-top-lp power-part-lp power-top-lp
+  check-xprop-top-lp check-views-lp power-part-lp power-top-lp
 
 # SIGN-OFF OF RELEASE 1.4
 signoff-1400: lp

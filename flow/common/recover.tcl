@@ -6,8 +6,9 @@
 # of the same threshold voltage, which moves their pins, so their nets are
 # routed again. Every change is timed at once, on its own paths and its
 # drivers' paths, and taken back if a slack falls under its target or a hold
-# slack under recover_hold_floor. Spares, clock gates, flops and ties keep
-# their cells, and port and hold buffers their sizes.
+# slack under recover_hold_floor. Closure rounds then take back the changes
+# on any path under recover_final_target. Spares, clock gates, flops and ties
+# keep their cells, and port and hold buffers their sizes.
 
 proc recover_enabled {} {
   return [expr {[info exists ::env(FLOW_RECOVER)] && $::env(FLOW_RECOVER) eq "power"}]
@@ -153,6 +154,58 @@ proc recover_size {target max_fanout} {
   return $resized
 }
 
+# CLOSURE
+# The cells are timed one at a time, so swaps along one path can add up, and
+# routing the resized cells' nets again moves their neighbours too. Each round
+# takes back every changed cell on a path under recover_final_target.
+proc recover_take_back {masters} {
+  set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::recover_final_target]
+  set back [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $inst] != 1} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [get_property $inst ref_name]} {
+        dict set back $name [dict get $masters $name]
+      }
+    }
+  }
+  return $back
+}
+
+proc recover_close {masters} {
+  set rounds {}
+  for {set round 1} {$round <= 4} {incr round} {
+    eco_extract
+    set back [recover_take_back $masters]
+    if {[dict size $back] == 0} {
+      break
+    }
+    set moved 0
+    dict for {name master} $back {
+      if {![eco_vt_swap [get_property [get_cells $name] ref_name] $master]} {
+        set moved 1
+      }
+    }
+    set before [eco_masters]
+    if {$moved} {
+      global_route -start_incremental
+    }
+    dict for {name master} $back {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    if {$moved} {
+      eco_reroute $before 1
+    }
+    lappend rounds [dict size $back]
+  }
+  return $rounds
+}
+
 # STAGE
 proc recover_stage {} {
   eco_extract
@@ -173,6 +226,7 @@ proc recover_stage {} {
     repair_design
   }
   set changes [eco_reroute $masters 1]
+  set rounds [recover_close $masters]
 
   eco_extract
   puts $channel "after   [eco_format [eco_figures]]"
@@ -181,6 +235,7 @@ proc recover_stage {} {
   }
   puts $channel [format "size    %d smaller, %d nets routed again, %d cells added by the limit repair" \
     $resized [dict get $changes nets] [llength [dict get $changes added]]]
+  puts $channel "closure cells taken back by round: [expr {[llength $rounds] ? [join $rounds {, }] : {none}}]"
   close $channel
   puts [read [open $file]]
 }

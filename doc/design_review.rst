@@ -413,3 +413,98 @@ frozen table.
      - The count in the specification against the spare inventory of
        ``feq_top_spares``, and the HOLD sweeps of the ECO 2 benches around
        training, long and cut symbols' loads.
+
+Power recovery
+--------------
+
+Release 1.4 (power recovery of the 1,200 MHz product with ECO 1 and ECO 2
+in its RTL and spare cells at both levels) was read the same way before
+any change. The reading had the requirements, the architecture with its
+release 1.4 plan and the released RTL, constraints, configurations and run
+records, and worked the gating, the column memories, the scan enable
+constraints, the goals and the recovery margin through. It ran nothing, so
+two points stayed open for the runs: whether scan_en hold closes at FF in
+the partition's shift mode, and whether the training pair draws more than
+the peak window once gating is in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate on all of feq_avg keyed to the training flag closes while the
+       edge bins 124 to 127 and 0 to 3 are still being written (about 18
+       cycles after the last training beat, from the neighbours' words of
+       edge steps 7 to 10), and while feq_inv reads the column memories
+       through the update. Eight bins are left a quarter unwritten.
+     - serious
+     - No unit is gated whole on a symbol flag. Each register bank of eight
+       flops or more gets a gate with its own load enable, and the SRAM
+       wrappers keep their access gates.
+     - The locked benches on the power copy (training, window and workload
+       runs among them) and the equivalence proof of the power copy against
+       release 1.3's (``make lp-proof``).
+   * - P2
+     - The top's flow and sign-off read only the partition's functional
+       views, and both levels' shift constraints held scan_en at 1, so no
+       run timed scan_en from the top's port into the partitions, and the
+       top's own shift view had no arc on it. A clk input delay alone would
+       also put its apb_clk loads (chain 20 and the apb_clk spare flops)
+       under the clock crossing exceptions.
+     - serious
+     - Both levels time scan_en in shift, at the top with input delays on
+       clk and apb_clk within the tester's 4 ns. Hold is repaired in shift
+       too, and the flat check times the partitions' scan_en arcs at SS and
+       FF.
+     - Sign-off's timing and crossing checks of ``feq_top_lp`` in shift, the
+       flat check's shift runs with the fault ``scan_en_held``, and the
+       hand-off view check on the scan_en arcs with the fault
+       ``view_scan_en_held``.
+   * - P3
+     - Release 1.3's top alone drew 185.78 - 4 x 37.79 = 34.64 mW. With the
+       first goals (35.5 mW a partition, 176.5 mW the die), four partitions
+       at their goal left the die at 176.64 mW.
+     - minor
+     - With the column read in, the goals are 34.5 mW a partition and
+       172.5 mW the die, which leaves 34.5 mW for the top, 0.14 mW under
+       release 1.3's.
+     - The goals of ``feq_part_lp`` and ``feq_top_lp`` and the run record
+       of the breakdown.
+   * - P4
+     - feq_inv reads the newest bin again in every issue cycle of the
+       determinant and coefficient phases, so each column macro is clocked
+       in about 61% of the peak window's cycles where an update needs each
+       bin once a phase. Skipping the repeat saves about 3.2 mW a partition
+       at 1.2 GHz, which the first goals left out.
+     - minor
+     - The column read skips a read of the address last read, any write to
+       that memory since then forcing the read, and the goals include the
+       saving. The words at feq_inv's operands are unchanged in every cycle.
+     - The column read bench (``make unit-lp``: updates, a reset swept over
+       an update, the earliest training pair) with the fault
+       ``colread_ignores_writes``, and the power figures against the
+       breakdown.
+   * - P5
+     - Sign-off reads higher than the flat check on the same layouts
+       (partition +36.5 ps against flat +30.0 ps in release 1.3), so
+       recovering the partition to +20 ps in sign-off would leave about
+       +13.5 ps in the only figure that times both levels together.
+     - minor
+     - Recovery stops where the lowest of the sign-off, flow and flat setup
+       figures at SS reaches 20 ps. The flow keeps 22 ps.
+     - The setup goal of each level and the flat check's figure in the
+       release record.
+   * - P6
+     - The benches compare ports only and sign-off's proofs compare the
+       netlist with the new RTL, so a gate with a wrong enable on a
+       register that is read passes as long as no run reaches the read.
+     - minor
+     - The equivalence tool proves the power copy against release 1.3's
+       with each gate taken as its registers' load enable.
+     - That proof (``make lp-proof``) with its fault, a gate closed in
+       reset, and the locked benches on the power copy.

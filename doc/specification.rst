@@ -922,3 +922,78 @@ equivalence checker proves the patched netlist equal to the ECO 2 synthesis
 before routing. Only the changed nets are routed, every other net held as
 it is, so no cell is added, removed, moved or resized, fill stays, and M7 to
 M9 with V6 to V9 do not change.
+
+Power recovery (release 1.4)
+----------------------------
+
+Release 1.4 (``feq_part_lp``, ``feq_top_lp``) is the 1,200 MHz grade with
+ECO 1 and ECO 2 in its RTL, built for lower power. Its function, cycle counts,
+ports and registers are those of release 1.3, and ID reads 0x46455102. The
+power changes are patches of their own (``lp/``), applied after ECO 2's to a
+copy of the sources, so releases 1.0 to 1.3 build as before.
+
+Column read
+~~~~~~~~~~~
+
+In every issue cycle of the determinant and coefficient phases the inversion
+needs the words of the group's newest bin, which its operand multiplexers take
+straight from both column SRAM outputs. The sequencer asks for that bin two
+cycles ahead, and ``col_rd_en`` and ``col_rd_addr`` carry the read to the
+SRAMs one cycle ahead. Release 1.3 reads in every such cycle, so at
+``INV_MULTS`` = 2 each bin is read 4 times running in the determinant phase
+and 8 times in the coefficient phase. An SRAM keeps its read data until its
+next read, so release 1.4 drops a read of the address that was read last. The
+SRAM's clock gate then stays closed, and the words at the inversion's operand
+inputs are the same in every cycle as in release 1.3.
+
+The two units share three signals:
+
+=============== =============================== ===================================================
+signal          source                          meaning
+=============== =============================== ===================================================
+``col_wr``      ``feq_avg`` (``wr_valid``)      a column SRAM is written in this cycle
+``col_wr_next`` ``feq_avg`` (``product_valid``) a column SRAM is written in the next cycle
+``col_held``    ``feq_inv``, register           both SRAM outputs hold the words at ``col_rd_addr``
+=============== =============================== ===================================================
+
+At the end of a cycle both outputs hold the words at ``col_rd_addr`` when the
+cycle has no column write and either reads (``col_rd_en``) or started with
+``col_held`` set. ``col_held`` takes that value at every clock edge and is
+cleared by ``rst_n``. A read that the sequencer asks for is dropped, and
+``col_rd_en`` stays low in its cycle, when all three hold:
+
+* its address is ``col_rd_addr``,
+* both outputs hold the words at that address at the end of the current cycle,
+* ``col_wr_next`` is low, so no column write falls in the read's own cycle.
+
+A dropped read leaves ``col_rd_addr`` as it is. The cases are these:
+
+* Write since the last read. A write to either SRAM clears ``col_held``,
+  because it can change the held word, so the next read goes to both SRAMs.
+  One flag serves both SRAMs because column writes come only while a training
+  pair is averaged. A training symbol that starts during an update is
+  dropped, and the last edge-bin write comes about 18 cycles after the Y
+  symbol's last beat, before the update starts 40 cycles after it. A flag per
+  SRAM would therefore save no read.
+* Read in a write cycle. The write takes the address of both SRAMs, so the
+  written SRAM loses the read and keeps its output, and the other one reads
+  at the write address. Such a read is never dropped, so both happen as in
+  release 1.3, and ``col_held`` is cleared.
+* Reset. ``rst_n`` clears ``col_held`` and ``col_rd_en`` at any time, so the
+  first read after reset always goes to the SRAMs, whatever a cut update left
+  at their outputs.
+* Address change. A new bin, a new group and the start of an update (bin 0
+  of group 0, also when a start pulse restarts an update) are read.
+* Phase boundaries. The square, seed, Newton and inverse phases read nothing
+  and leave ``col_held`` set. The determinant phase ends at bin 7 and the
+  coefficient phase starts at bin 0 of the same group, and the next group
+  starts at a new address, so the first read of every phase goes to the SRAMs.
+
+Each phase that reads takes each of its group's eight bins once, so an update
+reads each column SRAM 16 times a group and 256 times in all, for every
+``INV_MULTS``. At ``INV_MULTS`` = 2 that is 256 of the update's 2,496 cycles
+(10.3%), against 1,536 (61.5%) in release 1.3. With the first partition
+sign-off's SRAM figures at 1.125 GHz (0.13 mW idle, 3.16 mW with a read in
+every cycle), each column SRAM falls from about 1.99 mW to 0.44 mW in the peak
+window. A partition saves about 3.1 mW at 1.125 GHz and 3.3 mW at 1.2 GHz
+(estimates, typical-only SRAM views).

@@ -46,6 +46,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 part_spares 75eed35 release (PASS)   +36.5     0       +11.2    2         0     4,823.2     release-1.3
 2026-12-26 top_spares  75eed35 sign-off (PASS)  +78.4     0       +13.1    0         0     2,840.2     release-1.3
 2026-12-26 top_eco2    75eed35 release (PASS)   +77.4     0       +13.2    0         0     2,840.2     release-1.3
+2026-12-26 part_try    f6fb3f9 routed, views    +34.5     0       +11.6    1         0     4,829.7     scan-enable-shift
+2026-12-26 top_try     f6fb3f9 routed, views    +28.6     0       +14.7    0         0     2,758.6     scan-enable-shift
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -97,5 +99,8 @@ Records, one file each in this folder, by title:
 * power-breakdown: "Power breakdown of release 1.3", the peak-window power
   of both levels by group, unit and macro against sign-off's figures, and
   the savings expected for release 1.4 line by line.
+* scan-enable-shift: "Scan enable timed in shift", release 1.3's layouts
+  under release 1.4's shift constraints, hold repair in shift, trial
+  layouts with it and the faults of the flat and view checks.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -41,11 +41,17 @@ set spare_eco_need     {}
 set spare_slew_margin  20
 
 # POWER RECOVERY
-# Used only in a build with FLOW_RECOVER=power. The routed setup slack at SS
-# is given down to the target, which leaves about 3 ps for the router and the
-# sign-off's extraction above the release's 20 ps goal.
+# Used only in a build with FLOW_RECOVER=power. Cells timed one at a time
+# lost 1.5 ps more along shared paths, and the resized cells' routes took up
+# to 6 ps from their neighbours in trials, so both targets stand above the
+# final one, at which closure takes changes back. That leaves 2 ps above the
+# release's 20 ps goal for the sign-off's extraction and the flat check.
+# Hold is held where the post-route repair would otherwise pad it again.
 set recover_setup_target 24
+set recover_size_target  32
+set recover_final_target 22
 set recover_size_fanout  2
+set recover_hold_floor   5
 
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.

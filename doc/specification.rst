@@ -1051,7 +1051,7 @@ on the synthesized netlists by ``make gating-report-lp``, are these:
 unit        flops gated share  left without a gate
 =========== ===== ===== ====== ====================================
 u_avg       2,139 2,045 95.6%  edge steps, slot and lag registers
-u_inv       1,273 750   58.9%  the plan, issue, multiplier and sum
+u_inv       1,274 750   58.9%  the plan, issue, multiplier and sum
                                pipelines, which load every cycle
 u_eq        410   0     0%     every stage loads every cycle
 u_rot       438   128   29.2%  port, product and output registers
@@ -1061,7 +1061,7 @@ u_coef      98    0     0%     loads every cycle
 u_in        55    20    36.4%  port registers
 u_ls        49    48    98.0%  ``ls_valid``
 u_ctrl      24    0     0%     no bank of eight
-partition   4,860 3,177 65.4%
+partition   4,861 3,177 65.4%
 u_cpe       1,745 1,722 98.7%  release 1.3's data gate
 u_edge      492   480   97.6%  release 1.3's data gate
 u_apb       108   56    51.9%  no bank of eight

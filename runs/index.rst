@@ -99,6 +99,9 @@ Records, one file each in this folder, by title:
 * power-breakdown: "Power breakdown of release 1.3", the peak-window power
   of both levels by group, unit and macro against sign-off's figures, and
   the savings expected for release 1.4 line by line.
+* clock-gating: "Clock gating of the power copy", the gates of both levels
+  in synthesis, their proof against release 1.3 with the column read, the
+  two forms that the proof could not decide, and the checks seen to fail.
 * scan-enable-shift: "Scan enable timed in shift", release 1.3's layouts
   under release 1.4's shift constraints, hold repair in shift, trial
   layouts with it and the faults of the flat and view checks.

@@ -1087,13 +1087,14 @@ gate has its test enable on ``scan_en``, so shift clocks every flop in both
 clock domains. ``u_apb``'s ``status_value`` gate runs on ``apb_clk``, so
 ``scan_en`` reaches an ``apb_clk`` gate as well as flops. In functional mode
 ``scan_en`` is 0 and each gate follows its enable. The common-phase path
-keeps its 24 cycles (``make check-cpe-path`` on the copy).
+keeps its 24 cycles (``make check-cpe-path-lp``).
 
 Proof. ``make lp-proof`` proves each level's synthesized netlist of the power
 copy equal to the RTL of the reference copy, which has every patch of
 ``lp/`` but the gating's, with every clock gate taken as the load enable of
-the flops that it clocks. ``scan_en`` is held at 0 and the registers pair by
-behaviour from any power-up state. The top's proof lists both clocks, so it
+the flops that it clocks. ``scan_en`` is held at 0, registers pair by
+behaviour, and every power-up state of the netlist must act as one of the
+reference's. The top's proof lists both clocks, so it
 does not check the crossings, which sign-off's crossing check covers. The
 column read patch changes the column macros' pins, so this proof does not
 cover it. Its own unit bench does. ``make lp-proof-fault`` synthesizes the

@@ -39,10 +39,15 @@ changes, so these figures say nothing yet about closure.
 Proof
 -----
 
-``make lp-proof`` on both levels (three threads)::
+``make lp-proof`` ran on both levels at three threads. The equivalence
+checker's lines are kept in ``tools/README.rst`` (Gating proof).
 
-    feq_part  Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ... clock_gates: as_enables ...   86.6 s wall, 1.3 GB
-    feq_top   Verdict: EQUIVALENT (exit 0) ... control_rule: off ... clock_gates: as_enables ...                  36.3 s wall, 0.7 GB
+======== ========== ====== ========
+level    verdict    wall   memory
+======== ========== ====== ========
+feq_part equal      86.6 s 1.3 GB
+feq_top  equal      36.3 s 0.7 GB
+======== ========== ====== ========
 
 Two earlier forms of the patch did not decide, and the patch was changed
 for both.
@@ -63,11 +68,11 @@ for both.
 Checks seen to fail
 -------------------
 
-* ``make lp-proof-fault``: the copy with the gate of ``u_rot.phasor_next``
-  closed in reset gives ``Verdict: NOT-EQUIVALENT (exit 1)`` in 43 s, with
-  ``suspect: u_rot.u_next_gate.u_icg ... a change here can mend all``. The
-  locked benches pass on that fault in both simulators, since the first
-  phasor always reaches ``phasor_next`` before the rotator reads it.
+* ``make lp-proof-fault``: on the copy with the gate of ``u_rot.phasor_next``
+  closed in reset the proof finds a difference at ``out_data`` in 43 s and
+  names ``u_rot.u_next_gate`` as the cell to mend. The locked benches pass
+  on that fault in the two- and four-state runs (20 of 20 each), since the
+  first phasor always reaches ``phasor_next`` before the rotator reads it.
 * ``make gating-report-fault``: the report on the partition's netlist with
   the delay line's head gate cut to seven flops and one flop written twice
   ends ``GATING FAIL`` with both lines

@@ -121,6 +121,8 @@ chain_release14() {
   run xprop_lp make check-xprop-lp
   run cpe_path_lp make check-cpe-path-lp
   run unit_lp make unit-lp
+  run lp_proof make lp-proof
+  run gating_report make gating-report-lp
 }
 
 # A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13,

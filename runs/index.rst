@@ -48,6 +48,10 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_eco2    75eed35 release (PASS)   +77.4     0       +13.2    0         0     2,840.2     release-1.3
 2026-12-26 part_try    f6fb3f9 routed, views    +34.5     0       +11.6    1         0     4,829.7     scan-enable-shift
 2026-12-26 top_try     f6fb3f9 routed, views    +28.6     0       +14.7    0         0     2,758.6     scan-enable-shift
+2026-12-26 part_lp     d76b549 routed, GDS      +20.5     0       +3.5     2         0     4,808.1     power-recovery
+2026-12-26 part_lp     d76b549 power only       n/a       n/a     n/a      n/a       n/a   4,808.1     power-recovery
+2026-12-26 part_lp     6150134 routed, GDS      +22.1     0       +11.1    2         0     n/a         power-recovery
+2026-12-26 top_lp      6150134 routed, GDS      +22.3     0       +13.9    0         0     n/a         power-recovery
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -102,6 +106,8 @@ Records, one file each in this folder, by title:
 * clock-gating: "Clock gating of the power copy", the gates of both levels
   in synthesis, their proof against release 1.3 with the column read, the
   two forms that the proof could not decide, and the checks seen to fail.
+* power-recovery: "Power recovery after routing", the layout tool's own
+  recovery, the trials of our stage on the partition and its settings.
 * scan-enable-shift: "Scan enable timed in shift", release 1.3's layouts
   under release 1.4's shift constraints, hold repair in shift, trial
   layouts with it and the faults of the flat and view checks.

@@ -50,8 +50,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_try     f6fb3f9 routed, views    +28.6     0       +14.7    0         0     2,758.6     scan-enable-shift
 2026-12-26 part_lp     d76b549 routed, GDS      +20.5     0       +3.5     2         0     4,808.1     power-recovery
 2026-12-26 part_lp     d76b549 power only       n/a       n/a     n/a      n/a       n/a   4,808.1     power-recovery
-2026-12-26 part_lp     6150134 routed, GDS      +22.1     0       +11.1    2         0     n/a         power-recovery
-2026-12-26 top_lp      6150134 routed, GDS      +22.3     0       +13.9    0         0     n/a         power-recovery
+2026-12-26 part_lp     8c264f7 routed, GDS      +22.1     0       +11.1    2         0     n/a         power-recovery
+2026-12-26 top_lp      8c264f7 routed, GDS      +22.3     0       +13.9    0         0     n/a         power-recovery
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:

@@ -5,10 +5,11 @@
 # whose slack stays at or above recover_size_target then take a smaller size
 # of the same threshold voltage, which moves their pins, so their nets are
 # routed again. Every change is timed at once, on its own paths and its
-# drivers' paths, and taken back if a slack falls under its target or a hold
-# slack under recover_hold_floor. Closure rounds then take back the changes
-# on any path under recover_final_target. Spares, clock gates, flops and ties
-# keep their cells, and port and hold buffers their sizes.
+# drivers' paths, and taken back if a slack falls under its target, a hold
+# slack under recover_hold_floor or a slew on its nets over
+# recover_slew_cap. Closure rounds then take back the changes on any path
+# under recover_final_target. Spares, clock gates, flops and ties keep their
+# cells, and port and hold buffers their sizes.
 
 proc recover_enabled {} {
   return [expr {[info exists ::env(FLOW_RECOVER)] && $::env(FLOW_RECOVER) eq "power"}]
@@ -64,13 +65,29 @@ proc recover_slack {inst side {property slack_max}} {
   return $worst
 }
 
+# Worst slew on the nets that the cell drives, at the driver and the loads
+proc recover_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    foreach net_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      set slew [get_property $net_pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 proc recover_try {inst cell original target} {
   set hold_floor [expr {min($::recover_hold_floor, [recover_slack $inst input slack_min],
     [recover_slack $inst output slack_min])}]
+  set slew_cap [expr {max($::recover_slew_cap, [recover_slew $inst])}]
   replace_cell $inst $cell
   if {[recover_slack $inst output] >= $target && [recover_slack $inst input] >= $target
       && [recover_slack $inst input slack_min] >= $hold_floor
-      && [recover_slack $inst output slack_min] >= $hold_floor} {
+      && [recover_slack $inst output slack_min] >= $hold_floor
+      && [recover_slew $inst] <= $slew_cap} {
     return 1
   }
   replace_cell $inst $original
@@ -124,8 +141,8 @@ proc recover_smaller {inst} {
   return [lmap option [lsort -real -index 0 [dict values $options]] {lindex $option 1}]
 }
 
-# A smaller driver is kept only where its net has a few short loads, since
-# longer nets broke slew limits in a first trial.
+# A smaller driver is kept only where its net has a few loads and its slews
+# stay under the cap, since the top's long nets broke slew limits in a trial.
 proc recover_size {target max_fanout} {
   set resized 0
   foreach candidate [recover_candidates 1] {

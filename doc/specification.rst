@@ -1112,3 +1112,36 @@ gate behind another gate, and an instance written twice.
 ``make gating-report-fault`` runs it on a netlist with the delay line's
 head gate cut to seven flops and one flop written twice, and passes only when
 it fails.
+
+Layout and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels keep release 1.3's outline, pins, pin order, macro placement and
+spare grid, and are built by the release's flow with three settings of
+their own (``make lp``): spare groups (``SPARES=groups``), hold repaired in
+shift too (``SCAN_EN_SHIFT=timed``), and power recovery after routing
+(``RECOVER=power``).
+
+The clock gates are placed by the placer with their flops, and the tree
+builder balances the gated subtrees against the ungated flops, so the gates'
+clock pins sit about 100 ps up the tree from the flops that they feed. The
+enable paths therefore end about 100 ps earlier than a register's, which the
+layout's setup figures include.
+
+Recovery runs on the routed database, ahead of the post-route repair. Every
+cell off the clock network whose setup slack at SS stays at 24 ps or more
+takes a slower threshold voltage (SLVT to RVT or LVT, LVT to RVT). The kit
+draws a cell alike at every threshold voltage, so these swaps keep their
+wires. Cells with a few loads whose slack stays at 32 ps or more then take a
+smaller size of the same threshold voltage, and their nets are routed again.
+Each change is timed at once, on the cell's paths and its drivers', and is
+taken back if a setup slack falls under its target, a hold slack at FF under
+5 ps, or a slew on its nets over 80 ps. Closure rounds after routing take
+back every changed cell on a path under 22 ps. Spares, clock gates, flops,
+ties, port buffers and hold buffers keep their cells.
+
+The goal is the lowest of sign-off's, the flow's and the flat check's setup
+figures at SS, which must stay at 20 ps or more. The flat check reads about
+the flow's figure, and sign-off about 6 ps more, so the flow keeps 22 ps. The
+stage's report is ``reports/recover.rpt`` of each level, and the run record
+"Power recovery after routing" gives the trials that set its targets.

@@ -147,3 +147,22 @@ ci-flow-lp: $(LP_SOURCES)/applied
 	$(LP_MAKE) ci-flow synth-top
 
 .PHONY: ci-flow-lp
+
+# HAND-OFF OF RELEASE 1.4
+# The grade's hand-off with both power levels, with scan_en timed in the shift
+# views, and the power reports: recovery of each level, the gating report and
+# the spare inventory.
+HANDOFF_1400 := build/handoff_1400
+LP_HANDOFF_FILES := $(LP_PART)/reports/recover.rpt:reports/power/recover_feq_part.rpt \
+  $(LP_TOP)/reports/recover.rpt:reports/power/recover_feq_top.rpt \
+  build/lp_gating/feq_part.rpt:reports/power/gating_feq_part.rpt \
+  build/lp_gating/feq_top.rpt:reports/power/gating_feq_top.rpt \
+  $(LP_CHECKS)/inventory.rpt:reports/spares/inventory.rpt
+
+handoff-1400: lp
+	$(MAKE) --no-print-directory check-inventory-lp gating-report-lp
+	$(LP_MAKE) SIGNOFF_PART_CONFIG=signoff/feq_part_lp.toml SIGNOFF_TOP_CONFIG=signoff/feq_top_lp.toml \
+	  HANDOFF=$(HANDOFF_1400) HANDOFF_WORK=build/handoff_work_1400 HANDOFF_EXTRA_FILES="$(LP_HANDOFF_FILES)" \
+	  HANDOFF_README_ARGS=--lp -o $(LP_PART)/14_fill.odb -o $(LP_TOP)/14_fill.odb handoff
+
+.PHONY: handoff-1400

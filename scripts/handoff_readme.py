@@ -16,6 +16,7 @@ parser.add_argument("--top-final", required=True, help="the top's final database
 parser.add_argument("--power", nargs=2, required=True, metavar=("PARTITION", "TOP"), help="sign-off's power tables")
 parser.add_argument("--power-config", required=True, help="the sign-off configuration whose [power] names the workload")
 parser.add_argument("--eco2", action="store_true", help="describe the reports of release 1.3's metal-only ECO")
+parser.add_argument("--lp", action="store_true", help="describe the reports of release 1.4's power recovery")
 parser.add_argument("--scan-en", choices=("held", "timed"), default="held",
                     help="how the shift constraints treat scan_en")
 parser.add_argument("--sdc", action="append", required=True, metavar="LEVEL_MODE=FILE",
@@ -119,6 +120,17 @@ ECO2_ROWS = [
      "scripts/spare_inventory.tcl (``make check-inventory-eco2``)"),
 ]
 
+# Release 1.4: power recovery
+LP_ROWS = [
+    ("reports/power/recover_{level}.rpt", "power recovery after routing: targets, timing before and after, threshold "
+     "voltage swaps by kind, resized cells and closure rounds", "ss, ff", "flow/common/recover.tcl (``make lp``)"),
+    ("reports/power/gating_{level}.rpt", "flops behind a clock gate in each unit and each gate's fanout, from "
+     "synthesis", "all",
+     "scripts/gating_report.py (``make gating-report-lp``)"),
+    ("reports/spares/inventory.rpt", "spare inventory of both levels: count, mix, reach from every site, area and "
+     "utilization with and without spares", "all", "scripts/spare_inventory.tcl (``make check-inventory-lp``)"),
+]
+
 
 def expand():
     """Every file that the rows name, with its row filled in."""
@@ -145,6 +157,10 @@ expected = expand()
 if arguments.eco2:
     for pattern, content, corner, maker in ECO2_ROWS:
         expected[pattern] = (content, corner, maker)
+if arguments.lp:
+    for pattern, content, corner, maker in LP_ROWS:
+        for level in LEVELS:
+            expected[pattern.format(level=level)] = (content, corner, maker)
 found = sorted(str(path.relative_to(root)) for path in root.rglob("*") if path.is_file() and path.name != "README.rst")
 unknown = [name for name in found if name not in expected]
 missing = [name for name in expected if name not in found]

@@ -79,7 +79,8 @@ handoff-1300: spares eco2 $(ECO2)/reports/scan_chains.rpt
 ASAP7_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 
-$(ECO2)/reports/spare_map.png: $(ECO2)/14_fill.def $(ECO2)/reports/eco2_spares.rpt $(ECO2_PART_LEF) scripts/spare_map.py
+$(ECO2)/reports/spare_map.png: $(ECO2)/14_fill.def $(ECO2)/reports/eco2_spares.rpt $(ECO2_PART_LEF) scripts/spare_map.py \
+  scripts/layout_image.py
 	python3 scripts/spare_map.py --def $(ECO2)/14_fill.def $(addprefix --lef ,$(ASAP7_LEFS) $(ECO2_PART_LEF)) \
 	  --used $(ECO2)/reports/eco2_spares.rpt --out $@
 

@@ -9,6 +9,8 @@ import sys
 STATEMENT = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\)\s*;', re.M | re.S)
 CONNECTION = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
 CLOCK_PINS = ('CLK', 'clk', 'wclk', 'rclk')
+FLOP = re.compile(r'(DFF|SDF|DHL|DLL)')
+BUFFER = re.compile(r'(BUF|HB|INV|CKINV)')
 
 
 def parse_arguments():
@@ -36,6 +38,27 @@ def read_instances(path, top):
     return instances
 
 
+def clock_drivers(instances):
+    driver = {}
+    for master, name, pins in instances:
+        if master.startswith('ICG'):
+            driver[pins.get('GCLK')] = ('gate', name, None)
+        elif BUFFER.match(master):
+            driver[pins.get('Y')] = ('buffer', name, pins.get('A'))
+    return driver
+
+
+def gate_of(net, driver):
+    seen = set()
+    while net in driver and net not in seen:
+        seen.add(net)
+        kind, name, upstream = driver[net]
+        if kind == 'gate':
+            return name
+        net = upstream
+    return None
+
+
 def unit_of(name):
     first = name.split('.')[0]
     return first if first.startswith('u_') else '(own)'
@@ -50,8 +73,7 @@ def main():
     instances = read_instances(args.netlist, args.top)
 
     # NETS
-    # The driver of every net that a buffer, an inverter or a clock gate drives.
-    driver = {}
+    driver = clock_drivers(instances)
     flops = []
     macros = []
     gates = []
@@ -60,23 +82,10 @@ def main():
         names[name] += 1
         if master.startswith('ICG'):
             gates.append((name, pins))
-            driver[pins.get('GCLK')] = ('gate', name, None)
-        elif re.match(r'(BUF|HB|INV|CKINV)', master):
-            driver[pins.get('Y')] = ('buffer', name, pins.get('A'))
-        elif re.match(r'(DFF|SDF|DHL|DLL)', master):
+        elif FLOP.match(master):
             flops.append((name, pins.get('CLK')))
         elif any(fnmatch.fnmatch(master, pattern) for pattern in args.macro):
             macros.append((name, [pins[pin] for pin in CLOCK_PINS if pin in pins]))
-
-    def root(net):
-        seen = set()
-        while net in driver and net not in seen:
-            seen.add(net)
-            kind, name, upstream = driver[net]
-            if kind == 'gate':
-                return name
-            net = upstream
-        return None
 
     # FANOUT
     gate_flops = collections.defaultdict(list)
@@ -85,13 +94,13 @@ def main():
     unit_gated = collections.Counter()
     for name, clock in flops:
         unit_total[unit_of(name)] += 1
-        gate = root(clock)
+        gate = gate_of(clock, driver)
         if gate:
             unit_gated[unit_of(name)] += 1
             gate_flops[gate].append(name)
     for name, clocks in macros:
         for clock in clocks:
-            gate = root(clock)
+            gate = gate_of(clock, driver)
             if gate:
                 gate_macros[gate].add(name)
 
@@ -109,8 +118,8 @@ def main():
             scan = driver[scan][2]
         if scan != args.scan_enable:
             problems.append(f'gate {name} has its test enable on {pins.get("SE")}, not on {args.scan_enable}')
-        if root(pins.get('CLK')):
-            problems.append(f'gate {name} is clocked through gate {root(pins.get("CLK"))}')
+        if gate_of(pins.get('CLK'), driver):
+            problems.append(f'gate {name} is clocked through gate {gate_of(pins.get("CLK"), driver)}')
     gated = sum(unit_gated.values())
     if gated != sum(len(names) for names in gate_flops.values()):
         problems.append('flops behind gates do not add up to the gates\' fanout')

@@ -147,3 +147,53 @@ ci-flow-lp: $(LP_SOURCES)/applied
 	$(LP_MAKE) ci-flow synth-top
 
 .PHONY: ci-flow-lp
+
+# PICTURES
+# The routed partition and top of the power copy, and a map of each level's
+# clock gates over its floorplan with the flops and macros that they clock.
+LP_MAP_LEFS := $(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(LP_PART)/views/feq_part.lef
+GATE_MAP_SCRIPTS := scripts/gate_map.py scripts/layout_image.py scripts/gating_report.py
+
+# $(call gate_map,LEVEL,TOP,OUT[,OPTIONS])
+gate_map = python3 scripts/gate_map.py --def $(1)/14_fill.def --netlist $(1)/14_fill.v --top $(2) \
+  $(addprefix --lef ,$(LP_MAP_LEFS)) --title $(notdir $(1)) --out $(3) $(4)
+
+$(LP_PART)/reports/gate_map.png: $(LP_PART)/14_fill.def $(LP_PART)/14_fill.v $(GATE_MAP_SCRIPTS)
+	mkdir -p $(@D)
+	$(call gate_map,$(LP_PART),feq_part,$@,--scale 8 --distances $(@D)/gate_map.tsv)
+
+$(LP_TOP)/reports/gate_map.png: $(LP_TOP)/14_fill.def $(LP_TOP)/14_fill.v $(LP_PART)/views/feq_part.lef $(GATE_MAP_SCRIPTS)
+	mkdir -p $(@D)
+	$(call gate_map,$(LP_TOP),feq_top,$@,--distances $(@D)/gate_map.tsv)
+
+doc-images-1400: lp
+	$(MAKE) --no-print-directory $(LP_PART)/reports/gate_map.png $(LP_TOP)/reports/gate_map.png
+	convert $(LP_PART)/reports/routed.png -resize 900x doc/images/feq_part_lp_routed.png
+	convert $(LP_TOP)/reports/routed.png -resize 900x doc/images/feq_top_lp_routed.png
+	convert $(LP_PART)/reports/gate_map.png -resize 1200x doc/images/feq_part_lp_gate_map.png
+	convert $(LP_TOP)/reports/gate_map.png -resize 1200x doc/images/feq_top_lp_gate_map.png
+
+# The partition's DEF without one bank gate, and its netlist with that gate's
+# output cut. The target passes only when the map fails on each, with the
+# message of its own fault.
+GATE_MAP_FAULT := build/gate_map_fault
+GATE_MAP_FAULT_GATE := u_delay.u_head_gate.u_icg
+
+# $(call gate_map_fails,NAME,DEF,NETLIST,MESSAGE)
+gate_map_fails = status=0; python3 scripts/gate_map.py --def $(2) --netlist $(3) --top feq_part \
+  $(addprefix --lef ,$(LP_MAP_LEFS)) --out $(GATE_MAP_FAULT)/$(1).png 2> $(GATE_MAP_FAULT)/$(1).log || status=$$?; \
+  cat $(GATE_MAP_FAULT)/$(1).log; \
+  [ $$status -eq 1 ] && grep -qF "$(4): $(GATE_MAP_FAULT_GATE)" $(GATE_MAP_FAULT)/$(1).log || \
+  { echo "FAIL the map gave $$status on $(1), 1 and the message '$(4)' expected" >&2; exit 1; }
+
+gate-map-fault: $(LP_PART)/14_fill.def $(LP_PART)/14_fill.v $(GATE_MAP_SCRIPTS) tests/faults/gate_map_damage.py
+	mkdir -p $(GATE_MAP_FAULT)
+	python3 tests/faults/gate_map_damage.py --gate $(GATE_MAP_FAULT_GATE) --def $(LP_PART)/14_fill.def \
+	  --out $(GATE_MAP_FAULT)/gate_removed.def
+	python3 tests/faults/gate_map_damage.py --gate $(GATE_MAP_FAULT_GATE) --netlist $(LP_PART)/14_fill.v \
+	  --out $(GATE_MAP_FAULT)/gate_cut.v
+	$(call gate_map_fails,gate_removed,$(GATE_MAP_FAULT)/gate_removed.def,$(LP_PART)/14_fill.v,not placed in the DEF)
+	$(call gate_map_fails,gate_cut,$(LP_PART)/14_fill.def,$(GATE_MAP_FAULT)/gate_cut.v,clock no flop and no macro)
+	@echo "PASS the map fails on a gate missing from the DEF and on a gate that clocks nothing"
+
+.PHONY: doc-images-1400 gate-map-fault

@@ -72,7 +72,7 @@ foreach iterm [$clock_net getITerms] {
     set group [gate_group $inst]
     dict lappend loads $group $iterm
     if {$group ne "srams"} {
-      dict set gated_nets $group [[$inst findITerm GCLK] getNet]
+      dict lappend gated_nets $group [[$inst findITerm GCLK] getNet]
     }
   } elseif {[$master isSequential]} {
     dict lappend loads [register_group $inst] $iterm
@@ -190,8 +190,18 @@ foreach group [dict keys $loads] {
     dict set tap_nets $group $net
   }
 }
+# A group with several gates, as the APB's banks in release 1.4, gets a tap
+# below each of them.
 dict for {group gated} $gated_nets {
-  dict set tap_nets ${group}_gated $gated
+  if {[llength $gated] == 1} {
+    dict set tap_nets ${group}_gated [lindex $gated 0]
+  } else {
+    set index 0
+    foreach net $gated {
+      dict set tap_nets ${group}_gated_$index $net
+      incr index
+    }
+  }
 }
 
 # SRAM GATES
@@ -217,7 +227,13 @@ foreach cell $placed_cells {
 # mouth, the column's registers, the registers behind each data clock gate,
 # the SRAM gates, and the APB clock.
 set tap_names [lmap net [dict values $tap_nets] {$net getName}]
-lappend tap_names [[[$block findBTerm apb_clk] getNet] getName]
+set apb_clock_net [[$block findBTerm apb_clk] getNet]
+lappend tap_names [$apb_clock_net getName]
+foreach iterm [$apb_clock_net getITerms] {
+  if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend tap_names [[[$iterm getInst] findITerm GCLK] getNet] getName]
+  }
+}
 foreach net $trunk_nets {
   if {[$net getName] ni $tap_names} {
     set_dont_touch [get_nets [$net getName]]

@@ -1,4 +1,4 @@
-include = "signoff/feq_part_lp.limits.toml"
+include = ["signoff/feq_part_lp.limits.toml", "$power_window"]
 design = "designs/feq_part_lp.json"
 
 [files]
@@ -53,10 +53,10 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL declares the ports with outputs tied low"
 
 # POWER
-[power]
-workload = "test=workload,seed=1,period_ns=0.8333"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+# The peak window signs off. Its [power] table is included, so that a run of
+# another window can include a table of its own with -D power_window.
+[vars]
+power_window = "signoff/windows/peak.toml"
 
 # PARTITION PORTS
 # The top reads the partition's flags only under out_valid and its edge words only under

@@ -1,4 +1,4 @@
-include = "signoff/feq_top_lp.limits.toml"
+include = ["signoff/feq_top_lp.limits.toml", "$power_window"]
 design = "designs/feq_top_lp.json"
 
 [files]
@@ -60,7 +60,7 @@ name = "feq_part"
 lef = "build/feq_part_lp/views/feq_part.lef"
 gds = "build/feq_part_lp/feq_part.gds"
 lib = { slow = "build/feq_part_lp/views/feq_part_ss.lib", typical = "build/feq_part_lp/views/feq_part_tt.lib", fast = "build/feq_part_lp/views/feq_part_ff.lib" }
-report = "build/signoff/feq_part_lp/report.json"
+report = "$part_report"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -78,10 +78,12 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL declares the ports with outputs tied low"
 
 # POWER
-[power]
-workload = "test=workload,seed=1,period_ns=0.8333"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+# The peak window signs off. Its [power] table is included, so that a run of
+# another window can include a table of its own with -D power_window. Such a
+# run also names the partition's report of that window in part_report.
+[vars]
+power_window = "signoff/windows/peak.toml"
+part_report = "build/signoff/feq_part_lp/report.json"
 
 # CROSSINGS
 [[crossing]]

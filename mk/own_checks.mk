@@ -75,6 +75,7 @@ check-layout:
 SIGNOFF_PART_POWER ?= build/signoff/feq_part/power/instances.tsv
 SIGNOFF_TOP_POWER ?= build/signoff/feq_top/power/instances.tsv
 IR_PEAK_MW ?= 370
+IR_LOAD ?= peak
 IR := $(CHECKS)/ir
 
 ifeq ($(words $(wildcard $(SIGNOFF_PART_POWER) $(SIGNOFF_TOP_POWER))),2)
@@ -127,7 +128,7 @@ check-ir:
 	$(ir_keep)
 	$(ir_runs)
 	$(PYTHON_EXE) scripts/check_ir.py --root $(IR) --items $(IR)/levels.items --power "$(IR_POWER)" $(IR_JUDGE) \
-	  --top-def $(TOP_FINAL).def --part-def $(PART_FINAL).def
+	  --top-def $(TOP_FINAL).def --part-def $(PART_FINAL).def --load "$(IR_LOAD)"
 	tclsh scripts/check_summary.tcl "IR drop" $(CHECKS)/ir.rpt $(IR)/levels.items
 
 # SPARE INVENTORY

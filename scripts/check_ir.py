@@ -8,7 +8,6 @@ import numpy
 
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 LOADS = {"x1.00": 1.0, "x1.25": 1.25}
-LABELS = {"x1.00": "at peak", "x1.25": "at 1.25 x peak"}
 RAILS = ("VDD", "VSS")
 PIXELS_PER_UM = {"feq_part": 4, "feq_top": 2}
 
@@ -24,7 +23,9 @@ parser.add_argument("--top-share-pct", type=float, default=1.8)
 parser.add_argument("--blocks", default="u_part0,u_part1,u_part2,u_part3")
 parser.add_argument("--top-def", help="the top's DEF, which places the partitions, for the maps of both levels")
 parser.add_argument("--part-def", help="the partition's DEF, for its outline")
+parser.add_argument("--load", default="peak", help="the window whose power the tables hold, for the report")
 arguments = parser.parse_args()
+LABELS = {"x1.00": f"at {arguments.load}", "x1.25": f"at 1.25 x {arguments.load}"}
 root = Path(arguments.root)
 blocks = arguments.blocks.split(",")
 supply = arguments.supply

@@ -242,6 +242,6 @@ for load, factor in LOADS.items():
             limit = arguments.limit_pct * factor / LOADS["x1.25"]
             verdict = ("PASS" if percent(drop) <= limit else "FAIL") if judged else "NOTE"
             item(verdict, f"ir {rail} {kind} {LABELS[load]}: {1e3 * drop:.2f} mV, {percent(drop):.3f} % ({detail}); "
-                          f"limit {limit:g} %{'' if judged else ' at peak, by scaling'}")
+                          f"limit {limit:g} %{'' if judged else f' at {arguments.load}, by scaling'}")
 
 Path(arguments.items).write_text("\n".join(items) + "\n")

@@ -100,4 +100,17 @@ check-ir-train-lp:
 	  LP_TOP_POWER=build/signoff/feq_top_lp_train/power/instances.tsv LP_CHECKS=build/checks_lp_train \
 	  IR_LOAD="the training window"
 
-.PHONY: power-windows-table check-ir-train-lp
+# The training window's partition table in milliwatts, for the check to fail on
+IR_TRAIN_FAULT := build/checks_lp_train_fault
+
+check-ir-train-lp-fault:
+	mkdir -p $(IR_TRAIN_FAULT)
+	cp build/signoff/feq_part_lp_train/power/instances.tsv $(IR_TRAIN_FAULT)/feq_part.tsv
+	python3 tests/faults/power_in_milliwatts.py $(IR_TRAIN_FAULT)/feq_part.tsv
+	if $(MAKE) --no-print-directory check-ir-lp LP_PART_POWER=$(IR_TRAIN_FAULT)/feq_part.tsv \
+	  LP_TOP_POWER=build/signoff/feq_top_lp_train/power/instances.tsv LP_CHECKS=$(IR_TRAIN_FAULT) \
+	  IR_LOAD="the training window" > $(IR_TRAIN_FAULT)/check.log 2>&1; then \
+	  echo "FAIL the IR check passed a table in milliwatts" >&2; exit 1; fi
+	grep "FAIL ir VDD partition cells at 1.25 x the training window" $(IR_TRAIN_FAULT)/check.log
+
+.PHONY: power-windows-table check-ir-train-lp check-ir-train-lp-fault

@@ -52,6 +52,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 part_lp     d76b549 power only       n/a       n/a     n/a      n/a       n/a   4,808.1     power-recovery
 2026-12-26 part_lp     8c264f7 routed, GDS      +22.1     0       +11.1    2         0     n/a         power-recovery
 2026-12-26 top_lp      8c264f7 routed, GDS      +22.3     0       +13.9    0         0     n/a         power-recovery
+2026-12-26 part_lp     a8bbb20 power windows    n/a       n/a     n/a      n/a       n/a   4,659.0     power-windows
+2026-12-26 top_lp      a8bbb20 power windows    n/a       n/a     n/a      n/a       n/a   2,882.5     power-windows
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -111,5 +113,8 @@ Records, one file each in this folder, by title:
 * scan-enable-shift: "Scan enable timed in shift", release 1.3's layouts
   under release 1.4's shift constraints, hold repair in shift, trial
   layouts with it and the faults of the flat and view checks.
+* power-windows: "Power of the training window and of the whole
+  workload", the windows from the workload, both levels' power in each
+  beside the peak, and IR at 1.25 times the training window.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

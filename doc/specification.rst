@@ -1003,7 +1003,7 @@ Clock gating
 
 Every register bank of eight or more flops that loads under an enable in
 release 1.3 is clocked through a gate of its own, the project's wrapper
-``feq_clock_gate`` (``lp/lp_2_gating.patch``). The gate's enable is the
+``feq_clock_gate`` (``lp/lp_3_gating.patch``). The gate's enable is the
 condition under which the bank loads in release 1.3, so every register holds
 the value of release 1.3 in every cycle and no reader can see the change.
 Banks that load under one enable share a gate. Where the bank's fields load

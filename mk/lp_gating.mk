@@ -3,7 +3,7 @@
 # compares the gated copy with release 1.3's logic and release 1.4's other
 # changes. The column reads change the macros' pins and have a unit bench of
 # their own.
-LP_GATING_PATCH := lp/lp_2_gating.patch
+LP_GATING_PATCH := lp/lp_3_gating.patch
 LP_REF_SOURCES := build/lp_ref/src
 LP_REF_PATCHES := $(filter-out $(LP_GATING_PATCH),$(LP_PATCHES))
 LP_REF_RTL = $(addprefix $(LP_REF_SOURCES)/,$(RTL))

@@ -2,7 +2,7 @@ Clock gating of the power copy
 ==============================
 
 The power copy's register banks now load through clock gates of their own
-(``lp/lp_2_gating.patch``, on top of the column read patch): 39 gates in a
+(``lp/lp_3_gating.patch``, on top of the column read patch and the bin store patch): 39 gates in a
 partition and 4 at the top, each with the load condition of its bank in
 release 1.3 and open in reset where its flops have one. The specification's
 section Power recovery, Clock gating, lists them. Both levels' netlists
@@ -117,3 +117,18 @@ Not run
   column read was merged, and not on the final copy.
 * The gating of ``feq_inv``'s three-lane form (``column_previous`` and the
   coefficient assembly) is not written; only the two-lane form is built.
+
+Bin stores on eight clocks
+--------------------------
+
+The first gated copy kept ``feq_inv``'s six bin store arrays and wrote each
+bin from its own gated block, so one array had eight write clocks. Synthesis
+and the proof took it, but sign-off's reading of the RTL left four of them
+as memories (``$mem_v2``) that its flop mapping could not take, and the
+partition's rtl check stopped there. Each bin's registers are now declared
+in the bin's own block and read through wire arrays. That restructure is a
+patch of its own, ``lp/lp_2_stores.patch``, ahead of the gating, so the
+gating proof compares registers of the same names. With the registers
+renamed inside the gating patch instead, the proof left 1,191 registers
+without a partner and gave no answer.
+

@@ -231,7 +231,7 @@ set apb_clock_net [[$block findBTerm apb_clk] getNet]
 lappend tap_names [$apb_clock_net getName]
 foreach iterm [$apb_clock_net getITerms] {
   if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend tap_names [[[$iterm getInst] findITerm GCLK] getNet] getName]
+    lappend tap_names [[[[$iterm getInst] findITerm GCLK] getNet] getName]
   }
 }
 foreach net $trunk_nets {

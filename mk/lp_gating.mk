@@ -40,7 +40,34 @@ lp-proof-top: $(LP_SOURCES)/applied $(LP_REF_SOURCES)/applied
 	$(LP_SYNTH_MAKE) synth-top
 	$(call prove_gates,$(LP_SYNTH)/feq_top/feq_top.v,$(LP_SYNTH)/feq_top/stages,$(LP_PROOF)/feq_top,clk apb_clk,feq_top,$(LP_REF_RTL))
 
-lp-proof: lp-proof-part lp-proof-top
+lp-proof: lp-proof-part lp-proof-top lp-proof-stores
+
+# BIN STORES
+# The restructure of feq_inv's bin stores alone (lp/lp_2_stores.patch), its
+# synthesis proved against the copy with the column read only: the same
+# registers under new names, all on the ungated clock.
+LP_STORES_PATCH := lp/lp_2_stores.patch
+LP_COLREAD_SOURCES := build/lp_colread/src
+LP_COLREAD_PATCHES := $(filter-out $(LP_STORES_PATCH) $(LP_GATING_PATCH),$(LP_PATCHES))
+LP_COLREAD_RTL = $(addprefix $(LP_COLREAD_SOURCES)/,$(RTL))
+LP_STORES := $(LP_PROOF)/stores
+
+$(LP_COLREAD_SOURCES)/inputs.hash: FORCE $(LP_COLREAD_PATCHES) $(ECO1_COPIED)
+	@$(call stamp,$@,$^)
+
+$(LP_COLREAD_SOURCES)/applied: $(LP_COLREAD_SOURCES)/inputs.hash
+	$(call apply_patches,$(LP_COLREAD_SOURCES),$(LP_COLREAD_PATCHES))
+
+$(LP_STORES)/synth/feq_part.v: private TOOL_THREADS := $(LP_GATING_THREADS)
+$(LP_STORES)/synth/feq_part.v: $(LP_REF_SOURCES)/applied
+	mkdir -p $(@D)
+	SYNTH_TOP=feq_part SYNTH_OUT=$(@D) SYNTH_SDC=$(LP_PART_SDC) SYNTH_RTL="$(LP_REF_RTL)" \
+	  SYNTH_BLACKBOX= $(SYNTHESIZE) > $(@D)/synth.log 2>&1
+
+lp-proof-stores: $(LP_STORES)/synth/feq_part.v $(LP_COLREAD_SOURCES)/applied
+	$(call prove_gates,$<,$(LP_STORES)/synth/stages,$(LP_STORES)/proof,clk,feq_part,$(LP_COLREAD_RTL))
+
+.PHONY: lp-proof-stores
 
 # The gated copy with one gate closed in reset, synthesized and proved. The
 # target passes only when the proof finds a difference (exit 1).

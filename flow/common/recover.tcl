@@ -171,6 +171,74 @@ proc recover_size {target max_fanout} {
   return $resized
 }
 
+# SLEW
+# The layout tool's limit repair also buffers long nets that break no limit
+# (1,156 buffers for 17 slew faults on a routed top), so a net over the slew
+# limit gets a stronger driver of the same function and threshold voltage
+# instead, the smallest that brings its pins under the limit.
+proc recover_net_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc recover_larger {inst} {
+  set current [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+  if {![regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(SL|L|R)$} [get_property $current name] -> prefix tag]} {
+    return {}
+  }
+  set area [get_property $current area]
+  set options [dict create]
+  foreach cell [get_lib_cells -quiet */${prefix}x*_ASAP7_75t_$tag] {
+    set name [get_property $cell name]
+    if {[string match *x1p* $name] || [string match *xp* $name] || ![sta::equiv_cells $current $cell]} {
+      continue
+    }
+    if {[get_property $cell area] > $area} {
+      dict set options $name [list [get_property $cell area] $cell]
+    }
+  }
+  return [lmap option [lsort -real -index 0 [dict values $options]] {lindex $option 1}]
+}
+
+proc recover_fix_slews {} {
+  set fixed {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || [recover_net_slew $drivers] <= $::recover_slew_limit} {
+      continue
+    }
+    set inst [get_cells -quiet -of_objects $drivers]
+    if {[llength $inst] != 1 || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      continue
+    }
+    set original [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+    set done 0
+    foreach cell [recover_larger $inst] {
+      replace_cell $inst $cell
+      if {[recover_net_slew $drivers] <= $::recover_slew_limit} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      lappend fixed [get_full_name $inst]
+    } else {
+      replace_cell $inst $original
+    }
+  }
+  return $fixed
+}
+
 # CLOSURE
 # The cells are timed one at a time, so swaps along one path can add up, and
 # routing the resized cells' nets again moves their neighbours too. Each round
@@ -239,10 +307,12 @@ proc recover_stage {} {
   set swaps [recover_vt $::recover_setup_target]
   global_route -start_incremental
   set resized [recover_size $::recover_size_target $::recover_size_fanout]
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design
-  }
+  set stronger [recover_fix_slews]
   set changes [eco_reroute $masters 1]
+  # Closure leaves the stronger drivers as they are.
+  foreach name $stronger {
+    dict set masters $name [get_property [get_cells $name] ref_name]
+  }
   set rounds [recover_close $masters]
 
   eco_extract
@@ -250,8 +320,8 @@ proc recover_stage {} {
   dict for {swap count} $swaps {
     puts $channel "vt      $swap $count"
   }
-  puts $channel [format "size    %d smaller, %d nets routed again, %d cells added by the limit repair" \
-    $resized [dict get $changes nets] [llength [dict get $changes added]]]
+  puts $channel [format "size    %d smaller, %d stronger for slew, %d nets routed again" \
+    $resized [llength $stronger] [dict get $changes nets]]
   puts $channel "closure cells taken back by round: [expr {[llength $rounds] ? [join $rounds {, }] : {none}}]"
   close $channel
   puts [read [open $file]]

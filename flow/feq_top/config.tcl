@@ -93,12 +93,15 @@ set spare_eco_need     {flop 20 nand2 22 nor2 22 inv 28 buf 4 aoi22 12 oai22 14 
 # Hold is held where the post-route repair would otherwise pad it again, and
 # slews far under the 320 ps limit, which smaller drivers on the top's long
 # nets broke in a trial (1,452 buffers from the limit repair after it).
+# A net over the libraries' 320 ps slew limit after routing gets a stronger
+# driver instead of the limit repair.
 set recover_setup_target 24
 set recover_size_target  32
 set recover_final_target 22
 set recover_size_fanout  2
 set recover_hold_floor   5
 set recover_slew_cap     80
+set recover_slew_limit   320
 
 # SETTINGS OF A SPEED GRADE
 # A grade names a file of its own settings, which replace the defaults above.

@@ -110,7 +110,9 @@ chain_release13() {
 
 # RELEASE 1.4: POWER RECOVERY
 # As release 1.3's spares base, with the power copy's own checks: the column
-# read bench, the proof of the gates and the gating report.
+# read bench, the proofs of the gates and the bin stores, the gating report,
+# and the power of the training window and of the whole workload, with IR at
+# 1.25 x the training window.
 chain_release14() {
   run signoff_part_lp signoff_pass signoff/feq_part_lp.toml
   run power_top_lp make power-top-lp
@@ -123,6 +125,9 @@ chain_release14() {
   run unit_lp make unit-lp
   run lp_proof make lp-proof
   run gating_report make gating-report-lp
+  run power_train_lp make power-train-lp
+  run power_average_lp make power-average-lp
+  run ir_train_lp make check-ir-train-lp
 }
 
 # A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13,

@@ -9,19 +9,23 @@ BREAKDOWN_LAYOUTS ?= build
 BREAKDOWN_PART_INSTANCES ?= $(BREAKDOWN_SIGNOFF)/feq_part_spares/power/instances.tsv
 BREAKDOWN_TOP_INSTANCES ?= $(BREAKDOWN_SIGNOFF)/feq_top_eco2/power/instances.tsv
 
+# $(call power_breakdown,LEVEL,POWER TABLE[,OPTIONS])
+define power_breakdown
+python3 scripts/power_breakdown.py --instances $(2) --report $(BREAKDOWN_SIGNOFF)/$(1)/report.json \
+  --netlist $(BREAKDOWN_LAYOUTS)/$(1)/14_fill.v --activity $(BREAKDOWN_SIGNOFF)/$(1)/activity/activity.tcl $(3) \
+  --out $(BREAKDOWN)/$(1).rst
+endef
+
 power-breakdown-1300:
 	mkdir -p $(BREAKDOWN)
-	python3 scripts/power_breakdown.py --instances $(BREAKDOWN_PART_INSTANCES) \
-	  --report $(BREAKDOWN_SIGNOFF)/feq_part_spares/report.json \
-	  --netlist $(BREAKDOWN_LAYOUTS)/feq_part_spares/14_fill.v \
-	  --activity $(BREAKDOWN_SIGNOFF)/feq_part_spares/activity/activity.tcl \
-	  --out $(BREAKDOWN)/feq_part_spares.rst
-	python3 scripts/power_breakdown.py --instances $(BREAKDOWN_TOP_INSTANCES) \
-	  --report $(BREAKDOWN_SIGNOFF)/feq_top_eco2/report.json \
-	  --netlist $(BREAKDOWN_LAYOUTS)/feq_top_eco2/14_fill.v \
-	  --block feq_part=$(BREAKDOWN_SIGNOFF)/feq_part_spares/report.json \
-	  --activity $(BREAKDOWN_SIGNOFF)/feq_top_eco2/activity/activity.tcl \
-	  --out $(BREAKDOWN)/feq_top_eco2.rst
+	$(call power_breakdown,feq_part_spares,$(BREAKDOWN_PART_INSTANCES))
+	$(call power_breakdown,feq_top_eco2,$(BREAKDOWN_TOP_INSTANCES),--block feq_part=$(BREAKDOWN_SIGNOFF)/feq_part_spares/report.json)
+
+# Release 1.4's levels in the same way, for the record's before and after
+power-breakdown-1400:
+	mkdir -p $(BREAKDOWN)
+	$(call power_breakdown,feq_part_lp,$(BREAKDOWN_SIGNOFF)/feq_part_lp/power/instances.tsv)
+	$(call power_breakdown,feq_top_lp,$(BREAKDOWN_SIGNOFF)/feq_top_lp/power/instances.tsv,--block feq_part=$(BREAKDOWN_SIGNOFF)/feq_part_lp/report.json)
 
 # A partition table cut short, for the agreement check to fail on:
 #   make power-breakdown-fault
@@ -31,7 +35,7 @@ power-breakdown-fault:
 	cp $(BREAKDOWN_SIGNOFF)/feq_part_spares/power/instances.tsv $(BREAKDOWN)/fault/instances.tsv
 	python3 tests/faults/power_table_truncated.py $(BREAKDOWN)/fault/instances.tsv
 
-.PHONY: power-breakdown-1300 power-breakdown-fault
+.PHONY: power-breakdown-1300 power-breakdown-1400 power-breakdown-fault
 
 # POWER WINDOWS OF RELEASE 1.4
 # The workload runs again in the simulator with a probe of the training beats

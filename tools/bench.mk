@@ -41,6 +41,7 @@ unit-eco2:
 	build/eco2/src/tests/unit/top/run.sh $(UNIT_BENCHES)
 
 # UNIT BENCHES
-# $(call unit_bench,FOLDER,TOP,RUNS): every run in poppy's four states, then in Verilator
+# $(call unit_bench,FOLDER,TOP,RUNS): every run in poppy's four states, then in Verilator from a
+# random start (UNIT_VERILATOR_FILL=0 starts every register at 0 instead)
 UNIT_THREADS := 2
 unit_bench = UNIT_THREADS=$(UNIT_THREADS) tools/run_unit.sh $(1) $(2) $(3)

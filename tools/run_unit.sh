@@ -9,6 +9,8 @@ top=$2
 shift 2
 threads=${UNIT_THREADS:-2}
 simulators=${UNIT_SIMULATORS:-poppy verilator}
+# Verilator's start: 2 fills at random, 0 or 1 fills every register and memory alike
+fill=${UNIT_VERILATOR_FILL:-2}
 mkdir -p "$folder/logs"
 
 run_name() {
@@ -61,9 +63,8 @@ for simulator in $simulators; do
         exit 2
       fi
     else
-      # Every register and memory starts random
       # shellcheck disable=SC2086
-      "$folder/verilator/V$top" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+"$seed" \
+      "$folder/verilator/V$top" +verilator+quiet +verilator+rand+reset+"$fill" +verilator+seed+"$seed" \
         $plusargs > "$log" 2>&1 || status=$?
     fi
     printf '%6.2f s  ' "$(echo "$(date +%s.%N) - $start" | bc)"

@@ -254,3 +254,4 @@ include mk/release13.mk
 include mk/lp.mk
 include mk/lp_power.mk
 include mk/lp_gating.mk
+include mk/twin.mk

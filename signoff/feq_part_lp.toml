@@ -66,6 +66,18 @@ top = "feq_part_tb"
 files = ["model/feq_model_pkg.sv", "tb/feq_stim_pkg.sv", "tb/feq_part_tb.sv"]
 plusargs = ["+test=frame +seed=1 +period_ns=0.8333", "+test=frame +seed=2 +period_ns=0.8333"]
 
+# RELEASE 1.3 BESIDE IT
+# Release 1.4 must hold every value of release 1.3, including data words
+# outside their valid flags, where the locked benches judge nothing. Release
+# 1.3's partition, renamed by make twin-sources, runs beside the design, and
+# every port must match it in every cycle.
+[[extra_bench]]
+top = "feq_part_twin_tb"
+files = ["build/twin/release13_feq_part.sv", "build/lp/src/model/feq_model_pkg.sv", "build/lp/src/tb/feq_stim_pkg.sv",
+  "tests/twin/feq_part_twin_tb.sv"]
+plusargs = ["+test=update +seed=1 +part=1 +period_ns=0.8333", "+test=cut +seed=2 +part=2 +period_ns=0.8333",
+  "+test=stream +seed=3 +part=0 +period_ns=0.8333", "+test=stream +seed=4 +part=3 +period_ns=0.8333"]
+
 # FROZEN
 # The power copy goes into the chip floorplan of release 1.3, so it keeps the
 # outline and pins of the spares partition.

@@ -70,6 +70,19 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# RELEASE 1.3 BESIDE IT
+# Release 1.4 must hold every value of release 1.3, including data words
+# outside their valid flags and streams whose output the specification leaves
+# undefined, where the locked bench judges nothing. Release 1.3's top,
+# renamed by make twin-sources, runs beside the design, and every port must
+# match it in every cycle.
+[[extra_bench]]
+top = "feq_top_twin_tb"
+files = ["build/twin/release13_feq_top.sv", "build/lp/src/model/feq_model_pkg.sv", "build/lp/src/tb/feq_stim_pkg.sv",
+  "tests/twin/feq_top_twin_tb.sv"]
+plusargs = ["+test=update +seed=1 +period_ns=0.8333", "+test=cut +seed=2 +period_ns=0.8333",
+  "+test=stream +seed=3 +period_ns=0.8333"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

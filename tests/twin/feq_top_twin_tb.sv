@@ -295,8 +295,8 @@ module feq_top_twin_tb;
 `endif
   endtask
 
-  // Events of release 1.3's first partition, so that a run whose stimulus
-  // misses its plan fails
+  // Release 1.3's events, counted at its first partition, so that a run whose
+  // stimulus no longer makes them fails
   task automatic count_events();
     if (release13.u_part0.sts_update_done === 1'b1)
       updates++;
@@ -528,7 +528,7 @@ module feq_top_twin_tb;
     wait_cycles(400);
     apb_read(A_STATUS);
     if (updates != 1)
-      stimulus_fail($sformatf("%0d updates, 1 planned", updates));
+      stimulus_fail($sformatf("%0d updates, 1 expected", updates));
   endtask
 
   // RUN: RESET IN THE MIDDLE OF AN UPDATE
@@ -553,7 +553,7 @@ module feq_top_twin_tb;
     wait_stream();
     wait_cycles(400);
     if (updates != 1 || resets != 2)
-      stimulus_fail($sformatf("%0d updates and %0d resets, 1 and 2 planned", updates, resets));
+      stimulus_fail($sformatf("%0d updates and %0d resets, 1 and 2 expected", updates, resets));
   endtask
 
   // RUN: IRREGULAR STREAM
@@ -589,7 +589,7 @@ module feq_top_twin_tb;
     wait_cycles(400);
     apb_read(A_STATUS);
     if (updates != 1 || drops < 3)
-      stimulus_fail($sformatf("%0d updates and %0d drops, 1 and at least 3 planned", updates, drops));
+      stimulus_fail($sformatf("%0d updates and %0d drops, 1 and at least 3 expected", updates, drops));
   endtask
 
   // RUN

@@ -111,5 +111,8 @@ Records, one file each in this folder, by title:
 * scan-enable-shift: "Scan enable timed in shift", release 1.3's layouts
   under release 1.4's shift constraints, hold repair in shift, trial
   layouts with it and the faults of the flat and view checks.
+* twin-benches: "Twin benches against release 1.3", the power levels'
+  mutant figures with the twin benches, why their register comparison
+  cannot count in sign-off, each survivor's reason and the faults.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -116,5 +116,8 @@ Records, one file each in this folder, by title:
 * power-windows: "Power of the training window and of the whole
   workload", the windows from the workload, both levels' power in each
   beside the peak, and IR at 1.25 times the training window.
+* twin-benches: "Twin benches against release 1.3", the power levels'
+  mutant figures with the twin benches, why their register comparison
+  cannot count in sign-off, each survivor's reason and the faults.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

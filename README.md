@@ -7,7 +7,7 @@ training symbols, inverts it, equalizes every bin at line rate, removes each
 polarization's common phase and delivers the bins in natural order. It is
 built in ASAP7 as four identical hardened partitions (`feq_part`) around a
 top (`feq_top`), about 127,000 cells and 40 SRAM macros, in two speed
-grades: 1.125 GHz (release 1.1) and 1.2 GHz (releases 1.2 and 1.3).
+grades: 1.125 GHz (release 1.1) and 1.2 GHz (releases 1.2, 1.3 and 1.4).
 
 ![Routed top level: four partitions beside the central column](doc/images/feq_top_eco1_routed.png)
 
@@ -17,7 +17,9 @@ release 1.0 top is `doc/images/feq_top_routed.png` and the partition's
 `doc/images/feq_top_1200_routed.png` and `doc/images/feq_part_1200_routed.png`
 (`make doc-images-1200`), and release 1.3's are
 `doc/images/feq_part_spares_routed.png` and `doc/images/feq_top_eco2_routed.png`,
-with the spare map of its top below (`make doc-images-1300`).
+with the spare map of its top below (`make doc-images-1300`). Release 1.4's
+are `doc/images/feq_part_lp_routed.png` and `doc/images/feq_top_lp_routed.png`,
+with maps of its clock gates over both levels (`make doc-images-1400`).
 
 ![Spare map of the release 1.3 top: spare cells in blue, those that ECO 2 uses in red](doc/images/feq_top_eco2_spare_map.png)
 
@@ -52,6 +54,18 @@ as they had on `feq_part_1200` and `feq_top_1200` for release 1.2 (commit
   unchanged. Records "Spare cells: the base of release 1.3", "ECO 2: model
   and bench", "ECO 2: the metal-only fix on the spares base" and "Release
   1.3" in `runs/`, release notes `doc/release-1.3.rst`.
+* Release 1.4 is the 1,200 MHz grade with ECO 1 and ECO 2 in its RTL and
+  spare cells at both levels, built for lower power (`feq_part_lp`,
+  `feq_top_lp`; specification, Power recovery). `feq_inv` skips a column
+  read of the address that it read last, every register bank of eight
+  flops or more that loads under an enable has a clock gate with its own
+  enable (39 in a partition, 4 at the top), setup slack is given back to
+  slower threshold voltages and smaller cells after routing, and both
+  levels time `scan_en` in shift. The power patches are in `lp/`. Records
+  "Power breakdown of release 1.3", "Clock gating of the power copy",
+  "Power recovery after routing", "Scan enable timed in shift", "Power
+  windows of release 1.4", "Twin benches" and "Release 1.4" in `runs/`,
+  release notes `doc/release-1.4.rst`.
 
 ## Targets
 
@@ -164,14 +178,17 @@ proof, the floorplan check and the early constraint checks of both levels,
 and the same flow, proof and early checks for the 1,200 MHz grade. For
 release 1.3 it adds the lock, design, bench and mutant checks on the ECO 2
 copy, the spares partition's flow through the scan stitch (which places
-its groups) and the early checks of both spares levels.
+its groups) and the early checks of both spares levels, and for release 1.4
+the same on the power copy: lock, design, bench and mutants of
+`feq_top_lp`, the power partition through the scan stitch and the early
+checks of both power levels.
 Other targets:
 
 | target | what it builds |
 |---|---|
 | `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner and mode |
 | `make route-top gds-top views-top` | routed top, the merged GDS and the top's views of both modes |
-| `make signoff` | release 1.0 from its sources, ECO 1 on it, the 1,200 MHz grade, its spares base and ECO 2, the sign-off command on all eight configurations, and the own checks of the five tops; `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=3` runs the release, grade and release 1.3 chains side by side (threads per chain by `SIGNOFF_THREADS` and `SIGNOFF_THREADS_<CHAIN>`) |
+| `make signoff` | release 1.0 from its sources, ECO 1 on it, the 1,200 MHz grade, its spares base, ECO 2 and the power levels, the sign-off command on all ten configurations, and the own checks of the six tops; `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=4` runs the release, grade, release 1.3 and release 1.4 chains side by side (threads per chain by `SIGNOFF_THREADS` and `SIGNOFF_THREADS_<CHAIN>`) |
 | `make eco1` | ECO 1: the patched copy (`eco1-sources`), its synthesis, the changed compare points, the ECO on the released top database, its reports, GDS and views in `build/feq_top_eco1` |
 | `make handoff-eco1` | the hand-off of release 1.1, with the ECO top |
 | `make grade1200` | the 1,200 MHz grade: its copy of the sources (`grade1200-sources`), synthesis at 833.3 ps and both levels routed, with GDS and views, in `build/feq_part_1200` and `build/feq_top_1200` |
@@ -185,6 +202,11 @@ Other targets:
 | `make own-checks-spares`, `own-checks-eco2`, `check-scan-eco2`, `check-inventory-eco2`, ... | the own checks and the spare inventory on the spares base and on the ECO top |
 | `make bench-eco2`, `unit-eco2` | the ECO 2 copy's top and partition benches, and the top's unit benches on it |
 | `make doc-images-1300` | the routed pictures of release 1.3 and the spare map of its top |
+| `make lp` | release 1.4: the power copy of the sources (`lp-sources`), its synthesis and both levels routed with spares, scan_en timed in shift and power recovery, with GDS and views, in `build/feq_part_lp` and `build/feq_top_lp` |
+| `make signoff-1400` | release 1.4 built and signed off alone (`feq_part_lp`, `feq_top_lp`) with the top's own checks, the column read bench, the gating proofs and report, and the training window's and whole workload's power |
+| `make handoff-1400` | the hand-off of release 1.4, in `build/handoff_1400`, with shift views that carry `scan_en` arcs and the recovery, gating and spare reports |
+| `make unit-lp`, `twin`, `lp-proof`, `gating-report-lp`, `power-breakdown-1300`, `power-breakdown-1400`, `power-train-lp`, `power-average-lp`, `check-ir-train-lp` | the column read bench, the twin benches against release 1.3, the equivalence proofs of the gates and bin stores, the gating report, the power breakdowns and the power windows |
+| `make doc-images-1400` | the routed pictures of release 1.4 and the clock gate maps of both levels |
 | `make bench-eco1`, `bench-1200` | the benches of the ECO 1 copy and of the grade's copy, at their periods |
 | `make eco1-frozen-list` | the ECO configuration's frozen except list against the ECO's change reports |
 | `make repeat-top` | a second top build in its own folder, compared with the first |
@@ -210,6 +232,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `flow/` | layout scripts by level, one per stage |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `eco/` | the patches of ECO 1 and ECO 2 to the RTL, the model and the benches, and ECO 2's hand-made layout patch |
+| `lp/` | release 1.4's power patches to the RTL: column read, bin stores, clock gating |
 | `grade/` | the 1,200 MHz grade's patch to the bench, applied after ECO 1's |
 | `scripts/`, `mk/` | own checks and make rules |
 | `runs/` | table of runs, run records and recorded sign-off figures |

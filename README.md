@@ -77,49 +77,58 @@ figures come from the run of commit 3b70ca7 in a clean checkout ("Release
 figures come from the run of commit 75eed35 in a clean checkout ("Release
 1.3"), the top's being those of the ECO top `feq_top_eco2` unless the base
 `feq_top_spares` is named, and the sign-off slack and IR from its release
-runs. Limits are the same for both grades apart from the clock. Sign-off figures are the
+runs. Release 1.4 figures come from the run of commit 09bc240 in a clean
+checkout ("Release 1.4"), the top's sign-off slack from its run again at
+577ecd9 after the first one lost its faults to a full disk. Limits are the
+same for both grades apart from the clock. Sign-off figures are the
 `signoff` command's; own checks are the project's scripts (`make
 own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` and their
-`-eco1`, `-1200`, `-spares` and `-eco2` forms, run by `make signoff`).
+`-eco1`, `-1200`, `-spares`, `-eco2` and `-lp` forms, run by `make signoff`).
 
-| target | limit | release 1.1 (1.125 GHz) | release 1.2 (1.2 GHz) | release 1.3 (1.2 GHz, spares, ECO 2) | source |
-|---|---|---|---|---|---|
-| clk period | 888.9 ps / 833.3 ps | 888.9 ps | 833.3 ps | 833.3 ps | constraints |
-| throughput | 128 cycles a symbol | 128 | 128 | 128 | sign-off, bench workload |
-| channel update | at most 4,865 cycles | 2,561 | 2,561 | 2,561 | sign-off, bench workload |
-| partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | 28,563 | 28,563 (the grade's) | "Trial synthesis: choice of INV_MULTS", fab06b7; sign-off |
-| top's own cells at synthesis | about 15,000 | 14,114 (13,977 in 1.0) | 14,483 | 14,483 base, 14,559 ECO 2 reference | sign-off |
-| cells of all levels | about 127,000 | 127,247 (127,110 in 1.0) | 128,692 | 128,768 (sign-off's count; spares not in it) | sign-off |
-| partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | the same | the same | sign-off |
-| die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | the same | the same | sign-off |
-| pins, pin order, outline against release 1.1 | unchanged | n/a | 0 changes at both levels | 0 changes at both levels | sign-off (frozen) |
-| partition setup / hold | 0 or more | +38.3 / +11.2 ps | +37.6 / +10.1 ps | +36.5 / +11.2 ps | sign-off |
-| top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | +72.9 / +13.6 ps | +77.4 / +13.2 ps (base +78.4 / +13.1) | sign-off |
-| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | +30.9 / +11.0 ps | +30.0 / +12.3 ps | own check |
-| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | 383.8 ps at SS | 400.1 ps at SS (base 399.7) | own check |
-| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | 20.3 ps at SS, 12.0 ps at TT | 32.8 ps at SS, 16.6 ps at TT | own check |
-| clock-pin slew at typical | 60 ps | 38.5 ps | 30.7 ps (partition), 28.8 ps (top) | 26.2 ps (partition), 27.6 ps (top) | sign-off (clocks); the own clock check prints it as a note |
-| SLVT share | at most 28% | 16.5% | 22.3% | 19.5% | own check |
-| partition utilization | 53% | 53.0% | 53.3% | 53.7% with spares, 53.2% without | sign-off |
-| top channel width | at most 12 um | 10.8 um | 10.8 um | 10.8 um | own check |
-| static IR, partition, at peak | at most 0.6% | 0.281% | 0.224% | 0.295% | sign-off |
-| static IR, top, at peak | at most 1.8% | 0.859% | 0.987% | 0.876% | sign-off |
-| static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | 1.54% VDD, 1.39% VSS | 1.43% VDD, 1.43% VSS | own check |
-| power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | 184.6 mW | 185.8 mW | sign-off |
-| common-phase path | at most 24 cycles | 24 | 24 | 24 | own check |
-| line / branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off |
-| mutants caught, top draw | 85%, 70% | 28 of 30, 18 of 20 in the 1.2 run (17 of 20 at release 1.1) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off |
-| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| router markers, both levels | 0 | 0 / 0 | 0 / 0 | 0 / 0 | flow |
-| DRC, both levels | no marker | 0 in the default draw (1.0: in two more draws too) | 0 in the default draw | 0 in the default draw | sign-off, "DRC beyond the default draw" |
-| scan shift, every chain | passes | 21 chains | 21 chains | 21 chains, spare flops in them | own check |
-| ECO cells added / removed / moved | at most 400 / 100 / 0 | 257 / 72 / 0 | n/a | 0 / 0 / 0, 0 resized (limits 0) | sign-off (frozen), "ECO 1" |
-| ECO nets routed again | at most 1,250 | 832 | n/a | 94 (at most 200) | sign-off (frozen), "ECO 1" |
-| spare area, partition / top | 0.5% to 3% of standard cells | n/a | n/a | 1.33% (45 groups) / 2.41% (48 groups) | own check (inventory) |
-| farthest site from a spare group | at most 15 um | n/a | n/a | 12.16 um / 13.54 um | own check (inventory) |
-| spares near the ECO 2 logic | twice the patch by type | n/a | n/a | 29 groups within 30 um (20 flops and 28 INV needed) | own check (inventory) |
-| ECO 2 patch on spares | spare types only | n/a | n/a | 10 flops, 56 gates; 66 of 624 spares used | flow, "ECO 2 layout" |
-| layers changed by ECO 2 | M1 to M6, V1 to V5 at most | n/a | n/a | M1 to M6, V1 to V5 | sign-off (frozen), layer comparison |
+| target | limit | release 1.1 (1.125 GHz) | release 1.2 (1.2 GHz) | release 1.3 (1.2 GHz, spares, ECO 2) | release 1.4 (1.2 GHz, power) | source |
+|---|---|---|---|---|---|---|
+| clk period | 888.9 ps / 833.3 ps | 888.9 ps | 833.3 ps | 833.3 ps | 833.3 ps | constraints |
+| throughput | 128 cycles a symbol | 128 | 128 | 128 | 128 | sign-off, bench workload |
+| channel update | at most 4,865 cycles | 2,561 | 2,561 | 2,561 | 2,561 | sign-off, bench workload |
+| partition cells at first synthesis | about 28,000 | 28,294 (INV_MULTS = 2) | 28,563 | 28,563 (the grade's) | 27,966 (gated) | "Trial synthesis: choice of INV_MULTS", fab06b7; sign-off |
+| top's own cells at synthesis | about 15,000 | 14,114 (13,977 in 1.0) | 14,483 | 14,483 base, 14,559 ECO 2 reference | 14,641 | sign-off |
+| cells of all levels | about 127,000 | 127,247 (127,110 in 1.0) | 128,692 | 128,768 (sign-off's count; spares not in it) | 126,462 | sign-off |
+| partition outline | at most 14,210 um2 | 14,205.6 um2 (173.07 x 82.08 um) | the same | the same | the same | sign-off |
+| die outline | at most 74,450 um2 | 74,447.2 um2 (405.49 x 183.6 um) | the same | the same | the same | sign-off |
+| pins, pin order, outline against release 1.1 | unchanged | n/a | 0 changes at both levels | 0 changes at both levels | 0 changes at both levels (against release 1.3) | sign-off (frozen) |
+| partition setup / hold | 0 or more | +38.3 / +11.2 ps | +37.6 / +10.1 ps | +36.5 / +11.2 ps | +25.0 / +11.3 ps | sign-off |
+| top setup / hold | 0 or more | +80.9 / +6.3 ps (1.0: +81.0 / +12.8) | +72.9 / +13.6 ps | +77.4 / +13.2 ps (base +78.4 / +13.1) | +28.7 / +10.4 ps | sign-off |
+| flat setup at SS / hold at FF, both modes | 0 or more | +32.9 / +6.7 ps | +30.9 / +11.0 ps | +30.0 / +12.3 ps | +14.5 / +10.2 ps (recovery's 20 ps floor missed, see Open) | own check |
+| insertion delay from the corner pin | at most 600 ps | 391.3 ps at SS | 383.8 ps at SS | 400.1 ps at SS (base 399.7) | 441.5 ps at SS | own check |
+| skew over both levels | at most 100 ps | 25.4 ps at SS, 11.0 ps at TT | 20.3 ps at SS, 12.0 ps at TT | 32.8 ps at SS, 16.6 ps at TT | 34.4 ps at SS, 23.2 ps at TT | own check |
+| clock-pin slew at typical | 60 ps | 38.5 ps | 30.7 ps (partition), 28.8 ps (top) | 26.2 ps (partition), 27.6 ps (top) | within 60 ps at both levels (sign-off's clocks check) | sign-off (clocks); the own clock check prints it as a note |
+| SLVT share | at most 28% | 16.5% | 22.3% | 19.5% | 9.9% | own check |
+| partition utilization | 53% | 53.0% | 53.3% | 53.7% with spares, 53.2% without | 53.4% with spares | sign-off |
+| top channel width | at most 12 um | 10.8 um | 10.8 um | 10.8 um | 10.8 um | own check |
+| static IR, partition, at peak | at most 0.6% | 0.281% | 0.224% | 0.295% | 0.301% | sign-off |
+| static IR, top, at peak | at most 1.8% | 0.859% | 0.987% | 0.876% | 0.939% | sign-off |
+| static IR, both levels, 1.25 x peak | at most 3% | 1.27% VDD, 1.34% VSS | 1.54% VDD, 1.39% VSS | 1.43% VDD, 1.43% VSS | 1.45% VDD, 1.49% VSS | own check |
+| power in the peak window | (estimate 220 to 370 mW) | 172.7 mW | 184.6 mW | 185.8 mW | 147.8 mW (partition 28.3 mW) | sign-off |
+| partition power in the peak window | at most 34.5 mW (release 1.4) | n/a | n/a | n/a | 28.3 mW | sign-off |
+| die power in the peak window | at most 172.5 mW (release 1.4) | n/a | n/a | n/a | 147.8 mW | sign-off |
+| power of the training window, whole workload | reported, no limit | n/a | n/a | n/a | 159.7 / 133.4 mW die, 31.2 / 25.0 mW partition | sign-off (power windows) |
+| static IR, 1.25 x the training window | at most 3% | n/a | n/a | n/a | see "Release 1.4" | own check |
+| flops behind a clock gate | reported | n/a | n/a | n/a | 65.4% partition, 70.8% top (synthesis) | own check (gating report) |
+| column SRAM reads an update | reported | n/a | n/a | 1,536 | 256 | column read bench |
+| common-phase path | at most 24 cycles | 24 | 24 | 24 | 24 | own check |
+| line / branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 99.9% / 99.7% | sign-off |
+| mutants caught, top draw | 85%, 70% | 28 of 30, 18 of 20 in the 1.2 run (17 of 20 at release 1.1) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 29 of 30, 15 of 20 | sign-off |
+| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| router markers, both levels | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | flow |
+| DRC, both levels | no marker | 0 in the default draw (1.0: in two more draws too) | 0 in the default draw | 0 in the default draw | 0 in the default draw | sign-off, "DRC beyond the default draw" |
+| scan shift, every chain | passes | 21 chains | 21 chains | 21 chains, spare flops in them | 21 chains, gates open in shift | own check |
+| ECO cells added / removed / moved | at most 400 / 100 / 0 | 257 / 72 / 0 | n/a | 0 / 0 / 0, 0 resized (limits 0) | n/a | sign-off (frozen), "ECO 1" |
+| ECO nets routed again | at most 1,250 | 832 | n/a | 94 (at most 200) | n/a | sign-off (frozen), "ECO 1" |
+| spare area, partition / top | 0.5% to 3% of standard cells | n/a | n/a | 1.33% (45 groups) / 2.41% (48 groups) | 1.34% (45 groups) / 2.40% (47 groups) | own check (inventory) |
+| farthest site from a spare group | at most 15 um | n/a | n/a | 12.16 um / 13.54 um | 12.15 um / 13.54 um | own check (inventory) |
+| spares near the ECO 2 logic | twice the patch by type | n/a | n/a | 29 groups within 30 um (20 flops and 28 INV needed) | rule lapses (27 groups within 30 um hold twice the count) | own check (inventory) |
+| ECO 2 patch on spares | spare types only | n/a | n/a | 10 flops, 56 gates; 66 of 624 spares used | n/a (ECO 2 in the RTL) | flow, "ECO 2 layout" |
+| layers changed by ECO 2 | M1 to M6, V1 to V5 at most | n/a | n/a | M1 to M6, V1 to V5 | n/a | sign-off (frozen), layer comparison |
 
 Every power and IR figure rests on the SRAMs' typical-only views and is an
 estimate. Each own check is seen to fail on one bad input in every whole
@@ -141,8 +150,10 @@ the setup miss at 833.3 ps (-22.7 ps).
   now caught by the settings handshake check of the ECO 1 bench (run record
   "Speed grade 1,200 MHz: bench"); an extra send that ends before the next
   write still changes no port.
-* The timing views of both modes have no arc on `scan_en`; the switch
-  between shift and capture can be timed only flat.
+* Releases 1.0 to 1.3: the timing views of both modes have no arc on
+  `scan_en`; the switch between shift and capture can be timed only flat.
+  Release 1.4's shift views carry `scan_en` arcs (integration notes,
+  Switching between shift and capture).
 * Releases 1.1 and 1.2: HOLD set just after a training pair holds a phasor
   without meaning; the interface specification states the hazard for them.
   Release 1.3 (ECO 2) removes it.
@@ -158,6 +169,33 @@ the setup miss at 833.3 ps (-22.7 ps).
   specification, Phasor meaning). Whether beats past the 128th count for
   the training control, a bank swap or the reorder's parity is not
   specified; the benches keep long symbols away from training.
+* Release 1.4: the flat check reads +14.5 ps setup at SS, under the 20 ps
+  at which power recovery was to stop (design review, P5), on one path of
+  `u_part1` (`u_inv` multiplier carry row to its sum register). The same
+  path reads +31.9 ps in `u_part0` with the same cells and parasitics: in
+  `u_part1` a side input of one AO32 gate arrives later, from a path that
+  starts at the top, and the timer carries that input's larger slew along
+  the path. The partition's flow reads +22.8 ps and sign-off +25.0 ps. The
+  next build should keep the partition's recovery further from the target
+  on paths that the top's arrivals reach, or judge it on flat timing.
+* Release 1.4: sign-off's crossings check holds `scan_en` at 0 in every
+  mode (its `[[inserted]]` table), and fails an entry that names it, so
+  `feq_top_lp` has no crossing entry for the `apb_clk` flops that `scan_en`
+  reaches; the shift constraints time them on `scan_en`'s own `apb_clk`
+  delay.
+* Release 1.4: the released unit benches `tests/unit/feq_inv`, `back` and
+  `front` build the released RTL and were not run on the power copy (the
+  feq_inv bench's memory model gives noise after a cycle without a read,
+  and it has no pins for `col_wr`); the column read bench and the twin
+  benches cover the changed units. A filter that ignored writes but cleared
+  its state at reset would give the same words in every legal stream
+  (`tests/unit/lp/README.rst`).
+* Release 1.4: the gated partition needs 2,570 hold buffers against 1,097
+  in release 1.3, since the gated subtrees differ by up to 19 ps at FF
+  between banks that shift into each other; their power is in the figures.
+* Release 1.4: mutant survivors in the new logic (`col_held`'s reset, gate
+  enables whose extra or missing loads no port shows) are listed with
+  their reasons in the run record "Twin benches".
 
 ## RTL freeze
 

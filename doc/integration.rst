@@ -314,12 +314,14 @@ the chip can time the switch between shift and capture through the views.
   layouts ``scan_en`` missed hold into a spare flop beside its pin. The
   flat check times the partitions' ``scan_en`` arcs in shift at SS and FF.
 
-The constraints of both levels, the hold repair in shift and the flat and
-view checks of ``scan_en`` are in place, and were tried on layouts built
-from release 1.3's netlists (run record "Scan enable timed in shift").
-Release 1.4's own layouts and hand-off are not built yet. Until they pass,
-the views handed over carry no arc on ``scan_en``, and the switch must be
-timed flat, as the note under Views says.
+On release 1.4's layouts from the clean checkout of 09bc240 the flat check
+times ``scan_en`` in shift with hold at +190.8 ps into the partitions and
++29.8 ps into the top at FF, and the view check compares the shift views'
+``scan_en`` arcs on both clocks with the routed timing, 60 of 60 items
+(run record "Release 1.4"). Release 1.4's shift views carry these arcs, so
+the chip can time the switch through them. The views of releases 1.0 to 1.3
+hold ``scan_en`` at 1 and carry none, and for them the switch is timed flat
+only, as the note under Views says.
 
 Speed grade 1,200 MHz
 ---------------------
@@ -460,10 +462,10 @@ Known limits
   and every power and IR figure is an estimate.
 * Activity for power comes from a simulation without cell delays, so glitch
   power is left out.
-* No view carries an arc on ``scan_en``, and the view check cannot see an
-  arc that both sides lack (see Views). Release 1.4's shift views will carry
-  them, and its view check requires them (see Switching between shift and
-  capture).
+* The views of releases 1.0 to 1.3 carry no arc on ``scan_en``, and the
+  view check cannot see an arc that both sides lack (see Views). Release
+  1.4's shift views carry them, and its view check requires them (see
+  Switching between shift and capture).
 
 Measured figures
 ----------------

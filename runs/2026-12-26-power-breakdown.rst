@@ -298,16 +298,31 @@ The savings are estimates, and no RTL, gating or sizing change was tried.
 Before and after by line
 ------------------------
 
+Release 1.4's column comes from the same script on its sign-off run of
+``make signoff`` in a clean checkout of 09bc240 (the top's whole run done
+again at 577ecd9), ``make power-breakdown-1400``, whose totals agree with
+sign-off's to 0.000%. The die's lines add the top's own cells and the four
+partitions.
+
 =================================== ============= ============= ============= =============
 line (mW)                           partition 1.3 partition 1.4 die 1.3       die 1.4
 =================================== ============= ============= ============= =============
-clock tree                          3.395                       14.91
-clock gates                         0.019                       0.22
-registers                           8.496                       36.50
-of which ungated enable banks       4.466                       17.92
-combinational                       7.559                       33.90
-SRAMs                               18.316                      100.25
-of which u_avg's column SRAMs       4.233                       16.93
-leakage (in the lines above)        1.100                       5.48
-total                               37.786                      185.78
+clock tree                          3.395         1.674         14.91         8.12
+clock gates                         0.019         0.042         0.22          0.31
+registers                           8.496         4.069         36.50         18.82
+of which ungated enable banks       4.466         0.000         17.92         0.00
+combinational                       7.559         7.535         33.90         33.62
+SRAMs                               18.316        14.982        100.25        86.92
+of which u_avg's column SRAMs       4.233         0.936         16.93         3.74
+leakage (in the lines above)        1.100         1.082         5.48          5.38
+total                               37.786        28.302        185.78        147.78
 =================================== ============= ============= ============= =============
+
+The column reads took 3.30 mW from the partition's SRAMs against the 3.2 mW
+expected. The gates took 4.43 mW from the registers and 1.72 mW from the
+clock tree, against 4.3 mW expected for the registers alone, since each
+closed gate also stills the tree below it. Combinational power barely moved:
+recovery's slower threshold voltages and smaller cells gave back about what
+the 1,473 added hold buffers of the gated partition draw. The die fell by
+38.0 mW (20.5%), 37.9 mW of it in the four partitions and 0.07 mW in the top's
+own cells and SRAMs (34.64 to 34.57 mW).

@@ -300,7 +300,7 @@ Before and after by line
 
 Release 1.4's column comes from the same script on its sign-off run of
 ``make signoff`` in a clean checkout of 09bc240 (the top's whole run done
-again at 577ecd9), ``make power-breakdown-1400``, whose totals agree with
+again at f9da68f), ``make power-breakdown-1400``, whose totals agree with
 sign-off's to 0.000%. The die's lines add the top's own cells and the four
 partitions.
 

@@ -79,7 +79,7 @@ figures come from the run of commit 75eed35 in a clean checkout ("Release
 `feq_top_spares` is named, and the sign-off slack and IR from its release
 runs. Release 1.4 figures come from the run of commit 09bc240 in a clean
 checkout ("Release 1.4"), the top's sign-off slack from its run again at
-577ecd9 after the first one lost its faults to a full disk. Limits are the
+f9da68f after the first one lost its faults to a full disk. Limits are the
 same for both grades apart from the clock. Sign-off figures are the
 `signoff` command's; own checks are the project's scripts (`make
 own-checks`, `check-scan`, `check-xprop`, `check-cpe-path` and their

@@ -65,3 +65,53 @@ more at the next gate). The partition's own flow and sign-off cannot see it.
 We did not find in this session which of the top's arrivals sets that side
 input; the fix is to judge recovery on the flat figure, or to keep it further
 from its target on such paths. The item is open.
+
+Runs again and release runs
+---------------------------
+
+In the same checkout, pulled to f9da68f (the clock check's gate rule, the
+twin benches as extra benches of both power levels, documents), we ran the
+clock and view checks of the power levels, ``feq_top_lp`` whole again with
+``--record``, both power levels with ``--release`` (each with its own
+``--out``), and ``feq_top_eco1`` whole again with its own checks::
+
+    SIGNOFF PASS feq_top_lp: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS feq_part_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS feq_top_lp: 32 passed; not applicable: antenna, rebuilt
+
+The first line is the whole run, the others the release runs. The clock
+check passed every item, 80 pins in each mode counted behind the two gates
+held by constant enables. The view check passed 60 of 60, the shift views'
+``scan_en`` arcs on both clocks among them.
+
+The top's mutant check caught 29 of 30 over all modules and 15 of 20 in
+control logic, by the design's own bench alone, the figure that binds at a
+release. It set aside 99 control mutants by its rule for RAMs; runs of the
+mutant check alone in other builds had not reached that rule and caught 12
+of 20 (run record "Twin benches").
+
+Figures
+-------
+
+==================================== ================ ================ ===========
+figure                               feq_part_lp      feq_top_lp       goal
+==================================== ================ ================ ===========
+setup slack, sign-off                +25.0 ps         +28.7 ps         20 ps
+setup slack, flow                    +22.8 ps         +23.1 ps
+hold slack, sign-off                 +11.3 ps         +10.4 ps         0
+power, peak window                   28.30 mW         147.78 mW (die)  34.5 / 172.5
+power, training window               31.24 mW         159.69 mW (die)
+power, whole workload                24.96 mW         133.39 mW (die)
+static IR at peak                    0.301%           0.939%           0.6 / 1.8%
+SLVT share                           10.3%            7.7%             28%
+flops behind a clock gate            65.4%            70.8%
+mutants, all / control               29/30, 20/20     29/30, 15/20
+line / branch coverage               99.9 / 99.6%     99.9 / 99.7%
+==================================== ================ ================ ===========
+
+Power and IR figures are estimates (typical-only SRAM views). Over both
+levels: flat setup +14.5 ps at SS (the open item above), hold +10.2 ps at
+FF, ``scan_en`` hold in shift +190.8 ps into the partitions and +29.8 ps
+into the top at FF; insertion delay 441.5 ps and skew 34.4 ps at SS; IR at
+1.25 x peak 1.451% VDD and 1.488% VSS, at 1.25 x the training window 1.471%
+and 1.512%.

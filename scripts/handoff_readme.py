@@ -186,7 +186,18 @@ def activity_window(table):
     return f"{start} to {end} ns ({log})"
 
 
-power = tomllib.loads(Path(arguments.power_config).read_text()).get("power", {})
+# The [power] table may stand in an included file, named directly or through
+# an entry of [vars] ("$power_window").
+config = tomllib.loads(Path(arguments.power_config).read_text())
+power = config.get("power", {})
+includes = config.get("include", [])
+for include in [includes] if isinstance(includes, str) else includes:
+    if "workload" in power:
+        break
+    if include.startswith("$"):
+        include = config.get("vars", {}).get(include[1:], "")
+    if include and Path(include).exists():
+        power = tomllib.loads(Path(include).read_text()).get("power", {})
 if "workload" not in power:
     sys.exit(f"{arguments.power_config} names no workload under [power]")
 checkout = describe_checkout()

@@ -54,6 +54,12 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_lp      8c264f7 routed, GDS      +22.3     0       +13.9    0         0     n/a         power-recovery
 2026-12-26 part_lp     a8bbb20 power windows    n/a       n/a     n/a      n/a       n/a   4,659.0     power-windows
 2026-12-26 top_lp      a8bbb20 power windows    n/a       n/a     n/a      n/a       n/a   2,882.5     power-windows
+2026-12-26 part_lp     09bc240 routed, GDS      +22.8     0       +11.7    0         0     4,786.7     release-1.4
+2026-12-26 top_lp      09bc240 routed, GDS      +23.1     0       +10.2    0         0     2,801.5     release-1.4
+2026-12-26 part_lp     09bc240 sign-off (PASS)  +25.0     0       +11.3    0         0     4,786.7     release-1.4
+2026-12-26 top_lp      f9da68f sign-off (PASS)  +28.7     0       +10.4    0         0     2,801.5     release-1.4
+2026-12-26 part_lp     f9da68f release (PASS)   +25.0     0       +11.3    0         0     4,786.7     release-1.4
+2026-12-26 top_lp      f9da68f release (PASS)   +28.7     0       +10.4    0         0     2,801.5     release-1.4
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -102,6 +108,9 @@ Records, one file each in this folder, by title:
 * eco2-bench: "ECO 2: model and bench", the phasor meaning cases failing on
   the release 1.2 copy and passing on the ECO 2 copy, the HOLD sweeps in one
   run, and sign-off's function checks on the ECO 2 design file.
+* release-1.4: "Release 1.4", the clean-checkout sign-off of all ten
+  configurations, the runs again after the full disk, the release runs of
+  both power levels, and the flat check's open item.
 * power-breakdown: "Power breakdown of release 1.3", the peak-window power
   of both levels by group, unit and macro against sign-off's figures, and
   the savings expected for release 1.4 line by line.

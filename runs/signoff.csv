@@ -31,6 +31,22 @@ feq_part_1200,setup_slack_ns,0.037575
 feq_part_1200,synth_cells,28563
 feq_part_1200,timed_endpoints,20950
 feq_part_1200,wire_length_um,199450
+feq_part_lp,bench_cycles_per_symbol,128
+feq_part_lp,bench_peak_end_ns,6902
+feq_part_lp,bench_peak_start_ns,5039
+feq_part_lp,bench_update_cycles,2561
+feq_part_lp,cell_area_um2,4786.73
+feq_part_lp,core_area_um2,14205.6
+feq_part_lp,die_area_um2,14205.6
+feq_part_lp,excepted_endpoints,0
+feq_part_lp,exceptions,1
+feq_part_lp,hold_slack_ns,0.011339
+feq_part_lp,period_ns,0.8333
+feq_part_lp,power_mw,28.3023
+feq_part_lp,setup_slack_ns,0.025044
+feq_part_lp,synth_cells,27966
+feq_part_lp,timed_endpoints,26077
+feq_part_lp,wire_length_um,190845
 feq_part_spares,bench_cycles_per_symbol,128
 feq_part_spares,bench_peak_end_ns,6902
 feq_part_spares,bench_peak_start_ns,5039
@@ -115,6 +131,23 @@ feq_top_eco2,setup_slack_ns,0.077419
 feq_top_eco2,synth_cells,14559
 feq_top_eco2,timed_endpoints,15232
 feq_top_eco2,wire_length_um,217091
+feq_top_lp,bench_cycles_per_symbol,128
+feq_top_lp,bench_peak_end_ns,6902
+feq_top_lp,bench_peak_start_ns,5039
+feq_top_lp,bench_update_cycles,2561
+feq_top_lp,cell_area_um2,2801.55
+feq_top_lp,core_area_um2,74447.2
+feq_top_lp,die_area_um2,74447.2
+feq_top_lp,excepted_endpoints,6640
+feq_top_lp,exceptions,13
+feq_top_lp,hold_slack_ns,0.010394
+feq_top_lp,max_delays_ns,10.8333
+feq_top_lp,period_ns,0.8333
+feq_top_lp,power_mw,147.78
+feq_top_lp,setup_slack_ns,0.028682
+feq_top_lp,synth_cells,14641
+feq_top_lp,timed_endpoints,18510
+feq_top_lp,wire_length_um,214950
 feq_top_spares,bench_cycles_per_symbol,128
 feq_top_spares,bench_peak_end_ns,6902
 feq_top_spares,bench_peak_start_ns,5039

@@ -569,3 +569,33 @@ The port figures are the views' own, timed with an ideal input slew and a
 5 fF load, derated 5%, without uncertainty. A setup figure is how long
 before the ``clk`` edge at the pin the input must be stable (negative: after
 it), a hold figure how long after the edge it must stay.
+
+Release 1.4 figures come from ``make signoff`` in a clean checkout of 09bc240
+(run record "Release 1.4", the top's sign-off from its run again at
+f9da68f) and ``make handoff-1400`` on the same layouts, with both power
+levels.
+
+========================================== ========================== =====================================
+figure, release 1.4                        value                      run
+========================================== ========================== =====================================
+setup slack, flat over both levels, SS     +14.5 ps                   check-flat-timing-lp
+hold slack, flat over both levels, FF      +10.2 ps                   check-flat-timing-lp
+``scan_en`` hold in shift, FF              +190.8 ps into the         check-flat-timing-lp
+                                           partitions, +29.8 ps into
+                                           the top
+setup / hold slack, top, sign-off          +28.7 / +10.4 ps           ``feq_top_lp``
+setup / hold slack, partition, sign-off    +25.0 / +11.3 ps           ``feq_part_lp``
+late insertion delay, SS (limit 600 ps)    441.5 ps                   check-clock-lp
+skew, SS / TT / FF (limit 100 ps)          34.4 / 23.2 / 21.7 ps      check-clock-lp
+clock pins held by a constant gate enable  80 (edge banks of          check-clock-lp
+                                           partitions 0 and 3)
+views against routed timing, worst         1.39 ps (limit 2 ps),      ``make handoff-1400`` (view check)
+                                           ``scan_en`` arcs included
+hand-off constraints, slack against flow   within 0.1 ps at every     ``make handoff-1400`` (``reports/sdc``)
+                                           port
+power in the peak window, die (estimate)   147.8 mW                   ``feq_top_lp``
+power in the peak window, one partition    28.3 mW                    ``feq_part_lp``
+power in the training window, die          159.7 mW                   ``make power-train-lp``
+static IR, both levels, 1.25 x peak        1.45% VDD, 1.49% VSS       check-ir-lp
+static IR, 1.25 x the training window      1.47% VDD, 1.51% VSS       check-ir-train-lp
+========================================== ========================== =====================================

@@ -21,6 +21,7 @@ Verdicts of the chains
     SIGNOFF PASS feq_part_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS feq_top_spares: 31 passed; not applicable: antenna, rebuilt, record
     SIGNOFF PASS feq_part_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS feq_top_eco2: 31 passed; not applicable: antenna, rebuilt, record
     SIGNOFF FAIL feq_top_lp (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, record
 
 The disk of the build machine filled while the chains ran side by side.
@@ -75,11 +76,16 @@ clock and view checks of the power levels, ``feq_top_lp`` whole again with
 ``--record``, both power levels with ``--release`` (each with its own
 ``--out``), and ``feq_top_eco1`` whole again with its own checks::
 
+    SIGNOFF PASS feq_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
     SIGNOFF PASS feq_top_lp: 31 passed; not applicable: antenna, rebuilt, record
     SIGNOFF PASS feq_part_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS feq_top_lp: 32 passed; not applicable: antenna, rebuilt
 
-The first line is the whole run, the others the release runs. The clock
+The first two lines are whole runs, the others the release runs. The ECO 1
+top's own checks passed on its new power table. Every other step of the
+four chains passed: the own checks, scan shift, four-state reset and
+common-phase path of all six tops, ``feq_top_eco2`` (SIGNOFF PASS, 31
+passed) among them. The clock
 check passed every item, 80 pins in each mode counted behind the two gates
 held by constant enables. The view check passed 60 of 60, the shift views'
 ``scan_en`` arcs on both clocks among them.
@@ -115,3 +121,13 @@ FF, ``scan_en`` hold in shift +190.8 ps into the partitions and +29.8 ps
 into the top at FF; insertion delay 441.5 ps and skew 34.4 ps at SS; IR at
 1.25 x peak 1.451% VDD and 1.488% VSS, at 1.25 x the training window 1.471%
 and 1.512%.
+
+Hand-off and landing checks
+---------------------------
+
+``make handoff-1400`` in the same checkout at 7801d02 (its first try at
+f9da68f stopped in the README step, which did not find the power table that
+the configuration now includes): 98 files, views 60 of 60 (worst 1.39 ps of
+2), hand-off constraints 20 of 20, LEF 2 of 2, flat 12 of 12, clock 15 of
+15, IR 4 of 4, inventory 11 of 11. ``.ci/run`` on a clean clone of 9ffe6bd
+with an empty HOME, beside the release runs: 22 passed, 0 failed, 17.3 min.

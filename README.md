@@ -23,17 +23,22 @@ with maps of its clock gates over both levels (`make doc-images-1400`).
 
 ![Spare map of the release 1.3 top: spare cells in blue, those that ECO 2 uses in red](doc/images/feq_top_eco2_spare_map.png)
 
-**Status: releases 1.1 (1.125 GHz), 1.2 and 1.3 (1.2 GHz) signed off.**
-From a clean checkout of commit 75eed35, `make signoff` rebuilt releases 1.0
-to 1.2, built the spares base and ECO 2, and gave SIGNOFF PASS for all eight
-configurations: `feq_part` and `feq_top` (release 1.0), `feq_top_eco1`
-(release 1.1), `feq_part_1200` and `feq_top_1200` (release 1.2),
-`feq_part_spares`, `feq_top_spares` and `feq_top_eco2` (release 1.3), with
-every own check of the five tops passing. The release runs (`signoff run
-... --release`) on `feq_part_spares` and `feq_top_eco2` gave SIGNOFF PASS,
-as they had on `feq_part_1200` and `feq_top_1200` for release 1.2 (commit
-3b70ca7) and on `feq_part` and `feq_top_eco1` for release 1.1 (commit
-293607f).
+**Status: releases 1.1 (1.125 GHz), 1.2, 1.3 and 1.4 (1.2 GHz) signed off;
+release 1.4 with one open item.** From a clean checkout of commit 09bc240,
+`make signoff` rebuilt releases 1.0 to 1.3, built the power levels, and
+gave SIGNOFF PASS for `feq_part`, `feq_top` (release 1.0),
+`feq_part_1200`, `feq_top_1200` (release 1.2), `feq_part_spares`,
+`feq_top_spares`, `feq_top_eco2` (release 1.3) and `feq_part_lp` (release
+1.4). The disk filled during that run, and `feq_top_eco1` (release 1.1) and
+`feq_top_lp` ran again whole in the same checkout at f9da68f, with SIGNOFF
+PASS. The release runs (`signoff run ... --release`) on `feq_part_lp` and
+`feq_top_lp` gave SIGNOFF PASS, as they had on `feq_part_spares` and
+`feq_top_eco2` for release 1.3 (commit 75eed35), on `feq_part_1200` and
+`feq_top_1200` for release 1.2 (commit 3b70ca7) and on `feq_part` and
+`feq_top_eco1` for release 1.1 (commit 293607f). Release 1.4 draws 147.8 mW
+on the die and 28.3 mW a partition in the peak window (goals 172.5 and
+34.5 mW). Its open item: the flat check reads +14.5 ps setup on one path of
+one partition, under the 20 ps at which power recovery was to stop (Open).
 
 * Release 1.1 adds the CONTROL register (common-phase bypass and hold,
   interface specification, Registers) to the released top as a functional

@@ -28,7 +28,7 @@ The disk of the build machine filled while the chains ran side by side.
 ``feq_top_lp``'s twelve faults could not copy the project (``No space left
 on device``), and ``feq_top_eco1``'s run stopped after its crossings check
 with no verdict, so its own checks found no power table. We removed the
-trial and helper build folders (50 GB free after), and ran both again in the
+trial build folders of other work (50 GB free after), and ran both again in the
 same checkout, as the next section says.
 
 Own checks of the power levels, from the chain: flat timing (below), SLVT
@@ -63,7 +63,7 @@ takes a side input whose arrival, in ``u_part1`` alone, is later than the
 path's own, and the timer carries the slew of that later arc down the path
 (49.0 ps through the gate in ``u_part0``, 58.3 ps in ``u_part1``, and 8 ps
 more at the next gate). The partition's own flow and sign-off cannot see it.
-We did not find in this session which of the top's arrivals sets that side
+We did not find which of the top's arrivals sets that side
 input; the fix is to judge recovery on the flat figure, or to keep it further
 from its target on such paths. The item is open.
 

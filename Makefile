@@ -32,25 +32,33 @@ TOP_RTL ?= $(RTL)
 # With spares on, the setting joins the stamps of both levels' layout, and
 # not those of the synthesis that the grade shares.
 # Power recovery (RECOVER=power) joins them in the same way.
-flow_settings = $(strip $(if $(filter-out none,$(SPARES)),spares=$(SPARES)) $(if $(filter-out none,$(RECOVER)),recover=$(RECOVER)))
-spare_stamp = $(if $(flow_settings),$(if $(filter $(PART)/% $(TOP)/%,$(1)),STAMP_SETTINGS="$(flow_settings)" ))
+# The top may recover otherwise than the partition (TOP_RECOVER, release 1.5).
+flow_settings = $(strip $(if $(filter-out none,$(SPARES)),spares=$(SPARES)) $(if $(filter-out none,$(1)),recover=$(1)))
+level_recover = $(if $(filter $(TOP)/%,$(1)),$(TOP_RECOVER),$(RECOVER))
+level_settings = $(call flow_settings,$(call level_recover,$(1)))
+spare_stamp = $(if $(call level_settings,$(1)),$(if $(filter $(PART)/% $(TOP)/%,$(1)),STAMP_SETTINGS="$(call level_settings,$(1))" ))
 stamp = $(call spare_stamp,$(1))scripts/stamp.sh $(1) $(filter-out FORCE,$(2))
 
-$(SYNTH)/feq_part/inputs.hash: FORCE $(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk
+# Synthesis reads the level's constraints, unless a derivative that shares
+# another's synthesis names that one's.
+PART_SYNTH_SDC ?= $(PART_SDC)
+TOP_SYNTH_SDC ?= $(TOP_SDC)
+
+$(SYNTH)/feq_part/inputs.hash: FORCE $(PART_RTL) $(PART_SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	@$(call stamp,$@,$^)
 
 $(SYNTH)/feq_part/feq_part.v: $(SYNTH)/feq_part/inputs.hash
 	mkdir -p $(@D)
-	SYNTH_TOP=feq_part SYNTH_OUT=$(@D) SYNTH_SDC=$(PART_SDC) SYNTH_RTL="$(PART_RTL)" SYNTH_BLACKBOX= \
+	SYNTH_TOP=feq_part SYNTH_OUT=$(@D) SYNTH_SDC=$(PART_SYNTH_SDC) SYNTH_RTL="$(PART_RTL)" SYNTH_BLACKBOX= \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
 
-$(SYNTH)/feq_top/inputs.hash: FORCE $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH)/feq_top/inputs.hash: FORCE $(TOP_RTL) $(TOP_SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	@$(call stamp,$@,$^)
 
 $(SYNTH)/feq_top/feq_top.v: $(SYNTH)/feq_top/inputs.hash
 	mkdir -p $(@D)
-	SYNTH_TOP=feq_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=feq_part \
+	SYNTH_TOP=feq_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=feq_part \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 	scripts/cell_summary.sh $(@D)/cells.rpt | tee $(@D)/summary.rpt
 
@@ -66,13 +74,22 @@ SPARES ?= none
 # Release 1.4 gives setup slack above a target to power after routing
 # (RECOVER=power, mk/lp.mk). The releases build with none.
 RECOVER ?= none
+TOP_RECOVER ?= $(RECOVER)
+
+# LAYOUT SETTINGS
+# A derivative with its own outline, floorplan or repair targets names a file
+# of settings for each level, which the level's config.tcl reads after its
+# defaults (release 1.5). The releases name none.
+PART_SETTINGS ?=
+TOP_SETTINGS ?=
 
 # PARTITION LAYOUT
 PART := build/feq_part
 PART_NETLIST := $(SYNTH)/feq_part/feq_part.v
-PART_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_part/config.tcl $(PART_SDC)
+PART_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_part/config.tcl $(PART_SDC) $(PART_SETTINGS)
 PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NETLIST=$(PART_NETLIST) \
-  FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=$(SPARES) FLOW_RECOVER=$(RECOVER) $(if $(scan_en_timed),FLOW_SHIFT_SDC=$(PART_SHIFT_SDC))
+  FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=$(SPARES) FLOW_RECOVER=$(RECOVER) $(if $(scan_en_timed),FLOW_SHIFT_SDC=$(PART_SHIFT_SDC)) \
+  $(if $(PART_SETTINGS),FLOW_SETTINGS=$(PART_SETTINGS))
 
 # The stages that repair hold, and with scan_en timed the shift constraints that they then read.
 PART_HOLD := flow/common/shift_hold.tcl $(if $(scan_en_timed),$(PART_SHIFT_SDC))
@@ -255,3 +272,4 @@ include mk/lp.mk
 include mk/lp_power.mk
 include mk/lp_gating.mk
 include mk/twin.mk
+include mk/compact.mk

@@ -45,10 +45,11 @@ endif
 
 # STAGES
 TOP_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_top/config.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB) \
-  $(PART_LIB_FF)
+  $(PART_LIB_FF) $(TOP_SETTINGS)
 TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_NETLIST) \
   FLOW_THREADS=$(TOOL_THREADS) FLOW_PART_LEF=$(PART_LEF) FLOW_PART_LIB=$(PART_LIB) FLOW_PART_LIB_FF=$(PART_LIB_FF) \
-  FLOW_SPARES=$(SPARES) FLOW_RECOVER=$(RECOVER) $(if $(scan_en_timed),FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC))
+  FLOW_SPARES=$(SPARES) FLOW_RECOVER=$(TOP_RECOVER) $(if $(scan_en_timed),FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC)) \
+  $(if $(TOP_SETTINGS),FLOW_SETTINGS=$(TOP_SETTINGS))
 TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
 TOP_HOLD := flow/common/shift_hold.tcl $(if $(scan_en_timed),$(TOP_SHIFT_SDC))
 
@@ -89,12 +90,13 @@ $(TOP)/placed_report.hash: FORCE $(TOP)/9_detail_place.odb flow/feq_top/placed_r
 $(TOP)/reports/placed_summary.rpt: $(TOP)/placed_report.hash
 	$(TOP_ENV) $(call layout,flow/feq_top/placed_report.tcl,$(TOP)/logs/placed_report.log)
 
-$(TOP)/placed_check.hash: FORCE $(TOP)/9_detail_place.odb scripts/check_floorplan.tcl flow/feq_top/config.tcl
+$(TOP)/placed_check.hash: FORCE $(TOP)/9_detail_place.odb scripts/check_floorplan.tcl flow/feq_top/config.tcl \
+  $(TOP_SETTINGS)
 	@$(call stamp,$@,$^)
 
 $(TOP)/reports/placed_check.rpt: $(TOP)/placed_check.hash
 	mkdir -p $(@D)
-	CHECK_LEVEL=feq_top CHECK_DB=$(TOP)/9_detail_place.odb FLOW_PART_LEF=$(PART_LEF) \
+	CHECK_LEVEL=feq_top CHECK_DB=$(TOP)/9_detail_place.odb FLOW_PART_LEF=$(PART_LEF) FLOW_SETTINGS=$(TOP_SETTINGS) \
 	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/placed_check.log) \
 	  | grep -E '^(PASS|FAIL|NOTE|floorplan check)' | tee $@.tmp
 	mv $@.tmp $@

@@ -71,13 +71,15 @@ power-windows-fault: $(POWER_WINDOWS)/windows.txt
 # The top counts each partition at the power of the partition's own run only
 # where that run is whole, and these runs check power alone. So the top's
 # table gives the partition's figure of the same window as its macro power.
+# $(call window_power,WINDOW[,RELEASE]): RELEASE is lp (the default) or compact
 define window_power
-signoff run signoff/feq_part_lp.toml --only power -j $(CHECK_THREADS) -D power_window=$(POWER_WINDOWS)/$(1).toml \
-  --out build/signoff/feq_part_lp_$(1)
+signoff run signoff/feq_part_$(or $(2),lp).toml --only power -j $(CHECK_THREADS) -D power_window=$(POWER_WINDOWS)/$(1).toml \
+  --out build/signoff/feq_part_$(or $(2),lp)_$(1)
 python3 scripts/power_windows.py top-table --table $(POWER_WINDOWS)/$(1).toml \
-  --part-report build/signoff/feq_part_lp_$(1)/report.json --out $(POWER_WINDOWS)/$(1)_top.toml
-signoff run signoff/feq_top_lp.toml --only power -j $(CHECK_THREADS) -D power_window=$(POWER_WINDOWS)/$(1)_top.toml \
-  -D part_report=build/signoff/feq_part_lp_$(1)/report.json --out build/signoff/feq_top_lp_$(1)
+  --part-report build/signoff/feq_part_$(or $(2),lp)_$(1)/report.json --out $(POWER_WINDOWS)/$(1)_$(or $(2),lp)_top.toml
+signoff run signoff/feq_top_$(or $(2),lp).toml --only power -j $(CHECK_THREADS) \
+  -D power_window=$(POWER_WINDOWS)/$(1)_$(or $(2),lp)_top.toml \
+  -D part_report=build/signoff/feq_part_$(or $(2),lp)_$(1)/report.json --out build/signoff/feq_top_$(or $(2),lp)_$(1)
 endef
 
 power-train-lp: $(POWER_WINDOWS)/windows.txt

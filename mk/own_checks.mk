@@ -61,9 +61,9 @@ check-layout:
 	rm -rf $(CHECKS)/layout $(CHECKS)/layout.rpt
 	mkdir -p $(CHECKS)/layout
 	CHECK_LEVEL=feq_part CHECK_DB=$(PART_FINAL).odb CHECK_ITEMS=$(CHECKS)/layout/feq_part.items \
-	  $(call check_session,scripts/check_layout.tcl,$(CHECKS)/layout/feq_part.log)
+	  FLOW_SETTINGS=$(PART_SETTINGS) $(call check_session,scripts/check_layout.tcl,$(CHECKS)/layout/feq_part.log)
 	CHECK_LEVEL=feq_top CHECK_DB=$(TOP_FINAL).odb CHECK_ITEMS=$(CHECKS)/layout/feq_top.items \
-	  $(call check_session,scripts/check_layout.tcl,$(CHECKS)/layout/feq_top.log)
+	  FLOW_SETTINGS=$(TOP_SETTINGS) $(call check_session,scripts/check_layout.tcl,$(CHECKS)/layout/feq_top.log)
 	tclsh scripts/check_summary.tcl "layout" $(CHECKS)/layout.rpt \
 	  $(CHECKS)/layout/feq_part.items $(CHECKS)/layout/feq_top.items
 
@@ -139,9 +139,9 @@ check-inventory:
 	rm -rf $(CHECKS)/inventory $(CHECKS)/inventory.rpt
 	mkdir -p $(CHECKS)/inventory
 	CHECK_LEVEL=feq_part CHECK_DB=$(PART_FINAL).odb CHECK_ITEMS=$(CHECKS)/inventory/feq_part.items \
-	  $(call check_session,scripts/spare_inventory.tcl,$(CHECKS)/inventory/feq_part.log)
+	  FLOW_SETTINGS=$(PART_SETTINGS) $(call check_session,scripts/spare_inventory.tcl,$(CHECKS)/inventory/feq_part.log)
 	CHECK_LEVEL=feq_top CHECK_DB=$(TOP_FINAL).odb CHECK_ITEMS=$(CHECKS)/inventory/feq_top.items \
-	  $(call check_session,scripts/spare_inventory.tcl,$(CHECKS)/inventory/feq_top.log)
+	  FLOW_SETTINGS=$(TOP_SETTINGS) $(call check_session,scripts/spare_inventory.tcl,$(CHECKS)/inventory/feq_top.log)
 	tclsh scripts/check_summary.tcl "spare inventory" $(CHECKS)/inventory.rpt \
 	  $(CHECKS)/inventory/feq_part.items $(CHECKS)/inventory/feq_top.items
 

@@ -59,8 +59,25 @@ set recover_hold_floor   5
 set recover_slew_cap     80
 set recover_slew_limit   320
 
-# SETTINGS OF A SPEED GRADE
-# A grade names a file of its own settings, which replace the defaults above.
+# PLACEMENT, SCAN AND REPAIR
+# The coefficient banks stand from coef_bank_x, or from the core's middle
+# where it is empty. The free rows hold the cells at about 47%; a placement
+# target of 0.6 keeps each unit's logic together and leaves room for the
+# clock tree and repair. Scan chains follow the placement (place) or group
+# the flops by their clock gate within it (gate). The clock gates of the
+# SRAMs may take their clock sram_clock_lift stages higher in the tree. The
+# setup margins are those of the repair after the tree and after global
+# routing.
+set coef_bank_x        {}
+set placement_density  0.60
+set scan_order         place
+set sram_clock_lift    0
+set cts_setup_margin   10
+set route_setup_margin 15
+
+# SETTINGS OF A DERIVATIVE
+# A derivative names a file of its own settings, which replace the defaults
+# above (FLOW_SETTINGS, from the make variable PART_SETTINGS).
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

@@ -91,6 +91,61 @@ foreach net $trunk_nets {
 }
 puts "[llength $trunk_nets] trunk nets on the rule clock_trunk"
 
+# EARLIER SRAM CLOCKS
+# An SRAM asks 50 ps of hold at its inputs in every corner, which the
+# registers that feed it meet only with padding at FF. Where sram_clock_lift
+# is above 0, the clock gate in front of each SRAM takes its clock that many
+# stages higher in the tree, so that the SRAM's edge comes earlier; the paths
+# into an SRAM start at a register and have setup to spare, and the SRAM's
+# read paths gain the same time.
+proc drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL" && [drives_macro [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc lift_sram_gates {block stages} {
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![drives_macro [[$inst findITerm GCLK] getNet]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set driver ""
+      foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      $clock disconnect
+      $clock connect $upper
+    }
+    incr lifted
+  }
+  puts "$lifted SRAM clock gates lifted by up to $stages stage(s) of the tree"
+}
+if {$sram_clock_lift > 0} {
+  lift_sram_gates $block $sram_clock_lift
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now.
@@ -104,7 +159,7 @@ report_clock_tree [report_file cts_tree_built.rpt]
 # Setup at SS and hold at FF, with the SRAMs' typical view in both. The hold
 # margin covers the step from estimated to extracted wires and the few ps
 # that flat timing across the hierarchy loses.
-set setup_margin 10
+set setup_margin $cts_setup_margin
 set hold_margin 15
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_remap

@@ -87,10 +87,7 @@ puts "[llength $port_registers] port registers held at the east edge"
 
 # GLOBAL PLACEMENT
 # Timing driven at the slow corner against the functional clock, with the
-# clock tree still ideal. The free rows would hold the cells at about 47%;
-# a target of 0.6 keeps each unit's logic together and leaves room for the
-# clock tree and repair.
-set placement_density 0.60
+# clock tree still ideal, at the target of config.tcl.
 global_placement -timing_driven -density $placement_density
 
 estimate_parasitics -placement

@@ -66,7 +66,7 @@ report_stage_timing global_route_before_repair
 # REPAIR
 # The whole design is routed again afterwards, which takes seconds here and
 # leaves no overflow that an incremental update would keep.
-set setup_margin 15
+set setup_margin $route_setup_margin
 set hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 if {[spares_enabled]} {

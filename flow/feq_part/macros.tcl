@@ -81,7 +81,11 @@ place_ram [lindex $column_rams 1] 0 [expr {$column_y + $ram_height + $stack_gap}
 # the equalizer to the east. The delay register files stand above them against
 # the north edge, facing the same channel, where their read select sits.
 set channel_width 18.36
-set bank0_x [snap [expr {$core_width / 2}] 0.432]
+if {$coef_bank_x eq ""} {
+  set bank0_x [snap [expr {$core_width / 2}] 0.432]
+} else {
+  set bank0_x [snap $coef_bank_x 0.432]
+}
 set bank1_x [snap [expr {$bank0_x + $ram_width + $channel_width}] 0.432]
 
 place_ram [lindex $coef_rams 0] $bank0_x 0 MY

@@ -54,16 +54,90 @@ proc column_order {members direction} {
   return $ordered
 }
 
-set by_height [lsort -real -index 2 $flops]
+# ORDER BY CLOCK GATE
+# With scan_order gate, a shift path leaves a gated subtree only at the end
+# of that subtree's run, since the subtrees may differ in latency at FF and
+# every such path would need hold padding. The flops are grouped by the clock
+# gate behind their clock pin (the ungated ones form one group). The groups
+# follow the release's loop by their centre, west through the lower half of
+# the core and back east through the upper half, and each group's flops are
+# taken in columns of 3 um in the direction of travel. The whole order is cut
+# into the four chains by count.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      return ungated
+    }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$source getName]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ungated
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ungated
+}
+
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_group [$::block findInst [lindex $flop 0]]] $flop
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    if {$y < $::core_height / 2} {
+      lappend keyed [list [expr {-$x}] west $members]
+    } else {
+      lappend keyed [list [expr {$::core_width + $x}] east $members]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lassign $entry key direction members
+    lappend ordered {*}[column_order $members $direction]
+  }
+  puts "[dict size $groups] clock groups in the scan order"
+  return $ordered
+}
+
 set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set band [lrange $by_height $first $last]
-  set middle [expr {[llength $band] / 2}]
-  set outward [column_order [lrange $band 0 [expr {$middle - 1}]] west]
-  set inward [column_order [lrange $band $middle end] east]
-  lappend chains [concat $outward $inward]
+if {$scan_order eq "gate"} {
+  set ordered [gate_order $flops]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $flop_count / $chain_count}]
+    set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+    lappend chains [lrange $ordered $first $last]
+  }
+} elseif {$scan_order eq "place"} {
+  set by_height [lsort -real -index 2 $flops]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $flop_count / $chain_count}]
+    set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+    set band [lrange $by_height $first $last]
+    set middle [expr {[llength $band] / 2}]
+    set outward [column_order [lrange $band 0 [expr {$middle - 1}]] west]
+    set inward [column_order [lrange $band $middle end] east]
+    lappend chains [concat $outward $inward]
+  }
+} else {
+  error "scan_order is '$scan_order', place or gate expected"
 }
 
 # SYNCHRONIZERS

@@ -103,8 +103,17 @@ set recover_hold_floor   5
 set recover_slew_cap     80
 set recover_slew_limit   320
 
-# SETTINGS OF A SPEED GRADE
-# A grade names a file of its own settings, which replace the defaults above.
+# SCAN AND REPAIR
+# Scan chains follow the placement (place) or group the flops by their clock
+# gate within it (gate). The setup margins are those of the repair after the
+# tree and after global routing.
+set scan_order         place
+set cts_setup_margin   10
+set route_setup_margin 10
+
+# SETTINGS OF A DERIVATIVE
+# A derivative names a file of its own settings, which replace the defaults
+# above (FLOW_SETTINGS, from the make variable TOP_SETTINGS).
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

@@ -403,7 +403,7 @@ report_clock_groups [report_file cts_groups_built.rpt] $sinks
 # Setup at SS and hold at FF, with the SRAMs' typical view and the
 # partitions' views of both corners loaded. The hold margin covers the step
 # from estimated to extracted wires.
-set setup_margin 10
+set setup_margin $cts_setup_margin
 set hold_margin 15
 # Slew gets a fifth in hand, and the scan enable's tree is repaired with the
 # rest: on extracted wires its last stages into the common-phase unit and the

@@ -50,7 +50,7 @@ set routed_faults [design_rule_faults]
 if {$routed_faults > 0} {
   repair_design
 }
-set setup_margin 10
+set setup_margin $route_setup_margin
 set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin

@@ -72,6 +72,156 @@ peak 1.27% (VDD) and 1.34% (VSS) against 3%, scan shift through all 21
 chains, and a common-phase path of 24 cycles. Each own check was seen to
 fail on one bad input in the same run (the faults check).
 
+Targets
+~~~~~~~
+
+Release 1.1 figures come from the run of commit 293607f in a clean checkout
+("Release 1.1" in ``runs/``), the top's being those of the ECO top
+``feq_top_eco1``, and the partition's unchanged from release 1.0. Sign-off
+figures are the ``signoff`` command's. Own checks are the project's scripts
+(``make own-checks``, ``check-scan``, ``check-xprop``, ``check-cpe-path``
+and their ``-eco1`` forms, run by ``make signoff``), and each is seen to
+fail on one bad input in every whole run of ``feq_top_eco1`` (its
+``[[fault]]`` entries). Eight of these entries also run with ``feq_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - target
+     - limit
+     - figure
+     - source
+   * - clk period
+     - 888.9 ps
+     - 888.9 ps
+     - constraints
+   * - throughput
+     - 128 cycles a symbol
+     - 128
+     - sign-off, bench workload
+   * - channel update
+     - at most 4,865 cycles
+     - 2,561
+     - sign-off, bench workload
+   * - partition cells at first synthesis
+     - about 28,000
+     - 28,294 (INV_MULTS = 2)
+     - "Trial synthesis: choice of INV_MULTS", fab06b7; sign-off
+   * - top's own cells at synthesis
+     - about 15,000
+     - 14,114 (13,977 in 1.0)
+     - sign-off
+   * - cells of all levels
+     - about 127,000
+     - 127,247 (127,110 in 1.0)
+     - sign-off
+   * - partition outline
+     - at most 14,210 um2
+     - 14,205.6 um2 (173.07 x 82.08 um)
+     - sign-off
+   * - die outline
+     - at most 74,450 um2
+     - 74,447.2 um2 (405.49 x 183.6 um)
+     - sign-off
+   * - partition setup / hold
+     - 0 or more
+     - +38.3 / +11.2 ps
+     - sign-off
+   * - top setup / hold
+     - 0 or more
+     - +80.9 / +6.3 ps (1.0: +81.0 / +12.8)
+     - sign-off
+   * - flat setup at SS / hold at FF, both modes
+     - 0 or more
+     - +32.9 / +6.7 ps
+     - own check
+   * - insertion delay from the corner pin
+     - at most 600 ps
+     - 391.3 ps at SS
+     - own check
+   * - skew over both levels
+     - at most 100 ps
+     - 25.4 ps at SS, 11.0 ps at TT
+     - own check
+   * - clock-pin slew at typical
+     - 60 ps
+     - 38.5 ps
+     - sign-off (clocks); the own clock check prints it as a note
+   * - SLVT share
+     - at most 28%
+     - 16.5%
+     - own check
+   * - partition utilization
+     - 53%
+     - 53.0%
+     - sign-off
+   * - top channel width
+     - at most 12 um
+     - 10.8 um
+     - own check
+   * - static IR, partition, at peak
+     - at most 0.6%
+     - 0.281%
+     - sign-off
+   * - static IR, top, at peak
+     - at most 1.8%
+     - 0.859%
+     - sign-off
+   * - static IR, both levels, 1.25 x peak
+     - at most 3%
+     - 1.27% VDD, 1.34% VSS
+     - own check
+   * - power in the peak window
+     - (estimate 220 to 370 mW)
+     - 172.7 mW
+     - sign-off
+   * - common-phase path
+     - at most 24 cycles
+     - 24
+     - own check
+   * - line / branch coverage
+     - 90%
+     - 100% / 100%
+     - sign-off
+   * - mutants caught, top draw
+     - 85%, 70%
+     - 28 of 30, 18 of 20 in the 1.2 run (17 of 20 at release 1.1)
+     - sign-off
+   * - mutants caught, partition draw
+     - 85%, 70%
+     - 29 of 30, 20 of 20
+     - sign-off
+   * - router markers, both levels
+     - 0
+     - 0 / 0
+     - flow
+   * - DRC, both levels
+     - no marker
+     - 0 in the default draw (1.0: in two more draws too)
+     - sign-off, "DRC beyond the default draw"
+   * - scan shift, every chain
+     - passes
+     - 21 chains
+     - own check
+   * - ECO cells added / removed / moved
+     - at most 400 / 100 / 0
+     - 257 / 72 / 0
+     - sign-off (frozen), "ECO 1"
+   * - ECO nets routed again
+     - at most 1,250
+     - 832
+     - sign-off (frozen), "ECO 1"
+
+Pictures
+--------
+
+.. figure:: images/feq_top_eco1_routed.png
+   :alt: Routed top level: four partitions beside the central column
+
+   The routed top of release 1.1, with the four partitions beside the
+   central column (``make doc-images-eco1``).
+
 Views and hand-off
 ------------------
 
@@ -99,10 +249,13 @@ Open items and what was not run
   simulation without cell delays.
 * One mutant of the changed logic survives (``set_pending`` set on every
   cycle): the settings word is then sent over and over, and each word still
-  arrives within the specified bounds, so no port shows it.
+  arrives within the specified bounds, so no port shows it. From release
+  1.2 on, the settings handshake check of the ECO 1 bench catches it (run
+  record "Speed grade 1,200 MHz: bench"). An extra send that ends before the
+  next write still changes no port.
 * The shift views carry no arc on ``scan_en``, as the functional ones; the
   switch between shift and capture can be timed only flat.
 * A training symbol's phasor has no meaning for the polarization that it
   does not carry, so HOLD set just after a training pair holds such a
   phasor. The interface specification states it; the hardware does not
-  prevent it.
+  prevent it. Release 1.3 removes the hazard with ECO 2.

@@ -88,6 +88,149 @@ The frozen check of both grade levels kept ports, pins, pin order and
 outline against the released partition and the ECO 1 top (4 of 4 items
 each).
 
+Targets
+~~~~~~~
+
+Release 1.2 figures come from the run of commit 3b70ca7 in a clean checkout
+("Release 1.2" in ``runs/``), the sign-off slack and IR from its release
+runs. Limits are the same for both grades apart from the clock. Sign-off
+figures are the ``signoff`` command's. Own checks are the project's scripts
+(``make own-checks``, ``check-scan``, ``check-xprop``, ``check-cpe-path``
+and their ``-1200`` forms, run by ``make signoff``), and each is seen to
+fail on one bad input in every whole run of ``feq_top_1200`` (its
+``[[fault]]`` entries).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - target
+     - limit
+     - figure
+     - source
+   * - clk period
+     - 833.3 ps
+     - 833.3 ps
+     - constraints
+   * - throughput
+     - 128 cycles a symbol
+     - 128
+     - sign-off, bench workload
+   * - channel update
+     - at most 4,865 cycles
+     - 2,561
+     - sign-off, bench workload
+   * - partition cells at first synthesis
+     - about 28,000
+     - 28,563
+     - sign-off
+   * - top's own cells at synthesis
+     - about 15,000
+     - 14,483
+     - sign-off
+   * - cells of all levels
+     - about 127,000
+     - 128,692
+     - sign-off
+   * - partition outline
+     - at most 14,210 um2
+     - 14,205.6 um2 (173.07 x 82.08 um)
+     - sign-off
+   * - die outline
+     - at most 74,450 um2
+     - 74,447.2 um2 (405.49 x 183.6 um)
+     - sign-off
+   * - pins, pin order, outline against release 1.1
+     - unchanged
+     - 0 changes at both levels
+     - sign-off (frozen)
+   * - partition setup / hold
+     - 0 or more
+     - +37.6 / +10.1 ps
+     - sign-off
+   * - top setup / hold
+     - 0 or more
+     - +72.9 / +13.6 ps
+     - sign-off
+   * - flat setup at SS / hold at FF, both modes
+     - 0 or more
+     - +30.9 / +11.0 ps
+     - own check
+   * - insertion delay from the corner pin
+     - at most 600 ps
+     - 383.8 ps at SS
+     - own check
+   * - skew over both levels
+     - at most 100 ps
+     - 20.3 ps at SS, 12.0 ps at TT
+     - own check
+   * - clock-pin slew at typical
+     - 60 ps
+     - 30.7 ps (partition), 28.8 ps (top)
+     - sign-off (clocks); the own clock check prints it as a note
+   * - SLVT share
+     - at most 28%
+     - 22.3%
+     - own check
+   * - partition utilization
+     - 53%
+     - 53.3%
+     - sign-off
+   * - top channel width
+     - at most 12 um
+     - 10.8 um
+     - own check
+   * - static IR, partition, at peak
+     - at most 0.6%
+     - 0.224%
+     - sign-off
+   * - static IR, top, at peak
+     - at most 1.8%
+     - 0.987%
+     - sign-off
+   * - static IR, both levels, 1.25 x peak
+     - at most 3%
+     - 1.54% VDD, 1.39% VSS
+     - own check
+   * - power in the peak window
+     - (estimate 220 to 370 mW)
+     - 184.6 mW
+     - sign-off
+   * - common-phase path
+     - at most 24 cycles
+     - 24
+     - own check
+   * - line / branch coverage
+     - 90%
+     - 100% / 100%
+     - sign-off
+   * - mutants caught, top draw
+     - 85%, 70%
+     - 28 of 30, 18 of 20
+     - sign-off
+   * - mutants caught, partition draw
+     - 85%, 70%
+     - 29 of 30, 20 of 20
+     - sign-off
+   * - router markers, both levels
+     - 0
+     - 0 / 0
+     - flow
+   * - DRC, both levels
+     - no marker
+     - 0 in the default draw
+     - sign-off, "DRC beyond the default draw"
+   * - scan shift, every chain
+     - passes
+     - 21 chains
+     - own check
+
+Pictures
+--------
+
+The grade's routed levels are ``doc/images/feq_top_1200_routed.png`` and
+``doc/images/feq_part_1200_routed.png`` (``make doc-images-1200``).
+
 Views and hand-off
 ------------------
 
@@ -128,3 +271,6 @@ Open items and what was not run
   (specification, Figures that follow the period).
 * The views carry no arc on ``scan_en``, and the hand-off constraints were
   read only by the layout tool's timer, as in release 1.1.
+* HOLD set just after a training pair holds a phasor without meaning, as in
+  release 1.1. The interface specification states the hazard, and release
+  1.3 removes it with ECO 2.

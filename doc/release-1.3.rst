@@ -108,6 +108,187 @@ levels against the released partition and the ECO 1 top, and the ECO top's
 ports, pins, pin order, outline, base layers, M7 to M9 and V6 to V9
 against the spares top (12 of 12 items).
 
+Targets
+~~~~~~~
+
+Release 1.3 figures come from the run of commit 75eed35 in a clean checkout
+("Release 1.3" in ``runs/``), the top's being those of the ECO top
+``feq_top_eco2`` unless the base ``feq_top_spares`` is named, and the
+sign-off slack and IR from its release runs. Sign-off figures are the
+``signoff`` command's. Own checks are the project's scripts (``make
+own-checks``, ``check-scan``, ``check-xprop``, ``check-cpe-path`` and their
+``-spares`` and ``-eco2`` forms, run by ``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - target
+     - limit
+     - figure
+     - source
+   * - clk period
+     - 833.3 ps
+     - 833.3 ps
+     - constraints
+   * - throughput
+     - 128 cycles a symbol
+     - 128
+     - sign-off, bench workload
+   * - channel update
+     - at most 4,865 cycles
+     - 2,561
+     - sign-off, bench workload
+   * - partition cells at first synthesis
+     - about 28,000
+     - 28,563 (the grade's)
+     - sign-off
+   * - top's own cells at synthesis
+     - about 15,000
+     - 14,483 base, 14,559 ECO 2 reference
+     - sign-off
+   * - cells of all levels
+     - about 127,000
+     - 128,768 (sign-off's count; spares not in it)
+     - sign-off
+   * - partition outline
+     - at most 14,210 um2
+     - 14,205.6 um2 (173.07 x 82.08 um)
+     - sign-off
+   * - die outline
+     - at most 74,450 um2
+     - 74,447.2 um2 (405.49 x 183.6 um)
+     - sign-off
+   * - pins, pin order, outline against release 1.1
+     - unchanged
+     - 0 changes at both levels
+     - sign-off (frozen)
+   * - partition setup / hold
+     - 0 or more
+     - +36.5 / +11.2 ps
+     - sign-off
+   * - top setup / hold
+     - 0 or more
+     - +77.4 / +13.2 ps (base +78.4 / +13.1)
+     - sign-off
+   * - flat setup at SS / hold at FF, both modes
+     - 0 or more
+     - +30.0 / +12.3 ps
+     - own check
+   * - insertion delay from the corner pin
+     - at most 600 ps
+     - 400.1 ps at SS (base 399.7)
+     - own check
+   * - skew over both levels
+     - at most 100 ps
+     - 32.8 ps at SS, 16.6 ps at TT
+     - own check
+   * - clock-pin slew at typical
+     - 60 ps
+     - 26.2 ps (partition), 27.6 ps (top)
+     - sign-off (clocks); the own clock check prints it as a note
+   * - SLVT share
+     - at most 28%
+     - 19.5%
+     - own check
+   * - partition utilization
+     - 53%
+     - 53.7% with spares, 53.2% without
+     - sign-off
+   * - top channel width
+     - at most 12 um
+     - 10.8 um
+     - own check
+   * - static IR, partition, at peak
+     - at most 0.6%
+     - 0.295%
+     - sign-off
+   * - static IR, top, at peak
+     - at most 1.8%
+     - 0.876%
+     - sign-off
+   * - static IR, both levels, 1.25 x peak
+     - at most 3%
+     - 1.43% VDD, 1.43% VSS
+     - own check
+   * - power in the peak window
+     - (estimate 220 to 370 mW)
+     - 185.8 mW
+     - sign-off
+   * - column SRAM reads an update
+     - reported
+     - 1,536
+     - column read bench
+   * - common-phase path
+     - at most 24 cycles
+     - 24
+     - own check
+   * - line / branch coverage
+     - 90%
+     - 100% / 100%
+     - sign-off
+   * - mutants caught, top draw
+     - 85%, 70%
+     - 28 of 30, 18 of 20
+     - sign-off
+   * - mutants caught, partition draw
+     - 85%, 70%
+     - 29 of 30, 20 of 20
+     - sign-off
+   * - router markers, both levels
+     - 0
+     - 0 / 0
+     - flow
+   * - DRC, both levels
+     - no marker
+     - 0 in the default draw
+     - sign-off, "DRC beyond the default draw"
+   * - scan shift, every chain
+     - passes
+     - 21 chains, spare flops in them
+     - own check
+   * - ECO cells added / removed / moved
+     - 0 / 0 / 0
+     - 0 / 0 / 0, 0 resized (limits 0)
+     - sign-off (frozen)
+   * - ECO nets routed again
+     - at most 200
+     - 94
+     - sign-off (frozen)
+   * - spare area, partition / top
+     - 0.5% to 3% of standard cells
+     - 1.33% (45 groups) / 2.41% (48 groups)
+     - own check (inventory)
+   * - farthest site from a spare group
+     - at most 15 um
+     - 12.16 um / 13.54 um
+     - own check (inventory)
+   * - spares near the ECO 2 logic
+     - twice the patch by type
+     - 29 groups within 30 um (20 flops and 28 INV needed)
+     - own check (inventory)
+   * - ECO 2 patch on spares
+     - spare types only
+     - 10 flops, 56 gates; 66 of 624 spares used
+     - flow, "ECO 2 layout"
+   * - layers changed by ECO 2
+     - M1 to M6, V1 to V5 at most
+     - M1 to M6, V1 to V5
+     - sign-off (frozen), layer comparison
+
+Pictures
+--------
+
+Release 1.3's routed levels are ``doc/images/feq_part_spares_routed.png``
+and ``doc/images/feq_top_eco2_routed.png``, with the spare map of its top
+below (``make doc-images-1300``).
+
+.. figure:: images/feq_top_eco2_spare_map.png
+   :alt: Spare map of the release 1.3 top: spare cells in blue, those that ECO 2 uses in red
+
+   Spare map of the release 1.3 top, with the spare cells in blue and those
+   that ECO 2 uses in red.
+
 Views and hand-off
 ------------------
 
@@ -149,6 +330,9 @@ Open items and what was not run
   17 of 20, its survivors in the release's logic).
 * A long symbol whose 129th beat comes more than 20 cycles after its 128th
   (a gap inside a symbol, outside the contract) counts as well-formed at its
-  first load, as the interface specification states.
+  first load, as the interface specification states. Whether beats past
+  the 128th count for the training control, a bank swap or the reorder's
+  parity is not specified, and the benches keep long symbols away from
+  training.
 * The views carry no arc on ``scan_en``, and the hand-off constraints were
   read only by the layout tool's timer, as in releases 1.1 and 1.2.

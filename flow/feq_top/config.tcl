@@ -41,6 +41,8 @@ set stack_gap      2.16
 # partitions' M6 pins at every crossing. M8 and M9 carry 2 um straps, the
 # widest M8 allows, 1 um apart (67% of each layer).
 set m7_pitch       2.7
+set m7_offset      1.0
+set m5_offset      0.6
 set mesh_width     2.0
 set mesh_spacing   1.0
 

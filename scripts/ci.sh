@@ -1,10 +1,13 @@
 #!/bin/bash
 # Landing checks: function at both levels and on the ECO 1, ECO 2 and power
 # copies of the top (the top's mutants are drawn over every module, so the
-# partition's own draw is left to make signoff), the partition flow through
-# global placement with its equivalence proof, early constraint checks of
-# both levels in the release, the 1,200 MHz grade, its spares base and the
-# power copy, and the floorplan check. Prints one line a check and a closing count.
+# partition's own draw is left to make signoff), the release's and the power
+# and compact copies' partition flows through global placement, with the
+# release's and the compact copy's equivalence proof and floorplan check,
+# early constraint checks of both levels in the release, the power copy and
+# the compact copy and of the 1,200 MHz and spares tops. The 1,200 MHz and
+# spares partition flows run in make signoff. Prints one line a check and a
+# closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -90,17 +93,11 @@ step early_part signoff_step $OUT/early_part signoff/feq_part.toml --early build
 step synth_top make synth-top
 step early_top signoff_step $OUT/early_top signoff/feq_top.toml --early build/synth/feq_top/feq_top.v --out build/signoff/ci_early_top
 
-# SPEED GRADE 1,200 MHZ
-step flow_1200 make ci-flow-1200
-step early_part_1200 signoff_step $OUT/early_part_1200 signoff/feq_part_1200.toml \
-  --early build/feq_part_1200/7_global_place.def --out build/signoff/ci_early_part_1200
+# SPEED GRADE 1,200 MHZ AND SPARES (RELEASES 1.2, 1.3)
+# Their partition flows run in make signoff; here their tops' early checks.
+step synth_top_1200 make synth-1200
 step early_top_1200 signoff_step $OUT/early_top_1200 signoff/feq_top_1200.toml \
   --early build/synth_1200/feq_top/feq_top.v --out build/signoff/ci_early_top_1200
-
-# SPARES (RELEASE 1.3)
-step flow_spares make ci-flow-spares
-step early_part_spares signoff_step $OUT/early_part_spares signoff/feq_part_spares.toml \
-  --early build/feq_part_spares/8_scan_stitch.def --out build/signoff/ci_early_part_spares
 step early_top_spares signoff_step $OUT/early_top_spares signoff/feq_top_spares.toml \
   --early build/synth_1200/feq_top/feq_top.v --out build/signoff/ci_early_top_spares
 
@@ -110,6 +107,15 @@ step early_part_lp signoff_step $OUT/early_part_lp signoff/feq_part_lp.toml \
   --early build/feq_part_lp/8_scan_stitch.def --out build/signoff/ci_early_part_lp
 step early_top_lp signoff_step $OUT/early_top_lp signoff/feq_top_lp.toml \
   --early build/synth_lp/feq_top/feq_top.v --out build/signoff/ci_early_top_lp
+
+# COMPACT OUTLINE (RELEASE 1.5)
+step flow_compact make ci-flow-compact
+step equiv_part_compact make equiv-part-compact
+step floorplan_part_compact make check-floorplan-part-compact
+step early_part_compact signoff_step $OUT/early_part_compact signoff/feq_part_compact.toml \
+  --early build/feq_part_compact_first/8_scan_stitch.def --out build/signoff/ci_early_part_compact
+step early_top_compact signoff_step $OUT/early_top_compact signoff/feq_top_compact.toml \
+  --early build/synth_lp/feq_top/feq_top.v --out build/signoff/ci_early_top_compact
 
 step function_eco1 finish $eco1_pid $OUT/function_eco1.run.log
 step function_eco2 finish $eco2_pid $OUT/function_eco2.run.log

@@ -64,12 +64,14 @@ set recover_slew_limit   320
 # where it is empty. The free rows hold the cells at about 47%; a placement
 # target of 0.6 keeps each unit's logic together and leaves room for the
 # clock tree and repair. Scan chains follow the placement (place) or group
-# the flops by their clock gate within it (gate). The clock gates of the
+# the flops by their clock gate within it (gate). The port registers stand in
+# a strip of port_strip_width along the east edge. The clock gates of the
 # SRAMs may take their clock sram_clock_lift stages higher in the tree. The
 # setup margins are those of the repair after the tree and after global
 # routing.
 set coef_bank_x        {}
 set placement_density  0.60
+set port_strip_width   10.8
 set scan_order         place
 set sram_clock_lift    0
 set cts_setup_margin   10

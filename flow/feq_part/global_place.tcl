@@ -11,7 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 # input port, or drive an output port, through at most two gates are held in
 # a strip along the east edge, so that the paths to the top stay short and
 # alike in every partition. The clock and the scan ports are left out.
-set strip_width 10.8
 
 proc is_register {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
@@ -79,7 +78,7 @@ set port_registers [lsort -unique $port_registers]
 set core [$block getCoreArea]
 set strip [odb::dbRegion_create $block port_registers]
 $strip setRegionType INCLUSIVE
-odb::dbBox_create $strip [expr {[$core xMax] - round($strip_width * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $strip [expr {[$core xMax] - round($port_strip_width * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
 foreach inst $port_registers {
   $strip addInst $inst
 }

@@ -304,10 +304,12 @@ doc-images-ir:
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, ECO 1, the 1,200 MHz grade, its spares
-# base and ECO 2 included, then the sign-off command at each level and the
-# project's own checks. The summary names every failure. Chains of levels
-# that share nothing run side by side, SIGNOFF_CHAINS at a time.
-signoff: route-part gds-part views-part route-top gds-top eco1 grade1200 spares eco2 lp
+# base, ECO 2, the power copy and the compact outline included, then the
+# sign-off command at each level and the project's own checks. The summary
+# names every failure. Chains of levels that share nothing run side by side,
+# SIGNOFF_CHAINS at a time; the power windows' simulation, which two chains
+# read, comes first.
+signoff: route-part gds-part views-part route-top gds-top eco1 grade1200 spares eco2 lp compact power-windows-lp
 	scripts/signoff_all.sh
 
 .PHONY: views-top check-views check-handoff handoff handoff-excerpts doc-images-ir signoff

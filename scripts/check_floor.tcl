@@ -43,7 +43,7 @@ source [file join [file dirname [info script]] flat_session.tcl]
 # FLAT PATHS BY THE LEVEL THEY END IN
 # Every endpoint under the floor plus 50 ps is looked at; a level with none
 # there keeps at least that much.
-set window [expr {($floor + 50.0) / 1000.0}]
+set window [expr {$floor + 50.0}]
 set worst [dict create partition {} top {}]
 set where [dict create partition {} top {}]
 foreach path [find_timing_paths -path_delay max -slack_max $window -sort_by_slack -group_path_count 1000000 \
@@ -51,7 +51,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $window -sort_by_slac
   set end [get_full_name [get_property $path endpoint]]
   set level [expr {[regexp {^u_part\d/} $end] ? "partition" : "top"}]
   if {[dict get $worst $level] eq {}} {
-    dict set worst $level [expr {1000.0 * [get_property $path slack]}]
+    dict set worst $level [get_property $path slack]
     dict set where $level $end
   }
 }

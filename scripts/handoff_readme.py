@@ -17,6 +17,8 @@ parser.add_argument("--power", nargs=2, required=True, metavar=("PARTITION", "TO
 parser.add_argument("--power-config", required=True, help="the sign-off configuration whose [power] names the workload")
 parser.add_argument("--eco2", action="store_true", help="describe the reports of release 1.3's metal-only ECO")
 parser.add_argument("--lp", action="store_true", help="describe the reports of release 1.4's power recovery")
+parser.add_argument("--compact", action="store_true",
+                    help="describe the reports of release 1.5's compact levels (recovery in the partition alone)")
 parser.add_argument("--scan-en", choices=("held", "timed"), default="held",
                     help="how the shift constraints treat scan_en")
 parser.add_argument("--sdc", action="append", required=True, metavar="LEVEL_MODE=FILE",
@@ -131,6 +133,24 @@ LP_ROWS = [
      "utilization with and without spares", "all", "scripts/spare_inventory.tcl (``make check-inventory-lp``)"),
 ]
 
+# Release 1.5: the compact outline, whose top recovers no power
+COMPACT_ROWS = [
+    ("reports/power/recover_feq_part.rpt", "the partition's power recovery after routing: targets, timing before and "
+     "after, threshold voltage swaps by kind, resized cells and closure rounds", "ss, ff",
+     "flow/common/recover.tcl (``make compact``)"),
+    ("reports/power/gating_{level}.rpt", "flops behind a clock gate in each unit and each gate's fanout, from the "
+     "routed netlist", "all", "scripts/gating_report.py (``make check-gating-compact``)"),
+    ("reports/spares/inventory.rpt", "spare inventory of both levels: count, mix, reach from every site, area and "
+     "utilization with and without spares", "all", "scripts/spare_inventory.tcl (``make check-inventory-compact``)"),
+    ("reports/timing/hold_buffers_{level}.rpt", "hold buffers by the pin that they pad and by how the clocks of "
+     "their two ends relate", "ff", "scripts/hold_split.py (``make check-hold-buffers-compact``)"),
+    ("reports/timing/feq_part_layout_context.sdc", "the worst arrival and slew that the first compact top gave each "
+     "partition pin group, which the partition's layout read over its constraints", "ss",
+     "scripts/part_context.py (``make compact``)"),
+    ("reports/timing/feq_part_layout_margins.sdc", "setup margins of the endpoints whose flat slack spread over the "
+     "four instances, which the partition's layout read as well", "ss", "scripts/part_context.py (``make compact``)"),
+]
+
 
 def expand():
     """Every file that the rows name, with its row filled in."""
@@ -157,6 +177,10 @@ expected = expand()
 if arguments.eco2:
     for pattern, content, corner, maker in ECO2_ROWS:
         expected[pattern] = (content, corner, maker)
+if arguments.compact:
+    for pattern, content, corner, maker in COMPACT_ROWS:
+        for level in LEVELS:
+            expected[pattern.format(level=level)] = (content, corner, maker)
 if arguments.lp:
     for pattern, content, corner, maker in LP_ROWS:
         for level in LEVELS:

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Sign-off of every configuration and the project's own checks of every top,
 # each step run even when an earlier one fails. Arguments name the chains to
-# run (release, eco1, grade1200, release13, release14), all of them by default. Chains
+# run (release, eco1, grade1200, release13, release14, release15), all of them by default. Chains
 # that share no level run side by side when SIGNOFF_CHAINS is above 1, each
 # with SIGNOFF_THREADS threads; ECO 1 follows the release's partition, so it
 # runs in the release's chain. Exits non-zero on any failure.
@@ -9,10 +9,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 parts=("$@")
-[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13 release14)
+[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13 release14 release15)
 for part in "${parts[@]}"; do
   case $part in
-    release|eco1|grade1200|release13|release14) ;;
+    release|eco1|grade1200|release13|release14|release15) ;;
     *) echo "unknown part $part" >&2; exit 2 ;;
   esac
 done
@@ -130,8 +130,26 @@ chain_release14() {
   run ir_train_lp make check-ir-train-lp
 }
 
+# RELEASE 1.5: COMPACT OUTLINE
+# As release 1.4, on the compact levels. The floor check reads both levels'
+# sign-off reports, so the own checks run after the top's whole run; the
+# grid analysis of the first floorplans comes first.
+chain_release15() {
+  run grid_ir_compact make compact-grid-ir
+  run signoff_part_compact signoff_pass signoff/feq_part_compact.toml
+  run power_top_compact make power-top-compact
+  run ir_compact make check-ir-compact
+  run signoff_top_compact signoff_pass signoff/feq_top_compact.toml
+  run own_checks_compact make own-checks-compact
+  run scan_compact make check-scan-compact
+  run xprop_compact make check-xprop-compact
+  run cpe_path_compact make check-cpe-path-compact
+  run power_train_compact make power-train-compact
+  run ir_train_compact make check-ir-train-compact
+}
+
 # A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13,
-# _RELEASE14.
+# _RELEASE14, _RELEASE15.
 chain_threads() {
   local name=SIGNOFF_THREADS_${1^^}
   echo "${!name:-$THREADS}"
@@ -142,6 +160,7 @@ chains=()
 wanted grade1200 && chains+=(grade1200)
 wanted release13 && chains+=(release13)
 wanted release14 && chains+=(release14)
+wanted release15 && chains+=(release15)
 
 rm -f $OUT/summary.* $OUT/failed.*
 running=0

@@ -508,3 +508,76 @@ the peak window once gating is in.
        with each gate taken as its registers' load enable.
      - That proof (``make lp-proof``) with its fault, a gate closed in
        reset, and the locked benches on the power copy.
+
+Compact outline
+---------------
+
+Release 1.5 (release 1.4 on a smaller outline at both levels) was read the
+same way before any change. The reading had the requirements, the
+architecture with its release 1.5 plan and the released floorplan, macro,
+pin and grid scripts, configurations and run records, and worked the
+outline, the free-row density, the grid snapping of the die, the margin and
+the order of recovery through. It ran nothing, and left the bump count and
+IR of the smaller die to the grid analysis on the first floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Release 1.4's 7,589 um2 of cells, taps and macros needs 14,319 um2 at
+       the requirements' 53% and 12,240 um2 at 62%. Even with the hold
+       buffers capped the saving is under 100 um2, so the outline cannot
+       shrink at 53%.
+     - serious
+     - No change: the smaller outline is the derivative's defining change.
+       Every earlier level keeps 53%; the compact levels report against
+       62%, and the README names the difference.
+     - The utilization check of every level (``check-layout``), with the
+       compact levels' own target (``make check-layout-compact``).
+   * - C2
+     - The density figure left out the macros' halos, pin keep-outs and end
+       cells (about 949 um2 that do not shrink). Over the free rows the
+       cells and taps fill 46.2% in release 1.4 and 56.7% at 12,250 um2,
+       against which the release's placement target of 0.60 was set at 47%.
+     - minor
+     - The compact partition's target is derived again from the free-row
+       density: 0.70, the release's 13 points of headroom.
+     - The floorplan record and the compact partition's congestion map at
+       global route (``make compact-congestion``).
+   * - C3
+     - With 12,250 um2 partitions and the release's column, a height of
+       82.08 um and 2,763 sites give a die of 65,703 um2, over a first goal
+       of 65,700, and a height off the 2.16 um grid widens the channels.
+     - minor
+     - The partition's height is a multiple of 2.16 um and its width whole
+       sites (82.08 x 149.202 um); the die goal is 65,750 um2.
+     - The die_area_um2 goal of ``feq_top_compact`` and the channel check.
+   * - C4
+     - The top did not lose its margin to recovery: its figure comes from
+       its repair at global route. A floor on the lowest of all figures
+       would have stopped the partition's recovery before it began.
+     - minor
+     - Each level keeps 30 ps on its own flow and sign-off figures and on
+       the flat paths that end in it. The top reaches it through a repair
+       target of 40 ps at global route and runs no recovery.
+     - The floor check of both levels (``make check-floor-compact``, with
+       the fault ``floor_report_low``) and the flat check.
+   * - C5
+     - Recovery ran in the partition before any top gave its context, and
+       the compact top has other pins, column and tree, so release 1.4's
+       arrivals do not apply.
+     - minor
+     - A first compact top on the unrecovered partition gives the worst
+       arrival and slew of each pin group over the four instances, which
+       the partition's constraints take (``scripts/part_context.py``).
+       Flat timing of a recovered probe under that top adds margins at the
+       endpoints whose slack differs between the instances. Recovery,
+       views and the final top follow.
+     - The flat check on the final layouts against the 30 ps floor
+       (``make check-floor-compact``).

@@ -302,7 +302,8 @@ if {$level eq "feq_part"} {
   }
   set row_cells [expr {$used_area - $macro_area}]
   item NOTE [format "utilization %s: cells fill %.1f %% of the top's rows with spares, %.1f %% without (the partitions' target is %.0f %%)" \
-    $level [expr {100.0 * $row_cells / $row_area}] [expr {100.0 * ($row_cells - $spare_area) / $row_area}] 53.0]
+    $level [expr {100.0 * $row_cells / $row_area}] [expr {100.0 * ($row_cells - $spare_area) / $row_area}] \
+    [expr {100.0 * $part_target_utilization}]]
 }
 
 # USE

@@ -3,6 +3,9 @@
 # release's defaults (make variable TOP_SETTINGS). The die follows from the
 # partition's LEF with the release's column, channels and margins.
 
+# PARTITION TARGET
+set part_target_utilization 0.62
+
 # GRID
 # On the 357.858 um die the release's offsets put an M7 VDD strap and the
 # core grid's last M5 VDD strap over the east edge's pins, where the router

@@ -105,6 +105,10 @@ set recover_hold_floor   5
 set recover_slew_cap     80
 set recover_slew_limit   320
 
+# PARTITION TARGET
+# The partitions' utilization target, which the top's reports quote.
+set part_target_utilization 0.53
+
 # SCAN AND REPAIR
 # Scan chains follow the placement (place) or group the flops by their clock
 # gate within it (gate). The setup margins are those of the repair after the

@@ -451,6 +451,43 @@ release 1.3 still clear every register. The gates sit inside both levels,
 so the block keeps its clock pins, and its insertion delay and skew are held
 to the limits of release 1.3.
 
+Release 1.5: compact outline
+----------------------------
+
+Release 1.5 is release 1.4 on a smaller outline, for a chip floorplan with
+less room: the macro is 357.858 um by 183.6 um (65,702.7 um2 against
+74,447.2 um2) and each partition 149.202 um by 82.08 um. Function, ports,
+registers, clocks, port budgets, cycle counts and the ID are release 1.4's,
+and so is the arrangement: partitions two by two beside the central column,
+the clock pin at the south-west corner, the stream ports on the west and
+east edges at the middle channel's mouths, APB and scan on the south edge.
+The hand-off is ``make handoff-1500`` (``build/handoff_1500``), with the
+views, constraints, timing reports and IR maps of the release, and these
+pin positions:
+
+======== ====================================== ======= =====================
+edge     ports                                  layer   position (um)
+======== ====================================== ======= =====================
+west     ``clk``                                M4      y = 3.23
+west     ``in_valid``, ``in_sym``,              M4, M6  y = 89.1 to 98.8
+         ``in_train``, ``in_data``
+east     ``out_valid``, ``out_sym``,            M4, M6  y = 89.1 to 98.8
+         ``out_train``, ``out_data``
+south    ``rst_n``, ``apb_clk``, ``apb_rst_n``  M5      x = 149.9 to 188.1
+         and the APB ports
+south    ``scan_en``, ``scan_in``,              M5      x = 188.6 to 207.9
+         ``scan_out``
+======== ====================================== ======= =====================
+
+The west and east ports keep their heights, so the FFT and the demapper
+meet the block as before; the south ports move west with the column. The
+bumps stand on the same 50 um checkerboard centred on the smaller die: 7
+columns and 4 rows, the first centred at (28.929, 16.8) um from the lower
+left corner, VDD where row and column numbers add to an even number, 14 of
+each net. The partition keeps its pins on the inner edge at release 1.4's
+heights. The compact levels fill 62% of a partition's core against 53% in
+every earlier release.
+
 Known limits
 ------------
 

@@ -63,12 +63,13 @@ set recover_slew_limit   320
 # The coefficient banks stand from coef_bank_x, or from the core's middle
 # where it is empty. The free rows hold the cells at about 47%; a placement
 # target of 0.6 keeps each unit's logic together and leaves room for the
-# clock tree and repair. Scan chains follow the placement (place) or group
-# the flops by their clock gate within it (gate). The port registers stand in
-# a strip of port_strip_width along the east edge. The clock gates of the
-# SRAMs may take their clock sram_clock_lift stages higher in the tree. The
-# setup margins are those of the repair after the tree and after global
-# routing.
+# clock tree and repair. The port registers stand in a strip of
+# port_strip_width along the east edge. Scan chains follow the placement
+# (place) or group the flops by their clock gate within it (gate). The clock
+# gates of the SRAMs may take their clock sram_clock_lift stages higher in
+# the tree. The setup margins are those of the repair after the tree and
+# after global routing, which holds back route_adjustments of each layer's
+# tracks for the detailed router.
 set coef_bank_x        {}
 set placement_density  0.60
 set port_strip_width   10.8
@@ -76,6 +77,7 @@ set scan_order         place
 set sram_clock_lift    0
 set cts_setup_margin   10
 set route_setup_margin 15
+set route_adjustments  {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.0}
 
 # SETTINGS OF A DERIVATIVE
 # A derivative names a file of its own settings, which replace the defaults

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # straps, which are already taken out of its capacity. M6 therefore keeps its
 # whole capacity, M5 most of it, and the cell pins' layers give the most.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.0} {
+foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

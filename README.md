@@ -134,22 +134,23 @@ The landing test, which CI runs, is:
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks on the top, on the ECO 1 copy of the top and (without mutants) on
-the partition, the partition flow through global placement with its equivalence
-proof, the floorplan check and the early constraint checks of both levels,
-and the same flow, proof and early checks for the 1,200 MHz grade. For
-release 1.3 it adds the lock, design, bench and mutant checks on the ECO 2
-copy, the spares partition's flow through the scan stitch (which places
-its groups) and the early checks of both spares levels, and for release 1.4
-the same on the power copy: lock, design, bench and mutants of
-`feq_top_lp`, the power partition through the scan stitch and the early
-checks of both power levels.
+the partition, the partition flow through global placement with its
+equivalence proof, the floorplan check and the early constraint checks of
+both levels. For releases 1.2 and 1.3 it runs the early checks of both
+tops and the lock, design, bench and mutant checks on the ECO 2 copy; their
+partition flows run in `make signoff`. For release 1.4 it runs the lock,
+design, bench and mutant checks of `feq_top_lp`, the power partition
+through the scan stitch and the early checks of both power levels, and for
+release 1.5 the first compact partition through the scan stitch with its
+equivalence proof and floorplan check against the compact settings, and the
+early checks of both compact levels.
 Other targets:
 
 | target | what it builds |
 |---|---|
 | `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner and mode |
 | `make route-top gds-top views-top` | routed top, the merged GDS and the top's views of both modes |
-| `make signoff` | release 1.0 from its sources, ECO 1 on it, the 1,200 MHz grade, its spares base, ECO 2 and the power levels, the sign-off command on all ten configurations, and the own checks of the six tops; `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=4` runs the release, grade, release 1.3 and release 1.4 chains side by side (threads per chain by `SIGNOFF_THREADS` and `SIGNOFF_THREADS_<CHAIN>`) |
+| `make signoff` | release 1.0 from its sources, ECO 1 on it, the 1,200 MHz grade, its spares base, ECO 2, the power levels and the compact levels, the sign-off command on all twelve configurations, and the own checks of the seven tops; `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=5` runs the release, grade, release 1.3, 1.4 and 1.5 chains side by side (threads per chain by `SIGNOFF_THREADS` and `SIGNOFF_THREADS_<CHAIN>`) |
 | `make eco1` | ECO 1: the patched copy (`eco1-sources`), its synthesis, the changed compare points, the ECO on the released top database, its reports, GDS and views in `build/feq_top_eco1` |
 | `make handoff-eco1` | the hand-off of release 1.1, with the ECO top |
 | `make grade1200` | the 1,200 MHz grade: its copy of the sources (`grade1200-sources`), synthesis at 833.3 ps and both levels routed, with GDS and views, in `build/feq_part_1200` and `build/feq_top_1200` |
@@ -168,6 +169,11 @@ Other targets:
 | `make handoff-1400` | the hand-off of release 1.4, in `build/handoff_1400`, with shift views that carry `scan_en` arcs and the recovery, gating and spare reports |
 | `make unit-lp`, `twin`, `lp-proof`, `gating-report-lp`, `power-breakdown-1300`, `power-breakdown-1400`, `power-train-lp`, `power-average-lp`, `check-ir-train-lp` | the column read bench, the twin benches against release 1.3, the equivalence proofs of the gates and bin stores, the gating report, the power breakdowns and the power windows |
 | `make doc-images-1400` | the routed pictures of release 1.4 and the clock gate maps of both levels |
+| `make compact` | release 1.5: the first compact partition and top, the partition's context and flat margins, and both compact levels routed with GDS and views, in `build/feq_part_compact` and `build/feq_top_compact` |
+| `make signoff-1500` | release 1.5 built and signed off alone with its own checks, the grid analysis of the first floorplans and the training window's power |
+| `make handoff-1500` | the hand-off of release 1.5, in `build/handoff_1500`, with the compact release's recovery, gating, hold-buffer and spare reports and the partition's layout context |
+| `make own-checks-compact`, `check-hold-buffers-compact`, `check-floor-compact`, `check-gating-compact`, `compact-grid-ir`, `compact-congestion`, `compact-trial-part` | the own checks of the compact levels, the grid analysis of the first floorplans, the partition's congestion map at global route and a partition trial with another settings file |
+| `make doc-images-1500` | the routed pictures of release 1.5 and the partition's congestion map |
 | `make bench-eco1`, `bench-1200` | the benches of the ECO 1 copy and of the grade's copy, at their periods |
 | `make eco1-frozen-list` | the ECO configuration's frozen except list against the ECO's change reports |
 | `make repeat-top` | a second top build in its own folder, compared with the first |

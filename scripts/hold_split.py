@@ -11,7 +11,7 @@ endpoint pin:
   SE    the scan enable into a flop or a clock gate
   D     a functional path into a flop
   SRAM  an SRAM's input pin
-  other a clock gate's enable, a port or another cell's pin
+  other a clock gate's enable, an output port or another cell's pin
 
 (inverters and buffers of the path are followed through on both sides) and
 under how the clocks of its launching and capturing flops or SRAM relate: the
@@ -29,6 +29,12 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 FLOP_PREFIXES = ("SDF", "DFF", "ASYNC_DFF", "DHL", "DLL")
+
+
+def output_ports(path):
+    """Names of the module's output ports, buses without their index."""
+    text = open(path).read()
+    return set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M))
 
 
 def parse(path):
@@ -98,6 +104,7 @@ def main():
     args = parser.parse_args()
 
     instances = parse(args.netlist)
+    outputs = output_ports(args.netlist)
     drivers, sinks = build_nets(instances)
     holds = {n for n in instances if re.fullmatch(r"hold\d+", n)}
     if not holds:
@@ -139,7 +146,10 @@ def main():
                 continue
             seen.add(name)
             run.append(name)
-            for sink, pin in sinks.get(instances[name][1]["Y"][0], []):
+            net = instances[name][1]["Y"][0]
+            if re.sub(r"\[\d+\]$", "", net) in outputs:
+                ends.append((None, net))
+            for sink, pin in sinks.get(net, []):
                 if sink in holds:
                     stack.append(sink)
                 else:
@@ -151,6 +161,9 @@ def main():
         for _ in range(8):
             later = []
             for sink, pin in through:
+                if sink is None:
+                    ends.append((sink, pin))
+                    continue
                 cell = instances[sink][0]
                 if cell.startswith(("INV", "BUF")) and pin == "A":
                     later.extend(sinks.get(instances[sink][1]["Y"][0], []))
@@ -162,6 +175,9 @@ def main():
         ends.extend(through)
         kinds = []
         for sink, pin in ends:
+            if sink is None:
+                kinds.append(("other", None))
+                continue
             cell = instances[sink][0]
             if is_flop(cell) and pin in ("SI", "SE", "D"):
                 kinds.append((pin, sink))
@@ -172,8 +188,8 @@ def main():
             else:
                 kinds.append(("other", sink))
         kind, sink = min(kinds, key=lambda k: rank[k[0]])
-        capture_cell = instances[sink][0]
-        if origin and is_flop(instances[origin[0]][0]) and (is_flop(capture_cell) or capture_cell.startswith("fake")):
+        capture_cell = instances[sink][0] if sink else ""
+        if sink and origin and is_flop(instances[origin[0]][0]) and (is_flop(capture_cell) or capture_cell.startswith("fake")):
             launch = clock_group(instances, drivers, origin[0])
             capture = clock_group(instances, drivers, sink)
             relation = "same gate" if launch == capture else "across gates"

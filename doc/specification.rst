@@ -1145,3 +1145,41 @@ figures at SS, which must stay at 20 ps or more. The flat check reads about
 the flow's figure, and sign-off about 6 ps more, so the flow keeps 22 ps. The
 stage's report is ``reports/recover.rpt`` of each level, and the run record
 "Power recovery after routing" gives the trials that set its targets.
+
+Compact outline (release 1.5)
+-----------------------------
+
+Release 1.5 builds release 1.4's power copy, unchanged, on a smaller outline
+(``make compact``, ``feq_part_compact`` and ``feq_top_compact``). Function,
+ports, registers, clocks, port budgets and cycle counts are release 1.4's.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition is 149.202 um by 82.08 um (2,763 sites by 304 rows) and holds
+its cells, taps and macros at 62% of its core, against 53% in every earlier
+release. The die is 357.858 um by 183.6 um in release 1.4's arrangement,
+with 10.8 um west and east channels. The settings that differ from the
+release's are in ``flow/compact/``: outline, coefficient bank position,
+placement target, global route reserves, scan order, SRAM clock gates, grid
+offsets of the top and the setup margins.
+
+Setup floor
+~~~~~~~~~~~
+
+Each level keeps at least 30 ps of setup slack at SS in the functional mode
+on its flow's routed report, on sign-off's figure and on the flat timing
+paths that end in it (``make check-floor-compact``). The top gets there
+through its repair target after global routing and recovers no power. The
+partition recovers to the floor, with the context that a first compact top
+gives its pins (the latest arrival and largest slew of each pin group over
+the four instances) and with margins at the endpoints whose flat slack
+differs between the instances, in its layout constraints.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The partition holds at most 1,300 hold buffers
+(``make check-hold-buffers-compact``). Its scan chains run through the flops
+of one clock gate before the next, and the clock gates of its SRAMs take
+their clock one stage higher in the tree than the tree builder left them.

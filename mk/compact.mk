@@ -296,7 +296,7 @@ doc-images-1500: compact
 	$(MAKE) --no-print-directory $(COMPACT_PART)/reports/congestion.png
 	convert $(COMPACT_PART)/reports/routed.png -resize 900x doc/images/feq_part_compact_routed.png
 	convert $(COMPACT_TOP)/reports/routed.png -resize 900x doc/images/feq_top_compact_routed.png
-	convert $(COMPACT_PART)/reports/congestion.png -resize 600x doc/images/feq_part_compact_congestion.png
+	convert $(COMPACT_PART)/reports/congestion.png -resize 450x -colors 96 doc/images/feq_part_compact_congestion.png
 
 .PHONY: compact-congestion doc-images-1500
 

@@ -60,6 +60,13 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_lp      f9da68f sign-off (PASS)  +28.7     0       +10.4    0         0     2,801.5     release-1.4
 2026-12-26 part_lp     f9da68f release (PASS)   +25.0     0       +11.3    0         0     4,786.7     release-1.4
 2026-12-26 top_lp      f9da68f release (PASS)   +28.7     0       +10.4    0         0     2,801.5     release-1.4
+2026-12-26 part_cmp    5624006 routed, GDS      +31.7     0       +14.2    2         0     n/a         compact-margin
+2026-12-26 top_cmp     5624006 routed, GDS      +64.3     0       +13.7    0         0     n/a         compact-margin
+2026-12-26 part_cmp1   c7fdd0b routed, GDS      +41.1     0       +12.1    1         0     4,678.4     compact-margin
+2026-12-26 top_cmp1    c7fdd0b routed, GDS      +71.4     0       +13.2    0         0     2,849.3     compact-margin
+2026-12-26 part_cmpp   c7fdd0b routed, GDS      +31.3     0       +13.9    0         0     4,638.5     compact-margin
+2026-12-26 part_cmp    c7fdd0b routed, GDS      +31.9     0       +13.3    0         0     4,632.1     compact-floorplan
+2026-12-26 top_cmp     c7fdd0b routed, GDS      +60.1     0       +12.0    0         0     3,230.0     compact-floorplan
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -128,5 +135,15 @@ Records, one file each in this folder, by title:
 * twin-benches: "Twin benches against release 1.3", the power levels'
   mutant figures with the twin benches, why their register comparison
   cannot count in sign-off, each survivor's reason and the faults.
+* compact-floorplan: "Floorplan of the compact outline (release 1.5)", the
+  outline, the bank position from the data flow, the placement target, the
+  grid on the first floorplans, the congestion at global route with the
+  reserve trials, and the top's grid offsets.
+* hold-buffers: "Hold buffers of the gated partition (release 1.5)",
+  release 1.4's hold buffers split by mode and path, the scan order by
+  gate, the SRAM clock gates, the trials and the final counts.
+* compact-margin: "Margin and recovery of the compact levels (release
+  1.5)", the build order with the first top's context and the probe's flat
+  margins, the flat check before and after, and recovery.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

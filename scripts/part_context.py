@@ -7,7 +7,9 @@ partition's layout reads after its own constraints, in place of their
 driving cell. For each pin group it takes the worst over the four instances:
 
   inputs   the latest arrival, as the input delay where it is later than the
-           budget, and the largest slew, as the input transition
+           budget, and the largest slew, as the input transition for setup;
+           hold takes a sharp edge (no slew and no driver delay), at least as
+           fast as sign-off's driving cell
   outputs  the largest time that the top leaves between the pin and its
            capturing register, as the output delay where it exceeds the
            budget
@@ -113,7 +115,8 @@ def main():
         lines.append(f"# {group}: {len(entry['pins'])} pins; latest arrival {arrival:.1f} ps at {instance}/{pin}, "
                      f"largest slew {slew:.1f} ps at {slew_instance}/{slew_pin}")
         lines.append(f"set_input_delay {{*}}$clk_arrival -max {delay:.1f} [get_ports {{{group}}}]")
-        lines.append(f"set_input_transition {slew:.1f} [get_ports {{{group}}}]")
+        lines.append(f"set_input_transition -max {slew:.1f} [get_ports {{{group}}}]")
+        lines.append(f"set_input_transition -min 0 [get_ports {{{group}}}]")
         timed_inputs.append(group)
     for group in OUTPUT_GROUPS:
         if group not in worst:

@@ -42,11 +42,15 @@ set sram_clock_lift 1
 # GLOBAL ROUTE
 # With the release's reserves the global router left 2 to 5 tracks over the
 # adjusted capacity on M6 at the port strip's west edge beside the
-# cpe_phasor pins (x 138.5 um, y 49 to 54 um), where the detailed router then
-# found room. A placement target of 0.66 or 0.68, the banks 2.2 um further
-# west and a strip of 12.96 or 15.12 um each left 1 to 3 tracks. Holding back
-# 0.05 less of the horizontal M2 and M4 closed it.
+# cpe_phasor pins (x 138.5 um, y 49 to 54 um), where the input buffers of
+# those pins stand, and the detailed router then found room. A placement
+# target of 0.66 or 0.68, the banks 2.2 um further west and a strip of 12.96
+# or 15.12 um each left 1 to 3 tracks, and holding back 0.05 less of the
+# horizontal M2 and M4 closed it until the hold repair padded the inputs for
+# a sharp edge. Both together, the smaller reserve and a strip of 12.96 um,
+# leave no overflow.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.0}
+set port_strip_width 12.96
 
 # MARGIN AND RECOVERY
 # The partition keeps 30 ps of setup at SS on its own flow and sign-off

@@ -108,8 +108,21 @@ done
   done
   echo "]"
   echo "registers: paired"
-  echo "clock: ['clk', 'apb_clk']"
-  echo "control_rule: off"
+  # EQUIV_CLOCKS names the clock ports: both of the top's by default, clk
+  # alone for a partition. The control rule is off with two clocks, and where
+  # EQUIV_CONTROL_RULE=off asks for it.
+  clocks=${EQUIV_CLOCKS:-clk apb_clk}
+  printf "clock: ["
+  first=1
+  for clock in $clocks; do
+    [ $first = 1 ] || printf ", "
+    printf "'%s'" "$clock"
+    first=0
+  done
+  echo "]"
+  if [ "$(echo $clocks | wc -w)" -gt 1 ] || [ "${EQUIV_CONTROL_RULE:-on}" = off ]; then
+    echo "control_rule: off"
+  fi
   echo "constants: {scan_en: 0}"
   echo "threads: ${EQUIV_THREADS:-4}"
   echo "budget_wall_s: 1800"

@@ -302,17 +302,33 @@ doc-images-1500: compact
 
 # LANDING CHECKS
 # The first compact partition (the release's constraints, no recovery, which
-# comes after routing) through global placement and scan stitching with the
-# release's CI checks, its equivalence proof and floorplan check against the
-# compact settings, and the top's synthesis for the early checks.
+# comes after routing) through global placement, scan stitching and detailed
+# placement, with the release's CI checks on the stitched database, the
+# proof of its stitched netlist against the synthesis that the power copy's
+# gate proof covers, and the floorplan check of the legalized placement
+# against the compact settings; and the top's synthesis for the early
+# checks. The proof takes every spare flop as free and holds scan_en low.
+# Its control rule is off: the stitched netlist's only new readers of
+# registers are the next flops' scan inputs, which the rule flags although
+# scan_en holds them unread.
 ci-flow-compact: $(LP_SOURCES)/applied
-	$(COMPACT_FIRST_MAKE) ci-flow synth-top
+	$(COMPACT_FIRST_MAKE) ci-flow synth-top $(COMPACT_PART_FIRST)/9_detail_place.odb
+
+$(COMPACT)/spare_flops.txt: $(COMPACT_PART_FIRST)/8_scan_stitch.v
+	mkdir -p $(@D)
+	grep -o 'SDFH[^ ]* spare_[0-9_]*flop' $< | awk '{ print "free", $$2 }' > $@
+	@[ -s $@ ] || { echo "FAIL no spare flop found in $<" >&2; exit 1; }
 
 equiv-part-compact: $(LP_SOURCES)/applied
-	$(COMPACT_FIRST_MAKE) equiv-part
+	$(COMPACT_FIRST_MAKE) $(COMPACT_PART_FIRST)/8_scan_stitch.v synth-part
+	$(MAKE) --no-print-directory $(COMPACT)/spare_flops.txt
+	EQUIV_TOP=feq_part EQUIV_CLOCKS=clk EQUIV_CONTROL_RULE=off \
+	  $(call prove_netlist,build/synth_lp/feq_part/feq_part.v,$(COMPACT_PART_FIRST)/8_scan_stitch.v,$(COMPACT)/proof,$(COMPACT)/spare_flops.txt)
 
 check-floorplan-part-compact: $(LP_SOURCES)/applied
-	$(COMPACT_FIRST_MAKE) check-floorplan-part
+	$(COMPACT_FIRST_MAKE) $(COMPACT_PART_FIRST)/9_detail_place.odb
+	CHECK_LEVEL=feq_part CHECK_DB=$(COMPACT_PART_FIRST)/9_detail_place.odb FLOW_SETTINGS=flow/compact/feq_part.tcl \
+	  $(call layout,scripts/check_floorplan.tcl,$(COMPACT_PART_FIRST)/logs/check_floorplan.log)
 
 .PHONY: ci-flow-compact equiv-part-compact check-floorplan-part-compact
 

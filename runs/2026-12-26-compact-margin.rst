@@ -12,7 +12,12 @@ Top
 
 The top runs no recovery (``TOP_RECOVER=none``). Its figure comes from the
 repair after global routing, whose target is 40 ps (``route_setup_margin``
-in ``flow/compact/feq_top.tcl``), 20 ps after the tree.
+in ``flow/compact/feq_top.tcl``), 20 ps after the tree. In the clean
+checkout of c7681ea the first top read +58.5 ps at SS after routing and the
+final top +66.6 ps. The repair reaches its target by sizing most of the
+top's cells together; in one build of the local folder it added 5,518
+buffers to do so (24,637 cells of the top's own against 18,814 in the clean
+build), so the top's cell count moves from build to build by that much.
 
 Order of the partition's build
 ------------------------------
@@ -37,30 +42,39 @@ Order of the partition's build
 5. The partition with context and margins, recovered to 30 ps, its views,
    and the top on them.
 
-The context of the final build (``build/compact/feq_part_context.sdc``,
-handed over as ``reports/timing/feq_part_layout_context.sdc``), worst over
-the four instances at SS, against the partition's budget of 375 ps:
+The context of the clean-checkout build of c7681ea
+(``build/compact/feq_part_context.sdc``, handed over as
+``reports/timing/feq_part_layout_context.sdc``), worst over the four
+instances at SS, against the partition's budget of 375 ps:
 
 ============== ===== ================ ============ ============================
 pin group      pins  latest arrival   largest slew delay in the constraints
 ============== ===== ================ ============ ============================
-rst_n          1     304.2 ps         91.2 ps      375 ps (budget)
-cfg_*          4     332.2 ps         84.5 ps      375 ps (budget)
-in_*           35    447.4 ps         130.1 ps     447.4 ps
-edge_lo_in_*   41    268.1 ps         131.2 ps     375 ps (budget)
-edge_hi_in_*   41    261.2 ps         133.3 ps     375 ps (budget)
-cpe_phasor_*   65    427.7 ps         107.7 ps     427.7 ps
+rst_n          1     312.0 ps         95.0 ps      375 ps (budget)
+cfg_*          4     285.9 ps         87.2 ps      375 ps (budget)
+in_*           35    427.1 ps         123.5 ps     427.1 ps
+edge_lo_in_*   41    288.1 ps         142.6 ps     375 ps (budget)
+edge_hi_in_*   41    260.2 ps         123.4 ps     375 ps (budget)
+cpe_phasor_*   65    427.5 ps         114.7 ps     427.5 ps
 ============== ===== ================ ============ ============================
 
 ============== ===== ========================== ==========================
 output group   pins  top's share after the pin  delay in the constraints
 ============== ===== ========================== ==========================
-out_*          35    193.1 ps                   375 ps (budget)
-edge_lo_out_*  41    389.4 ps                   389.4 ps
-edge_hi_out_*  41    380.2 ps                   380.2 ps
-cpe_corr_*     85    302.5 ps                   375 ps (budget)
-sts_*          5     244.1 ps                   375 ps (budget)
+out_*          35    210.5 ps                   375 ps (budget)
+edge_lo_out_*  41    385.9 ps                   385.9 ps
+edge_hi_out_*  41    379.8 ps                   379.8 ps
+cpe_corr_*     85    351.7 ps                   375 ps (budget)
+sts_*          5     256.2 ps                   375 ps (budget)
 ============== ===== ========================== ==========================
+
+The measured slews serve setup only. The first sign-off of a compact
+partition built with them for hold as well missed hold at FF by 9.5 ps on
+28 input-port paths (``edge_lo_in_data[13]`` into its port register): a
+slow edge had made the flow pad less than sign-off's driving cell asks.
+Hold now takes a sharp edge at every input (``set_input_transition -min
+0``), which is at least as fast as that driving cell, and the partition's
+hold buffers rose by about 490, on the port registers' inputs.
 
 The stream inputs run from the west mouth's registers to every partition's
 inner edge, across the column for the east pair, and the phasors from the
@@ -85,35 +99,33 @@ differing by 0.2 ps or more). The margins of step 4 follow the measured
 spread instead of a cause; on that build's probe 12 endpoints spread by
 2 ps or more, among them the sum register at 11.2 ps.
 
-On the final build the probe showed 7 endpoints spreading by 2 ps or more
-(of 1,193 under 90 ps): the sum register at 10.8 ps (23.5 ps in
-``u_part1``) and six ``u_avg`` group sums in ``u_part2``.
+On the clean-checkout build the probe showed 4 endpoints spreading by
+2 ps or more (of 1,219 under 90 ps): the sum register at 12.6 ps (20.1 ps in
+``u_part1``) and three ``u_avg`` group sums in ``u_part2``.
 
-============================ ======= ======= ======= ======= ===========
-build                        flow    u_part0 u_part1 u_part2 u_part3
-============================ ======= ======= ======= ======= ===========
-context only, first build    +31.7   +38.0   +21.3   +34.5   +38.0
-probe, final build           +31.3   n/a     +23.5   n/a     n/a
-context and margins, final   +31.9   flat worst +31.9 at u_part2 (u_rot)
-============================ ======= ======= ======= ======= ===========
+=============================== ======= =================================
+build                           flow    sum register 33, flat
+=============================== ======= =================================
+context only, first build       +31.7   +38.0, +21.3, +34.5, +38.0
+probe, clean checkout           +31.4   +20.1 in ``u_part1``
+context and margins, clean      +30.1   FLAT-SUM
+=============================== ======= =================================
 
-The rows give the flow's setup at SS and the flat check's slack at the sum
-register in each instance (the probe's row names only its worst instance).
-On the final layouts the flat check's worst setup at SS is +31.9 ps, at
-``u_part2``'s rotation multiplier, equal to the partition's own figure, and
-the top's worst is +60.1 ps (``make check-flat-timing-compact``).
+The flow column is the partition's own setup at SS; the flat column gives
+the sum register's slack in ``u_part0`` to ``u_part3`` where all four were
+read, else the worst instance. FLAT-RESULT
 
 Recovery
 --------
 
-=========================== ============ ============ ===================
-partition                   before       after        swaps and sizes
-=========================== ============ ============ ===================
-first build (no recovery)   +41.1 ps     n/a          none
-probe (context)             +41.9 ps     +31.3 ps     7,365 Vt, 85 smaller
-final (context, margins)    +38.1 ps     +31.9 ps     6,803 Vt, 65 smaller
-=========================== ============ ============ ===================
+=========================== ============ ============ ======================
+partition (clean checkout)  before       after        changes
+=========================== ============ ============ ======================
+first (no recovery)         +45.2 ps     n/a          none
+probe (context)             +44.6 ps     +31.4 ps     8,031 Vt, 93 smaller
+final (context, margins)    +46.0 ps     +30.1 ps     9,421 Vt, 115 smaller
+=========================== ============ ============ ======================
 
 Recovery targets are 32 ps for threshold swaps, 40 ps for smaller cells and
 30 ps for the closing rounds, which took nothing back. The SLVT share of
-the partition fell from 22.3% (first build) to 10.7%.
+the partition fell from 27.7% (first build) to 11.0%.

@@ -169,7 +169,7 @@ compact-trial-part: $(LP_SOURCES)/applied
 COMPACT_CHECK_VARS = $(COMPACT_LEVEL_VARS) HOLD_LIMIT=$(COMPACT_HOLD_LIMIT) FLOOR_PS=$(COMPACT_FLOOR_PS) SIGNOFF_PART_CONFIG=signoff/feq_part_compact.toml \
   SIGNOFF_TOP_CONFIG=signoff/feq_top_compact.toml
 COMPACT_OWN = $(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) SCAN_TOP_NETLIST=$(COMPACT_TOP)/14_fill.v \
-  -o $(COMPACT_PART)/14_fill.odb -o $(COMPACT_TOP)/14_fill.odb
+  -o $(COMPACT_PART)/14_fill.odb -o $(COMPACT_TOP)/14_fill.odb -o $(COMPACT_PART_SDC) -o $(COMPACT_PART_SHIFT_SDC)
 COMPACT_HOLD_LIMIT := 1300
 COMPACT_FLOOR_PS := 30
 
@@ -232,8 +232,9 @@ check-hold-buffers:
 
 # SETUP FLOOR
 # Each level's flow and sign-off figures at SS, and the flat paths that end in
-# it, against FLOOR_PS.
+# it, against FLOOR_PS; FLOOR_LEVELS=partition judges the partition alone.
 FLOOR_PS ?=
+FLOOR_LEVELS ?=
 FLOOR_PART_SIGNOFF ?= build/signoff/feq_part_compact/report.json
 FLOOR_TOP_SIGNOFF ?= build/signoff/feq_top_compact/report.json
 
@@ -242,7 +243,7 @@ check-floor:
 	@[ -n "$(FLOOR_PS)" ] || { echo "FAIL check-floor: no floor given (FLOOR_PS)" >&2; exit 1; }
 	rm -rf $(CHECKS)/floor $(CHECKS)/floor.rpt
 	mkdir -p $(CHECKS)/floor
-	$(FLAT_ENV) FLAT_OUT=$(CHECKS)/floor FLOOR_PS=$(FLOOR_PS) FLOOR_PART_REPORT=$(PART)/reports/final_func_timing.rpt \
+	$(FLAT_ENV) FLAT_OUT=$(CHECKS)/floor FLOOR_PS=$(FLOOR_PS) FLOOR_LEVELS="$(FLOOR_LEVELS)" FLOOR_PART_REPORT=$(PART)/reports/final_func_timing.rpt \
 	  FLOOR_TOP_REPORT=$(TOP_REPORTS)/final_func_timing.rpt FLOOR_PART_SIGNOFF=$(FLOOR_PART_SIGNOFF) \
 	  FLOOR_TOP_SIGNOFF=$(FLOOR_TOP_SIGNOFF) $(call check_session,scripts/check_floor.tcl,$(CHECKS)/floor/floor.log)
 	tclsh scripts/check_summary.tcl "setup floor" $(CHECKS)/floor.rpt $(CHECKS)/floor/func_ss.items
@@ -295,7 +296,7 @@ compact-congestion: $(COMPACT_PART)/reports/congestion.png
 doc-images-1500: compact
 	$(MAKE) --no-print-directory $(COMPACT_PART)/reports/congestion.png
 	convert $(COMPACT_PART)/reports/routed.png -resize 900x doc/images/feq_part_compact_routed.png
-	convert $(COMPACT_TOP)/reports/routed.png -resize 900x doc/images/feq_top_compact_routed.png
+	convert $(COMPACT_TOP)/reports/routed.png -resize 600x doc/images/feq_top_compact_routed.png
 	convert $(COMPACT_PART)/reports/congestion.png -resize 450x -colors 96 doc/images/feq_part_compact_congestion.png
 
 .PHONY: compact-congestion doc-images-1500

@@ -6,6 +6,14 @@
 # instance, or in the top's own flops, SRAMs and ports). A missing report or
 # figure fails.
 set floor $::env(FLOOR_PS)
+# FLOOR_LEVELS limits the check to some levels (partition, top), as a level's
+# own sign-off run needs before the other level's report exists.
+set levels [expr {[info exists ::env(FLOOR_LEVELS)] && $::env(FLOOR_LEVELS) ne "" ? $::env(FLOOR_LEVELS) : {partition top}}]
+foreach level $levels {
+  if {$level ni {partition top}} {
+    error "FLOOR_LEVELS names '$level', partition or top expected"
+  }
+}
 set ::env(FLAT_MODE) func
 set ::env(FLAT_CORNER) ss
 
@@ -36,7 +44,10 @@ proc signoff_figure {file} {
 }
 
 set flow [dict create partition [flow_figure $::env(FLOOR_PART_REPORT)] top [flow_figure $::env(FLOOR_TOP_REPORT)]]
-set signoff [dict create partition [signoff_figure $::env(FLOOR_PART_SIGNOFF)] top [signoff_figure $::env(FLOOR_TOP_SIGNOFF)]]
+set signoff [dict create]
+foreach level $levels {
+  dict set signoff $level [signoff_figure $::env([expr {$level eq "partition" ? "FLOOR_PART_SIGNOFF" : "FLOOR_TOP_SIGNOFF"}])]
+}
 
 source [file join [file dirname [info script]] flat_session.tcl]
 
@@ -56,7 +67,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $window -sort_by_slac
   }
 }
 
-foreach level {partition top} {
+foreach level $levels {
   set figure [dict get $flow $level]
   item [expr {$figure >= $floor ? "PASS" : "FAIL"}] [format "floor %s flow: setup %.1f ps at SS (floor %.0f ps)" \
     $level $figure $floor]

@@ -154,8 +154,9 @@ reason = "reserved register bits ignore writes; only WINDOW[3:0] and CONTROL[1:0
 # One bad input for each of the project's own checks, run by the targets of
 # the compact levels on their databases, the tables that their IR check kept
 # and the power copy's RTL, one for the spare inventory, and one each for the
-# release's checks: the hold-buffer count, the setup floor and the gating
-# report. The flat check's
+# release's checks: the hold-buffer count (release 1.4's partition netlist in
+# the compact one's place), the setup floor (the partition alone, since the
+# top's own report is being written) and the gating report. The flat check's
 # reading of the grade's period is shown by the grade's own configuration,
 # whose constraints these are.
 [[fault]]
@@ -249,14 +250,15 @@ needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_compact/14_fill.od
 
 [[fault]]
 name = "hold_buffers_of_release_1_4"
-command = "make check-hold-buffers-compact HOLD_PART_NETLIST=build/feq_part_lp/14_fill.v"
+build = "cp build/feq_part_lp/14_fill.v build/feq_part_compact/14_fill.v"
+command = "make check-hold-buffers-compact"
 says = "FAIL hold buffers feq_part: 2570"
-needs = ["build/feq_part_lp/14_fill.v", "build/feq_top_compact/14_fill.v"]
+needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_compact/14_fill.v", "build/feq_top_compact/14_fill.v"]
 
 [[fault]]
 name = "floor_report_low"
 build = "python3 tests/faults/floor_report_low.py build/signoff/feq_part_compact/report.json"
-command = "make check-floor-compact"
+command = "make check-floor-compact FLOOR_LEVELS=partition"
 says = "FAIL floor partition sign-off"
 needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_compact/14_fill.v",
   "build/feq_top_compact/14_fill.spef", "build/feq_part_compact/reports/final_func_timing.rpt",

@@ -100,48 +100,52 @@ layer first and then M2 to M6; it leaves out blockages and straps, so it is
 an estimate beside the router's own report.
 
 * M6 carries every horizontal wire across the SRAM columns, where M2 to M4
-  are blocked. Its fullest gcells lie over the upper register file of the
-  second bank and in the channel between the banks at 61 to 65 um, where
-  the coefficient bits and the delayed data meet the equalizer; they stand
-  at the track count there, and the router's report has no overflow.
-* M3 fills to 95 to 100% in a few gcells of the channel between the
-  coefficient banks and east of the second bank, where the channel's
-  registers take their pins.
+  are blocked. Its fullest gcells lie in the channel between the banks at
+  63 to 65 um, beside the upper register files, where the coefficient bits
+  and the delayed data meet the equalizer. Ten of them reach the track
+  count by this estimate (101%); the router's report has no overflow there.
+* M3 fills to 95 to 107% in a few gcells of the channel between the
+  coefficient banks and at the port strip's west edge beside the clock pin.
 * With the release's reserves (M2 0.30, M4 0.25 of the tracks held back)
   the router ended with 2 to 5 tracks over the adjusted capacity on M6 at
   the port strip's west edge beside the ``cpe_phasor`` pins (x 138.5 um,
-  y 49 to 54 um), all edges with free tracks left (GRT-9010). The detailed
-  router then closed with no marker.
+  y 49 to 54 um), where those pins' input buffers stand, all edges with free
+  tracks left (GRT-9010). The detailed router then closed with no marker.
 
-Trials on the reserve, each a partition to global route with the final
-constraints (``make compact-trial-part``):
+Trials on the reserve, each a partition to global route with the
+constraints of the build at hand (``make compact-trial-part``):
 
-====================================== ============== =============
-trial                                  overflow       setup at GR
-====================================== ============== =============
-release reserves, target 0.70          2 to 5 tracks  +39.5 ps
-banks 2.2 um further west (69.12 um)   2 tracks       +31.9 ps
-placement target 0.66                  1 track        +42.4 ps
-placement target 0.68, strip 12.96 um  3 tracks       +37.0 ps
-port strip 12.96 um                    2 tracks       +38.4 ps
-port strip 15.12 um                    1 track        +38.6 ps
-100 congestion rounds                  5 tracks       +39.5 ps
-M2 0.25 and M4 0.20 held back          none           +40.8 ps
-====================================== ============== =============
+======================================== ============== =============
+trial                                    overflow       setup at GR
+======================================== ============== =============
+release reserves, target 0.70            2 to 5 tracks  +39.5 ps
+banks 2.2 um further west (69.12 um)     2 tracks       +31.9 ps
+placement target 0.66                    1 track        +42.4 ps
+placement target 0.68, strip 12.96 um    3 tracks       +37.0 ps
+port strip 12.96 um                      2 tracks       +38.4 ps
+port strip 15.12 um                      1 track        +38.6 ps
+100 congestion rounds                    5 tracks       +39.5 ps
+M2 0.25 and M4 0.20 held back            none           +40.8 ps
+======================================== ============== =============
 
-We took the last (``route_adjustments`` in the compact settings). The
-detailed router had closed every earlier build with no marker, so the
-smaller reserve on the two horizontal layers costs it nothing we could see.
-The final partition routed globally with no overflow and in detail with no
-marker, with setup +31.9 ps at SS after recovery.
+The last closed the build at hand, but the next one padded every partition
+input for hold against a sharp edge (run record "Margin and recovery of the
+compact levels"), and the input buffers beside the ``cpe_phasor`` pins
+brought 2 tracks back. With those pads:
 
-Grid offsets of the top
------------------------
+======================================== ============== =============
+trial                                    overflow       setup at GR
+======================================== ============== =============
+M2 0.25 and M4 0.20 held back            2 tracks       +38.1 ps
+M2 0.20 and M4 0.15 held back            1 track        +39.0 ps
+and placement target 0.68                1 track        +39.3 ps
+M2 0.25, M4 0.20 and a 12.96 um strip    none           +39.5 ps
+======================================== ============== =============
 
-The first compact top left 17 router markers at the die's east edge and
-shorted six ``out_data`` pins: on the 357.858 um die the release's offsets
-put an M7 VDD strap and the core grid's last M5 VDD strap over the east
-pins. A second run with the M7 offset moved still left 14 (the M5 strap).
-With ``m7_offset`` 1.958 um and ``m5_offset`` 1.572 um the east edge falls
-where release 1.4's 405.486 um die has it in each 2.7 um pattern, and the
-router closed with no marker.
+We took the last (``route_adjustments`` and ``port_strip_width`` in the
+compact settings). The detailed router had closed every earlier build with
+no marker, so the smaller reserve on the two horizontal layers costs it
+nothing we could see. The wider strip gives the port registers and the
+input buffers room along the pins. In the clean-checkout build the
+partition routed globally with no overflow and in detail with no marker,
+with setup +30.1 ps at SS after recovery.

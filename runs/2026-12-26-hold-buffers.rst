@@ -82,34 +82,38 @@ before the hold repair.
 Result
 ------
 
-The final compact partition (context and margins in its constraints,
-recovered) and top, from ``make compact``:
+The clean-checkout build of c7681ea (``make compact``): the partition with
+its context and margins, recovered, and the top on it.
 
-=============== ========= ============ ================= =======
+================ ========= ============ ================= =======
 feq_part_compact same gate across gates launch not a flop total
-=============== ========= ============ ================= =======
-SI (scan path)  120       2            3                 125
-SE              0         0            3                 3
-D               2         15           209               226
-SRAM input      127       264          22                413
-other           0         0            3                 3
-total           249       281          240               770
-=============== ========= ============ ================= =======
+================ ========= ============ ================= =======
+SI (scan path)   115       2            3                 120
+SE               0         0            3                 3
+D                7         14           510               531
+SRAM input       127       243          76                446
+other            0         0            13                13
+total            249       259          605               1,113
+================ ========= ============ ================= =======
 
-By mode the functional repair inserted 767 (670 after the tree, 97 after
-global routing) and the shift repair 3. The gated subtrees, measured on the
-routed partition, sit within 141 to 159 ps at SS and 90 to 101 ps at FF, and
-the SRAMs 13 ps (SS) and 9 ps (FF) before the flops' mean.
+By mode the functional repair inserted 1,110 (973 after the tree, 137
+after global routing) and the shift repair 3. The D column holds the port
+registers' inputs, which hold takes against a sharp edge (run record
+"Margin and recovery of the compact levels"); they account for about 490
+of its 531. The routed tree puts the flops between 135 and 163 ps at SS
+and 90 and 106 ps at FF, and the SRAMs 9 ps (SS) and 7 ps (FF) before the
+flops' mean.
 
 =============== ============ ============ ============
 level           release 1.3  release 1.4  release 1.5
 =============== ============ ============ ============
-partition       1,097        2,570        770
-top             1,595        1,901        1,767
+partition       1,097        2,570        1,113
+top             1,595        1,901        1,445
 =============== ============ ============ ============
 
-The partition meets the 1,300 with 530 to spare. The top's chains are still
-stitched by place: 434 of its 618 scan-path pads cross between the
+The partition meets the 1,300 with 187 to spare; the scan paths took 1,174
+pads out and the SRAM clock gates about 250. The top's chains are still
+stitched by place: 368 of its 447 scan-path pads cross between the
 common-phase unit's gated bank and the ungated registers or the edge unit's
-bank. The top has no cap; ordering its chains by gate is left for a later
-release.
+bank. The top has no cap, and ordering its chains by gate is left for a
+later release.

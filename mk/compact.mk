@@ -362,3 +362,10 @@ handoff-1500: compact
 	  HANDOFF_README_ARGS=--compact -o $(COMPACT_PART)/14_fill.odb -o $(COMPACT_TOP)/14_fill.odb handoff
 
 .PHONY: handoff-1500
+
+# Timing excerpts of the release 1.5 hand-off, for the run records
+handoff-excerpts-1500:
+	$(PYTHON_EXE) scripts/timing_excerpts.py --handoff $(HANDOFF_1500) --out runs/handoff-timing-1500.rst \
+	  --target handoff-excerpts-1500 --title "Hand-off timing excerpts, release 1.5"
+
+.PHONY: handoff-excerpts-1500

@@ -636,3 +636,31 @@ power in the training window, die          159.7 mW                   ``make pow
 static IR, both levels, 1.25 x peak        1.45% VDD, 1.49% VSS       check-ir-lp
 static IR, 1.25 x the training window      1.47% VDD, 1.51% VSS       check-ir-train-lp
 ========================================== ========================== =====================================
+
+Release 1.5 figures come from ``make signoff`` in a clean checkout of
+c7681ea (run record "Release 1.5", the top's sign-off from its whole run
+again at 4d3c05f) and ``make handoff-1500`` on the same layouts, with both
+compact levels.
+
+========================================== ========================== =====================================
+figure, release 1.5                        value                      run
+========================================== ========================== =====================================
+setup slack, flat over both levels, SS     +30.1 ps                   check-flat-timing-compact
+hold slack, flat over both levels, FF      +13.2 ps                   check-flat-timing-compact
+``scan_en`` hold in shift, FF              +231.7 ps into the         check-flat-timing-compact
+                                           partitions, +64.0 ps into
+                                           the top
+setup / hold slack, top, sign-off          +73.0 / +13.2 ps           ``feq_top_compact``
+setup / hold slack, partition, sign-off    +35.1 / +11.9 ps           ``feq_part_compact``
+late insertion delay, SS (limit 600 ps)    414.7 ps                   check-clock-compact
+skew, SS / TT / FF (limit 100 ps)          53.2 / 46.6 / 43.2 ps      check-clock-compact
+views against routed timing, worst         1.40 ps (limit 2 ps),      ``make handoff-1500`` (view check)
+                                           ``scan_en`` arcs included
+hand-off constraints, slack against flow   within 0.1 ps at every     ``make handoff-1500`` (``reports/sdc``)
+                                           port
+power in the peak window, die (estimate)   147.0 mW                   ``feq_top_compact``
+power in the peak window, one partition    28.1 mW                    ``feq_part_compact``
+power in the training window, die          158.6 mW                   ``make power-train-compact``
+static IR, both levels, 1.25 x peak        1.33% VDD, 1.31% VSS       check-ir-compact
+static IR, 1.25 x the training window      1.39% VDD, 1.38% VSS       check-ir-train-compact
+========================================== ========================== =====================================

@@ -108,12 +108,17 @@ build                           flow    sum register 33, flat
 =============================== ======= =================================
 context only, first build       +31.7   +38.0, +21.3, +34.5, +38.0
 probe, clean checkout           +31.4   +20.1 in ``u_part1``
-context and margins, clean      +30.1   FLAT-SUM
+context and margins, clean      +30.1   +55.4, +52.6, +55.4, +55.4
 =============================== ======= =================================
 
 The flow column is the partition's own setup at SS; the flat column gives
 the sum register's slack in ``u_part0`` to ``u_part3`` where all four were
-read, else the worst instance. FLAT-RESULT
+read, else the worst instance. With its margin the sum register keeps
++52.6 ps in its worst instance, 2.8 ps below the others. On the final
+layouts the flat check's worst setup at SS is +30.1 ps, at ``u_part1``'s
+pilot correlator, equal to the partition's own figure, and the top's worst
+is +66.6 ps (``make check-flat-timing-compact``, ``make
+check-floor-compact``).
 
 Recovery
 --------

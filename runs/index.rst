@@ -67,6 +67,12 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 part_cmpp   c7fdd0b routed, GDS      +31.3     0       +13.9    0         0     4,638.5     compact-margin
 2026-12-26 part_cmp    c7fdd0b routed, GDS      +31.9     0       +13.3    0         0     4,632.1     compact-floorplan
 2026-12-26 top_cmp     c7fdd0b routed, GDS      +60.1     0       +12.0    0         0     3,230.0     compact-floorplan
+2026-12-26 part_cmp    c7681ea routed, GDS      +30.1     0       +10.8    0         0     4,684.5     release-1.5
+2026-12-26 top_cmp     c7681ea routed, GDS      +66.6     0       +13.8    0         0     2,776.0     release-1.5
+2026-12-26 part_cmp    c7681ea sign-off (PASS)  +35.1     0       +11.9    0         0     4,684.5     release-1.5
+2026-12-26 top_cmp     4d3c05f sign-off (PASS)  +73.0     0       +13.2    0         0     2,776.0     release-1.5
+2026-12-26 part_cmp    c7681ea release (PASS)   +35.1     0       +11.9    0         0     4,684.5     release-1.5
+2026-12-26 top_cmp     4d3c05f release (PASS)   +73.0     0       +13.2    0         0     2,776.0     release-1.5
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -135,6 +141,10 @@ Records, one file each in this folder, by title:
 * twin-benches: "Twin benches against release 1.3", the power levels'
   mutant figures with the twin benches, why their register comparison
   cannot count in sign-off, each survivor's reason and the faults.
+* release-1.5: "Release 1.5", the clean-checkout sign-off of all twelve
+  configurations, the comparison of releases 1.0 to 1.4 with their
+  signed-off layouts, the compact top's faults mended and its runs again,
+  and the release runs of both compact levels.
 * compact-floorplan: "Floorplan of the compact outline (release 1.5)", the
   outline, the bank position from the data flow, the placement target, the
   grid on the first floorplans, the congestion at global route with the

@@ -31,6 +31,22 @@ feq_part_1200,setup_slack_ns,0.037575
 feq_part_1200,synth_cells,28563
 feq_part_1200,timed_endpoints,20950
 feq_part_1200,wire_length_um,199450
+feq_part_compact,bench_cycles_per_symbol,128
+feq_part_compact,bench_peak_end_ns,6902
+feq_part_compact,bench_peak_start_ns,5039
+feq_part_compact,bench_update_cycles,2561
+feq_part_compact,cell_area_um2,4684.5
+feq_part_compact,core_area_um2,12246.5
+feq_part_compact,die_area_um2,12246.5
+feq_part_compact,excepted_endpoints,0
+feq_part_compact,exceptions,1
+feq_part_compact,hold_slack_ns,0.011893
+feq_part_compact,period_ns,0.8333
+feq_part_compact,power_mw,28.149
+feq_part_compact,setup_slack_ns,0.035091
+feq_part_compact,synth_cells,27966
+feq_part_compact,timed_endpoints,26074
+feq_part_compact,wire_length_um,181777
 feq_part_lp,bench_cycles_per_symbol,128
 feq_part_lp,bench_peak_end_ns,6902
 feq_part_lp,bench_peak_start_ns,5039
@@ -97,6 +113,23 @@ feq_top_1200,setup_slack_ns,0.072933
 feq_top_1200,synth_cells,14483
 feq_top_1200,timed_endpoints,15116
 feq_top_1200,wire_length_um,215240
+feq_top_compact,bench_cycles_per_symbol,128
+feq_top_compact,bench_peak_end_ns,6902
+feq_top_compact,bench_peak_start_ns,5039
+feq_top_compact,bench_update_cycles,2561
+feq_top_compact,cell_area_um2,2775.97
+feq_top_compact,core_area_um2,65702.7
+feq_top_compact,die_area_um2,65702.7
+feq_top_compact,excepted_endpoints,6638
+feq_top_compact,exceptions,13
+feq_top_compact,hold_slack_ns,0.013233
+feq_top_compact,max_delays_ns,10.8333
+feq_top_compact,period_ns,0.8333
+feq_top_compact,power_mw,146.988
+feq_top_compact,setup_slack_ns,0.072959
+feq_top_compact,synth_cells,14641
+feq_top_compact,timed_endpoints,18507
+feq_top_compact,wire_length_um,208502
 feq_top_eco1,bench_cycles_per_symbol,128
 feq_top_eco1,bench_peak_end_ns,7357
 feq_top_eco1,bench_peak_start_ns,5370

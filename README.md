@@ -11,9 +11,14 @@ grades: 1.125 GHz (release 1.1) and 1.2 GHz (releases 1.2 to 1.5).
 
 ![Routed top level of release 1.5: four partitions beside the central column](doc/images/feq_top_compact_routed.png)
 
+The picture is the routed compact top of release 1.5 (`make doc-images-1500`
+in the clean checkout of c7681ea); earlier releases' pictures are named in
+their release notes.
+
 **Status: releases 1.1 to 1.5 signed off; release 1.4 with one open
-item.** From a clean checkout of commit c7681ea, `make signoff` rebuilt
-releases 1.0 to 1.4 and built the compact levels of release 1.5. The
+item.** From a clean checkout (commit b880181, brought to c7681ea before
+the compact levels were built again), `make signoff` rebuilt releases 1.0
+to 1.4 and built the compact levels of release 1.5. The
 layouts of releases 1.0 to 1.4 came out identical to their signed-off ones
 (DEF, and GDS apart from its dates). The sign-off command gave SIGNOFF
 PASS for `feq_part_compact` (29 passed) and, in its whole run again at

@@ -122,5 +122,7 @@ Open items
   cell count moves by that much from build to build.
 * The whole workload's power window was not run for this release, only the
   peak and the training window.
+* The hand-off constraints and views are read back only in the layout
+  tool's own timer; no second timer reads them.
 * The open items of release 1.4 that concern its RTL and benches hold here
   too (release notes of release 1.4, Open items).

@@ -130,6 +130,8 @@ and the routed gating report.
   hold buffers pad scan paths between gated subtrees; the top has no cap.
 * In release 1.5 the partition's flow and flat figures stand at +30.1 ps,
   at the floor, and its hold buffers at 1,113 against 1,300.
+* The hand-off constraints and views are read back only in the layout
+  tool's own timer (`make handoff`'s checks); no second timer reads them.
 * DRC runs on sampled windows, and the rest of the die is unchecked.
 * Four mutants of the release 1.0 top's draw survive, and none changes a
   port of `feq_top` (`tb/README.rst` gives the argument for each).

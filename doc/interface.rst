@@ -118,7 +118,8 @@ zero. Reserved bits read as zero and ignore writes.
 ======= ========= ====== ============ ==================================================
 offset  name      access reset        fields
 ======= ========= ====== ============ ==================================================
-0x000   ID        RO     0x46455102   block identifier; 0x46455101 in releases 1.0 to 1.2
+0x000   ID        RO     0x46455103   block identifier; 0x46455101 in releases 1.0 to 1.2,
+                                      0x46455102 in releases 1.3 to 1.5
 0x004   WINDOW    RW     0x00000005   ``[3:0]`` averaging window W; 0 acts as 1, 10 to 15 as 9
 0x008   STATUS    RO     see below    state of the ``clk`` side
 0x00C   CONTROL   RW     0x00000000   ``[0]`` CPE_BYPASS, ``[1]`` CPE_HOLD
@@ -128,7 +129,8 @@ CONTROL exists from release 1.1 (ECO 1). In release 1.0 the offset 0x00C is
 unmapped and answered like any other unmapped address, which is how software
 tells the two apart. ID is the same in both. From release 1.3 (ECO 2) ID
 reads 0x46455102, so that software can tell a top with the phasor meaning
-rule below from one without it.
+rule below from one without it. From release 1.6 (ECO 3) ID reads 0x46455103, for
+the drop of long symbols (see "Long symbols (release 1.6)").
 
 CONTROL fields:
 
@@ -153,6 +155,8 @@ bits    name       meaning
 1       BUSY       an update is running in some partition
 2       BANK       partition 0's active bank
 3       MISMATCH   the four partitions' COEF_VALID, BUSY or BANK differ
+4       LONG       a beat of a long symbol has been dropped since ``rst_n`` (release
+                   1.6; reserved, read as zero, in earlier releases)
 15:8    UPDATES    bank swaps since ``rst_n``, modulo 256
 23:16   DROPPED    training symbols dropped since ``rst_n``, saturating at 255
 ======= ========== =================================================================
@@ -300,9 +304,11 @@ is in the stage 20 register: cycle ``t + 23``, where ``t`` is the cycle in
 which the symbol's 128th beat (beat ``k = 127``) is at ``in_``. For a symbol
 whose beats are consecutive that is ``t0 + 150``. A symbol cut short by the
 next ``in_sym`` before its 128th beat makes no load: the register and its
-mark stay as they were. A symbol with more than 128 beats loads 23 cycles
-after its 128th beat and again 23 cycles after its 256th, 384th and so on,
-each time with the phasor of the pilots in the 128 beats before. Symbols
+mark stay as they were. In releases 1.3 to 1.5 a symbol with more than 128
+beats loads 23 cycles after its 128th beat and again 23 cycles after its
+256th, 384th and so on, each time with the phasor of the pilots in the 128
+beats before; release 1.6 drops its beats after the 128th, so it loads once
+(see "Long symbols (release 1.6)"). Symbols
 that the ``clk`` side does not accept (before the start after ``rst_n``)
 reach no partition and make no load.
 
@@ -311,7 +317,7 @@ Class of a load. A load is of a well-formed data symbol unless either holds:
 * the symbol is a training symbol (``in_train`` on its beat 0);
 * the symbol is long, and its 129th beat (a beat without ``in_sym`` after
   the 128th) is at ``in_`` no later than cycle ``t + 20``;
-* the load is a long symbol's second or later one.
+* the load is a long symbol's second or later one (releases 1.3 to 1.5).
 
 A long symbol whose 129th beat comes later than ``t + 20`` (which takes a gap
 inside a symbol, already outside the contract) counts as well-formed at its
@@ -360,3 +366,61 @@ so HOLD set then holds (16384, 0) until it is cleared, as in release 1.2.
 A held phasor is kept across a bank swap, and ``apb_rst_n`` leaves both the
 register and the mark as they are.
 
+Long symbols (release 1.6)
+--------------------------
+
+From release 1.6 (ECO 3) the top accepts at most 128 beats a symbol. A
+symbol with more, such as one whose next ``in_sym`` was lost upstream, is
+handled as its first 128 beats followed by idle input. Everything else in
+releases 1.3 to 1.5 stands, with the counts below taken from the 128th
+accepted beat.
+
+Accepted and dropped beats. A beat (``in_valid`` high) is accepted when the
+``clk`` side passes it to the partitions. Before the start after ``rst_n``
+(see "Resets") no beat is accepted. From the start on, every beat is
+accepted except those that are dropped: once 128 beats of a symbol have been
+accepted, every further beat with ``in_sym`` low is dropped, up to the next
+beat with ``in_sym`` high, which is accepted and starts a symbol as before. A
+beat is dropped at the column stage, two cycles after its cycle at ``in_``,
+and the partitions see an idle cycle in its place. Every other beat keeps
+its cycle, so the output, the training decisions, the reorder's banks and
+the bank swaps of a stream with long symbols are those of the same stream
+with ``in_valid`` low in the cycle of each dropped beat. A symbol cut short
+by the next ``in_sym`` before its 128th beat is handled as before
+(undefined output, no load).
+
+Counts. Every cycle that this document and the specification count from a
+symbol's last beat is counted from its 128th accepted beat: the load cycle
+``t`` (the cycle in which beat ``k = 127`` is at ``in_``), the start of a
+channel update after a Y symbol, and the bank swap at its end. The beats
+that follow do not move any of them.
+
+Loads. A long symbol loads the phasor register once, in cycle ``t + 23``,
+with the phasor of the pilots in its 128 accepted beats. Its later beats
+make no load. Class of a load, in place of the list in "Phasor meaning
+(release 1.3)". A load is of a well-formed data symbol unless either holds:
+
+* the symbol is a training symbol (``in_train`` on its beat 0);
+* a beat of the symbol was dropped and was at ``in_`` no later than cycle
+  ``t + 20``.
+
+The second class stays because a long symbol may hold an inserted beat, and
+then its first 128 beats are not one symbol and their phasor has no meaning.
+A symbol whose first dropped beat is at ``in_`` later than ``t + 20`` (which
+takes a gap inside the symbol) counts as well-formed. The mark and the
+table of "Phasor meaning (release 1.3)" apply to the load unchanged, and
+around a long symbol L between D0 and D1 the table of HOLD writes is that of
+a training pair with L's one load in place of X's and Y's.
+
+LONG. STATUS bit 4 is set in the ``clk`` domain at the end of the cycle in
+which the first beat of a long symbol is dropped, and stays set until
+``rst_n``. ``apb_rst_n`` leaves it as it is. Beats that are not accepted
+before the start after ``rst_n`` do not set it. LONG travels in the status
+word with the other fields, so a STATUS read returns it from the same
+transfer as the rest of the word, with the bounds of "Where requests meet":
+a dropped beat shows in every read whose access phase ends at least 10
+``apb_clk`` plus 3 ``clk`` cycles after the beat's cycle at ``in_``. After either reset a
+read gets PSLVERR until the first status transfer, as before, and that
+transfer carries LONG as the ``clk`` side then holds it.
+
+ID reads 0x46455103.

@@ -443,6 +443,8 @@ Malformed input
 The input must follow the framing above. A symbol with fewer or more than 128
 beats between two ``in_sym`` is outside the contract: the beat counter
 restarts at each ``in_sym``, and only that symbol's output is undefined.
+From release 1.6 the top drops a long symbol's beats after the 128th (see
+"Long symbols (release 1.6)"), so only a short symbol's output is undefined.
 An accepted training symbol that is cut short by the next ``in_sym`` is
 given up: an X symbol is released, and a Y symbol ends the update before it
 starts, with no dropped symbol counted. Later symbols are unaffected.
@@ -1183,3 +1185,63 @@ The partition holds at most 1,300 hold buffers
 (``make check-hold-buffers-compact``). Its scan chains run through the flops
 of one clock gate before the next, and the clock gates of its SRAMs take
 their clock one stage higher in the tree than the tree builder left them.
+
+Long symbols (release 1.6)
+--------------------------
+
+Release 1.6 is ECO 3 on the routed compact top (``feq_top_eco3``), with the
+compact partition's database and views unchanged. The rule is in the
+interface specification (Long symbols). Function, registers, clocks, port
+budgets and cycle counts are release 1.5's apart from the drop, STATUS.LONG
+and ID 0x46455103.
+
+Column stage
+~~~~~~~~~~~~
+
+The column stage in ``feq_top_in`` already takes each beat from the port
+registers only after the start. It now also drops a beat without ``in_sym``
+when the symbol at the column stage has 128 accepted beats. That count is
+the 7-bit ``beat_count`` that ECO 2 put into ``feq_cpe``, which follows the
+column stage's output one cycle behind its input, so ``feq_cpe`` gives the
+column stage ``beat_full``:
+
+=================== ============================================================
+signal              meaning
+=================== ============================================================
+``beat_full``       128 beats of the symbol are accepted: ``beat_count`` is 127
+                    and no ``in_sym`` beat is at the column stage's output, or
+                    it is 126 and a beat without ``in_sym`` is there
+``beat_drop``       ``port_valid & ~port_sym & started & beat_full``, the beat
+                    at the column stage's input is dropped
+=================== ============================================================
+
+A dropped beat leaves ``part_valid``, ``part_sym`` and ``part_train`` low,
+so the partitions never count past 128 and the top's own beat count never
+wraps. ECO 2's 129th-beat term in ``feq_cpe`` (``beat_over``), which can no
+longer occur, becomes ``beat_drop`` registered once (``drop_seen``), which
+is high in the cycle in which the dropped beat would have been at the
+column stage's output. The class registers therefore see a dropped beat in
+the same cycle as ECO 2 saw a 129th beat, and the rule of the class (a beat
+dropped at ``in_`` no later than ``t + 20``) is release 1.3's.
+
+Status word
+~~~~~~~~~~~
+
+The status word grows from 20 to 21 bits, with LONG as bit 20 of the word
+and bit 4 of STATUS. Its handshake and timing are unchanged.
+
+=================== ====== ========= =============================================
+register            bits   clock     content
+=================== ====== ========= =============================================
+``long_symbol``     1      ``clk``   LONG, set by ``beat_drop``, cleared by the
+                                     ``clk`` side's ``rst_n``
+``long_hold``       1      ``clk``   bit 20 of the word, loaded with the other
+                                     20 bits when a transfer starts
+``long_value``      1      ``apb``   bit 20 on the APB side, loaded with the
+                                     other 20 bits from ``long_hold``
+``drop_seen``       1      ``clk``   ``beat_drop`` one cycle later, for the class
+=================== ====== ========= =============================================
+
+The two word bits are loaded by an enable of their own, from the same
+load conditions as the 20 gated bits, because a spare flop is clocked
+straight from the tree.

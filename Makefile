@@ -273,3 +273,4 @@ include mk/lp_power.mk
 include mk/lp_gating.mk
 include mk/twin.mk
 include mk/compact.mk
+include mk/eco3.mk

@@ -25,8 +25,6 @@ MASTERS = {
     "flop": "SDFHx1_ASAP7_75t_R",
 }
 
-NET_PREFIX = "eco2_"
-
 
 def read_patch(path):
     patch = {"nets": [], "flops": [], "gates": [], "cuts": []}
@@ -41,8 +39,9 @@ def read_patch(path):
                 patch["nets"].append((name, driver, pin))
             elif kind == "flop":
                 pins = dict(word.split("=", 1) for word in words[2:])
-                if set(pins) != {"D", "QN"}:
-                    raise ValueError("a flop takes D and QN")
+                if set(pins) - {"CLOCK"} != {"D", "QN"}:
+                    raise ValueError("a flop takes D and QN, and may name its CLOCK")
+                pins.setdefault("CLOCK", "clk")
                 patch["flops"].append((words[1], pins))
             elif kind in FUNCTIONS:
                 pins = dict(word.split("=", 1) for word in words[2:])
@@ -151,7 +150,10 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--clock-from", default="u_cpe.valid[20]",
-                        help="register whose clock and scan enable the new flops take")
+                        help="register whose clock and scan enable the new clk flops take")
+    parser.add_argument("--apb-clock-from", default="u_apb.read_status",
+                        help="register whose clock and scan enable the new apb_clk flops take")
+    parser.add_argument("--prefix", default="eco2_", help="prefix of the patch's new nets and cells")
     parser.add_argument("--report")
     parser.add_argument("--flops", help="list of the netlist's free spare flops, for the proof")
     args = parser.parse_args()
@@ -167,17 +169,20 @@ def main():
     def net_of(name):
         if name in nets:
             return nets[name]
-        nets[name] = NET_PREFIX + name
+        nets[name] = args.prefix + name
         netlist.wires.append(nets[name])
         return nets[name]
 
     # NEW REGISTERS
-    clock = netlist.pin_net(args.clock_from, "CLK")
-    enable = netlist.pin_net(args.clock_from, "SE")
+    sources = {"clk": args.clock_from, "apb_clk": args.apb_clock_from}
     lines = []
     for register, pins in patch["flops"]:
         if register in netlist.registers:
             sys.exit("register %s is already in the netlist" % register)
+        if pins["CLOCK"] not in sources:
+            sys.exit("no register to take the clock %s from" % pins["CLOCK"])
+        clock = netlist.pin_net(sources[pins["CLOCK"]], "CLK")
+        enable = netlist.pin_net(sources[pins["CLOCK"]], "SE")
         name = "\\" + register
         netlist.add(MASTERS["flop"], name, {"CLK": clock, "D": net_of(pins["D"]), "QN": net_of(pins["QN"]),
                                             "SE": enable, "SI": "1'b0"})
@@ -186,7 +191,7 @@ def main():
     # GATES
     for function, label, pins in patch["gates"]:
         connections = {pin: net_of(pins[pin]) for pin in FUNCTIONS[function] + ["Y"]}
-        netlist.add(MASTERS[function], NET_PREFIX + label, connections)
+        netlist.add(MASTERS[function], args.prefix + label, connections)
         lines.append("gate %s %s %s" % (label, function, MASTERS[function]))
 
     # CUTS
@@ -202,7 +207,7 @@ def main():
             if pin in pins:
                 drivers.setdefault(pins[pin], []).append(name)
     for name, net in nets.items():
-        if net.startswith(NET_PREFIX) and len(drivers.get(net, [])) != 1:
+        if net.startswith(args.prefix) and len(drivers.get(net, [])) != 1:
             sys.exit("patch net %s has %d drivers" % (name, len(drivers.get(net, []))))
 
     open(args.out, "w").write(netlist.write())

@@ -45,3 +45,6 @@ unit-eco2:
 # random start (UNIT_VERILATOR_FILL=0 starts every register at 0 instead)
 UNIT_THREADS := 2
 unit_bench = UNIT_THREADS=$(UNIT_THREADS) tools/run_unit.sh $(1) $(2) $(3)
+
+# $(call unit_rerun,BINARY,SEED,PLUSARGS,LOG): a built Verilator bench run again at a seed, with plusargs of its own
+unit_rerun = $(1) +verilator+seed+$(2) $(3) > $(4) 2>&1

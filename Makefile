@@ -269,6 +269,7 @@ include mk/spares.mk
 include mk/eco2.mk
 include mk/release13.mk
 include mk/lp.mk
+include mk/unit_power.mk
 include mk/lp_power.mk
 include mk/lp_gating.mk
 include mk/twin.mk

@@ -155,5 +155,8 @@ Records, one file each in this folder, by title:
 * compact-margin: "Margin and recovery of the compact levels (release
   1.5)", the build order with the first top's context and the probe's flat
   margins, the flat check before and after, and recovery.
+* unit-power: "Unit benches on the power copy", the released unit benches
+  of ``feq_inv`` and the partition's back and front ends on the power copy,
+  and the ``feq_inv`` bench behind the column macros' output hold.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

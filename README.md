@@ -145,8 +145,12 @@ and the routed gating report.
   `u_part1`, under the 20 ps at which power recovery was to stop.
 * In release 1.4, `feq_top_lp` has no crossing entry for the `apb_clk`
   flops that `scan_en` reaches, since sign-off refuses one that names it.
-* In release 1.4, the released unit benches `tests/unit/feq_inv`, `back`
-  and `front` were not run on the power copy.
+* On the power copy of releases 1.4 and 1.5, the released unit benches
+  `tests/unit/back` and `front` pass, and the `feq_inv` bench does not
+  build, since it lacks the column read's two new inputs. Behind the macros'
+  output hold, which its own memory model lacks, it passes (`make
+  unit-power`, `unit-power-held`; run record "Unit benches on the power
+  copy").
 * In release 1.4, the gated partition needs 2,570 hold buffers against
   1,097 in release 1.3.
 
@@ -199,6 +203,7 @@ Other targets:
 | `make lp` | release 1.4: the power copy of the sources (`lp-sources`), its synthesis and both levels routed with spares, scan_en timed in shift and power recovery, with GDS and views, in `build/feq_part_lp` and `build/feq_top_lp` |
 | `make signoff-1400` | release 1.4 built and signed off alone (`feq_part_lp`, `feq_top_lp`) with the top's own checks, the column read bench, the gating proofs and report, and the training window's and whole workload's power |
 | `make handoff-1400` | the hand-off of release 1.4, in `build/handoff_1400`, with shift views that carry `scan_en` arcs and the recovery, gating and spare reports |
+| `make unit-power`, `unit-power-held` | the released unit benches of `feq_inv` and the partition's back and front ends on the power copy, and the `feq_inv` bench behind the column macros' output hold |
 | `make unit-lp`, `twin`, `lp-proof`, `gating-report-lp`, `power-breakdown-1300`, `power-breakdown-1400`, `power-train-lp`, `power-average-lp`, `check-ir-train-lp` | the column read bench, the twin benches against release 1.3, the equivalence proofs of the gates and bin stores, the gating report, the power breakdowns and the power windows |
 | `make doc-images-1400` | the routed pictures of release 1.4 and the clock gate maps of both levels |
 | `make compact` | release 1.5: the first compact partition and top, the partition's context and flat margins, and both compact levels routed with GDS and views, in `build/feq_part_compact` and `build/feq_top_compact` |

@@ -18,6 +18,7 @@ final top +66.6 ps. The repair reaches its target by sizing most of the
 top's cells together; in one build of the local folder it added 5,518
 buffers to do so (24,637 cells of the top's own against 18,814 in the clean
 build), so the top's cell count moves from build to build by that much.
+The run record "Repair count of the compact top" traces that build.
 
 Order of the partition's build
 ------------------------------

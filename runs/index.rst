@@ -158,5 +158,8 @@ Records, one file each in this folder, by title:
 * unit-power: "Unit benches on the power copy", the released unit benches
   of ``feq_inv`` and the partition's back and front ends on the power copy,
   and the ``feq_inv`` bench behind the column macros' output hold.
+* top-repair-count: "Repair count of the compact top", the local build
+  whose repair added 5,518 buffers, with its thread counts and inputs
+  against the other builds of that evening.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

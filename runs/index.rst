@@ -155,5 +155,9 @@ Records, one file each in this folder, by title:
 * compact-margin: "Margin and recovery of the compact levels (release
   1.5)", the build order with the first top's context and the probe's flat
   margins, the flat check before and after, and recovery.
+* flat-spread: "Flat check: the spread between partition instances", the
+  layout tool's term for inputs that switch together on ``u_part1``'s
+  ``_42524_``, the renaming runs that tie it to the instance's name, the
+  second timer's figures and the margins that stay.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

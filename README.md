@@ -122,10 +122,12 @@ and the routed gating report.
 ## Open
 
 * In release 1.5 the flat timing of one partition instance reads some
-  endpoints up to 13 ps below the others (`u_inv`'s sum register 33 in
-  `u_part1`) with the same cells, parasitics and slews; the cause is not
-  found, and margins at the measured spread stand in (run record "Margin and
-  recovery of the compact levels").
+  endpoints up to 15 ps below the others (`u_inv`'s sum register 33 in
+  `u_part1`) with the same cells, parasitics and slews. The layout tool's
+  timer adds its term for inputs that switch together there, by the
+  instance's name alone, and a second timer reads the four alike; the
+  margins at the measured spread stay (run record "Flat check: the spread
+  between partition instances").
 * In release 1.5 the top's scan chains are stitched by place, so 368 of its
   hold buffers pad scan paths between gated subtrees; the top has no cap.
 * In release 1.5 the partition's flow and flat figures stand at +30.1 ps,

@@ -161,5 +161,9 @@ Records, one file each in this folder, by title:
 * top-repair-count: "Repair count of the compact top", the local build
   whose repair added 5,518 buffers, with its thread counts and inputs
   against the other builds of that evening.
+* flat-spread: "Flat check: the spread between partition instances", the
+  layout tool's term for inputs that switch together on ``u_part1``'s
+  ``_42524_``, the renaming runs that tie it to the instance's name, the
+  second timer's figures and the margins that stay.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -1239,7 +1239,8 @@ register            bits   clock     content
                                      20 bits when a transfer starts
 ``long_value``      1      ``apb``   bit 20 on the APB side, loaded with the
                                      other 20 bits from ``long_hold``
-``drop_seen``       1      ``clk``   ``beat_drop`` one cycle later, for the class
+``drop_seen``       1      ``clk``   ``beat_drop`` one cycle later, for the class,
+                                     cleared by ``rst_n``
 =================== ====== ========= =============================================
 
 The two word bits are loaded by an enable of their own, from the same

@@ -1,9 +1,8 @@
 # EXISTING NETS
 # The port registers stand at the west edge. Their buffered copies at the
 # column stage serve the patch, so that no long wire loads their outputs.
-net port_valid_n    rebuffer13718 Y
 net port_sym_n      rebuffer13717 Y
-net started_n       u_top_in.started QN
+net not_accept      _28194_ Y
 net beat_valid_n    u_top_in.part_valid QN
 net beat_sym_n      u_top_in.part_sym QN
 net count0          _18338_ Y
@@ -12,7 +11,7 @@ net count2_n        u_cpe.beat_count[2] QN
 net count3_n        u_cpe.beat_count[3] QN
 net count456        _28202_ Y
 net count01         _18339_ Y
-net upper_ones      _28203_ Y
+net enable_old      _28206_ Y
 net reset           rebuffer13719 Y
 net running         _17630_ Y
 net hold_load       _17629_ Y
@@ -22,27 +21,29 @@ net read_id_n       u_apb.read_id QN
 net prdata0_terms_n _16866_ Y
 
 # NEW REGISTERS
-flop u_cpe.drop_seen     D=drop        QN=drop_seen_n
+flop u_cpe.drop_seen     D=drop_kept   QN=drop_seen_n
 flop u_apb.long_symbol   D=long_next   QN=long_n
 flop u_apb.long_hold     D=hold_next   QN=long_hold_n
 flop u_apb.long_value    CLOCK=apb_clk D=value_next QN=long_value_n
 
 # FULL SYMBOL
-# upper_ones is a beat without in_sym at the column stage's output with count
-# bits 6 to 2 set. The symbol is full when bit 1 is set as well, or when no
-# beat is there and all seven bits are set.
-NAND2 full_upper     A=upper_ones   B=count1       Y=upper_n
+# enable_old, the class registers' old load enable, is a beat without in_sym
+# at the column stage's output with count bits 6 to 1 set, or the reset. The
+# symbol is full then, or when no beat is there and all seven bits are set.
+# The reset's share of it reaches only terms that the reset masks again.
+INV   full_upper     A=enable_old   Y=upper_n
 NOR2  full_pair      A=count2_n     B=count3_n     Y=count23
 NAND2 full_rest      A=count456     B=count01      Y=rest_n
 NAND2 full_idle      A=count23      B=beat_valid_n Y=idle_n
 OAI22 full           A1=upper_n     A2=upper_n     B1=rest_n     B2=idle_n     Y=full
 
 # DROP
-NOR2  drop_open      A=port_valid_n B=started_n    Y=beat_open
-INV   drop_open_n    A=beat_open    Y=beat_open_n
+# A beat without in_sym is accepted only after the start, so the column
+# stage's own refusal term stands for both the valid flag and the start flag.
 NAND2 drop_late      A=port_sym_n   B=full         Y=late_n
-NOR2  drop_beat      A=beat_open_n  B=late_n       Y=drop
+NOR2  drop_beat      A=not_accept   B=late_n       Y=drop
 INV   drop_beat_n    A=drop         Y=drop_n
+NOR2  drop_reset     A=drop_n       B=reset        Y=drop_kept
 
 # COLUMN STAGE
 # Only the column stage's valid, sym and train terms take the drop, through
@@ -57,6 +58,8 @@ NAND2 accept_stop    A=running      B=late_n       Y=stop
 # over it, as their own terms did not need while the two could not meet.
 NOR2  class_last     A=upper_n      B=count0       Y=beat_last
 OAI22 class_enable   A1=upper_n     A2=count0      B1=drop_seen_n B2=drop_seen_n Y=load_enable
+INV   class_enable_n A=load_enable  Y=load_enable_n
+NAND2 class_reset    A=load_enable_n B=running     Y=enable
 NOR2  class_start    A=beat_valid_n B=beat_sym_n   Y=symbol_start
 
 # LONG AND ITS STATUS BITS
@@ -71,14 +74,16 @@ NOR2  read_long      A=read_status_n B=long_value_n Y=prdata4
 NAND2 read_id_bit0   A=prdata0_terms_n B=read_id_n Y=prdata0
 
 # CUTS
-# The OR of the column stage's terms takes the late drop with the reset.
-# _28204_ (the old 129th-beat decode) and _16867_ (ID bit 0's old inverter)
-# are left without loads. apb_prdata[4] leaves its tie cell's buffer net for
-# LONG's read term.
+# The OR of the column stage's terms takes the late drop with the reset. The
+# class registers' load enable moves to the new one, and its old driver
+# _28206_ feeds the full-symbol term alone. _28204_ (the old 129th-beat
+# decode) and _16867_ (ID bit 0's old inverter) are left without loads.
+# apb_prdata[4] leaves its tie cell's buffer net for LONG's read term. No
+# net that the patch touches has wires on M7 or the vias to it.
 cut _28195_ B  stop
 cut _28205_ B  beat_last
-cut _28206_ A1 load_enable
-cut _28206_ A2 load_enable
+cut _28207_ A  enable
+cut _28208_ A2 enable
 cut _28236_ B  drop_seen_n
 cut _28238_ B  symbol_start
 cut _28285_ A  prdata4

@@ -105,7 +105,7 @@ ECO3_COMMON := flow/common/setup.tcl flow/common/spares.tcl flow/feq_top/config.
 ECO3_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(ECO3) FLOW_SDC=$(ECO3_SDC) FLOW_THREADS=$(TOOL_THREADS) FLOW_SPARES=groups \
   FLOW_SETTINGS=flow/compact/feq_top.tcl FLOW_PART_LEF=$(ECO3_PART_LEF) FLOW_PART_LIB=$(ECO3_PART_LIB) \
   FLOW_PART_LIB_FF=$(ECO3_PART_LIB_FF) ECO_NAME=eco3 ECO_START_DB=$(ECO3_BASE)/14_fill.odb ECO_PATCH=$(ECO3_PATCH) \
-  ECO_SPARES='$(ECO3_SPARES)'
+  ECO_SPARES='$(ECO3_SPARES)' ECO_HELD_LAYERS='M7 M8 M9'
 
 ifneq ($(TOP),$(ECO3))
 
@@ -189,7 +189,9 @@ views-eco3: $(ECO3)/14_fill.odb
 eco3-proof-patch: $(ECO3)/proof_patch/proved
 
 eco3-proof: $(ECO3)/14_fill.v $(ECO3)/12_eco3_patch.flops $(ECO3_SYNTH)/feq_top.v
-	$(call prove_netlist,$(ECO3_SYNTH)/feq_top.v,$<,$(ECO3)/proof_final,$(ECO3)/12_eco3_patch.flops,$(ECO3_PART_LIB))
+	$(call prove_netlist,$(ECO3_SYNTH)/feq_top.v,$<,$(ECO3)/proof_final,$(ECO3)/12_eco3_patch.flops,$(ECO3_PART_LIB)) || \
+	  { echo "PROOF FAIL $< differs from $(ECO3_SYNTH)/feq_top.v" >&2; exit 1; }
+	@echo "PROOF PASS $< equals $(ECO3_SYNTH)/feq_top.v"
 
 .PHONY: eco3-proof-patch eco3-proof
 
@@ -215,3 +217,102 @@ eco3: route-eco3 gds-eco3 views-eco3 eco3-proof eco3-layers
 	@head -n 1 $(ECO3)/reports/eco3_layers.rpt
 
 .PHONY: eco3-layers eco3
+
+# OWN CHECKS OF THE ECO 3 TOP
+# The compact release's own checks on the ECO's database with the compact
+# partition, both taken as they stand: flat timing with hold in both modes,
+# clock, SLVT, layout, IR, the spare inventory (used and free after the fix),
+# hold buffers, the setup floor on the ECO top's flow, sign-off and flat
+# figures, and the gating report.
+ECO3_CHECKS := build/checks_eco3
+ECO3_CHECK_VARS = $(ECO3_VARS) HOLD_LIMIT=$(COMPACT_HOLD_LIMIT) FLOOR_PS=$(COMPACT_FLOOR_PS) \
+  SIGNOFF_PART_CONFIG=signoff/feq_part_compact.toml SIGNOFF_TOP_CONFIG=signoff/feq_top_eco3.toml \
+  FLOOR_TOP_SIGNOFF=build/signoff/feq_top_eco3/report.json
+ECO3_OWN = $(MAKE) --no-print-directory $(ECO3_CHECK_VARS) SCAN_TOP_NETLIST=$(ECO3)/14_fill.v \
+  STATUS_FLOPS=$(ECO3)/12_eco3_patch.flops \
+  -o $(ECO3_PART)/14_fill.odb -o $(ECO3)/14_fill.odb -o $(COMPACT_PART_SDC) -o $(COMPACT_PART_SHIFT_SDC)
+
+own-checks-eco3: $(ECO3_SOURCES)/applied
+	$(ECO3_OWN) -k own-checks check-hold-buffers check-floor check-gating check-status-word
+
+check-scan-eco3: $(ECO3)/reports/scan_chains.rpt
+	$(ECO3_OWN) check-scan
+
+check-xprop-eco3: $(ECO3_SOURCES)/applied
+	$(ECO3_OWN) check-xprop
+
+check-cpe-path-eco3: $(ECO3_SOURCES)/applied
+	$(ECO3_OWN) check-cpe-path
+
+ECO3_ONE_CHECKS := $(addsuffix -eco3,$(sort $(OWN_CHECKS) check-inventory check-hold-buffers check-floor \
+  check-gating check-status-word) check-scan-part check-scan-top)
+
+$(ECO3_ONE_CHECKS): %-eco3:
+	$(ECO3_OWN) $*
+
+check-xprop-part-eco3 check-xprop-top-eco3: %-eco3: $(ECO3_SOURCES)/applied
+	$(ECO3_OWN) $*
+
+check-views-eco3: $(ECO3_SOURCES)/applied
+	$(ECO3_OWN) HANDOFF_WORK=build/handoff_work_eco3 check-views
+
+.PHONY: own-checks-eco3 check-scan-eco3 check-xprop-eco3 check-cpe-path-eco3 $(ECO3_ONE_CHECKS) \
+  check-xprop-part-eco3 check-xprop-top-eco3 check-views-eco3
+
+# ECO 3 keeps every chain as the base stitched it (the used spare flops stay
+# in their chains, only their D moves), so the base's chain report is the
+# ECO top's. The scan shift check on the ECO's netlist runs those chains.
+$(ECO3)/reports/scan_chains.rpt: $(ECO3_BASE)/reports/scan_chains.rpt $(ECO3)/14_fill.odb
+	cp $< $@
+
+# POWER AND IR
+# The peak window as sign-off runs it, and the training window with the
+# compact partition's run of that window as the partitions' power.
+power-top-eco3:
+	signoff run signoff/feq_top_eco3.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_top_eco3
+
+power-train-eco3: $(POWER_WINDOWS)/windows.txt
+	@[ -f build/signoff/feq_part_compact_train/report.json ] || \
+	  { echo "FAIL power-train-eco3: no training window run of the compact partition (make power-train-compact)" >&2; exit 1; }
+	python3 scripts/power_windows.py top-table --table $(POWER_WINDOWS)/train.toml \
+	  --part-report build/signoff/feq_part_compact_train/report.json --out $(POWER_WINDOWS)/train_eco3_top.toml
+	signoff run signoff/feq_top_eco3.toml --only power -j $(CHECK_THREADS) \
+	  -D power_window=$(POWER_WINDOWS)/train_eco3_top.toml \
+	  -D part_report=build/signoff/feq_part_compact_train/report.json --out build/signoff/feq_top_eco3_train
+
+ECO3_TRAIN_PART_POWER ?= build/signoff/feq_part_compact_train/power/instances.tsv
+ECO3_TRAIN_TOP_POWER ?= build/signoff/feq_top_eco3_train/power/instances.tsv
+
+check-ir-train-eco3:
+	$(ECO3_OWN) check-ir SIGNOFF_PART_POWER=$(ECO3_TRAIN_PART_POWER) SIGNOFF_TOP_POWER=$(ECO3_TRAIN_TOP_POWER) \
+	  CHECKS=build/checks_eco3_train IR_LOAD="the training window"
+
+.PHONY: power-top-eco3 power-train-eco3 check-ir-train-eco3
+
+# FROZEN LIST
+# The except list of the ECO's [frozen] table must name exactly the cells
+# that the change reports give: the used spares and the cells whose pins the
+# patch cuts.
+eco3-frozen-list: $(ECO3)/14_fill.odb
+	python3 scripts/eco_frozen_list.py --config signoff/feq_top_eco3.toml \
+	  --spares $(ECO3)/reports/eco3_spares.rpt --cuts $(ECO3)/reports/eco3_nets.rpt
+
+.PHONY: eco3-frozen-list
+
+# STATUS WORD CROSSING
+# Each bit of the status word crosses from its own hold register, loaded when
+# a transfer starts, to its own value register, loaded on the synchronized
+# request, within the constraints' bound. STATUS_FLOPS names the used spare
+# flops' registers.
+STATUS_WIDTH ?= 21
+STATUS_FLOPS ?=
+
+check-status-word: private TOOL_THREADS := $(CHECK_THREADS)
+check-status-word:
+	rm -rf $(CHECKS)/status_word $(CHECKS)/status_word.rpt
+	mkdir -p $(CHECKS)/status_word
+	$(FLAT_ENV) FLAT_OUT=$(CHECKS)/status_word FLAT_MODE=func FLAT_CORNER=ss STATUS_WIDTH=$(STATUS_WIDTH) \
+	  STATUS_FLOPS=$(STATUS_FLOPS) $(call check_session,scripts/check_status_word.tcl,$(CHECKS)/status_word/func_ss.log)
+	tclsh scripts/check_summary.tcl "status word" $(CHECKS)/status_word.rpt $(CHECKS)/status_word/func_ss.items
+
+.PHONY: check-status-word

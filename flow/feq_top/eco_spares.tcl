@@ -459,7 +459,36 @@ dict for {name net} $nets {
   }
 }
 
-# The touched nets lose their wires and are routed again.
+# The touched nets lose their wires and are routed again. A net with wires on
+# a held layer (ECO_HELD_LAYERS, the masks that the change must leave) or a via
+# up to one could not be routed back the same way, so the patch must not touch
+# it.
+set held_layers [expr {[info exists ::env(ECO_HELD_LAYERS)] ? $::env(ECO_HELD_LAYERS) : {}}]
+set shapes [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getTopLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer in $held_layers} {
+      error "the patch touches net $name, which has wires on the held layer $layer"
+    }
+  }
+}
+
 foreach name [dict keys $touched] {
   set net [dict get $touched $name]
   if {[$net isSpecial]} {

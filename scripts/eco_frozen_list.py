@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Compares the except list of a [frozen] table with the cells that an ECO's
 # change reports name: each removed cell and each added flop, as the frozen
-# check prints them. With --write the list is printed in TOML instead.
+# check prints them, or for a metal-only change each used spare and each cell
+# whose pin the patch cuts. With --write the list is printed in TOML instead.
 import argparse
 import re
 import sys
@@ -18,16 +19,35 @@ def changes(reports):
     return names
 
 
+def metal_only_changes(spares, cuts):
+    names = set()
+    for path in spares:
+        for line in open(path):
+            words = line.split()
+            if words and words[0].startswith("spare_"):
+                names.add(words[0])
+    for path in cuts:
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "cut":
+                names.add(words[1].rsplit("/", 1)[0].replace("\\", ""))
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
-    parser.add_argument("--report", action="append", required=True)
+    parser.add_argument("--report", action="append", default=[])
+    parser.add_argument("--spares", action="append", default=[], help="used spares report of a metal-only change")
+    parser.add_argument("--cuts", action="append", default=[], help="changed nets report with the cut pins")
     parser.add_argument("--write", action="store_true")
     args = parser.parse_args()
 
-    expected = changes(args.report)
+    if not (args.report or args.spares or args.cuts):
+        sys.exit("no change report given")
+    expected = changes(args.report) | metal_only_changes(args.spares, args.cuts)
     if not expected:
-        sys.exit("the change reports name no removed cell or added flop")
+        sys.exit("the change reports name no changed cell")
     if args.write:
         print("except = [")
         for name in sorted(expected):

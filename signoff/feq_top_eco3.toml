@@ -122,9 +122,9 @@ reason = "the settings word (window and CONTROL) is held while its request is up
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.status_hold"]
-to = ["u_apb.status_value"]
-reason = "the status word is held while its request is up and captured on the synchronized request"
+from = ["u_apb.status_hold", "u_apb.long_hold"]
+to = ["u_apb.status_value", "u_apb.long_value"]
+reason = "the status word, LONG as its bit 20 included, is held while its request is up and captured on the synchronized request"
 
 # scan_en has no entry. The crossings check holds it at 0 in every mode, through
 # the [[inserted]] table above, so its wires into the apb_clk flops (chain 20 and the
@@ -173,131 +173,202 @@ figure = "nets_rerouted"
 max = 200
 
 # FAULTS
-# One bad input for each of the project's own checks, run by the targets of
-# the compact levels on their databases, the tables that their IR check kept
-# and the power copy's RTL, one for the spare inventory, and one each for the
-# release's checks: the hold-buffer count (release 1.4's partition netlist in
-# the compact one's place), the setup floor (the partition alone, since the
-# top's own report is being written) and the gating report. The flat check's
-# reading of the grade's period is shown by the grade's own configuration,
-# whose constraints these are.
+# One bad input for each of the project's own checks, run by the ECO top's
+# targets on its database with the compact partition, the tables that its IR
+# checks kept and the ECO 3 copy's RTL: those of the compact top, the floor
+# (the partition alone, since the top's own report is being written), IR at
+# the training window, the status word's crossing, the frozen list and the
+# proof of the final netlist.
 [[fault]]
 name = "scan_enable_lost"
 build = "python3 tests/faults/scan_enable_lost.py build/feq_part_compact/14_fill.v"
-command = "make check-scan-part-compact"
+command = "make check-scan-part-eco3"
 says = "SCAN FAIL 1 of 4 chains"
 needs = ["build/feq_part_compact/14_fill.v"]
 
 [[fault]]
 name = "coef_valid_without_reset"
 patch = "tests/faults/coef_valid_without_reset.patch"
-command = "make check-xprop-part-compact"
+command = "make check-xprop-part-eco3"
 says = "sts_coef_valid is unknown"
 
 [[fault]]
 name = "phasor_valid_late"
 patch = "tests/faults/phasor_valid_late.patch"
-command = "make check-cpe-path-compact"
+command = "make check-cpe-path-eco3"
 says = "over the budget of 24"
 
 [[fault]]
 name = "spef_cap_unit"
 build = "python3 tests/faults/spef_cap_unit.py build/feq_part_compact/14_fill.spef"
-command = "make check-flat-timing-compact FLAT_TIMING_RUNS=func_ss"
+command = "make check-flat-timing-eco3 FLAT_TIMING_RUNS=func_ss"
 says = "FAIL setup func ss"
-needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_compact/14_fill.v",
-  "build/feq_top_compact/14_fill.spef"]
+needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_eco3/14_fill.v",
+  "build/feq_top_eco3/14_fill.spef"]
 
 [[fault]]
 name = "scan_en_held"
 patch = "tests/faults/scan_en_held.patch"
-command = "make check-flat-timing-compact FLAT_TIMING_RUNS=shift_ss"
+command = "make check-flat-timing-eco3 FLAT_TIMING_RUNS=shift_ss"
 says = "FAIL scan_en setup shift ss: no path into the partitions"
-needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_compact/14_fill.v",
-  "build/feq_top_compact/14_fill.spef"]
+needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_eco3/14_fill.v",
+  "build/feq_top_eco3/14_fill.spef"]
 
 [[fault]]
 name = "view_scan_en_held"
 build = "python3 tests/faults/view_scan_en_held.py build/feq_part_compact/views/feq_part_shift_views.sdc"
-command = "make check-views-compact"
+command = "make check-views-eco3"
 says = "FAIL views feq_part shift ss scan_en setup: no arc from the view or the routed side"
 needs = ["build/feq_part_compact/14_fill.odb", "build/feq_part_compact/14_fill.spef", "build/feq_part_compact/views/feq_part.lef",
-  "build/feq_part_compact/views/feq_part_shift_views.sdc", "build/feq_top_compact/14_fill.odb", "build/feq_top_compact/14_fill.spef",
-  "build/feq_top_compact/views/feq_top.lef"]
+  "build/feq_part_compact/views/feq_part_shift_views.sdc", "build/feq_top_eco3/14_fill.odb", "build/feq_top_eco3/14_fill.spef",
+  "build/feq_top_eco3/views/feq_top.lef"]
 
 [[fault]]
 name = "spine_buffer_weak"
-build = "python3 tests/faults/spine_buffer_weak.py build/feq_top_compact/14_fill.v"
-command = "make check-clock-compact CLOCK_RUNS=func_ss"
+build = "python3 tests/faults/spine_buffer_weak.py build/feq_top_eco3/14_fill.v"
+command = "make check-clock-eco3 CLOCK_RUNS=func_ss"
 says = "FAIL skew func ss"
-needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_compact/14_fill.v",
-  "build/feq_top_compact/14_fill.spef"]
+needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_eco3/14_fill.v",
+  "build/feq_top_eco3/14_fill.spef"]
 
 [[fault]]
 name = "slvt_swap"
 build = "python3 tests/faults/slvt_swap.py build/feq_part_compact/14_fill.def"
-command = "make check-vt-compact"
+command = "make check-vt-eco3"
 says = "FAIL slvt both levels"
-needs = ["build/feq_part_compact/14_fill.def", "build/feq_top_compact/14_fill.def"]
+needs = ["build/feq_part_compact/14_fill.def", "build/feq_top_eco3/14_fill.def"]
 
 [[fault]]
 name = "partition_moved"
-build = "make fault-partition_moved FAULT_DB=build/feq_top_compact/14_fill.odb"
-command = "make check-layout-compact"
+build = "make fault-partition_moved FAULT_DB=build/feq_top_eco3/14_fill.odb"
+command = "make check-layout-eco3"
 says = "FAIL channels feq_top"
-needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_compact/14_fill.odb"]
+needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_eco3/14_fill.odb"]
 
 [[fault]]
 name = "wire_on_m7"
 build = "make fault-wire_on_m7 FAULT_DB=build/feq_part_compact/14_fill.odb"
-command = "make check-layout-compact"
+command = "make check-layout-eco3"
 says = "FAIL signal feq_part"
-needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_compact/14_fill.odb"]
+needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_eco3/14_fill.odb"]
 
 [[fault]]
 name = "power_in_milliwatts"
-build = "python3 tests/faults/power_in_milliwatts.py build/checks_compact/ir_power/feq_part.tsv"
-command = "make check-ir-compact COMPACT_PART_POWER=build/checks_compact/ir_power/feq_part.tsv COMPACT_TOP_POWER=build/checks_compact/ir_power/feq_top.tsv"
+build = "python3 tests/faults/power_in_milliwatts.py build/checks_eco3/ir_power/feq_part.tsv"
+command = "make check-ir-eco3 COMPACT_PART_POWER=build/checks_eco3/ir_power/feq_part.tsv ECO3_TOP_POWER=build/checks_eco3/ir_power/feq_top.tsv"
 says = "FAIL ir VDD partition cells at 1.25 x peak"
-needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_compact/14_fill.odb", "build/feq_part_compact/14_fill.def",
-  "build/feq_top_compact/14_fill.def", "build/checks_compact/ir_power/feq_part.tsv", "build/checks_compact/ir_power/feq_top.tsv"]
+needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_eco3/14_fill.odb", "build/feq_part_compact/14_fill.def",
+  "build/feq_top_eco3/14_fill.def", "build/checks_eco3/ir_power/feq_part.tsv", "build/checks_eco3/ir_power/feq_top.tsv"]
 
 [[fault]]
 name = "spare_group_removed"
-build = "make fault-spare_group_removed FAULT_DB=build/feq_top_compact/14_fill.odb"
-command = "make check-inventory-compact"
+build = "make fault-spare_group_removed FAULT_DB=build/feq_top_eco3/14_fill.odb"
+command = "make check-inventory-eco3"
 says = "FAIL cells feq_top"
-needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_compact/14_fill.odb", "build/feq_part_compact/spares.tsv",
-  "build/feq_top_compact/spares.tsv"]
+needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_eco3/14_fill.odb", "build/feq_part_compact/spares.tsv",
+  "build/feq_top_eco3/spares.tsv"]
 
 [[fault]]
 name = "hold_buffers_of_release_1_4"
 build = "cp build/feq_part_lp/14_fill.v build/feq_part_compact/14_fill.v"
-command = "make check-hold-buffers-compact"
+command = "make check-hold-buffers-eco3"
 says = "FAIL hold buffers feq_part: 2570"
-needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_compact/14_fill.v", "build/feq_top_compact/14_fill.v"]
+needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_compact/14_fill.v", "build/feq_top_eco3/14_fill.v"]
 
 [[fault]]
 name = "floor_report_low"
 build = "python3 tests/faults/floor_report_low.py build/signoff/feq_part_compact/report.json"
-command = "make check-floor-compact FLOOR_LEVELS=partition"
+command = "make check-floor-eco3 FLOOR_LEVELS=partition"
 says = "FAIL floor partition sign-off"
-needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_compact/14_fill.v",
-  "build/feq_top_compact/14_fill.spef", "build/feq_part_compact/reports/final_func_timing.rpt",
-  "build/feq_top_compact/reports/final_func_timing.rpt", "build/signoff/feq_part_compact/report.json"]
+needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_eco3/14_fill.v",
+  "build/feq_top_eco3/14_fill.spef", "build/feq_part_compact/reports/final_func_timing.rpt",
+  "build/feq_top_eco3/reports/final_func_timing.rpt", "build/signoff/feq_part_compact/report.json"]
 
 [[fault]]
 name = "gate_fanout_short"
 build = "python3 tests/faults/gate_fanout_short.py --netlist build/feq_part_compact/14_fill.v --gate u_delay.u_head_gate.u_icg --out build/feq_part_compact/14_fill.v"
-command = "make check-gating-compact"
+command = "make check-gating-eco3"
 says = "u_delay.u_head_gate.u_icg"
-needs = ["build/feq_part_compact/14_fill.v", "build/feq_top_compact/14_fill.v"]
+needs = ["build/feq_part_compact/14_fill.v", "build/feq_top_eco3/14_fill.v"]
+
+[[fault]]
+name = "power_in_milliwatts_training"
+build = "python3 tests/faults/power_in_milliwatts.py build/checks_eco3_train/ir_power/feq_part.tsv"
+command = "make check-ir-train-eco3 ECO3_TRAIN_PART_POWER=build/checks_eco3_train/ir_power/feq_part.tsv ECO3_TRAIN_TOP_POWER=build/checks_eco3_train/ir_power/feq_top.tsv"
+says = "FAIL ir VDD partition cells at 1.25 x the training window"
+needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_eco3/14_fill.odb", "build/feq_part_compact/14_fill.def",
+  "build/feq_top_eco3/14_fill.def", "build/checks_eco3_train/ir_power/feq_part.tsv", "build/checks_eco3_train/ir_power/feq_top.tsv"]
+
+[[fault]]
+name = "status_bit_unheld"
+build = "python3 tests/faults/status_bit_unheld.py build/feq_top_eco3/14_fill.v build/feq_top_eco3/12_eco3_patch.flops"
+command = "make check-status-word-eco3"
+says = "FAIL status word bit 20"
+needs = ["build/feq_part_compact/14_fill.v", "build/feq_part_compact/14_fill.spef", "build/feq_top_eco3/14_fill.v",
+  "build/feq_top_eco3/14_fill.spef", "build/feq_top_eco3/12_eco3_patch.flops"]
+
+[[fault]]
+name = "proof_of_unheld_status_bit"
+build = "python3 tests/faults/status_bit_unheld.py build/feq_top_eco3/14_fill.v build/feq_top_eco3/12_eco3_patch.flops"
+command = "make eco3-proof"
+says = "PROOF FAIL"
+needs = ["build/feq_top_eco3/14_fill.v", "build/feq_top_eco3/12_eco3_patch.flops", "build/synth_eco3/feq_top/feq_top.v",
+  "build/feq_part_compact/views/feq_part_ss.lib"]
+
+[[fault]]
+name = "frozen_list_short"
+build = "python3 tests/faults/frozen_list_short.py signoff/feq_top_eco3.toml"
+command = "make eco3-frozen-list"
+says = "FROZEN LIST FAIL: 1 changes not listed"
+needs = ["build/feq_top_eco3/14_fill.odb", "build/feq_top_eco3/reports/eco3_spares.rpt", "build/feq_top_eco3/reports/eco3_nets.rpt"]
 
 # FROZEN
 # ECO 3 is made on the compact top's routed database in metal alone: ports,
-# pins, their order, the outline and the base layers stay, and so does every
-# layer from M7 up with the vias from V6 up.
+# pins, their order, the outline and the base layers stay, the clock tree
+# and every cell's connections but those of the patch stay, and so does
+# every layer from M7 up with the vias from V6 up. The cells whose
+# connections change are the used spares and the cells whose pins the patch
+# cuts.
 [frozen]
 start = "build/feq_top_compact/14_fill.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "netlist", "clock_tree"]
 layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
+reason = "a metal-only change on free spare groups; each used spare and each cut cell changes its connections"
+# Written by scripts/eco_frozen_list.py --write from the ECO's change
+# reports; make eco3-frozen-list fails when the two differ.
+except = [
+  "_28195_",
+  "_28205_",
+  "_28207_",
+  "_28208_",
+  "_28236_",
+  "_28238_",
+  "_28285_",
+  "output11925",
+  "spare_0_2_nand2_0",
+  "spare_0_2_nor2_0",
+  "spare_10_2_nand2_0",
+  "spare_10_2_nand2_1",
+  "spare_10_2_nor2_0",
+  "spare_10_2_nor2_1",
+  "spare_10_2_oai22",
+  "spare_10_3_inv_0",
+  "spare_10_3_nand2_0",
+  "spare_10_3_nor2_0",
+  "spare_10_3_nor2_1",
+  "spare_10_3_oai22",
+  "spare_10_4_inv_1",
+  "spare_10_4_nand2_0",
+  "spare_10_4_nand2_1",
+  "spare_1_2_aoi22",
+  "spare_1_2_flop",
+  "spare_1_2_inv_1",
+  "spare_3_3_aoi22",
+  "spare_3_3_flop",
+  "spare_3_3_inv_1",
+  "spare_8_3_flop",
+  "spare_9_3_aoi22",
+  "spare_9_3_flop",
+  "spare_9_3_inv_0",
+  "spare_9_3_nor2_0",
+]

@@ -316,3 +316,61 @@ check-status-word:
 	tclsh scripts/check_summary.tcl "status word" $(CHECKS)/status_word.rpt $(CHECKS)/status_word/func_ss.items
 
 .PHONY: check-status-word
+
+# SIGN-OFF OF RELEASE 1.6
+# The compact levels' chain, then the ECO top's.
+signoff-1600: compact eco3
+	scripts/signoff_all.sh release15 release16
+
+.PHONY: signoff-1600
+
+# The configuration's second bench runs release 1.3's top beside the ECO copy.
+eco3-sources: twin-sources
+
+# HAND-OFF OF RELEASE 1.6
+# The compact release's full hand-off with the ECO top in place of the
+# compact one, and the ECO's own reports: changed layers, used spares, the
+# change list, the route checks, the paths through the patch at global
+# route, the status word's crossing and the inventory after the fix.
+HANDOFF_1600 := build/handoff_1600
+ECO3_HANDOFF_FILES := $(COMPACT_PART)/reports/recover.rpt:reports/power/recover_feq_part.rpt \
+  $(ECO3_CHECKS)/gating/feq_part.rpt:reports/power/gating_feq_part.rpt \
+  $(ECO3_CHECKS)/gating/feq_top.rpt:reports/power/gating_feq_top.rpt \
+  $(ECO3_CHECKS)/inventory.rpt:reports/spares/inventory.rpt \
+  $(ECO3_CHECKS)/hold/feq_part.rpt:reports/timing/hold_buffers_feq_part.rpt \
+  $(ECO3_CHECKS)/hold/feq_top.rpt:reports/timing/hold_buffers_feq_top.rpt \
+  $(COMPACT_CONTEXT):reports/timing/feq_part_layout_context.sdc \
+  $(COMPACT_MARGINS):reports/timing/feq_part_layout_margins.sdc \
+  $(ECO3)/reports/eco3_layers.rpt:reports/eco3/layers.rpt \
+  $(ECO3)/reports/eco3_spares.rpt:reports/eco3/spares_used.rpt \
+  $(ECO3)/reports/eco3_nets.rpt:reports/eco3/changes.rpt \
+  $(ECO3)/reports/eco3_checks.rpt:reports/eco3/route_checks.rpt \
+  $(ECO3)/reports/eco3_patch_timing.rpt:reports/eco3/patch_timing.rpt \
+  $(ECO3_CHECKS)/status_word.rpt:reports/eco3/status_word.rpt
+
+handoff-1600: compact eco3 $(ECO3)/reports/scan_chains.rpt
+	$(MAKE) --no-print-directory -k check-inventory-eco3 check-gating-eco3 check-hold-buffers-eco3 \
+	  check-status-word-eco3 eco3-layers
+	$(ECO3_OWN) HANDOFF=$(HANDOFF_1600) HANDOFF_WORK=build/handoff_work_1600 HANDOFF_EXTRA_FILES="$(ECO3_HANDOFF_FILES)" \
+	  HANDOFF_README_ARGS="--compact --eco3" handoff
+
+# Timing excerpts of the release 1.6 hand-off, for the run records
+handoff-excerpts-1600:
+	$(PYTHON_EXE) scripts/timing_excerpts.py --handoff $(HANDOFF_1600) --out runs/handoff-timing-1600.rst \
+	  --target handoff-excerpts-1600 --title "Hand-off timing excerpts, release 1.6"
+
+.PHONY: handoff-1600 handoff-excerpts-1600
+
+# PICTURES
+# The routed ECO top and its spare map: every spare cell, the ones that ECO 3
+# uses marked.
+$(ECO3)/reports/spare_map.png: $(ECO3)/14_fill.def $(ECO3)/reports/eco3_spares.rpt $(ECO3_PART_LEF) scripts/spare_map.py \
+  scripts/layout_image.py
+	python3 scripts/spare_map.py --def $(ECO3)/14_fill.def $(addprefix --lef ,$(ASAP7_LEFS) $(ECO3_PART_LEF)) \
+	  --used $(ECO3)/reports/eco3_spares.rpt --out $@
+
+doc-images-1600: eco3 $(ECO3)/reports/spare_map.png
+	convert $(ECO3)/reports/routed.png -resize 600x doc/images/feq_top_eco3_routed.png
+	convert $(ECO3)/reports/spare_map.png -resize 1200x doc/images/feq_top_eco3_spare_map.png
+
+.PHONY: doc-images-1600

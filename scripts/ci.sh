@@ -1,11 +1,12 @@
 #!/bin/bash
-# Landing checks: function at both levels and on the ECO 1, ECO 2 and power
-# copies of the top (the top's mutants are drawn over every module, so the
+# Landing checks: function at both levels and on the power and ECO 3 copies
+# of the top (ECO 1's and ECO 2's, frozen since their releases, in the whole
+# runs of make signoff; the top's mutants are drawn over every module, so the
 # partition's own draw is left to make signoff), the release's and the power
 # and compact copies' partition flows through global placement, with the
 # release's and the compact copy's equivalence proof and floorplan check,
 # early constraint checks of both levels in the release, the power copy and
-# the compact copy and of the 1,200 MHz and spares tops. The 1,200 MHz and
+# the compact copy and of the 1,200 MHz, spares and ECO 3 tops. The 1,200 MHz and
 # spares partition flows run in make signoff. Prints one line a check and a
 # closing count.
 set -u
@@ -49,25 +50,19 @@ signoff_step() {
 # else, each in a process of its own, and are judged at the end. Both copies
 # are made first in one make call, so that neither run reads a copy that is
 # still being written.
-ECO_THREADS=${CI_ECO_THREADS:-3}
-step eco_sources make eco1-sources eco2-sources lp-sources
-(
-  THREADS=$ECO_THREADS signoff_step $OUT/function_eco1 signoff/feq_top_eco1.toml \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco1
-) > $OUT/function_eco1.run.log 2>&1 &
-eco1_pid=$!
-
-(
-  THREADS=$ECO_THREADS signoff_step $OUT/function_eco2 signoff/feq_top_eco2.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_function_eco2
-) > $OUT/function_eco2.run.log 2>&1 &
-eco2_pid=$!
-
+ECO_THREADS=${CI_ECO_THREADS:-4}
+step eco_sources make lp-sources eco3-sources
 (
   THREADS=$ECO_THREADS signoff_step $OUT/function_lp signoff/feq_top_lp.toml \
     --only lock,design,bench,mutants --out build/signoff/ci_function_lp
 ) > $OUT/function_lp.run.log 2>&1 &
 lp_pid=$!
+
+(
+  THREADS=$ECO_THREADS signoff_step $OUT/function_eco3 signoff/feq_top_eco3.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_function_eco3
+) > $OUT/function_eco3.run.log 2>&1 &
+eco3_pid=$!
 
 # FUNCTION
 step lock signoff lock
@@ -117,9 +112,16 @@ step early_part_compact signoff_step $OUT/early_part_compact signoff/feq_part_co
 step early_top_compact signoff_step $OUT/early_top_compact signoff/feq_top_compact.toml \
   --early build/synth_lp/feq_top/feq_top.v --out build/signoff/ci_early_top_compact
 
-step function_eco1 finish $eco1_pid $OUT/function_eco1.run.log
-step function_eco2 finish $eco2_pid $OUT/function_eco2.run.log
+# LONG SYMBOLS (RELEASE 1.6)
+# The ECO 3 top's synthesis, the reference of its metal-only change, for the
+# early checks; its layout is a script on the compact top's database, built
+# by make signoff.
+step synth_eco3 make synth-eco3
+step early_top_eco3 signoff_step $OUT/early_top_eco3 signoff/feq_top_eco3.toml \
+  --early build/synth_eco3/feq_top/feq_top.v --out build/signoff/ci_early_top_eco3
+
 step function_lp finish $lp_pid $OUT/function_lp.run.log
+step function_eco3 finish $eco3_pid $OUT/function_eco3.run.log
 
 echo "failed: ${names[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -17,6 +17,7 @@ parser.add_argument("--power", nargs=2, required=True, metavar=("PARTITION", "TO
 parser.add_argument("--power-config", required=True, help="the sign-off configuration whose [power] names the workload")
 parser.add_argument("--eco2", action="store_true", help="describe the reports of release 1.3's metal-only ECO")
 parser.add_argument("--lp", action="store_true", help="describe the reports of release 1.4's power recovery")
+parser.add_argument("--eco3", action="store_true", help="describe the reports of release 1.6's metal-only ECO")
 parser.add_argument("--compact", action="store_true",
                     help="describe the reports of release 1.5's compact levels (recovery in the partition alone)")
 parser.add_argument("--scan-en", choices=("held", "timed"), default="held",
@@ -152,6 +153,24 @@ COMPACT_ROWS = [
 ]
 
 
+# Release 1.6: the metal-only ECO on the compact top
+ECO3_ROWS = [
+    ("reports/eco3/layers.rpt", "GDS layers that ECO 3 changed, layer by layer against the compact top: polygons, "
+     "area and the area of their XOR", "all", "scripts/gds_layers.py (``make eco3-layers``)"),
+    ("reports/eco3/spares_used.rpt", "spare cells that ECO 3 uses, by instance, master, function and patch cell, "
+     "with their places", "all", "flow/feq_top/eco_spares.tcl (``make eco3``)"),
+    ("reports/eco3/changes.rpt", "ECO 3's change list: the pins that it cuts and every net that it routes again",
+     "all", "flow/feq_top/eco_spares.tcl (``make eco3``)"),
+    ("reports/eco3/route_checks.rpt", "wiring and router rule check of the ECO's routed database", "all",
+     "flow/feq_top/eco_finish.tcl (``make eco3``)"),
+    ("reports/eco3/patch_timing.rpt", "worst setup and hold slack through each cell of the patch at global route, "
+     "before the change was routed", "ss, ff", "flow/feq_top/eco_patch_timing.tcl (``make eco3``)"),
+    ("reports/eco3/status_word.rpt", "each of the status word's 21 bits from its hold register to its value "
+     "register: sources, loads and the crossing's bound", "ss",
+     "scripts/check_status_word.tcl (``make check-status-word-eco3``)"),
+]
+
+
 def expand():
     """Every file that the rows name, with its row filled in."""
     expected = {}
@@ -181,6 +200,19 @@ if arguments.compact:
     for pattern, content, corner, maker in COMPACT_ROWS:
         for level in LEVELS:
             expected[pattern.format(level=level)] = (content, corner, maker)
+if arguments.eco3:
+    for pattern, content, corner, maker in ECO3_ROWS:
+        expected[pattern] = (content, corner, maker)
+    expected["reports/spares/inventory.rpt"] = (
+        "spare inventory of both levels after ECO 3: count, mix, reach from every site, area, utilization with and "
+        "without spares, used and free spares", "all", "scripts/spare_inventory.tcl (``make check-inventory-eco3``)")
+    for level in LEVELS:
+        expected[f"reports/power/gating_{level}.rpt"] = (
+            "flops behind a clock gate in each unit and each gate's fanout, from the routed netlist", "all",
+            "scripts/gating_report.py (``make check-gating-eco3``)")
+        expected[f"reports/timing/hold_buffers_{level}.rpt"] = (
+            "hold buffers by the pin that they pad and by how the clocks of their two ends relate", "ff",
+            "scripts/hold_split.py (``make check-hold-buffers-eco3``)")
 if arguments.lp:
     for pattern, content, corner, maker in LP_ROWS:
         for level in LEVELS:
@@ -265,6 +297,16 @@ lines = [
     "",
 ]
 lines += [f"* {load}" for load in loads]
+if arguments.eco3:
+    lines += [
+        "",
+        "Integration notes for release 1.6. The top accepts at most 128 beats a symbol: once 128 beats of a symbol "
+        "are accepted, every further beat without ``in_sym`` is dropped at the column stage up to the next "
+        "``in_sym``, and the partitions see an idle cycle in its place. STATUS bit 4 (LONG) is set by the first "
+        "dropped beat of a long symbol, cleared by ``rst_n`` and kept through ``apb_rst_n``; it is read with the rest "
+        "of the status word. ID reads 0x46455103. Ports, pins, outline, clocks, port budgets and every other "
+        "register field are release 1.5's; the interface specification (Long symbols, release 1.6) gives the rule.",
+    ]
 lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - file", "     - content", "     - corner",
           "     - made by"]
 for name in found:

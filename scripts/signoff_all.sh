@@ -1,7 +1,7 @@
 #!/bin/bash
 # Sign-off of every configuration and the project's own checks of every top,
 # each step run even when an earlier one fails. Arguments name the chains to
-# run (release, eco1, grade1200, release13, release14, release15), all of them by default. Chains
+# run (release, eco1, grade1200, release13, release14, release15, release16), all of them by default. Chains
 # that share no level run side by side when SIGNOFF_CHAINS is above 1, each
 # with SIGNOFF_THREADS threads; ECO 1 follows the release's partition, so it
 # runs in the release's chain. Exits non-zero on any failure.
@@ -9,10 +9,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 parts=("$@")
-[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13 release14 release15)
+[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13 release14 release15 release16)
 for part in "${parts[@]}"; do
   case $part in
-    release|eco1|grade1200|release13|release14|release15) ;;
+    release|eco1|grade1200|release13|release14|release15|release16) ;;
     *) echo "unknown part $part" >&2; exit 2 ;;
   esac
 done
@@ -135,17 +135,41 @@ chain_release14() {
 # sign-off reports, so the own checks run after the top's whole run; the
 # grid analysis of the first floorplans comes first.
 chain_release15() {
-  run grid_ir_compact make compact-grid-ir
-  run signoff_part_compact signoff_pass signoff/feq_part_compact.toml
-  run power_top_compact make power-top-compact
-  run ir_compact make check-ir-compact
-  run signoff_top_compact signoff_pass signoff/feq_top_compact.toml
-  run own_checks_compact make own-checks-compact
-  run scan_compact make check-scan-compact
-  run xprop_compact make check-xprop-compact
-  run cpe_path_compact make check-cpe-path-compact
-  run power_train_compact make power-train-compact
-  run ir_train_compact make check-ir-train-compact
+  if wanted release15; then
+    run grid_ir_compact make compact-grid-ir
+    run signoff_part_compact signoff_pass signoff/feq_part_compact.toml
+    run power_top_compact make power-top-compact
+    run ir_compact make check-ir-compact
+    run signoff_top_compact signoff_pass signoff/feq_top_compact.toml
+    run own_checks_compact make own-checks-compact
+    run scan_compact make check-scan-compact
+    run xprop_compact make check-xprop-compact
+    run cpe_path_compact make check-cpe-path-compact
+    run power_train_compact make power-train-compact
+    run ir_train_compact make check-ir-train-compact
+  fi
+  if wanted release16; then
+    chain_release16
+  fi
+}
+
+# RELEASE 1.6: ECO 3 ON THE COMPACT TOP
+# After the compact levels, whose partition reports (peak and training
+# window) the ECO top takes. The frozen list and the proof come first, and
+# both windows' power and IR before the whole run, whose faults read their
+# tables.
+chain_release16() {
+  run eco3_frozen_list make eco3-frozen-list
+  run eco3_proof make eco3-proof
+  run power_top_eco3 make power-top-eco3
+  run ir_eco3 make check-ir-eco3
+  run power_train_eco3 make power-train-eco3
+  run ir_train_eco3 make check-ir-train-eco3
+  run signoff_eco3 signoff_pass signoff/feq_top_eco3.toml
+  run own_checks_eco3 make own-checks-eco3
+  run scan_eco3 make check-scan-eco3
+  run xprop_eco3 make check-xprop-eco3
+  run cpe_path_eco3 make check-cpe-path-eco3
 }
 
 # A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13,
@@ -160,7 +184,7 @@ chains=()
 wanted grade1200 && chains+=(grade1200)
 wanted release13 && chains+=(release13)
 wanted release14 && chains+=(release14)
-wanted release15 && chains+=(release15)
+{ wanted release15 || wanted release16; } && chains+=(release15)
 
 rm -f $OUT/summary.* $OUT/failed.*
 running=0

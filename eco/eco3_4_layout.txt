@@ -1,7 +1,7 @@
 # EXISTING NETS
 # The port registers stand at the west edge. Their buffered copies at the
 # column stage serve the patch, so that no long wire loads their outputs.
-net port_sym_n      rebuffer13717 Y
+net port_sym_n      load_slew12913 Y
 net not_accept      _28194_ Y
 net beat_valid_n    u_top_in.part_valid QN
 net beat_sym_n      u_top_in.part_sym QN
@@ -12,8 +12,8 @@ net count3_n        u_cpe.beat_count[3] QN
 net count456        _28202_ Y
 net count01         _18339_ Y
 net enable_old      _28206_ Y
-net reset           rebuffer13719 Y
-net running         _17630_ Y
+net reset           load_slew12909 Y
+net running         load_slew13173 Y
 net hold_load       _17629_ Y
 net value_load      _17626_ Y
 net read_status_n   u_apb.read_status QN
@@ -56,8 +56,11 @@ NAND2 accept_stop    A=running      B=late_n       Y=stop
 # The dropped beat takes the place of the 129th in the class registers. The
 # load class and the symbol class now give the last beat and beat 0 priority
 # over it, as their own terms did not need while the two could not meet.
-NOR2  class_last     A=upper_n      B=count0       Y=beat_last
-OAI22 class_enable   A1=upper_n     A2=count0      B1=drop_seen_n B2=drop_seen_n Y=load_enable
+# The column stage's path through full_upper sets the slack of the change,
+# so the class terms take the old enable through an inverter of their own.
+INV   class_upper    A=enable_old   Y=class_upper_n
+NOR2  class_last     A=class_upper_n B=count0      Y=beat_last
+OAI22 class_enable   A1=class_upper_n A2=count0    B1=drop_seen_n B2=drop_seen_n Y=load_enable
 INV   class_enable_n A=load_enable  Y=load_enable_n
 NAND2 class_reset    A=load_enable_n B=running     Y=enable
 NOR2  class_start    A=beat_valid_n B=beat_sym_n   Y=symbol_start
@@ -87,4 +90,4 @@ cut _28208_ A2 enable
 cut _28236_ B  drop_seen_n
 cut _28238_ B  symbol_start
 cut _28285_ A  prdata4
-cut output11925 A prdata0
+cut output11956 A prdata0

@@ -211,8 +211,13 @@ endif
 eco3-layers: $(ECO3)/reports/eco3_layers.rpt
 	@cat $<
 
+# The same table on the routed database with its extracted parasitics.
+$(ECO3)/reports/eco3_routed_timing.rpt: $(ECO3)/14_fill.odb $(ECO3)/14_fill.spef flow/feq_top/eco_patch_timing.tcl
+	$(ECO3_ENV) ECO_TIMING_ROUTED=1 $(call layout,flow/feq_top/eco_patch_timing.tcl,$(ECO3)/logs/eco3_routed_timing.log) > /dev/null
+	@tail -n 1 $@
+
 # ECO 3
-eco3: route-eco3 gds-eco3 views-eco3 eco3-proof eco3-layers
+eco3: route-eco3 gds-eco3 views-eco3 eco3-proof eco3-layers $(ECO3)/reports/eco3_routed_timing.rpt
 	@head -n 1 $(ECO3)/reports/eco3_spares.rpt
 	@head -n 1 $(ECO3)/reports/eco3_layers.rpt
 

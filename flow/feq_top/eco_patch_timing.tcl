@@ -8,18 +8,31 @@ set eco $::env(ECO_NAME)
 # The patched database before any wire of the change is drawn. Every net is
 # routed globally, the held ones as well, so that all wires are estimated
 # alike, and the paths through the patch's spares are read at both corners.
+# With ECO_TIMING_ROUTED the routed database is read instead, with its
+# extracted parasitics, for the same table after the change.
 set ::clock_tree_built 1
-load_stage 12_${eco}_patch {ss ff}
+set routed [expr {[info exists ::env(ECO_TIMING_ROUTED)] && $::env(ECO_TIMING_ROUTED) eq "1"}]
+load_stage [expr {$routed ? "14_fill" : "12_${eco}_patch"}] {ss ff}
 read_partition_views
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layers {M5 M6 M7}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} {M2 0.20 M3 0.10 M4 0.20 M5 0.15 M6 0.10 M7 0.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {$routed} {
+  read_spef $build_dir/14_fill.spef
+  set stage_text "on the routed database, extracted"
+  set report_name ${eco}_routed_timing.rpt
+  set paths_name ${eco}_routed_paths.rpt
+} else {
+  set_wire_rc -clock -layers {M5 M6 M7}
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} {M2 0.20 M3 0.10 M4 0.20 M5 0.15 M6 0.10 M7 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  estimate_parasitics -global_routing
+  set stage_text "at global route, before the detailed route of the change"
+  set report_name ${eco}_patch_timing.rpt
+  set paths_name ${eco}_patch_paths.rpt
 }
-global_route
-estimate_parasitics -global_routing
 
 # PATCH CELLS
 # The used spares, by instance, from the mapping's report.
@@ -36,8 +49,8 @@ if {$cells eq {}} {
 }
 
 # WORST PATHS THROUGH EACH CELL
-set out [open [report_file ${eco}_patch_timing.rpt] w]
-puts $out "paths through the patch at global route, before the detailed route of the change"
+set out [open [report_file $report_name] w]
+puts $out "paths through the patch $stage_text"
 puts $out [format "%-22s %-12s %-18s %12s %12s" instance function "patch cell" "setup ss" "hold ff"]
 set worst_setup {}
 set worst_hold {}
@@ -70,7 +83,7 @@ with_output_to_variable text {
   report_checks -through [get_pins [lindex $worst_setup 1]] -path_delay max -scene ss -fields {slew cap fanout} -digits 1
   report_checks -through [get_pins [lindex $worst_hold 1]] -path_delay min -scene ff -fields {slew cap fanout} -digits 1
 }
-set out [open [report_file ${eco}_patch_paths.rpt] w]
+set out [open [report_file $paths_name] w]
 puts $out $text
 close $out
-puts [read [open [report_file ${eco}_patch_timing.rpt]]]
+puts [read [open [report_file $report_name]]]

@@ -344,22 +344,21 @@ except = [
   "_28236_",
   "_28238_",
   "_28285_",
-  "output11925",
+  "output11956",
   "spare_0_2_nand2_0",
   "spare_0_2_nor2_0",
+  "spare_10_2_inv_0",
   "spare_10_2_nand2_0",
   "spare_10_2_nand2_1",
   "spare_10_2_nor2_0",
   "spare_10_2_nor2_1",
   "spare_10_2_oai22",
   "spare_10_3_inv_0",
+  "spare_10_3_inv_1",
   "spare_10_3_nand2_0",
-  "spare_10_3_nor2_0",
+  "spare_10_3_nand2_1",
   "spare_10_3_nor2_1",
   "spare_10_3_oai22",
-  "spare_10_4_inv_1",
-  "spare_10_4_nand2_0",
-  "spare_10_4_nand2_1",
   "spare_1_2_aoi22",
   "spare_1_2_flop",
   "spare_1_2_inv_1",
@@ -370,5 +369,7 @@ except = [
   "spare_9_3_aoi22",
   "spare_9_3_flop",
   "spare_9_3_inv_0",
+  "spare_9_3_nand2_0",
   "spare_9_3_nor2_0",
+  "spare_9_3_nor2_1",
 ]

@@ -488,6 +488,36 @@ each net. The partition keeps its pins on the inner edge at release 1.4's
 heights. The compact levels fill 62% of a partition's core against 53% in
 every earlier release.
 
+Release 1.6: long symbols
+-------------------------
+
+Release 1.6 is release 1.5 with ECO 3 made in metal on the compact top's
+spare cells. The macro, its pins, bumps, views' ports, clocks and port
+budgets are release 1.5's, and so is the partition, which was not rebuilt.
+What software and the chip see change in three places:
+
+============================ ================================================
+item                         release 1.6
+============================ ================================================
+long symbols                 at most 128 beats a symbol are accepted; every
+                             further beat without ``in_sym`` is dropped at the
+                             column stage up to the next ``in_sym``, and the
+                             partitions see an idle cycle in its place
+STATUS bit 4, LONG           set by the first dropped beat of a long symbol,
+                             cleared by ``rst_n``, kept through ``apb_rst_n``,
+                             read with the rest of the status word
+ID                           0x46455103 (release 1.5: 0x46455102)
+============================ ================================================
+
+A stream that keeps to 128 beats a symbol gives the same output, STATUS and
+timing as release 1.5; a long symbol's output is that of its first 128 beats
+(interface specification, Long symbols). Software that polls STATUS can
+read LONG to learn that the FFT lost a symbol start. The hand-off is ``make
+handoff-1600`` (``build/handoff_1600``): release 1.5's set with the ECO top,
+and the ECO's layer comparison, used spares, change list, route checks, the
+paths through the patch and the status word's crossing under
+``reports/eco3``.
+
 Known limits
 ------------
 

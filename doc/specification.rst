@@ -1246,3 +1246,16 @@ register            bits   clock     content
 The two word bits are loaded by an enable of their own, from the same
 load conditions as the 20 gated bits, because a spare flop is clocked
 straight from the tree.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The ECO 3 copy synthesized at 833.3 ps adds 4 flops and 9 gates that serve
+only them (``make eco3-count``). The change is made on the compact top's
+spare groups as a hand-written patch of 27 spare cells: 4 scan flops (one of
+the ``apb_clk`` group near the APB logic), 6 INV, 6 NAND2, 6 NOR2, 3 AOI22
+and 2 OAI22, of the compact top's 598 spare cells in 46 groups. The patch
+reads the column stage's refusal term and the class registers' old load
+enable in place of the start flag and the beat decode, whose nets have
+wires on M7, so that the change stays on M1 to M6. ``eco/README.rst``
+lists its cells and cuts.

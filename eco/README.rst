@@ -105,3 +105,58 @@ the final reports, GDS and views, and the final netlist is proved again.
 ``reports/eco2_nets.rpt`` the changed nets and cut pins, and
 ``reports/eco2_layers.rpt`` the GDS layers that changed. The run record
 "ECO 2: the metal-only fix on the spares base" has the figures.
+
+ECO 3 layout: long symbols, metal only
+======================================
+
+Release 1.6 makes the ECO 3 RTL change (``eco3_1_rtl.patch``, applied after
+every patch of the power copy) on the routed compact top, again without
+adding, removing or moving a cell. Its synthesis (``make synth-eco3``) is the
+reference, and ``make eco3-count`` gives what it adds: 4 flops
+(``u_cpe.drop_seen``, ``u_apb.long_symbol``, ``long_hold`` and ``long_value``)
+and 8 gates that serve only them. The layout change is ``eco3_4_layout.txt``,
+27 cells of the spare groups' types:
+
+========== ===== =====================================================
+type       count used for
+========== ===== =====================================================
+scan flop  4     ``drop_seen``, ``long_symbol`` and ``long_hold`` on
+                 ``clk``, ``long_value`` on ``apb_clk``
+NAND2      6     full symbol, late beat, the column stage's stop, the
+                 class enable's reset, ID bit 0
+NOR2       6     count bits 2 and 3, the drop and its reset, the last
+                 beat, beat 0, LONG's read term
+INV        6     polarities of the old enable (twice), the drop, the
+                 class enable and the two load conditions
+AOI22      3     LONG and its two word bits
+OAI22      2     full symbol, class enable
+========== ===== =====================================================
+
+The patch reads the column stage and the common-phase unit where their nets
+already carry what it needs. The full-symbol term takes the class registers'
+old load enable (``_28206_``, a beat without ``in_sym`` at the column stage's
+output with count bits 6 to 1 set, or the reset), whose reset share reaches
+only terms that the reset masks again, and ``drop_seen`` takes the reset for
+that reason. The drop takes the column stage's refusal term (``_28194_``) in
+place of the valid and start flags, since a beat without ``in_sym`` is
+accepted only after the start. The column stage's valid, sym and train
+registers take the late drop through the reset input of their common OR
+(``_28195_`` pin B), which keeps the port registers' long path as it was.
+The class registers move to the new enable (``_28207_`` A, ``_28208_`` A2),
+and their value and symbol terms give the last beat and beat 0 priority over
+the drop (``_28205_`` B, ``_28236_`` B, ``_28238_`` B). ``apb_prdata[4]``
+leaves its tie buffer's net for LONG's read term, and ID bit 0 gains
+``read_id`` through a NAND2 that drives its output buffer.
+
+The format of ``eco3_4_layout.txt`` is ECO 2's, and a flop line may name its
+clock (``CLOCK=apb_clk``); ``make eco3`` builds the layout in
+``build/feq_top_eco3`` from the compact top, which it reads and never writes,
+with the generic scripts ``flow/feq_top/eco_spares.tcl``, ``eco_route.tcl``
+and ``eco_finish.tcl`` (the ECO 2 scripts stay as release 1.3 builds them).
+The mapping refuses a patch that touches a net with wires on M7 or above,
+since the change must leave those masks as they are. The paths through the
+patch are read at global route before the change is routed
+(``reports/eco3_patch_timing.rpt``, by ``flow/feq_top/eco_patch_timing.tcl``)
+and again on the routed database (``reports/eco3_routed_timing.rpt``). The
+run record "ECO 3: long symbols on the compact top's spares" has the
+figures.

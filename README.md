@@ -28,7 +28,8 @@ and 32 passed). The other ten configurations gave SIGNOFF PASS in the same check
 (`feq_top_spares` in a second run, after the first was killed when the
 machine ran out of memory), and every own check passed. Release 1.5 puts release 1.4
 on a partition of 12,246.5 um2 and a die of 65,702.7 um2 (goals 12,250 and
-65,750 um2) at 62% utilization, against the requirements' 53% that every
+65,750 um2) at a utilization of 61.1% with spares and 60.6% without
+(target 62%), against the requirements' 53% that every
 earlier release keeps; it draws 147.0 mW on the die and 28.1 mW a partition
 in the peak window, keeps 30 ps of setup at each level, and needs 1,113
 hold buffers a partition.
@@ -52,8 +53,8 @@ hold buffers a partition.
   `lp/`). Release notes `doc/release-1.4.rst`, with the records they name.
 * Release 1.5 is release 1.4 on a compact outline (`feq_part_compact`,
   `feq_top_compact`), a 149.202 x 82.08 um partition instead of 173.07 x
-  82.08 um and a 357.858 x 183.6 um die instead of 405.49 x 183.6 um, at 62%
-  utilization. Settings in `flow/compact/`, built by `make compact`, release
+  82.08 um and a 357.858 x 183.6 um die instead of 405.49 x 183.6 um, at
+  61.1% utilization with spares (target 62%). Settings in `flow/compact/`, built by `make compact`, release
   notes `doc/release-1.5.rst`.
 
 ## Targets

@@ -71,15 +71,10 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # RELEASE 1.3 BESIDE IT
-# Release 1.3's top, renamed by make twin-sources, runs beside the design, and
-# every port must match it in every cycle. ECO 3 changes what a long symbol
-# gives, so the run with a long symbol in its stream (stream) is left out;
-# the ECO 3 bench checks those symbols against the model.
-[[extra_bench]]
-top = "feq_top_twin_tb"
-files = ["build/twin/release13_feq_top.sv", "build/eco3/src/model/feq_model_pkg.sv", "build/eco3/src/tb/feq_stim_pkg.sv",
-  "tests/twin/feq_top_twin_tb.sv"]
-plusargs = ["+test=update +seed=1 +period_ns=0.8333", "+test=cut +seed=2 +period_ns=0.8333"]
+# The compact top runs release 1.3's top beside it as a second bench. ECO 3
+# changes the ID that every such run reads and what a long symbol gives, so
+# release 1.3's top is no twin of this one; the ECO 3 bench checks both
+# against the model.
 
 # SCAN
 [[inserted]]

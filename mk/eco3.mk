@@ -329,9 +329,6 @@ signoff-1600: compact eco3
 
 .PHONY: signoff-1600
 
-# The configuration's second bench runs release 1.3's top beside the ECO copy.
-eco3-sources: twin-sources
-
 # HAND-OFF OF RELEASE 1.6
 # The compact release's full hand-off with the ECO top in place of the
 # compact one, and the ECO's own reports: changed layers, used spares, the

@@ -23,7 +23,9 @@ wanted() {
 
 THREADS=${SIGNOFF_THREADS:-8}
 CHAINS=${SIGNOFF_CHAINS:-1}
-OUT=build/signoff_all
+# SIGNOFF_ALL_OUT gives a second call its own folder, so that it leaves a running
+# call's summaries alone.
+OUT=${SIGNOFF_ALL_OUT:-build/signoff_all}
 mkdir -p $OUT
 
 # SIGNOFF_ARGS reaches every sign-off run (--record, say).

@@ -581,3 +581,70 @@ IR of the smaller die to the grid analysis on the first floorplan.
        views and the final top follow.
      - The flat check on the final layouts against the 30 ps floor
        (``make check-floor-compact``).
+
+Long symbols
+------------
+
+Release 1.6 (ECO 3 on the compact top) was read the same way before its RTL
+was written. The reading had the requirements, the architecture with its
+release 1.6 plan and the released specification and interface
+specification, and worked long data and training symbols, their
+neighbours, the resets, the start gate, the status crossing, the meaning
+rule, the spare count and the column stage's timing through. It read no
+RTL or scripts and ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - An X symbol, a 300-beat Y symbol, then data symbols back to back at
+       two multipliers. With the 172 extra beats deleted from the
+       reference stream, every later symbol starts 172 cycles sooner, the
+       bank swap lands on symbol 20 instead of 19, and a reset or APB write
+       in those beats falls in another symbol.
+     - serious
+     - The reference is the same stream with ``in_valid`` low in each
+       dropped beat's cycle and every other event in its own cycle; every
+       count that starts at a symbol's last beat starts at its 128th
+       accepted beat (interface specification, Long symbols).
+     - The ECO 3 bench's long cases in the run ``hold`` (groups
+       ``long_lengths``, ``long_training``, ``long_reset``), judged against
+       the model at the output, in training decisions and bank swaps, and
+       ``tb_top``'s check that no beat past the 128th reaches a partition.
+   * - L2
+     - A training pair leaves the mark clear, CPE_HOLD is set, and a
+       129-beat data symbol follows whose extra beat repeats beat 60. With
+       the class taken from beat 0, the register loads the meaningless
+       phasor, sets the mark and holds it.
+     - serious
+     - The long class stays: a load is long when a beat of its symbol was
+       dropped at ``in_`` no later than ``t + 20``. The drop, registered
+       once, takes the place of ECO 2's 129th-beat term.
+     - The group ``long_inserted`` and the meaning check of every load in
+       ``hold``; ``tb_cpe``'s sweep, which a class that ignores dropped
+       beats fails at 577 points.
+   * - L3
+     - ECO 2's long run drives a 300-beat symbol and checks two loads and
+       their classes; under the drop there is one load.
+     - minor
+     - The ECO 3 bench patch rewrites that run to one load; ECO 2's bench
+       stays as it is for ``feq_top_eco2``.
+     - The rewritten long sweep of ``hold`` on ``feq_top_eco3``.
+   * - L4
+     - Every released reset case runs with LONG at 0, while the
+       requirements ask for each reset alone and both together in each
+       cycle of a transfer between clocks.
+     - minor
+     - ``rst_n`` and ``apb_rst_n`` together during a long symbol, and each
+       reset in each cycle of a status transfer with LONG set; ``rst_n``
+       clears LONG, ``apb_rst_n`` leaves it, and it is read with its word.
+     - The groups ``long_reset`` and ``long_status`` (138 sweep points),
+       ``tb_apb``'s reads held to the status history, and the status word
+       check of the routed top (``make check-status-word-eco3``, with its
+       fault ``status_bit_unheld``).

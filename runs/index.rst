@@ -155,5 +155,8 @@ Records, one file each in this folder, by title:
 * compact-margin: "Margin and recovery of the compact levels (release
   1.5)", the build order with the first top's context and the probe's flat
   margins, the flat check before and after, and recovery.
+* eco3-bench: "ECO 3: model and bench", the long-symbol cases in the run
+  ``hold``, their failures on the power copy and on four hand-made faults,
+  and the mutant check without the twin bench.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

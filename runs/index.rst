@@ -165,5 +165,8 @@ Records, one file each in this folder, by title:
   layout tool's term for inputs that switch together on ``u_part1``'s
   ``_42524_``, the renaming runs that tie it to the instance's name, the
   second timer's figures and the margins that stay.
+* eco3-bench: "ECO 3: model and bench", the long-symbol cases in the run
+  ``hold``, their failures on the power copy and on four hand-made faults,
+  and the mutant check without the twin bench.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

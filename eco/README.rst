@@ -106,6 +106,37 @@ the final reports, GDS and views, and the final netlist is proved again.
 ``reports/eco2_layers.rpt`` the GDS layers that changed. The run record
 "ECO 2: the metal-only fix on the spares base" has the figures.
 
+ECO 3: long symbols
+===================
+
+Release 1.6 makes the top take at most 128 beats of a symbol and drop the
+rest at the column stage, with STATUS.LONG and ID 0x46455103 (interface
+specification, Long symbols). The patches are applied after those of the
+power copy, in name order, to a copy under ``build/eco3/src`` (``make
+eco3-sources``), which ``designs/feq_top_eco3.json`` names:
+
+======================= ==========================================================
+patch                   content
+======================= ==========================================================
+``eco3_1_rtl.patch``    the drop in ``feq_top_in``, ``beat_full`` and
+                        ``drop_seen`` in ``feq_cpe``, LONG in the status word of
+                        ``feq_apb``, and the wiring in ``feq_top``
+``eco3_2_model.patch``  the reference model's status word with LONG, the ID, the
+                        drop, one load for a long symbol and the class of a load
+                        from its first dropped beat
+``eco3_3_bench.patch``  the top bench (ID, LONG in every STATUS read, the output
+                        of long symbols, the long-symbol cases in the run
+                        ``hold``) and the unit benches ``tb_top``, ``tb_apb`` and
+                        ``tb_cpe``
+======================= ==========================================================
+
+The model and bench patches were written from the interface specification,
+not from the RTL patch. ``make bench-eco3`` runs the top bench on the copy
+and ``make unit-eco3`` the top's unit benches. The run record "ECO 3: model
+and bench" has the results.
+
+ECO 3 layout: long symbols, metal only
+======================================
 
 Release 1.6 makes the ECO 3 RTL change (``eco3_1_rtl.patch``, applied after
 every patch of the power copy) on the routed compact top, again without
@@ -158,35 +189,3 @@ patch are read at global route before the change is routed
 and again on the routed database (``reports/eco3_routed_timing.rpt``). The
 run record "ECO 3: long symbols on the compact top's spares" has the
 figures.
-=======
-ECO 3: long symbols
-===================
-
-Release 1.6 makes the top take at most 128 beats of a symbol and drop the
-rest at the column stage, with STATUS.LONG and ID 0x46455103 (interface
-specification, Long symbols). The patches are applied after those of the
-power copy, in name order, to a copy under ``build/eco3/src`` (``make
-eco3-sources``), which ``designs/feq_top_eco3.json`` names:
-
-======================= ==========================================================
-patch                   content
-======================= ==========================================================
-``eco3_1_rtl.patch``    the drop in ``feq_top_in``, ``beat_full`` and
-                        ``drop_seen`` in ``feq_cpe``, LONG in the status word of
-                        ``feq_apb``, and the wiring in ``feq_top``
-``eco3_2_model.patch``  the reference model's status word with LONG, the ID, the
-                        drop, one load for a long symbol and the class of a load
-                        from its first dropped beat
-``eco3_3_bench.patch``  the top bench (ID, LONG in every STATUS read, the output
-                        of long symbols, the long-symbol cases in the run
-                        ``hold``) and the unit benches ``tb_top``, ``tb_apb`` and
-                        ``tb_cpe``
-======================= ==========================================================
-
-The model and bench patches were written from the interface specification,
-not from the RTL patch. ``make bench-eco3`` runs the top bench on the copy
-and ``make unit-eco3`` the top's unit benches. The run record "ECO 3: model
-and bench" has the results.
-
-ECO 3 layout: long symbols, metal only
-===============================

@@ -137,23 +137,19 @@ Sign-off
 --------
 
 ``signoff run signoff/feq_top_eco3.toml --only lock,design,bench,mutants
--j 3`` on the committed patches: lock, design and bench pass, and the
-mutant check cannot start, because the twin bench of that configuration
-fails with no mutant on::
+-j 3`` on the configuration as it first stood: lock, design and bench
+pass, and the mutant check cannot start, because the twin bench of that
+configuration failed with no mutant on::
 
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  bench        16 of 16 items passed, 622 s
-    ERROR mutants      0 of 1 items passed, 652 s
+    PASS  bench        16 of 16 items passed, 651 s
+    ERROR mutants      0 of 1 items passed, 678 s
             error run: with no mutant on, run test=update,seed=1,period_ns=0.8333 of feq_top_twin_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR cycle 953: ports differ: apb_prdata
-    SIGNOFF FAIL feq_top_eco3 (not signed off): 3 passed; failed: mutants; not run: coverage, ...
 
 The twin compares every port with release 1.3's top in every cycle, and
 its ``update`` and ``cut`` runs read ID, which ECO 3 changes: 12 cycles of
-``apb_prdata`` differ, one access phase. That bench and the configuration
-are left as they are. We ran the mutant check on a copy of the
-configuration without the twin (in ``build/`` only, not committed), which
-judges this bench alone. That run was made before the wording of one error
-message of the status transfer sweep changed, and nothing else:
+``apb_prdata`` differ, one access phase. Release 1.3's top is therefore no
+twin of the ECO 3 top, and the configuration no longer names that bench.
+The mutant check on the configuration without it judges this bench alone:
 
 ======== ======================= ========== ===
 draw     caught                  bar        set aside or proved equal

@@ -73,6 +73,9 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-26 top_cmp     4d3c05f sign-off (PASS)  +73.0     0       +13.2    0         0     2,776.0     release-1.5
 2026-12-26 part_cmp    c7681ea release (PASS)   +35.1     0       +11.9    0         0     4,684.5     release-1.5
 2026-12-26 top_cmp     4d3c05f release (PASS)   +73.0     0       +13.2    0         0     2,776.0     release-1.5
+2026-12-27 top_eco3    fa293fe routed, local    +81.0     0       +14.1    0         0     2,786.5     eco3-layout
+2026-12-27 top_eco3    6f5152c routed, local    +81.0     0       +14.1    0         0     2,786.5     eco3-layout
+2026-12-27 top_eco3    92660a2 routed, GDS      +66.6     0       +13.8    0         0     2,776.0     eco3-layout
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -165,6 +168,10 @@ Records, one file each in this folder, by title:
   layout tool's term for inputs that switch together on ``u_part1``'s
   ``_42524_``, the renaming runs that tie it to the instance's name, the
   second timer's figures and the margins that stay.
+* eco3-layout: "ECO 3: long symbols on the compact top's spares", the
+  patch on free spares, the four layouts before the final one (slew at the
+  port registers, wires on M7, the local base, one inverter's fanout) and
+  the paths through the patch at global route and routed.
 * eco3-bench: "ECO 3: model and bench", the long-symbol cases in the run
   ``hold``, their failures on the power copy and on four hand-made faults,
   and the mutant check without the twin bench.

@@ -172,24 +172,26 @@ The landing test, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks on the top, on the ECO 1 copy of the top and (without mutants) on
-the partition, the partition flow through global placement with its
-equivalence proof, the floorplan check and the early constraint checks of
-both levels. For releases 1.2 and 1.3 it runs the early checks of both
-tops and the lock, design, bench and mutant checks on the ECO 2 copy; their
-partition flows run in `make signoff`. For release 1.4 it runs the lock,
-design, bench and mutant checks of `feq_top_lp`, the power partition
-through the scan stitch and the early checks of both power levels, and for
-release 1.5 the first compact partition through the scan stitch with its
-equivalence proof and floorplan check against the compact settings, and the
-early checks of both compact levels.
+checks on the top and (without mutants) on the partition, the partition
+flow through global placement with its equivalence proof, the floorplan
+check and the early constraint checks of both levels. For releases 1.2 and
+1.3 it runs the early checks of both tops; their partition flows run in
+`make signoff`. For release 1.4 it runs the lock, design, bench and mutant
+checks of `feq_top_lp`, the power partition through the scan stitch and the
+early checks of both power levels, and for release 1.5 the first compact
+partition through the scan stitch with its equivalence proof and floorplan
+check against the compact settings, and the early checks of both compact
+levels. For release 1.6 it runs the lock, design, bench and mutant checks of
+`feq_top_eco3` and the early checks of its synthesis. The ECO 1 and ECO 2
+copies' benches and mutants, frozen since their releases, run in the whole
+sign-off runs of `feq_top_eco1` and `feq_top_eco2` in `make signoff`.
 Other targets:
 
 | target | what it builds |
 |---|---|
 | `make route-part gds-part views-part` | routed partition, GDS, LEF and one Liberty view per corner and mode |
 | `make route-top gds-top views-top` | routed top, the merged GDS and the top's views of both modes |
-| `make signoff` | release 1.0 from its sources, ECO 1 on it, the 1,200 MHz grade, its spares base, ECO 2, the power levels and the compact levels, the sign-off command on all twelve configurations, and the own checks of the seven tops; `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=5` runs the release, grade, release 1.3, 1.4 and 1.5 chains side by side (threads per chain by `SIGNOFF_THREADS` and `SIGNOFF_THREADS_<CHAIN>`) |
+| `make signoff` | release 1.0 from its sources, ECO 1 on it, the 1,200 MHz grade, its spares base, ECO 2, the power levels and the compact levels, ECO 3, the sign-off command on all thirteen configurations, and the own checks of the eight tops; `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=5` runs the release, grade, release 1.3, 1.4 and 1.5 chains side by side (release 1.6 follows 1.5 in its chain) (threads per chain by `SIGNOFF_THREADS` and `SIGNOFF_THREADS_<CHAIN>`) |
 | `make eco1` | ECO 1: the patched copy (`eco1-sources`), its synthesis, the changed compare points, the ECO on the released top database, its reports, GDS and views in `build/feq_top_eco1` |
 | `make handoff-eco1` | the hand-off of release 1.1, with the ECO top |
 | `make grade1200` | the 1,200 MHz grade: its copy of the sources (`grade1200-sources`), synthesis at 833.3 ps and both levels routed, with GDS and views, in `build/feq_part_1200` and `build/feq_top_1200` |
@@ -214,6 +216,11 @@ Other targets:
 | `make handoff-1500` | the hand-off of release 1.5, in `build/handoff_1500`, with the compact release's recovery, gating, hold-buffer and spare reports and the partition's layout context |
 | `make own-checks-compact`, `check-hold-buffers-compact`, `check-floor-compact`, `check-gating-compact`, `compact-grid-ir`, `compact-congestion`, `compact-trial-part` | the own checks of the compact levels, the grid analysis of the first floorplans, the partition's congestion map at global route and a partition trial with another settings file |
 | `make doc-images-1500` | the routed pictures of release 1.5 and the partition's congestion map |
+| `make eco3` | release 1.6, ECO 3: the patched copy (`eco3-sources`), its synthesis (`synth-eco3`, `eco3-count`), the patch on the compact top's free spares, its proof, the paths through it at global route, the held-net route, reports, GDS, views, the final proof and the layer comparison in `build/feq_top_eco3` |
+| `make signoff-1600` | releases 1.5 and 1.6 signed off alone: the compact levels' chain, then the ECO top's frozen list, proof, power and IR of both windows, whole run and own checks |
+| `make handoff-1600` | the hand-off of release 1.6, in `build/handoff_1600`, with the ECO's layer comparison, used spares, change list, route checks, paths through the patch, status word check and the spare inventory |
+| `make own-checks-eco3`, `check-status-word-eco3`, `eco3-frozen-list`, `eco3-proof`, `check-ir-train-eco3`, `bench-eco3`, `unit-eco3` | the own checks of the ECO 3 top, its status word crossing, frozen list and proof, IR at the training window, and its top and unit benches |
+| `make doc-images-1600` | the routed ECO 3 top and its spare map |
 | `make bench-eco1`, `bench-1200` | the benches of the ECO 1 copy and of the grade's copy, at their periods |
 | `make eco1-frozen-list` | the ECO configuration's frozen except list against the ECO's change reports |
 | `make repeat-top` | a second top build in its own folder, compared with the first |

@@ -188,10 +188,17 @@ views-eco3: $(ECO3)/14_fill.odb
 # ECO 3 synthesis, with the used spare flops named after their registers.
 eco3-proof-patch: $(ECO3)/proof_patch/proved
 
-eco3-proof: $(ECO3)/14_fill.v $(ECO3)/12_eco3_patch.flops $(ECO3_SYNTH)/feq_top.v
-	$(call prove_netlist,$(ECO3_SYNTH)/feq_top.v,$<,$(ECO3)/proof_final,$(ECO3)/12_eco3_patch.flops,$(ECO3_PART_LIB)) || \
-	  { echo "PROOF FAIL $< differs from $(ECO3_SYNTH)/feq_top.v" >&2; exit 1; }
-	@echo "PROOF PASS $< equals $(ECO3_SYNTH)/feq_top.v"
+# The final proof takes the layout and the synthesis as they stand, so that
+# a copy of the project with a fault in them builds nothing; make eco3 runs
+# it after the layout.
+ECO3_PROOF_INPUTS := $(ECO3)/14_fill.v $(ECO3)/12_eco3_patch.flops $(ECO3_SYNTH)/feq_top.v $(ECO3_PART_LIB)
+
+eco3-proof:
+	@for input in $(ECO3_PROOF_INPUTS); do \
+	  [ -f $$input ] || { echo "PROOF FAIL missing $$input (make eco3)" >&2; exit 1; }; done
+	$(call prove_netlist,$(ECO3_SYNTH)/feq_top.v,$(ECO3)/14_fill.v,$(ECO3)/proof_final,$(ECO3)/12_eco3_patch.flops,$(ECO3_PART_LIB)) || \
+	  { echo "PROOF FAIL $(ECO3)/14_fill.v differs from $(ECO3_SYNTH)/feq_top.v" >&2; exit 1; }
+	@echo "PROOF PASS $(ECO3)/14_fill.v equals $(ECO3_SYNTH)/feq_top.v"
 
 .PHONY: eco3-proof-patch eco3-proof
 
@@ -217,7 +224,8 @@ $(ECO3)/reports/eco3_routed_timing.rpt: $(ECO3)/14_fill.odb $(ECO3)/14_fill.spef
 	@tail -n 1 $@
 
 # ECO 3
-eco3: route-eco3 gds-eco3 views-eco3 eco3-proof eco3-layers $(ECO3)/reports/eco3_routed_timing.rpt
+eco3: route-eco3 gds-eco3 views-eco3 eco3-layers $(ECO3)/reports/eco3_routed_timing.rpt $(ECO3_SYNTH)/feq_top.v
+	$(MAKE) --no-print-directory eco3-proof
 	@head -n 1 $(ECO3)/reports/eco3_spares.rpt
 	@head -n 1 $(ECO3)/reports/eco3_layers.rpt
 
@@ -298,7 +306,7 @@ check-ir-train-eco3:
 # The except list of the ECO's [frozen] table must name exactly the cells
 # that the change reports give: the used spares and the cells whose pins the
 # patch cuts.
-eco3-frozen-list: $(ECO3)/14_fill.odb
+eco3-frozen-list:
 	python3 scripts/eco_frozen_list.py --config signoff/feq_top_eco3.toml \
 	  --spares $(ECO3)/reports/eco3_spares.rpt --cuts $(ECO3)/reports/eco3_nets.rpt
 

@@ -196,7 +196,8 @@ ECO3_PROOF_INPUTS := $(ECO3)/14_fill.v $(ECO3)/12_eco3_patch.flops $(ECO3_SYNTH)
 eco3-proof:
 	@for input in $(ECO3_PROOF_INPUTS); do \
 	  [ -f $$input ] || { echo "PROOF FAIL missing $$input (make eco3)" >&2; exit 1; }; done
-	$(call prove_netlist,$(ECO3_SYNTH)/feq_top.v,$(ECO3)/14_fill.v,$(ECO3)/proof_final,$(ECO3)/12_eco3_patch.flops,$(ECO3_PART_LIB)) || \
+	@echo "proving $(ECO3)/14_fill.v against $(ECO3_SYNTH)/feq_top.v"
+	@$(call prove_netlist,$(ECO3_SYNTH)/feq_top.v,$(ECO3)/14_fill.v,$(ECO3)/proof_final,$(ECO3)/12_eco3_patch.flops,$(ECO3_PART_LIB)) || \
 	  { echo "PROOF FAIL $(ECO3)/14_fill.v differs from $(ECO3_SYNTH)/feq_top.v" >&2; exit 1; }
 	@echo "PROOF PASS $(ECO3)/14_fill.v equals $(ECO3_SYNTH)/feq_top.v"
 

@@ -115,10 +115,13 @@ from = ["u_apb.set_data"]
 to = ["u_apb.cfg_window", "u_apb.cfg_control"]
 reason = "the settings word (window and CONTROL) is held while its request is up and captured on the synchronized request"
 
+# LONG's two word registers are the spare flops spare_3_3_flop (long_hold)
+# and spare_1_2_flop (long_value), which keep their spare names in the
+# layout (build/feq_top_eco3/12_eco3_patch.flops).
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.status_hold", "u_apb.long_hold"]
-to = ["u_apb.status_value", "u_apb.long_value"]
+from = ["u_apb.status_hold", "spare_3_3_flop"]
+to = ["u_apb.status_value", "spare_1_2_flop"]
 reason = "the status word, LONG as its bit 20 included, is held while its request is up and captured on the synchronized request"
 
 # scan_en has no entry. The crossings check holds it at 0 in every mode, through

@@ -76,6 +76,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-27 top_eco3    fa293fe routed, local    +81.0     0       +14.1    0         0     2,786.5     eco3-layout
 2026-12-27 top_eco3    6f5152c routed, local    +81.0     0       +14.1    0         0     2,786.5     eco3-layout
 2026-12-27 top_eco3    92660a2 routed, GDS      +66.6     0       +13.8    0         0     2,776.0     eco3-layout
+2026-12-27 top_eco3    4434ab0 sign-off (PASS)  +73.0     0       +13.2    0         0     2,776.0     release-1.6
+2026-12-27 top_eco3    4434ab0 release (PASS)   +73.0     0       +13.2    0         0     2,776.0     release-1.6
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -172,6 +174,10 @@ Records, one file each in this folder, by title:
   patch on free spares, the four layouts before the final one (slew at the
   port registers, wires on M7, the local base, one inverter's fanout) and
   the paths through the patch at global route and routed.
+* release-1.6: "Release 1.6", the earlier chains again in the clean
+  checkout, the ECO 3 chain with its stopped starts, and the verdicts and
+  figures; "Hand-off timing excerpts, release 1.6" (handoff-timing-1600)
+  holds the hand-off's timing reports.
 * eco3-bench: "ECO 3: model and bench", the long-symbol cases in the run
   ``hold``, their failures on the power copy and on four hand-made faults,
   and the mutant check without the twin bench.

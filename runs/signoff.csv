@@ -198,3 +198,25 @@ feq_top_spares,setup_slack_ns,0.078411
 feq_top_spares,synth_cells,14483
 feq_top_spares,timed_endpoints,15212
 feq_top_spares,wire_length_um,216307
+feq_top_eco3,bench_cycles_per_symbol,128
+feq_top_eco3,bench_peak_end_ns,6902
+feq_top_eco3,bench_peak_start_ns,5039
+feq_top_eco3,bench_update_cycles,2561
+feq_top_eco3,cell_area_um2,2775.97
+feq_top_eco3,cells_added,0
+feq_top_eco3,cells_moved,0
+feq_top_eco3,cells_removed,0
+feq_top_eco3,cells_resized,0
+feq_top_eco3,core_area_um2,65702.7
+feq_top_eco3,die_area_um2,65702.7
+feq_top_eco3,excepted_endpoints,6642
+feq_top_eco3,exceptions,13
+feq_top_eco3,hold_slack_ns,0.013233
+feq_top_eco3,max_delays_ns,10.8333
+feq_top_eco3,nets_rerouted,60
+feq_top_eco3,period_ns,0.8333
+feq_top_eco3,power_mw,146.993
+feq_top_eco3,setup_slack_ns,0.073011
+feq_top_eco3,synth_cells,14583
+feq_top_eco3,timed_endpoints,18517
+feq_top_eco3,wire_length_um,208839

@@ -7,32 +7,29 @@ training symbols, inverts it, equalizes every bin at line rate, removes each
 polarization's common phase and delivers the bins in natural order. It is
 built in ASAP7 as four identical hardened partitions (`feq_part`) around a
 top (`feq_top`), about 127,000 cells and 40 SRAM macros, in two speed
-grades: 1.125 GHz (release 1.1) and 1.2 GHz (releases 1.2 to 1.5).
+grades: 1.125 GHz (release 1.1) and 1.2 GHz (releases 1.2 to 1.6).
 
-![Routed top level of release 1.5: four partitions beside the central column](doc/images/feq_top_compact_routed.png)
+![Routed top level of release 1.6: four partitions beside the central column](doc/images/feq_top_eco3_routed.png)
 
-The picture is the routed compact top of release 1.5 (`make doc-images-1500`
-in the clean checkout of c7681ea); earlier releases' pictures are named in
+The picture is the routed ECO 3 top of release 1.6 (`make doc-images-1600`
+in the clean checkout of 4434ab0); earlier releases' pictures are named in
 their release notes.
 
-**Status: releases 1.1 to 1.5 signed off; release 1.4 with one open
-item.** From a clean checkout (commit b880181, brought to c7681ea before
-the compact levels were built again), `make signoff` rebuilt releases 1.0
-to 1.4 and built the compact levels of release 1.5. The
-layouts of releases 1.0 to 1.4 came out identical to their signed-off ones
-(DEF, and GDS apart from its dates). The sign-off command gave SIGNOFF
-PASS for `feq_part_compact` (29 passed) and, in its whole run again at
-4d3c05f after three of its faults were mended, for `feq_top_compact`
-(31 passed); the release runs (`--release`) gave SIGNOFF PASS on both (30
-and 32 passed). The other ten configurations gave SIGNOFF PASS in the same checkout
-(`feq_top_spares` in a second run, after the first was killed when the
-machine ran out of memory), and every own check passed. Release 1.5 puts release 1.4
-on a partition of 12,246.5 um2 and a die of 65,702.7 um2 (goals 12,250 and
-65,750 um2) at a utilization of 61.1% with spares and 60.6% without
-(target 62%), against the requirements' 53% that every
-earlier release keeps; it draws 147.0 mW on the die and 28.1 mW a partition
-in the peak window, keeps 30 ps of setup at each level, and needs 1,113
-hold buffers a partition.
+**Status: releases 1.1 to 1.6 signed off; release 1.4 with one open
+item.** In the clean checkout of release 1.5, brought to this release's
+commits, `make signoff`'s five chains gave SIGNOFF PASS again on the twelve
+earlier configurations (commit 4d2efbe, no layout built again), and ECO 3's
+chain at 4434ab0 gave SIGNOFF PASS for `feq_top_eco3` (31 passed), its
+release run (`--release`) SIGNOFF PASS (32 passed), and every own check of
+the six chains passed. Release 1.6 is release 1.5 with ECO 3 made in metal on 27 of
+the compact top's 598 spare cells: the top accepts at most 128 beats a
+symbol and drops the rest, STATUS bit 4 (LONG) reports a dropped beat, and
+ID reads 0x46455103. No cell was added, removed, moved or resized, 60 nets
+were routed again, and only M1 to M6 and V1 to V5 changed. The die stays at
+65,702.7 um2 with the compact partition of 12,246.5 um2 at a utilization of
+61.1% with spares and 60.6% without (target 62%), draws 147.0 mW in the
+peak window and keeps its 30 ps of setup at each level (top +73.0 ps at
+sign-off).
 
 ## Releases
 
@@ -54,74 +51,83 @@ hold buffers a partition.
 * Release 1.5 is release 1.4 on a compact outline (`feq_part_compact`,
   `feq_top_compact`), a 149.202 x 82.08 um partition instead of 173.07 x
   82.08 um and a 357.858 x 183.6 um die instead of 405.49 x 183.6 um, at
-  61.1% utilization with spares (target 62%). Settings in `flow/compact/`, built by `make compact`, release
-  notes `doc/release-1.5.rst`.
+  61.1% utilization with spares (target 62%). Settings in `flow/compact/`,
+  built by `make compact`, release notes `doc/release-1.5.rst`.
+* Release 1.6 is release 1.5 with ECO 3 made in metal on the compact top's
+  spare cells (`feq_top_eco3`): the top accepts at most 128 beats a symbol
+  and drops the rest, STATUS bit 4 (LONG) reports a dropped beat, and ID
+  reads 0x46455103. Built by `make eco3`, patches in `eco/`, release notes
+  `doc/release-1.6.rst`.
 
 ## Targets
 
-Release 1.4 figures come from the run of commit 09bc240 in a clean checkout
-("Release 1.4" in `runs/`), the top's sign-off slack from its run again at
-f9da68f after the first one lost its faults to a full disk. Release 1.5
-figures come from the clean checkout of c7681ea ("Release 1.5" in
-`runs/`), the top's sign-off figures from its whole run again at 4d3c05f
-on the same layouts; release 1.5 has release 1.4's limits except where a
-limit names it. Sign-off figures are the
-`signoff` command's, and own checks are the project's scripts (`make
-own-checks` and its forms for each release, run by `make signoff`). Releases
-1.1 to 1.3 have their figures in their release notes (Figures).
+Release 1.5 figures come from the clean checkout of c7681ea ("Release 1.5"
+in `runs/`), the top's sign-off figures from its whole run again at 4d3c05f
+on the same layouts. Release 1.6 figures come from the clean checkout that
+built release 1.5's levels, brought to 4434ab0 for ECO 3 ("Release 1.6"
+in `runs/`); its partition is release 1.5's. Both have release 1.4's limits
+except where a limit names them. Sign-off figures are the `signoff`
+command's, and own checks are the project's scripts (`make own-checks` and
+its forms for each release, run by `make signoff`). Releases 1.1 to 1.4 have
+their figures in their release notes (Figures, Targets).
 
-| target | limit | release 1.4 (1.2 GHz, power) | release 1.5 (compact) | source |
+| target | limit | release 1.5 (compact) | release 1.6 (ECO 3) | source |
 |---|---|---|---|---|
 | clk period | 833.3 ps | 833.3 ps | 833.3 ps | constraints |
 | throughput | 128 cycles a symbol | 128 | 128 | sign-off, bench workload |
 | channel update | at most 4,865 cycles | 2,561 | 2,561 | sign-off, bench workload |
-| partition cells at first synthesis | about 28,000 | 27,966 (gated) | 27,966 (release 1.4's synthesis) | sign-off |
-| top's own cells at synthesis | about 15,000 | 14,641 | 14,641 | sign-off |
-| cells of all levels | about 127,000 | 126,462 | 126,462 | sign-off |
-| partition outline | at most 14,210 um2 (release 1.4), 12,250 um2 (release 1.5) | 14,205.6 um2 (173.07 x 82.08 um) | 12,246.5 um2 (149.202 x 82.08 um) | sign-off |
-| die outline | at most 74,450 um2 (release 1.4), 65,750 um2 (release 1.5) | 74,447.2 um2 (405.49 x 183.6 um) | 65,702.7 um2 (357.858 x 183.6 um) | sign-off |
-| partition utilization | 53% (release 1.4), 62% (release 1.5) | 53.4% with spares | 61.1% with spares, 60.6% without | sign-off |
-| pins, pin order, outline against release 1.1 | unchanged | 0 changes at both levels (against release 1.3) | ports and pin order as release 1.4 at both levels, new outline and positions | sign-off (frozen) |
-| partition setup / hold | 0 or more | +25.0 / +11.3 ps | +35.1 / +11.9 ps | sign-off |
-| top setup / hold | 0 or more | +28.7 / +10.4 ps | +73.0 / +13.2 ps | sign-off |
-| setup floor of each level | at least 30 ps at SS (release 1.5 only) | n/a | partition: flow +30.1, sign-off +35.1, flat +30.1 ps; top: +66.6, +73.0, +66.6 ps | own check |
-| flat setup at SS / hold at FF, both modes | 0 or more | +14.5 / +10.2 ps (recovery's 20 ps floor missed, see Open) | +30.1 / +13.2 ps | own check |
-| hold buffers, partition / top | at most 1,300 a partition (release 1.5) | 2,570 / 1,901 | 1,113 / 1,445 | own check (hold split) |
-| insertion delay from the corner pin | at most 600 ps | 441.5 ps at SS | 414.7 ps at SS | own check |
-| skew over both levels | at most 100 ps | 34.4 ps at SS, 23.2 ps at TT | 53.2 ps at SS, 46.6 ps at TT | own check |
-| clock-pin slew at typical | 60 ps | within 60 ps at both levels (sign-off's clocks check) | 38.0 ps (own clock check) | sign-off (clocks); the own clock check prints it as a note |
-| SLVT share | at most 28% | 9.9% | 11.5% (11.0 / 14.7) | own check |
+| beats accepted a symbol (release 1.6) | at most 128, the rest dropped | not specified past 128 | 128; 290 long symbols of 129 to 300 beats judged at the output | ECO 3 bench (`hold`) |
+| STATUS.LONG, ID | bit 4; 0x46455103 (release 1.6) | reserved; 0x46455102 | set by a dropped beat, cleared by `rst_n`; 0x46455103 | ECO 3 bench, own check (status word) |
+| top's own cells at synthesis | about 15,000 | 14,641 | 14,583 (the ECO 3 synthesis, the change's reference) | sign-off |
+| cells of all levels | about 127,000 | 126,462 | 126,405 (with the ECO 3 synthesis; no cell added to the layout) | sign-off |
+| partition outline | at most 12,250 um2 | 12,246.5 um2 (149.202 x 82.08 um) | release 1.5's partition | sign-off |
+| die outline | at most 65,750 um2 | 65,702.7 um2 (357.858 x 183.6 um) | 65,702.7 um2 | sign-off |
+| partition utilization | 62% (compact levels) | 61.1% with spares, 60.6% without | as release 1.5 | own check |
+| change against the compact top | metal only (release 1.6) | n/a | cells added, removed, moved, resized 0; 60 nets routed again; M1 to M6 and V1 to V5 changed | sign-off (frozen, goals), own check (layers) |
+| spares used by the change | free spares near the change | n/a | 27 of 598 (4 flops, 23 gates) | flow (spare map) |
+| partition setup / hold | 0 or more | +35.1 / +11.9 ps | release 1.5's partition | sign-off |
+| top setup / hold | 0 or more | +73.0 / +13.2 ps | +73.0 / +13.2 ps | sign-off |
+| setup floor of each level | at least 30 ps at SS | partition: flow +30.1, sign-off +35.1, flat +30.1 ps; top: +66.6, +73.0, +66.6 ps | partition as release 1.5; top: flow +66.6, sign-off +73.0, flat +66.6 ps | own check |
+| paths through the change, SS | at least the floor | n/a | +92.7 ps at global route, +70.0 ps routed | flow (patch timing) |
+| flat setup at SS / hold at FF, both modes | 0 or more | +30.1 / +13.2 ps | +30.1 / +13.2 ps | own check |
+| hold buffers, partition / top | at most 1,300 a partition | 1,113 / 1,445 | 1,113 / 1,445 | own check (hold split) |
+| insertion delay from the corner pin | at most 600 ps | 414.7 ps at SS | 414.7 ps at SS | own check |
+| skew over both levels | at most 100 ps | 53.2 ps at SS, 46.6 ps at TT | 53.2 ps at SS, 46.6 ps at TT | own check |
+| clock-pin slew at typical | 60 ps | 38.0 ps (own clock check) | 38.0 ps (own clock check) | sign-off (clocks); the own clock check prints it as a note |
+| SLVT share | at most 28% | 11.5% (11.0 / 14.7) | 11.5% (11.0 / 14.7) | own check |
 | top channel width | at most 12 um | 10.8 um | 10.8 um | own check |
-| static IR, partition, at peak | at most 0.6% | 0.301% | 0.288% | sign-off |
-| static IR, top, at peak | at most 1.8% | 0.939% | 0.859% | sign-off |
-| static IR, both levels, 1.25 x peak | at most 3% | 1.45% VDD, 1.49% VSS | 1.33% VDD, 1.31% VSS | own check |
-| power in the peak window | (estimate 220 to 370 mW) | 147.8 mW (partition 28.3 mW) | 147.0 mW (partition 28.1 mW) | sign-off |
-| partition power in the peak window | at most 34.5 mW | 28.3 mW | 28.1 mW | sign-off |
-| die power in the peak window | at most 172.5 mW | 147.8 mW | 147.0 mW | sign-off |
-| power of the training window, whole workload | reported, no limit | 159.7 / 133.4 mW die, 31.2 / 25.0 mW partition | 158.6 mW die, 31.0 mW partition; whole workload not run | sign-off (power windows) |
-| static IR, 1.25 x the training window | at most 3% | see "Release 1.4" | 1.39% VDD, 1.38% VSS | own check |
-| flops behind a clock gate | reported | 65.4% partition, 70.8% top (synthesis) | 64.8% partition, 69.8% top (routed netlists) | own check (gating report) |
-| column SRAM reads an update | reported | 256 | 256 (release 1.4's RTL) | column read bench |
+| static IR, top, at peak | at most 1.8% | 0.859% | 0.859% | sign-off |
+| static IR, both levels, 1.25 x peak | at most 3% | 1.33% VDD, 1.31% VSS | 1.33% VDD, 1.31% VSS | own check |
+| die power in the peak window | at most 172.5 mW | 147.0 mW (partition 28.1 mW) | 147.0 mW (partition 28.1 mW) | sign-off |
+| power of the training window | reported, no limit | 158.6 mW die, 31.0 mW partition | 158.65 mW die, 31.0 mW partition (release 1.5's partition run) | sign-off (power windows) |
+| static IR, 1.25 x the training window | at most 3% | 1.39% VDD, 1.38% VSS | 1.39% VDD, 1.38% VSS | own check |
+| status word crossing | every bit from its own hold register | n/a (20 bits, sign-off's crossing check) | 21 of 21 bits | own check (status word), sign-off (crossings) |
 | common-phase path | at most 24 cycles | 24 | 24 | own check |
 | line / branch coverage | 90% | 99.9% / 99.7% | 99.9% / 99.7% | sign-off |
-| mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | sign-off |
-| mutants caught, partition draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| router markers, both levels | 0 | 0 / 0 | 0 / 0 | flow |
-| DRC, both levels | no marker | 0 in the default draw | 0 in the default draw | sign-off, "DRC beyond the default draw" |
-| scan shift, every chain | passes | 21 chains, gates open in shift | 21 chains, 2,710 cycles | own check |
-| spare area, partition / top | 0.5% to 3% of standard cells | 1.34% (45 groups) / 2.40% (47 groups) | 1.34% (44 groups) / 2.37% (46 groups) | own check (inventory) |
-| farthest site from a spare group | at most 15 um | 12.15 um / 13.54 um | 12.11 um / 13.62 um | own check (inventory) |
-| spares near the ECO 2 logic | twice the patch by type | rule lapses (27 groups within 30 um hold twice the count) | 26 groups within 30 um hold twice the count | own check (inventory) |
+| mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 (none on the ECO 3 logic) | sign-off |
+| router markers, DRC | 0, no marker | 0 / 0, 0 in the default draw | 0 on the change, 0 in the default draw | flow, sign-off |
+| scan shift, every chain | passes | 21 chains, 2,710 cycles | 21 chains, 2,710 cycles, the 4 used spare flops on their chains | own check |
+| spare area, partition / top | 0.5% to 3% of standard cells | 1.34% (44 groups) / 2.37% (46 groups) | 1.34% / 2.37%, 27 of the top's spares used | own check (inventory) |
+| farthest site from a spare group | at most 15 um | 12.11 um / 13.62 um | 12.11 um / 13.62 um | own check (inventory) |
 
 Every power and IR figure rests on the SRAMs' typical-only views and on
 activity from a simulation without cell delays, and is an estimate. Each own
 check is seen to fail on one bad input in every whole run of `feq_top_eco1`,
-`feq_top_1200`, `feq_top_lp` and `feq_top_compact` (their `[[fault]]`
-entries); the compact top's include the hold-buffer count, the setup floor
-and the routed gating report.
+`feq_top_1200`, `feq_top_lp`, `feq_top_compact` and `feq_top_eco3` (their
+`[[fault]]` entries); the compact top's include the hold-buffer count, the
+setup floor and the routed gating report, and the ECO 3 top's the status
+word's crossing, the frozen list, the final proof and IR at the training
+window.
 
 ## Open
 
+* In release 1.6 no mutant of the draw fell on the new logic (`beat_full`,
+  `drop_seen`, LONG); four hand-made faults of the ECO 3 RTL stand in for
+  it, and no bad input has yet made a long X or Y symbol change a training
+  decision or a bank swap, so those checks were not seen to fail (run
+  record "ECO 3: model and bench").
+* In release 1.6 the long-symbol cases run inside the bench run `hold`,
+  since the design file holds at most 12 runs.
 * In release 1.5 the flat timing of one partition instance reads some
   endpoints up to 15 ps below the others (`u_inv`'s sum register 33 in
   `u_part1`) with the same cells, parasitics and slews. The layout tool's
@@ -142,8 +148,9 @@ and the routed gating report.
   switch between shift and capture can be timed only flat.
 * In releases 1.1 and 1.2, HOLD set just after a training pair holds a
   phasor without meaning. Release 1.3 removes the hazard.
-* In release 1.3, a long symbol's beats past the 128th are not specified
-  for training, a bank swap or the reorder's parity.
+* In releases 1.3 to 1.5, a long symbol's beats past the 128th are not
+  specified for training, a bank swap or the reorder's parity. Release 1.6
+  drops them at the column stage.
 * In release 1.4, the flat check reads +14.5 ps setup at SS on one path of
   `u_part1`, under the 20 ps at which power recovery was to stop.
 * In release 1.4, `feq_top_lp` has no crossing entry for the `apb_clk`

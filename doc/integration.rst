@@ -694,3 +694,26 @@ power in the training window, die          158.6 mW                   ``make pow
 static IR, both levels, 1.25 x peak        1.33% VDD, 1.31% VSS       check-ir-compact
 static IR, 1.25 x the training window      1.39% VDD, 1.38% VSS       check-ir-train-compact
 ========================================== ========================== =====================================
+
+Release 1.6 figures come from the same clean checkout at 4434ab0 (run
+record "Release 1.6") and ``make handoff-1600`` on the same layouts, with
+the ECO 3 top and release 1.5's partition.
+
+========================================== ========================== =====================================
+figure, release 1.6                        value                      run
+========================================== ========================== =====================================
+setup slack, flat over both levels, SS     +30.1 ps                   check-flat-timing-eco3
+hold slack, flat over both levels, FF      +13.2 ps                   check-flat-timing-eco3
+setup / hold slack, top, sign-off          +73.0 / +13.2 ps           ``feq_top_eco3``
+late insertion delay, SS (limit 600 ps)    414.7 ps                   check-clock-eco3
+skew, SS / TT / FF (limit 100 ps)          53.2 / 46.6 / 43.2 ps      check-clock-eco3
+views against routed timing                60 of 60 within 2 ps,      ``make handoff-1600`` (view check)
+                                           ``scan_en`` arcs included
+hand-off constraints, slack against flow   20 of 20 checks            ``make handoff-1600`` (``reports/sdc``)
+power in the peak window, die (estimate)   147.0 mW                   ``feq_top_eco3``
+power in the training window, die          158.65 mW                  ``make power-train-eco3``
+static IR, both levels, 1.25 x peak        1.33% VDD, 1.31% VSS       check-ir-eco3
+static IR, 1.25 x the training window      1.39% VDD, 1.38% VSS       check-ir-train-eco3
+status word, 21 bits                       each from its own hold     check-status-word-eco3
+                                           register
+========================================== ========================== =====================================

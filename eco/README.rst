@@ -143,7 +143,7 @@ every patch of the power copy) on the routed compact top, again without
 adding, removing or moving a cell. Its synthesis (``make synth-eco3``) is the
 reference, and ``make eco3-count`` gives what it adds: 4 flops
 (``u_cpe.drop_seen``, ``u_apb.long_symbol``, ``long_hold`` and ``long_value``)
-and 8 gates that serve only them. The layout change is ``eco3_4_layout.txt``,
+and 9 gates that serve only them. The layout change is ``eco3_4_layout.txt``,
 27 cells of the spare groups' types:
 
 ========== ===== =====================================================

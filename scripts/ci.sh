@@ -50,16 +50,18 @@ signoff_step() {
 # else, each in a process of its own, and are judged at the end. Both copies
 # are made first in one make call, so that neither run reads a copy that is
 # still being written.
-ECO_THREADS=${CI_ECO_THREADS:-4}
+# The ECO 3 copy's mutants take longest, so its run gets the larger share.
+LP_THREADS=${CI_LP_THREADS:-3}
+ECO3_THREADS=${CI_ECO3_THREADS:-6}
 step eco_sources make lp-sources eco3-sources
 (
-  THREADS=$ECO_THREADS signoff_step $OUT/function_lp signoff/feq_top_lp.toml \
+  THREADS=$LP_THREADS signoff_step $OUT/function_lp signoff/feq_top_lp.toml \
     --only lock,design,bench,mutants --out build/signoff/ci_function_lp
 ) > $OUT/function_lp.run.log 2>&1 &
 lp_pid=$!
 
 (
-  THREADS=$ECO_THREADS signoff_step $OUT/function_eco3 signoff/feq_top_eco3.toml \
+  THREADS=$ECO3_THREADS signoff_step $OUT/function_eco3 signoff/feq_top_eco3.toml \
     --only lock,design,bench,mutants --out build/signoff/ci_function_eco3
 ) > $OUT/function_eco3.run.log 2>&1 &
 eco3_pid=$!

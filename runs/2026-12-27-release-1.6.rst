@@ -121,6 +121,16 @@ nets routed again                        n/a               60
 The compact top's column is release 1.5's record; ``runs/signoff.csv``
 holds the ECO top's figures.
 
+CI
+--
+
+``.ci/run`` on a clean clone of c28fe54 with an empty HOME, beside the
+sign-off chains: 25 passed, 0 failed, 25.5 min. On a clean clone of
+9a70e0c, on an idle machine: 25 passed, 0 failed, 22.6 min, of which the
+ECO 3 copy's bench and mutants took the last 2 minutes. With 6 threads for
+that run and 3 for the power copy's (0ca2b11): 25 passed, 0 failed,
+19.4 min. Later commits change documents and records only.
+
 Not run or not checked
 ----------------------
 

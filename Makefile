@@ -94,14 +94,18 @@ PART_ENV := FLOW_DESIGN=feq_part FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_NE
 # The stages that repair hold, and with scan_en timed the shift constraints that they then read.
 PART_HOLD := flow/common/shift_hold.tcl $(if $(scan_en_timed),$(PART_SHIFT_SDC))
 
+# A derivative may name its own script for a stage (PART_SCRIPT_macros=FILE,
+# release 1.7); the releases name none.
+part_script = $(or $(PART_SCRIPT_$(1)),flow/feq_part/$(1).tcl)
+
 # $(call part_stage,STAGE,SCRIPT,UPSTREAM)
 define part_stage
-$(PART)/$(1).hash: FORCE $(3) flow/feq_part/$(2).tcl $(PART_COMMON)
+$(PART)/$(1).hash: FORCE $(3) $(call part_script,$(2)) $(PART_COMMON)
 	@$$(call stamp,$$@,$$^)
 
 $(PART)/$(1).odb: $(PART)/$(1).hash
 	mkdir -p $(PART)/logs
-	$(PART_ENV) $$(call layout,flow/feq_part/$(2).tcl,$(PART)/logs/$(1).log)
+	$(PART_ENV) $$(call layout,$(call part_script,$(2)),$(PART)/logs/$(1).log)
 endef
 
 $(eval $(call part_stage,1_floorplan,floorplan,$(PART_NETLIST)))
@@ -275,3 +279,4 @@ include mk/lp_gating.mk
 include mk/twin.mk
 include mk/compact.mk
 include mk/eco3.mk
+include mk/rf.mk

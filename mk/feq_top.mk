@@ -53,14 +53,18 @@ TOP_ENV = FLOW_DESIGN=feq_top FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_NETLIST
 TOP_ROUTED := flow/feq_top/levels.tcl flow/common/reports.tcl
 TOP_HOLD := flow/common/shift_hold.tcl $(if $(scan_en_timed),$(TOP_SHIFT_SDC))
 
+# A derivative may name its own script for a stage (TOP_SCRIPT_macros=FILE,
+# release 1.7); the releases name none.
+top_script = $(or $(TOP_SCRIPT_$(1)),flow/feq_top/$(1).tcl)
+
 # $(call top_stage,STAGE,SCRIPT,UPSTREAM)
 define top_stage
-$(TOP)/$(1).hash: FORCE $(3) flow/feq_top/$(2).tcl $(TOP_COMMON)
+$(TOP)/$(1).hash: FORCE $(3) $(call top_script,$(2)) $(TOP_COMMON)
 	@$$(call stamp,$$@,$$^)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).hash
 	mkdir -p $(TOP)/logs
-	$$(TOP_ENV) $$(call layout,flow/feq_top/$(2).tcl,$(TOP)/logs/$(1).log)
+	$$(TOP_ENV) $$(call layout,$(call top_script,$(2)),$(TOP)/logs/$(1).log)
 endef
 
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))

@@ -1,0 +1,168 @@
+# REGISTER FILES (RELEASE 1.7)
+# Release 1.6's function in RTL: the power copy with the ECO 3 patches, then
+# the derivative's own patches of rf/, which change only the single-port
+# wrapper, applied to a copy. Both levels are synthesized and laid out from
+# it, with the settings and stage scripts of flow/rf/.
+RF_SOURCES := build/rf/src
+RF_PATCHES := $(ECO3_PATCHES) $(sort $(wildcard rf/*.patch))
+RF_RTL = $(addprefix $(RF_SOURCES)/,$(RTL))
+
+$(RF_SOURCES)/inputs.hash: FORCE $(RF_PATCHES) $(ECO1_COPIED)
+	@$(call stamp,$@,$^)
+
+$(RF_SOURCES)/applied: $(RF_SOURCES)/inputs.hash
+	$(call apply_patches,$(RF_SOURCES),$(RF_PATCHES))
+
+$(RF_RTL): $(RF_SOURCES)/applied ;
+
+rf-sources: $(RF_SOURCES)/applied
+
+.PHONY: rf-sources
+
+# RTL AGAINST RELEASE 1.6
+# A comparison of every RTL file of the derivative against the ECO 3 copy;
+# it fails when a file other than the wrapper differs.
+RF_RTL_DIFF := rf/rtl_diff.rpt
+
+$(RF_RTL_DIFF): $(RF_SOURCES)/applied $(ECO3_SOURCES)/applied scripts/rtl_diff.py
+	python3 scripts/rtl_diff.py --base $(ECO3_SOURCES)/rtl --derivative $(RF_SOURCES)/rtl --allow feq_sram_sp.sv \
+	  --out $@.tmp
+	mv $@.tmp $@
+
+rf-rtl-diff: $(RF_RTL_DIFF)
+
+.PHONY: rf-rtl-diff
+
+# LEVELS
+# The build follows release 1.5's order: a first partition without recovery
+# and its views, a first top on it, the partition's context from that top,
+# a probe partition recovered under it and timed flat under the first top,
+# margins where an endpoint spreads over the four instances, the partition
+# built again with context and margins and recovered, and the top again on
+# it without recovery.
+RF_PART_FIRST := build/feq_part_rf_first
+RF_TOP_FIRST := build/feq_top_rf_first
+RF_PART_PROBE := build/feq_part_rf_probe
+RF_PART := build/feq_part_rf
+RF_TOP := build/feq_top_rf
+RF_CHECKS := build/checks_rf
+RF := build/rf
+RF_CONTEXT := $(RF)/feq_part_context.sdc
+RF_SHIFT_CONTEXT := $(RF)/feq_part_context_shift.sdc
+RF_PROBE_SDC := $(RF)/feq_part_probe_func.sdc
+RF_MARGINS := $(RF)/feq_part_margins.sdc
+RF_PART_SDC := $(RF)/feq_part_rf_func.sdc
+RF_PART_SHIFT_SDC := $(RF)/feq_part_rf_shift.sdc
+RF_BASE_SDC := constraints/feq_part_rf_func.sdc
+RF_BASE_SHIFT_SDC := constraints/feq_part_rf_shift.sdc
+RF_TOP_SDC := constraints/feq_top_rf_func.sdc
+RF_TOP_SHIFT_SDC := constraints/feq_top_rf_shift.sdc
+RF_PART_POWER ?= build/signoff/feq_part_rf/power/instances.tsv
+RF_TOP_POWER ?= build/signoff/feq_top_rf/power/instances.tsv
+
+RF_COMMON_VARS = SPARES=groups SCAN_EN_SHIFT=timed SYNTH=build/synth_rf PART_SYNTH_SDC=$(RF_BASE_SDC) \
+  TOP_SDC=$(RF_TOP_SDC) TOP_SHIFT_SDC=$(RF_TOP_SHIFT_SDC) PART_RTL="$(RF_RTL)" TOP_RTL="$(RF_RTL)" \
+  PART_SETTINGS=flow/rf/feq_part.tcl TOP_SETTINGS=flow/rf/feq_top.tcl \
+  PART_SCRIPT_macros=flow/rf/part_macros.tcl TOP_SCRIPT_macros=flow/rf/top_macros.tcl \
+  TOP_SCRIPT_pdn=flow/rf/top_pdn.tcl TOP_SCRIPT_scan_stitch=flow/rf/top_scan_stitch.tcl
+RF_FIRST_VARS = $(RF_COMMON_VARS) RECOVER=none PART=$(RF_PART_FIRST) TOP=$(RF_TOP_FIRST) \
+  PART_SDC=$(RF_BASE_SDC) PART_SHIFT_SDC=$(RF_BASE_SHIFT_SDC)
+RF_LEVEL_VARS = $(RF_COMMON_VARS) RECOVER=power TOP_RECOVER=none PART=$(RF_PART) TOP=$(RF_TOP) \
+  PART_SDC=$(RF_PART_SDC) PART_SHIFT_SDC=$(RF_PART_SHIFT_SDC) \
+  CHECKS=$(RF_CHECKS) OWN_SIM=build/own_sim_rf OWN_RTL_REPLACE="$(RF_RTL)" \
+  SIGNOFF_PART_POWER=$(RF_PART_POWER) SIGNOFF_TOP_POWER=$(RF_TOP_POWER)
+RF_FIRST_MAKE = $(MAKE) --no-print-directory $(RF_FIRST_VARS)
+RF_MAKE = $(MAKE) --no-print-directory $(RF_LEVEL_VARS)
+
+# SYNTHESIS
+synth-rf: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) synth-part synth-top
+
+# FIRST PARTITION AND FIRST TOP
+rf-first-part: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) route-part views-part
+
+rf-first-top: rf-first-part
+	$(RF_FIRST_MAKE) route-top
+
+floorplan-rf: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) floorplan-part
+
+place-rf-first: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) place-part
+
+.PHONY: synth-rf rf-first-part rf-first-top floorplan-rf place-rf-first
+
+# CONTEXT
+$(RF)/context.hash: FORCE $(RF_TOP_FIRST)/11_global_route.odb scripts/part_context.tcl scripts/part_context.py
+	@$(call stamp,$@,$^)
+
+$(RF)/context.tsv: $(RF)/context.hash
+	mkdir -p $(RF)/logs
+	FLOW_DESIGN=feq_top FLOW_BUILD=$(RF_TOP_FIRST) FLOW_SDC=$(RF_TOP_SDC) FLOW_NETLIST=unused \
+	  FLOW_THREADS=$(TOP_THREADS) FLOW_SETTINGS=flow/rf/feq_top.tcl \
+	  FLOW_PART_LIB=$(RF_PART_FIRST)/views/feq_part_ss.lib FLOW_PART_LIB_FF=$(RF_PART_FIRST)/views/feq_part_ff.lib \
+	  FLOW_PART_LEF=$(RF_PART_FIRST)/views/feq_part.lef CONTEXT_OUT=$@ CONTEXT_STAGE=11_global_route \
+	  $(call layout,scripts/part_context.tcl,$(RF)/logs/context.log)
+
+$(RF_CONTEXT) $(RF_SHIFT_CONTEXT) &: $(RF)/context.tsv scripts/part_context.py
+	python3 scripts/part_context.py --table $< --budget 375 --driver BUFx4_ASAP7_75t_R \
+	  --source "$(RF_TOP_FIRST)/11_global_route.odb on $(RF_PART_FIRST)'s views" \
+	  --out $(RF_CONTEXT).tmp --shift-out $(RF_SHIFT_CONTEXT).tmp > /dev/null
+	@$(call keep_if_same,$(RF_CONTEXT))
+	@$(call keep_if_same,$(RF_SHIFT_CONTEXT))
+
+$(RF_PROBE_SDC): $(RF_CONTEXT) $(RF_BASE_SDC)
+	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT))
+
+$(RF_PART_SHIFT_SDC): $(RF_SHIFT_CONTEXT) $(RF_BASE_SHIFT_SDC)
+	$(call with_context,$@,$(RF_BASE_SHIFT_SDC),$(RF_SHIFT_CONTEXT))
+
+# PROBE AND FLAT MARGINS
+# As in release 1.5: where an endpoint's slack spreads over the four
+# instances of the probe under the first top, the spread and a guard become
+# a margin of the final partition's constraints.
+RF_PROBE_VARS = $(RF_COMMON_VARS) RECOVER=power PART=$(RF_PART_PROBE) TOP=build/feq_top_rf_unused \
+  PART_SDC=$(RF_PROBE_SDC) PART_SHIFT_SDC=$(RF_PART_SHIFT_SDC)
+
+rf-probe: rf-context
+	$(MAKE) --no-print-directory $(RF_PROBE_VARS) route-part
+
+$(RF)/flat_context.hash: FORCE $(RF_TOP_FIRST)/14_fill.v $(RF_TOP_FIRST)/14_fill.spef \
+  $(RF_PART_PROBE)/14_fill.v $(RF_PART_PROBE)/14_fill.spef scripts/part_flat_context.tcl scripts/flat_session.tcl \
+  $(RF_TOP_SDC)
+	@$(call stamp,$@,$^)
+
+$(RF)/flat_context.tsv: private TOOL_THREADS := $(TOP_THREADS)
+$(RF)/flat_context.tsv: $(RF)/flat_context.hash
+	mkdir -p $(RF)/logs
+	FLAT_PART_NETLIST=$(RF_PART_PROBE)/14_fill.v FLAT_PART_SPEF=$(RF_PART_PROBE)/14_fill.spef \
+	  FLAT_TOP_NETLIST=$(RF_TOP_FIRST)/14_fill.v FLAT_TOP_SPEF=$(RF_TOP_FIRST)/14_fill.spef \
+	  FLAT_FUNC_SDC=$(RF_TOP_SDC) FLAT_OUT=$(RF)/flat CONTEXT_WINDOW_PS=$(COMPACT_FLAT_WINDOW) \
+	  CONTEXT_OUT=$@ $(call layout,scripts/part_flat_context.tcl,$(RF)/logs/flat_context.log)
+
+$(RF_MARGINS): $(RF)/context.tsv $(RF)/flat_context.tsv scripts/part_context.py
+	python3 scripts/part_context.py --table $< --budget 375 --driver BUFx4_ASAP7_75t_R \
+	  --flat $(RF)/flat_context.tsv --window $(COMPACT_FLAT_WINDOW) --uncertainty 25 --guard $(COMPACT_FLAT_GUARD) \
+	  --source "$(RF_TOP_FIRST)" --flat-source "$(RF_PART_PROBE) under $(RF_TOP_FIRST), timed flat" \
+	  --margins-out $@.tmp > /dev/null
+	@$(call keep_if_same,$@)
+
+$(RF_PART_SDC): $(RF_CONTEXT) $(RF_MARGINS) $(RF_BASE_SDC)
+	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT) $(RF_MARGINS))
+
+rf-context:
+	$(MAKE) --no-print-directory rf-first-top
+	$(MAKE) --no-print-directory $(RF_PROBE_SDC) $(RF_PART_SHIFT_SDC)
+
+rf-margins: rf-probe
+	$(MAKE) --no-print-directory $(RF_PART_SDC)
+
+# BOTH LEVELS
+rf-part: rf-margins
+	$(RF_MAKE) route-part gds-part views-part
+
+rf: rf-part
+	$(RF_MAKE) route-top gds-top views-top
+
+.PHONY: rf-context rf-probe rf-margins rf-part rf

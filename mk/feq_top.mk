@@ -57,6 +57,12 @@ TOP_HOLD := flow/common/shift_hold.tcl $(if $(scan_en_timed),$(TOP_SHIFT_SDC))
 # release 1.7); the releases name none.
 top_script = $(or $(TOP_SCRIPT_$(1)),flow/feq_top/$(1).tcl)
 
+# The pictures and the GDS merge read the macros' LEF; a derivative with
+# other macros names its own scripts (release 1.7).
+TOP_PLACED_IMAGE_SCRIPT ?= flow/feq_top/image.tcl
+TOP_ROUTED_IMAGE_SCRIPT ?= flow/feq_top/routed_image.tcl
+TOP_GDS_SCRIPT ?= flow/feq_top/merge_gds.py
+
 # $(call top_stage,STAGE,SCRIPT,UPSTREAM)
 define top_stage
 $(TOP)/$(1).hash: FORCE $(3) $(call top_script,$(2)) $(TOP_COMMON)
@@ -105,7 +111,7 @@ $(TOP)/reports/placed_check.rpt: $(TOP)/placed_check.hash
 	  | grep -E '^(PASS|FAIL|NOTE|floorplan check)' | tee $@.tmp
 	mv $@.tmp $@
 
-$(TOP)/placed_image.hash: FORCE $(TOP)/9_detail_place.def $(PART_LEF) flow/feq_top/image.tcl
+$(TOP)/placed_image.hash: FORCE $(TOP)/9_detail_place.def $(PART_LEF) $(TOP_PLACED_IMAGE_SCRIPT)
 	@$(call stamp,$@,$^)
 
 $(TOP)/reports/placed.png: $(TOP)/placed_image.hash
@@ -113,7 +119,7 @@ $(TOP)/reports/placed.png: $(TOP)/placed_image.hash
 	mkdir -p build/gui && chmod 700 build/gui
 	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/9_detail_place.def \
 	  FLOW_PART_LEF=$(PART_LEF) FLOW_IMAGE=$@ \
-	  openroad -no_splash -exit flow/feq_top/image.tcl 2>&1 | tee $(TOP)/logs/placed_image.log
+	  openroad -no_splash -exit $(TOP_PLACED_IMAGE_SCRIPT) 2>&1 | tee $(TOP)/logs/placed_image.log
 
 # ROUTED REPORTS
 # Timing on extracted wires in each mode at SS and FF, with the clock groups
@@ -135,7 +141,7 @@ $(TOP)/reports/final_shift_timing.rpt: $(TOP)/final_shift.hash
 	$(TOP_ENV) FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_MODE=shift \
 	  $(call layout,flow/feq_top/final_report.tcl,$(TOP)/logs/final_report_shift.log)
 
-$(TOP)/routed_image.hash: FORCE $(TOP)/14_fill.def $(PART_LEF) flow/feq_top/routed_image.tcl
+$(TOP)/routed_image.hash: FORCE $(TOP)/14_fill.def $(PART_LEF) $(TOP_ROUTED_IMAGE_SCRIPT)
 	@$(call stamp,$@,$^)
 
 $(TOP)/reports/routed.png: $(TOP)/routed_image.hash
@@ -143,18 +149,18 @@ $(TOP)/reports/routed.png: $(TOP)/routed_image.hash
 	mkdir -p build/gui && chmod 700 build/gui
 	XDG_RUNTIME_DIR=$(abspath build/gui) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/14_fill.def \
 	  FLOW_PART_LEF=$(PART_LEF) FLOW_IMAGE=$@ \
-	  openroad -no_splash -exit flow/feq_top/routed_image.tcl 2>&1 | tee $(TOP)/logs/routed_image.log
+	  openroad -no_splash -exit $(TOP_ROUTED_IMAGE_SCRIPT) 2>&1 | tee $(TOP)/logs/routed_image.log
 
 # TOP GDS
 # The top's layout with the kit's cells and the routed partition's GDS in
 # place of its abstract. The SRAMs have no layout in the kit.
-$(TOP)/gds.hash: FORCE $(TOP)/14_fill.def $(PART)/feq_part.gds $(PART_LEF) flow/feq_top/merge_gds.py
+$(TOP)/gds.hash: FORCE $(TOP)/14_fill.def $(PART)/feq_part.gds $(PART_LEF) $(TOP_GDS_SCRIPT)
 	@$(call stamp,$@,$^)
 
 $(TOP)/feq_top.gds: $(TOP)/gds.hash
 	FLOW_HOME=$(FLOW_HOME) GDS_DEF=$(TOP)/14_fill.def GDS_PART=$(PART)/feq_part.gds GDS_PART_LEF=$(PART_LEF) \
 	  GDS_OUT=$@ GDS_TOP=feq_top GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
-	  $(PYTHON_EXE) flow/feq_top/merge_gds.py 2>&1 | tee $(TOP)/logs/gds.log
+	  $(PYTHON_EXE) $(TOP_GDS_SCRIPT) 2>&1 | tee $(TOP)/logs/gds.log
 
 # TARGETS
 part-abstract: $(PART_ABSTRACT_LEF) $(PART_ABSTRACT_LIB)

@@ -64,7 +64,10 @@ RF_COMMON_VARS = SPARES=groups SCAN_EN_SHIFT=timed SYNTH=build/synth_rf PART_SYN
   TOP_SDC=$(RF_TOP_SDC) TOP_SHIFT_SDC=$(RF_TOP_SHIFT_SDC) PART_RTL="$(RF_RTL)" TOP_RTL="$(RF_RTL)" \
   PART_SETTINGS=flow/rf/feq_part.tcl TOP_SETTINGS=flow/rf/feq_top.tcl \
   PART_SCRIPT_macros=flow/rf/part_macros.tcl TOP_SCRIPT_macros=flow/rf/top_macros.tcl \
-  TOP_SCRIPT_pdn=flow/rf/top_pdn.tcl TOP_SCRIPT_scan_stitch=flow/rf/top_scan_stitch.tcl
+  TOP_SCRIPT_pdn=flow/rf/top_pdn.tcl TOP_SCRIPT_scan_stitch=flow/rf/top_scan_stitch.tcl \
+  TOP_SCRIPT_detail_route=flow/rf/top_detail_route.tcl \
+  TOP_PLACED_IMAGE_SCRIPT=flow/rf/top_image.tcl TOP_ROUTED_IMAGE_SCRIPT=flow/rf/top_routed_image.tcl \
+  TOP_GDS_SCRIPT=flow/rf/top_merge_gds.py
 RF_FIRST_VARS = $(RF_COMMON_VARS) RECOVER=none PART=$(RF_PART_FIRST) TOP=$(RF_TOP_FIRST) \
   PART_SDC=$(RF_BASE_SDC) PART_SHIFT_SDC=$(RF_BASE_SHIFT_SDC)
 RF_LEVEL_VARS = $(RF_COMMON_VARS) RECOVER=power TOP_RECOVER=none PART=$(RF_PART) TOP=$(RF_TOP) \
@@ -166,3 +169,34 @@ rf: rf-part
 	$(RF_MAKE) route-top gds-top views-top
 
 .PHONY: rf-context rf-probe rf-margins rf-part rf
+
+# GRID ON THE FIRST FLOORPLAN
+# The grid-only analysis of both first floorplans, before any placement:
+# release 1.6's training window (158.65 mW, more than its peak) and 1.25 times
+# it spread by area, with each reorder register file held to the kit's view,
+# one clock pin toggling every cycle at 1.345 pJ an edge (3.23 mW).
+RF_GRID_MW := 158.65
+RF_MACRO_PIN_MW := 3.23
+
+rf-grid-ir: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) $(RF_PART_FIRST)/5_pdn.odb $(RF_TOP_FIRST)/5_pdn.odb
+	-$(RF_FIRST_MAKE) check-ir CHECKS=$(RF)/grid_ir SIGNOFF_PART_POWER=none SIGNOFF_TOP_POWER=none \
+	  IR_PEAK_MW=$(RF_GRID_MW) IR_MACRO_PIN_MW=$(RF_MACRO_PIN_MW) PART_FINAL=$(RF_PART_FIRST)/5_pdn TOP_FINAL=$(RF_TOP_FIRST)/5_pdn
+	@# The check fails on the estimate by design (no workload power yet); the grid passes when
+	@# all four rail and level figures at 1.25 times the load are within the limit.
+	@passed=$$(grep -c '^PASS ir .* at 1.25 x peak' $(RF)/grid_ir/ir.rpt); \
+	  [ "$$passed" -eq 4 ] && echo "PASS grid on the first floorplan: 4 of 4 figures at 1.25 x $(RF_GRID_MW) mW" || \
+	  { echo "FAIL grid on the first floorplan: $$passed of 4 figures at 1.25 x $(RF_GRID_MW) mW within the limit" >&2; exit 1; }
+
+.PHONY: rf-grid-ir
+
+# TRIALS
+# A top on the first partition with other settings or stage scripts, in a
+# folder of its own, for the run records: make rf-trial-top TRIAL=NAME
+# TRIAL_VARS="VARIABLE=VALUE ..." [TRIAL_TARGET=route-top]
+TRIAL_TARGET ?= route-top
+
+rf-trial-top: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) TOP=build/trial_rf_top_$(TRIAL) TOOL_THREADS=8 $(TRIAL_VARS) $(TRIAL_TARGET)
+
+.PHONY: rf-trial-top

@@ -6,7 +6,7 @@ set limit_pct  $::env(IR_LIMIT_PCT)
 set platform   $::env(FLOW_HOME)/platforms/asap7
 set supply     0.70
 set peak_mw    [expr {[info exists ::env(IR_PEAK_MW)] ? $::env(IR_PEAK_MW) : 370.0}]
-set sram_pin_mw 3.0
+set sram_pin_mw [expr {[info exists ::env(IR_MACRO_PIN_MW)] ? $::env(IR_MACRO_PIN_MW) : 3.0}]
 file mkdir $out_dir
 
 # VIEWS
@@ -50,6 +50,12 @@ proc area_um2 {box} {
 set removed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     incr removed
   }
@@ -60,8 +66,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # POWER BY AREA
-# The reorder SRAMs of the top draw 3.0 mW each, one clock pin toggling every cycle. The rest of
-# the peak is divided over the die by area: each partition takes its footprint's share, and the
+# The reorder macros of the top draw 3.0 mW each (IR_MACRO_PIN_MW), one clock pin toggling every
+# cycle. The rest of the peak is divided over the die by area: each partition takes its footprint's share, and the
 # top's own share, the remainder, is spread over its rows. A partition read alone spreads the
 # share that the top's run reported for it (IR_POWER_MW) over its rows and SRAMs.
 set blocks {}
@@ -69,7 +75,7 @@ set sram_insts {}
 set spread_insts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {$level eq "feq_top" && [$master getName] eq "fakeram7_128x64"} {
+  if {$level eq "feq_top" && [$master getName] in {fakeram7_128x64 fakeregfile_128x64}} {
     lappend sram_insts $inst
   } elseif {$level eq "feq_top" && [$master isBlock]} {
     lappend blocks $inst

@@ -181,5 +181,9 @@ Records, one file each in this folder, by title:
 * eco3-bench: "ECO 3: model and bench", the long-symbol cases in the run
   ``hold``, their failures on the power copy and on four hand-made faults,
   and the mutant check without the twin bench.
+* rf-wrapper-bench: "Register-file wrapper bench (release 1.7)", the unit
+  bench of the single-port wrapper on the register file, its runs in both
+  simulators, and its failures on the wrapper with port enables that follow
+  ``scan_en`` and on three other faulty copies.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -85,10 +85,11 @@ shift both ports act on the one address on every edge, the model's read
 returns X and the write port stores ``wdata`` in read and idle cycles. The
 target passes only when the bench fails, the scan run in each simulator
 with its first error in a cycle with ``scan_en`` high, and the directed run
-still passes::
+still passes. The first error line is from the four-state run, the second
+from Verilator::
 
-    poppy_test=scan,seed=2.log: ERROR cycle 130 (write, scan_en 1, address 100): rdata moved to xxxxxxxxxxxxxxxx, held dc1b77ae8af70d2f
-    verilator_test=scan,seed=2.log: ERROR cycle 130 (write, scan_en 1, address 100): rdata moved to 04eafb999a94a868, held dc1b77ae8af70d2f
+    first error of the scan run: ERROR cycle 130 (write, scan_en 1, address 100): rdata moved to xxxxxxxxxxxxxxxx, held dc1b77ae8af70d2f
+    first error of the scan run: ERROR cycle 130 (write, scan_en 1, address 100): rdata moved to 04eafb999a94a868, held dc1b77ae8af70d2f
     PASS the wrapper bench fails the wrapper whose port enables follow scan_en
 
 We also ran the bench by hand on three other copies of the wrapper. Error

@@ -280,3 +280,4 @@ include mk/twin.mk
 include mk/compact.mk
 include mk/eco3.mk
 include mk/rf.mk
+include mk/rf_checks.mk

@@ -1,0 +1,61 @@
+# OWN CHECKS OF THE REGISTER FILES (RELEASE 1.7)
+# The macros' derate in timing, their floorplan at both levels and the
+# partition's free rows. Each check reads its inputs as they stand, builds
+# none of them and fails on a missing one. RF_CHECK_PART and RF_CHECK_TOP name
+# a level's routed database without its suffix (.odb, .v, .spef), so that
+# another build can be judged.
+RF_CHECK_PART ?= $(RF_PART)/14_fill
+RF_CHECK_TOP ?= $(RF_TOP)/14_fill
+RF_CHECK_PART_SETTINGS ?= flow/rf/feq_part.tcl
+RF_CHECK_TOP_SETTINGS ?= flow/rf/feq_top.tcl
+RF_CHECK_PART_SDC ?= $(RF_BASE_SDC)
+RF_CHECK_PART_SHIFT_SDC ?= $(RF_BASE_SHIFT_SDC)
+RF_CHECK_TOP_SDC ?= $(RF_TOP_SDC)
+RF_CHECK_TOP_SHIFT_SDC ?= $(RF_TOP_SHIFT_SDC)
+RF_OWN ?= $(RF_CHECKS)
+RF_LEVEL_MACROS := 8
+RF_FLAT_MACROS := 40
+
+RF_OWN_CHECKS := check-macro-derate
+$(RF_OWN_CHECKS): private TOOL_THREADS := $(CHECK_THREADS)
+
+define newline
+
+
+endef
+
+# MACRO DERATE
+# One run a session and mode at SS: the flat session of both levels under the
+# top's constraints (scripts/flat_session.tcl, which derates the register
+# files itself, as the flat check does), and each level alone under its own.
+RF_DERATE := $(RF_OWN)/derate
+RF_DERATE_RUNS ?= flat_func flat_shift feq_part_func feq_part_shift feq_top_func feq_top_shift
+
+rf_flat_env = DERATE_SESSION=flat DERATE_COUNT=$(RF_FLAT_MACROS) FLAT_CORNER=ss FLAT_OUT=$(RF_DERATE)/flat \
+  FLAT_PART_NETLIST=$(RF_CHECK_PART).v FLAT_PART_SPEF=$(RF_CHECK_PART).spef \
+  FLAT_TOP_NETLIST=$(RF_CHECK_TOP).v FLAT_TOP_SPEF=$(RF_CHECK_TOP).spef \
+  FLAT_FUNC_SDC=$(RF_CHECK_TOP_SDC) FLAT_SHIFT_SDC=$(RF_CHECK_TOP_SHIFT_SDC)
+# $(call rf_level_env,LEVEL,DATABASE,MODE,SDC)
+rf_level_env = DERATE_SESSION=$(1) DERATE_COUNT=$(RF_LEVEL_MACROS) DERATE_MODE=$(3) DERATE_DB=$(2).odb \
+  DERATE_SPEF=$(2).spef DERATE_SDC=$(4) DERATE_OUT=$(RF_DERATE)
+
+RF_DERATE_ENV_flat_func = $(rf_flat_env) FLAT_MODE=func
+RF_DERATE_ENV_flat_shift = $(rf_flat_env) FLAT_MODE=shift
+RF_DERATE_ENV_feq_part_func = $(call rf_level_env,feq_part,$(RF_CHECK_PART),func,$(RF_CHECK_PART_SDC))
+RF_DERATE_ENV_feq_part_shift = $(call rf_level_env,feq_part,$(RF_CHECK_PART),shift,$(RF_CHECK_PART_SHIFT_SDC))
+RF_DERATE_ENV_feq_top_func = $(call rf_level_env,feq_top,$(RF_CHECK_TOP),func,$(RF_CHECK_TOP_SDC))
+RF_DERATE_ENV_feq_top_shift = $(call rf_level_env,feq_top,$(RF_CHECK_TOP),shift,$(RF_CHECK_TOP_SHIFT_SDC))
+
+rf_derate_run = $(RF_DERATE_ENV_$(1)) $(call check_session,scripts/check_macro_derate.tcl,$(RF_DERATE)/$(1).log)
+
+check-macro-derate:
+	rm -rf $(RF_DERATE) $(RF_DERATE).rpt
+	mkdir -p $(RF_DERATE)
+	$(foreach run,$(RF_DERATE_RUNS),$(call rf_derate_run,$(run))$(newline))
+	tclsh scripts/check_summary.tcl "macro derate" $(RF_DERATE).rpt \
+	  $(foreach run,$(RF_DERATE_RUNS),$(RF_DERATE)/$(patsubst flat_%,flat/%_ss,$(run)).items)
+
+own-checks-rf: $(RF_OWN_CHECKS)
+
+.PHONY: $(RF_OWN_CHECKS) own-checks-rf
+

@@ -16,7 +16,7 @@ RF_OWN ?= $(RF_CHECKS)
 RF_LEVEL_MACROS := 8
 RF_FLAT_MACROS := 40
 
-RF_OWN_CHECKS := check-macro-derate
+RF_OWN_CHECKS := check-macro-derate check-rf-floorplan
 $(RF_OWN_CHECKS): private TOOL_THREADS := $(CHECK_THREADS)
 
 define newline
@@ -54,6 +54,27 @@ check-macro-derate:
 	$(foreach run,$(RF_DERATE_RUNS),$(call rf_derate_run,$(run))$(newline))
 	tclsh scripts/check_summary.tcl "macro derate" $(RF_DERATE).rpt \
 	  $(foreach run,$(RF_DERATE_RUNS),$(RF_DERATE)/$(patsubst flat_%,flat/%_ss,$(run)).items)
+
+# REGISTER-FILE FLOORPLAN
+# Each level's database with its own settings: macro kind, orientation and
+# pin edge, halos and pin keep-outs, mask ties and the supply straps.
+RF_FLOORPLAN := $(RF_OWN)/rf_floorplan
+RF_FLOORPLAN_LEVELS ?= feq_part feq_top
+RF_FLOORPLAN_DB_feq_part = $(RF_CHECK_PART).odb
+RF_FLOORPLAN_DB_feq_top = $(RF_CHECK_TOP).odb
+RF_FLOORPLAN_SETTINGS_feq_part = $(RF_CHECK_PART_SETTINGS)
+RF_FLOORPLAN_SETTINGS_feq_top = $(RF_CHECK_TOP_SETTINGS)
+
+rf_floorplan_run = CHECK_LEVEL=$(1) CHECK_DB=$(RF_FLOORPLAN_DB_$(1)) CHECK_COUNT=$(RF_LEVEL_MACROS) \
+  CHECK_ITEMS=$(RF_FLOORPLAN)/$(1).items FLOW_SETTINGS=$(RF_FLOORPLAN_SETTINGS_$(1)) \
+  $(call check_session,scripts/check_rf_floorplan.tcl,$(RF_FLOORPLAN)/$(1).log)
+
+check-rf-floorplan:
+	rm -rf $(RF_FLOORPLAN) $(RF_FLOORPLAN).rpt
+	mkdir -p $(RF_FLOORPLAN)
+	$(foreach level,$(RF_FLOORPLAN_LEVELS),$(call rf_floorplan_run,$(level))$(newline))
+	tclsh scripts/check_summary.tcl "register-file floorplan" $(RF_FLOORPLAN).rpt \
+	  $(foreach level,$(RF_FLOORPLAN_LEVELS),$(RF_FLOORPLAN)/$(level).items)
 
 own-checks-rf: $(RF_OWN_CHECKS)
 

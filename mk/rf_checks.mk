@@ -16,7 +16,7 @@ RF_OWN ?= $(RF_CHECKS)
 RF_LEVEL_MACROS := 8
 RF_FLAT_MACROS := 40
 
-RF_OWN_CHECKS := check-macro-derate check-rf-floorplan
+RF_OWN_CHECKS := check-macro-derate check-rf-floorplan check-free-rows
 $(RF_OWN_CHECKS): private TOOL_THREADS := $(CHECK_THREADS)
 
 define newline
@@ -75,6 +75,28 @@ check-rf-floorplan:
 	$(foreach level,$(RF_FLOORPLAN_LEVELS),$(call rf_floorplan_run,$(level))$(newline))
 	tclsh scripts/check_summary.tcl "register-file floorplan" $(RF_FLOORPLAN).rpt \
 	  $(foreach level,$(RF_FLOORPLAN_LEVELS),$(RF_FLOORPLAN)/$(level).items)
+
+# FREE ROWS
+# The routed partition's cells over the free rows of the first floorplan at
+# its taps stage, where the pin keep-outs still stand. Density and
+# utilization with and without spares are reported; the density with the
+# hold-buffer cap is held to FREE_ROWS_LIMIT.
+RF_FREE_FLOORPLAN ?= $(RF_PART_FIRST)/4_taps.odb
+RF_FREE := $(RF_OWN)/free_rows
+FREE_ROWS_LIMIT ?= 57.0
+RF_HOLD_CAP ?= $(COMPACT_HOLD_LIMIT)
+RF_CELL_LEFS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+check-free-rows:
+	rm -rf $(RF_FREE) $(RF_FREE).rpt
+	mkdir -p $(RF_FREE)
+	FREE_DB=$(RF_FREE_FLOORPLAN) FREE_OUT=$(RF_FREE)/floorplan.rpt FLOW_SETTINGS=$(RF_CHECK_PART_SETTINGS) \
+	  $(call check_session,scripts/free_rows.tcl,$(RF_FREE)/floorplan.log)
+	FREE_DB=$(RF_CHECK_PART).odb FREE_ROWS_REPORT=$(RF_FREE)/floorplan.rpt FREE_OUT=$(RF_FREE)/routed.rpt \
+	  FLOW_SETTINGS=$(RF_CHECK_PART_SETTINGS) $(call check_session,scripts/free_rows.tcl,$(RF_FREE)/routed.log)
+	tclsh scripts/check_free_rows.tcl $(RF_FREE)/routed.rpt $(RF_FREE)/floorplan.rpt $(RF_CHECK_PART).v \
+	  $(FREE_ROWS_LIMIT) $(RF_HOLD_CAP) $(RF_FREE)/feq_part.items $(RF_CELL_LEFS)
+	tclsh scripts/check_summary.tcl "free rows" $(RF_FREE).rpt $(RF_FREE)/feq_part.items
 
 own-checks-rf: $(RF_OWN_CHECKS)
 

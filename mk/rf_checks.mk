@@ -102,3 +102,63 @@ own-checks-rf: $(RF_OWN_CHECKS)
 
 .PHONY: $(RF_OWN_CHECKS) own-checks-rf
 
+# FAULTS
+# Each check run on bad inputs in a folder of its own, where it must fail
+# and print the line given. The compact levels of release 1.5 hold
+# single-port SRAMs; the other faults damage a copy of the partition's
+# database or constraints.
+RF_FAULTS := $(RF_OWN)/faults
+
+# $(call rf_fault,NAME,FILE): the check with RF_FAULT_ARGS_NAME must fail, and
+# FILE of its folder must hold RF_FAULT_LINE_NAME.
+define rf_fault
+@if $(MAKE) --no-print-directory RF_OWN=$(RF_FAULTS)/$(1) $(RF_FAULT_ARGS_$(1)) > $(RF_FAULTS)/$(1).out 2>&1; then \
+  echo "FAIL fault $(1): the check passed" >&2; exit 1; fi
+@grep -F -q -- '$(RF_FAULT_LINE_$(1))' $(RF_FAULTS)/$(1)/$(2) || \
+  { echo "FAIL fault $(1): no line '$(RF_FAULT_LINE_$(1))' in $(RF_FAULTS)/$(1)/$(2)" >&2; exit 1; }
+@echo "PASS fault $(1): $$(grep -F -m 1 -- '$(RF_FAULT_LINE_$(1))' $(RF_FAULTS)/$(1)/$(2))"
+endef
+
+# $(call rf_damaged,NAME): a copy of the partition's database with the fault script's damage
+define rf_damaged
+mkdir -p $(RF_FAULTS)/$(1)
+cp $(RF_CHECK_PART).odb $(RF_FAULTS)/$(1)/14_fill.odb
+FAULT_DB=$(RF_FAULTS)/$(1)/14_fill.odb $(call check_session,tests/faults/$(1).tcl,$(RF_FAULTS)/$(1)/fault.log)
+endef
+
+# The faults, each as its arguments of the check and the line that it must print.
+RF_FAULT_ARGS_derate_compact = check-macro-derate RF_DERATE_RUNS=flat_func RF_CHECK_PART=$(COMPACT_PART)/14_fill \
+  RF_CHECK_TOP=$(COMPACT_TOP)/14_fill RF_CHECK_TOP_SDC=constraints/feq_top_1200_func.sdc
+RF_FAULT_LINE_derate_compact = FAIL count flat func: 8 register files of 40
+RF_FAULT_ARGS_rf_derate_dropped = check-macro-derate RF_DERATE_RUNS=feq_part_func \
+  RF_CHECK_PART_SDC=$(RF_FAULTS)/feq_part_rf_func.sdc
+RF_FAULT_LINE_rf_derate_dropped = FAIL derate feq_part func u_avg.u_col_x.u_ram (fakeregfile_128x64): late 1.050
+RF_FAULT_ARGS_floorplan_compact = check-rf-floorplan RF_FLOORPLAN_LEVELS=feq_part RF_CHECK_PART=$(COMPACT_PART)/14_fill
+RF_FAULT_LINE_floorplan_compact = FAIL count feq_part: 2 register files of 8
+RF_FAULT_ARGS_rf_strap_removed = check-rf-floorplan RF_FLOORPLAN_LEVELS=feq_part \
+  RF_CHECK_PART=$(RF_FAULTS)/rf_strap_removed/14_fill
+RF_FAULT_LINE_rf_strap_removed = FAIL straps feq_part u_coef.g_ram[0].u_sram.u_ram: no M5 VSS strap
+RF_FAULT_ARGS_rf_mask_tie_shared = check-rf-floorplan RF_FLOORPLAN_LEVELS=feq_part \
+  RF_CHECK_PART=$(RF_FAULTS)/rf_mask_tie_shared/14_fill
+RF_FAULT_LINE_rf_mask_tie_shared = u_coef.g_ram[0].u_sram.u_ram_mask_tie0 also holds
+RF_FAULT_ARGS_free_rows_limit = check-free-rows FREE_ROWS_LIMIT=50.0
+RF_FAULT_LINE_free_rows_limit = FAIL density with the hold-buffer cap
+RF_FAULT_ARGS_free_rows_before_taps = check-free-rows RF_FREE_FLOORPLAN=$(RF_PART_FIRST)/3_pins.odb
+RF_FAULT_LINE_free_rows_before_taps = has no taps
+
+rf-checks-faults: private TOOL_THREADS := $(CHECK_THREADS)
+rf-checks-faults:
+	rm -rf $(RF_FAULTS)
+	mkdir -p $(RF_FAULTS)
+	$(call rf_fault,derate_compact,derate.rpt)
+	patch -s -o - constraints/feq_part_rf_func.sdc tests/faults/rf_derate_dropped.patch > $(RF_FAULTS)/feq_part_rf_func.sdc
+	$(call rf_fault,rf_derate_dropped,derate.rpt)
+	$(call rf_fault,floorplan_compact,rf_floorplan.rpt)
+	$(call rf_damaged,rf_strap_removed)
+	$(call rf_fault,rf_strap_removed,rf_floorplan.rpt)
+	$(call rf_damaged,rf_mask_tie_shared)
+	$(call rf_fault,rf_mask_tie_shared,rf_floorplan.rpt)
+	$(call rf_fault,free_rows_limit,free_rows.rpt)
+	$(call rf_fault,free_rows_before_taps,free_rows/floorplan.log)
+
+.PHONY: rf-checks-faults

@@ -11,7 +11,7 @@ if {![file exists $database]} {
   error "missing input $database"
 }
 source $flow_dir/$level/config.tcl
-foreach setting {macro_halo_x macro_halo_y pin_keepout mask_ties} {
+foreach setting {macro_halo_x macro_halo_y mask_ties} {
   if {![info exists $setting]} {
     error "the settings of $level give no $setting"
   }
@@ -26,6 +26,13 @@ proc item {verdict text} {
   puts "$verdict $text"
   puts $::items "$verdict $text"
   flush $::items
+}
+
+# A level whose settings give no pin keep-out has none beyond its halos and
+# end cells.
+if {![info exists pin_keepout]} {
+  set pin_keepout 0.0
+  item NOTE "keep-out $label: the settings give no pin keep-out, so only the halos are judged"
 }
 
 proc um {value} {
@@ -162,8 +169,9 @@ foreach inst $macros {
   }
   set nearest [expr {$x0 - [$core xMin] <= [$core xMax] - $x1 ? "west" : "east"}]
   set facing [expr {$side eq $nearest ? "toward" : "away from"}]
-  set text [format "%s at %s, pins %s %s the nearest core edge, keep-out %s to %s um, %s um from the pin edge to the core edge" \
-    $master $orient $side $facing [um $strip_x0] [um $strip_x1] [um $room]]
+  set strip_text [expr {$strip_width ? "keep-out [um $strip_x0] to [um $strip_x1] um" : "no keep-out beyond the halo"}]
+  set text [format "%s at %s, pins %s %s the nearest core edge, %s, %s um from the pin edge to the core's %s edge" \
+    $master $orient $side $facing $strip_text [um $room] $side]
   if {[llength $problems]} {
     item FAIL "placement $label $name: [first_few $problems] ($text)"
   } else {
@@ -205,8 +213,10 @@ foreach inst $macros {
   set halo_cells [expr {[dict exists $in_halo $inst] ? [dict get $in_halo $inst] : {}}]
   set strip_cells [expr {[dict exists $in_strip $inst] ? [dict get $in_strip $inst] : {}}]
   set fillers [expr {[dict exists $fillers_in_strip $inst] ? [llength [dict get $fillers_in_strip $inst]] : 0}]
-  set text [format "%d cells in the halo, %d cells and %d fillers in the keep-out strip" \
-    [llength $halo_cells] [llength $strip_cells] $fillers]
+  set text [format "%d cells in the halo" [llength $halo_cells]]
+  if {$strip_width} {
+    append text [format ", %d cells and %d fillers in the keep-out strip" [llength $strip_cells] $fillers]
+  }
   if {[llength $halo_cells] || [llength $strip_cells]} {
     set first [bare [lindex [concat $halo_cells $strip_cells] 0]]
     item FAIL "keep-out $label $name: $text, such as $first"

@@ -281,3 +281,4 @@ include mk/compact.mk
 include mk/eco3.mk
 include mk/rf.mk
 include mk/rf_unit.mk
+include mk/rf_checks.mk

@@ -5,8 +5,11 @@ Westbury-FEQ 1.0 is the dual-polarization OFDM channel estimator and
 equalizer of one optical sub-band, built in ASAP7 at 1.125 GHz as four
 hardened partitions (``feq_part``) around a top (``feq_top``). It holds
 127,110 cells over both levels and 40 SRAM macros on a die of 405.49 um by
-183.6 um. The RTL is the one frozen at commit d5acefb. The layout and every
-figure below come from commit 9cf50ec, built from a clean checkout.
+183.6 um, and the partition measures 173.07 um by 82.08 um, the outlines
+that 53% utilization gave at RTL freeze. The RTL is the one frozen at
+commit d5acefb, and later changes to it need a reason from a report, a
+review or a failing test. The layout and every figure below come from
+commit 9cf50ec, built from a clean checkout.
 
 Sign-off
 --------
@@ -59,6 +62,12 @@ cycles. The partition's mutant figure at the release counts the top bench
 alone; with the partition bench, which sign-off runs outside the release
 bars, it is 30 of 30.
 
+Pictures
+--------
+
+Release 1.0's routed levels are ``doc/images/feq_top_routed.png`` and
+``doc/images/feq_part_routed.png`` (``make doc-images``).
+
 Views
 -----
 
@@ -85,3 +94,5 @@ Open items and what was not run
   run for them.
 * The timing views are checked against the routed databases in functional
   mode only.
+* The timing views have no arc on ``scan_en``, so the switch between shift
+  and capture can be timed only flat.

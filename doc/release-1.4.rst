@@ -308,6 +308,14 @@ Open items and what was not run
   ``col_wr``. The column read bench and the twin benches cover the changed
   units. A filter that ignored writes but cleared its state at reset would
   give the same words in every legal stream (``tests/unit/lp/README.rst``).
+  After the release they ran on the power copy (``make unit-power``,
+  ``unit-power-held``, run record "Unit benches on the power copy"). Back
+  and front pass, and the ``feq_inv`` bench does not build, since it lacks
+  the column read's two new inputs. Behind the macros' output hold, which
+  its own memory model lacks, it passes.
+* As in release 1.3, a long symbol's beats past the 128th are not
+  specified for training, a bank swap or the reorder's parity. Release 1.6
+  drops them at the column stage.
 * The gated partition needs 2,570 hold buffers against 1,097 in release
   1.3, since the gated subtrees differ by up to 19 ps at FF between banks
   that shift into each other. Their power is in the figures.

@@ -8,8 +8,8 @@ its eight sub-band blocks in less room. The partition is
 cycle counts and the ID (0x46455102) are release 1.4's: both levels are
 built from release 1.4's power copy of the sources and its synthesis. The
 floorplan, pins, grid, tree and layout are designed again for the smaller
-die, with settings of their own in ``flow/compact/``; releases 1.0 to 1.4
-keep theirs and build as before.
+die, with settings of their own in ``flow/compact/``, and ``make compact``
+builds both levels; releases 1.0 to 1.4 keep theirs and build as before.
 
 The compact levels hold cells, taps and macros at 62% of a partition's core,
 where the requirements ask 53% and every earlier level keeps it. That is the
@@ -74,6 +74,11 @@ Figures
 ============================================ ======================== ==========================================
 target                                       limit                    release 1.5
 ============================================ ======================== ==========================================
+clk period                                   833.3 ps                 833.3 ps
+throughput                                   128 cycles a symbol      128
+channel update                               at most 4,865 cycles     2,561
+top's own cells at synthesis                 about 15,000             14,641
+cells of all levels                          about 127,000            126,462
 partition outline                            at most 12,250 um2       12,246.5 um2 (149.202 x 82.08 um)
 die outline                                  at most 65,750 um2       65,702.7 um2 (357.858 x 183.6 um)
 partition utilization                        62% (this release)       61.1% with spares, 60.6% without
@@ -84,6 +89,8 @@ setup floor, top                             at least 30 ps at SS     flow +66.6
 flat setup at SS / hold at FF                0 or more                +30.1 / +13.2 ps
 hold buffers, partition / top                at most 1,300 / none     1,113 / 1,445
 insertion delay, skew at SS                  600 ps, 100 ps           414.7 ps, 53.2 ps
+skew at TT                                   at most 100 ps           46.6 ps
+clock-pin slew at typical                    60 ps                    38.0 ps (own clock check)
 SLVT share                                   at most 28%              11.5% (partition 11.0%, top 14.7%)
 top channels                                 at most 12 um            10.8 um
 power in the peak window, die / partition    172.5 / 34.5 mW          147.0 / 28.1 mW
@@ -91,10 +98,13 @@ power in the training window                 reported                 158.6 / 31
 static IR at peak, partition / top           0.6% / 1.8%              0.288% / 0.859%
 static IR, 1.25 x peak                       at most 3%               1.33% VDD, 1.31% VSS
 static IR, 1.25 x the training window        at most 3%               1.39% VDD, 1.38% VSS
+common-phase path                            at most 24 cycles        24
+line / branch coverage                       90%                      99.9% / 99.7%
 flops behind a clock gate                    reported                 64.8% partition, 69.8% top (routed)
 mutants, partition / top draw                85%, 70%                 29 of 30, 20 of 20 / 29 of 30, 15 of 20
 scan shift                                   every chain              21 chains, 2,710 cycles
 spares, partition / top                      0.5% to 3%, 15 um        1.34%, 12.11 um / 2.37%, 13.62 um
+spare groups, partition / top                reported                 44 / 46
 router markers, DRC                          none                     0 / 0; 0 in the default draw
 ============================================ ======================== ==========================================
 
@@ -103,7 +113,16 @@ flow, flat and clock figures are the own checks of ``make signoff``
 (``own-checks-compact``, ``check-scan-compact``, ``check-xprop-compact``,
 ``check-cpe-path-compact``); the grid on the first floorplans passed at
 1.25 times release 1.4's training window (run record "Floorplan of the
-compact outline").
+compact outline"). STATUS bit 4 is reserved. The status word has 20
+bits, and its crossing is covered by sign-off's crossing check alone.
+
+Pictures
+--------
+
+Release 1.5's routed levels are ``doc/images/feq_part_compact_routed.png``
+and ``doc/images/feq_top_compact_routed.png``, with the partition's
+congestion map at global route in
+``doc/images/feq_part_compact_congestion.png`` (``make doc-images-1500``).
 
 Open items
 ----------

@@ -10,6 +10,7 @@ interface specification (Long symbols, release 1.6) closes the gap that
 release 1.3's clause on a long symbol's later loads had left. The change is
 made in metal on the compact top's free spare cells (``feq_top_eco3``); the
 compact partition's database and views are release 1.5's, unchanged.
+``make eco3`` builds the ECO top on the compact levels.
 
 The layouts and figures below come from the clean checkout in which
 release 1.5's levels were built, with an empty build folder at its start,
@@ -68,6 +69,9 @@ Figures
 ============================================ ======================== ==========================================
 target                                       limit                    release 1.6
 ============================================ ======================== ==========================================
+clk period                                   833.3 ps                 833.3 ps
+throughput                                   128 cycles a symbol      128
+channel update                               at most 4,865 cycles     2,561
 beats accepted a symbol                      at most 128              128, the rest dropped; 290 long symbols of
                                                                       129 to 300 beats judged at the output
 STATUS.LONG, ID                              bit 4, 0x46455103        as the interface specification gives them
@@ -75,6 +79,10 @@ STATUS.LONG, ID                              bit 4, 0x46455103        as the int
 change against the compact top               metal only               0 cells added, removed, moved or resized;
                                                                       60 nets routed again; M1 to M6, V1 to V5
 spares used                                  free spares              27 of 598 (4 flops, 23 gates)
+top's own cells at synthesis                 about 15,000             14,583 (the ECO 3 synthesis, the change's
+                                                                      reference)
+cells of all levels                          about 127,000            126,405 (with the ECO 3 synthesis; no cell
+                                                                      added to the layout)
 die outline                                  at most 65,750 um2       65,702.7 um2
 top setup / hold (sign-off)                  0 or more                +73.0 / +13.2 ps
 setup floor, top                             at least 30 ps at SS     flow +66.6, sign-off +73.0, flat +66.6 ps
@@ -83,7 +91,10 @@ paths through the change, SS                 at least the floor       +92.7 ps a
 flat setup at SS / hold at FF                0 or more                +30.1 / +13.2 ps, both modes
 hold buffers, partition / top                at most 1,300 / none     1,113 / 1,445
 insertion delay, skew at SS                  600 ps, 100 ps           414.7 ps, 53.2 ps
+skew at TT                                   at most 100 ps           46.6 ps
+clock-pin slew at typical                    60 ps                    38.0 ps (own clock check)
 SLVT share                                   at most 28%              11.5% (partition 11.0%, top 14.7%)
+top channels                                 at most 12 um            10.8 um
 power in the peak window, die / partition    172.5 / 34.5 mW          147.0 / 28.1 mW
 power in the training window                 reported                 158.65 / 31.0 mW
 static IR at peak, top                       1.8%                     0.859%
@@ -93,7 +104,8 @@ status word crossing                         every bit                21 of 21 b
 common-phase path                            at most 24 cycles        24
 line / branch coverage                       90%                      99.9% / 99.7%
 mutants, top draw                            85%, 70%                 29 of 30, 15 of 20
-scan shift                                   every chain              21 chains, 2,710 cycles
+scan shift                                   every chain              21 chains, 2,710 cycles, the 4 used spare
+                                                                      flops on their chains
 spares, partition / top                      0.5% to 3%, 15 um        1.34%, 12.11 um / 2.37%, 13.62 um
 router markers, DRC                          none                     0 on the change; 0 in the default draw
 ============================================ ======================== ==========================================
@@ -103,6 +115,13 @@ flow, flat and clock figures are the own checks of the chain
 (``own-checks-eco3``, ``check-scan-eco3``, ``check-xprop-eco3``,
 ``check-cpe-path-eco3``).
 
+Pictures
+--------
+
+Release 1.6's routed top is ``doc/images/feq_top_eco3_routed.png``, with its
+spare map in ``doc/images/feq_top_eco3_spare_map.png`` (``make
+doc-images-1600``). The partition's pictures are release 1.5's.
+
 Release 1.5's open items
 ------------------------
 
@@ -110,7 +129,9 @@ Release 1.5's open items
   adds a term for inputs that it takes to switch together on three nets of
   ``u_part1``'s AO32 ``_42524_``, by the instance's name alone, and a second
   timer reads the four instances alike (run record "Flat check: the spread
-  between partition instances"). The margins stay in the released
+  between partition instances"). On release 1.5's final layouts the flat
+  check reads the sum register 15 ps lower in ``u_part1`` than in
+  ``u_part0`` (+42.9 against +57.9 ps). The margins stay in the released
   partition; a next derivative whose partition is timed by a second timer
   for its margins could drop the sum register's, but not the nine of
   ``u_avg``, which come from the top's tie-offs of ``u_part3``.

@@ -309,7 +309,7 @@ doc-images-ir:
 # names every failure. Chains of levels that share nothing run side by side,
 # SIGNOFF_CHAINS at a time; the power windows' simulation, which two chains
 # read, comes first.
-signoff: route-part gds-part views-part route-top gds-top eco1 grade1200 spares eco2 lp compact eco3 power-windows-lp
+signoff: route-part gds-part views-part route-top gds-top eco1 grade1200 spares eco2 lp compact eco3 power-windows-lp rf
 	scripts/signoff_all.sh
 
 .PHONY: views-top check-views check-handoff handoff handoff-excerpts doc-images-ir signoff

@@ -197,6 +197,107 @@ rf-grid-ir: $(RF_SOURCES)/applied
 TRIAL_TARGET ?= route-top
 
 rf-trial-top: $(RF_SOURCES)/applied
-	$(RF_FIRST_MAKE) TOP=build/trial_rf_top_$(TRIAL) TOOL_THREADS=8 $(TRIAL_VARS) $(TRIAL_TARGET)
+	@[ -n "$(TRIAL)" ] || { echo "FAIL rf-trial-top: no TRIAL name given" >&2; exit 1; }
+	$(RF_FIRST_MAKE) TOP=build/trial_rf_top_$(TRIAL) TOOL_THREADS=$(or $(TRIAL_THREADS),4) $(TRIAL_VARS) $(TRIAL_TARGET)
 
-.PHONY: rf-trial-top
+# Release 1.5's scan order by place on the register-file top, the hold
+# buffers' count before the order by clock gate.
+rf-scan-place: $(RF_SOURCES)/applied
+	$(MAKE) --no-print-directory rf-trial-top TRIAL=scan_place TRIAL_VARS="TOP_SETTINGS=flow/rf/trial_scan_place.tcl"
+
+.PHONY: rf-trial-top rf-scan-place
+
+# OWN CHECKS
+# The compact levels' own checks on both register-file levels, with the
+# release's hold-buffer cap and setup floor, the gating report, the status
+# word's crossing (release 1.6's 21 bits, its registers by their RTL names
+# here) and the register files' own checks of mk/rf_checks.mk.
+RF_HOLD_LIMIT := 1300
+RF_FLOOR_PS := 30
+RF_CHECK_VARS = $(RF_LEVEL_VARS) HOLD_LIMIT=$(RF_HOLD_LIMIT) FLOOR_PS=$(RF_FLOOR_PS) \
+  SIGNOFF_PART_CONFIG=signoff/feq_part_rf.toml SIGNOFF_TOP_CONFIG=signoff/feq_top_rf.toml \
+  FLOOR_PART_SIGNOFF=build/signoff/feq_part_rf/report.json FLOOR_TOP_SIGNOFF=build/signoff/feq_top_rf/report.json
+RF_OWN = $(MAKE) --no-print-directory $(RF_CHECK_VARS) SCAN_TOP_NETLIST=$(RF_TOP)/14_fill.v \
+  -o $(RF_PART)/14_fill.odb -o $(RF_TOP)/14_fill.odb -o $(RF_PART_SDC) -o $(RF_PART_SHIFT_SDC)
+
+own-checks-rf: $(RF_SOURCES)/applied
+	$(RF_OWN) -k own-checks check-hold-buffers check-floor check-gating check-status-word
+	$(MAKE) --no-print-directory -k check-macro-derate check-rf-floorplan check-free-rows
+
+check-scan-rf:
+	$(RF_OWN) check-scan
+
+check-xprop-rf: $(RF_SOURCES)/applied
+	$(RF_OWN) check-xprop
+
+check-cpe-path-rf: $(RF_SOURCES)/applied
+	$(RF_OWN) check-cpe-path
+
+RF_ONE_CHECKS := $(addsuffix -rf,$(sort $(OWN_CHECKS) check-inventory check-hold-buffers check-floor \
+  check-gating check-status-word) check-scan-part check-scan-top)
+
+$(RF_ONE_CHECKS): %-rf:
+	$(RF_OWN) $*
+
+check-xprop-part-rf check-xprop-top-rf: %-rf: $(RF_SOURCES)/applied
+	$(RF_OWN) $*
+
+check-views-rf: $(RF_SOURCES)/applied
+	$(RF_OWN) HANDOFF_WORK=build/handoff_work_rf check-views
+
+.PHONY: own-checks-rf check-scan-rf check-xprop-rf check-cpe-path-rf $(RF_ONE_CHECKS) check-xprop-part-rf \
+  check-xprop-top-rf check-views-rf
+
+# POWER AND IR
+# The peak window as sign-off runs it, the training window and the average
+# over the whole workload, each with the partition's run of that window as the
+# partitions' power at the top. The windows are release 1.4's, whose
+# workload gives the same cycles on this function.
+power-part-rf:
+	signoff run signoff/feq_part_rf.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_part_rf
+
+power-top-rf:
+	signoff run signoff/feq_top_rf.toml --only power -j $(CHECK_THREADS) --out build/signoff/feq_top_rf
+
+power-train-rf: $(POWER_WINDOWS)/windows.txt
+	$(call window_power,train,rf)
+
+power-average-rf: $(POWER_WINDOWS)/windows.txt
+	$(call window_power,average,rf)
+
+check-ir-train-rf:
+	$(RF_OWN) check-ir SIGNOFF_PART_POWER=build/signoff/feq_part_rf_train/power/instances.tsv \
+	  SIGNOFF_TOP_POWER=build/signoff/feq_top_rf_train/power/instances.tsv CHECKS=build/checks_rf_train \
+	  IR_LOAD="the training window"
+
+.PHONY: power-part-rf power-top-rf power-train-rf power-average-rf check-ir-train-rf
+
+# LANDING CHECKS
+# The first register-file partition (its base constraints, no recovery)
+# through global placement, scan stitching and detailed placement, with the
+# release's CI checks on the stitched database, the proof of its stitched
+# netlist against the derivative's synthesis, and the floorplan and scan check
+# of the legalized placement against its settings; and the top's synthesis
+# for the early checks. The proof takes every spare flop as free and holds
+# scan_en low; its control rule is off, since the stitched netlist's only
+# new readers of registers are the next flops' scan inputs.
+ci-flow-rf: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) ci-flow synth-top $(RF_PART_FIRST)/9_detail_place.odb
+
+$(RF)/spare_flops.txt: $(RF_PART_FIRST)/8_scan_stitch.v
+	mkdir -p $(@D)
+	grep -o 'SDFH[^ ]* spare_[0-9_]*flop' $< | awk '{ print "free", $$2 }' > $@
+	@[ -s $@ ] || { echo "FAIL no spare flop found in $<" >&2; exit 1; }
+
+equiv-part-rf: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) $(RF_PART_FIRST)/8_scan_stitch.v synth-part
+	$(MAKE) --no-print-directory $(RF)/spare_flops.txt
+	EQUIV_TOP=feq_part EQUIV_CLOCKS=clk EQUIV_CONTROL_RULE=off \
+	  $(call prove_netlist,build/synth_rf/feq_part/feq_part.v,$(RF_PART_FIRST)/8_scan_stitch.v,$(RF)/proof,$(RF)/spare_flops.txt)
+
+check-floorplan-part-rf: $(RF_SOURCES)/applied
+	$(RF_FIRST_MAKE) $(RF_PART_FIRST)/9_detail_place.odb
+	CHECK_LEVEL=feq_part CHECK_DB=$(RF_PART_FIRST)/9_detail_place.odb FLOW_SETTINGS=flow/rf/feq_part.tcl \
+	  $(call layout,scripts/check_floorplan.tcl,$(RF_PART_FIRST)/logs/check_floorplan.log)
+
+.PHONY: ci-flow-rf equiv-part-rf check-floorplan-part-rf

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Sign-off of every configuration and the project's own checks of every top,
 # each step run even when an earlier one fails. Arguments name the chains to
-# run (release, eco1, grade1200, release13, release14, release15, release16), all of them by default. Chains
+# run (release, eco1, grade1200, release13, release14, release15, release16, release17), all of them by
+# default. Chains
 # that share no level run side by side when SIGNOFF_CHAINS is above 1, each
 # with SIGNOFF_THREADS threads; ECO 1 follows the release's partition, so it
 # runs in the release's chain. Exits non-zero on any failure.
@@ -9,10 +10,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 parts=("$@")
-[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13 release14 release15 release16)
+[ ${#parts[@]} -gt 0 ] || parts=(release eco1 grade1200 release13 release14 release15 release16 release17)
 for part in "${parts[@]}"; do
   case $part in
-    release|eco1|grade1200|release13|release14|release15|release16) ;;
+    release|eco1|grade1200|release13|release14|release15|release16|release17) ;;
     *) echo "unknown part $part" >&2; exit 2 ;;
   esac
 done
@@ -174,8 +175,32 @@ chain_release16() {
   run cpe_path_eco3 make check-cpe-path-eco3
 }
 
+# RELEASE 1.7: REGISTER FILES
+# Its own levels, so a chain of its own: the grid on the first floorplans,
+# the RTL comparison and the unit benches first, the partition's whole run,
+# then the top's power and IR of every window before its whole run, whose
+# faults read those tables, and the own checks, which read both reports.
+chain_release17() {
+  run grid_ir_rf make rf-grid-ir
+  run rtl_diff_rf make rf-rtl-diff
+  run unit_rf make unit-rf
+  run unit_inv_rf make unit-inv-rf
+  run signoff_part_rf signoff_pass signoff/feq_part_rf.toml
+  run power_top_rf make power-top-rf
+  run ir_rf make check-ir-rf
+  run power_train_rf make power-train-rf
+  run ir_train_rf make check-ir-train-rf
+  run power_average_rf make power-average-rf
+  run signoff_top_rf signoff_pass signoff/feq_top_rf.toml
+  run own_checks_rf make own-checks-rf
+  run scan_rf make check-scan-rf
+  run xprop_rf make check-xprop-rf
+  run cpe_path_rf make check-cpe-path-rf
+  run rf_checks_faults make rf-checks-faults
+}
+
 # A chain's own thread count: SIGNOFF_THREADS_RELEASE, _GRADE1200, _RELEASE13,
-# _RELEASE14, _RELEASE15.
+# _RELEASE14, _RELEASE15, _RELEASE17.
 chain_threads() {
   local name=SIGNOFF_THREADS_${1^^}
   echo "${!name:-$THREADS}"
@@ -187,6 +212,7 @@ wanted grade1200 && chains+=(grade1200)
 wanted release13 && chains+=(release13)
 wanted release14 && chains+=(release14)
 { wanted release15 || wanted release16; } && chains+=(release15)
+wanted release17 && chains+=(release17)
 
 rm -f $OUT/summary.* $OUT/failed.*
 running=0

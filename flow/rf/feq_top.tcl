@@ -17,10 +17,11 @@ set column_width 55.6
 # REORDER REGISTER FILES
 # Each bank is a 2 x 2 block of register files, its west stack at MY and its
 # east stack at R0, so that every pin faces the channel in the block's middle,
-# where the reorder's registers sit. A stack counts each register file as 125
-# rows, which on the 2.16 um grid puts the upper one 34.56 um above the lower.
+# where the reorder's registers sit; the block stands on the column's middle
+# line, with about 15 um of rows on either side. A stack counts each register
+# file as 125 rows, which on the 2.16 um grid puts the upper one 34.56 um
+# above the lower.
 set sram_channel 8.64
-set east_strip   6.48
 set bank_gap     2.16
 set mask_ties    2
 

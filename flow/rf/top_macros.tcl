@@ -64,15 +64,19 @@ place_block [dict get $parts 3] $east_x $lower_y MY
 # Bank 0 stands below the west and east channels' level and bank 1 above it,
 # so that both read out into the band between them, where the output leaves
 # for the east channel. Macros 0 and 1 form the west stack and 2 and 3 the
-# east stack, lower one first.
+# east stack, lower one first. The lane between the stacks lies on the
+# column's middle line, where the tree's trunk runs up the column; a block
+# against the east strip, as release 1.5's wider one stood, would put the
+# west stack across that line, and the trunk found no lane between stacks.
 if {[dict size $rams] != 2 || [dict size [dict get $rams 0]] != 4 || [dict size [dict get $rams 1]] != 4} {
   error "the reorder buffer holds no two banks of four register files"
 }
 lassign [size_of [[dict get $rams 0 0] getMaster]] ram_width ram_height
 set stack_pitch [expr {ceil(ceil($ram_height / 0.27 - 1e-6) * 0.27 / $y_grid - 1e-6) * $y_grid}]
 set stack_height [expr {$stack_pitch + $ram_height}]
-set east_stack_x [snap_down [expr {$east_x - $east_strip - $ram_width}] $x_grid]
-set west_stack_x [snap_down [expr {$east_stack_x - $sram_channel - $ram_width}] $x_grid]
+set column_middle [expr {($part_width + $east_x) / 2}]
+set west_stack_x [snap_down [expr {$column_middle - $sram_channel / 2 - $ram_width}] $x_grid]
+set east_stack_x [snap_down [expr {$west_stack_x + $ram_width + $sram_channel}] $x_grid]
 set bank_y [dict create \
   0 [snap_down [expr {$lower_y + $part_height - $bank_gap - $stack_height}] $y_grid] \
   1 [expr {ceil(($upper_y + $bank_gap) / $y_grid - 1e-6) * $y_grid}]]

@@ -193,12 +193,12 @@ rf-grid-ir: $(RF_SOURCES)/applied
 # TRIALS
 # A top on the first partition with other settings or stage scripts, in a
 # folder of its own, for the run records: make rf-trial-top TRIAL=NAME
-# TRIAL_VARS="VARIABLE=VALUE ..." [TRIAL_TARGET=route-top]
-TRIAL_TARGET ?= route-top
+# TRIAL_VARS="VARIABLE=VALUE ..." [RF_TRIAL_TARGET=route-top]
+RF_TRIAL_TARGET ?= route-top
 
 rf-trial-top: $(RF_SOURCES)/applied
 	@[ -n "$(TRIAL)" ] || { echo "FAIL rf-trial-top: no TRIAL name given" >&2; exit 1; }
-	$(RF_FIRST_MAKE) TOP=build/trial_rf_top_$(TRIAL) TOOL_THREADS=$(or $(TRIAL_THREADS),4) $(TRIAL_VARS) $(TRIAL_TARGET)
+	$(RF_FIRST_MAKE) TOP=build/trial_rf_top_$(TRIAL) TOOL_THREADS=$(or $(TRIAL_THREADS),4) $(TRIAL_VARS) $(RF_TRIAL_TARGET)
 
 # Release 1.5's scan order by place on the register-file top, the hold
 # buffers' count before the order by clock gate.

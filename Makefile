@@ -282,3 +282,4 @@ include mk/eco3.mk
 include mk/rf.mk
 include mk/rf_unit.mk
 include mk/rf_checks.mk
+include mk/unit_inv.mk

@@ -163,6 +163,10 @@ Records, one file each in this folder, by title:
 * unit-power: "Unit benches on the power copy", the released unit benches
   of ``feq_inv`` and the partition's back and front ends on the power copy,
   and the ``feq_inv`` bench behind the column macros' output hold.
+* inv-unit-bench: "Inversion unit bench on the power RTL", the ``feq_inv``
+  bench brought to the column read's ports and run on the power copy and
+  the register-file derivative at every multiplier count, and its two
+  faults.
 * top-repair-count: "Repair count of the compact top", the local build
   whose repair added 5,518 buffers, with its thread counts and inputs
   against the other builds of that evening.

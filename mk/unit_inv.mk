@@ -4,7 +4,7 @@
 # register-file derivative (release 1.7). Each count is linted as the released
 # bench does, then run twice in every simulator of the unit benches, the second
 # time with X in place of the noise words.
-UNIT_INV := build/unit_inv
+UNIT_INV := build/unit_inv_power
 UNIT_INV_MULTS := 1 2 3 4
 UNIT_INV_BENCH := tests/unit/feq_inv_power/tb_feq_inv_power.sv
 UNIT_INV_UNIT := rtl/feq_inv.sv rtl/feq_inv_mult.sv rtl/feq_inv_norm.sv rtl/feq_clock_gate.sv sim/ICGx2_ASAP7_75t_R.sv

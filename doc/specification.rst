@@ -1259,3 +1259,167 @@ reads the column stage's refusal term and the class registers' old load
 enable in place of the start flag and the beat decode, whose nets have
 wires on M7, so that the change stays on M1 to M6. ``eco/README.rst``
 lists its cells and cuts.
+
+Register files (release 1.7)
+----------------------------
+
+Release 1.7 builds release 1.6's function with every one of its 40 macros a
+two-port 128x64 register file of the kit (``fakeregfile_128x64``, 8.36 um by
+33.6 um) in place of the single-port SRAM (``fakeram7_128x64``, 16.72 um by
+21.6 um). Six macros of each partition and the eight reorder macros of the
+top change, and the two delay macros of each partition were register files
+already. The levels are ``feq_part_rf`` and ``feq_top_rf`` (``make rf``).
+Function, ports, registers, clocks, port budgets and cycle counts are
+release 1.6's, and ID reads 0x46455103. The RTL is the power copy with the
+ECO 3 patch and one patch of the derivative's own (``rf/``), which changes
+only the single-port wrapper ``feq_sram_sp``. ``make rf-rtl-diff`` compares
+every RTL file with the ECO 3 copy and fails when any other file differs.
+
+Wrapper
+~~~~~~~
+
+``feq_sram_sp`` keeps its ports and its behaviour: a write cycle writes the
+word and leaves ``rdata`` unchanged, a read cycle returns the word on the
+next cycle, and an idle cycle leaves ``rdata`` unchanged. A write drives the
+register file's write port and a read its read port, each clocked through a
+clock gate of its own. The macro's port enables carry the same terms as the
+gates' enables and no ``scan_en`` term:
+
+=========== =========== ============ =========== ============ ============ ==================================
+cycle       ``ce, we``  write gate   read gate   ``wen_in``   ``ren_in``   result
+=========== =========== ============ =========== ============ ============ ==================================
+write       1, 1        open         closed      1            0            word written, ``rdata`` unchanged
+read        1, 0        closed       open        0            1            word on ``rdata`` after the edge
+idle        0, any      closed       closed      0            0            nothing changes
+scan shift  any         open         open        ``ce & we``  ``ce & ~we`` at most one port acts
+=========== =========== ============ =========== ============ ============ ==================================
+
+The write gate's enable is ``ce & we`` and the read gate's ``ce & ~we``, and
+``scan_en`` opens both. In scan shift both clocks therefore pulse on every
+edge, while the port enables follow whatever ``ce`` and ``we`` the shifted
+flops hold, so the macro does at most one operation an edge, as the
+single-port SRAM did. The write mask (``wmask_in``) is tied high, because
+every write carries a whole word. In the layout each register file's 64
+mask pins are held by two tie cells of its own, 32 pins each, placed
+outside its halo and pin keep-out and kept from the repairs.
+
+A read and a write of one address on the same edge are undefined in the
+macro, and its simulation model returns X for them. The wrapper never
+drives both ports on one edge. A read on the edge after a write to the same
+address returns the written word in the model. The kit's timing views have
+no arc from ``wclk`` to ``rclk``, so no timing check covers that case, and
+it rests on the macro's simulation model alone. The wrapper's unit bench
+(``make unit-rf``) drives every row of the table, and ``make unit-rf-fault``
+shows it failing a wrapper whose port enables follow ``scan_en``.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is 144.342 um by 82.08 um (2,673 sites by 304 rows,
+11,847.6 um2). Its outline is derived from the density of the free rows (the
+core less the macros, their halos, the pin keep-outs and the rows too short
+for a tap) and not from utilization, which counts the macros. Release 1.5's
+cells and taps fill 55.5% of its free rows, and would fill 55.6% of the
+register-file partition's 8,553 um2. Utilization comes to about 59% and is
+reported, not targeted. The placement target stays at release 1.5's 0.70.
+
+The pin keep-out beyond each macro's halo is 1.62 um, against 2.16 um in
+release 1.5. The register file's pins stand as densely along its edge as
+the SRAM's did, and release 1.5's congestion map showed no crowding at any
+pin edge, so the narrower strip gives the rows back release 1.5's density.
+Since 33.6 um is 124.4 rows of 0.27 um, a register file counts as 125 rows,
+and the upper macro of a stack stands 34.56 um above the lower one on the
+2.16 um grid. Every macro has its pins (one long edge, M4) toward the logic
+that it serves:
+
+============================== ====== ========= ============== ===========================
+macros                         orient x (um)    y (um)         pins face
+============================== ====== ========= ============== ===========================
+``u_avg.u_col_x``, ``u_col_y`` MY     0         6.48, 41.04    ``feq_avg`` and ``feq_inv``
+``u_coef.g_ram[0]``, ``[1]``   MY     70.416    0, 34.56       the bank channel
+``u_coef.g_ram[2]``, ``[3]``   R0     96.768    0, 34.56       the bank channel
+``u_delay.g_ram[0]``, ``[1]``  MY     107.136   12.96, 47.52   ``feq_rot`` and the ports
+============================== ====== ========= ============== ===========================
+
+The coefficient banks stand against the south edge with an 18.36 um channel
+between them, which holds the bank select, the coefficient register and the
+equalizer. The delay stack stands against the north edge beside the second
+bank's halo, so that rows run past the open end of each stack.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The die is 344.358 um by 183.6 um (63,224 um2) in release 1.5's arrangement.
+The column between the partitions is 55.674 um wide (release 1.5: 59.454
+um), the west and east channels are 10.8 um, the south channel 6.48 um and
+the north margin 2.16 um. Each reorder bank is a 2 x 2 block of register
+files, a west stack at MY and an east stack at R0, with every pin facing the
+8.64 um lane between the stacks, where the reorder's registers stand. The
+lane lies on the column's middle line, so the tree's trunk runs up the
+column through it. Bank 0 stands at y = 17.28 um, below the level of the
+channels, and bank 1 at y = 101.52 um, above it, so that both read out into
+the band where the output leaves for the east channel.
+
+A register file's signal pins end 0.024 um from its M4 supply bars, so a
+via landing from M5 onto a pin runs into the bar. For the detailed route
+alone, M5 is blocked over each register file's pin column, and the router
+reaches every pin along M4. The blockage stands only while the detailed
+router runs. Placed earlier, it made the repairs at global route take it as
+a block that the nets over it must cross, and buffer them.
+
+Clock, scan and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition, each clock gate in front of a register file (two a
+macro) takes its clock one stage higher in the tree, as in release 1.5. At
+the top the tree's sink groups take both clock pins of every reorder
+register file, each in the group of its clock gate. The top's chains are
+ordered by clock gate within each of its four ``clk`` bands, as the
+partition's have been since release 1.5, so that a shift path crosses from
+one gated subtree into another only at a group's end. The partition holds
+at most 1,300 hold buffers, and the top's count is reported
+(``make check-hold-buffers-rf``).
+
+Constraints
+~~~~~~~~~~~
+
+The constraints of both levels are the compact levels' line for line,
+except the macro derate, which names the register file alone: 0.90 early
+and 1.10 late on its cell delays, because it has only a typical view.
+``make check-macro-derate`` times the clock-to-output arcs of every register
+file in both modes and confirms the derate on all 40 in the flat session
+and on the 8 of each level under its own constraints.
+
+Setup floor
+~~~~~~~~~~~
+
+The build follows release 1.5's order. A first partition without recovery
+and a first top on it give the partition's context at each pin group, a
+probe partition recovered under that context is timed flat under the first
+top, endpoints whose slack spreads over the four instances get margins, and
+the final partition is recovered with context and margins, after which the
+top is built again with no recovery. Each level keeps at least 30 ps of
+setup slack at SS on its flow's routed report, on sign-off's figure and on
+the flat paths that end in it (``make check-floor-rf``), and hold at FF in
+both modes.
+
+Grid
+~~~~
+
+The partition keeps the release's grid, whose wide M5 straps every 1.35 um
+over each macro cross the register files' 8.26 um M4 supply bars with
+straps of both nets. The top's reorder register files get a grid of their
+own, with M5 straps at the core's 2.7 um pitch that put three of each net
+over every bar and meet the core grid's M6. ``make check-rf-floorplan``
+confirms a VDD and a VSS strap with V4 cuts over every register file of
+both levels. The bumps stay on the 50 um checkerboard centred on the die,
+which holds 7 by 4, 28 bumps (14 of each net), as the top's grid stage
+reports.
+
+The grid is held to the kit's view, in which every toggling macro clock pin
+costs 1.345 pJ on each edge. Through the wrapper one clock pin of a register
+file toggles in an access cycle, as the SRAM's one pin did, so the macros'
+share of peak power is release 1.6's. In scan shift both pins toggle. Static
+IR drop at 1.25 times each level's own peak and training window must stay
+within 3% per rail, shared as 0.6% inside a partition and 1.8% from the
+bumps (``make check-ir-rf`` and ``make check-ir-train-rf``).

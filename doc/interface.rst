@@ -424,3 +424,14 @@ read gets PSLVERR until the first status transfer, as before, and that
 transfer carries LONG as the ``clk`` side then holds it.
 
 ID reads 0x46455103.
+
+Register files (release 1.7)
+----------------------------
+
+Release 1.7 is release 1.6 with the kit's two-port register file in place
+of every single-port SRAM inside both levels. Nothing at the ports changes.
+Ports, registers, ID (0x46455103), resets, cycle counts and every outcome in
+this document are release 1.6's, so a stream gives the same output, STATUS
+and timing, long symbols included. The memories cannot be seen at the ports.
+The outline of the block and of the partition and the positions of their
+pins change, and the integration notes give them.

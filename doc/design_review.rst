@@ -648,3 +648,120 @@ RTL or scripts and ran nothing.
        ``tb_apb``'s reads held to the status history, and the status word
        check of the routed top (``make check-status-word-eco3``, with its
        fault ``status_bit_unheld``).
+
+Register files
+--------------
+
+Release 1.7 (the kit's two-port register file in place of every single-port
+SRAM at both levels) was read the same way before any change. The reading
+had the requirements, the architecture with its release 1.7 plan and the
+kit's abstracts and timing views of both macros, and worked the outline and
+row arithmetic, the macro power under the grid's rule, the wrapper in every
+mode and the constraints on the new macro through. It read no RTL or
+scripts and ran nothing. F4 gathers the minor findings, one row each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - An outline of 11,470 um2 taken from release 1.5's utilization
+       removes 788 um2 while the macros free 481.5 um2, so release 1.5's
+       cells would fill at least 57.5% of the free rows against its 55.5%.
+     - serious
+     - The outline keeps release 1.5's free-row density, with the
+       register files' keep-outs measured on the first floorplan. The goals
+       are 11,850 um2 a partition and 63,300 um2 for the die, and
+       utilization (about 59%) is reported.
+     - The free-row check (``make check-free-rows``, with the faults
+       ``free_rows_limit`` and ``free_rows_before_taps`` of
+       ``make rf-checks-faults``), the locked die_area_um2 goals of
+       ``feq_part_rf`` and ``feq_top_rf``, and the partition's congestion
+       map at global route.
+   * - F2
+     - Counted at 1.5 mW a register file, the macros draw about 37 mW at
+       peak, while the kit's view (1.345 pJ on each edge of a toggling
+       clock pin) gives about 80 mW, so a grid at 1.8% would read about
+       2.3% at sign-off.
+     - serious
+     - The grid stays held to the kit's view, with one clock pin of a
+       register file toggling in an access cycle through the wrapper, as
+       in release 1.6.
+     - The IR checks at 1.25 times peak and training window
+       (``make check-ir-rf``, ``make check-ir-train-rf``) and sign-off's
+       power and IR. On the first floorplans, ``make rf-grid-ir`` with each
+       reorder register file at 3.23 mW.
+   * - F3
+     - In scan shift ``scan_en`` opens both clock gates, and with port
+       enables that follow the gates every edge writes and reads one
+       address, so the model's read data is X when shift ends.
+     - serious
+     - The macro's port enables are ``ce & we`` and ``ce & ~we`` with no
+       ``scan_en`` term, so at most one port acts on an edge in every mode.
+     - The wrapper's unit bench with ``scan_en`` (``make unit-rf``), its
+       fault ``make unit-rf-fault`` (port enables that follow ``scan_en``,
+       first error in a scan write cycle), and the scan shift and
+       four-state simulations of both levels (``make check-scan-rf``,
+       ``make check-xprop-rf``).
+   * - F4a
+     - Release 1.5's column was given as both 59.2 um and 59.45 um.
+     - minor
+     - The plan uses 59.45 um between the partitions.
+     - The top's outline, whose column of 55.674 um is compared with
+       release 1.5's 59.454 um in the run record "Floorplan of the
+       register-file derivative (release 1.7)".
+   * - F4b
+     - The plan left the smaller die's bump count open, and about 345 um by
+       184 um still holds 7 by 4 on a centred 50 um grid.
+     - minor
+     - The count is reported.
+     - The top's grid stage, which reports 28 bumps (14 of each net).
+   * - F4c
+     - The register file's M4 supply pins are 8.26 um long, half the
+       SRAM's, so a strap pitch that suited the SRAM can miss one net.
+     - minor
+     - The M5 strap pitch and the macros' x positions put a VDD and a VSS
+       strap over every register file.
+     - ``make check-rf-floorplan`` (straps and V4 cuts of both nets over
+       each macro), with its fault ``rf_strap_removed``.
+   * - F4d
+     - The 64 write-mask pins of each register file add 384 tie
+       connections a partition and 512 at the top.
+     - minor
+     - Two tie cells a register file hold its mask pins, placed outside
+       its halo and pin keep-out and kept from the repairs.
+     - ``make check-rf-floorplan`` (shared ties outside the keep-outs),
+       with its fault ``rf_mask_tie_shared``.
+   * - F4e
+     - 33.6 um is 124.4 rows of 0.27 um, so a stack's pitch cannot come
+       from the macro's height alone.
+     - minor
+     - Stacking counts each register file as 125 rows, which puts the
+       upper macro 34.56 um above the lower on the 2.16 um grid.
+     - The macro placement of both levels (``flow/rf/part_macros.tcl``,
+       ``flow/rf/top_macros.tcl``), which derives the pitch from the
+       macro's size and stops on an overlap.
+   * - F4f
+     - Constraints that name the single-port SRAM's cell or pins would
+       match nothing on the derivative, and its macros would lose their
+       derate.
+     - minor
+     - Every such line is rewritten for the register file, and the derate
+       names it alone.
+     - ``make check-macro-derate`` (the derate on all 40 flat and on the 8
+       of each level, in both modes), with the faults ``derate_compact``
+       and ``rf_derate_dropped``.
+   * - F4g
+     - The kit's views have no arc from the write clock to the read clock,
+       so no timing check covers a read on the edge after a write to the
+       same address.
+     - minor
+     - The specification states that this case rests on the macro's
+       simulation model.
+     - The specification (Register files, Wrapper) and the unit bench's
+       reads after a write of their address (``make unit-rf``).

@@ -1350,15 +1350,15 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 The die is 344.358 um by 183.6 um (63,224 um2) in release 1.5's arrangement.
-The column between the partitions is 55.674 um wide (release 1.5: 59.454
-um), the west and east channels are 10.8 um, the south channel 6.48 um and
-the north margin 2.16 um. Each reorder bank is a 2 x 2 block of register
-files, a west stack at MY and an east stack at R0, with every pin facing the
-8.64 um lane between the stacks, where the reorder's registers stand. The
-lane lies on the column's middle line, so the tree's trunk runs up the
-column through it. Bank 0 stands at y = 17.28 um, below the level of the
-channels, and bank 1 at y = 101.52 um, above it, so that both read out into
-the band where the output leaves for the east channel.
+The column between the partitions is 55.674 um wide, against 59.454 um in
+release 1.5. The west and east channels are 10.8 um, the south channel
+6.48 um and the north margin 2.16 um. Each reorder bank is a 2 x 2 block of
+register files, a west stack at MY and an east stack at R0, with every pin
+facing the lane of about 8.5 um between the stacks, where the reorder's
+registers stand. The lane lies on the column's middle line, so the tree's
+trunk runs up the column through it. Bank 0 stands at y = 17.28 um, below
+the level of the channels, and bank 1 at y = 101.52 um, above it, so that
+both read out into the band where the output leaves for the east channel.
 
 A register file's signal pins end 0.024 um from its M4 supply bars, so a
 via landing from M5 onto a pin runs into the bar. For the detailed route

@@ -185,5 +185,10 @@ Records, one file each in this folder, by title:
   bench of the single-port wrapper on the register file, its runs in both
   simulators, and its failures on the wrapper with port enables that follow
   ``scan_en`` and on three other faulty copies.
+* rf-floorplan: "Floorplan of the register-file derivative (release 1.7)",
+  the partition's free rows with release 1.5's and the narrower pin
+  keep-out, the outline, the macro stacks, the reorder block centred on the
+  column for the tree's trunk, M5 blocked over the pins for the detailed
+  route alone, and the grid on the first floorplans.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -217,33 +217,33 @@ RF_FLOOR_PS := 30
 RF_CHECK_VARS = $(RF_LEVEL_VARS) HOLD_LIMIT=$(RF_HOLD_LIMIT) FLOOR_PS=$(RF_FLOOR_PS) \
   SIGNOFF_PART_CONFIG=signoff/feq_part_rf.toml SIGNOFF_TOP_CONFIG=signoff/feq_top_rf.toml \
   FLOOR_PART_SIGNOFF=build/signoff/feq_part_rf/report.json FLOOR_TOP_SIGNOFF=build/signoff/feq_top_rf/report.json
-RF_OWN = $(MAKE) --no-print-directory $(RF_CHECK_VARS) SCAN_TOP_NETLIST=$(RF_TOP)/14_fill.v \
+RF_OWN_MAKE = $(MAKE) --no-print-directory $(RF_CHECK_VARS) SCAN_TOP_NETLIST=$(RF_TOP)/14_fill.v \
   -o $(RF_PART)/14_fill.odb -o $(RF_TOP)/14_fill.odb -o $(RF_PART_SDC) -o $(RF_PART_SHIFT_SDC)
 
 own-checks-rf: $(RF_SOURCES)/applied
-	$(RF_OWN) -k own-checks check-hold-buffers check-floor check-gating check-status-word
+	$(RF_OWN_MAKE) -k own-checks check-hold-buffers check-floor check-gating check-status-word
 	$(MAKE) --no-print-directory -k check-macro-derate check-rf-floorplan check-free-rows
 
 check-scan-rf:
-	$(RF_OWN) check-scan
+	$(RF_OWN_MAKE) check-scan
 
 check-xprop-rf: $(RF_SOURCES)/applied
-	$(RF_OWN) check-xprop
+	$(RF_OWN_MAKE) check-xprop
 
 check-cpe-path-rf: $(RF_SOURCES)/applied
-	$(RF_OWN) check-cpe-path
+	$(RF_OWN_MAKE) check-cpe-path
 
 RF_ONE_CHECKS := $(addsuffix -rf,$(sort $(OWN_CHECKS) check-inventory check-hold-buffers check-floor \
   check-gating check-status-word) check-scan-part check-scan-top)
 
 $(RF_ONE_CHECKS): %-rf:
-	$(RF_OWN) $*
+	$(RF_OWN_MAKE) $*
 
 check-xprop-part-rf check-xprop-top-rf: %-rf: $(RF_SOURCES)/applied
-	$(RF_OWN) $*
+	$(RF_OWN_MAKE) $*
 
 check-views-rf: $(RF_SOURCES)/applied
-	$(RF_OWN) HANDOFF_WORK=build/handoff_work_rf check-views
+	$(RF_OWN_MAKE) HANDOFF_WORK=build/handoff_work_rf check-views
 
 .PHONY: own-checks-rf check-scan-rf check-xprop-rf check-cpe-path-rf $(RF_ONE_CHECKS) check-xprop-part-rf \
   check-xprop-top-rf check-views-rf
@@ -266,7 +266,7 @@ power-average-rf: $(POWER_WINDOWS)/windows.txt
 	$(call window_power,average,rf)
 
 check-ir-train-rf:
-	$(RF_OWN) check-ir SIGNOFF_PART_POWER=build/signoff/feq_part_rf_train/power/instances.tsv \
+	$(RF_OWN_MAKE) check-ir SIGNOFF_PART_POWER=build/signoff/feq_part_rf_train/power/instances.tsv \
 	  SIGNOFF_TOP_POWER=build/signoff/feq_top_rf_train/power/instances.tsv CHECKS=build/checks_rf_train \
 	  IR_LOAD="the training window"
 
@@ -301,3 +301,74 @@ check-floorplan-part-rf: $(RF_SOURCES)/applied
 	  $(call layout,scripts/check_floorplan.tcl,$(RF_PART_FIRST)/logs/check_floorplan.log)
 
 .PHONY: ci-flow-rf equiv-part-rf check-floorplan-part-rf
+
+# A partition with other settings, with the final constraints and recovery,
+# in a folder of its own: make rf-trial-part TRIAL=NAME TRIAL_VARS="..."
+rf-trial-part: $(RF_SOURCES)/applied
+	@[ -n "$(TRIAL)" ] || { echo "FAIL rf-trial-part: no TRIAL name given" >&2; exit 1; }
+	$(RF_MAKE) PART=build/trial_rf_part_$(TRIAL) TOOL_THREADS=$(or $(TRIAL_THREADS),4) $(TRIAL_VARS) route-part
+
+.PHONY: rf-trial-part
+
+# PICTURES
+# The routed register-file partition and top, the partition's floorplan with
+# its register files, keep-outs and mask ties, and its congestion map at
+# global route from the router's guides.
+$(RF_PART)/reports/congestion.png: $(RF_PART)/11_global_route.odb scripts/write_guides.tcl \
+  scripts/congestion_map.py scripts/layout_image.py
+	GUIDES_DB=$(RF_PART)/11_global_route.odb GUIDES_OUT=$(RF_PART)/11_global_route.guides \
+	  $(call layout,scripts/write_guides.tcl,$(RF_PART)/logs/guides.log) > /dev/null
+	python3 scripts/congestion_map.py --guides $(RF_PART)/11_global_route.guides \
+	  --def $(RF_PART)/11_global_route.def --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --title feq_part_rf --out $@ --table $(RF_PART)/reports/congestion.rpt
+
+rf-congestion: $(RF_PART)/reports/congestion.png
+
+doc-images-1700: rf
+	$(MAKE) --no-print-directory $(RF_PART)/reports/congestion.png
+	$(RF_MAKE) $(RF_PART)/reports/placed.png
+	convert $(RF_PART)/reports/routed.png -resize 900x doc/images/feq_part_rf_routed.png
+	convert $(RF_PART)/reports/placed.png -resize 900x doc/images/feq_part_rf_floorplan.png
+	convert $(RF_TOP)/reports/routed.png -resize 600x doc/images/feq_top_rf_routed.png
+	convert $(RF_PART)/reports/congestion.png -resize 450x -colors 96 doc/images/feq_part_rf_congestion.png
+
+.PHONY: rf-congestion doc-images-1700
+
+# SIGN-OFF OF RELEASE 1.7
+signoff-1700: rf
+	scripts/signoff_all.sh release17
+
+.PHONY: signoff-1700
+
+# HAND-OFF OF RELEASE 1.7
+# The compact release's full hand-off of both register-file levels, and the
+# derivative's reports: the partition's recovery, the gating report, hold
+# buffers and inventory of the routed levels, the context and margins that
+# the partition was laid out against, the register files' own checks and the
+# file comparison of the RTL.
+HANDOFF_1700 := build/handoff_1700
+RF_HANDOFF_FILES := $(RF_PART)/reports/recover.rpt:reports/power/recover_feq_part.rpt \
+  $(RF_CHECKS)/gating/feq_part.rpt:reports/power/gating_feq_part.rpt \
+  $(RF_CHECKS)/gating/feq_top.rpt:reports/power/gating_feq_top.rpt \
+  $(RF_CHECKS)/inventory.rpt:reports/spares/inventory.rpt \
+  $(RF_CHECKS)/hold/feq_part.rpt:reports/timing/hold_buffers_feq_part.rpt \
+  $(RF_CHECKS)/hold/feq_top.rpt:reports/timing/hold_buffers_feq_top.rpt \
+  $(RF_CONTEXT):reports/timing/feq_part_layout_context.sdc \
+  $(RF_MARGINS):reports/timing/feq_part_layout_margins.sdc \
+  $(RF_CHECKS)/derate.rpt:reports/register_files/derate.rpt \
+  $(RF_CHECKS)/rf_floorplan.rpt:reports/register_files/floorplan.rpt \
+  $(RF_CHECKS)/free_rows.rpt:reports/register_files/free_rows.rpt \
+  $(RF_RTL_DIFF):reports/register_files/rtl_diff.rpt
+
+handoff-1700: rf
+	$(MAKE) --no-print-directory -k check-inventory-rf check-gating-rf check-hold-buffers-rf check-macro-derate \
+	  check-rf-floorplan check-free-rows rf-rtl-diff
+	$(RF_OWN_MAKE) HANDOFF=$(HANDOFF_1700) HANDOFF_WORK=build/handoff_work_1700 HANDOFF_EXTRA_FILES="$(RF_HANDOFF_FILES)" \
+	  HANDOFF_README_ARGS=--compact handoff
+
+# Timing excerpts of the release 1.7 hand-off, for the run records
+handoff-excerpts-1700:
+	$(PYTHON_EXE) scripts/timing_excerpts.py --handoff $(HANDOFF_1700) --out runs/handoff-timing-1700.rst \
+	  --target handoff-excerpts-1700 --title "Hand-off timing excerpts, release 1.7"
+
+.PHONY: handoff-1700 handoff-excerpts-1700

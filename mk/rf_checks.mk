@@ -98,9 +98,9 @@ check-free-rows:
 	  $(FREE_ROWS_LIMIT) $(RF_HOLD_CAP) $(RF_FREE)/feq_part.items $(RF_CELL_LEFS)
 	tclsh scripts/check_summary.tcl "free rows" $(RF_FREE).rpt $(RF_FREE)/feq_part.items
 
-own-checks-rf: $(RF_OWN_CHECKS)
+rf-macro-checks: $(RF_OWN_CHECKS)
 
-.PHONY: $(RF_OWN_CHECKS) own-checks-rf
+.PHONY: $(RF_OWN_CHECKS) rf-macro-checks
 
 # FAULTS
 # Each check run on bad inputs in a folder of its own, where it must fail

@@ -115,11 +115,15 @@ $(RF_CONTEXT) $(RF_SHIFT_CONTEXT) &: $(RF)/context.tsv scripts/part_context.py
 	@$(call keep_if_same,$(RF_CONTEXT))
 	@$(call keep_if_same,$(RF_SHIFT_CONTEXT))
 
-$(RF_PROBE_SDC): $(RF_CONTEXT) $(RF_BASE_SDC)
-	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT))
+# The layout constraints of the register files' write ports join both modes'
+# files (constraints/feq_part_rf_layout.sdc, which gives the reason).
+RF_LAYOUT_SDC := constraints/feq_part_rf_layout.sdc
 
-$(RF_PART_SHIFT_SDC): $(RF_SHIFT_CONTEXT) $(RF_BASE_SHIFT_SDC)
-	$(call with_context,$@,$(RF_BASE_SHIFT_SDC),$(RF_SHIFT_CONTEXT))
+$(RF_PROBE_SDC): $(RF_CONTEXT) $(RF_LAYOUT_SDC) $(RF_BASE_SDC)
+	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT) $(RF_LAYOUT_SDC))
+
+$(RF_PART_SHIFT_SDC): $(RF_SHIFT_CONTEXT) $(RF_LAYOUT_SDC) $(RF_BASE_SHIFT_SDC)
+	$(call with_context,$@,$(RF_BASE_SHIFT_SDC),$(RF_SHIFT_CONTEXT) $(RF_LAYOUT_SDC))
 
 # PROBE AND FLAT MARGINS
 # As in release 1.5: where an endpoint's slack spreads over the four
@@ -151,8 +155,8 @@ $(RF_MARGINS): $(RF)/context.tsv $(RF)/flat_context.tsv scripts/part_context.py
 	  --margins-out $@.tmp > /dev/null
 	@$(call keep_if_same,$@)
 
-$(RF_PART_SDC): $(RF_CONTEXT) $(RF_MARGINS) $(RF_BASE_SDC)
-	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT) $(RF_MARGINS))
+$(RF_PART_SDC): $(RF_CONTEXT) $(RF_MARGINS) $(RF_LAYOUT_SDC) $(RF_BASE_SDC)
+	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT) $(RF_MARGINS) $(RF_LAYOUT_SDC))
 
 rf-context:
 	$(MAKE) --no-print-directory rf-first-top

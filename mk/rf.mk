@@ -17,6 +17,9 @@ $(RF_RTL): $(RF_SOURCES)/applied ;
 
 rf-sources: $(RF_SOURCES)/applied
 
+# The partition's configuration runs release 1.3's partition beside it.
+rf-sources rf: twin-sources
+
 .PHONY: rf-sources
 
 # RTL AGAINST RELEASE 1.6

@@ -49,7 +49,7 @@ signoff_step() {
 TOP_THREADS=${CI_TOP_THREADS:-7}
 PART_THREADS=${CI_PART_THREADS:-5}
 step lock signoff lock
-step sources make rf-sources
+step sources make rf-sources twin-sources
 (
   THREADS=$TOP_THREADS signoff_step $OUT/function_top_rf signoff/feq_top_rf.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top_rf

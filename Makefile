@@ -265,6 +265,7 @@ include mk/checks.mk
 include mk/own_sim.mk
 include mk/own_checks.mk
 include mk/handoff.mk
+include mk/handoff_sta.mk
 include mk/faults.mk
 include mk/eco1.mk
 include mk/grade1200.mk

@@ -194,5 +194,9 @@ Records, one file each in this folder, by title:
   keep-out, the outline, the macro stacks, the reorder block centred on the
   column for the tree's trunk, M5 blocked over the pins for the detailed
   route alone, and the grid on the first floorplans.
+* handoff-sta: "Hand-off read back in a second timer", release 1.6's
+  hand-off in ``sta`` against the layout tool's read-back, the output
+  budgets against a reference pin and the inputs that switch together that
+  make the two differ, and the check's three faults.
 * Also "Grid-only IR drop on the first floorplans" and "Trial synthesis:
   choice of INV_MULTS".

@@ -379,3 +379,10 @@ handoff-excerpts-1700:
 	  --target handoff-excerpts-1700 --title "Hand-off timing excerpts, release 1.7"
 
 .PHONY: handoff-1700 handoff-excerpts-1700
+
+# The hand-off read back in the second timer as well (mk/handoff_sta.mk),
+# against the layout tool's read-back that handoff-1700 leaves.
+handoff-sta-1700:
+	$(MAKE) --no-print-directory check-handoff-sta HANDOFF=$(HANDOFF_1700) HANDOFF_WORK=build/handoff_work_1700
+
+.PHONY: handoff-sta-1700

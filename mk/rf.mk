@@ -386,3 +386,23 @@ handoff-sta-1700:
 	$(MAKE) --no-print-directory check-handoff-sta HANDOFF=$(HANDOFF_1700) HANDOFF_WORK=build/handoff_work_1700
 
 .PHONY: handoff-sta-1700
+
+# FROZEN STARTS
+# The configurations hold the register-file levels' ports and pin order to
+# the compact levels'. Their DEFs name the single-port SRAM, whose LEF the
+# register-file designs do not read, so the starts are those DEFs without
+# the SRAMs (scripts/strip_macros.py), written again on every call and kept
+# where unchanged.
+RF_STARTS := $(RF)/feq_part_compact_start.def $(RF)/feq_top_compact_start.def
+
+$(RF)/feq_%_compact_start.def: FORCE scripts/strip_macros.py
+	@[ -f build/feq_$*_compact/14_fill.def ] || $(MAKE) --no-print-directory compact
+	mkdir -p $(@D)
+	python3 scripts/strip_macros.py --def build/feq_$*_compact/14_fill.def --master fakeram7_128x64 --out $@.tmp
+	@$(call keep_if_same,$@)
+
+rf-starts: $(RF_STARTS)
+
+rf: rf-starts
+
+.PHONY: rf-starts

@@ -113,7 +113,8 @@ needs = ["build/feq_part_rf/14_fill.odb", "build/feq_top_rf/14_fill.odb"]
 # FROZEN
 # The register-file partition is release 1.5's on other macros: its ports
 # and their order along the inner edge are those of the compact partition,
-# while the outline, the floorplan and the pins' positions are its own.
+# while the outline, the floorplan and the pins' positions are its own. The
+# start is the compact partition's DEF without its SRAMs (make rf-starts).
 [frozen]
-start = "build/feq_part_compact/14_fill.def"
+start = "build/rf/feq_part_compact_start.def"
 keep = ["ports", "pin_order"]

@@ -262,7 +262,8 @@ needs = ["build/feq_part_rf/14_fill.v", "build/feq_top_rf/14_fill.v"]
 # FROZEN
 # The register-file top is release 1.5's on other macros: its ports and their
 # order along each edge are those of the compact top, while the outline and
-# the pins' positions are its own.
+# the pins' positions are its own. The start is the compact top's DEF without
+# its SRAMs (make rf-starts).
 [frozen]
-start = "build/feq_top_compact/14_fill.def"
+start = "build/rf/feq_top_compact_start.def"
 keep = ["ports", "pin_order"]

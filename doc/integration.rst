@@ -518,6 +518,67 @@ and the ECO's layer comparison, used spares, change list, route checks, the
 paths through the patch and the status word's crossing under
 ``reports/eco3``.
 
+Release 1.7: register files
+---------------------------
+
+Release 1.7 carries release 1.6's function (ID 0x46455103) with every one
+of the 40 macros the kit's two-port 128x64 register file
+(``fakeregfile_128x64``, 8.36 um by 33.6 um) in place of the single-port
+SRAM. Ports, registers, clocks, port budgets and cycle counts are release
+1.6's; the outline, pins, grid, tree and layout are its own (``make rf``,
+levels ``feq_part_rf`` and ``feq_top_rf``). The macro is 344.358 um by
+183.6 um (63,224.1 um2 against release 1.5's 65,702.7 um2), each partition
+144.342 um by 82.08 um, in release 1.5's arrangement with a column of
+55.674 um. The hand-off is ``make handoff-1700`` (``build/handoff_1700``),
+with the views, constraints, timing reports and IR maps of the release and
+the register files' own reports under ``reports/register_files``, and these
+pin positions:
+
+======== ====================================== ======= =====================
+edge     ports                                  layer   position (um)
+======== ====================================== ======= =====================
+west     ``clk``                                M4      y = 3.23
+west     ``in_valid``, ``in_sym``,              M4, M6  y = 89.1 to 98.8
+         ``in_train``, ``in_data``
+east     ``out_valid``, ``out_sym``,            M4, M6  y = 89.1 to 98.8
+         ``out_train``, ``out_data``
+south    ``rst_n``, ``apb_clk``, ``apb_rst_n``  M5      x = 145.1 to 180.8
+         and the APB ports
+south    ``scan_en``, ``scan_in``,              M5      x = 181.3 to 199.3
+         ``scan_out``
+======== ====================================== ======= =====================
+
+The west and east ports keep release 1.5's heights; the south ports move
+4.8 um west with the narrower column. The bumps stay on the 50 um
+checkerboard centred on the die: 7 columns and 4 rows, the first centred
+at (22.179, 16.8) um, 14 of each net. The register files stand as follows
+(lower left corner, um):
+
+======================================== ======= =================================
+macros                                   stands  places
+======================================== ======= =================================
+partition, column X and Y                MY      x 0, y 6.48 and 41.04
+partition, coefficient banks, 1st bank   MY      x 70.416, y 0 and 34.56
+partition, coefficient banks, 2nd bank   R0      x 96.768, y 0 and 34.56
+partition, delay line                    MY      x 107.136, y 12.96 and 47.52
+top, reorder bank 0, west and east       MY, R0  x 159.408 and 176.408, y 17.28
+                                                 and 51.84
+top, reorder bank 1, west and east       MY, R0  x 159.408 and 176.408, y 101.52
+                                                 and 136.08
+======================================== ======= =================================
+
+A read on the edge after a write to the same address rests on the macro's
+simulation model, since the kit's timing views have no arc from the write
+clock to the read clock. The partition's hand-off constraints are its
+layout constraints, which give the register files' write clocks 5 ps of
+hold uncertainty in place of 10 ps (``constraints/feq_part_rf_layout.sdc``);
+sign-off times them with the full 10 ps and meets them, and no port is
+affected. A second timer (OpenROAD's ``sta``) reads the hand-off constraints
+as well (``make handoff-sta-1700``): it times an output budget given against
+a reference pin with that pin's late arrival and no reconvergence credit,
+so it read every timed output of release 1.6's hand-off 7 to 33 ps easier
+than sign-off does (run record "Hand-off read back in a second timer").
+
 Known limits
 ------------
 

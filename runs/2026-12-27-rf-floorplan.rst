@@ -193,9 +193,36 @@ block, and 3.23 mW against 3.0 mW a macro).
 Global route
 ------------
 
-**Pending.** The congestion map at global route and the timing of the
-first and final levels are not in this record. The map and figures of the
-final build follow here.
+Every build was judged at global route before its detailed route. The
+final partition (commit e2c1dcd) routed globally with no overflow on any
+layer (usage M2 17.0%, M3 32.3%, M4 32.5%, M5 18.5%, M6 23.1%) and in
+detail with no marker. The map (``make rf-congestion``,
+``doc/images/feq_part_rf_congestion.png``, the estimate of
+``scripts/congestion_map.py`` without blockages and straps) puts the
+fullest gcells on M6 over the delay stack, x 106.6 to 115.7 um and y 54.7
+to 81.5 um, where the equalizer's output and the rotator's wires cross the
+stack to the port strip and M2 to M4 are closed:
+
+====== ================ ========== =========
+layer  gcells at 90%+   over 100%  fullest
+====== ================ ========== =========
+M2     0                0          69.5%
+M3     9                1          101.1%
+M4     4                0          92.6%
+M5     2                0          92.6%
+M6     20               20         101.1%
+====== ================ ========== =========
+
+The router's own report names the same place (112.9 to 115.1 um, 69.5 to
+71.8 um, 122% of what detailed routing can fill, 2.5% of the die above
+100%) and left no overflow there. The pin edges show no crowding at the
+narrower 1.62 um keep-outs: of the nine M3 and four M4 gcells at 90% or
+more, seven stand at the port strip's west edge (x 123 to 132 um), one in
+the middle of the coefficient channel, one above the second bank and two in
+the outer half, none beside a pin edge. The first partition left one track over on one edge
+at the same place, with a detailed route free of markers. The tops routed
+with no overflow (usage 13.9%). The timing of the runs is in the run record
+"Closure of the register-file levels (release 1.7)".
 
 Not checked
 -----------

@@ -78,6 +78,13 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-27 top_eco3    92660a2 routed, GDS      +66.6     0       +13.8    0         0     2,776.0     eco3-layout
 2026-12-27 top_eco3    4434ab0 sign-off (PASS)  +73.0     0       +13.2    0         0     2,776.0     release-1.6
 2026-12-27 top_eco3    4434ab0 release (PASS)   +73.0     0       +13.2    0         0     2,776.0     release-1.6
+2026-12-27 part_rf1    b56edd9 routed, GDS      +32.1     0       +13.2    1         0     4,701.4     rf-floorplan
+2026-12-27 top_rf1     b56edd9 routed, local    +63.4     0       +9.8     0         0     n/a         rf-floorplan
+2026-12-27 top_rf1     3a28324 routed, GDS      +59.9     0       +14.0    0         0     2,768.9     rf-closure
+2026-12-27 part_rfp    3a28324 routed, GDS      +29.2     0       +14.2    0         0     4,681.3     rf-closure
+2026-12-27 part_rf     3a28324 routed, GDS      +31.9     0       +15.0    0         0     n/a         rf-closure
+2026-12-27 part_rf     e2c1dcd routed, GDS      +31.6     0       +13.7    0         0     4,683.0     rf-closure
+2026-12-27 top_rf      e2c1dcd routed, GDS      +55.0     0       +14.3    0         0     2,760.7     rf-closure
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -189,6 +196,9 @@ Records, one file each in this folder, by title:
   bench of the single-port wrapper on the register file, its runs in both
   simulators, and its failures on the wrapper with port enables that follow
   ``scan_en`` and on three other faulty copies.
+* rf-closure: "Closure of the register-file levels (release 1.7)", the
+  build order's runs, the partition's hold buffers over the cap and the
+  write ports' layout hold line, and the top's scan order by clock gate.
 * rf-floorplan: "Floorplan of the register-file derivative (release 1.7)",
   the partition's free rows with release 1.5's and the narrower pin
   keep-out, the outline, the macro stacks, the reorder block centred on the

@@ -6,10 +6,11 @@ DSP. It estimates the 2x2 channel of each of 512 bins from a pair of
 training symbols, inverts it, equalizes every bin at line rate, removes each
 polarization's common phase and delivers the bins in natural order. It is
 built in ASAP7 as four identical hardened partitions (`feq_part`) around a
-top (`feq_top`), about 127,000 cells and 40 SRAM macros, at 1.125 GHz
-(releases 1.0 and 1.1) and 1.2 GHz (releases 1.2 to 1.6).
+top (`feq_top`), about 127,000 cells and 40 memory macros, at 1.125 GHz
+(releases 1.0 and 1.1) and 1.2 GHz (releases 1.2 to 1.7). Release 1.7 puts
+the kit's two-port register file in place of every single-port SRAM.
 
-![Routed top of release 1.6, four partitions beside the central column](doc/images/feq_top_eco3_routed.png)
+![Routed top of release 1.7, four partitions beside the central column](doc/images/feq_top_rf_routed.png)
 
 ## Targets and results
 

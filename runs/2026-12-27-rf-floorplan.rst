@@ -217,7 +217,7 @@ The router's own report names the same place (112.9 to 115.1 um, 69.5 to
 71.8 um, 122% of what detailed routing can fill, 2.5% of the die above
 100%) and left no overflow there. The pin edges show no crowding at the
 narrower 1.62 um keep-outs: of the nine M3 and four M4 gcells at 90% or
-more, seven stand at the port strip's west edge (x 123 to 132 um), one in
+more, nine stand at the port strip's west edge (x 123 to 132 um), one in
 the middle of the coefficient channel, one above the second bank and two in
 the outer half, none beside a pin edge. The first partition left one track over on one edge
 at the same place, with a detailed route free of markers. The tops routed

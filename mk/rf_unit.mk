@@ -43,3 +43,25 @@ unit-rf-fault: $(RF_SOURCES)/applied
 	  echo "PASS the wrapper bench fails the wrapper whose port enables follow scan_en"
 
 .PHONY: unit-rf unit-rf-fault
+
+# SURVIVOR OF THE TOP'S DRAW
+# The top's draw left mutant 21 of release 1.7 alive: '~we' stuck at 1 in the
+# wrapper's read enable, so a write cycle reads the address that it writes.
+# The top's bench never reads a column word in the cycle after a column
+# write. The wrapper bench checks rdata across every write cycle, and the
+# target passes only when it fails that copy of the wrapper.
+UNIT_RF_SURVIVOR := $(UNIT_RF)/read_enable_without_we
+
+unit-rf-survivor: $(RF_SOURCES)/applied
+	@$(call unit_rf_files,$(UNIT_RF_SURVIVOR),$(UNIT_RF_SURVIVOR)/feq_sram_sp.sv)
+	@sed 's/assign read_enable  = ce & ~we;/assign read_enable  = ce \& 1'"'"'b1;/' $(RF_SOURCES)/rtl/feq_sram_sp.sv \
+	  > $(UNIT_RF_SURVIVOR)/feq_sram_sp.sv
+	@! cmp -s $(RF_SOURCES)/rtl/feq_sram_sp.sv $(UNIT_RF_SURVIVOR)/feq_sram_sp.sv || \
+	  { echo "FAIL the mutant did not apply to $(RF_SOURCES)/rtl/feq_sram_sp.sv"; exit 1; }
+	@status=0; $(call unit_bench,$(UNIT_RF_SURVIVOR),tb_sram_sp,$(UNIT_RF_RUNS)) > $(UNIT_RF_SURVIVOR)/bench.log || status=$$?; \
+	  sed -n '/^ *[0-9.]* s  \(PASS\|FAIL\)/p' $(UNIT_RF_SURVIVOR)/bench.log; \
+	  [ $$status -eq 1 ] || { echo "FAIL the bench gave $$status on the mutant, 1 expected"; exit 1; }; \
+	  echo "first error: $$(grep -h -m 1 '^ERROR' $(UNIT_RF_SURVIVOR)/logs/*_test=directed,*.log | head -n 1)"; \
+	  echo "PASS the wrapper bench kills the top's surviving mutant 21 (read enable without ~we)"
+
+.PHONY: unit-rf-survivor

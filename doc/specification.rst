@@ -1390,6 +1390,16 @@ and 1.10 late on its cell delays, because it has only a typical view.
 file in both modes and confirms the derate on all 40 in the flat session
 and on the 8 of each level under its own constraints.
 
+The partition's layout constraints, besides the context and the margins,
+give the register files' write clocks (``wclk``) 5 ps of hold uncertainty
+in place of 10 ps (``constraints/feq_part_rf_layout.sdc``). The repairs pad
+every hold check 15 ps beyond the uncertainty, for the step to extracted
+wires and for what the flat check loses at the partition's pins, and the
+write ports' checks lie inside the partition. With the full uncertainty the
+first partition held 1,301 hold buffers, 559 of them into the register
+files' write data, against the cap of 1,300; with the line it holds 1,080.
+Sign-off times the write ports with the full 10 ps.
+
 Setup floor
 ~~~~~~~~~~~
 

@@ -176,7 +176,7 @@ needs = ["build/feq_part_rf/14_fill.v", "build/feq_part_rf/14_fill.spef", "build
 
 [[fault]]
 name = "scan_en_held"
-patch = "tests/faults/scan_en_held.patch"
+patch = "tests/faults/scan_en_held_rf.patch"
 command = "make check-flat-timing-rf FLAT_TIMING_RUNS=shift_ss"
 says = "FAIL scan_en setup shift ss: no path into the partitions"
 needs = ["build/feq_part_rf/14_fill.v", "build/feq_part_rf/14_fill.spef", "build/feq_top_rf/14_fill.v",

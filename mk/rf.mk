@@ -371,7 +371,7 @@ handoff-1700: rf
 	$(MAKE) --no-print-directory -k check-inventory-rf check-gating-rf check-hold-buffers-rf check-macro-derate \
 	  check-rf-floorplan check-free-rows rf-rtl-diff
 	$(RF_OWN_MAKE) HANDOFF=$(HANDOFF_1700) HANDOFF_WORK=build/handoff_work_1700 HANDOFF_EXTRA_FILES="$(RF_HANDOFF_FILES)" \
-	  HANDOFF_README_ARGS=--compact handoff
+	  HANDOFF_README_ARGS="--compact --rf" handoff
 
 # Timing excerpts of the release 1.7 hand-off, for the run records
 handoff-excerpts-1700:

@@ -18,6 +18,8 @@ parser.add_argument("--power-config", required=True, help="the sign-off configur
 parser.add_argument("--eco2", action="store_true", help="describe the reports of release 1.3's metal-only ECO")
 parser.add_argument("--lp", action="store_true", help="describe the reports of release 1.4's power recovery")
 parser.add_argument("--eco3", action="store_true", help="describe the reports of release 1.6's metal-only ECO")
+parser.add_argument("--rf", action="store_true",
+                    help="describe the reports of release 1.7's register-file levels (with --compact)")
 parser.add_argument("--compact", action="store_true",
                     help="describe the reports of release 1.5's compact levels (recovery in the partition alone)")
 parser.add_argument("--scan-en", choices=("held", "timed"), default="held",
@@ -171,6 +173,22 @@ ECO3_ROWS = [
 ]
 
 
+# Release 1.7: the register-file levels
+RF_ROWS = [
+    ("reports/register_files/derate.rpt", "the 10% derate on every register file's arcs, late and early, in both "
+     "modes: the 40 of the flat session and the 8 of each level under its own constraints", "ss",
+     "scripts/check_macro_derate.tcl (``make check-macro-derate``)"),
+    ("reports/register_files/floorplan.rpt", "each register file's kind, orientation and pin edge, its halo and pin "
+     "keep-out, its mask ties and the straps of both nets over its supply bars, at both levels", "all",
+     "scripts/check_rf_floorplan.tcl (``make check-rf-floorplan``)"),
+    ("reports/register_files/free_rows.rpt", "the partition's free rows on its first floorplan and the density of "
+     "its routed cells over them, with utilization, with and without spares", "all",
+     "scripts/free_rows.tcl, scripts/check_free_rows.tcl (``make check-free-rows``)"),
+    ("reports/register_files/rtl_diff.rpt", "file comparison of the derivative's RTL against release 1.6's, "
+     "with the wrapper's change", "all", "scripts/rtl_diff.py (``make rf-rtl-diff``)"),
+]
+
+
 def expand():
     """Every file that the rows name, with its row filled in."""
     expected = {}
@@ -213,6 +231,12 @@ if arguments.eco3:
         expected[f"reports/timing/hold_buffers_{level}.rpt"] = (
             "hold buffers by the pin that they pad and by how the clocks of their two ends relate", "ff",
             "scripts/hold_split.py (``make check-hold-buffers-eco3``)")
+if arguments.rf:
+    for pattern, content, corner, maker in RF_ROWS:
+        expected[pattern] = (content, corner, maker)
+    for name, (content, corner, maker) in list(expected.items()):
+        expected[name] = (content.replace("first compact top", "first register-file top"), corner,
+                          maker.replace("-compact``", "-rf``").replace("``make compact``", "``make rf``"))
 if arguments.lp:
     for pattern, content, corner, maker in LP_ROWS:
         for level in LEVELS:
@@ -307,11 +331,26 @@ if arguments.eco3:
         "of the status word. ID reads 0x46455103. Ports, pins, outline, clocks, port budgets and every other "
         "register field are release 1.5's; the interface specification (Long symbols, release 1.6) gives the rule.",
     ]
+if arguments.rf:
+    lines += [
+        "",
+        "Integration notes for release 1.7. Function, ports, registers, clocks, port budgets and the ID (0x46455103) "
+        "are release 1.6's. Every one of the 40 macros is the kit's two-port register file fakeregfile_128x64 in "
+        "place of the single-port SRAM, and the outline, pins, grid and layout are the derivative's own. A read on "
+        "the edge after a write to the same address rests on the macro's simulation model, since the kit's views "
+        "have no arc from the write clock to the read clock. The partition's constraints here are its layout "
+        "constraints, which give the register files' write clocks 5 ps of hold uncertainty in place of 10 ps for "
+        "the repairs (constraints/feq_part_rf_layout.sdc); sign-off times those checks with the full 10 ps.",
+    ]
 lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - file", "     - content", "     - corner",
           "     - made by"]
 for name in found:
     content, corner, maker = expected[name]
     lines += [f"   * - ``{name}``", f"     - {content}", f"     - {corner}", f"     - {maker}"]
+if arguments.rf:
+    lines = [line.replace("the SRAMs' typical-only views", "the register files' typical-only views")
+             .replace("every SRAM arc", "every register file arc").replace("derate the SRAMs", "derate the register files")
+             for line in lines]
 wrapped = []
 for line in lines:
     if line.startswith(("* ", "   ")) or len(line) <= 100:

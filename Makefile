@@ -284,3 +284,4 @@ include mk/rf.mk
 include mk/rf_unit.mk
 include mk/rf_checks.mk
 include mk/unit_inv.mk
+include mk/rf_survivors.mk

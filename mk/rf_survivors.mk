@@ -1,11 +1,11 @@
 # SURVIVORS OF THE TOP'S DRAW (RELEASE 1.7)
 # The register-file top's bench left mutants 21, 32, 90, 91, 92, 100 and 104
 # alive. 21 has its own target (unit-rf-survivor), and 32, 92 and 104 are
-# equivalent, as the run record explains. Each of the others is made in a
-# copy of the derivative's sources by tests/mutants/rf_top_survivors.py and
-# run on the unit bench that sees it. The target passes only when every bench
-# passes on the unmutated sources and fails its mutant in every run of both
-# simulators.
+# equivalent (run record "Survivors of the register-file top's mutant
+# draw"). Each of the others is made in a copy of the derivative's sources
+# by tests/mutants/rf_top_survivors.py and run on the unit bench that sees
+# it. The target passes only when every bench passes on the unmutated
+# sources and fails its mutant in every run of both simulators.
 RF_SURVIVORS := build/rf_survivors
 RF_SURVIVORS_MUTANTS := 90 91 100
 RF_SURVIVORS_SCRIPT := tests/mutants/rf_top_survivors.py
@@ -64,8 +64,10 @@ $(call rf_survivors_bench,$(RF_SURVIVORS)/m$(1)/$(RF_SURVIVORS_BENCH_$(1)),$$cop
 killed=1; \
 [ $$status -eq 1 ] || { echo "FAIL mutant $(1): $(RF_SURVIVORS_BENCH_$(1)) gave $$status, 1 expected"; killed=0; }; \
 for log in $(RF_SURVIVORS)/m$(1)/$(RF_SURVIVORS_BENCH_$(1))/logs/*_*=*.log; do \
-  first=$$(grep -m 1 "^ERROR" $$log) || { echo "FAIL mutant $(1): no error in $$log"; killed=0; continue; }; \
-  echo "mutant $(1) $$(basename $$log .log): $$first"; \
+  run=$$(basename $$log .log); \
+  case $$run in verilator_*) label="verilator $${run#*_}";; *) label="four-state $${run#*_}";; esac; \
+  first=$$(grep -m 1 "^ERROR" $$log) || { echo "FAIL mutant $(1): no error in the $$label run"; killed=0; continue; }; \
+  echo "mutant $(1), $$label: $$first"; \
 done; \
 if [ $$killed -eq 1 ]; then \
   echo "KILLED mutant $(1) by $(RF_SURVIVORS_BENCH_$(1))"; \
@@ -86,7 +88,7 @@ rf-survivors: $(RF_SOURCES)/applied $(RF_SURVIVORS_SCRIPT)
 	fi
 
 # FAULT: AN EQUIVALENT MUTANT
-# Mutant 104 only changes a store in cycles that never occur, so the
+# Mutant 104 changes a store only in cycles that never occur, so the
 # inversion unit's bench passes on it and the target must fail with that
 # line.
 RF_SURVIVORS_FAULT_SAYS := ^FAIL mutant 104: inv gave 0, 1 expected

@@ -196,6 +196,10 @@ Records, one file each in this folder, by title:
   bench of the single-port wrapper on the register file, its runs in both
   simulators, and its failures on the wrapper with port enables that follow
   ``scan_en`` and on three other faulty copies.
+* rf-survivors: "Survivors of the register-file top's mutant draw", each
+  survivor of ``feq_top_rf``'s draw made in a copy of the sources and run on
+  its unit bench, the new long-symbol reorder bench that kills 90, and why
+  32, 92 and 104 are equivalent.
 * rf-closure: "Closure of the register-file levels (release 1.7)", the
   build order's runs, the partition's hold buffers over the cap and the
   write ports' layout hold line, and the top's scan order by clock gate.

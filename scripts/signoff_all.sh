@@ -185,6 +185,7 @@ chain_release17() {
   run rtl_diff_rf make rf-rtl-diff
   run unit_rf make unit-rf
   run unit_rf_survivor make unit-rf-survivor
+  run rf_survivors make rf-survivors
   run unit_inv_rf make unit-inv-rf
   run signoff_part_rf signoff_pass signoff/feq_part_rf.toml
   run power_top_rf make power-top-rf

@@ -63,6 +63,22 @@ feq_part_lp,setup_slack_ns,0.025044
 feq_part_lp,synth_cells,27966
 feq_part_lp,timed_endpoints,26077
 feq_part_lp,wire_length_um,190845
+feq_part_rf,bench_cycles_per_symbol,128
+feq_part_rf,bench_peak_end_ns,6902
+feq_part_rf,bench_peak_start_ns,5039
+feq_part_rf,bench_update_cycles,2561
+feq_part_rf,cell_area_um2,4683.04
+feq_part_rf,core_area_um2,11847.6
+feq_part_rf,die_area_um2,11847.6
+feq_part_rf,excepted_endpoints,0
+feq_part_rf,exceptions,1
+feq_part_rf,hold_slack_ns,0.010748
+feq_part_rf,period_ns,0.8333
+feq_part_rf,power_mw,28.3212
+feq_part_rf,setup_slack_ns,0.033649
+feq_part_rf,synth_cells,28049
+feq_part_rf,timed_endpoints,26170
+feq_part_rf,wire_length_um,183437
 feq_part_spares,bench_cycles_per_symbol,128
 feq_part_spares,bench_peak_end_ns,6902
 feq_part_spares,bench_peak_start_ns,5039
@@ -164,6 +180,23 @@ feq_top_eco2,setup_slack_ns,0.077419
 feq_top_eco2,synth_cells,14559
 feq_top_eco2,timed_endpoints,15232
 feq_top_eco2,wire_length_um,217091
+feq_top_eco3,bench_cycles_per_symbol,128
+feq_top_eco3,bench_peak_end_ns,6902
+feq_top_eco3,bench_peak_start_ns,5039
+feq_top_eco3,bench_update_cycles,2561
+feq_top_eco3,cell_area_um2,2775.97
+feq_top_eco3,core_area_um2,65702.7
+feq_top_eco3,die_area_um2,65702.7
+feq_top_eco3,excepted_endpoints,6642
+feq_top_eco3,exceptions,13
+feq_top_eco3,hold_slack_ns,0.013233
+feq_top_eco3,max_delays_ns,10.8333
+feq_top_eco3,period_ns,0.8333
+feq_top_eco3,power_mw,146.993
+feq_top_eco3,setup_slack_ns,0.073011
+feq_top_eco3,synth_cells,14583
+feq_top_eco3,timed_endpoints,18517
+feq_top_eco3,wire_length_um,208839
 feq_top_lp,bench_cycles_per_symbol,128
 feq_top_lp,bench_peak_end_ns,6902
 feq_top_lp,bench_peak_start_ns,5039
@@ -181,6 +214,23 @@ feq_top_lp,setup_slack_ns,0.028682
 feq_top_lp,synth_cells,14641
 feq_top_lp,timed_endpoints,18510
 feq_top_lp,wire_length_um,214950
+feq_top_rf,bench_cycles_per_symbol,128
+feq_top_rf,bench_peak_end_ns,6902
+feq_top_rf,bench_peak_start_ns,5039
+feq_top_rf,bench_update_cycles,2561
+feq_top_rf,cell_area_um2,2760.72
+feq_top_rf,core_area_um2,63224.1
+feq_top_rf,die_area_um2,63224.1
+feq_top_rf,excepted_endpoints,6662
+feq_top_rf,exceptions,13
+feq_top_rf,hold_slack_ns,0.014105
+feq_top_rf,max_delays_ns,10.8333
+feq_top_rf,period_ns,0.8333
+feq_top_rf,power_mw,147.811
+feq_top_rf,setup_slack_ns,0.059445
+feq_top_rf,synth_cells,14492
+feq_top_rf,timed_endpoints,18659
+feq_top_rf,wire_length_um,213455
 feq_top_spares,bench_cycles_per_symbol,128
 feq_top_spares,bench_peak_end_ns,6902
 feq_top_spares,bench_peak_start_ns,5039
@@ -198,25 +248,3 @@ feq_top_spares,setup_slack_ns,0.078411
 feq_top_spares,synth_cells,14483
 feq_top_spares,timed_endpoints,15212
 feq_top_spares,wire_length_um,216307
-feq_top_eco3,bench_cycles_per_symbol,128
-feq_top_eco3,bench_peak_end_ns,6902
-feq_top_eco3,bench_peak_start_ns,5039
-feq_top_eco3,bench_update_cycles,2561
-feq_top_eco3,cell_area_um2,2775.97
-feq_top_eco3,cells_added,0
-feq_top_eco3,cells_moved,0
-feq_top_eco3,cells_removed,0
-feq_top_eco3,cells_resized,0
-feq_top_eco3,core_area_um2,65702.7
-feq_top_eco3,die_area_um2,65702.7
-feq_top_eco3,excepted_endpoints,6642
-feq_top_eco3,exceptions,13
-feq_top_eco3,hold_slack_ns,0.013233
-feq_top_eco3,max_delays_ns,10.8333
-feq_top_eco3,nets_rerouted,60
-feq_top_eco3,period_ns,0.8333
-feq_top_eco3,power_mw,146.993
-feq_top_eco3,setup_slack_ns,0.073011
-feq_top_eco3,synth_cells,14583
-feq_top_eco3,timed_endpoints,18517
-feq_top_eco3,wire_length_um,208839

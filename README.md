@@ -14,42 +14,41 @@ the kit's two-port register file in place of every single-port SRAM.
 
 ## Targets and results
 
-Release 1.6 is release 1.5 with ECO 3 made in metal on the compact top's
-spare cells, so its partition is release 1.5's. Release 1.5 figures come from
-the clean checkout of c7681ea (run record "Release 1.5" in `runs/`), the
-top's sign-off figures from its whole run again at 4d3c05f on the same
-layouts. Release 1.6 figures come from that checkout brought to 4434ab0
-(run record "Release 1.6"). The last column gives the commit of each run,
-release 1.5 first.
+Release 1.7 carries release 1.6's function on the kit's two-port register
+file, with both levels laid out again for it. Release 1.6 figures come from
+the clean checkout brought to 4434ab0 (run record "Release 1.6"), its
+partition's from release 1.5's c7681ea. Release 1.7 figures come from the
+same checkout at d2df57b, with the layouts of e2c1dcd, and the top's whole
+and release runs with 24d9d93's configuration (run record "Release 1.7"). The last column gives the commit
+of each run, release 1.6 first.
 
-| target | limit | release 1.5 | release 1.6 | run |
+| target | limit | release 1.6 | release 1.7 | run |
 |---|---|---|---|---|
 | clk period | 833.3 ps | 833.3 ps | 833.3 ps | constraints |
-| throughput, channel update | 128 cycles a symbol, at most 4,865 cycles | 128, 2,561 | 128, 2,561 | 4d3c05f, 4434ab0 |
-| beats accepted a symbol | at most 128 (release 1.6) | not specified past 128 | 128, 290 long symbols judged at the output | 4434ab0 |
-| STATUS.LONG, ID | bit 4, 0x46455103 (release 1.6) | reserved, 0x46455102 | set by a dropped beat, 0x46455103 | 4434ab0 |
-| cells of all levels | about 127,000 | 126,462 | 126,405 (ECO 3 synthesis) | 4d3c05f, 4434ab0 |
-| partition outline | at most 12,250 um2 | 12,246.5 um2 (149.202 x 82.08 um) | release 1.5's | c7681ea |
-| die outline | at most 65,750 um2 | 65,702.7 um2 (357.858 x 183.6 um) | 65,702.7 um2 | 4d3c05f, 4434ab0 |
-| partition utilization | 62% (requirements 53%) | 61.1% with spares, 60.6% without | release 1.5's | c7681ea |
-| change against the compact top | metal only | n/a | 0 cells added, removed, moved or resized, 60 nets routed again, 27 of 598 spares used | 4434ab0 |
-| partition setup / hold | 0 or more | +35.1 / +11.9 ps | release 1.5's | c7681ea |
-| top setup / hold | 0 or more | +73.0 / +13.2 ps | +73.0 / +13.2 ps | 4d3c05f, 4434ab0 |
-| flat setup at SS / hold at FF | 0 or more | +30.1 / +13.2 ps | +30.1 / +13.2 ps | c7681ea, 4434ab0 |
-| insertion delay, skew at SS | 600 ps, 100 ps | 414.7 ps, 53.2 ps | 414.7 ps, 53.2 ps | c7681ea, 4434ab0 |
-| hold buffers, partition / top | at most 1,300 a partition | 1,113 / 1,445 | 1,113 / 1,445 | c7681ea, 4434ab0 |
-| SLVT share | at most 28% | 11.5% | 11.5% | c7681ea, 4434ab0 |
-| die power in the peak window | at most 172.5 mW | 147.0 mW | 147.0 mW | 4d3c05f, 4434ab0 |
-| static IR, 1.25 x peak | at most 3% | 1.33% VDD, 1.31% VSS | 1.33% VDD, 1.31% VSS | c7681ea, 4434ab0 |
-| common-phase path | at most 24 cycles | 24 | 24 | c7681ea, 4434ab0 |
-| line / branch coverage | 90% | 99.9% / 99.7% | 99.9% / 99.7% | 4d3c05f, 4434ab0 |
-| mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 4d3c05f, 4434ab0 |
-| scan shift | every chain | 21 chains, 2,710 cycles | 21 chains, 2,710 cycles | c7681ea, 4434ab0 |
-| DRC markers | none | 0 in the default draw | 0 in the default draw | c7681ea and 4d3c05f, 4434ab0 |
+| throughput, channel update | 128 cycles a symbol, at most 4,865 cycles | 128, 2,561 | 128, 2,561 | 4434ab0, d2df57b |
+| memory macros | 40 | 32 SRAMs, 8 register files | 40 register files | e2c1dcd |
+| partition outline | at most 12,250 / 11,850 um2 | 12,246.5 um2 | 11,847.6 um2 (144.342 x 82.08 um) | c7681ea, e2c1dcd |
+| die outline | at most 65,750 / 63,300 um2 | 65,702.7 um2 | 63,224.1 um2 (344.358 x 183.6 um) | 4434ab0, e2c1dcd |
+| free rows of the partition | release 1.5's 55.5% | 55.5% | 55.5% with spares, 54.8% without | c7681ea, e2c1dcd |
+| partition utilization | reported | 61.1% / 60.6% | 59.1% / 58.5% | c7681ea, e2c1dcd |
+| partition setup / hold | 0 or more, floor 30 ps | +35.1 / +11.9 ps | +33.6 / +10.7 ps | c7681ea, d2df57b |
+| top setup / hold | 0 or more, floor 30 ps | +73.0 / +13.2 ps | +59.4 / +14.1 ps | 4434ab0, 24d9d93 |
+| flat setup at SS / hold at FF | 0 or more | +30.1 / +13.2 ps | +31.6 / +12.4 ps | 4434ab0, e2c1dcd |
+| insertion delay, skew at SS | 600 ps, 100 ps | 414.7 ps, 53.2 ps | 391.6 ps, 32.5 ps | 4434ab0, e2c1dcd |
+| hold buffers, partition / top | at most 1,300 a partition | 1,113 / 1,445 | 1,080 / 1,326 | 4434ab0, e2c1dcd |
+| SLVT share | at most 28% | 11.5% | 11.9% | 4434ab0, e2c1dcd |
+| die power, peak window | at most 172.5 mW | 147.0 mW | 147.8 mW | 4434ab0, d2df57b |
+| power, training window / whole workload | reported | 158.65 mW / not run | 159.7 / 133.4 mW | 4434ab0, d2df57b |
+| static IR, 1.25 x peak | at most 3% | 1.33% VDD, 1.31% VSS | 1.32% VDD, 1.47% VSS | 4434ab0, d2df57b |
+| static IR, 1.25 x training window | at most 3% | 1.39% VDD, 1.38% VSS | 1.35% VDD, 1.50% VSS | 4434ab0, d2df57b |
+| line / branch coverage | 90% | 99.9% / 99.7% | 99.9% / 99.7% | 4434ab0, 24d9d93 |
+| mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | 28 of 30, 15 of 20 | 4434ab0, 24d9d93 |
+| scan shift | every chain | 21 chains, 2,710 cycles | 21 chains, 2,708 cycles | 4434ab0, d2df57b |
+| DRC markers | none | 0 in the default draw | 0 in the default draw | 4434ab0, d2df57b |
 
-Power and IR rest on the SRAMs' typical-only views and are estimates. Each
-release note gives the full table, and earlier releases' figures are in
-their own notes.
+Power and IR rest on the macros' typical-only views and are estimates.
+Each release note gives the full table, and earlier releases' figures are
+in their own notes.
 
 ## Releases
 
@@ -60,6 +59,7 @@ their own notes.
 * 1.4, ECO 1 and ECO 2 in the RTL, built for lower power (`feq_part_lp`, `feq_top_lp`), [notes](doc/release-1.4.rst)
 * 1.5, release 1.4 on a compact outline (`feq_part_compact`, `feq_top_compact`), [notes](doc/release-1.5.rst)
 * 1.6, ECO 3 drops a symbol's beats past the 128th, in metal (`feq_top_eco3`), [notes](doc/release-1.6.rst)
+* 1.7, release 1.6 on two-port register files, laid out again (`feq_part_rf`, `feq_top_rf`), [notes](doc/release-1.7.rst)
 
 ## Use
 
@@ -67,22 +67,25 @@ The landing test, which CI runs, is:
 
     make ci
 
-CI runs it on every landing. It checks the newest release and keeps the
-function, flow and early constraint checks of the earlier ones. `make
-signoff` rebuilds every level from its sources to GDS, the ECOs included,
-and runs the sign-off command on every configuration and the own checks on
-every top (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_CHAINS=5`
-runs the chains side by side). A configuration is signed off only when its run
-prints SIGNOFF PASS. In the runs of release 1.6 all thirteen configurations
-gave SIGNOFF PASS.
+CI runs it on every landing. It checks the newest release, 1.7: the
+function of both register-file levels with coverage and mutants, the
+partition's flow through global placement with its equivalence proof and
+floorplan check, and early constraint checks of both levels. `make signoff`
+checks every release: it rebuilds every level from its sources to GDS, the
+ECOs included, and runs the sign-off command on every configuration and the
+own checks on every top (`SIGNOFF_ARGS=--record` records the figures,
+`SIGNOFF_CHAINS=5` runs the chains side by side). A configuration is signed
+off only when its run prints SIGNOFF PASS. In the runs of release 1.7
+all fifteen configurations gave SIGNOFF PASS.
 
 Each level builds on its own (`make route-part gds-part views-part`,
 `make route-top gds-top views-top`, `make eco1`, `grade1200`, `spares`,
-`eco2`, `lp`, `compact`, `eco3`), and `make bench` runs the testbenches.
+`eco2`, `lp`, `compact`, `eco3`, `rf`), and `make bench` runs the
+testbenches.
 The hand-off (GDS, LEF, Liberty, netlist, SPEF, SDC, timing reports and IR
 maps) is built by `make handoff` for release 1.0 and by `make
 handoff-eco1`, `handoff-1200`, `handoff-1300`, `handoff-1400`,
-`handoff-1500` and `handoff-1600` for the later ones.
+`handoff-1500`, `handoff-1600` and `handoff-1700` for the later ones.
 
 Required tools are the `signoff` command (the project's sign-off, configured
 in `signoff/`), OpenROAD, KLayout, Verilator, Yosys, ImageMagick, GNU make
@@ -92,16 +95,19 @@ tool runs each step.
 
 ## Open
 
-* No mutant of the draw fell on the ECO 3 logic, and four hand-made faults
-  stand in for it.
-* The partition stands at its 30 ps setup floor (+30.1 ps in the flow and
-  flat), and the top's scan chains are stitched by place.
-* The hand-off constraints are read back in the layout tool's timer only.
+* The partition's write ports are repaired to 10 ps above sign-off's hold
+  requirement (a layout-only line, also in its hand-off constraints), and
+  sign-off reads +10.7 ps there.
+* Read back in OpenROAD's `sta`, the hand-off's output budgets against a
+  reference pin read 19 to 33 ps easier than in sign-off's timer; that
+  check stays failed (releases 1.6 and 1.7).
+* A read on the edge after a write to the same address rests on the
+  register file's simulation model.
+* Three mutants of the top's draw survive as equivalent ones, unproved
+  (run record "Survivors of the register-file top's mutant draw").
 * DRC runs on sampled windows, and the rest of the die is unchecked.
-* The whole workload's power window was not run for releases 1.5 and 1.6.
-* In release 1.4 the flat check reads +14.5 ps, under recovery's 20 ps floor.
-* On the power copy the `feq_inv` unit bench does not build, for want of
-  the column read's two new inputs.
+* Releases 1.5 and 1.6 have no whole-workload power window and stitch the
+  top's chains by place; release 1.4's flat check reads +14.5 ps.
 
 Each release note lists its open items in full.
 

@@ -85,6 +85,11 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-27 part_rf     3a28324 routed, GDS      +31.9     0       +15.0    0         0     n/a         rf-closure
 2026-12-27 part_rf     e2c1dcd routed, GDS      +31.6     0       +13.7    0         0     4,683.0     rf-closure
 2026-12-27 top_rf      e2c1dcd routed, GDS      +55.0     0       +14.3    0         0     2,760.7     rf-closure
+2026-12-27 part_rf     d2df57b sign-off (PASS)  +33.6     0       +10.7    0         0     4,683.0     release-1.7
+2026-12-27 top_rf      d2df57b sign-off (FAIL)  +59.4     0       +14.1    0         0     2,760.7     release-1.7
+2026-12-27 top_rf      24d9d93 sign-off (PASS)  +59.4     0       +14.1    0         0     2,760.7     release-1.7
+2026-12-27 part_rf     d2df57b release (PASS)   +33.6     0       +10.7    0         0     4,683.0     release-1.7
+2026-12-27 top_rf      24d9d93 release (PASS)   +59.4     0       +14.1    0         0     2,760.7     release-1.7
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -200,6 +205,11 @@ Records, one file each in this folder, by title:
   survivor of ``feq_top_rf``'s draw made in a copy of the sources and run on
   its unit bench, the new long-symbol reorder bench that kills 90, and why
   32, 92 and 104 are equivalent.
+* release-1.7: "Release 1.7", the clean checkout's chains, the runs that
+  the machine's memory killed and their second runs, every verdict, the
+  hand-off and its reading in a second timer.
+* handoff-timing-1700: "Hand-off timing excerpts, release 1.7", generated
+  by ``make handoff-excerpts-1700``.
 * rf-closure: "Closure of the register-file levels (release 1.7)", the
   build order's runs, the partition's hold buffers over the cap and the
   write ports' layout hold line, and the top's scan order by clock gate.

@@ -55,6 +55,27 @@ module feq_avg (
     end
   end
 
+  // A column's head copy is taken once a symbol of that column has put a first bin into it
+  // since the column's last estimate. The edge steps of an earlier symbol then leave the copy
+  // alone: that symbol was given up, and the newer one fills the copy.
+  logic head_x_taken;
+  logic head_y_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_x_taken <= 1'b0;
+      head_y_taken <= 1'b0;
+    end else if (ls_valid) begin
+      if (ls_k < 7'd8) begin
+        head_x_taken <= head_x_taken | ~ls_col_y;
+        head_y_taken <= head_y_taken | ls_col_y;
+      end else if (last_estimate) begin
+        head_x_taken <= head_x_taken & ls_col_y;
+        head_y_taken <= head_y_taken & ~ls_col_y;
+      end
+    end
+  end
+
   logic burst_step;
   logic lower_load;
   logic upper_load;
@@ -63,7 +84,7 @@ module feq_avg (
   assign burst_step = (edge_step >= 4'd3) & (edge_step <= 4'd6);
   assign lower_load = (edge_step >= 4'd7) & (edge_step <= 4'd10);
   assign upper_load = (edge_step >= 4'd7) & (edge_step <= 4'd9);
-  assign head_shift = (edge_step >= 4'd11) & (edge_step <= 4'd13);
+  assign head_shift = (edge_step >= 4'd11) & (edge_step <= 4'd13) & ~(edge_col_y ? head_y_taken : head_x_taken);
 
   // ESTIMATE LINE
   logic [39:0] line [13];  // line[j] trails the estimate register by j + 1 cycles

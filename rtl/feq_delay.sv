@@ -35,8 +35,9 @@ module feq_delay (
 
   // SYMBOL START QUEUE
   // Symbols of 128 beats start at least 128 cycles apart, so at most two starts are in flight.
-  // A third start, possible only with short symbols, replaces the newer entry, which keeps the
-  // oldest symbol and the latest one whole.
+  // A third start, possible only with short symbols, finds one of the two entries short and
+  // gives that one up: the head if the tail started less than 128 cycles after it, else the
+  // tail. The new start becomes the tail.
   logic       head_valid;
   logic [7:0] head_time;
   logic       head_train;
@@ -45,9 +46,13 @@ module feq_delay (
   logic       tail_train;
   logic       push;
   logic       pop;
+  logic       head_short;                 // the tail started less than 128 cycles after the head
+  logic       drop_head;
 
   assign push = s5_valid && s5_sym;
   assign pop = head_valid && head_time == match_time;
+  assign head_short = 8'(tail_time - head_time) < 8'd128;
+  assign drop_head = push && !pop && head_valid && tail_valid && head_short;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +72,7 @@ module feq_delay (
     if (pop && !tail_valid) begin
       head_time <= write_addr;
       head_train <= s5_train;
-    end else if (pop) begin
+    end else if (pop || drop_head) begin
       head_time <= tail_time;
       head_train <= tail_train;
     end else if (push && !head_valid) begin

@@ -243,16 +243,18 @@ Resets and APB
   arrived from the APB side. A symbol whose beat 0 reaches ``in_`` at least
   5 ``apb_clk`` plus 8 ``clk`` cycles (57.1 ns or 65 ``clk`` cycles at
   888.9 ps, 56.7 ns or 68 ``clk`` cycles at 833.3 ps) after ``rst_n`` rose is
-  accepted, so the FFT must send the first training pair after that
-  interval. An earlier symbol is output whole or not at all (interface
+  accepted, where the interval counts from the rise of ``apb_rst_n`` instead
+  if that reset is low at any time in it, so the FFT must send the first
+  training pair after that interval. An earlier symbol is output whole or not at all (interface
   specification, Resets; design review, S1).
 * The APB interface is APB3 with no wait states. A transfer whose setup
   phase is sampled from the third rising edge of ``apb_clk`` after
   ``apb_rst_n`` falls up to the second edge after it rises gets PSLVERR and
   has no effect. The first transfer carried out is one sampled at the third
   edge after the rise.
-* A STATUS read gets PSLVERR from 3 ``apb_clk`` cycles after either reset
-  starts until the first status transfer after it has completed.
+* A STATUS read gets PSLVERR from the third rising edge of ``apb_clk`` after
+  ``apb_rst_n`` falls, or the fourth after ``rst_n`` falls, until the first
+  status transfer after the reset has completed.
 * From release 1.1, CONTROL at 0x00C holds CPE_BYPASS (bit 0) and CPE_HOLD
   (bit 1), reset 0. BYPASS sends the phasor (16384, 0), so the output is the
   equalized constellation without the common-phase correction. HOLD keeps

@@ -89,7 +89,7 @@ cpe_phasor_y_re     in    16
 cpe_phasor_y_im     in    16
 cfg_window          in    4      window W, static between pairs
 sts_coef_valid      out   1      the active bank holds coefficients
-sts_busy            out   1      an update is running
+sts_busy            out   1      a Y symbol is accepted and its bank swap has not happened yet
 sts_bank            out   1      the active bank
 sts_update_done     out   1      one cycle at each bank swap
 sts_drop            out   1      one cycle for each dropped training symbol
@@ -152,7 +152,8 @@ STATUS fields:
 bits    name       meaning
 ======= ========== =================================================================
 0       COEF_VALID all four partitions equalize with computed coefficients
-1       BUSY       an update is running in some partition
+1       BUSY       a Y symbol has been accepted in some partition and its bank swap
+                   has not happened yet
 2       BANK       partition 0's active bank
 3       MISMATCH   the four partitions' COEF_VALID, BUSY or BANK differ
 4       LONG       a beat of a long symbol has been dropped since ``rst_n`` (release
@@ -160,6 +161,8 @@ bits    name       meaning
 15:8    UPDATES    bank swaps since ``rst_n``, modulo 256
 23:16   DROPPED    training symbols dropped since ``rst_n``, saturating at 255
 ======= ========== =================================================================
+
+BUSY also clears when the Y symbol is cut short.
 
 Responses:
 
@@ -209,17 +212,21 @@ Where requests meet
   always apply together. In ``clk`` cycles the bounds are more than 13.25 and
   at most 98 at 888.9 ps, and more than 14.0 and at most 104 at 833.3 ps.
 * A WINDOW write and the start of an X symbol: the X symbol takes the value
-  that the ``clk`` side holds in the cycle of its beat 0. A write reaches the
-  ``clk`` side at most 8 ``apb_clk`` plus 8 ``clk`` cycles after its access
-  phase.
+  that the ``clk`` side holds in cycle ``t0 + 2``, where ``t0`` is the cycle
+  of its beat 0 at ``in_``. A write reaches the ``clk`` side at most
+  8 ``apb_clk`` plus 8 ``clk`` cycles after its access phase.
 * A STATUS read during a status transfer returns the old or the new value as
   a whole, never a mix. A transfer completes every 6 ``apb_clk`` cycles, so a
   read shows the ``clk`` side as it was at most 10 ``apb_clk`` cycles before
   its access phase ended.
-* A STATUS read within 3 ``apb_clk`` cycles after ``rst_n`` falls can still
-  return the last status with OKAY, because the APB side learns of the reset
-  through a synchronizer. From then until the first status transfer after the
-  reset it returns PSLVERR.
+* A STATUS read whose setup phase is sampled at the first, second or third
+  rising edge of ``apb_clk`` after ``rst_n`` falls can still return the last
+  status with OKAY, because the APB side learns of the reset through a
+  synchronizer. From the fourth edge until the first status transfer after
+  the reset it returns PSLVERR. That transfer has completed by the fifth
+  rising edge of ``apb_clk`` after the later of the two resets rises, so a
+  STATUS read whose setup phase is sampled at that edge or later is answered
+  OKAY.
 * A training symbol that starts in the cycle of a bank swap is accepted as an
   X symbol.
 * The reorder buffer's writes and reads never meet on one macro, by the
@@ -243,8 +250,9 @@ After ``rst_n`` rises, the ``clk`` side ignores input until it has received
 the window, and starts at the next ``in_sym``. Every symbol whose beat 0 is
 at ``in_`` at least 5 ``apb_clk`` plus 8 ``clk`` cycles after ``rst_n``
 rose is accepted, which is 65 ``clk`` cycles at 888.9 ps and 68 at
-833.3 ps. An earlier symbol is output whole or not at all. A stream
-beat may be presented in the first ``clk`` cycle after ``rst_n`` rises, under
+833.3 ps. If ``apb_rst_n`` is low at any time in that interval, the interval
+counts from its rise instead. An earlier symbol is output whole or not at
+all. A stream beat may be presented in the first ``clk`` cycle after ``rst_n`` rises, under
 the rule above.
 
 The APB registers see ``apb_rst_n`` through a two-flop synchronizer, both
@@ -255,8 +263,10 @@ transfer whose setup phase is sampled from the third edge after the fall up
 to the second edge after the rise is answered with PSLVERR, has no effect
 and reads zero. The first transfer carried out after the reset is one whose
 setup phase is sampled at the third rising edge after ``apb_rst_n`` rises,
-which is the first ``apb_clk`` cycle after the reset ends. After ``apb_rst_n`` the active bank is unchanged; after
-``rst_n`` the active bank is 0 and STATUS.BANK reads 0.
+which is the first ``apb_clk`` cycle after the reset ends. If ``apb_rst_n``
+falls again before the second rising edge after its rise, the transfers
+sampled up to that edge get PSLVERR. After ``apb_rst_n`` the active bank is
+unchanged; after ``rst_n`` the active bank is 0 and STATUS.BANK reads 0.
 
 Common-phase control
 --------------------

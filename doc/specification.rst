@@ -97,7 +97,8 @@ Each partition runs the same decision on every symbol start:
 1. If an update is running (see below), a training symbol is dropped and
    counted. It writes nothing.
 2. Otherwise, with no X symbol held, a training symbol becomes the X symbol.
-   The window W is taken from ``cfg_window`` in the cycle of its beat 0.
+   W is the value of ``cfg_window`` at the partition's pin one cycle before
+   its beat 0 is in the input register.
 3. Otherwise (an X symbol held), a training symbol becomes the Y symbol and
    the update starts after its last beat.
 4. A non-training symbol that follows a held X symbol discards it and counts
@@ -288,8 +289,8 @@ bits:
        ph_re = sat16((cn_re * y1 + 2^(r-1)) >>> r)
        ph_im = sat16(-((cn_im * y1 + 2^(r-1)) >>> r))
 
-The seed and the single Newton step leave the phasor's magnitude up to 6 LSB
-(0.04%) below 16384; its angle is exact to the rounding.
+The seed and the single Newton step leave the phasor's magnitude within 7 LSB
+below and 2 LSB above 16384; its angle is exact to the rounding.
 
 The top's phasor output register (stage 21) loads once a symbol, in the
 cycle in which the symbol's unit phasor is in the stage 20 register, and holds
@@ -443,6 +444,10 @@ Malformed input
 The input must follow the framing above. A symbol with fewer or more than 128
 beats between two ``in_sym`` is outside the contract: the beat counter
 restarts at each ``in_sym``, and only that symbol's output is undefined.
+With its beat 0 at ``in_`` in cycle ``t0``, its output, if any, lies in the
+cycles ``t0 + 290`` to ``t0 + 417`` and ends before the next symbol's output
+starts. ``out_valid`` is low in every other cycle that no symbol's output
+takes.
 From release 1.6 the top drops a long symbol's beats after the 128th (see
 "Long symbols (release 1.6)"), so only a short symbol's output is undefined.
 An accepted training symbol that is cut short by the next ``in_sym`` is

@@ -129,22 +129,28 @@ $(PART)/14_fill.def $(PART)/14_fill.v: $(PART)/14_fill.odb
 
 # ROUTED REPORTS
 # Timing on extracted wires in each mode at SS and FF; the functional run
-# writes the SPEF that the shift run and the views read.
+# writes the SPEF that the shift run and the views read. A derivative whose
+# layout constraints hold lines for the layout alone names the constraints
+# without them for these reports, the views and the hand-off (release 1.7).
+PART_REPORT_SDC ?= $(PART_SDC)
+PART_REPORT_SHIFT_SDC ?= $(PART_SHIFT_SDC)
+
 $(PART)/final_report.hash: FORCE $(PART)/14_fill.odb flow/feq_part/final_report.tcl flow/common/reports.tcl \
-  $(PART_COMMON)
+  $(PART_COMMON) $(PART_REPORT_SDC)
 	@$(call stamp,$@,$^)
 
 $(PART)/reports/final_summary.rpt: $(PART)/final_report.hash
-	$(PART_ENV) FLOW_MODE=func $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_func.log)
+	$(PART_ENV) FLOW_SDC=$(PART_REPORT_SDC) FLOW_MODE=func \
+	  $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_func.log)
 
 $(PART)/14_fill.spef: $(PART)/reports/final_summary.rpt
 
 $(PART)/final_shift.hash: FORCE $(PART)/14_fill.spef flow/feq_part/final_report.tcl flow/common/reports.tcl \
-  $(PART_SHIFT_SDC) $(PART_COMMON)
+  $(PART_SHIFT_SDC) $(PART_COMMON) $(PART_REPORT_SHIFT_SDC)
 	@$(call stamp,$@,$^)
 
 $(PART)/reports/final_shift_timing.rpt: $(PART)/final_shift.hash
-	$(PART_ENV) FLOW_SDC=$(PART_SHIFT_SDC) FLOW_MODE=shift \
+	$(PART_ENV) FLOW_SDC=$(PART_REPORT_SHIFT_SDC) FLOW_MODE=shift \
 	  $(call layout,flow/feq_part/final_report.tcl,$(PART)/logs/final_report_shift.log)
 
 $(PART)/routed_image.hash: FORCE $(PART)/14_fill.def flow/common/image.tcl
@@ -177,11 +183,11 @@ PART_SHIFT_VIEW_SDC := $(PART_VIEWS)/feq_part_shift_views.sdc
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
-$(PART_VIEW_SDC): $(PART_SDC)
+$(PART_VIEW_SDC): $(PART_REPORT_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PART_SHIFT_VIEW_SDC): $(PART_SHIFT_SDC)
+$(PART_SHIFT_VIEW_SDC): $(PART_REPORT_SHIFT_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 

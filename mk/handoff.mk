@@ -159,8 +159,8 @@ SDC_ENV_feq_part = $(PART_ENV)
 SDC_ENV_feq_top = $(TOP_ENV) SDC_PART_LIB_SS=$(PART_VIEWS)/feq_part_ss.lib SDC_PART_LIB_FF=$(PART_VIEWS)/feq_part_ff.lib
 SDC_INPUTS_feq_top = $(PART_VIEWS)/feq_part_ss.lib $(PART_VIEWS)/feq_part_ff.lib
 
-SDC_SOURCE_feq_part_func = $(PART_SDC)
-SDC_SOURCE_feq_part_shift = $(PART_SHIFT_SDC)
+SDC_SOURCE_feq_part_func = $(PART_REPORT_SDC)
+SDC_SOURCE_feq_part_shift = $(PART_REPORT_SHIFT_SDC)
 SDC_SOURCE_feq_top_func = $(TOP_SDC)
 SDC_SOURCE_feq_top_shift = $(TOP_SHIFT_SDC)
 

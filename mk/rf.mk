@@ -56,6 +56,8 @@ RF_PROBE_SDC := $(RF)/feq_part_probe_func.sdc
 RF_MARGINS := $(RF)/feq_part_margins.sdc
 RF_PART_SDC := $(RF)/feq_part_rf_func.sdc
 RF_PART_SHIFT_SDC := $(RF)/feq_part_rf_shift.sdc
+RF_REPORT_SDC := $(RF)/feq_part_rf_handoff_func.sdc
+RF_REPORT_SHIFT_SDC := $(RF)/feq_part_rf_handoff_shift.sdc
 RF_BASE_SDC := constraints/feq_part_rf_func.sdc
 RF_BASE_SHIFT_SDC := constraints/feq_part_rf_shift.sdc
 RF_TOP_SDC := constraints/feq_top_rf_func.sdc
@@ -75,6 +77,7 @@ RF_FIRST_VARS = $(RF_COMMON_VARS) RECOVER=none PART=$(RF_PART_FIRST) TOP=$(RF_TO
   PART_SDC=$(RF_BASE_SDC) PART_SHIFT_SDC=$(RF_BASE_SHIFT_SDC)
 RF_LEVEL_VARS = $(RF_COMMON_VARS) RECOVER=power TOP_RECOVER=none PART=$(RF_PART) TOP=$(RF_TOP) \
   PART_SDC=$(RF_PART_SDC) PART_SHIFT_SDC=$(RF_PART_SHIFT_SDC) \
+  PART_REPORT_SDC=$(RF_REPORT_SDC) PART_REPORT_SHIFT_SDC=$(RF_REPORT_SHIFT_SDC) \
   CHECKS=$(RF_CHECKS) OWN_SIM=build/own_sim_rf OWN_RTL_REPLACE="$(RF_RTL)" \
   SIGNOFF_PART_POWER=$(RF_PART_POWER) SIGNOFF_TOP_POWER=$(RF_TOP_POWER)
 RF_FIRST_MAKE = $(MAKE) --no-print-directory $(RF_FIRST_VARS)
@@ -161,12 +164,20 @@ $(RF_MARGINS): $(RF)/context.tsv $(RF)/flat_context.tsv scripts/part_context.py
 $(RF_PART_SDC): $(RF_CONTEXT) $(RF_MARGINS) $(RF_LAYOUT_SDC) $(RF_BASE_SDC)
 	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT) $(RF_MARGINS) $(RF_LAYOUT_SDC))
 
+# The routed reports, the views and the hand-off read both modes' files
+# without the layout line.
+$(RF_REPORT_SDC): $(RF_CONTEXT) $(RF_MARGINS) $(RF_BASE_SDC)
+	$(call with_context,$@,$(RF_BASE_SDC),$(RF_CONTEXT) $(RF_MARGINS))
+
+$(RF_REPORT_SHIFT_SDC): $(RF_SHIFT_CONTEXT) $(RF_BASE_SHIFT_SDC)
+	$(call with_context,$@,$(RF_BASE_SHIFT_SDC),$(RF_SHIFT_CONTEXT))
+
 rf-context:
 	$(MAKE) --no-print-directory rf-first-top
 	$(MAKE) --no-print-directory $(RF_PROBE_SDC) $(RF_PART_SHIFT_SDC)
 
 rf-margins: rf-probe
-	$(MAKE) --no-print-directory $(RF_PART_SDC)
+	$(MAKE) --no-print-directory $(RF_PART_SDC) $(RF_REPORT_SDC) $(RF_REPORT_SHIFT_SDC)
 
 # BOTH LEVELS
 rf-part: rf-margins
@@ -225,7 +236,8 @@ RF_CHECK_VARS = $(RF_LEVEL_VARS) HOLD_LIMIT=$(RF_HOLD_LIMIT) FLOOR_PS=$(RF_FLOOR
   SIGNOFF_PART_CONFIG=signoff/feq_part_rf.toml SIGNOFF_TOP_CONFIG=signoff/feq_top_rf.toml \
   FLOOR_PART_SIGNOFF=build/signoff/feq_part_rf/report.json FLOOR_TOP_SIGNOFF=build/signoff/feq_top_rf/report.json
 RF_OWN_MAKE = $(MAKE) --no-print-directory $(RF_CHECK_VARS) SCAN_TOP_NETLIST=$(RF_TOP)/14_fill.v \
-  -o $(RF_PART)/14_fill.odb -o $(RF_TOP)/14_fill.odb -o $(RF_PART_SDC) -o $(RF_PART_SHIFT_SDC)
+  -o $(RF_PART)/14_fill.odb -o $(RF_TOP)/14_fill.odb -o $(RF_PART_SDC) -o $(RF_PART_SHIFT_SDC) \
+  -o $(RF_REPORT_SDC) -o $(RF_REPORT_SHIFT_SDC)
 
 own-checks-rf: $(RF_SOURCES)/applied
 	$(RF_OWN_MAKE) -k own-checks check-hold-buffers check-floor check-gating check-status-word

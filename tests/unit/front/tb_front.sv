@@ -270,6 +270,8 @@ module tb_front;
   int          window_end [2];
   int          window_deadline [2];
   int          ignore_until [2];
+  int          released_until;
+  bit          released_pending [4][128];  // writes still due from a released X symbol
   logic [63:0] window_words [2][4][128];
   int          write_cycle [4][2][128];
   logic [63:0] write_data [4][2][128];
@@ -279,6 +281,8 @@ module tb_front;
   // Edge bursts expected, one entry per completed training symbol.
   typedef struct {
     int          t0;
+    bit          col_y;
+    bit          released;
     logic [39:0] low [4][4];
     logic [39:0] high [4][4];
   } burst_t;
@@ -292,17 +296,38 @@ module tb_front;
   int          count_words;
   int          count_reads;
   int          count_bursts;
+  int          count_released_low;
   int          windows_seen [10];
   int          done_at;
   int          swap_offsets [5];  // symbol start minus the inv_done cycle, 4 for later
   int          swaps_by_training;
   int          starts_before_done;
+  int          bad_bins [2][$];   // global bins of words unlike the model
 
   function automatic void fail(input string message);
     errors++;
     if (errors <= 20) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
+  endfunction
+
+  function automatic string bin_ranges(input int numbers [$]);
+    string text;
+    int    first;
+    if (numbers.size() == 0) begin
+      return "none";
+    end
+    numbers.sort();
+    text = "";
+    first = numbers[0];
+    for (int n = 0; n < numbers.size(); n++) begin
+      if (n == numbers.size() - 1 || numbers[n+1] != numbers[n] + 1) begin
+        if (text != "") text = {text, " "};
+        text = {text, (first == numbers[n]) ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, numbers[n])};
+        if (n < numbers.size() - 1) first = numbers[n+1];
+      end
+    end
+    return text;
   endfunction
 
   function automatic void clear_writes(input int col);
@@ -332,6 +357,8 @@ module tb_front;
       end
     end
     burst.t0 = symbol_t0;
+    burst.col_y = open_col_y;
+    burst.released = 0;
     bursts.push_back(burst);
     window_end[col] = tend;
     window_deadline[col] = tend + 39;
@@ -356,6 +383,7 @@ module tb_front;
           if (write_data[q][col][a] !== window_words[col][q][a]) begin
             fail($sformatf("quarter %0d column %0d address %0d wrote %h, model %h (W %0d)", q, col, a,
                            write_data[q][col][a], window_words[col][q][a], pair_window));
+            bad_bins[col].push_back(128 * q + a);
           end
           if (write_cycle[q][col][a] <= window_t0[col] || write_cycle[q][col][a] > window_deadline[col]) begin
             fail($sformatf("quarter %0d column %0d address %0d written in cycle %0d, outside %0d to %0d",
@@ -401,6 +429,7 @@ module tb_front;
     expect_inv_start = -1;
     expect_drop = 0;
     expect_update_done = 0;
+    released_until = -1;
     bursts.delete();
     for (int col = 0; col < 2; col++) begin
       window_open[col] = 0;
@@ -494,7 +523,23 @@ module tb_front;
               count_pairs++;
               windows_seen[pair_window]++;
             end
-            if (window_open[open_col_y]) begin
+            // An X symbol given up just after its last beat still has writes
+            // to come after the next X symbol has started, to addresses that
+            // the new symbol writes only after its own last beat. The new
+            // symbol also fills column X's copy of the first bins, so the
+            // low burst beats still due from the released symbol are not
+            // compared. Only the released symbol's own words use them.
+            if (window_open[open_col_y] && !open_col_y) begin
+              released_until = window_deadline[0];
+              foreach (bursts[n]) begin
+                if (!bursts[n].col_y) bursts[n].released = 1;
+              end
+              for (int q = 0; q < 4; q++) begin
+                for (int a = 0; a < 128; a++) begin
+                  released_pending[q][a] = write_cycle[q][0][a] < 0;
+                end
+              end
+            end else if (window_open[open_col_y]) begin
               fail("column window still open at the next accepted symbol");
             end
             window_open[open_col_y] = 1;
@@ -543,6 +588,8 @@ module tb_front;
         for (int col = 0; col < 2; col++) begin
           if (ram_ce[q][col] && ram_we[q][col]) begin
             if (cycle < ignore_until[col]) begin
+            end else if (col == 0 && cycle <= released_until && released_pending[q][ram_addr[q][col]]) begin
+              released_pending[q][ram_addr[q][col]] = 0;
             end else if (!window_open[col]) begin
               fail($sformatf("quarter %0d column %0d write of address %0d with no training symbol", q, col, ram_addr[q][col]));
             end else if (write_cycle[q][col][ram_addr[q][col]] >= 0) begin
@@ -584,14 +631,17 @@ module tb_front;
       // EDGE BURSTS
       for (int q = 0; q < 4; q++) begin
         bit          expect_valid;
+        bit          expect_released;
         logic [39:0] expect_low;
         logic [39:0] expect_high;
         expect_valid = 0;
+        expect_released = 0;
         foreach (bursts[n]) begin
           int step;
           step = cycle - bursts[n].t0;
           if (step >= 131 && step <= 134) begin
             expect_valid = 1;
+            expect_released = bursts[n].released;
             expect_low = bursts[n].low[q][step-131];
             expect_high = bursts[n].high[q][step-131];
           end
@@ -600,7 +650,9 @@ module tb_front;
           fail($sformatf("quarter %0d edge valid %b %b, expected %b", q, edge_lo_out_valid[q], edge_hi_out_valid[q], expect_valid));
         end else if (expect_valid) begin
           count_bursts++;
-          if (edge_lo_out_data[q] !== expect_low) fail($sformatf("quarter %0d edge_lo_out %h, model %h", q, edge_lo_out_data[q], expect_low));
+          if (expect_released) begin
+            count_released_low++;
+          end else if (edge_lo_out_data[q] !== expect_low) fail($sformatf("quarter %0d edge_lo_out %h, model %h", q, edge_lo_out_data[q], expect_low));
           if (edge_hi_out_data[q] !== expect_high) fail($sformatf("quarter %0d edge_hi_out %h, model %h", q, edge_hi_out_data[q], expect_high));
         end
       end
@@ -686,6 +738,90 @@ module tb_front;
                      pairs, drops, swaps));
     end
   endtask
+
+  // FEW CYCLES BETWEEN TWO TRAINING SYMBOLS
+  // A data symbol, then X1 and a separator of the given cycles before X2 and
+  // Y2. A short training symbol is taken as Y and given up, so X2 and Y2
+  // make the pair. A short data symbol discards X1, with the same pair. Idle
+  // cycles keep X1, so X1 and X2 make the pair and Y2 is dropped. The last
+  // two separators are a one-beat symbol followed by idle cycles. Every
+  // word of the pair is checked in both the column writes and the reads.
+  localparam int SHORT_TRAINING = 0;
+  localparam int SHORT_DATA = 1;
+  localparam int IDLE = 2;
+  localparam int TRAINING_BEAT_IDLE = 3;
+  localparam int DATA_BEAT_IDLE = 4;
+
+  int    separated_cases;
+  int    separated_failures;
+
+  task automatic separated_pair(input int separator, input int cycles, input int setting);
+    int    done_cycle;
+    int    p0;
+    int    d0;
+    int    s0;
+    int    words0;
+    int    reads0;
+    int    errors0;
+    string name;
+    case (separator)
+      SHORT_TRAINING:     name = $sformatf("%0d-beat training symbol, W %0d", cycles, setting);
+      SHORT_DATA:         name = $sformatf("%0d-beat data symbol, W %0d", cycles, setting);
+      IDLE:               name = $sformatf("%0d idle cycles, W %0d", cycles, setting);
+      TRAINING_BEAT_IDLE: name = $sformatf("1-beat training symbol and %0d idle cycles, W %0d", cycles - 1, setting);
+      default:            name = $sformatf("1-beat data symbol and %0d idle cycles, W %0d", cycles - 1, setting);
+    endcase
+    p0 = count_pairs;
+    d0 = count_drops;
+    s0 = count_swaps;
+    words0 = count_words;
+    reads0 = count_reads;
+    errors0 = errors;
+    bad_bins[0].delete();
+    bad_bins[1].delete();
+    done_delay = 200;
+    cfg_window = 4'(setting);
+
+    send_symbol(1'b0);
+    send_symbol(1'b1);
+    case (separator)
+      SHORT_TRAINING:     send_symbol(1'b1, 0, cycles);
+      SHORT_DATA:         send_symbol(1'b0, 0, cycles);
+      IDLE:               idle(cycles);
+      TRAINING_BEAT_IDLE: begin
+        send_symbol(1'b1, 0, 1);
+        idle(cycles - 1);
+      end
+      default: begin
+        send_symbol(1'b0, 0, 1);
+        idle(cycles - 1);
+      end
+    endcase
+    send_symbol(1'b1);
+    send_symbol(1'b1);
+    done_cycle = now + 40 + done_delay;
+    start_at_stage0(done_cycle + 1);
+    send_symbol(1'b0);
+    idle(20);
+
+    if (separator == SHORT_TRAINING || separator == TRAINING_BEAT_IDLE) begin
+      expect_counts(name, 2, 0, 1, p0, d0, s0);
+    end else begin
+      expect_counts(name, 1, 1, 1, p0, d0, s0);
+    end
+    if (count_words - words0 != 2 * 4 * 128 || count_reads - reads0 != 4 * 128) begin
+      fail($sformatf("%s: %0d column words and %0d reads checked, 1024 and 512 expected", name,
+                     count_words - words0, count_reads - reads0));
+    end
+    separated_cases++;
+    if (errors != errors0) begin
+      separated_failures++;
+      $display("MISMATCH %s: column X bins %s, column Y bins %s", name, bin_ranges(bad_bins[0]),
+               bin_ranges(bad_bins[1]));
+    end
+  endtask
+
+  int separated_windows [$] = '{1, 2, 5, 8, 9};
 
   int settings [$] = '{1, 2, 8, 9, 1, 2, 8, 9, 3, 4, 5, 6, 7, 0, 15, 9, 1};
 
@@ -837,9 +973,25 @@ module tb_front;
     idle(50);
     expect_counts("after reset", 2, 0, 2, p0, d0, s0);
 
+    // FEW CYCLES BETWEEN TWO TRAINING SYMBOLS
+    // First a two-beat Y symbol at W 5, then every separator of 1 to 5
+    // cycles over the windows.
+    separated_pair(SHORT_TRAINING, 2, 5);
+    for (int separator = SHORT_TRAINING; separator <= DATA_BEAT_IDLE; separator++) begin
+      for (int cycles = (separator >= TRAINING_BEAT_IDLE) ? 2 : 1; cycles <= 5; cycles++) begin
+        foreach (separated_windows[n]) begin
+          edge_garbage = n % 2 == 1;
+          separated_pair(separator, cycles, separated_windows[n]);
+        end
+      end
+    end
+    edge_garbage = 1'b0;
+    $display("X1 to X2 in 1 to 5 cycles: %0d cases, %0d with errors", separated_cases, separated_failures);
+
     // SUMMARY
     $display("pairs %0d, drops %0d, swaps %0d, column words checked %0d, reads %0d, burst beats %0d",
              count_pairs, count_drops, count_swaps, count_words, count_reads, count_bursts);
+    $display("low burst beats of released X symbols, not compared: %0d", count_released_low);
     $display("pairs by window: W1 %0d, W2 %0d, W3 %0d, W4 %0d, W5 %0d, W6 %0d, W7 %0d, W8 %0d, W9 %0d",
              windows_seen[1], windows_seen[2], windows_seen[3], windows_seen[4], windows_seen[5],
              windows_seen[6], windows_seen[7], windows_seen[8], windows_seen[9]);

@@ -387,6 +387,8 @@ delivers partition q's ``edge_hi_out`` to partition q + 1's ``edge_lo_in`` and
 partition q's ``edge_lo_out`` to partition q - 1's ``edge_hi_in``, with the
 valid flag, two cycles after it left. The partition registers both inputs.
 ``u_part0.edge_lo_in_valid`` and ``u_part3.edge_hi_in_valid`` are tied low.
+An X symbol released with the next X symbol's beat 0 within 3 cycles of its
+last beat sends undefined ``edge_lo_out`` words, since no update reads them.
 
 Settings and status
 -------------------

@@ -72,6 +72,17 @@ module tb_delay;
   int          symbols;
   int          beats_written;
   int          beats_read;
+  int          whole_sent;
+  int          cases;
+  int          failed_cases;
+
+  // Only the first errors are printed, because one lost symbol gives a line per beat.
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
 
   task automatic tick();
     if (s5_valid) begin
@@ -91,32 +102,27 @@ module tb_delay;
       return;
     end
     if (d151_valid !== expect_beat.exists(cycle)) begin
-      errors++;
-      $display("ERROR cycle %0d: d151_valid %b", cycle, d151_valid);
+      fail($sformatf("d151_valid %b", d151_valid));
     end else if (d151_valid) begin
       checked++;
       if (d151_sym) begin
         symbols++;
       end
       if ({d151_sym, d151_train, d151_data} !== expect_beat[cycle]) begin
-        errors++;
-        $display("ERROR cycle %0d: %h, expected %h", cycle, {d151_sym, d151_train, d151_data}, expect_beat[cycle]);
+        fail($sformatf("%h, expected %h", {d151_sym, d151_train, d151_data}, expect_beat[cycle]));
       end
     end else if (d151_sym || d151_train) begin
-      errors++;
-      $display("ERROR cycle %0d: flags without valid", cycle);
+      fail("flags without valid");
     end
   endtask
 
   // Each port is clocked once per beat, checked before the reset, which drops reads in flight.
   task automatic check_port_clocks();
     if (write_edges[0] + write_edges[1] != beats_written) begin
-      errors++;
-      $display("ERROR %0d write clock edges for %0d beats", write_edges[0] + write_edges[1], beats_written);
+      fail($sformatf("%0d write clock edges for %0d beats", write_edges[0] + write_edges[1], beats_written));
     end
     if (read_edges[0] + read_edges[1] != beats_read) begin
-      errors++;
-      $display("ERROR %0d read clock edges for %0d beats", read_edges[0] + read_edges[1], beats_read);
+      fail($sformatf("%0d read clock edges for %0d beats", read_edges[0] + read_edges[1], beats_read));
     end
   endtask
 
@@ -140,6 +146,9 @@ module tb_delay;
       s5_train = train;
       s5_data = {$urandom, $urandom};
       if (length == 128) begin
+        if (k == 0) begin
+          whole_sent++;
+        end
         expect_beat[cycle + DELAY] = {s5_sym, s5_train, s5_data};
       end else if (k == 0) begin
         for (int i = 0; i < 128; i++) begin
@@ -151,9 +160,51 @@ module tb_delay;
     idle(gap);
   endtask
 
+  function automatic string list(input int values [$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, $sformatf(" %0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  // A run of symbols given as lengths and the gaps after them, drained before the next run. Every
+  // 128-beat symbol of the run is checked in its own slot, and a short one is free only in the
+  // cycles of its own slot that no whole symbol takes.
+  task automatic run(input string name, input int lengths [$], input int gaps [$]);
+    int first_errors;
+    int first_symbols;
+    int first_sent;
+    first_errors = errors;
+    first_symbols = symbols;
+    first_sent = whole_sent;
+    foreach (lengths[i]) begin
+      symbol(lengths[i], gaps[i]);
+    end
+    idle(DELAY + 2);
+    cases++;
+    if (errors != first_errors) begin
+      failed_cases++;
+      $display("ERROR %s: %0d errors, %0d of %0d symbol starts", name, errors - first_errors,
+               symbols - first_symbols, whole_sent - first_sent);
+    end
+  endtask
+
+  // A whole symbol, a gap, a short one, a pause and then two whole ones back to back.
+  task automatic short_ahead(input int gap, input int length, input int pause);
+    run($sformatf("gap %0d, short %0d, pause %0d", gap, length, pause), {128, length, 128, 128}, {gap, pause, 0, 0});
+  endtask
+
   initial begin
     static int gaps [13] = '{0, 1, 2, 15, 16, 17, 18, 19, 20, 127, 128, 200, 400};
+    static int short_gaps [9] = '{0, 1, 6, 13, 14, 15, 20, 60, 150};
+    static int pauses [3] = '{0, 1, 5};
+    int expected_symbols;
     errors = 0;
+    whole_sent = 0;
+    cases = 0;
+    failed_cases = 0;
     checked = 0;
     symbols = 0;
     beats_written = 0;
@@ -194,6 +245,36 @@ module tb_delay;
     symbol(10, 0);
     symbol(10, 0);
     symbol(128, 300);
+
+    // SHORT SYMBOLS AHEAD OF TWO WHOLE ONES
+    // A short symbol that is not directly after a whole one and is followed by two whole ones
+    // puts three starts within the delay. The case seen at the top's input comes first.
+    run("gap 20, short 8", {128, 8, 128, 128}, {20, 0, 0, 0});
+    foreach (short_gaps[g]) begin
+      for (int length = 1; length <= 20; length++) begin
+        foreach (pauses[p]) begin
+          short_ahead(short_gaps[g], length, pauses[p]);
+        end
+      end
+    end
+
+    // CHAINS OF SHORT SYMBOLS
+    run("chain 21 7 109 13", {128, 21, 7, 109, 13, 128, 128}, {0, 0, 0, 0, 0, 0, 0});
+    run("chain 109 13", {128, 109, 13, 128, 128}, {0, 0, 0, 0, 0});
+    run("chain 14 1", {128, 14, 1, 128, 128}, {0, 0, 0, 0, 0});
+    for (int n = 0; n < 100; n++) begin
+      int lengths [$];
+      int gaps [$];
+      lengths = {128};
+      gaps = {int'($urandom_range(0, 30))};
+      repeat ($urandom_range(2, 5)) begin
+        lengths.push_back($urandom_range(0, 1) == 1 ? $urandom_range(1, 14) : $urandom_range(1, 127));
+        gaps.push_back($urandom_range(0, 3) == 0 ? $urandom_range(1, 20) : 0);
+      end
+      lengths = {lengths, 128, 128};
+      gaps = {gaps, 0, 0};
+      run($sformatf("chain%s, gaps%s", list(lengths), list(gaps)), lengths, gaps);
+    end
     check_port_clocks();
 
     // RESET WITH SYMBOLS IN FLIGHT
@@ -210,10 +291,17 @@ module tb_delay;
     symbol(128, 7);
     idle(DELAY + 10);
 
-    if (errors == 0 && symbols == 184) begin
-      $display("PASS tb_delay: %0d beats of %0d symbols checked, %0d writes, %0d reads", checked, symbols, beats_written, beats_read);
+    // Symbols dropped by the reset have no expected beats left.
+    expected_symbols = 0;
+    foreach (expect_beat[c]) begin
+      expected_symbols += expect_beat[c][65];
+    end
+    if (errors == 0 && checked == expect_beat.size() && symbols == expected_symbols && cases == 644) begin
+      $display("PASS tb_delay: %0d beats of %0d symbols checked, %0d short-symbol runs, %0d writes, %0d reads",
+               checked, symbols, cases, beats_written, beats_read);
     end else begin
-      $display("FAIL tb_delay: %0d errors, %0d beats of %0d symbols checked", errors, checked, symbols);
+      $display("FAIL tb_delay: %0d errors, %0d of %0d beats and %0d of %0d symbols checked, %0d of %0d short-symbol runs failed",
+               errors, checked, expect_beat.size(), symbols, expected_symbols, failed_cases, cases);
     end
     $finish;
   end

@@ -290,4 +290,5 @@ include mk/rf.mk
 include mk/rf_unit.mk
 include mk/rf_checks.mk
 include mk/unit_inv.mk
+include mk/unit_malformed.mk
 include mk/rf_survivors.mk

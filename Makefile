@@ -291,4 +291,5 @@ include mk/rf_unit.mk
 include mk/rf_checks.mk
 include mk/unit_inv.mk
 include mk/unit_malformed.mk
+include mk/scan_en_free.mk
 include mk/rf_survivors.mk

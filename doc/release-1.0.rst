@@ -96,3 +96,9 @@ Open items and what was not run
   mode only.
 * The timing views have no arc on ``scan_en``, so the switch between shift
   and capture can be timed only flat.
+* The shift constraints hold ``scan_en`` at 1, so neither the layout nor
+  sign-off times its own paths in shift, and no stage repairs hold on them.
+  ``make scan-en-free`` times the top flat in shift with ``scan_en`` free
+  (release 1.4's shift constraints). On the layouts built at c774d65 it
+  holds by 39.5 ps at FF into the top and 137.1 ps into the partitions.
+  That check is the project's own and is not part of sign-off.

@@ -255,6 +255,12 @@ Open items and what was not run
   next write still changes no port.
 * The shift views carry no arc on ``scan_en``, as the functional ones; the
   switch between shift and capture can be timed only flat.
+* The shift constraints hold ``scan_en`` at 1, so neither the layout nor
+  sign-off times its own paths in shift, and no stage repairs hold on them.
+  ``make scan-en-free`` times the top flat in shift with ``scan_en`` free
+  (release 1.4's shift constraints). On the layouts built at c774d65 the
+  ECO top holds by 39.5 ps at FF into the top and 137.0 ps into the
+  partitions. That check is the project's own and is not part of sign-off.
 * A training symbol's phasor has no meaning for the polarization that it
   does not carry, so HOLD set just after a training pair holds such a
   phasor. The interface specification states it; the hardware does not

@@ -271,6 +271,12 @@ Open items and what was not run
   (specification, Figures that follow the period).
 * The views carry no arc on ``scan_en``, and the hand-off constraints were
   read only by the layout tool's timer, as in release 1.1.
+* The shift constraints hold ``scan_en`` at 1, so neither the layout nor
+  sign-off times its own paths in shift, and no stage repairs hold on them.
+  ``make scan-en-free`` times the top flat in shift with ``scan_en`` free
+  (release 1.4's shift constraints). On the layouts built at c774d65 the
+  grade's top holds by 33.9 ps at FF into the top and 131.4 ps into the
+  partitions. That check is the project's own and is not part of sign-off.
 * HOLD set just after a training pair holds a phasor without meaning, as in
   release 1.1. The interface specification states the hazard, and release
   1.3 removes it with ECO 2.

@@ -336,3 +336,12 @@ Open items and what was not run
   training.
 * The views carry no arc on ``scan_en``, and the hand-off constraints were
   read only by the layout tool's timer, as in releases 1.1 and 1.2.
+* The shift constraints hold ``scan_en`` at 1, so neither the layout nor
+  sign-off times its own paths in shift, and no stage repairs hold on them.
+  Timed flat with ``scan_en`` free (``make scan-en-free``, release 1.4's
+  shift constraints), both tops miss hold into ``spare_0_6_flop``, whose SE
+  pin sits on the port's net: -64.6 ps (spares top) and -64.8 ps (ECO 2
+  top) at SS, -42.8 ps at FF, on the layouts built at c774d65. Every
+  other ``scan_en`` end holds by 196 ps or more. The miss is not repaired.
+  Release 1.4 and later time ``scan_en`` in shift and repair it in the
+  layout.

@@ -571,11 +571,11 @@ top, reorder bank 1, west and east       MY, R0  x 159.408 and 176.408, y 101.52
 
 A read on the edge after a write to the same address rests on the macro's
 simulation model, since the kit's timing views have no arc from the write
-clock to the read clock. The partition's hand-off constraints are its
-layout constraints, which give the register files' write clocks 5 ps of
-hold uncertainty in place of 10 ps (``constraints/feq_part_rf_layout.sdc``);
-sign-off times them with the full 10 ps and meets them, and no port is
-affected. A second timer (OpenROAD's ``sta``) reads the hand-off constraints
+clock to the read clock. The partition's hand-off constraints, timing
+reports and views come from its constraints without the layout's own line,
+which gives the register files' write clocks 5 ps of hold uncertainty for
+the repairs (``constraints/feq_part_rf_layout.sdc``), so they carry the full
+10 ps as sign-off does. A second timer (OpenROAD's ``sta``) reads the hand-off constraints
 as well (``make handoff-sta-1700``): it times an output budget given against
 a reference pin with that pin's late arrival and no reconvergence credit,
 so it read every timed output of release 1.6's hand-off 7 to 33 ps easier

@@ -80,6 +80,8 @@ What changed
   for the register file at both levels (``constraints/feq_*_rf_*.sdc``); the
   partition's layout constraints give the write ports' capture pins 5 ps of
   hold uncertainty for the repairs (``constraints/feq_part_rf_layout.sdc``).
+  The routed reports, the views and the hand-off read the partition's
+  constraints without that line.
 * Checks: the macros' derate on all 40 register files (``make
   check-macro-derate``), their floorplan, mask ties and straps (``make
   check-rf-floorplan``), the free rows (``make check-free-rows``), each with

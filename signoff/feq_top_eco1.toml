@@ -301,7 +301,7 @@ except = [
   "_26976_",
   "_26977_",
   "_27013_",
-  "hold17030",
+  "hold17794",
   "u_apb.cfg_control[0]$_DFFE_PP_",
   "u_apb.cfg_control[1]$_DFFE_PP_",
   "u_apb.control[0]$_DFFE_PP_",

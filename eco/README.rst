@@ -48,7 +48,7 @@ unit benches ``tb_cpe`` and ``tb_apb``; both were written from the
 interface specification (Phasor meaning). ``make eco2-sources`` applies all
 three to a copy under ``build/eco2/src``, which ``designs/feq_top_eco2.json``
 names. The layout change is ``eco2_4_layout.txt``, a netlist of 10 scan
-flops and 56 gates of the spare groups' types, designed by hand at the nets
+flops and 57 gates of the spare groups' types, designed by hand at the nets
 that the 64 phasor bits share:
 
 ========== ===== =====================================================
@@ -56,7 +56,8 @@ type       count used for
 ========== ===== =====================================================
 scan flop  10    ``beat_count[6:0]``, ``symbol_bad``, ``load_bad``,
                  ``phasor_meaning``
-INV        14    polarities (the spare flops have only QN)
+INV        15    polarities (the spare flops have only QN), the valid
+                 flag's copy
 NAND2      11    carry, last two beats, meaning, ID read bit 1
 NOR2       11    products of the count bits, resets
 OAI22      7     next beat count, one per bit
@@ -69,7 +70,9 @@ The carries and the decode of the last two beats are products of the count
 bits taken in pairs, so that no path from a register to a register passes
 more than six gates. A first version with a ripple carry, 16 gates deep,
 missed setup at SS by 536 ps on the spares base, where the groups stand
-about 10 um apart.
+about 10 um apart. The column stage's valid register also drives the
+partitions' ``in_valid``, so the patch loads it with one inverter alone and
+takes the flag's other polarity from a second one.
 
 Every released per-bit cell stays. The stage 21 load term ``_18724_`` takes
 the new hold on its pin B2 in place of ``u_apb.cfg_control[1]``, ID bit 0

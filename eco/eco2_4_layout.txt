@@ -31,12 +31,13 @@ flop u_cpe.phasor_meaning   D=meaning_next     QN=meaning_n
 # cells, which an x1 gate drives over the slew limit, so spare buffers drive
 # them.
 INV   count_valid      A=beat_valid_n  Y=beat_valid
+INV   count_valid_n    A=beat_valid    Y=valid_n
 INV   count_sym        A=beat_sym_n    Y=beat_sym
 INV   count_bit0       A=count0_n      Y=count0
 INV   count_bit1       A=count1_n      Y=count1
 NAND2 count_step       A=beat_valid    B=beat_sym_n   Y=step_n
-NOR2  count_step_true  A=beat_valid_n  B=beat_sym     Y=step
-AOI22 count_change     A1=beat_valid_n A2=beat_valid_n B1=beat_sym_n B2=count0_n    Y=change_source
+NOR2  count_step_true  A=valid_n       B=beat_sym     Y=step
+AOI22 count_change     A1=valid_n      A2=valid_n      B1=beat_sym_n B2=count0_n    Y=change_source
 BUF   count_change_drive A=change_source Y=change
 NAND2 count_carry0     A=step          B=count0       Y=carry0_source
 BUF   count_carry0_drive A=carry0_source Y=carry0_n
@@ -76,7 +77,7 @@ INV   load_bad_true    A=load_bad_n    Y=load_bad
 NAND2 load_class       A=count0_n      B=symbol_bad_n Y=class_bad
 AOI22 load_select      A1=last         A2=class_bad   B1=last_n      B2=load_bad    Y=load_select_n
 NOR2  load_reset       A=reset         B=load_select_n Y=load_bad_next
-NOR2  symbol_start     A=beat_valid_n  B=beat_sym_n   Y=start
+NOR2  symbol_start     A=valid_n       B=beat_sym_n   Y=start
 INV   symbol_start_n   A=start         Y=start_n
 AOI22 symbol_select    A1=start        A2=beat_train_n B1=start_n    B2=symbol_bad_n Y=symbol_select
 INV   symbol_select_n  A=symbol_select Y=symbol_select_n

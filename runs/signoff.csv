@@ -3,34 +3,34 @@ feq_part,bench_cycles_per_symbol,128
 feq_part,bench_peak_end_ns,7357
 feq_part,bench_peak_start_ns,5370
 feq_part,bench_update_cycles,2561
-feq_part,cell_area_um2,4730.96
+feq_part,cell_area_um2,4705.8
 feq_part,core_area_um2,14205.6
 feq_part,die_area_um2,14205.6
 feq_part,excepted_endpoints,0
 feq_part,exceptions,2
-feq_part,hold_slack_ns,0.011235
+feq_part,hold_slack_ns,0.008331
 feq_part,period_ns,0.8889
-feq_part,power_mw,35.162
-feq_part,setup_slack_ns,0.038335
-feq_part,synth_cells,28294
-feq_part,timed_endpoints,20950
-feq_part,wire_length_um,199858
+feq_part,power_mw,34.8667
+feq_part,setup_slack_ns,0.037247
+feq_part,synth_cells,28303
+feq_part,timed_endpoints,20958
+feq_part,wire_length_um,193162
 feq_part_1200,bench_cycles_per_symbol,128
 feq_part_1200,bench_peak_end_ns,6902
 feq_part_1200,bench_peak_start_ns,5039
 feq_part_1200,bench_update_cycles,2561
-feq_part_1200,cell_area_um2,4764.09
+feq_part_1200,cell_area_um2,4792.02
 feq_part_1200,core_area_um2,14205.6
 feq_part_1200,die_area_um2,14205.6
 feq_part_1200,excepted_endpoints,0
 feq_part_1200,exceptions,2
-feq_part_1200,hold_slack_ns,0.010126
+feq_part_1200,hold_slack_ns,0.013411
 feq_part_1200,period_ns,0.8333
-feq_part_1200,power_mw,37.5372
-feq_part_1200,setup_slack_ns,0.037575
-feq_part_1200,synth_cells,28563
-feq_part_1200,timed_endpoints,20950
-feq_part_1200,wire_length_um,199450
+feq_part_1200,power_mw,37.8877
+feq_part_1200,setup_slack_ns,0.036271
+feq_part_1200,synth_cells,28714
+feq_part_1200,timed_endpoints,20958
+feq_part_1200,wire_length_um,201171
 feq_part_compact,bench_cycles_per_symbol,128
 feq_part_compact,bench_peak_end_ns,6902
 feq_part_compact,bench_peak_start_ns,5039
@@ -51,18 +51,18 @@ feq_part_lp,bench_cycles_per_symbol,128
 feq_part_lp,bench_peak_end_ns,6902
 feq_part_lp,bench_peak_start_ns,5039
 feq_part_lp,bench_update_cycles,2561
-feq_part_lp,cell_area_um2,4786.73
+feq_part_lp,cell_area_um2,4774.18
 feq_part_lp,core_area_um2,14205.6
 feq_part_lp,die_area_um2,14205.6
 feq_part_lp,excepted_endpoints,0
 feq_part_lp,exceptions,1
-feq_part_lp,hold_slack_ns,0.011339
+feq_part_lp,hold_slack_ns,0.012138
 feq_part_lp,period_ns,0.8333
-feq_part_lp,power_mw,28.3023
-feq_part_lp,setup_slack_ns,0.025044
-feq_part_lp,synth_cells,27966
-feq_part_lp,timed_endpoints,26077
-feq_part_lp,wire_length_um,190845
+feq_part_lp,power_mw,28.2408
+feq_part_lp,setup_slack_ns,0.026615
+feq_part_lp,synth_cells,27600
+feq_part_lp,timed_endpoints,26087
+feq_part_lp,wire_length_um,189347
 feq_part_rf,bench_cycles_per_symbol,128
 feq_part_rf,bench_peak_end_ns,6902
 feq_part_rf,bench_peak_start_ns,5039
@@ -83,18 +83,18 @@ feq_part_spares,bench_cycles_per_symbol,128
 feq_part_spares,bench_peak_end_ns,6902
 feq_part_spares,bench_peak_start_ns,5039
 feq_part_spares,bench_update_cycles,2561
-feq_part_spares,cell_area_um2,4823.21
+feq_part_spares,cell_area_um2,4858.27
 feq_part_spares,core_area_um2,14205.6
 feq_part_spares,die_area_um2,14205.6
 feq_part_spares,excepted_endpoints,0
 feq_part_spares,exceptions,2
-feq_part_spares,hold_slack_ns,0.011183
+feq_part_spares,hold_slack_ns,0.010615
 feq_part_spares,period_ns,0.8333
-feq_part_spares,power_mw,37.7856
-feq_part_spares,setup_slack_ns,0.036476
-feq_part_spares,synth_cells,28563
-feq_part_spares,timed_endpoints,21040
-feq_part_spares,wire_length_um,201817
+feq_part_spares,power_mw,37.6829
+feq_part_spares,setup_slack_ns,0.03546
+feq_part_spares,synth_cells,28714
+feq_part_spares,timed_endpoints,21048
+feq_part_spares,wire_length_um,201891
 feq_top,bench_cycles_per_symbol,128
 feq_top,bench_peak_end_ns,7357
 feq_top,bench_peak_start_ns,5370

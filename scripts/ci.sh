@@ -2,7 +2,8 @@
 # Landing checks of the newest release, 1.7 (the register-file levels):
 # function of both levels with mutants and coverage, the partition's flow
 # through global placement with its equivalence proof and floorplan and scan
-# check, and early constraint checks of both levels. Every earlier release
+# check, the unit benches of malformed input, and early constraint checks of
+# both levels. Every earlier release
 # is checked by the whole runs of make signoff. Prints one line a check and
 # a closing count.
 set -u
@@ -76,6 +77,11 @@ THREADS=${CI_FLOW_THREADS:-3}
 step flow_part_rf make ci-flow-rf TOOL_THREADS=$THREADS
 step equiv_part_rf make equiv-part-rf TOOL_THREADS=$THREADS
 step floorplan_part_rf make check-floorplan-part-rf TOOL_THREADS=$THREADS
+
+# MALFORMED INPUT
+# The delay line's and front end's benches on the release, power and
+# register-file sources.
+step unit_malformed make unit-malformed
 
 # EARLY CONSTRAINT CHECKS
 step early_part_rf signoff_step $OUT/early_part_rf signoff/feq_part_rf.toml \

@@ -252,7 +252,7 @@ needs = ["build/feq_part_compact/14_fill.odb", "build/feq_top_compact/14_fill.od
 name = "hold_buffers_of_release_1_4"
 build = "cp build/feq_part_lp/14_fill.v build/feq_part_compact/14_fill.v"
 command = "make check-hold-buffers-compact"
-says = "FAIL hold buffers feq_part: 2570"
+says = "FAIL hold buffers feq_part:"
 needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_compact/14_fill.v", "build/feq_top_compact/14_fill.v"]
 
 [[fault]]

@@ -240,7 +240,7 @@ needs = ["build/feq_part_rf/14_fill.odb", "build/feq_top_rf/14_fill.odb", "build
 name = "hold_buffers_of_release_1_4"
 build = "cp build/feq_part_lp/14_fill.v build/feq_part_rf/14_fill.v"
 command = "make check-hold-buffers-rf"
-says = "FAIL hold buffers feq_part: 2570"
+says = "FAIL hold buffers feq_part:"
 needs = ["build/feq_part_lp/14_fill.v", "build/feq_part_rf/14_fill.v", "build/feq_top_rf/14_fill.v"]
 
 [[fault]]

@@ -109,6 +109,7 @@ chain_release13() {
   run scan_eco2 make check-scan-eco2
   run xprop_eco2 make check-xprop-eco2
   run cpe_path_eco2 make check-cpe-path-eco2
+  run scan_en_free make scan-en-free
 }
 
 # RELEASE 1.4: POWER RECOVERY
@@ -187,6 +188,8 @@ chain_release17() {
   run unit_rf_survivor make unit-rf-survivor
   run rf_survivors make rf-survivors
   run unit_inv_rf make unit-inv-rf
+  run unit_malformed make unit-malformed
+  run unit_malformed_fault make unit-malformed-fault
   run signoff_part_rf signoff_pass signoff/feq_part_rf.toml
   run power_top_rf make power-top-rf
   run ir_rf make check-ir-rf

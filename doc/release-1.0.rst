@@ -81,6 +81,10 @@ integration notes describe how to use them.
 Open items and what was not run
 -------------------------------
 
+* Laid out again from the repaired sources of c774d65 (run record "Malformed
+  input: the delay line's start queue and the head copies"), ``feq_part``
+  and ``feq_top`` gave SIGNOFF PASS again. The figures above are those of
+  the first sign-off.
 * DRC ran on sampled windows: three draws at each level (36 of 162 windows
   a draw in the partition, 156 of 779 at the top), all clean. The rest of
   the die was not checked.

@@ -242,6 +242,10 @@ The integration notes describe CONTROL and the view changes.
 Open items and what was not run
 -------------------------------
 
+* Laid out again from the repaired sources of c774d65 on the rebuilt release
+  top (run record "Malformed input: the delay line's start queue and the
+  head copies"), ``feq_top_eco1`` gave SIGNOFF PASS (31 passed). The figures
+  above are those of the first sign-off.
 * DRC ran on sampled windows (156 of the top's 779 windows a draw); the
   ECO top passed the default draw, and the rest of the die was not checked.
 * The SRAMs have only a typical view, so every SRAM arc at SS and FF and

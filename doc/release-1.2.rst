@@ -254,6 +254,10 @@ The integration notes say how the grades differ for the chip.
 Open items and what was not run
 -------------------------------
 
+* Laid out again from the repaired sources of c774d65 (run record "Malformed
+  input: the delay line's start queue and the head copies"),
+  ``feq_part_1200`` and ``feq_top_1200`` gave SIGNOFF PASS again. The
+  figures above are those of the first sign-off.
 * DRC ran on sampled windows (the default draw) at both grade levels; the
   rest of the die was not checked.
 * The SRAMs have only a typical view, so every SRAM arc at SS and FF and

@@ -285,6 +285,12 @@ inventory 11 of 11.
 Open items and what was not run
 -------------------------------
 
+* Laid out again from the repaired sources of c774d65 (run record "Malformed
+  input: the delay line's start queue and the head copies"), ``feq_part_lp``
+  gave SIGNOFF PASS, and ``feq_top_lp`` failed sign-off's slew limit on 79
+  pins of the ``scan_en`` tree (up to 333.7 ps against 320 ps at SS), which
+  the post-route repair does not see in functional mode. The release is
+  signed off only at its earlier layout, whose figures are given above.
 * The flat check reads +14.5 ps setup at SS on one path of ``u_part1``
   (``u_inv`` multiplier carry row to its sum register), under the 20 ps at
   which recovery was to stop (design review, P5). Sign-off reads +25.0 ps

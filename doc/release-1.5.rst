@@ -127,6 +127,13 @@ congestion map at global route in
 Open items
 ----------
 
+* Laid out again from the repaired sources of c774d65 (run record "Malformed
+  input: the delay line's start queue and the head copies"),
+  ``feq_part_compact`` gave SIGNOFF PASS, and ``feq_top_compact`` failed
+  sign-off's slew limit on 39 pins of the ``scan_en`` tree (up to 325.8 ps)
+  and two fault entries, one of them because the partition's view reads
+  ``in_sym`` 2.11 ps from the routed database (2 ps allowed). The release is
+  signed off only at its earlier layout, whose figures are given above.
 * The flat timing of one instance reads some endpoints up to 13 ps below
   the others with the same cells, parasitics and slews (``u_inv``'s sum
   register 33 in ``u_part1``). We did not find the cause; the partition's

@@ -147,6 +147,11 @@ Release 1.5's open items
 Open items
 ----------
 
+* ECO 3 maps onto the compact top rebuilt from the repaired sources of
+  c774d65 (b415a6f, run record "Malformed input: the delay line's start
+  queue and the head copies"), but that top fails sign-off, so
+  ``feq_top_eco3`` was not run on it. The release is signed off only at its
+  earlier layout, whose figures are given above.
 * No mutant of the draw fell on the new logic (``beat_full``,
   ``drop_seen``, LONG). Four hand-made faults of the ECO 3 RTL stand in for
   it, and no bad input has yet made a long X or Y symbol change a training

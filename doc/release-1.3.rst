@@ -316,6 +316,12 @@ notes say what it sees (Release 1.3: spare cells and ECO 2).
 Open items and what was not run
 -------------------------------
 
+* Laid out again from the repaired sources of c774d65 (run record "Malformed
+  input: the delay line's start queue and the head copies"),
+  ``feq_part_spares`` and ``feq_top_spares`` gave SIGNOFF PASS again, and
+  ECO 2 on the rebuilt spares top, whose patch feeds the valid flag through
+  one inverter since a66ea33, gave SIGNOFF PASS. The figures above are those
+  of the first sign-off.
 * DRC ran on sampled windows (the default draw) at every level; the rest of
   the die was not checked.
 * The SRAMs have only a typical view, so every SRAM arc at SS and FF and

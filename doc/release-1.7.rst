@@ -154,13 +154,22 @@ doc-images-1700``).
 Open items
 ----------
 
+* Laid out again from the repaired sources of c774d65 (run record
+  "Malformed input: the delay line's start queue and the head copies"),
+  ``feq_part_rf`` gave SIGNOFF PASS. The top's whole run passed the 29
+  checks that it reached (slack, electrical, power, IR, gate-level
+  simulation, DRC and coverage among them) and was stopped before mutants,
+  faults and goals, so release 1.7 has no sign-off verdict on the rebuild.
+  The README gives that rebuild's figures; those above are of the first
+  sign-off.
 * The partition's layout constraints give the register files' write clocks
   5 ps of hold uncertainty instead of 10 ps, so the repairs stop 10 ps above
   sign-off's requirement there (1,301 hold buffers to 1,080, run record
   "Closure of the register-file levels (release 1.7)"). Sign-off times
   those checks with the full uncertainty and reads +10.7 ps, against release
-  1.5's +11.9 ps. The partition's hand-off constraints are its layout
-  constraints and carry the line; it touches no port.
+  1.5's +11.9 ps (+8.7 ps with 1,222 hold buffers on the rebuild from the
+  repaired sources). The routed reports, the views and the hand-off
+  constraints leave the line out.
 * Read back in OpenROAD's ``sta`` (``make handoff-sta-1700``), every output
   budget given against a reference pin reads 19 ps (partition) to 33 ps
   (top) easier in setup than in sign-off's timer, as on release 1.6's

@@ -90,10 +90,43 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-27 top_rf      24d9d93 sign-off (PASS)  +59.4     0       +14.1    0         0     2,760.7     release-1.7
 2026-12-27 part_rf     d2df57b release (PASS)   +33.6     0       +10.7    0         0     4,683.0     release-1.7
 2026-12-27 top_rf      24d9d93 release (PASS)   +59.4     0       +14.1    0         0     2,760.7     release-1.7
+2026-12-27 feq_part    c774d65 routed, GDS      +31.6     0       +8.6     0         0     4,705.8     malformed-input
+2026-12-27 feq_top     c774d65 routed, GDS      +76.1     0       +12.9    0         0     2,597.9     malformed-input
+2026-12-27 top_eco1    c774d65 routed, GDS      +76.1     0       +5.2     74        0     2,614.7     malformed-input
+2026-12-27 part_1200   c774d65 routed, GDS      +31.4     0       +13.6    0         0     4,792.0     malformed-input
+2026-12-27 top_1200    c774d65 routed, GDS      +26.8     0       +13.5    0         0     2,733.5     malformed-input
+2026-12-27 part_spares c774d65 routed, GDS      +30.0     0       +11.0    0         0     4,858.3     malformed-input
+2026-12-27 top_spares  c774d65 routed, GDS      +20.2     0       +13.4    0         0     2,812.3     malformed-input
+2026-12-27 top_eco2    a66ea33 routed, GDS      +20.2     0       +13.4    0         0     2,812.3     malformed-input
+2026-12-27 part_lp     c774d65 routed, GDS      +23.0     0       +12.3    0         0     4,774.2     malformed-input
+2026-12-27 top_lp      c774d65 routed, GDS      +16.4     0       +12.9    0         0     3,194.1     malformed-input
+2026-12-27 part_cmp    c774d65 routed, GDS      +31.8     0       +12.9    0         0     4,640.1     malformed-input
+2026-12-27 top_cmp     c774d65 routed, GDS      +76.9     0       +14.6    0         0     2,780.6     malformed-input
+2026-12-27 top_eco3    b415a6f routed, GDS      +40.7     0       +14.6    0         0     2,780.6     malformed-input
+2026-12-27 part_rf     c774d65 routed, GDS      +31.8     0       +9.6     0         0     4,698.3     malformed-input
+2026-12-27 top_rf      c774d65 routed, GDS      +53.5     0       +14.8    0         0     2,758.0     malformed-input
+2026-12-28 feq_part    8368adc sign-off (PASS)  +37.2     0       +8.3     0         0     4,705.8     malformed-input
+2026-12-28 feq_top     8368adc sign-off (PASS)  +76.1     0       +12.8    0         0     2,597.9     malformed-input
+2026-12-28 top_eco1    c943b9a sign-off (PASS)  +76.0     0       +5.2     0         0     2,614.7     malformed-input
+2026-12-28 part_1200   8368adc sign-off (PASS)  +36.3     0       +13.4    0         0     4,792.0     malformed-input
+2026-12-28 top_1200    8368adc sign-off (PASS)  +32.2     0       +12.7    0         0     2,733.5     malformed-input
+2026-12-28 part_spares c53d2d2 sign-off (PASS)  +35.5     0       +10.6    0         0     4,858.3     malformed-input
+2026-12-28 top_spares  c53d2d2 sign-off (PASS)  +35.7     0       +12.9    0         0     2,812.3     malformed-input
+2026-12-28 part_lp     c53d2d2 sign-off (PASS)  +26.6     0       +12.1    0         0     4,774.2     malformed-input
+2026-12-28 top_lp      c53d2d2 sign-off (FAIL)  +26.1     0       +11.9    0         0     3,194.1     malformed-input
+2026-12-28 part_cmp    1a81f52 sign-off (PASS)  +30.2     0       +13.0    0         0     4,640.1     malformed-input
+2026-12-28 top_cmp     1a81f52 sign-off (FAIL)  +81.4     0       +14.3    0         0     2,780.6     malformed-input
+2026-12-28 part_rf     1a81f52 sign-off (PASS)  +34.3     0       +8.7     0         0     4,698.3     malformed-input
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
 
+* malformed-input: "Malformed input: the delay line's start queue and the
+  head copies", the two repairs with their unit benches before and after,
+  every level laid out again from the repaired sources, ECO 2 and ECO 3
+  mapped onto the rebuilt tops, and the sign-off of that rebuild.
+* scan-enable-free: "Scan enable free in shift, releases 1.0 to 1.3", the
+  tops of releases 1.0 to 1.3 timed flat in shift with ``scan_en`` free.
 * part-first-route: "Partition: first routed database", the stacked-SRAM
   spacing fix.
 * part-first-signoff: "Partition: first whole sign-off", the grid and

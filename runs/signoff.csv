@@ -35,18 +35,18 @@ feq_part_compact,bench_cycles_per_symbol,128
 feq_part_compact,bench_peak_end_ns,6902
 feq_part_compact,bench_peak_start_ns,5039
 feq_part_compact,bench_update_cycles,2561
-feq_part_compact,cell_area_um2,4684.5
+feq_part_compact,cell_area_um2,4640.06
 feq_part_compact,core_area_um2,12246.5
 feq_part_compact,die_area_um2,12246.5
 feq_part_compact,excepted_endpoints,0
 feq_part_compact,exceptions,1
-feq_part_compact,hold_slack_ns,0.011893
+feq_part_compact,hold_slack_ns,0.013032
 feq_part_compact,period_ns,0.8333
-feq_part_compact,power_mw,28.149
-feq_part_compact,setup_slack_ns,0.035091
-feq_part_compact,synth_cells,27966
-feq_part_compact,timed_endpoints,26074
-feq_part_compact,wire_length_um,181777
+feq_part_compact,power_mw,28.2035
+feq_part_compact,setup_slack_ns,0.030228
+feq_part_compact,synth_cells,27600
+feq_part_compact,timed_endpoints,26084
+feq_part_compact,wire_length_um,185162
 feq_part_lp,bench_cycles_per_symbol,128
 feq_part_lp,bench_peak_end_ns,6902
 feq_part_lp,bench_peak_start_ns,5039
@@ -67,18 +67,18 @@ feq_part_rf,bench_cycles_per_symbol,128
 feq_part_rf,bench_peak_end_ns,6902
 feq_part_rf,bench_peak_start_ns,5039
 feq_part_rf,bench_update_cycles,2561
-feq_part_rf,cell_area_um2,4683.04
+feq_part_rf,cell_area_um2,4698.27
 feq_part_rf,core_area_um2,11847.6
 feq_part_rf,die_area_um2,11847.6
 feq_part_rf,excepted_endpoints,0
 feq_part_rf,exceptions,1
-feq_part_rf,hold_slack_ns,0.010748
+feq_part_rf,hold_slack_ns,0.008682
 feq_part_rf,period_ns,0.8333
-feq_part_rf,power_mw,28.3212
-feq_part_rf,setup_slack_ns,0.033649
-feq_part_rf,synth_cells,28049
-feq_part_rf,timed_endpoints,26170
-feq_part_rf,wire_length_um,183437
+feq_part_rf,power_mw,28.4157
+feq_part_rf,setup_slack_ns,0.034314
+feq_part_rf,synth_cells,28140
+feq_part_rf,timed_endpoints,26180
+feq_part_rf,wire_length_um,186047
 feq_part_spares,bench_cycles_per_symbol,128
 feq_part_spares,bench_peak_end_ns,6902
 feq_part_spares,bench_peak_start_ns,5039
@@ -99,87 +99,87 @@ feq_top,bench_cycles_per_symbol,128
 feq_top,bench_peak_end_ns,7357
 feq_top,bench_peak_start_ns,5370
 feq_top,bench_update_cycles,2561
-feq_top,cell_area_um2,2604.1
+feq_top,cell_area_um2,2597.86
 feq_top,core_area_um2,74447.2
 feq_top,die_area_um2,74447.2
 feq_top,excepted_endpoints,128
 feq_top,exceptions,14
-feq_top,hold_slack_ns,0.012781
+feq_top,hold_slack_ns,0.012845
 feq_top,max_delays_ns,10.8889
 feq_top,period_ns,0.8889
-feq_top,power_mw,172.682
-feq_top,setup_slack_ns,0.081024
+feq_top,power_mw,171.465
+feq_top,setup_slack_ns,0.076072
 feq_top,synth_cells,13977
 feq_top,timed_endpoints,15088
-feq_top,wire_length_um,210416
+feq_top,wire_length_um,209544
 feq_top_1200,bench_cycles_per_symbol,128
 feq_top_1200,bench_peak_end_ns,6902
 feq_top_1200,bench_peak_start_ns,5039
 feq_top_1200,bench_update_cycles,2561
-feq_top_1200,cell_area_um2,2748.13
+feq_top_1200,cell_area_um2,2733.5
 feq_top_1200,core_area_um2,74447.2
 feq_top_1200,die_area_um2,74447.2
 feq_top_1200,excepted_endpoints,136
 feq_top_1200,exceptions,14
-feq_top_1200,hold_slack_ns,0.013622
+feq_top_1200,hold_slack_ns,0.012735
 feq_top_1200,max_delays_ns,10.8333
 feq_top_1200,period_ns,0.8333
-feq_top_1200,power_mw,184.644
-feq_top_1200,setup_slack_ns,0.072933
+feq_top_1200,power_mw,186.039
+feq_top_1200,setup_slack_ns,0.032178
 feq_top_1200,synth_cells,14483
 feq_top_1200,timed_endpoints,15116
-feq_top_1200,wire_length_um,215240
+feq_top_1200,wire_length_um,215503
 feq_top_compact,bench_cycles_per_symbol,128
 feq_top_compact,bench_peak_end_ns,6902
 feq_top_compact,bench_peak_start_ns,5039
 feq_top_compact,bench_update_cycles,2561
-feq_top_compact,cell_area_um2,2775.97
+feq_top_compact,cell_area_um2,2780.57
 feq_top_compact,core_area_um2,65702.7
 feq_top_compact,die_area_um2,65702.7
 feq_top_compact,excepted_endpoints,6638
 feq_top_compact,exceptions,13
-feq_top_compact,hold_slack_ns,0.013233
+feq_top_compact,hold_slack_ns,0.014288
 feq_top_compact,max_delays_ns,10.8333
 feq_top_compact,period_ns,0.8333
-feq_top_compact,power_mw,146.988
-feq_top_compact,setup_slack_ns,0.072959
+feq_top_compact,power_mw,147.087
+feq_top_compact,setup_slack_ns,0.08145
 feq_top_compact,synth_cells,14641
 feq_top_compact,timed_endpoints,18507
-feq_top_compact,wire_length_um,208502
+feq_top_compact,wire_length_um,207788
 feq_top_eco1,bench_cycles_per_symbol,128
 feq_top_eco1,bench_peak_end_ns,7357
 feq_top_eco1,bench_peak_start_ns,5370
 feq_top_eco1,bench_update_cycles,2561
-feq_top_eco1,cell_area_um2,2620.93
+feq_top_eco1,cell_area_um2,2614.69
 feq_top_eco1,core_area_um2,74447.2
 feq_top_eco1,die_area_um2,74447.2
 feq_top_eco1,excepted_endpoints,136
 feq_top_eco1,exceptions,14
-feq_top_eco1,hold_slack_ns,0.006301
+feq_top_eco1,hold_slack_ns,0.005216
 feq_top_eco1,max_delays_ns,10.8889
 feq_top_eco1,period_ns,0.8889
-feq_top_eco1,power_mw,172.709
-feq_top_eco1,setup_slack_ns,0.080944
+feq_top_eco1,power_mw,171.494
+feq_top_eco1,setup_slack_ns,0.075958
 feq_top_eco1,synth_cells,14114
 feq_top_eco1,timed_endpoints,15116
-feq_top_eco1,wire_length_um,214301
+feq_top_eco1,wire_length_um,213688
 feq_top_eco2,bench_cycles_per_symbol,128
 feq_top_eco2,bench_peak_end_ns,6902
 feq_top_eco2,bench_peak_start_ns,5039
 feq_top_eco2,bench_update_cycles,2561
-feq_top_eco2,cell_area_um2,2840.2
+feq_top_eco2,cell_area_um2,2812.26
 feq_top_eco2,core_area_um2,74447.2
 feq_top_eco2,die_area_um2,74447.2
 feq_top_eco2,excepted_endpoints,136
 feq_top_eco2,exceptions,14
-feq_top_eco2,hold_slack_ns,0.013159
+feq_top_eco2,hold_slack_ns,0.012926
 feq_top_eco2,max_delays_ns,10.8333
 feq_top_eco2,period_ns,0.8333
-feq_top_eco2,power_mw,185.779
-feq_top_eco2,setup_slack_ns,0.077419
+feq_top_eco2,power_mw,185.445
+feq_top_eco2,setup_slack_ns,0.03569
 feq_top_eco2,synth_cells,14559
 feq_top_eco2,timed_endpoints,15232
-feq_top_eco2,wire_length_um,217091
+feq_top_eco2,wire_length_um,217331
 feq_top_eco3,bench_cycles_per_symbol,128
 feq_top_eco3,bench_peak_end_ns,6902
 feq_top_eco3,bench_peak_start_ns,5039
@@ -201,19 +201,19 @@ feq_top_lp,bench_cycles_per_symbol,128
 feq_top_lp,bench_peak_end_ns,6902
 feq_top_lp,bench_peak_start_ns,5039
 feq_top_lp,bench_update_cycles,2561
-feq_top_lp,cell_area_um2,2801.55
+feq_top_lp,cell_area_um2,3194.08
 feq_top_lp,core_area_um2,74447.2
 feq_top_lp,die_area_um2,74447.2
-feq_top_lp,excepted_endpoints,6640
+feq_top_lp,excepted_endpoints,6636
 feq_top_lp,exceptions,13
-feq_top_lp,hold_slack_ns,0.010394
+feq_top_lp,hold_slack_ns,0.011852
 feq_top_lp,max_delays_ns,10.8333
 feq_top_lp,period_ns,0.8333
-feq_top_lp,power_mw,147.78
-feq_top_lp,setup_slack_ns,0.028682
+feq_top_lp,power_mw,148.231
+feq_top_lp,setup_slack_ns,0.02614
 feq_top_lp,synth_cells,14641
-feq_top_lp,timed_endpoints,18510
-feq_top_lp,wire_length_um,214950
+feq_top_lp,timed_endpoints,18504
+feq_top_lp,wire_length_um,217407
 feq_top_rf,bench_cycles_per_symbol,128
 feq_top_rf,bench_peak_end_ns,6902
 feq_top_rf,bench_peak_start_ns,5039
@@ -235,16 +235,16 @@ feq_top_spares,bench_cycles_per_symbol,128
 feq_top_spares,bench_peak_end_ns,6902
 feq_top_spares,bench_peak_start_ns,5039
 feq_top_spares,bench_update_cycles,2561
-feq_top_spares,cell_area_um2,2840.2
+feq_top_spares,cell_area_um2,2812.26
 feq_top_spares,core_area_um2,74447.2
 feq_top_spares,die_area_um2,74447.2
 feq_top_spares,excepted_endpoints,136
 feq_top_spares,exceptions,14
-feq_top_spares,hold_slack_ns,0.013072
+feq_top_spares,hold_slack_ns,0.012927
 feq_top_spares,max_delays_ns,10.8333
 feq_top_spares,period_ns,0.8333
-feq_top_spares,power_mw,185.741
-feq_top_spares,setup_slack_ns,0.078411
+feq_top_spares,power_mw,185.41
+feq_top_spares,setup_slack_ns,0.035691
 feq_top_spares,synth_cells,14483
 feq_top_spares,timed_endpoints,15212
-feq_top_spares,wire_length_um,216307
+feq_top_spares,wire_length_um,216554

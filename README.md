@@ -14,37 +14,39 @@ the kit's two-port register file in place of every single-port SRAM.
 
 ## Targets and results
 
-Release 1.7 carries release 1.6's function on the kit's two-port register
-file, with both levels laid out again for it. Release 1.6 figures come from
-the clean checkout brought to 4434ab0 (run record "Release 1.6"), its
-partition's from release 1.5's c7681ea. Release 1.7 figures come from the
-same checkout at d2df57b, with the layouts of e2c1dcd, and the top's whole
-and release runs with 24d9d93's configuration (run record "Release 1.7"). The last column gives the commit
-of each run, release 1.6 first.
+Every level was laid out again from the sources of c774d65, which repair
+two cases of malformed input in the partition (run record "Malformed input:
+the delay line's start queue and the head copies"). Release 1.7 figures
+come from that rebuild: the partition's whole run at 1a81f52, and for the
+top the flow, its own checks and its power and IR runs at c774d65, since
+its whole run was stopped before its verdict. Release 1.6 figures are
+those of its sign-off at 4434ab0 (partition: release 1.5's c7681ea), before
+the repairs; on the rebuild its compact base fails sign-off (see Open). The
+last column gives the commit of each run, release 1.6 first.
 
 | target | limit | release 1.6 | release 1.7 | run |
 |---|---|---|---|---|
 | clk period | 833.3 ps | 833.3 ps | 833.3 ps | constraints |
-| throughput, channel update | 128 cycles a symbol, at most 4,865 cycles | 128, 2,561 | 128, 2,561 | 4434ab0, d2df57b |
-| memory macros | 40 | 32 SRAMs, 8 register files | 40 register files | e2c1dcd |
-| partition outline | at most 12,250 / 11,850 um2 | 12,246.5 um2 | 11,847.6 um2 (144.342 x 82.08 um) | c7681ea, e2c1dcd |
-| die outline | at most 65,750 / 63,300 um2 | 65,702.7 um2 | 63,224.1 um2 (344.358 x 183.6 um) | 4434ab0, e2c1dcd |
-| free rows of the partition | release 1.5's 55.5% | 55.5% | 55.5% with spares, 54.8% without | c7681ea, e2c1dcd |
-| partition utilization | reported | 61.1% / 60.6% | 59.1% / 58.5% | c7681ea, e2c1dcd |
-| partition setup / hold | 0 or more, floor 30 ps | +35.1 / +11.9 ps | +33.6 / +10.7 ps | c7681ea, d2df57b |
-| top setup / hold | 0 or more, floor 30 ps | +73.0 / +13.2 ps | +59.4 / +14.1 ps | 4434ab0, 24d9d93 |
-| flat setup at SS / hold at FF | 0 or more | +30.1 / +13.2 ps | +31.6 / +12.4 ps | 4434ab0, e2c1dcd |
-| insertion delay, skew at SS | 600 ps, 100 ps | 414.7 ps, 53.2 ps | 391.6 ps, 32.5 ps | 4434ab0, e2c1dcd |
-| hold buffers, partition / top | at most 1,300 a partition | 1,113 / 1,445 | 1,080 / 1,326 | 4434ab0, e2c1dcd |
-| SLVT share | at most 28% | 11.5% | 11.9% | 4434ab0, e2c1dcd |
-| die power, peak window | at most 172.5 mW | 147.0 mW | 147.8 mW | 4434ab0, d2df57b |
-| power, training window / whole workload | reported | 158.65 mW / not run | 159.7 / 133.4 mW | 4434ab0, d2df57b |
-| static IR, 1.25 x peak | at most 3% | 1.33% VDD, 1.31% VSS | 1.32% VDD, 1.47% VSS | 4434ab0, d2df57b |
-| static IR, 1.25 x training window | at most 3% | 1.39% VDD, 1.38% VSS | 1.35% VDD, 1.50% VSS | 4434ab0, d2df57b |
-| line / branch coverage | 90% | 99.9% / 99.7% | 99.9% / 99.7% | 4434ab0, 24d9d93 |
-| mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | 28 of 30, 15 of 20 | 4434ab0, 24d9d93 |
-| scan shift | every chain | 21 chains, 2,710 cycles | 21 chains, 2,708 cycles | 4434ab0, d2df57b |
-| DRC markers | none | 0 in the default draw | 0 in the default draw | 4434ab0, d2df57b |
+| throughput, channel update | 128 cycles a symbol, at most 4,865 cycles | 128, 2,561 | 128, 2,561 | 4434ab0, 1a81f52 |
+| memory macros | 40 | 32 SRAMs, 8 register files | 40 register files | c774d65 |
+| partition outline | at most 12,250 / 11,850 um2 | 12,246.5 um2 | 11,847.6 um2 (144.342 x 82.08 um) | c7681ea, c774d65 |
+| die outline | at most 65,750 / 63,300 um2 | 65,702.7 um2 | 63,224.1 um2 (344.358 x 183.6 um) | 4434ab0, c774d65 |
+| free rows of the partition | release 1.5's 55.5% | 55.5% | 55.7% with spares, 55.0% without | c7681ea, c774d65 |
+| partition utilization | reported | 61.1% / 60.6% | 59.2% / 58.7% | c7681ea, c774d65 |
+| partition setup / hold | 0 or more, floor 30 ps | +35.1 / +11.9 ps | +34.3 / +8.7 ps | c7681ea, 1a81f52 |
+| top setup / hold | 0 or more, floor 30 ps | +73.0 / +13.2 ps | +53.5 / +14.8 ps (flow) | 4434ab0, c774d65 |
+| flat setup at SS / hold at FF | 0 or more | +30.1 / +13.2 ps | +31.1 / +9.6 ps | 4434ab0, c774d65 |
+| insertion delay, skew at SS | 600 ps, 100 ps | 414.7 ps, 53.2 ps | 389.4 ps, 46.3 ps | 4434ab0, c774d65 |
+| hold buffers, partition / top | at most 1,300 a partition | 1,113 / 1,445 | 1,222 / 1,357 | 4434ab0, c774d65 |
+| SLVT share | at most 28% | 11.5% | 11.3% | 4434ab0, c774d65 |
+| die power, peak window | at most 172.5 mW | 147.0 mW | 148.3 mW | 4434ab0, c774d65 |
+| power, training window / whole workload | reported | 158.65 mW / not run | 160.1 / 133.9 mW | 4434ab0, 1a81f52 |
+| static IR, 1.25 x peak | at most 3% | 1.33% VDD, 1.31% VSS | 1.32% VDD, 1.47% VSS | 4434ab0, 1a81f52 |
+| static IR, 1.25 x training window | at most 3% | 1.39% VDD, 1.38% VSS | 1.35% VDD, 1.50% VSS | 4434ab0, 1a81f52 |
+| line / branch coverage | 90% | 99.9% / 99.7% | no verdict, run stopped | 4434ab0, c774d65 |
+| mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | no verdict, run stopped | 4434ab0, c774d65 |
+| scan shift | every chain | 21 chains, 2,710 cycles | not run to the end | 4434ab0, c774d65 |
+| DRC markers | none | 0 in the default draw | 0 in the default draw | 4434ab0, c774d65 |
 
 Power and IR rest on the macros' typical-only views and are estimates.
 Each release note gives the full table, and earlier releases' figures are
@@ -70,13 +72,18 @@ The landing test, which CI runs, is:
 CI runs it on every landing. It checks the newest release, 1.7: the
 function of both register-file levels with coverage and mutants, the
 partition's flow through global placement with its equivalence proof and
-floorplan check, and early constraint checks of both levels. `make signoff`
-checks every release: it rebuilds every level from its sources to GDS, the
-ECOs included, and runs the sign-off command on every configuration and the
-own checks on every top (`SIGNOFF_ARGS=--record` records the figures,
+floorplan check, the delay line's and front end's benches of malformed
+input, and early constraint checks of both levels. `make signoff` checks
+every release: it rebuilds every level from its sources to GDS, the ECOs
+included, and runs the sign-off command on every configuration and the own
+checks on every top (`SIGNOFF_ARGS=--record` records the figures,
 `SIGNOFF_CHAINS=5` runs the chains side by side). A configuration is signed
-off only when its run prints SIGNOFF PASS. In the runs of release 1.7
-all fifteen configurations gave SIGNOFF PASS.
+off only when its run prints SIGNOFF PASS.
+
+On the rebuild from the repaired sources, `feq_part`, `feq_top`, `feq_top_eco1`, `feq_part_1200`, `feq_top_1200`, `feq_part_spares`, `feq_top_spares`, `feq_top_eco2`, `feq_part_lp`, `feq_part_compact` and `feq_part_rf` gave SIGNOFF PASS.
+`feq_top_lp` and `feq_top_compact` failed (see Open), so releases 1.4 and
+1.5 are not signed off there, and ECO 3's top, built on the compact top, was
+not run. The whole run of `feq_top_rf` was stopped before its verdict.
 
 Each level builds on its own (`make route-part gds-part views-part`,
 `make route-top gds-top views-top`, `make eco1`, `grade1200`, `spares`,
@@ -95,9 +102,15 @@ tool runs each step.
 
 ## Open
 
-* The partition's write ports are repaired to 10 ps above sign-off's hold
-  requirement (a layout-only line, also in its hand-off constraints), and
-  sign-off reads +10.7 ps there.
+* The partition's write ports are repaired with 5 ps of hold uncertainty
+  in place of 10 ps (a line for the layout alone, which the reports, views
+  and hand-off leave out), and sign-off reads +8.7 ps there.
+* Releases 1.0 to 1.3 hold `scan_en` at 1 in their shift constraints, so
+  neither the layout nor sign-off times its own paths in shift. Timed free
+  (`make scan-en-free`), the tops of release 1.3 miss hold into
+  `spare_0_6_flop` by 64.8 ps at SS and 42.8 ps at FF, unrepaired, and
+  those of releases 1.0 to 1.2 hold by 33.9 ps or more (run record "Scan
+  enable free in shift, releases 1.0 to 1.3").
 * Read back in OpenROAD's `sta`, the hand-off's output budgets against a
   reference pin read 19 to 33 ps easier than in sign-off's timer; that
   check stays failed (releases 1.6 and 1.7).
@@ -107,7 +120,21 @@ tool runs each step.
   (run record "Survivors of the register-file top's mutant draw").
 * DRC runs on sampled windows, and the rest of the die is unchecked.
 * Releases 1.5 and 1.6 have no whole-workload power window and stitch the
-  top's chains by place; release 1.4's flat check reads +14.5 ps.
+  top's chains by place.
+* `feq_top_lp` and `feq_top_compact` fail sign-off's slew limit (320 ps
+  at SS) on the last stages of the `scan_en` tree, 79 pins up to 333.7 ps
+  and 39 pins up to 325.8 ps. The flow's shift report shows them, and its
+  post-route repair looks at the functional mode alone, where `scan_en` is
+  held. The compact top also fails two fault entries: the timing view
+  check, whose clean run finds the compact partition's view 2.11 ps from
+  the routed database at `in_sym` (2 ps allowed), and a fault whose
+  expected text named the old buffer count (since mended). Releases 1.4 to
+  1.6 stay signed off only at their earlier layouts.
+* The whole run of `feq_top_rf` on the rebuild passed the 29 checks that
+  it reached and was stopped before mutants, faults and goals, and its
+  scan shift simulation was not run, so release 1.7 has no sign-off verdict
+  on the rebuild.
+* Only release 1.7's hand-off was built again from the repaired sources.
 
 Each release note lists its open items in full.
 

@@ -209,7 +209,12 @@ Stopped and not run
 The runs were stopped at the end of the session with ``feq_top_rf``'s whole
 run at mutants and faults (29 checks passed, none failed) and its scan
 shift simulation under way; release 1.7 therefore has no verdict on the
-rebuild. ``feq_top_eco3`` was not run on the rebuilt compact top, the own
+rebuild. Its mutant table at the stop (``mutants/mutants.csv``) held 28
+of 30 and 14 of 20 caught, against 85% and 70%, with survivors 21, 32, 90,
+91, 92 and 100 as before and two that earlier draws did not hold: 94
+(``'edge_step <= 4'd10'`` stuck at 1 in ``feq_avg``'s ``lower_load``) and
+105 (``'norm_bin == 3'(b)'`` stuck at 1 in ``feq_inv``); no bench was
+written for those two yet. ``feq_top_eco3`` was not run on the rebuilt compact top, the own
 checks of the two ECO tops and of ``feq_top_rf`` after their whole runs
 were not all run, and the slew misses and the compact partition's view were
 not repaired. Hand-offs of releases 1.0 to 1.6 were not built again.

@@ -133,7 +133,10 @@ tool runs each step.
 * The whole run of `feq_top_rf` on the rebuild passed the 29 checks that
   it reached and was stopped before mutants, faults and goals, and its
   scan shift simulation was not run, so release 1.7 has no sign-off verdict
-  on the rebuild.
+  on the rebuild. Its mutant table at the stop held 28 of 30 and 14 of 20
+  (the limit is 70%) caught, with two survivors that earlier draws did not
+  hold (94, `lower_load`'s upper bound in `feq_avg`, and 105, a bin compare
+  in `feq_inv`) and no better test for them yet.
 * Only release 1.7's hand-off was built again from the repaired sources.
 
 Each release note lists its open items in full.

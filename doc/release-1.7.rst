@@ -156,10 +156,7 @@ Open items
 
 * Laid out again from the repaired sources of c774d65 (run record
   "Malformed input: the delay line's start queue and the head copies"),
-  ``feq_part_rf`` gave SIGNOFF PASS. The top's whole run passed the 29
-  checks that it reached (slack, electrical, power, IR, gate-level
-  simulation, DRC and coverage among them) and was stopped before mutants,
-  faults and goals, so release 1.7 has no sign-off verdict on the rebuild.
+  ``feq_part_rf`` and ``feq_top_rf`` gave SIGNOFF PASS (30 and 31 passed).
   The README gives that rebuild's figures; those above are of the first
   sign-off.
 * The partition's layout constraints give the register files' write clocks

@@ -117,6 +117,8 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-28 part_cmp    1a81f52 sign-off (PASS)  +30.2     0       +13.0    0         0     4,640.1     malformed-input
 2026-12-28 top_cmp     1a81f52 sign-off (FAIL)  +81.4     0       +14.3    0         0     2,780.6     malformed-input
 2026-12-28 part_rf     1a81f52 sign-off (PASS)  +34.3     0       +8.7     0         0     4,698.3     malformed-input
+2026-12-28 top_eco2    c943b9a sign-off (PASS)  +35.7     0       +12.9    0         0     2,812.3     malformed-input
+2026-12-28 top_rf      59adc14 sign-off (PASS)  +62.9     0       +14.4    0         0     2,758.0     malformed-input
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:

@@ -218,19 +218,19 @@ feq_top_rf,bench_cycles_per_symbol,128
 feq_top_rf,bench_peak_end_ns,6902
 feq_top_rf,bench_peak_start_ns,5039
 feq_top_rf,bench_update_cycles,2561
-feq_top_rf,cell_area_um2,2760.72
+feq_top_rf,cell_area_um2,2757.97
 feq_top_rf,core_area_um2,63224.1
 feq_top_rf,die_area_um2,63224.1
 feq_top_rf,excepted_endpoints,6662
 feq_top_rf,exceptions,13
-feq_top_rf,hold_slack_ns,0.014105
+feq_top_rf,hold_slack_ns,0.014356
 feq_top_rf,max_delays_ns,10.8333
 feq_top_rf,period_ns,0.8333
-feq_top_rf,power_mw,147.811
-feq_top_rf,setup_slack_ns,0.059445
+feq_top_rf,power_mw,148.263
+feq_top_rf,setup_slack_ns,0.062947
 feq_top_rf,synth_cells,14492
 feq_top_rf,timed_endpoints,18659
-feq_top_rf,wire_length_um,213455
+feq_top_rf,wire_length_um,213202
 feq_top_spares,bench_cycles_per_symbol,128
 feq_top_spares,bench_peak_end_ns,6902
 feq_top_spares,bench_peak_start_ns,5039

@@ -80,10 +80,12 @@ checks on every top (`SIGNOFF_ARGS=--record` records the figures,
 `SIGNOFF_CHAINS=5` runs the chains side by side). A configuration is signed
 off only when its run prints SIGNOFF PASS.
 
-On the rebuild from the repaired sources, `feq_part`, `feq_top`, `feq_top_eco1`, `feq_part_1200`, `feq_top_1200`, `feq_part_spares`, `feq_top_spares`, `feq_top_eco2`, `feq_part_lp`, `feq_part_compact`, `feq_part_rf` and `feq_top_rf` gave SIGNOFF PASS.
-`feq_top_lp` and `feq_top_compact` failed (see Open), so releases 1.4 and
-1.5 are not signed off there, and ECO 3's top, built on the compact top, was
-not run.
+On the rebuild from the repaired sources, `feq_part`, `feq_top`,
+`feq_top_eco1`, `feq_part_1200`, `feq_top_1200`, `feq_part_spares`,
+`feq_top_spares`, `feq_top_eco2`, `feq_part_lp`, `feq_part_compact`,
+`feq_part_rf` and `feq_top_rf` gave SIGNOFF PASS. `feq_top_lp` and
+`feq_top_compact` failed (see Open), so releases 1.4 and 1.5 are not signed
+off there, and ECO 3's top, built on the compact top, was not run.
 
 Each level builds on its own (`make route-part gds-part views-part`,
 `make route-top gds-top views-top`, `make eco1`, `grade1200`, `spares`,
@@ -112,8 +114,8 @@ tool runs each step.
   those of releases 1.0 to 1.2 hold by 33.9 ps or more (run record "Scan
   enable free in shift, releases 1.0 to 1.3").
 * Read back in OpenROAD's `sta`, the hand-off's output budgets against a
-  reference pin read 19 to 33 ps easier than in sign-off's timer; that
-  check stays failed (releases 1.6 and 1.7).
+  reference pin read 19 to 33 ps easier than in sign-off's timer (23 to
+  29 ps on the rebuild); that check stays failed (releases 1.6 and 1.7).
 * A read on the edge after a write to the same address rests on the
   register file's simulation model.
 * Three mutants of the top's draw survive as equivalent ones, unproved

@@ -195,14 +195,80 @@ mutant   top's bench (sign-off)    unit benches before          unit benches now
 104      survived                  survived (equivalent)        survived (equivalent)
 ======== ========================= ============================ ==============================
 
+The rebuild's draw
+------------------
+
+The whole run of ``feq_top_rf`` on the rebuild from the repaired sources
+(59adc14) drew its mutants again and numbers them per draw. It caught 28 of
+30 and 14 of 20, and left 21, 32, 90, 91, 92, 94, 100 and 105 alive. 21,
+32, 90, 91, 92 and 100 are the mutations above. 105 is the mutation that
+the earlier draw numbered 104 (``feq_inv.sv`` 714, ``norm_bin == 3'(b)``
+stuck at 1 for bin 6's ``bin_singular``, here in ``u_part3``). The inversion
+unit has no quarter input, so the argument for 104 holds for it unchanged.
+
+94 is new: ``feq_avg.sv`` 87, ``edge_step <= 4'd10`` stuck at 1 in
+``lower_load`` of ``u_part0``, so that the lower neighbour registers also
+shift in edge steps 11 to 14. ``tests/mutants/rf_top_survivors.py 94``
+makes it in all four quarters. The front-end bench (``tests/unit/front``,
+116 separated training pairs, every column word compared with the model)
+passes on it at seeds 1 to 3. We take it as equivalent:
+
+* The shift in step 14 comes after the pass's last tap read, and a later
+  pass reaches step 11 only through steps 7 to 10, whose four loads replace
+  every ``lower`` entry before the next read.
+* In steps 11 to 13 the mutant differs only when the pass leaves the head
+  copy alone, because a newer symbol of the same column took it (the
+  repair of c774d65). The mutant then shifts edge words in where the
+  original holds ``lower``, and only the given-up pass's words at column
+  addresses 1 to 3 change. Address 0 is read at step 11, before any
+  differing shift. A completed Y symbol holds BUSY until the swap, so this
+  happens in column X alone.
+* An update reads a column only after a training pair whose X symbol
+  completed. That symbol's own pass writes addresses 0 to 3 at least 128
+  cycles after the given-up pass, and the update reads 40 cycles after the
+  Y symbol.
+* In ``u_part0`` itself, as the draw placed it, ``edge_lo_in_valid`` is tied
+  low at the top, so every ``lower`` entry holds one constant from step 10
+  on, and a word can differ only when the head copy is first taken in step
+  12 or 13.
+
+A scratch copy of the bench logged every column write and read of the
+original and the mutant (Verilator, seeds 1 to 3, the same counts at each):
+
+========================== ================ =================== ================
+copy                       writes differing reads differing     taps differing
+========================== ================ =================== ================
+mutant, all quarters       603 of 193,768   0 of 72,192         1,305
+step 14 alone              0                0                   0
+steps 11 to 13 alone       603              0                   1,305
+``u_part0`` alone          108              0                   162
+========================== ================ =================== ================
+
+The 603 writes fall in 73 of the 116 cases, always column X, at addresses
+1, 2 and 3 (201 each), at windows of 2, 5, 8 and 9 bins. Each is written
+again by the following X symbol's own pass 129 to 133 cycles later, with
+the original's data, and no read falls in between. A wider sweep of the
+same copy, with the separator between the symbols at 1 to 12 cycles (291
+cases), gave 1,163 differing writes, all written again 129 to 138 cycles
+later, and no differing read. The ``u_part0`` copy differs only because the
+bench drives random words on quarter 0's edge input, which the top never
+does. One case, as logged::
+
+    orig - WR cycle=31049 part=1 col=X addr=1 data=0366ee81f5810466 case=0
+    mut  - WR cycle=31049 part=1 col=X addr=1 data=0a99f6e7f7340599 case=0
+    both - WR cycle=31179 part=1 col=X addr=1 data=fdb3ec6810e5fbb3 case=0
+
+No formal tool was run on 94, the scratch monitors are not kept, and the
+four-state simulator was not run on it.
+
 Weaknesses and what was not run
 -------------------------------
 
 * The top's mutant figure does not change. The check runs the locked top
   bench alone, which cannot see 90, 91 or 100, and the three equivalent
   mutants stay counted unless the check proves them equal.
-* 32, 92 and 104 rest on the arguments above and on the bench and monitor
-  runs. No formal tool was run on them, and the monitors were scratch
+* 32, 92, 94 and 104 (105 of the rebuild's draw) rest on the arguments
+  above and on the bench and monitor runs. No formal tool was run on them, and the monitors were scratch
   copies that are not kept.
 * ``make rf-survivors`` runs the inversion unit at two multipliers only.
   The other counts were run by hand.

@@ -63,6 +63,13 @@ MUTANTS = {
          "        end\n"
          "      end\n"),
     ],
+    94: [
+        # the upper step bound of lower_load stuck at 1, here in all four
+        # quarters where the draw changed u_part0 alone
+        ("rtl/feq_avg.sv",
+         "assign lower_load = (edge_step >= 4'd7) & (edge_step <= 4'd10);",
+         "assign lower_load = (edge_step >= 4'd7) & 1'b1;"),
+    ],
     100: [
         ("rtl/feq_avg.sv",
          "    if (!rst_n) begin\n      edge_step <= '0;\n",

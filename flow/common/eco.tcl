@@ -8,6 +8,27 @@
 set eco_setup_margin 2
 set eco_hold_margin 2
 
+# Design rules in shift. The functional constraints hold scan_en at 0, so
+# they give its tree no slew, and no repair before this stage sees it. Where
+# FLOW_SHIFT_SDC names the shift constraints, their design-rule violations
+# join the figures and are repaired here, with a margin on the slew limit
+# for the nets that the router then lays again.
+set eco_shift_slew_margin 5
+
+# Input ports. A level's settings may give eco_port_buffer_um: an input port
+# whose farthest load stands more than that from its pin (Manhattan, in um)
+# then gets its first cell next to the pin, so that the port carries one
+# cell's pin and a short wire, which the level's timing view models closely.
+# A port that drives one buffer has that buffer moved, which adds no stage
+# to the port's paths; any other port gets a new buffer. The clock ports and
+# scan_en, whose tree starts at its pin, are left alone. Unset or 0, nothing
+# is checked.
+if {![info exists eco_port_buffer_um]} {
+  set eco_port_buffer_um 0
+}
+set eco_moved {}
+set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+
 source [file join [file dirname [info script]] shift_hold.tcl]
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
@@ -33,15 +54,82 @@ proc eco_figures {} {
     fanout [sta::max_fanout_violation_count]]
   if {[shift_hold_enabled]} {
     dict set figures shift_hold [shift_hold_slack]
+    dict set figures shift_drv [shift_drv_count]
+  }
+  if {$::eco_port_buffer_um > 0} {
+    dict set figures far_ports [llength [eco_far_ports]]
   }
   return $figures
+}
+
+# Slew, capacitance and fanout violations under the shift constraints
+proc shift_drv_count {} {
+  read_shift_constraints
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  read_functional_constraints
+  return $count
+}
+
+# Input ports whose farthest load stands over eco_port_buffer_um from the
+# pin, as {name net x y} with the pin's centre in database units
+proc eco_far_ports {} {
+  set block [ord::get_db_block]
+  set limit [expr {round($::eco_port_buffer_um * [$block getDbUnitsPerMicron])}]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$bterm getName] eq "scan_en"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {$found} {
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+    }
+    if {$farthest > $limit} {
+      lappend far [list [$bterm getName] [$net getName] $x $y]
+    }
+  }
+  return $far
+}
+
+# The first cell of each such port at the core's edge in front of its pin;
+# the detailed placer then legalises it.
+proc eco_port_buffers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach port [eco_far_ports] {
+    lassign $port name net_name x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $micron)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $micron)}]
+    set iterms [[$block findNet $net_name] getITerms]
+    set first [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "NULL"}]
+    if {$first ne "NULL" && [regexp {^BUF} [[$first getMaster] getName]] && ![$first isDoNotTouch]} {
+      $first setLocation $x $y
+      $first setPlacementStatus PLACED
+      lappend ::eco_moved [$first getName]
+    } else {
+      insert_buffer -net $net_name -buffer_cell $::eco_port_buffer_cell -buffer_name port_buffer_$name \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    }
+  }
 }
 
 proc eco_violated {figures} {
   return [expr {[dict get $figures setup] < 0 || [dict get $figures hold] < 0 \
     || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 \
     || [dict get $figures fanout] > 0 \
-    || ([dict exists $figures shift_hold] && [dict get $figures shift_hold] < 0)}]
+    || ([dict exists $figures shift_hold] && [dict get $figures shift_hold] < 0)
+    || ([dict exists $figures shift_drv] && [dict get $figures shift_drv] > 0)
+    || ([dict exists $figures far_ports] && [dict get $figures far_ports] > 0)}]
 }
 
 proc eco_masters {} {
@@ -60,6 +148,13 @@ proc eco_format {figures} {
   if {[dict exists $figures shift_hold]} {
     append text [format ", shift hold WNS %.1f ps (SS and FF)" [dict get $figures shift_hold]]
   }
+  if {[dict exists $figures shift_drv]} {
+    append text [format ", %d design-rule violations in shift" [dict get $figures shift_drv]]
+  }
+  if {[dict exists $figures far_ports]} {
+    append text [format ", %d input ports with a load over %s um from the pin" [dict get $figures far_ports] \
+      $::eco_port_buffer_um]
+  }
   return $text
 }
 
@@ -69,6 +164,14 @@ proc eco_repair {} {
   set before [eco_masters]
 
   global_route -start_incremental
+  if {$::eco_port_buffer_um > 0} {
+    eco_port_buffers
+  }
+  if {[shift_hold_enabled] && [shift_drv_count] > 0} {
+    read_shift_constraints
+    repair_design -slew_margin $::eco_shift_slew_margin
+    read_functional_constraints
+  }
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal
   if {[worst_slack -max -scene ss] < 0} {
@@ -99,7 +202,7 @@ proc eco_reroute {before {keep_vt_swaps 0}} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![dict exists $before $name] || ([dict get $before $name] ne $master
+    if {![dict exists $before $name] || $name in $::eco_moved || ([dict get $before $name] ne $master
         && !($keep_vt_swaps && [eco_vt_swap [dict get $before $name] $master]))} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -133,9 +236,12 @@ proc eco_reroute {before {keep_vt_swaps 0}} {
 
   set added {}
   set resized {}
+  set moved {}
   foreach inst $changed {
     set name [$inst getName]
-    if {[dict exists $before $name]} {
+    if {$name in $::eco_moved} {
+      lappend moved "$name [[$inst getMaster] getName]"
+    } elseif {[dict exists $before $name]} {
       lappend resized "$name [dict get $before $name] -> [[$inst getMaster] getName]"
     } else {
       lappend added "$name [[$inst getMaster] getName]"
@@ -147,7 +253,7 @@ proc eco_reroute {before {keep_vt_swaps 0}} {
       lappend removed "$name $master"
     }
   }
-  return [dict create added $added resized $resized removed $removed nets [dict size $nets]]
+  return [dict create added $added resized $resized removed $removed moved $moved nets [dict size $nets]]
 }
 
 proc eco_vt_swap {from to} {
@@ -178,10 +284,13 @@ proc eco_stage {} {
   puts $channel [format "result  %d resized, %d added, %d removed, %d nets routed again" \
     [llength [dict get $changes resized]] [llength [dict get $changes added]] \
     [llength [dict get $changes removed]] [dict get $changes nets]]
+  if {[llength [dict get $changes moved]]} {
+    puts $channel [format "moved   %d cells to input pins" [llength [dict get $changes moved]]]
+  }
   set channel_drc [open [report_file eco_route_drc.rpt]]
   puts $channel "router violations [regexp -all -line {^violation type:} [read $channel_drc]]"
   close $channel_drc
-  foreach kind {resized added removed} {
+  foreach kind {resized added removed moved} {
     foreach line [dict get $changes $kind] {
       puts $channel "$kind $line"
     }

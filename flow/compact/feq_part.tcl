@@ -64,3 +64,14 @@ set route_setup_margin   30
 set recover_setup_target 32
 set recover_size_target  40
 set recover_final_target 30
+
+# INPUT PORTS
+# In the other partitions every input's loads stand within 35 um of its pin
+# (release 1.7's in_valid is the farthest, at 34 um), and their timing views
+# agree with the routed databases within the 2 ps that the view check allows.
+# Here the setup repair left in_sym's first cell 67 um from its pin (7.8 fF on
+# the port), and the view read its setup 2.11 ps under the routed database's:
+# the model's table of setup against input slew is too coarse for a wire that
+# long. The post-route stage gives each input whose loads stand over 40 um
+# from its pin a buffer at the pin (flow/common/eco.tcl).
+set eco_port_buffer_um 40

@@ -287,10 +287,15 @@ Open items and what was not run
 
 * Laid out again from the repaired sources of c774d65 (run record "Malformed
   input: the delay line's start queue and the head copies"), ``feq_part_lp``
-  gave SIGNOFF PASS, and ``feq_top_lp`` failed sign-off's slew limit on 79
-  pins of the ``scan_en`` tree (up to 333.7 ps against 320 ps at SS), which
-  the post-route repair does not see in functional mode. The release is
-  signed off only at its earlier layout, whose figures are given above.
+  gave SIGNOFF PASS, and ``feq_top_lp`` first failed sign-off's slew limit
+  on 79 pins of the ``scan_en`` tree (up to 333.7 ps against 320 ps at SS),
+  which no repair saw in functional mode. The post-route stage now repairs
+  design rules under the shift constraints too (8cdee2e), and the top then
+  gave SIGNOFF PASS (31 passed; setup +26.1 ps, hold +11.8 ps), with its
+  own checks, scan shift, x-propagation, common-phase path and the power
+  and IR of the training window and the whole workload passing (run record
+  "Scan enable slew and the compact partition's input view"). The figures
+  above are those of the earlier layout.
 * The flat check reads +14.5 ps setup at SS on one path of ``u_part1``
   (``u_inv`` multiplier carry row to its sum register), under the 20 ps at
   which recovery was to stop (design review, P5). Sign-off reads +25.0 ps

@@ -129,11 +129,19 @@ Open items
 
 * Laid out again from the repaired sources of c774d65 (run record "Malformed
   input: the delay line's start queue and the head copies"),
-  ``feq_part_compact`` gave SIGNOFF PASS, and ``feq_top_compact`` failed
-  sign-off's slew limit on 39 pins of the ``scan_en`` tree (up to 325.8 ps)
-  and two fault entries, one of them because the partition's view reads
-  ``in_sym`` 2.11 ps from the routed database (2 ps allowed). The release is
-  signed off only at its earlier layout, whose figures are given above.
+  ``feq_top_compact`` first failed sign-off's slew limit on 39 pins of the
+  ``scan_en`` tree (up to 325.8 ps) and its view check, because the
+  partition's view read ``in_sym`` 2.11 ps from the routed database (2 ps
+  allowed). The post-route stage now repairs design rules in shift and
+  moves ``in_sym``'s buffer, which stood 67 um from its pin, next to it
+  (8cdee2e, run record "Scan enable slew and the compact partition's input
+  view"). ``feq_part_compact`` then gave SIGNOFF PASS (29 passed), its view
+  reads every input within 0.39 ps, and the top passed every check but one
+  fault entry: the partition's sign-off setup is +25.7 ps at SS, under the
+  30 ps floor (+31.5 ps in the flow), because the stage also gave a gate on
+  ``part_id[1]``'s path another threshold voltage and routed its net again.
+  The release is signed off only at its earlier layout, whose figures are
+  given above.
 * The flat timing of one instance reads some endpoints up to 13 ps below
   the others with the same cells, parasitics and slews (``u_inv``'s sum
   register 33 in ``u_part1``). We did not find the cause; the partition's

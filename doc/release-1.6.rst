@@ -147,11 +147,15 @@ Release 1.5's open items
 Open items
 ----------
 
-* ECO 3 maps onto the compact top rebuilt from the repaired sources of
-  c774d65 (b415a6f, run record "Malformed input: the delay line's start
-  queue and the head copies"), but that top fails sign-off, so
-  ``feq_top_eco3`` was not run on it. The release is signed off only at its
-  earlier layout, whose figures are given above.
+* ECO 3 maps onto the compact top laid out again from the repaired
+  sources of c774d65 with the post-route stage of 8cdee2e (358f0f1: the
+  drop takes the column stage's refusal term again, setup through the patch
+  +75.9 ps). The patched netlist proves equal to the ECO 3 synthesis and M7
+  and above are unchanged. ``feq_top_eco3`` then failed one fault entry
+  only, the compact partition's setup floor, whose sign-off figure is
+  +25.7 ps against 30 ps (run record "Scan enable slew and the compact
+  partition's input view"). The release is signed off only at its earlier
+  layout, whose figures are given above.
 * No mutant of the draw fell on the new logic (``beat_full``,
   ``drop_seen``, LONG). Four hand-made faults of the ECO 3 RTL stand in for
   it, and no bad input has yet made a long X or Y symbol change a training

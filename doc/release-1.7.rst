@@ -122,7 +122,7 @@ bumps                                        reported                 28 (7 x 4,
 power in the peak window, die / partition    172.5 / 34.5 mW          147.8 / 28.3 mW
 power in the training window                 reported                 159.7 / 31.3 mW
 power over the whole workload                reported                 133.4 / 25.0 mW (11.7 us)
-static IR at peak, partition / top          0.6% / 1.8%              0.32% / 0.79% (sign-off)
+static IR at peak, partition / top           0.6% / 1.8%              0.32% / 0.79% (sign-off)
 static IR, 1.25 x peak                       at most 3%               1.32% VDD, 1.47% VSS
 static IR, 1.25 x the training window        at most 3%               1.35% VDD, 1.50% VSS
 macros' 10% derate                           all 40                   40 flat, 8 of each level, both modes
@@ -158,7 +158,13 @@ Open items
   "Malformed input: the delay line's start queue and the head copies"),
   ``feq_part_rf`` and ``feq_top_rf`` gave SIGNOFF PASS (30 and 31 passed).
   The README gives that rebuild's figures; those above are of the first
-  sign-off.
+  sign-off. The top's scan shift simulation on the rebuild passed (21
+  chains, 2,710 cycles, and the partition's 4). Its mutant draw caught 28
+  of 30 and 14 of 20, exactly the 70% limit, and its one new survivor (94,
+  ``lower_load``'s upper bound in ``feq_avg``) only changes words that a
+  given-up training symbol writes and the next X symbol writes again before
+  any update reads them (run record "Survivors of the register-file top's
+  mutant draw").
 * The partition's layout constraints give the register files' write clocks
   5 ps of hold uncertainty instead of 10 ps, so the repairs stop 10 ps above
   sign-off's requirement there (1,301 hold buffers to 1,080, run record

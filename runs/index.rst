@@ -119,6 +119,14 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-28 part_rf     1a81f52 sign-off (PASS)  +34.3     0       +8.7     0         0     4,698.3     malformed-input
 2026-12-28 top_eco2    c943b9a sign-off (PASS)  +35.7     0       +12.9    0         0     2,812.3     malformed-input
 2026-12-28 top_rf      59adc14 sign-off (PASS)  +62.9     0       +14.4    0         0     2,758.0     malformed-input
+2026-12-28 top_lp      8cdee2e routed, GDS      +16.3     0       +12.9    0         0     3,203.1     shift-slew-and-view
+2026-12-28 top_lp      8cdee2e sign-off (PASS)  +26.1     0       +11.8    0         0     3,203.1     shift-slew-and-view
+2026-12-28 part_cmp    8cdee2e routed, GDS      +31.5     0       +12.9    0         0     4,640.1     shift-slew-and-view
+2026-12-28 part_cmp    8cdee2e sign-off (PASS)  +25.7     0       +13.0    0         0     4,640.1     shift-slew-and-view
+2026-12-28 top_cmp     8cdee2e routed, GDS      +72.9     0       +14.6    0         0     2,846.5     shift-slew-and-view
+2026-12-28 top_cmp     8cdee2e sign-off (FAIL)  +78.4     0       +14.4    0         0     2,846.5     shift-slew-and-view
+2026-12-28 top_eco3    358f0f1 routed, GDS      +72.9     0       +14.6    0         0     2,846.5     shift-slew-and-view
+2026-12-28 top_eco3    358f0f1 sign-off (FAIL)  +78.4     0       +14.4    0         0     2,846.5     shift-slew-and-view
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -127,6 +135,10 @@ Records, one file each in this folder, by title:
   head copies", the two repairs with their unit benches before and after,
   every level laid out again from the repaired sources, ECO 2 and ECO 3
   mapped onto the rebuilt tops, and the sign-off of that rebuild.
+* shift-slew-and-view: "Scan enable slew and the compact partition's input
+  view", design rules repaired in shift after routing, ``in_sym``'s buffer
+  moved to its pin, ECO 3 mapped again, and the sign-off of the changed
+  levels.
 * scan-enable-free: "Scan enable free in shift, releases 1.0 to 1.3", the
   tops of releases 1.0 to 1.3 timed flat in shift with ``scan_en`` free.
 * part-first-route: "Partition: first routed database", the stacked-SRAM

@@ -16,7 +16,12 @@ the kit's two-port register file in place of every single-port SRAM.
 
 Every level was laid out again from the sources of c774d65, which repair
 two cases of malformed input in the partition (run record "Malformed input:
-the delay line's start queue and the head copies"). Release 1.7 figures
+the delay line's start queue and the head copies"). The post-route stage
+since repairs design rules under the shift constraints and can move an
+input's buffer to its pin (8cdee2e), which changed `feq_top_lp`, the compact
+partition and the two tops built on it and left every other level
+byte-identical (run record "Scan enable slew and the compact partition's
+input view"). Release 1.7 figures
 come from that rebuild: the whole runs of the partition at 1a81f52 and of
 the top with 59adc14's configuration, and the own checks at c774d65.
 Release 1.6 figures are
@@ -45,7 +50,7 @@ last column gives the commit of each run, release 1.6 first.
 | static IR, 1.25 x training window | at most 3% | 1.39% VDD, 1.38% VSS | 1.35% VDD, 1.50% VSS | 4434ab0, 1a81f52 |
 | line / branch coverage | 90% | 99.9% / 99.7% | 99.9% / 99.7% | 4434ab0, 59adc14 |
 | mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | 28 of 30, 14 of 20 | 4434ab0, 59adc14 |
-| scan shift | every chain | 21 chains, 2,710 cycles | not run on the rebuild | 4434ab0 |
+| scan shift | every chain | 21 chains, 2,710 cycles | 21 chains, 2,710 cycles | 4434ab0, 358f0f1 |
 | DRC markers | none | 0 in the default draw | 0 in the default draw | 4434ab0, 59adc14 |
 
 Power and IR rest on the macros' typical-only views and are estimates.
@@ -82,10 +87,11 @@ off only when its run prints SIGNOFF PASS.
 
 On the rebuild from the repaired sources, `feq_part`, `feq_top`,
 `feq_top_eco1`, `feq_part_1200`, `feq_top_1200`, `feq_part_spares`,
-`feq_top_spares`, `feq_top_eco2`, `feq_part_lp`, `feq_part_compact`,
-`feq_part_rf` and `feq_top_rf` gave SIGNOFF PASS. `feq_top_lp` and
-`feq_top_compact` failed (see Open), so releases 1.4 and 1.5 are not signed
-off there, and ECO 3's top, built on the compact top, was not run.
+`feq_top_spares`, `feq_top_eco2`, `feq_part_lp`, `feq_top_lp`,
+`feq_part_compact`, `feq_part_rf` and `feq_top_rf` gave SIGNOFF PASS.
+`feq_top_compact` and `feq_top_eco3` failed one fault entry, the compact
+partition's setup floor (see Open), so releases 1.5 and 1.6 are not signed
+off there.
 
 Each level builds on its own (`make route-part gds-part views-part`,
 `make route-top gds-top views-top`, `make eco1`, `grade1200`, `spares`,
@@ -118,25 +124,26 @@ tool runs each step.
   29 ps on the rebuild); that check stays failed (releases 1.6 and 1.7).
 * A read on the edge after a write to the same address rests on the
   register file's simulation model.
-* Three mutants of the top's draw survive as equivalent ones, unproved
-  (run record "Survivors of the register-file top's mutant draw").
+* Four mutations of the register-file top's draws survive as equivalent
+  ones, unproved: 32, 92, 94 and the bin compare that the earlier draw
+  numbered 104 and the rebuild's draw 105 (run record "Survivors of the
+  register-file top's mutant draw").
 * DRC runs on sampled windows, and the rest of the die is unchecked.
 * Releases 1.5 and 1.6 have no whole-workload power window and stitch the
   top's chains by place.
-* `feq_top_lp` and `feq_top_compact` fail sign-off's slew limit (320 ps
-  at SS) on the last stages of the `scan_en` tree, 79 pins up to 333.7 ps
-  and 39 pins up to 325.8 ps. The flow's shift report shows them, and its
-  post-route repair looks at the functional mode alone, where `scan_en` is
-  held. The compact top also fails two fault entries: the timing view
-  check, whose clean run finds the compact partition's view 2.11 ps from
-  the routed database at `in_sym` (2 ps allowed), and a fault whose
-  expected text named the old buffer count (since mended). Releases 1.4 to
-  1.6 stay signed off only at their earlier layouts.
+* The compact partition reads +25.7 ps of setup at SS in sign-off
+  (`part_id[1]` to `u_avg.lower_sel[5]`) against release 1.5's floor of
+  30 ps, and +31.5 ps in the flow. After moving `in_sym`'s buffer to its
+  pin, the post-route stage gave a gate on that path's net `_27345_`
+  another threshold voltage and routed the net again; sign-off's worst
+  setup was +30.2 ps before. The floor check fails, so `feq_top_compact` and
+  `feq_top_eco3` fail one fault entry each, and releases 1.5 and 1.6 stay
+  signed off only at their earlier layouts.
 * The register-file top's draw on the rebuild caught 28 of 30 and 14 of
-  20 mutants (the limit is 70%), with two survivors that earlier draws did
-  not hold (94, `lower_load`'s upper bound in `feq_avg`, and 105, a bin
-  compare in `feq_inv`) and no better test for them yet. Its scan shift
-  simulation was not run on the rebuild.
+  20 mutants, exactly the 70% limit. Its one new survivor, 94
+  (`lower_load`'s upper bound in `feq_avg`), changes only words that a
+  given-up training symbol writes and the next one writes again before any
+  update reads them.
 * Only release 1.7's hand-off was built again from the repaired sources.
 
 Each release note lists its open items in full.

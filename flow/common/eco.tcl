@@ -29,6 +29,18 @@ if {![info exists eco_port_buffer_um]} {
 set eco_moved {}
 set eco_port_buffer_cell BUFx2_ASAP7_75t_R
 
+# Input budgets. A level's settings may give eco_input_guard and
+# eco_input_floor, in ps: the paths from the inputs are then also timed with
+# every input's maximum delay raised by the guard, and where they read under
+# the floor so, they are repaired to it. The other paths keep the stage's
+# margin. Unset or 0, nothing is checked.
+if {![info exists eco_input_guard]} {
+  set eco_input_guard 0
+}
+if {![info exists eco_input_floor]} {
+  set eco_input_floor 0
+}
+
 source [file join [file dirname [info script]] shift_hold.tcl]
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
@@ -59,7 +71,51 @@ proc eco_figures {} {
   if {$::eco_port_buffer_um > 0} {
     dict set figures far_ports [llength [eco_far_ports]]
   }
+  if {$::eco_input_guard > 0} {
+    dict set figures input_setup [eco_guarded_input_slack]
+  }
   return $figures
+}
+
+# The functional constraints, with each maximum input delay raised by the
+# guard: set_input_delay is wrapped while they are read.
+proc read_guarded_constraints {} {
+  rename ::set_input_delay ::eco_set_input_delay
+  proc ::set_input_delay {args} {
+    set delay_at [expr {[llength $args] - 2}]
+    set delay [lindex $args $delay_at]
+    if {"-max" in $args} {
+      ::eco_set_input_delay {*}[lreplace $args $delay_at $delay_at [expr {$delay + $::eco_input_guard}]]
+    } elseif {"-min" in $args} {
+      ::eco_set_input_delay {*}$args
+    } else {
+      ::eco_set_input_delay -min {*}$args
+      ::eco_set_input_delay -max {*}[lreplace $args $delay_at $delay_at [expr {$delay + $::eco_input_guard}]]
+    }
+  }
+  set code [catch {read_functional_constraints} message]
+  rename ::set_input_delay {}
+  rename ::eco_set_input_delay ::set_input_delay
+  if {$code} {
+    error $message
+  }
+}
+
+# Worst setup slack at SS of the paths from the inputs, under the guard
+proc eco_guarded_input_slack {} {
+  read_guarded_constraints
+  set slack [worst_input_slack]
+  read_functional_constraints
+  return $slack
+}
+
+proc worst_input_slack {} {
+  set paths [find_timing_paths -from [all_inputs] -path_delay max -sort_by_slack -group_path_count 1 \
+    -endpoint_path_count 1 -scene ss]
+  if {[llength $paths] == 0} {
+    error "no timed path from the inputs"
+  }
+  return [get_property [lindex $paths 0] slack]
 }
 
 # Slew, capacitance and fanout violations under the shift constraints
@@ -129,7 +185,8 @@ proc eco_violated {figures} {
     || [dict get $figures fanout] > 0 \
     || ([dict exists $figures shift_hold] && [dict get $figures shift_hold] < 0)
     || ([dict exists $figures shift_drv] && [dict get $figures shift_drv] > 0)
-    || ([dict exists $figures far_ports] && [dict get $figures far_ports] > 0)}]
+    || ([dict exists $figures far_ports] && [dict get $figures far_ports] > 0)
+    || ([dict exists $figures input_setup] && [dict get $figures input_setup] < $::eco_input_floor)}]
 }
 
 proc eco_masters {} {
@@ -150,6 +207,10 @@ proc eco_format {figures} {
   }
   if {[dict exists $figures shift_drv]} {
     append text [format ", %d design-rule violations in shift" [dict get $figures shift_drv]]
+  }
+  if {[dict exists $figures input_setup]} {
+    append text [format ", input setup WNS %.1f ps with %s ps of guard (SS, floor %s ps)" \
+      [dict get $figures input_setup] $::eco_input_guard $::eco_input_floor]
   }
   if {[dict exists $figures far_ports]} {
     append text [format ", %d input ports with a load over %s um from the pin" [dict get $figures far_ports] \
@@ -177,6 +238,17 @@ proc eco_repair {} {
   if {[worst_slack -max -scene ss] < 0} {
     repair_timing -setup -setup_margin $::eco_setup_margin
   }
+  if {$::eco_input_guard > 0} {
+    read_guarded_constraints
+    if {[worst_input_slack] < $::eco_input_floor} {
+      repair_timing -setup -setup_margin $::eco_input_floor -skip_buffering -skip_gate_cloning \
+        -skip_pin_swap -skip_buffer_removal
+    }
+    if {[worst_input_slack] < $::eco_input_floor} {
+      repair_timing -setup -setup_margin $::eco_input_floor
+    }
+    read_functional_constraints
+  }
   if {[worst_slack -min -scene ff] < 0} {
     repair_timing -hold -hold_margin $::eco_hold_margin
   }
@@ -188,7 +260,10 @@ proc eco_repair {} {
     repair_design
   }
 
-  return [eco_reroute $before]
+  # A cell that only took another threshold voltage keeps its wires: the kit
+  # draws the flavours alike, and routing its nets again would move wires
+  # that the sizing had read as they stood.
+  return [eco_reroute $before 1]
 }
 
 # Cells that the repair neither adds nor resizes are locked while the
@@ -199,13 +274,19 @@ proc eco_repair {} {
 proc eco_reroute {before {keep_vt_swaps 0}} {
   set block [ord::get_db_block]
   set changed {}
+  set swapped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $before $name] || $name in $::eco_moved || ([dict get $before $name] ne $master
         && !($keep_vt_swaps && [eco_vt_swap [dict get $before $name] $master]))} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    if {[dict get $before $name] ne $master} {
+      lappend swapped "$name [dict get $before $name] -> $master"
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -253,7 +334,8 @@ proc eco_reroute {before {keep_vt_swaps 0}} {
       lappend removed "$name $master"
     }
   }
-  return [dict create added $added resized $resized removed $removed moved $moved nets [dict size $nets]]
+  return [dict create added $added resized $resized swapped $swapped removed $removed moved $moved \
+    nets [dict size $nets]]
 }
 
 proc eco_vt_swap {from to} {
@@ -281,8 +363,8 @@ proc eco_stage {} {
   eco_extract
   set after [eco_figures]
   puts $channel "after   [eco_format $after]"
-  puts $channel [format "result  %d resized, %d added, %d removed, %d nets routed again" \
-    [llength [dict get $changes resized]] [llength [dict get $changes added]] \
+  puts $channel [format "result  %d resized, %d swapped in threshold voltage alone (wires kept), %d added, %d removed, %d nets routed again" \
+    [llength [dict get $changes resized]] [llength [dict get $changes swapped]] [llength [dict get $changes added]] \
     [llength [dict get $changes removed]] [dict get $changes nets]]
   if {[llength [dict get $changes moved]]} {
     puts $channel [format "moved   %d cells to input pins" [llength [dict get $changes moved]]]
@@ -290,7 +372,7 @@ proc eco_stage {} {
   set channel_drc [open [report_file eco_route_drc.rpt]]
   puts $channel "router violations [regexp -all -line {^violation type:} [read $channel_drc]]"
   close $channel_drc
-  foreach kind {resized added removed moved} {
+  foreach kind {resized swapped added removed moved} {
     foreach line [dict get $changes $kind] {
       puts $channel "$kind $line"
     }

@@ -75,3 +75,13 @@ set recover_final_target 30
 # long. The post-route stage gives each input whose loads stand over 40 um
 # from its pin a buffer at the pin (flow/common/eco.tcl).
 set eco_port_buffer_um 40
+
+# INPUT BUDGETS
+# Sign-off puts the ports' driving cell on the clock port too, and gives the
+# reference pin of an input budget no common-path credit, so it reads the
+# paths from the inputs up to 6 ps under the flow: part_id[1] to
+# u_avg.lower_sel[5] read +28.6 ps there against +33.7 ps in the post-route
+# stage. That stage times the inputs with 8 ps of guard as well and repairs
+# them to the partition's 30 ps floor (flow/common/eco.tcl).
+set eco_input_guard 8
+set eco_input_floor 30

@@ -14,6 +14,15 @@ set eco_hold_margin 2
 # join the figures and are repaired here, with a margin on the slew limit
 # for the nets that the router then lays again.
 set eco_shift_slew_margin 5
+# A level's settings may set eco_shift_repair_nets to "violating": the
+# repair may then buffer only the nets that break a rule in shift, with every
+# other net held for it. Otherwise ("all") it may buffer any net, and where
+# the tops' nets run into or over the partitions it also sharpens their
+# edges, which took 1,052 buffers on the compact top for 38 pins of the
+# scan_en tree.
+if {![info exists eco_shift_repair_nets]} {
+  set eco_shift_repair_nets all
+}
 
 # Input ports. A level's settings may give eco_port_buffer_um: an input port
 # whose farthest load stands more than that from its pin (Manhattan, in um)
@@ -127,6 +136,60 @@ proc shift_drv_count {} {
   return $count
 }
 
+# The nets of the pins that break a slew, capacitance or fanout limit under
+# the constraints now read, by name
+proc drv_violating_nets {} {
+  set file [report_file drv_violators.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set channel [open $file]
+  set nets {}
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+      close $channel
+      error "a violating pin that is not found: $name"
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  close $channel
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  if {$count > 0 && [dict size $nets] == 0} {
+    error "$count design-rule violations, but no violating pin read from $file"
+  }
+  return [dict keys $nets]
+}
+
+# repair_design on the violating nets alone: every other signal net is held
+# (do not touch) while it runs, and released after.
+proc repair_violating_nets {args} {
+  set block [ord::get_db_block]
+  set violating [drv_violating_nets]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND} || [$net getName] in $violating} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  set code [catch {repair_design {*}$args} message]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  if {$code} {
+    error $message
+  }
+}
+
 # Input ports whose farthest load stands over eco_port_buffer_um from the
 # pin, as {name net x y} with the pin's centre in database units
 proc eco_far_ports {} {
@@ -230,7 +293,13 @@ proc eco_repair {} {
   }
   if {[shift_hold_enabled] && [shift_drv_count] > 0} {
     read_shift_constraints
-    repair_design -slew_margin $::eco_shift_slew_margin
+    if {$::eco_shift_repair_nets eq "violating"} {
+      repair_violating_nets -slew_margin $::eco_shift_slew_margin
+    } elseif {$::eco_shift_repair_nets eq "all"} {
+      repair_design -slew_margin $::eco_shift_slew_margin
+    } else {
+      error "eco_shift_repair_nets is $::eco_shift_repair_nets, not all or violating"
+    }
     read_functional_constraints
   }
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering -skip_gate_cloning \

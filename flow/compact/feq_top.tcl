@@ -23,3 +23,12 @@ set m5_offset 1.572
 # 10 ps that extraction and the flat check took in those runs.
 set cts_setup_margin   20
 set route_setup_margin 40
+
+# DESIGN RULES IN SHIFT
+# The last stages of the scan_en tree into u_top_in's part_data registers
+# broke the 320 ps slew limit in shift by up to 8.6 ps, on 38 pins. Repaired
+# with every net free, the post-route stage also sharpened the edges of
+# 1,159 nets into or over the partitions, added 1,052 buffers and left setup
+# at +8.2 ps from +64.7 ps. The repair takes the violating nets alone
+# (flow/common/eco.tcl).
+set eco_shift_repair_nets violating

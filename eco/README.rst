@@ -154,10 +154,10 @@ type       count used for
 ========== ===== =====================================================
 scan flop  4     ``drop_seen``, ``long_symbol`` and ``long_hold`` on
                  ``clk``, ``long_value`` on ``apb_clk``
-NAND2      6     full symbol, late beat, the column stage's stop, the
-                 class enable's reset, ID bit 0
-NOR2       6     count bits 2 and 3, the drop and its reset, the last
-                 beat, beat 0, LONG's read term
+NAND2      7     full symbol, late beat, the drop, the column stage's
+                 stop, the class enable's reset, ID bit 0
+NOR2       5     count bits 2 and 3, the valid late beat, the last beat,
+                 beat 0, LONG's read term
 INV        6     polarities of the old enable (twice), the drop, the
                  class enable and the two load conditions
 AOI22      3     LONG and its two word bits
@@ -169,9 +169,11 @@ already carry what it needs. The full-symbol term takes the class registers'
 old load enable (``_28206_``, a beat without ``in_sym`` at the column stage's
 output with count bits 6 to 1 set, or the reset), whose reset share reaches
 only terms that the reset masks again, and ``drop_seen`` takes the reset for
-that reason. The drop takes the column stage's refusal term (``_28194_``) in
-place of the valid and start flags, since a beat without ``in_sym`` is
-accepted only after the start. The column stage's valid, sym and train
+that reason. For a beat without ``in_sym`` the start gate accepts a valid
+beat once started, so the drop takes the port valid flag's buffered copy and
+the start register's next value (``_28231_``), which is the start flag out
+of reset, and so carries the reset. The column stage's own refusal term
+(``_28194_``) has wires on M7. The column stage's valid, sym and train
 registers take the late drop through the reset input of their common OR
 (``_28195_`` pin B), which keeps the port registers' long path as it was.
 The class registers move to the new enable (``_28207_`` A, ``_28208_`` A2),

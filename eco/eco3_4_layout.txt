@@ -1,8 +1,9 @@
 # EXISTING NETS
 # The port registers stand at the west edge. Their buffered copies at the
 # column stage serve the patch, so that no long wire loads their outputs.
-net port_sym_n      load_slew12915 Y
-net not_accept      _28194_ Y
+net port_sym_n      rebuffer13861 Y
+net port_valid_n    load_slew12916 Y
+net start_next      _28231_ Y
 net beat_valid_n    u_top_in.part_valid QN
 net beat_sym_n      u_top_in.part_sym QN
 net count0          _18338_ Y
@@ -12,8 +13,8 @@ net count3_n        u_cpe.beat_count[3] QN
 net count456        _28202_ Y
 net count01         _18339_ Y
 net enable_old      _28206_ Y
-net reset           load_slew12912 Y
-net running         rebuffer16153 Y
+net reset           load_slew12914 Y
+net running         _17630_ Y
 net hold_load       _17629_ Y
 net value_load      _17626_ Y
 net read_status_n   u_apb.read_status QN
@@ -38,12 +39,14 @@ NAND2 full_idle      A=count23      B=beat_valid_n Y=idle_n
 OAI22 full           A1=upper_n     A2=upper_n     B1=rest_n     B2=idle_n     Y=full
 
 # DROP
-# A beat without in_sym is accepted only after the start, so the column
-# stage's own refusal term stands for both the valid flag and the start flag.
+# For a beat without in_sym the start gate accepts a valid beat once started,
+# and the start register's next value is the start flag out of reset. These
+# give the drop with the reset in it, since the column stage's own refusal
+# term has wires on M7.
 NAND2 drop_late      A=port_sym_n   B=full         Y=late_n
-NOR2  drop_beat      A=not_accept   B=late_n       Y=drop
-INV   drop_beat_n    A=drop         Y=drop_n
-NOR2  drop_reset     A=drop_n       B=reset        Y=drop_kept
+NOR2  drop_beat      A=port_valid_n B=late_n       Y=valid_late
+NAND2 drop_started   A=valid_late   B=start_next   Y=drop_n
+INV   drop_kept      A=drop_n       Y=drop_kept
 
 # COLUMN STAGE
 # Only the column stage's valid, sym and train terms take the drop, through
@@ -90,4 +93,4 @@ cut _28208_ A2 enable
 cut _28236_ B  drop_seen_n
 cut _28238_ B  symbol_start
 cut _28285_ A  prdata4
-cut output11954 A prdata0
+cut output11963 A prdata0

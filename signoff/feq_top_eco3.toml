@@ -116,12 +116,12 @@ to = ["u_apb.cfg_window", "u_apb.cfg_control"]
 reason = "the settings word (window and CONTROL) is held while its request is up and captured on the synchronized request"
 
 # LONG's two word registers are the spare flops spare_3_3_flop (long_hold)
-# and spare_1_2_flop (long_value), which keep their spare names in the
+# and spare_2_2_flop (long_value), which keep their spare names in the
 # layout (build/feq_top_eco3/12_eco3_patch.flops).
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.status_hold", "spare_3_3_flop"]
-to = ["u_apb.status_value", "spare_1_2_flop"]
+to = ["u_apb.status_value", "spare_2_2_flop"]
 reason = "the status word, LONG as its bit 20 included, is held while its request is up and captured on the synchronized request"
 
 # scan_en has no entry. The crossings check holds it at 0 in every mode, through
@@ -342,9 +342,11 @@ except = [
   "_28236_",
   "_28238_",
   "_28285_",
-  "output11954",
+  "output11963",
   "spare_0_2_nand2_0",
   "spare_0_2_nor2_0",
+  "spare_10_1_nand2_1",
+  "spare_10_1_nor2_0",
   "spare_10_2_inv_0",
   "spare_10_2_nand2_0",
   "spare_10_2_nand2_1",
@@ -353,21 +355,19 @@ except = [
   "spare_10_2_oai22",
   "spare_10_3_inv_0",
   "spare_10_3_inv_1",
-  "spare_10_3_nand2_0",
   "spare_10_3_nand2_1",
   "spare_10_3_nor2_0",
   "spare_10_3_oai22",
-  "spare_1_2_aoi22",
-  "spare_1_2_flop",
-  "spare_1_2_inv_1",
+  "spare_10_4_nand2_0",
+  "spare_10_4_nand2_1",
+  "spare_2_2_aoi22",
+  "spare_2_2_flop",
+  "spare_2_2_inv_1",
   "spare_3_3_aoi22",
   "spare_3_3_flop",
   "spare_3_3_inv_1",
   "spare_8_3_flop",
   "spare_9_3_aoi22",
   "spare_9_3_flop",
-  "spare_9_3_inv_0",
-  "spare_9_3_nand2_0",
-  "spare_9_3_nor2_0",
-  "spare_9_3_nor2_1",
+  "spare_9_3_inv_1",
 ]

@@ -290,12 +290,14 @@ Open items and what was not run
   gave SIGNOFF PASS, and ``feq_top_lp`` first failed sign-off's slew limit
   on 79 pins of the ``scan_en`` tree (up to 333.7 ps against 320 ps at SS),
   which no repair saw in functional mode. The post-route stage now repairs
-  design rules under the shift constraints too (8cdee2e), and the top then
-  gave SIGNOFF PASS (31 passed; setup +26.1 ps, hold +11.8 ps), with its
-  own checks, scan shift, x-propagation, common-phase path and the power
-  and IR of the training window and the whole workload passing (run record
-  "Scan enable slew and the compact partition's input view"). The figures
-  above are those of the earlier layout.
+  design rules under the shift constraints too (8cdee2e) and keeps the
+  wires of cells that change threshold voltage alone (a917398), and the top
+  then gave SIGNOFF PASS (31 passed; setup +26.0 ps, hold +11.8 ps), with
+  its own checks, scan shift, x-propagation, common-phase path and the
+  power and IR of the training window and the whole workload passing (run
+  records "Scan enable slew and the compact partition's input view" and
+  "Setup floor of the compact partition's inputs"). The figures above are
+  those of the earlier layout.
 * The flat check reads +14.5 ps setup at SS on one path of ``u_part1``
   (``u_inv`` multiplier carry row to its sum register), under the 20 ps at
   which recovery was to stop (design review, P5). Sign-off reads +25.0 ps

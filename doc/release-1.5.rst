@@ -130,18 +130,23 @@ Open items
 * Laid out again from the repaired sources of c774d65 (run record "Malformed
   input: the delay line's start queue and the head copies"),
   ``feq_top_compact`` first failed sign-off's slew limit on 39 pins of the
-  ``scan_en`` tree (up to 325.8 ps) and its view check, because the
-  partition's view read ``in_sym`` 2.11 ps from the routed database (2 ps
-  allowed). The post-route stage now repairs design rules in shift and
-  moves ``in_sym``'s buffer, which stood 67 um from its pin, next to it
-  (8cdee2e, run record "Scan enable slew and the compact partition's input
-  view"). ``feq_part_compact`` then gave SIGNOFF PASS (29 passed), its view
-  reads every input within 0.39 ps, and the top passed every check but one
-  fault entry: the partition's sign-off setup is +25.7 ps at SS, under the
-  30 ps floor (+31.5 ps in the flow), because the stage also gave a gate on
-  ``part_id[1]``'s path another threshold voltage and routed its net again.
-  The release is signed off only at its earlier layout, whose figures are
-  given above.
+  ``scan_en`` tree and its view check at ``in_sym`` (8cdee2e moved that
+  input's buffer to its pin, run record "Scan enable slew and the compact
+  partition's input view"), and then the partition's setup floor: its
+  sign-off read +25.7 ps at SS from ``part_id[1]``. The post-route stage
+  now keeps the wires of cells that change threshold voltage alone and
+  times the partition's inputs with 8 ps of guard against the floor
+  (a917398), and repairs the top's design rules in shift on the violating
+  nets alone (c6d5e66), since a repair free to buffer every net took setup
+  to +8.2 ps (run record "Setup floor of the compact partition's inputs").
+  ``feq_part_compact`` then gave SIGNOFF PASS (29 passed; setup +30.4 ps,
+  hold +13.0 ps) and the top's flow reads +64.7 / +14.2 ps. The top's
+  whole run passed 30 checks and failed the faults check alone, whose
+  clean run of ``power_in_milliwatts`` read the IR table of the layout
+  before; a faults-only run after ``make check-ir-compact`` passed 15 of
+  15, and the whole run was not repeated. Its own checks, scan shift,
+  x-propagation and common-phase path passed on this layout. The figures
+  above are those of the earlier layout.
 * The flat timing of one instance reads some endpoints up to 13 ps below
   the others with the same cells, parasitics and slews (``u_inv``'s sum
   register 33 in ``u_part1``). We did not find the cause; the partition's

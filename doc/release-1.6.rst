@@ -147,15 +147,20 @@ Release 1.5's open items
 Open items
 ----------
 
-* ECO 3 maps onto the compact top laid out again from the repaired
-  sources of c774d65 with the post-route stage of 8cdee2e (358f0f1: the
-  drop takes the column stage's refusal term again, setup through the patch
-  +75.9 ps). The patched netlist proves equal to the ECO 3 synthesis and M7
-  and above are unchanged. ``feq_top_eco3`` then failed one fault entry
-  only, the compact partition's setup floor, whose sign-off figure is
-  +25.7 ps against 30 ps (run record "Scan enable slew and the compact
-  partition's input view"). The release is signed off only at its earlier
-  layout, whose figures are given above.
+* ECO 3 maps onto the compact top laid out again from the repaired sources
+  of c774d65 with the post-route stage of c6d5e66 (run record "Setup floor
+  of the compact partition's inputs"). The layout-made names moved again,
+  and the column stage's refusal term has wires on M7 again, so the drop
+  takes the port valid flag's copy and the start register's next value, as
+  at b415a6f (4803181). The patched netlist proves equal to the ECO 3
+  synthesis, M7 and above are unchanged, and setup through the patch reads
+  +82.7 ps routed at SS. ``feq_top_eco3`` then gave SIGNOFF PASS (31
+  passed; setup +72.5 ps, hold +14.2 ps), and its frozen list, proof,
+  power and IR of the peak and training windows, own checks, scan shift,
+  x-propagation and common-phase path passed. Its draw caught 29 of 30 and
+  14 of 20 mutants, exactly the 70% limit (survivors 90, 91, 92, 94, 100
+  and 105). The README gives that rebuild's figures. The figures above are
+  those of the earlier layout.
 * No mutant of the draw fell on the new logic (``beat_full``,
   ``drop_seen``, LONG). Four hand-made faults of the ECO 3 RTL stand in for
   it, and no bad input has yet made a long X or Y symbol change a training

@@ -127,6 +127,14 @@ date       level       commit  stage reached    WNS (ps)  TNS     hold     overf
 2026-12-28 top_cmp     8cdee2e sign-off (FAIL)  +78.4     0       +14.4    0         0     2,846.5     shift-slew-and-view
 2026-12-28 top_eco3    358f0f1 routed, GDS      +72.9     0       +14.6    0         0     2,846.5     shift-slew-and-view
 2026-12-28 top_eco3    358f0f1 sign-off (FAIL)  +78.4     0       +14.4    0         0     2,846.5     shift-slew-and-view
+2026-12-28 top_lp      a917398 routed, GDS      +16.3     0       +12.9    0         0     3,203.1     compact-input-floor
+2026-12-28 top_lp      a917398 sign-off (PASS)  +26.0     0       +11.8    0         0     3,203.1     compact-input-floor
+2026-12-28 part_cmp    a917398 routed, GDS      +31.1     0       +12.9    0         0     4,640.2     compact-input-floor
+2026-12-28 part_cmp    a917398 sign-off (PASS)  +30.4     0       +13.0    0         0     4,640.2     compact-input-floor
+2026-12-28 top_cmp     c6d5e66 routed, GDS      +64.7     0       +14.2    0         0     2,786.7     compact-input-floor
+2026-12-28 top_cmp     c6d5e66 sign-off (FAIL)  +72.5     0       +14.2    0         0     2,786.7     compact-input-floor
+2026-12-28 top_eco3    4803181 routed, GDS      +64.7     0       +14.2    0         0     2,786.7     compact-input-floor
+2026-12-28 top_eco3    4803181 sign-off (PASS)  +72.5     0       +14.2    0         0     2,786.7     compact-input-floor
 ========== =========== ======= ================ ========= ======= ======== ========= ===== =========== =======================
 
 Records, one file each in this folder, by title:
@@ -139,6 +147,11 @@ Records, one file each in this folder, by title:
   view", design rules repaired in shift after routing, ``in_sym``'s buffer
   moved to its pin, ECO 3 mapped again, and the sign-off of the changed
   levels.
+* compact-input-floor: "Setup floor of the compact partition's inputs",
+  threshold-voltage swaps that keep their wires, the compact partition's
+  inputs repaired under a guard, the compact top's design rules in shift
+  repaired on the violating nets alone, ECO 3 mapped again, and the
+  sign-off of the changed levels.
 * scan-enable-free: "Scan enable free in shift, releases 1.0 to 1.3", the
   tops of releases 1.0 to 1.3 timed flat in shift with ``scan_en`` free.
 * part-first-route: "Partition: first routed database", the stacked-SRAM

@@ -35,18 +35,18 @@ feq_part_compact,bench_cycles_per_symbol,128
 feq_part_compact,bench_peak_end_ns,6902
 feq_part_compact,bench_peak_start_ns,5039
 feq_part_compact,bench_update_cycles,2561
-feq_part_compact,cell_area_um2,4640.07
+feq_part_compact,cell_area_um2,4640.17
 feq_part_compact,core_area_um2,12246.5
 feq_part_compact,die_area_um2,12246.5
 feq_part_compact,excepted_endpoints,0
 feq_part_compact,exceptions,1
-feq_part_compact,hold_slack_ns,0.013027
+feq_part_compact,hold_slack_ns,0.013015
 feq_part_compact,period_ns,0.8333
-feq_part_compact,power_mw,28.2041
-feq_part_compact,setup_slack_ns,0.025673
+feq_part_compact,power_mw,28.2043
+feq_part_compact,setup_slack_ns,0.030411
 feq_part_compact,synth_cells,27600
 feq_part_compact,timed_endpoints,26084
-feq_part_compact,wire_length_um,185166
+feq_part_compact,wire_length_um,185176
 feq_part_lp,bench_cycles_per_symbol,128
 feq_part_lp,bench_peak_end_ns,6902
 feq_part_lp,bench_peak_start_ns,5039
@@ -133,19 +133,19 @@ feq_top_compact,bench_cycles_per_symbol,128
 feq_top_compact,bench_peak_end_ns,6902
 feq_top_compact,bench_peak_start_ns,5039
 feq_top_compact,bench_update_cycles,2561
-feq_top_compact,cell_area_um2,2846.54
+feq_top_compact,cell_area_um2,2786.68
 feq_top_compact,core_area_um2,65702.7
 feq_top_compact,die_area_um2,65702.7
-feq_top_compact,excepted_endpoints,6638
+feq_top_compact,excepted_endpoints,6642
 feq_top_compact,exceptions,13
-feq_top_compact,hold_slack_ns,0.014412
+feq_top_compact,hold_slack_ns,0.01424
 feq_top_compact,max_delays_ns,10.8333
 feq_top_compact,period_ns,0.8333
-feq_top_compact,power_mw,147.304
-feq_top_compact,setup_slack_ns,0.078444
+feq_top_compact,power_mw,147.039
+feq_top_compact,setup_slack_ns,0.072489
 feq_top_compact,synth_cells,14641
-feq_top_compact,timed_endpoints,18507
-feq_top_compact,wire_length_um,210428
+feq_top_compact,timed_endpoints,18513
+feq_top_compact,wire_length_um,207346
 feq_top_eco1,bench_cycles_per_symbol,128
 feq_top_eco1,bench_peak_end_ns,7357
 feq_top_eco1,bench_peak_start_ns,5370
@@ -184,19 +184,19 @@ feq_top_eco3,bench_cycles_per_symbol,128
 feq_top_eco3,bench_peak_end_ns,6902
 feq_top_eco3,bench_peak_start_ns,5039
 feq_top_eco3,bench_update_cycles,2561
-feq_top_eco3,cell_area_um2,2846.54
+feq_top_eco3,cell_area_um2,2786.68
 feq_top_eco3,core_area_um2,65702.7
 feq_top_eco3,die_area_um2,65702.7
-feq_top_eco3,excepted_endpoints,6642
+feq_top_eco3,excepted_endpoints,6646
 feq_top_eco3,exceptions,13
-feq_top_eco3,hold_slack_ns,0.014412
+feq_top_eco3,hold_slack_ns,0.014247
 feq_top_eco3,max_delays_ns,10.8333
 feq_top_eco3,period_ns,0.8333
-feq_top_eco3,power_mw,147.309
-feq_top_eco3,setup_slack_ns,0.078444
+feq_top_eco3,power_mw,147.045
+feq_top_eco3,setup_slack_ns,0.072461
 feq_top_eco3,synth_cells,14583
-feq_top_eco3,timed_endpoints,18517
-feq_top_eco3,wire_length_um,210765
+feq_top_eco3,timed_endpoints,18523
+feq_top_eco3,wire_length_um,207709
 feq_top_lp,bench_cycles_per_symbol,128
 feq_top_lp,bench_peak_end_ns,6902
 feq_top_lp,bench_peak_start_ns,5039
@@ -209,11 +209,11 @@ feq_top_lp,exceptions,13
 feq_top_lp,hold_slack_ns,0.011783
 feq_top_lp,max_delays_ns,10.8333
 feq_top_lp,period_ns,0.8333
-feq_top_lp,power_mw,148.231
-feq_top_lp,setup_slack_ns,0.02614
+feq_top_lp,power_mw,148.233
+feq_top_lp,setup_slack_ns,0.02601
 feq_top_lp,synth_cells,14641
 feq_top_lp,timed_endpoints,18504
-feq_top_lp,wire_length_um,217615
+feq_top_lp,wire_length_um,217614
 feq_top_rf,bench_cycles_per_symbol,128
 feq_top_rf,bench_peak_end_ns,6902
 feq_top_rf,bench_peak_start_ns,5039

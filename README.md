@@ -18,40 +18,44 @@ Every level was laid out again from the sources of c774d65, which repair
 two cases of malformed input in the partition (run record "Malformed input:
 the delay line's start queue and the head copies"). The post-route stage
 since repairs design rules under the shift constraints and can move an
-input's buffer to its pin (8cdee2e), which changed `feq_top_lp`, the compact
-partition and the two tops built on it and left every other level
-byte-identical (run record "Scan enable slew and the compact partition's
-input view"). Release 1.7 figures
-come from that rebuild: the whole runs of the partition at 1a81f52 and of
-the top with 59adc14's configuration, and the own checks at c774d65.
-Release 1.6 figures are
-those of its sign-off at 4434ab0 (partition: release 1.5's c7681ea), before
-the repairs; on the rebuild its compact base fails sign-off (see Open). The
-last column gives the commit of each run, release 1.6 first.
+input's buffer to its pin (8cdee2e), keeps the wires of cells that change
+threshold voltage alone and repairs the compact partition's inputs under a
+guard (a917398), and repairs the compact top's design rules in shift on the
+violating nets alone (c6d5e66). These changed `feq_top_lp`, the compact
+levels and ECO 3, and left every other level byte-identical (run records
+"Scan enable slew and the compact partition's input view" and "Setup floor
+of the compact partition's inputs"). Release 1.7 figures come from that
+rebuild: the whole runs of the partition at 1a81f52 and of the top with
+59adc14's configuration, and the own checks at c774d65. Release 1.6
+figures come from it too: the whole runs of the compact partition at
+a917398 and of the ECO top at 4803181, and the own checks at 4803181; rows
+that name 4434ab0 or c7681ea are those of release 1.6's first sign-off,
+not measured again. The last column gives the commit of each run, release
+1.6 first.
 
 | target | limit | release 1.6 | release 1.7 | run |
 |---|---|---|---|---|
 | clk period | 833.3 ps | 833.3 ps | 833.3 ps | constraints |
-| throughput, channel update | 128 cycles a symbol, at most 4,865 cycles | 128, 2,561 | 128, 2,561 | 4434ab0, 1a81f52 |
+| throughput, channel update | 128 cycles a symbol, at most 4,865 cycles | 128, 2,561 | 128, 2,561 | 4803181, 1a81f52 |
 | memory macros | 40 | 32 SRAMs, 8 register files | 40 register files | c774d65 |
 | partition outline | at most 12,250 / 11,850 um2 | 12,246.5 um2 | 11,847.6 um2 (144.342 x 82.08 um) | c7681ea, c774d65 |
 | die outline | at most 65,750 / 63,300 um2 | 65,702.7 um2 | 63,224.1 um2 (344.358 x 183.6 um) | 4434ab0, c774d65 |
 | free rows of the partition | release 1.5's 55.5% | 55.5% | 55.7% with spares, 55.0% without | c7681ea, c774d65 |
-| partition utilization | reported | 61.1% / 60.6% | 59.2% / 58.7% | c7681ea, c774d65 |
-| partition setup / hold | 0 or more, floor 30 ps | +35.1 / +11.9 ps | +34.3 / +8.7 ps | c7681ea, 1a81f52 |
-| top setup / hold | 0 or more, floor 30 ps | +73.0 / +13.2 ps | +62.9 / +14.4 ps | 4434ab0, 59adc14 |
-| flat setup at SS / hold at FF | 0 or more | +30.1 / +13.2 ps | +31.1 / +9.6 ps | 4434ab0, c774d65 |
-| insertion delay, skew at SS | 600 ps, 100 ps | 414.7 ps, 53.2 ps | 389.4 ps, 46.3 ps | 4434ab0, c774d65 |
-| hold buffers, partition / top | at most 1,300 a partition | 1,113 / 1,445 | 1,222 / 1,357 | 4434ab0, c774d65 |
-| SLVT share | at most 28% | 11.5% | 11.3% | 4434ab0, c774d65 |
-| die power, peak window | at most 172.5 mW | 147.0 mW | 148.3 mW | 4434ab0, 59adc14 |
-| power, training window / whole workload | reported | 158.65 mW / not run | 160.1 / 133.9 mW | 4434ab0, 1a81f52 |
-| static IR, 1.25 x peak | at most 3% | 1.33% VDD, 1.31% VSS | 1.32% VDD, 1.47% VSS | 4434ab0, 1a81f52 |
-| static IR, 1.25 x training window | at most 3% | 1.39% VDD, 1.38% VSS | 1.35% VDD, 1.50% VSS | 4434ab0, 1a81f52 |
-| line / branch coverage | 90% | 99.9% / 99.7% | 99.9% / 99.7% | 4434ab0, 59adc14 |
-| mutants caught, top draw | 85%, 70% | 29 of 30, 15 of 20 | 28 of 30, 14 of 20 | 4434ab0, 59adc14 |
-| scan shift | every chain | 21 chains, 2,710 cycles | 21 chains, 2,710 cycles | 4434ab0, 358f0f1 |
-| DRC markers | none | 0 in the default draw | 0 in the default draw | 4434ab0, 59adc14 |
+| partition utilization | reported | 60.7% / 60.2% | 59.2% / 58.7% | 4803181, c774d65 |
+| partition setup / hold | 0 or more, floor 30 ps | +30.4 / +13.0 ps | +34.3 / +8.7 ps | a917398, 1a81f52 |
+| top setup / hold | 0 or more, floor 30 ps | +72.5 / +14.2 ps | +62.9 / +14.4 ps | 4803181, 59adc14 |
+| flat setup at SS / hold at FF | 0 or more | +31.1 / +12.9 ps | +31.1 / +9.6 ps | 4803181, c774d65 |
+| insertion delay, skew at SS | 600 ps, 100 ps | 422.1 ps, 55.0 ps | 389.4 ps, 46.3 ps | 4803181, c774d65 |
+| hold buffers, partition / top | at most 1,300 a partition | 1,091 / 1,449 | 1,222 / 1,357 | 4803181, c774d65 |
+| SLVT share | at most 28% | 12.3% | 11.3% | 4803181, c774d65 |
+| die power, peak window | at most 172.5 mW | 147.0 mW | 148.3 mW | 4803181, 59adc14 |
+| power, training window / whole workload | reported | 158.9 mW / not run | 160.1 / 133.9 mW | 4803181, 1a81f52 |
+| static IR, 1.25 x peak | at most 3% | 1.30% VDD, 1.37% VSS | 1.32% VDD, 1.47% VSS | 4803181, 1a81f52 |
+| static IR, 1.25 x training window | at most 3% | 1.38% VDD, 1.40% VSS | 1.35% VDD, 1.50% VSS | 4803181, 1a81f52 |
+| line / branch coverage | 90% | 99.9% / 99.7% | 99.9% / 99.7% | 4803181, 59adc14 |
+| mutants caught, top draw | 85%, 70% | 29 of 30, 14 of 20 | 28 of 30, 14 of 20 | 4803181, 59adc14 |
+| scan shift | every chain | 21 chains, 2,710 cycles | 21 chains, 2,710 cycles | 4803181, 358f0f1 |
+| DRC markers | none | 0 in the default draw | 0 in the default draw | 4803181, 59adc14 |
 
 Power and IR rest on the macros' typical-only views and are estimates.
 Each release note gives the full table, and earlier releases' figures are
@@ -88,10 +92,10 @@ off only when its run prints SIGNOFF PASS.
 On the rebuild from the repaired sources, `feq_part`, `feq_top`,
 `feq_top_eco1`, `feq_part_1200`, `feq_top_1200`, `feq_part_spares`,
 `feq_top_spares`, `feq_top_eco2`, `feq_part_lp`, `feq_top_lp`,
-`feq_part_compact`, `feq_part_rf` and `feq_top_rf` gave SIGNOFF PASS.
-`feq_top_compact` and `feq_top_eco3` failed one fault entry, the compact
-partition's setup floor (see Open), so releases 1.5 and 1.6 are not signed
-off there.
+`feq_part_compact`, `feq_top_eco3`, `feq_part_rf` and `feq_top_rf` gave
+SIGNOFF PASS. The whole run of `feq_top_compact` on its last layout failed
+the faults check alone, on an IR table of the layout before (see Open), so
+release 1.5's top is not signed off there.
 
 Each level builds on its own (`make route-part gds-part views-part`,
 `make route-top gds-top views-top`, `make eco1`, `grade1200`, `spares`,
@@ -131,19 +135,27 @@ tool runs each step.
 * DRC runs on sampled windows, and the rest of the die is unchecked.
 * Releases 1.5 and 1.6 have no whole-workload power window and stitch the
   top's chains by place.
-* The compact partition reads +25.7 ps of setup at SS in sign-off
-  (`part_id[1]` to `u_avg.lower_sel[5]`) against release 1.5's floor of
-  30 ps, and +31.5 ps in the flow. After moving `in_sym`'s buffer to its
-  pin, the post-route stage gave a gate on that path's net `_27345_`
-  another threshold voltage and routed the net again; sign-off's worst
-  setup was +30.2 ps before. The floor check fails, so `feq_top_compact` and
-  `feq_top_eco3` fail one fault entry each, and releases 1.5 and 1.6 stay
-  signed off only at their earlier layouts.
+* The whole run of `feq_top_compact` on its last layout (c6d5e66) passed
+  30 checks and failed the faults check: the clean run of the
+  `power_in_milliwatts` entry read the IR power table of the layout before,
+  since `make check-ir-compact` ran after the whole run. Once that check
+  had written the table again, a faults-only run passed 15 of 15, but the
+  whole run was not repeated, so release 1.5's top is signed off only at
+  its earlier layout. Its own checks, scan shift, x-propagation and
+  common-phase path passed on this layout, with the setup floor met (the
+  partition's sign-off +30.4 ps, the top's +72.5 ps at SS).
+* The compact partition's post-route stage times its inputs with 8 ps of
+  guard and did not reach the 30 ps floor so (+28.7 ps); sign-off reads
+  +30.4 ps there, 0.4 ps above the floor.
 * The register-file top's draw on the rebuild caught 28 of 30 and 14 of
   20 mutants, exactly the 70% limit. Its one new survivor, 94
   (`lower_load`'s upper bound in `feq_avg`), changes only words that a
   given-up training symbol writes and the next one writes again before any
   update reads them.
+* The ECO 3 top's draw on its last layout caught 29 of 30 and 14 of 20
+  mutants, exactly the 70% limit, with survivors 90, 91, 92, 94, 100 and
+  105 of the control draw; 94 and 105 are those of the register-file top's
+  draw.
 * Only release 1.7's hand-off was built again from the repaired sources.
 
 Each release note lists its open items in full.
